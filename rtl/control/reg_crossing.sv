@@ -1,6 +1,7 @@
 // Register bus crossing
 module reg_crossing #(
-  parameter int SLAVES = 7
+  parameter int SLAVES = 7,
+  parameter int RESPONSE_DELAY = 4
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -121,10 +122,14 @@ module reg_crossing #(
   end
 
   // dsp side
-  logic        take;
-  logic        collect;
-  logic        collect_err;
-  logic [31:0] rdata_any;
+  // Each slave sits behind a register slice in each direction, so its registered read data
+  // reaches this side two cycles after its own response cycle. The OR of all slaves is
+  // registered once more, and the response is collected RESPONSE_DELAY cycles after rb_valid.
+  logic                      take;
+  logic                      collect;
+  logic [RESPONSE_DELAY-1:0] in_flight;
+  logic [31:0]               rdata_any;
+  logic [31:0]               rdata_joined;
 
   always_ff @(posedge dsp_clk) req_meta <= {req_meta[0], req_toggle};
 
@@ -134,7 +139,8 @@ module reg_crossing #(
   end
 
   // take a new request once the bus and the engine are free
-  assign take = dsp_ready && req_meta[1] != req_seen && !rb_busy && !rb_valid && !collect;
+  assign take    = dsp_ready && req_meta[1] != req_seen && !rb_busy && !rb_valid && in_flight == '0;
+  assign collect = in_flight[RESPONSE_DELAY-1];
 
   // While dsp_ready is low the side tracks the request toggle and answers any open request with
   // an error, so a request that meets a reset is never executed after it. The sys side issues
@@ -149,29 +155,28 @@ module reg_crossing #(
       if (take) req_seen <= req_meta[1];
       if (collect) begin
         ack_toggle <= ~ack_toggle;
-        resp_err   <= collect_err;
-        resp_rdata <= rdata_any;
+        resp_err   <= !mapped(rb_addr);
+        resp_rdata <= rdata_joined;
       end
     end
   end
 
   always_ff @(posedge dsp_clk or posedge dsp_rst) begin
     if (dsp_rst) begin
-      rb_valid    <= 1'b0;
-      rb_write    <= 1'b0;
-      rb_addr     <= '0;
-      rb_wdata    <= '0;
-      collect     <= 1'b0;
-      collect_err <= 1'b0;
+      rb_valid  <= 1'b0;
+      in_flight <= '0;
     end else begin
-      rb_valid <= take;
-      if (take) begin
-        rb_write <= hold_write;
-        rb_addr  <= hold_addr;
-        rb_wdata <= hold_wdata;
-      end
-      collect     <= rb_valid;
-      collect_err <= !mapped(rb_addr);
+      rb_valid  <= take;
+      in_flight <= {in_flight[RESPONSE_DELAY-2:0], rb_valid};
+    end
+  end
+
+  // The address stays put until the next request, which the response also reads.
+  always_ff @(posedge dsp_clk) begin
+    if (take) begin
+      rb_write <= hold_write;
+      rb_addr  <= hold_addr;
+      rb_wdata <= hold_wdata;
     end
   end
 
@@ -180,5 +185,7 @@ module reg_crossing #(
     rdata_any = '0;
     for (int n = 0; n < SLAVES; n++) rdata_any |= rb_rdata[n];
   end
+
+  always_ff @(posedge dsp_clk) rdata_joined <= rdata_any;
 
 endmodule

@@ -128,6 +128,38 @@ module bivalve_top
   logic [31:0] head_bsn [LANES];
   logic        rb_busy;
 
+  // Register slices of the bus, one per slave: index n for lane n, then timebase, engine, gains
+  localparam int SLAVES = LANES + 3;
+
+  logic        slave_valid [SLAVES];
+  logic        slave_write [SLAVES];
+  logic [15:0] slave_addr  [SLAVES];
+  logic [31:0] slave_wdata [SLAVES];
+  logic [31:0] slave_reply [SLAVES];
+  logic        slave_busy  [SLAVES];
+  logic        engine_busy;
+
+  for (genvar n = 0; n < SLAVES; n++) begin : bus_slice
+    reg_slice slice (
+      .clk        (dsp_clk),
+      .rst        (dsp_rst),
+      .up_valid   (rb_valid),
+      .up_write   (rb_write),
+      .up_addr    (rb_addr),
+      .up_wdata   (rb_wdata),
+      .up_rdata   (slave_rdata[n]),
+      .up_busy    (slave_busy[n]),
+      .down_valid (slave_valid[n]),
+      .down_write (slave_write[n]),
+      .down_addr  (slave_addr[n]),
+      .down_wdata (slave_wdata[n]),
+      .down_rdata (slave_reply[n]),
+      .down_busy  (n == LANES + 1 ? engine_busy : 1'b0)
+    );
+  end
+
+  assign rb_busy = slave_busy[LANES + 1];
+
   // Transmit FIFO write ports of the lanes, also seen by the capture unit
   logic [3:0]  txf_valid, txf_commit, txf_ready;
   logic [31:0] txf_data  [LANES];
@@ -141,11 +173,11 @@ module bivalve_top
     .link_up     (link_up),
     .head_valid  (head_valid),
     .head_bsn    (head_bsn),
-    .rb_valid    (rb_valid),
-    .rb_write    (rb_write),
-    .rb_addr     (rb_addr),
-    .rb_wdata    (rb_wdata),
-    .rb_rdata    (slave_rdata[LANES]),
+    .rb_valid    (slave_valid[LANES]),
+    .rb_write    (slave_write[LANES]),
+    .rb_addr     (slave_addr[LANES]),
+    .rb_wdata    (slave_wdata[LANES]),
+    .rb_rdata    (slave_reply[LANES]),
     .tb_run      (tb_run),
     .tb_strobe   (tb_strobe),
     .tb_bsn      (tb_bsn),
@@ -163,23 +195,23 @@ module bivalve_top
     .tb_load   (tb_load),
     .tb_bsn    (tb_bsn),
     .tb_cycle  (tb_cycle),
-    .rb_valid  (rb_valid),
-    .rb_write  (rb_write),
-    .rb_addr   (rb_addr),
-    .rb_wdata  (rb_wdata),
-    .rb_rdata  (slave_rdata[LANES + 1]),
-    .rb_busy   (rb_busy),
+    .rb_valid  (slave_valid[LANES + 1]),
+    .rb_write  (slave_write[LANES + 1]),
+    .rb_addr   (slave_addr[LANES + 1]),
+    .rb_wdata  (slave_wdata[LANES + 1]),
+    .rb_rdata  (slave_reply[LANES + 1]),
+    .rb_busy   (engine_busy),
     .param     (param)
   );
 
   gain_regs gain_table (
     .clk        (dsp_clk),
     .rst        (dsp_rst),
-    .rb_valid   (rb_valid),
-    .rb_write   (rb_write),
-    .rb_addr    (rb_addr),
-    .rb_wdata   (rb_wdata),
-    .rb_rdata   (slave_rdata[LANES + 2]),
+    .rb_valid   (slave_valid[LANES + 2]),
+    .rb_write   (slave_write[LANES + 2]),
+    .rb_addr    (slave_addr[LANES + 2]),
+    .rb_wdata   (slave_wdata[LANES + 2]),
+    .rb_rdata   (slave_reply[LANES + 2]),
     .gain_we    (gain_we),
     .gain_addr  (gain_addr),
     .gain_wdata (gain_wdata)
@@ -254,11 +286,11 @@ module bivalve_top
       .frame_good_inc (frame_good_inc),
       .crc_error_inc  (crc_error_inc),
       .lock_loss_inc  (lock_loss_inc),
-      .rb_valid       (rb_valid),
-      .rb_write       (rb_write),
-      .rb_addr        (rb_addr),
-      .rb_wdata       (rb_wdata),
-      .rb_rdata       (slave_rdata[n]),
+      .rb_valid       (slave_valid[n]),
+      .rb_write       (slave_write[n]),
+      .rb_addr        (slave_addr[n]),
+      .rb_wdata       (slave_wdata[n]),
+      .rb_rdata       (slave_reply[n]),
       .gain_we        (gain_we),
       .gain_addr      (gain_addr),
       .gain_wdata     (gain_wdata),

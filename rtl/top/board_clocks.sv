@@ -156,10 +156,13 @@ module board_clocks #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   // Release each domain reset in its own clock
+  logic dsp_rst_local;
+  logic sys_rst_local;
+
   reset_sync dsp_reset (
     .clk  (dsp_clk),
     .arst (!dsp_locked | dsp_soft_rst),
-    .rst  (dsp_rst)
+    .rst  (dsp_rst_local)
   );
 
   reset_sync tx_reset (
@@ -171,7 +174,12 @@ module board_clocks #(
   reset_sync sys_reset (
     .clk  (sys_clk),
     .arst (!sys_locked | sys_soft_rst),
-    .rst  (sys_rst)
+    .rst  (sys_rst_local)
   );
+
+  // Drive the two large resets on global networks. Each reaches tens of thousands of flip-flops
+  // across the die, which congests the fabric routing and makes a slow release path.
+  DCCA dsp_reset_global (.CLKI(dsp_rst_local), .CE(1'b1), .CLKO(dsp_rst));
+  DCCA sys_reset_global (.CLKI(sys_rst_local), .CE(1'b1), .CLKO(sys_rst));
 
 endmodule

@@ -9,3 +9,5 @@ lint_off -rule UNUSEDSIGNAL -file "*sim/ecp5/*.v"
 lint_off -rule PROCASSINIT -file "*rtl/common/reset_sync.sv"
 // The package also holds the frame constants that the testbenches use.
 lint_off -rule UNUSEDPARAM -file "*rtl/common/bv_pkg.sv"
+lint_off -rule WIDTHEXPAND -file "*sim/ecp5/DP16KD.v"
+lint_off -rule WIDTHTRUNC -file "*sim/ecp5/DP16KD.v"

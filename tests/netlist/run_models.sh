@@ -18,7 +18,7 @@ grep -E "DP16KD|MULT18X18D" "$out/utilization.txt" | sed 's/^/models: /'
 # simulate the RTL and the netlist side by side
 echo "models: simulating"
 iverilog -g2012 -o "$out/models.vvp" -s model_check_tb -I "$cells" "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" \
-  "${MODELS_FILE:-$here/ecp5_ram_mult.v}" "$here/model_check.v" "$out/netlist.v" "$here/model_check_tb.v" \
+  "${MODELS_FILE:-$here/ecp5_ram_mult.v}" "$root/sim/ecp5/DP16KD.v" "$here/model_check.v" "$out/netlist.v" "$here/model_check_tb.v" \
   > "$out/build.log" 2>&1 || { cat "$out/build.log"; echo "0 passed, 1 failed"; exit 1; }
 vvp -n "$out/models.vvp" | tee "$out/sim.log"
 line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/sim.log" | tail -n 1)
