@@ -17,7 +17,8 @@ mkdir -p "$out"
 
 # synthesize
 echo "ooc: synthesizing $top"
-yosys -q -l "$out/yosys.log" -p "read_slang -I $root/rtl/generated -I $root/rtl/common --top $top ${sources[*]}; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
+cells=$(yosys-config --datdir)/ecp5/cells_bb.v
+yosys -q -l "$out/yosys.log" -p "read_slang -I $root/rtl/generated -I $root/rtl/common -v $cells -v $root/flow/ecp5_blackboxes.v --empty-blackboxes --top $top ${sources[*]}; synth_ecp5 -nowidelut -top $top -json $out/$top.json; tee -o $out/utilization.txt stat"
 
 # place and route without I/O
 echo "ooc: placing and routing $top at $mhz MHz, seed $seed"

@@ -10,7 +10,7 @@ puts "synth: reading $sources"
 
 # Elaborate with the ECP5 primitives as black boxes
 set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
-yosys read_slang -f $sources -v $cells --empty-blackboxes --top bivalve_top
+yosys read_slang -f $sources -v $cells -v flow/ecp5_blackboxes.v --empty-blackboxes --top bivalve_top
 
 # Map to the ECP5 without wide LUT muxes
 yosys synth_ecp5 -nowidelut -top bivalve_top

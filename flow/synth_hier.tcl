@@ -8,7 +8,7 @@ puts "synth_hier: reading flow/sources.f"
 
 # Elaborate with every module kept
 set cells [exec yosys-config --datdir]/ecp5/cells_bb.v
-yosys read_slang -f flow/sources.f -v $cells --empty-blackboxes --keep-hierarchy --top bivalve_top
+yosys read_slang -f flow/sources.f -v $cells -v flow/ecp5_blackboxes.v --empty-blackboxes --keep-hierarchy --top bivalve_top
 
 # Map each module on its own
 # A memory whose read address register lies in the parent module maps to LUT RAM here, where the
