@@ -81,7 +81,7 @@ Crossing              Source                                      Sink          
 ====================  ==========================================  ==========================================  ==================  ===============  =====
 rx frame count        ``lane_slice*.rx.write_gray*``              ``lane_slice*.rx.write_sync``               Gray count          1 period         10.0
 rx read count         ``lane_slice*.rx.read_gray*``               ``lane_slice*.rx.read_sync``                Gray count          1 period         6.67
-rx samples            ``lane_slice*.rx.sample_ram``               ``lane_slice*.rx.sample_ram``               RAM read            1 period         n/a
+rx samples            ``lane_slice*.rx.sample_ram*``              ``lane_slice*.rx.sample_ram*``              RAM read            1 period         n/a
 rx headers            ``lane_slice*.rx.header_ram``               ``*``                                       RAM read            1 period         10.0
 rx clock monitor      ``lane_slice*.rx.divider*``                 ``lane_slice*.rx.toggle_sync``              two-flop            1 period         10.0
 rx status             ``lane_slice*.rx.*``                        ``lane_slice*.rx.status_sync``              two-flop            1 period         10.0
@@ -92,7 +92,7 @@ rx FIFO reset         ``*``                                       ``lane_slice*.
 rx FIFO read reset    ``*``                                       ``lane_slice*.rx.fifo_reset``               reset synchronizer  1 period         10.0
 tx frame count        ``lane_slice*.tx.write_gray*``              ``lane_slice*.tx.write_sync``               Gray count          1 period         8.0
 tx read count         ``lane_slice*.tx.read_gray*``               ``lane_slice*.tx.read_sync``                Gray count          1 period         10.0
-tx frames             ``lane_slice*.tx.frame_ram``                ``lane_slice*.tx.frame_ram``                RAM read            1 period         n/a
+tx frames             ``lane_slice*.tx.frame_ram*``               ``lane_slice*.tx.frame_ram*``               RAM read            1 period         n/a
 tx headers            ``lane_slice*.tx.header_ram``               ``*``                                       RAM read            1 period         8.0
 tx FIFO write reset   ``*``                                       ``lane_slice*.tx.fifo_reset``               reset synchronizer  1 period         10.0
 tx FIFO read reset    ``*``                                       ``lane_slice*.tx.tx_fifo_reset``            reset synchronizer  1 period         8.0
@@ -105,7 +105,7 @@ capture lanes         ``capture.lanes_reg*``                      ``capture.lane
 capture read count    ``capture.read_gray*``                      ``capture.read_sync``                       Gray count          1 period         10.0
 capture records       ``capture.*publish_gray*``                  ``capture.publish_sync``                    Gray count          1 period         8.0
 capture drops         ``capture.*drop_gray*``                     ``capture.drop_sync``                       Gray count          1 period         8.0
-capture memory        ``capture.record_ram``                      ``capture.record_ram``                      RAM read            1 period         n/a
+capture memory        ``capture.record_ram*``                     ``capture.record_ram*``                     RAM read            1 period         n/a
 capture write reset   ``*``                                       ``capture.fifo_reset``                      reset synchronizer  1 period         10.0
 capture read reset    ``*``                                       ``capture.sys_fifo_reset``                  reset synchronizer  1 period         8.0
 register bus          ``crossing.hold_*``                         ``*``                                       held data           1 period         10.0

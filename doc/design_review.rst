@@ -232,8 +232,10 @@ output alignment.
      - Two beams of 128-byte capture records need 342.9 MB/s, so the 256 MB
        hold 0.78 s, not the required 0.9 s.
      - low
-     - None yet. The record format is fixed and the figure is kept as a
-       known miss.
+     - None yet. Samples alone fill the memory in 0.895 s. A 688-word record
+       of 48 frames that share one header, with a 2-byte entry per frame,
+       gives 0.874 s (:doc:`unit_capture`, Capture depth). It is not built,
+       and the figure stays a known miss.
      - Arithmetic in the specification
      - open
    * - M7

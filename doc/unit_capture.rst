@@ -64,8 +64,11 @@ between frames.
 Record FIFO
 ~~~~~~~~~~~
 
-The FIFO holds 32 record slots of 16 words in two DP16KD (512 x 72, 64 bits
-used). The dsp_clk side publishes the number of finished records as a 7-bit
+The FIFO holds 32 record slots of 16 words in four DP16KD, each 1024 x 18 with
+16 bits and 512 words used. They are written in dsp_clk and read in sys_clk
+through their output registers, two cycles after the address, so the read data
+leaves the RAM with a short clock-to-out. Word 15 is replaced by zero after the
+output register. The dsp_clk side publishes the number of finished records as a 7-bit
 Gray count that advances by one per record, and the sys_clk side returns the
 number of records it has finished with in the same way. Counts cross through
 two-flop synchronizers. The collector counts its free slots one cycle late and
@@ -241,7 +244,19 @@ Clock crossings and resets
 The record FIFO has its own reset on each side, made by ``reset_sync`` from
 the dsp_clk reset, the sys_clk reset and the controller's not-ready state
 together. Either side's reset empties both sides at once, and both leave reset
-three cycles of their own clock after the last source has ended.
+three cycles of their own clock after the last source has ended. The dsp_clk
+reset reaches the sys_clk synchronizer through a dsp_clk flop next to it
+(``fifo_clear``), so that crossing starts at a local register and not at the
+long dsp_clk reset net. The flop releases one dsp_clk cycle after the reset,
+and the sys_clk side counts its three cycles from there. The not-ready state is a sys_clk register
+(``sys_hold``). Every other crossing of the unit starts at a register and ends
+at the first flop of a synchronizer or at the record RAM, whose two ports are in
+their own clocks.
+
+Only control registers take a reset: modes, flags, counters, indices, FIFO
+counts and the SDRAM pins. The held block numbers, the readback address and
+data, the controller's request address and open row, and the RAM read data
+have none, because each is read only behind a flag that a reset clears.
 
 ==========  ===================================================================
 Reset       Effect
@@ -329,11 +344,46 @@ testbench's capture scenario compares the records written through the top
 level with the model. The timing at the pins and the phase of sdram_clk are
 covered in the interface timing budgets, not here.
 
+Capture depth
+-------------
+
+Two beams give 96 frames per 35.84 us, or 2,678,571 frames per second, each
+with 112 bytes of samples. With one 128-byte record per frame the 256 MB
+(268,435,456 bytes) hold 2**21 records, which is 0.783 s. Samples alone would
+fill the memory in 0.895 s, so no format reaches 0.9 s exactly. To reach
+0.87 s a frame may take at most 268,435,456 / (0.87 x 2,678,571) = 115.19
+bytes, which leaves 3.19 bytes of header per frame. A frame's own fields
+(block 32 bits, beam 2, slot 6, flags 8) take 6 bytes, so the block number has
+to be shared by the frames of a record and each frame keeps a 2-byte entry.
+
+The SDRAM is written in whole bursts of eight aligned words, and a frame is 14
+words. Frames therefore pack without padding only four at a time (56 words,
+seven bursts), and a shared header must be a whole number of bursts. The
+smallest such record that keeps 2-byte entries is:
+
+=============  ======  ==================================================
+Words          Count   Content
+=============  ======  ==================================================
+0              1       block, frame count, mark
+1 to 12        12      48 entries of beam, slot and flags, 16 bits each
+13 to 15       3       zero
+16 to 687      672     payload of 48 frames, 14 words each
+=============  ======  ==================================================
+
+A record is 5,504 bytes for 48 frames (114.67 bytes per frame). The memory
+holds 48,770 such records, two per block of two beams, which is 24,385 blocks
+or 0.874 s. This format is not built. It needs a writer that streams four
+FIFO slots per request, pads a short last group, keeps the 48 entries until
+the record closes and then writes the header, closes a record early when the
+block changes or the capture stops, and counts records modulo 48,770. The
+readback description and the top-level testbench's capture check assume one
+16-word record per frame and change with it.
+
 Limitations
 -----------
 
 - A CAPTURE_LANES write during a capture changes the lanes from the next frame
   of each channel, so one capture can hold records of both selections.
-- The record RAM's read output goes to a fabric register without the DP16KD
-  output register, which limits sys_clk to about 170 MHz out of context.
+- The buffer holds 0.78 s of two beams, short of the specification's 0.9 s
+  (see Capture depth).
 - A readback delivers about 66 MB/s, below the rate of the gigabit port.

@@ -134,7 +134,15 @@ four-state simulation and the monitor reports the clock as lost.
 The alignment buffer is held empty on both sides while either the receive
 domain or the dsp_clk domain is in reset, and ``head_valid`` is low during that
 time. Both sides leave this state three cycles of their own clock after the
-last reset falls.
+last reset falls. The dsp_clk reset enters the receive-side synchronizer
+through a flop in dsp_clk next to it (``fifo_clear``, set by ``rst`` and
+otherwise following the lost-clock flag), so the crossing starts at a local
+register and not at the long dsp_clk reset net.
+
+Only control registers take a reset: the FSM states, counters, slot counts,
+pointers, valid flags and the tap settings. The data registers (the frame BSN
+and flags held after the verdict, the regrouped sample, the RAM read data) have
+none, because every consumer waits for the flag that marks them valid.
 
 =====================  =====================================================
 Reset                  Effect
@@ -151,8 +159,10 @@ Lost forwarded clock   Resets the receive domain and empties the buffer.
 Alignment buffer
 ~~~~~~~~~~~~~~~~
 
-The buffer holds 16 frame slots of 128 16-bit samples in two DP16KD, with the
-BSN and flags of each slot in LUT RAM. A frame claims a slot at its start when
+The buffer holds 16 frame slots of 128 16-bit samples in two DP16KD (2048 x 9,
+one byte of each sample in each), with the BSN and flags of each slot in LUT
+RAM. The samples are read in dsp_clk through the output register of the
+DP16KD, so ``rd_sample`` comes from that register with a short clock-to-out. A frame claims a slot at its start when
 ``frame_lock`` is set and a slot is free, and writes its samples as they
 arrive. A good frame then publishes its slot by stepping a Gray-coded frame
 count by one. A bad frame leaves the count alone and its slot is reused. A good
@@ -203,9 +213,11 @@ frame only while ``txf_ready`` is high. The slot then stays yours until the
 commit. A frame started while ``txf_ready`` is low is dropped whole, and the
 simulation check reports it, as it does a commit with other than 28 words.
 
-The buffer holds 32 frame slots of 32 words of 32 bits in two DP16KD, with the
-header of each slot in LUT RAM, and publishes each committed frame by one step
-of a Gray-coded count. A simulation check in tx_clk reports any step of the
+The buffer holds 32 frame slots of 32 words of 32 bits in two DP16KD (1024 x
+18, one half-word of each word in each), with the header of each slot in LUT
+RAM, and publishes each committed frame by one step of a Gray-coded count. The
+framer reads a payload word through the output register of the DP16KD, two
+tx_clk cycles after its address, and places it in a four-word prefetch queue. A simulation check in tx_clk reports any step of the
 synchronized count by more than one, or backwards, outside reset.
 
 Framer
@@ -226,7 +238,11 @@ one tx_clk cycle.
 
 A reset of either side empties the buffer, holds ``txf_ready`` low and sends
 idle words. A frame in flight is cut short, so the downstream receiver sees it
-fail its CRC.
+fail its CRC. The dsp_clk reset reaches the tx_clk synchronizer of the buffer
+through a local dsp_clk flop (``fifo_clear``), which follows ``rst`` one cycle
+late on release. The framer's data registers (header, staged unit, CRC and the
+shift buffer) take no reset. The shift buffer is cleared while the framer is
+idle instead, because units are ORed into it below the held bits.
 
 Verification
 ------------

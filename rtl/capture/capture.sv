@@ -44,15 +44,22 @@ module capture import bv_pkg::*; #(
   localparam logic [RECORD_BITS-1:0] LAST_RECORD = '1;
 
   // hold the record FIFO empty on both sides until the SDRAM is ready and both domains run
-  logic sys_hold, fifo_rst, sys_fifo_rst;
+  logic sys_hold, fifo_clear, fifo_rst, sys_fifo_rst;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) sys_hold <= 1'b1;
     else         sys_hold <= !sdram_ready;
   end
 
+  // Copy the dsp reset into a local flop before it crosses, because the dsp reset net
+  // itself arrives too late for one sys_clk period.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) fifo_clear <= 1'b1;
+    else     fifo_clear <= 1'b0;
+  end
+
   reset_sync fifo_reset (.clk(clk), .arst(rst | sys_hold), .rst(fifo_rst));
-  reset_sync sys_fifo_reset (.clk(sys_clk), .arst(sys_hold | rst), .rst(sys_fifo_rst));
+  reset_sync sys_fifo_reset (.clk(sys_clk), .arst(sys_hold | fifo_clear), .rst(sys_fifo_rst));
 
   // take the lane selection once it has been stable for two cycles
   logic [3:0] lanes_reg, lanes_seen, lanes_last, lanes_stable;
@@ -89,25 +96,29 @@ module capture import bv_pkg::*; #(
   );
 
   // hold 32 record slots of 16 words
-  logic [63:0] record_ram [512];
   logic [8:0]  ram_raddr;
   logic [63:0] ram_q, ram_data;
-  logic        ram_read, last_word_read;
+  logic        ram_read;
+  logic [1:0]  last_word_read;
   logic [4:0]  ram_tag;
   logic [3:0]  ram_word;
 
-  always_ff @(posedge clk) begin
-    if (ram_write) record_ram[ram_waddr] <= ram_wdata;
-  end
-
   assign ram_raddr = {ram_tag, ram_word};
 
-  // register the RAM output and supply the zero last word
-  always_ff @(posedge sys_clk) begin
-    ram_q          <= record_ram[ram_raddr];
-    last_word_read <= ram_word == 4'd15;
-    ram_data       <= last_word_read ? '0 : ram_q;
+  // read through the RAM output register, two cycles from the address
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : record_ram
+    bram_sdp #(.WIDTH(16), .DEPTH(512)) memory (
+      .write_clk(clk), .write_enable(ram_write),
+      .write_addr(ram_waddr), .write_data(ram_wdata[16 * quarter +: 16]),
+      .read_clk(sys_clk), .read_enable(1'b1),
+      .read_addr(ram_raddr), .read_data(ram_q[16 * quarter +: 16])
+    );
   end
+
+  // supply the zero last word
+  always_ff @(posedge sys_clk) last_word_read <= {last_word_read[0], ram_word == 4'd15};
+
+  assign ram_data = last_word_read[1] ? '0 : ram_q;
 
   // read the published counts in sys_clk
   logic [6:0] publish_gray_seen, write_seen, drop_gray_seen, drop_seen, drop_taken;
@@ -165,8 +176,8 @@ module capture import bv_pkg::*; #(
   logic                   writing, counting, in_flight, flight_valid;
   logic                   wr_done, rd_go, rd_done, reading;
   logic [31:0]            header_block;
-  logic                   header_first, header_new_block;
-  logic [1:0]             header_next;
+  logic                   header_first, header_new_block, header_slot_zero;
+  logic [2:0]             header_next;
   logic                   record_counts;
   logic [RECORD_BITS-1:0] next_index;
   logic [6:0]             drop_delta;
@@ -214,17 +225,23 @@ module capture import bv_pkg::*; #(
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
       header_next      <= '0;
-      header_block     <= '0;
+      header_slot_zero <= 1'b0;
       header_first     <= 1'b0;
       header_new_block <= 1'b0;
     end else begin
-      header_next <= {header_next[0], ram_read && ram_word == 4'd0};
-      if (header_next[1]) begin
-        header_block     <= ram_data[63:32];
-        header_first     <= ram_data[29:24] == 6'd0;
-        header_new_block <= ram_data[29:24] == 6'd0 && (!block_seen || ram_data[63:32] != block_number);
+      header_next <= {header_next[1:0], ram_read && ram_word == 4'd0};
+      if (header_next[1]) header_slot_zero <= ram_q[29:24] == 6'd0;
+      if (header_next[2]) begin
+        header_first     <= header_slot_zero;
+        header_new_block <= header_slot_zero && (!block_seen || header_block != block_number);
       end
     end
+  end
+
+  // keep the block number of the header and of the newest block, read only behind their flags
+  always_ff @(posedge sys_clk) begin
+    if (header_next[1]) header_block <= ram_q[63:32];
+    if (wr_done && record_counts && header_new_block) block_number <= header_block;
   end
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
@@ -239,7 +256,6 @@ module capture import bv_pkg::*; #(
       record_index   <= '0;
       trigger_index  <= '0;
       block_index    <= '0;
-      block_number   <= '0;
       block_seen     <= 1'b0;
       wrapped        <= 1'b0;
       started        <= 1'b0;
@@ -247,9 +263,7 @@ module capture import bv_pkg::*; #(
       read_refused   <= 1'b0;
       reading        <= 1'b0;
       rd_go          <= 1'b0;
-      read_addr      <= '0;
       rd_valid       <= 1'b0;
-      rd_data        <= '0;
       reg_ack        <= 1'b0;
       reg_rdata      <= '0;
     end else begin
@@ -276,7 +290,6 @@ module capture import bv_pkg::*; #(
           if (record_index == LAST_RECORD) wrapped <= 1'b1;
           if (header_new_block) begin
             block_seen   <= 1'b1;
-            block_number <= header_block;
             block_index  <= record_index;
           end
           if (mode == TRIGGERED && !post_done) begin
@@ -311,18 +324,15 @@ module capture import bv_pkg::*; #(
         if (mode == FROZEN) begin
           reading      <= 1'b1;
           rd_go        <= 1'b1;
-          read_addr    <= rd_addr;
           read_refused <= 1'b0;
         end else begin
           rd_valid     <= 1'b1;
-          rd_data      <= '0;
           read_refused <= 1'b1;
         end
       end
       if (rd_done) begin
         reading  <= 1'b0;
         rd_valid <= 1'b1;
-        rd_data  <= read_data;
       end
 
       // answer register accesses in the next cycle
@@ -341,6 +351,15 @@ module capture import bv_pkg::*; #(
           default:  reg_rdata <= '0;
         endcase
     end
+  end
+
+  // hold the readback address and answer, which count only with rd_go and rd_valid
+  always_ff @(posedge sys_clk) begin
+    if (rd_req && !reading) begin
+      read_addr <= rd_addr;
+      rd_data   <= '0;
+    end
+    if (rd_done) rd_data <= read_data;
   end
 
   // SDRAM controller

@@ -116,9 +116,6 @@ module sdram_ctrl #(
       refresh_count <= '0;
       refresh_due   <= 1'b0;
       open_valid    <= 1'b0;
-      open_bank     <= '0;
-      open_row      <= '0;
-      target        <= '0;
       row_hit       <= 1'b0;
       tag           <= '0;
       read_pending  <= 1'b0;
@@ -214,7 +211,6 @@ module sdram_ctrl #(
             state <= open_valid ? S_PRE : S_REFRESH;
           end else if ((wr_req && !wr_done) || read_pending) begin
             op     <= wr_req ? OP_WRITE : OP_READ;
-            target <= request_addr;
             tag    <= wr_tag;
             beat   <= '0;
             state  <= S_DECIDE;
@@ -259,8 +255,6 @@ module sdram_ctrl #(
             pre_wait   <= 4'(T_RAS - 1);
             pre_ready  <= T_RAS == 1;
             open_valid <= 1'b1;
-            open_bank  <= target_bank;
-            open_row   <= target_row;
             state      <= op == OP_WRITE ? S_WRITE : S_READ;
           end
 
@@ -304,6 +298,15 @@ module sdram_ctrl #(
 
         default: state <= S_IDLE;
       endcase
+    end
+  end
+
+  // hold the request address and the open row, valid only with their state and open_valid
+  always_ff @(posedge clk) begin
+    if (state == S_IDLE && !refresh_due && ((wr_req && !wr_done) || read_pending)) target <= request_addr;
+    if (state == S_ACTIVE && row_ready) begin
+      open_bank <= target_bank;
+      open_row  <= target_row;
     end
   end
 
@@ -353,12 +356,14 @@ module sdram_ctrl #(
     if (rst) begin
       read_marker <= '0;
       rd_done     <= 1'b0;
-      rd_data     <= '0;
     end else begin
       read_marker <= {read_marker[READ_CAPTURE-1:1], state == S_READ && rw_ready};
       rd_done     <= read_marker[READ_CAPTURE];
-      if (read_marker[READ_CAPTURE]) rd_data <= dq_in_reg;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_marker[READ_CAPTURE]) rd_data <= dq_in_reg;
   end
 
 endmodule

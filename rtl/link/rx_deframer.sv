@@ -287,8 +287,6 @@ module rx_deframer import bv_pkg::*; #(
       frame_done    <= 1'b0;
       frame_good    <= 1'b0;
       frame_crc_bad <= 1'b0;
-      frame_bsn     <= '0;
-      frame_flags   <= '0;
     end else begin
       frame_done    <= 1'b0;
       frame_good    <= 1'b0;
@@ -297,9 +295,14 @@ module rx_deframer import bv_pkg::*; #(
         frame_done    <= 1'b1;
         frame_crc_bad <= !crc_match;
         frame_good    <= crc_match && beam_match;
-        frame_bsn     <= header[39:8];
-        frame_flags   <= flags;
       end
+    end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (judge) begin
+      frame_bsn   <= header[39:8];
+      frame_flags <= flags;
     end
   end
 
@@ -338,13 +341,17 @@ module rx_deframer import bv_pkg::*; #(
     end
   end
 
+  // Bits of gather above fill are never selected, so it needs no reset.
+  always_ff @(posedge rx_clk) begin
+    if (in_payload) gather <= last_payload ? joined_last[13:0] : joined[13:0];
+    if (in_payload && emit) sample <= slice;
+  end
+
   always_ff @(posedge rx_clk or posedge rst) begin
     if (rst) begin
       fill         <= '0;
       sample_valid <= 1'b0;
       sample_index <= '0;
-      sample       <= '0;
-      gather       <= '0;
     end else begin
       sample_valid <= 1'b0;
       if (frame_begin) begin
@@ -355,10 +362,8 @@ module rx_deframer import bv_pkg::*; #(
       end
 
       if (in_payload) begin
-        gather <= last_payload ? joined_last[13:0] : joined[13:0];
         if (emit) begin
           sample_valid <= 1'b1;
-          sample       <= slice;
           fill         <= last_payload ? fill - 4'd10 : fill - 4'd6;
         end else begin
           fill <= last_payload ? fill + 4'd6 : fill + 4'd10;

@@ -117,7 +117,6 @@ module rx_link import bv_pkg::*; #(
   );
 
   // hold 16 frame slots of 128 samples and a header per slot
-  logic [15:0] sample_ram [FIFO_FRAMES * 128];
   logic [39:0] header_ram [FIFO_FRAMES];
 
   // write frames in the receive domain
@@ -174,15 +173,12 @@ module rx_link import bv_pkg::*; #(
   end
 
   always_ff @(posedge rx_clk) begin
-    if (writing && sample_valid)
-      sample_ram[{write_count[3:0], sample_index}] <= sample;
     if (writing && frame_done && frame_good)
       header_ram[write_count[3:0]] <= {frame_bsn, frame_flags};
   end
 
   // read frames in the dsp domain
   logic [6:0]  write_gray_seen, write_seen;
-  logic [15:0] read_word;
 
   sync_bit #(.WIDTH(7)) write_sync (.clk(clk), .rst(fifo_rst), .d(write_gray), .q(write_gray_seen));
 
@@ -204,9 +200,14 @@ module rx_link import bv_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    read_word <= sample_ram[{read_count[3:0], rd_stream}];
-    rd_sample <= read_word;
+  // read samples through the RAM output register, two cycles from the address
+  for (genvar half = 0; half < 2; half++) begin : sample_ram
+    bram_sdp #(.WIDTH(8), .DEPTH(FIFO_FRAMES * 128)) memory (
+      .write_clk(rx_clk), .write_enable(writing && sample_valid),
+      .write_addr({write_count[3:0], sample_index}), .write_data(sample[8 * half +: 8]),
+      .read_clk(clk), .read_enable(1'b1),
+      .read_addr({read_count[3:0], rd_stream}), .read_data(rd_sample[8 * half +: 8])
+    );
   end
 
   // carry status and event pulses into the dsp domain

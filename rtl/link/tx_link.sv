@@ -23,13 +23,19 @@ module tx_link import bv_pkg::*; #(
   localparam logic [11:0] IDLE_WORD = 12'hAAA;
 
   // hold both sides of the crossing empty while either is in reset
-  logic fifo_rst, tx_fifo_rst;
+  logic fifo_rst, tx_fifo_rst, fifo_clear;
+
+  // Copy the dsp reset into a local flop before it crosses, because the dsp reset net
+  // itself arrives too late for one tx_clk period.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) fifo_clear <= 1'b1;
+    else     fifo_clear <= 1'b0;
+  end
 
   reset_sync fifo_reset (.clk(clk), .arst(rst | tx_rst), .rst(fifo_rst));
-  reset_sync tx_fifo_reset (.clk(tx_clk), .arst(tx_rst | rst), .rst(tx_fifo_rst));
+  reset_sync tx_fifo_reset (.clk(tx_clk), .arst(tx_rst | fifo_clear), .rst(tx_fifo_rst));
 
   // hold 32 frame slots of 32 words and a header per slot
-  logic [31:0] frame_ram  [FIFO_FRAMES * 32];
   logic [45:0] header_ram [FIFO_FRAMES];
 
   // accept frames from the lane
@@ -77,8 +83,6 @@ module tx_link import bv_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    if (txf_valid && accepting)
-      frame_ram[{write_count[4:0], word_index}] <= txf_data;
     if (txf_commit && accepting)
       header_ram[write_count[4:0]] <= {txf_block, txf_slot, txf_flags};
   end
@@ -113,7 +117,7 @@ module tx_link import bv_pkg::*; #(
   logic [4:0]  fetch_index;
   logic [2:0]  credits;
   logic        fetch, fetch_all, fetched, fetched_late;
-  logic [31:0] ram_word, ram_word_late;
+  logic [31:0] ram_word_late;
   logic [31:0] queue [PREFETCH];
   logic [1:0]  queue_head, queue_tail;
   logic [2:0]  queue_count;
@@ -121,9 +125,14 @@ module tx_link import bv_pkg::*; #(
 
   assign fetch = (phase != IDLE || start) && !fetch_all && credits != 0;
 
-  always_ff @(posedge tx_clk) begin
-    ram_word      <= frame_ram[{read_count[4:0], fetch_index}];
-    ram_word_late <= ram_word;
+  // read through the RAM output register, two cycles from the address
+  for (genvar half = 0; half < 2; half++) begin : frame_ram
+    bram_sdp #(.WIDTH(16), .DEPTH(FIFO_FRAMES * 32)) memory (
+      .write_clk(clk), .write_enable(txf_valid && accepting),
+      .write_addr({write_count[4:0], word_index}), .write_data(txf_data[16 * half +: 16]),
+      .read_clk(tx_clk), .read_enable(1'b1),
+      .read_addr({read_count[4:0], fetch_index}), .read_data(ram_word_late[16 * half +: 16])
+    );
   end
 
   always_ff @(posedge tx_clk or posedge tx_fifo_rst) begin
@@ -190,14 +199,13 @@ module tx_link import bv_pkg::*; #(
 
   // run the CRC one cycle behind the stage, over units 0 to 58
   always_ff @(posedge tx_clk or posedge tx_fifo_rst) begin
-    if (tx_fifo_rst) begin
-      crc         <= '1;
-      crc_pending <= 1'b0;
-    end else begin
-      crc_pending <= load && unit < UNIT_CRC_HIGH;
-      if (start)            crc <= '1;
-      else if (crc_pending) crc <= crc32_step(crc, staged, 16);
-    end
+    if (tx_fifo_rst) crc_pending <= 1'b0;
+    else             crc_pending <= load && unit < UNIT_CRC_HIGH;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (start)            crc <= '1;
+    else if (crc_pending) crc <= crc32_step(crc, staged, 16);
   end
 
   // shift out 12 bits per body word and append units below the held bits
@@ -222,15 +230,12 @@ module tx_link import bv_pkg::*; #(
     if (tx_fifo_rst) begin
       phase        <= IDLE;
       position     <= '0;
-      header       <= '0;
-      buffer       <= '0;
       fill         <= '0;
       fill_body    <= '0;
       unit         <= '0;
       unit_payload <= 1'b0;
       unit_crc     <= 1'b0;
       units_done   <= 1'b0;
-      staged       <= '0;
       staged_valid <= 1'b0;
       read_count   <= '0;
       read_next    <= 7'd1;
@@ -242,7 +247,6 @@ module tx_link import bv_pkg::*; #(
         IDLE: begin
           tx_word <= IDLE_WORD;
           if (start) begin
-            header       <= header_ram[read_count[4:0]];
             unit         <= '0;
             unit_payload <= 1'b0;
             unit_crc     <= 1'b0;
@@ -275,13 +279,11 @@ module tx_link import bv_pkg::*; #(
       // mark the last body word one cycle ahead
       frame_end <= phase == BODY && position == 7'(TX_FRAME_WORDS - 2);
 
-      // append the staged unit
+      // count the held nibbles
       if (frame_end) begin
-        buffer    <= '0;
         fill      <= '0;
         fill_body <= '0;
       end else begin
-        buffer    <= push ? buffer_kept | ({staged, 48'd0} >> {fill_kept, 2'b00}) : buffer_kept;
         fill      <= fill_next;
         fill_body <= fill_next - 5'd3;
       end
@@ -290,21 +292,34 @@ module tx_link import bv_pkg::*; #(
       if (push) staged_valid <= 1'b0;
       if (load) begin
         staged_valid <= 1'b1;
-        case (unit)
-          6'd0:          staged <= header[45:30];
-          6'd1:          staged <= header[29:14];
-          UNIT_META:     staged <= {2'(LANE), header[13:8], flags_reversed};
-          UNIT_CRC_HIGH: staged <= ~crc[31:16];
-          6'd60:         staged <= ~crc[15:0];
-          UNIT_LAST:     staged <= '0;
-          default:       staged <= unit[0] ? queue[queue_head][31:16] : queue[queue_head][15:0];
-        endcase
         if (unit == UNIT_LAST) units_done <= 1'b1;
         else                   unit <= unit + 1'b1;
         unit_payload <= unit >= UNIT_META && unit < UNIT_CRC_HIGH - 1;
         unit_crc     <= unit == UNIT_CRC_HIGH - 1;
       end
     end
+  end
+
+  // Clear the shift buffer while idle rather than at reset. Units are ORed in below the held
+  // bits, so it must be zero when a frame starts.
+  always_ff @(posedge tx_clk) begin
+    if (start) header <= header_ram[read_count[4:0]];
+
+    if (frame_end || phase == IDLE)
+      buffer <= '0;
+    else
+      buffer <= push ? buffer_kept | ({staged, 48'd0} >> {fill_kept, 2'b00}) : buffer_kept;
+
+    if (load)
+      case (unit)
+        6'd0:          staged <= header[45:30];
+        6'd1:          staged <= header[29:14];
+        UNIT_META:     staged <= {2'(LANE), header[13:8], flags_reversed};
+        UNIT_CRC_HIGH: staged <= ~crc[31:16];
+        6'd60:         staged <= ~crc[15:0];
+        UNIT_LAST:     staged <= '0;
+        default:       staged <= unit[0] ? queue[queue_head][31:16] : queue[queue_head][15:0];
+      endcase
   end
 
 `ifndef SYNTHESIS

@@ -8,14 +8,14 @@ work=${1:-$root/build/unit_capture}
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
 rtl=("$root/rtl/common/bv_pkg.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/reset_sync.sv"
-     "$root/rtl/capture/sdram_ctrl.sv" "$root/rtl/capture/capture_collect.sv" "$root/rtl/capture/capture.sv")
+     "$root/rtl/common/bram_sdp.sv" "$root/sim/ecp5/DP16KD.v" "$root/rtl/capture/sdram_ctrl.sv" "$root/rtl/capture/capture_collect.sv" "$root/rtl/capture/capture.sv")
 passed=0
 failed=0
 
 # Lint the capture RTL
 # UNUSEDPARAM is waived because the capture uses few of the package constants.
 echo "capture: lint"
-if verilator --lint-only -Wall -Wno-UNUSEDPARAM "${rtl[@]}" --top-module capture > "$work/lint.log" 2>&1; then
+if verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps "$root/sim/ecp5/waivers.vlt" "${rtl[@]}" --top-module capture > "$work/lint.log" 2>&1; then
   echo "capture: lint clean"
   passed=$((passed + 1))
 else

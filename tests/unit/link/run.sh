@@ -13,11 +13,13 @@ failed=0
 # Lint the link RTL
 # UNUSEDPARAM is waived because the links use few of the package constants.
 echo "link: lint"
-if verilator --lint-only -Wall -Wno-UNUSEDPARAM "$root/rtl/common/bv_pkg.sv" "$root/rtl/common/reset_sync.sv" \
-    "$root/rtl/common/sync_bit.sv" "$rtl/rx_deframer.sv" "$rtl/rx_training.sv" "$rtl/rx_link.sv" \
-    --top-module rx_link > "$out/lint_rx.log" 2>&1 &&
-   verilator --lint-only -Wall -Wno-UNUSEDPARAM "$root/rtl/common/bv_pkg.sv" "$root/rtl/common/reset_sync.sv" \
-    "$root/rtl/common/sync_bit.sv" "$rtl/tx_link.sv" --top-module tx_link > "$out/lint_tx.log" 2>&1; then
+ram=("$root/sim/ecp5/waivers.vlt" "$root/rtl/common/bram_sdp.sv" "$root/sim/ecp5/DP16KD.v")
+if verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps "${ram[@]}" "$root/rtl/common/bv_pkg.sv" \
+    "$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bit.sv" "$rtl/rx_deframer.sv" "$rtl/rx_training.sv" \
+    "$rtl/rx_link.sv" --top-module rx_link > "$out/lint_rx.log" 2>&1 &&
+   verilator --lint-only -Wall -Wno-UNUSEDPARAM --timescale 1ps/1ps "${ram[@]}" "$root/rtl/common/bv_pkg.sv" \
+    "$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bit.sv" "$rtl/tx_link.sv" --top-module tx_link \
+    > "$out/lint_tx.log" 2>&1; then
   echo "link: lint clean"
   passed=$((passed + 1))
 else
@@ -34,7 +36,7 @@ fi
 
 # Build both testbenches
 common=("$here/timescale.sv" "$root/rtl/common/bv_pkg.sv" "$root/rtl/common/reset_sync.sv"
-        "$root/rtl/common/sync_bit.sv")
+        "$root/rtl/common/sync_bit.sv" "$root/rtl/common/bram_sdp.sv" "$root/sim/ecp5/DP16KD.v")
 echo "link: building with iverilog"
 rm -f "$out/rx.vvp" "$out/tx.vvp"
 if ! iverilog -g2012 -o "$out/rx.vvp" "${common[@]}" "$rtl/rx_deframer.sv" "$rtl/rx_training.sv" \

@@ -62,3 +62,74 @@ stated.
 Not checked here: the pin timing of the SDRAM interface and the phase of
 sdram_clk, which belong to the top level, and the unit's placement in the full
 device.
+
+## Record RAM through its output register, local crossing reset
+
+The record FIFO is now four `bram_sdp` instances (one DP16KD each, 1024 x 18,
+16 bits and 512 words used) read in sys_clk through the DP16KD output register.
+The zero of word 15 is applied after that register, and the header fields that
+the writer needs are taken from the RAM output into registers before the block
+number is compared. The dsp_clk reset reaches the sys_clk synchronizer of the
+FIFO through a local dsp_clk flop (`fifo_clear`). The unit was timed at 166 MHz
+on both clocks, before on the committed tree and after on the changed one.
+`flow/ooc.sh` reads the sources with `read_slang` and no cell library, so the
+DP16KD of `bram_sdp` is unknown to it. The after runs used a copy of the
+script whose `read_slang` also reads the yosys ECP5 black boxes and a black-box
+declaration of DP16KD made from the port list of `sim/ecp5/DP16KD.v`
+(`-v cells_bb.v -v dp16kd_bb.v --empty-blackboxes`). Nothing else differs.
+
+```
+flow/ooc.sh capture 166 build/io/ooc_before/capture rtl/common/bv_pkg.sv rtl/common/reset_sync.sv \
+  rtl/common/sync_bit.sv rtl/capture/capture_collect.sv rtl/capture/sdram_ctrl.sv rtl/capture/capture.sv
+ooc_cells.sh capture 166 build/io/ooc_after2/capture rtl/common/bv_pkg.sv rtl/common/reset_sync.sv \
+  rtl/common/sync_bit.sv rtl/common/bram_sdp.sv rtl/capture/capture_collect.sv rtl/capture/sdram_ctrl.sv \
+  rtl/capture/capture.sv [--seed N]
+```
+
+| Run | sys_clk (MHz) | dsp_clk (MHz) | TRELLIS_COMB | TRELLIS_FF | DP16KD |
+|---|---|---|---|---|---|
+| before, seed 1 | 172.80 | 174.86 | 1885 | 1705 | 2 |
+| output register only, seed 1 | 172.50 | 173.85 | 1884 | 1643 | 4 |
+| after, seed 1 | 205.00 | 190.37 | 1823 | 1645 | 4 |
+| after, seed 2 | 185.77 | 188.89 | | | 4 |
+| after, seed 3 | 207.51 | 179.66 | | | 4 |
+
+The committed tree gave 171.47 and 173.31 MHz in sys_clk on seeds 2 and 3 at
+a 167 MHz target (table above), so each seed gains at least 14 MHz in sys_clk.
+
+Worst paths of seed 1:
+
+```
+before  sys_clk  record_ram.0.0.DOB11 (clk-to-q 4.26) -> ram_data            5.79 ns
+after   sys_clk  record_ram[3].memory DOB5 (clk-to-q 0.72) -> ram_data mux
+                 -> block number compare -> header_new_block                  5.80 ns  (output register only)
+after   sys_clk  read_count -> FIFO not-empty test -> read_count enable      4.88 ns
+after   dsp_clk  collect.commit -> refusal -> drop counter                   5.25 ns
+after   clk -> sys_clk  fifo_clear -> sys_fifo_reset (asynchronous)          1.53 ns
+after   sys_clk -> clk  sys_hold -> fifo_reset (asynchronous)                1.64 ns
+```
+
+With the output register alone the RAM's clock-to-out fell from 4.26 to
+0.72 ns, but the freed time went to the next path: the header word passed the
+word-15 zero multiplexer and then the 32-bit compare with the newest block
+number in the same cycle. The header's slot-zero test and block number are now
+registered from the RAM output one cycle before the compare. The flags are used
+only at the end of the record's 16-word write, so one more cycle changes
+nothing that is seen at the ports. The unit testbench gave 79 passed and 0
+failed with 1223 and 229 records matching the model, as before.
+
+The 9.11 ns dsp_clk to sys_clk path of the full-size placement estimate had no
+reported end point. In the unit, the only dsp_clk source that reached a
+sys_clk sink through logic was the dsp_clk reset, ORed with `sys_hold` in a LUT
+in front of the `sys_fifo_reset` synchronizer. In the full design that net has
+the largest fanout of dsp_clk, the same shape as the receive FIFO reset that
+arrived 7.83 ns late, so it is taken as the path. It now starts at
+`fifo_clear`. The record RAM was mapped in its 36-bit mode, which also reads
+data on the DOA pins of port A, the write port. Every read pin is now on port B
+in sys_clk, and the write address and data come from dsp_clk registers of the
+collector. Out of context every crossing is short (1.27 ns before, 1.53 ns
+after, because the reset ports have no fanout here), so the full-size figure
+is not checked by these runs.
+
+The output register makes the record FIFO four DP16KD instead of two, which
+is the four block RAMs that the requirements give this unit.

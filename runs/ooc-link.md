@@ -127,3 +127,66 @@ The figures are out of context, without I/O, floorplan or the other lanes. The
 cross-domain paths that nextpnr reports (Gray counts into their synchronizers)
 are about 1 ns and are not cut. No full-size place and route was run with
 these changes.
+
+## Buffers through the DP16KD output register
+
+Both link buffers are now `bram_sdp` instances read through the DP16KD output
+register: the receive buffer as two 2048 x 9 blocks read in dsp_clk, the
+transmit buffer as two 1024 x 18 blocks read in tx_clk. The read latency is
+two cycles as before, so `rd_sample` and the framer's prefetch queue see the
+same timing. The dsp_clk reset of the transmit buffer reaches the tx_clk
+synchronizer through a local flop (`fifo_clear`), as the receive buffer's
+already did. The frame BSN and flags after the verdict, the regrouped sample
+and the framer's header, staged unit, CRC and shift buffer lost their resets.
+
+The runs used 200 MHz for rx_link and 166 MHz for tx_link, applied to both
+clocks of each link, so the dsp_clk figures are against 200 or 166 MHz, not
+133. Before is the committed tree. After used a copy of `flow/ooc.sh` whose
+`read_slang` also reads the yosys ECP5 black boxes and a black-box declaration
+of DP16KD made from `sim/ecp5/DP16KD.v`, because the script reads no cell
+library and the DP16KD of `bram_sdp` is otherwise unknown.
+
+```
+flow/ooc.sh rx_link 200 build/io/ooc_before/rx_link rtl/common/bv_pkg.sv rtl/common/reset_sync.sv \
+  rtl/common/sync_bit.sv rtl/link/rx_deframer.sv rtl/link/rx_training.sv rtl/link/rx_link.sv
+flow/ooc.sh tx_link 166 build/io/ooc_before/tx_link rtl/common/bv_pkg.sv rtl/common/reset_sync.sv \
+  rtl/common/sync_bit.sv rtl/link/tx_link.sv
+ooc_cells.sh rx_link 200 build/io/ooc_after/rx_link ... rtl/common/bram_sdp.sv ... [--seed N]
+ooc_cells.sh tx_link 166 build/io/ooc_after/tx_link ... rtl/common/bram_sdp.sv ... [--seed N]
+```
+
+| Run | rx_clk | dsp_clk (rx) | tx_clk | dsp_clk (tx) |
+|---|---|---|---|---|
+| before, seed 1 | 241.02 | 197.08 (fails 200) | 174.28 | 173.91 |
+| after, seed 1 | 252.72 | 294.38 | 186.88 | 191.61 |
+| after, seed 2 | 243.19 | 286.62 | 188.32 | 193.95 |
+| after, seed 3 | 251.45 | 280.35 | 178.89 | 188.96 |
+
+| Resource (seed 1) | rx_link before | rx_link after | tx_link before | tx_link after |
+|---|---|---|---|---|
+| TRELLIS_COMB | 1500 | 1501 | 899 | 858 |
+| TRELLIS_FF | 960 | 947 | 341 | 310 |
+| DP16KD | 2 | 2 | 2 | 2 |
+
+Worst paths of seed 1:
+
+```
+before  dsp_clk (rx)  sample_ram.0.0.DOB8 (clk-to-q 4.26) -> rd_sample                5.07 ns
+after   dsp_clk (rx)  read_gray -> head test -> read count enable                    3.40 ns
+after   rx_clk        deframer word position -> in_payload                           3.96 ns
+before  tx_clk        frame_ram.0.1.DOB13 (clk-to-q 4.26) -> ram_word_late            5.74 ns
+after   tx_clk        staged-unit load -> queue pop                                   5.35 ns
+after   dsp_clk (tx)  write_count -> slot test -> frame_ram[1] CEA                    5.22 ns
+after   clk -> tx_clk fifo_clear -> tx_fifo_reset (asynchronous)                      1.48 ns
+```
+
+The RAM read ports were the dsp_clk limit of the receive link and the tx_clk
+limit of the transmit link, each 4.26 ns of clock-to-out into a register with
+no logic between. With the output register the clock-to-out is 0.72 ns, and
+the limits move to fabric paths. The rx_clk figure moved only with placement, because
+the receive buffer is written, not read, in rx_clk. The transmit framer's tx_clk
+limit is now the unit load and queue pop logic, 5.35 ns against 6.02 ns.
+
+Not checked here: the links in the full device, and the full-size crossing
+delay of the transmit FIFO reset, which is short out of context whatever its
+shape because `rst` is a port.
