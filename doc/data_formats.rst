@@ -312,7 +312,8 @@ with both parts within 17 bits signed, and the rotated value is
 Requantizer
 -----------
 
-Each lane has a 4-bit shift S. The output sample is
+Each lane has a 4-bit shift S. S and the gains g_k change only between blocks
+(:doc:`interface`, Requests that meet). The output sample is
 ``Z = sat(rnd_away(Y, S), 8)`` on re and im, so -128 never appears. Every
 sample whose re or im was clamped increments the lane's saturation counter
 and sets flag 69 of its frame.

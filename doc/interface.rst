@@ -93,8 +93,8 @@ what a testbench needs.
   backward load sets 6.
 - COEF_LO, COEF_HI and VALIDITY read back the shadow buffer. A value of V above
   24 is stored as 24.
-- REQUANT_SHIFT and gain table entries act at once, and CHANNEL entries at the
-  next block start, with the outcomes given below. CHANNEL reads back the value
+- REQUANT_SHIFT, gain table and CHANNEL entries take effect at a block start
+  of the timebase, with the outcomes given below. Each reads back the value
   last written.
 
 One further register is placed in the global block:
@@ -214,12 +214,26 @@ phase update                  copies at every block start of the timebase, so
                               lane receives in the cycle of the copy misses it
                               and is copied at the next block start
                               (:doc:`specification`, Fringe phase).
-Gain table write against      The new gain is used from the next point that
-rotation                      reads the entry. The block in which the write
-                              lands is free to use either value per stream.
-REQUANT_SHIFT write against   The new shift acts from the next sample. The
-a block in progress           frame in which the write lands is free to carry
-                              samples of both shifts.
+Gain table write against      Every lane collects the writes and takes them at
+rotation                      each block strobe, so every sample of a block
+                              uses one table. Let s be the dsp_clk cycle in
+                              which the timebase asserts ``tb_strobe`` with
+                              ``tb_bsn`` equal to 32 (m + 1), after which the
+                              lanes read block m, and let the register slice
+                              deliver the write to the gain table
+                              (``rb_valid`` and ``rb_write`` at ``gain_regs``)
+                              in cycle t. The write first applies to block m
+                              when t <= s - 2, and to block m + 1 when
+                              s - 1 <= t <= s' - 2, where s' is the cycle of
+                              the next such strobe. A block that a timebase
+                              load cuts short can rotate its last frames with
+                              the table of the next block, because they are
+                              still in the lane when it is taken.
+REQUANT_SHIFT write against   The same rule holds, with t the cycle in which
+a block in progress           the slice delivers the write to the lane's
+                              registers (``lane_regs``). The shift is kept per
+                              block, so a block cut short by a timebase load
+                              keeps its own shift.
 Timebase load against         A host load wins. Auto-start acts only while the
 auto-start                    timebase is not running.
 Trigger against readback      A readback needs a frozen buffer and a trigger is

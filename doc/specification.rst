@@ -324,18 +324,19 @@ fractional bits for each of the 28 kept fine channels, k = -14 first, common to
 all lanes. It corrects the passband of the beamformer's coarse channelizer.
 Its reset values come from the default table, which is computed for the
 assumed coarse filter stated in :doc:`filter_design`. A station whose coarse
-filter differs writes its own table. A write takes effect from the next point
-that uses the entry, so the block in which it lands can mix the old and new
-value across streams. You should not compare that block.
+filter differs writes its own table. A write takes effect at a block start
+of the timebase, so every block uses one table. It first applies to the block
+read after the first block strobe that comes at least two dsp_clk cycles after
+the register bus delivers the write (:doc:`interface`, Requests that meet).
 
 Requantizer
 -----------
 
 Each lane scales its rotated samples by the shift S in REQUANT_SHIFT (reset
 value 4) and rounds half away from zero into 8 bits, as defined in
-:doc:`data_formats`. A new S acts from the next sample, so the frame in which
-the write lands can carry samples of both shifts, and you should not compare
-it. Every sample clamped in re or im counts once in
+:doc:`data_formats`. A new S takes effect at a block start by the same rule
+as the gains, so every block uses one shift. Every sample clamped in re or im
+counts once in
 SATURATIONS and sets flag 69 of its frame. A larger S lowers the level and the
 saturation rate, and a smaller S keeps more of the low bits.
 

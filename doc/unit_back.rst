@@ -63,7 +63,8 @@ Fringe phase
 
 ``back_phase`` starts on every frame's first point and is done 13 cycles
 later, well before the frame's last point. It reads ``ram[s]`` in the first
-cycle, forms ``P(tau35)`` and ``P(delta35)`` by a 9-step shift and add over the
+cycle through the block RAM output register, which gives the value two cycles
+later and holds it until it is used at step 11, forms ``P(tau35)`` and ``P(delta35)`` by a 9-step shift and add over the
 bits of c followed by ``8x - x``, picks ``phi``, and writes back
 ``phi + P(delta35)`` through the single write port. No multiplier is used. The
 phase of each frame is queued with its header when its last point arrives and
@@ -109,8 +110,30 @@ clock-to-output delay alone is 4.1 ns. Two multipliers form ``g * cos`` and
 reset to ``GAIN_DEFAULT``. Writes to addresses 28 to 31 are ignored, as are
 channel table writes to slots 48 to 63.
 
-The requantizer latches ``requant_shift`` with each sample, so a change of the
-shift takes effect between two samples and never within one.
+Gain writes go to a shadow table, and each entry written since the last copy
+is copied into the gain table one cycle after the block start of the timebase,
+from a register, because the copy enables more than 500 registers. A reset
+drops writes that were not yet copied. The requantizer shift is taken at the
+strobe into one of two banks, and every frame carries its bank number, as for
+the residual. In ``lane`` the gain writes and the shift reach the back end one
+cycle later than the channel writes, so all three follow one rule at the
+register bus (:doc:`interface`, Requests that meet).
+
+=========================================  =====================================
+Input at the lane back end                 First block that uses it
+=========================================  =====================================
+``gain_we`` in cycle s or earlier, where   the block read after the strobe in
+s is the strobe cycle                      cycle s
+``gain_we`` in cycle s + 1                 the block after that
+``requant_shift`` value in cycle s         the block read after the strobe in
+                                           cycle s
+``chan_we`` in cycle s - 1 or earlier      the block read after the strobe in
+                                           cycle s
+=========================================  =====================================
+
+A block that a timebase load cuts short can have its last frames rotated with
+the gains of the next block, because they are still in the back end at that
+block's strobe. Its shift is kept in its bank.
 ``saturation_inc`` pulses once for every complex sample whose re or im was
 limited.
 
@@ -181,19 +204,24 @@ FFT                       64 frames (full-scale, zero, impulse, tone, random) in
 block 0                   first block after reset, load forced
 blocks 1, 2               no load, two invalid streams, gains rewritten before
                           block 2, ``txf_ready`` low for 300 cycles in block 2
-block 3                   load forced by a channel table write, shift 1
-block 4                   ``blk_param.load``, clamp flag, one invalid stream
+block 3                   load forced by a channel table write, shift 1, gain
+                          writes in the cycle after the strobe and at stream
+                          40, which only block 4 may use
+block 4                   ``blk_param.load``, clamp flag, one invalid stream,
+                          a gain write in the strobe cycle
 block 5                   reset in the middle of a frame with frames in flight,
                           table rewritten from the first cycle after it
 block 6                   load forced by the reset, shift 15, no-set flag
-block 7                   no load, shift 0, expired flag, a table write while
-                          stream 50 enters, which block 7 must not use
-block 8                   load forced by that write, a table write in the strobe
-                          cycle
-block 9                   load forced by the strobe-cycle write, cut short after
+block 7                   no load, shift 0 from the strobe cycle,
+                          expired flag, a table write while stream 50 enters
+                          and shift 9 set then, which block 7 must not use
+block 8                   load forced by that write, shift 9, a table write in
+                          the strobe cycle, shift 2 from the cycle after it
+block 9                   load forced by the strobe-cycle write, shift 2, cut short after
                           the X stream of slot 21, next block 16 cycles off the
                           grid
-block 10                  ``blk_param.load``, clamp flag, cut short after slot 30,
+block 10                  ``blk_param.load``, clamp flag, shift 2, cut short
+                          after slot 30 while shift 4 is taken for block 11,
                           next block on the grid
 block 11                  ``blk_param.load``, no-set flag
 misuse                    off-grid frame start with points in flight, a block

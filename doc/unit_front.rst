@@ -9,7 +9,9 @@ contains three parts: the slot writer, ten history banks
 (``history_bank``) and the filter (``front_filter``).
 
 All cycle numbers below count dsp_clk cycles from the strobe of the slot or
-block in question, which is cycle 0.
+block in question, which is cycle 0. The lane registers the timebase and the
+engine's parameters as they enter, so inside ``lane`` the front end's cycle 0
+is one cycle after the timebase asserts ``tb_strobe``, for every lane alike.
 
 Slot writer
 -----------
@@ -42,11 +44,12 @@ frames continue to be dropped until cycle 107. A backlog therefore drains at
 up to 18 frames per slot.
 
 For a decision in cycle a, ``rd_stream`` presents stream s in cycle a + 2 + s,
-the word is written in cycle a + 5 + s, and the frame is popped in cycle
-a + 100. The latest decision (cycle 8) writes its last word in cycle 108 and
-pops in cycle 108, which leaves the FIFO three cycles before the next strobe.
-A slot that is given up after two stale frames starts its zeros in cycle 9
-and writes the last one in cycle 109.
+``rd_sample`` is registered as it enters, the word is written in cycle
+a + 6 + s, and the frame is popped in cycle a + 100. The latest decision
+(cycle 8) writes its last word in cycle 109 and pops in cycle 108, which leaves
+the FIFO three cycles before the next strobe. A slot that is given up after two
+stale frames starts its zeros in cycle 9 and writes the last one in cycle 110,
+one cycle before the end of the slot.
 
 The bank of a slot is ``(tb_bsn >> 5) mod 10``. It is computed from the
 48-bit BSN in a six-stage pipeline that relies on 16**k being 6 modulo 10 for
@@ -139,7 +142,7 @@ needs samples 32e - 287 (d = 31) to 32e - 1, which lie in banks
 32e + 31 into bank e mod 10. The q - borrow term above runs from -1 to 7, so
 the rotator never selects bank e mod 10.
 
-The newest sample, 32e - 1, is written by cycle 108 of the last slot of epoch
+The newest sample, 32e - 1, is written by cycle 110 of the last slot of epoch
 e - 1. The first bank that epoch e reads and that is written again is
 (e - 9) mod 10, in epoch e + 1 from its cycle 7 on, which is cycle 3591
 counted from the start of epoch e. The last read is in cycle 3108, so the
@@ -180,7 +183,9 @@ Resources
 Each bank is 3072 x 18 and maps to three DP16KD in 1024 x 18 mode, so a lane
 uses 30. The three blocks of a bank are kept as separate memories, because
 the DP16KD output needs its own register before the block select to reach
-the clock target. The coefficients are a 256-entry LUT ROM. The out-of-context
+the clock target. Each block is a ``bram_sdp`` with the DP16KD output register
+in use, so the read data still comes two cycles after the address without a
+fabric register. The coefficients are a 256-entry LUT ROM. The out-of-context
 figures are kept in ``runs/ooc-front.md``.
 
 Testbench

@@ -102,6 +102,7 @@ class Board:
         self.scenario = scenario
         self.engine = DelayEngine()
         self.gains = [int(g) for g in gain_default()]
+        self.gain_shadow = list(self.gains)
         self.lanes = [Lane(n, self.gains) for n in range(LANES)]
         self.bsn = None
         self.load_value = 0
@@ -129,7 +130,7 @@ class Board:
         elif 0x0100 <= address < 0x0200:
             self.engine.write(address, data)
         elif GAIN_BASE <= address < GAIN_BASE + 28:
-            self.gains[address - GAIN_BASE] = data & 0x1FFFF
+            self.gain_shadow[address - GAIN_BASE] = data & 0x1FFFF
         elif LANE_BASE <= address < LANE_BASE + 0x100 * LANES:
             lane, offset = divmod(address - LANE_BASE, 0x100)
             self.lanes[lane].write(offset, data)
@@ -138,7 +139,7 @@ class Board:
         if 0x0100 <= address < 0x0200:
             return self.engine.read(address)
         if GAIN_BASE <= address < GAIN_BASE + 28:
-            return self.gains[address - GAIN_BASE]
+            return self.gain_shadow[address - GAIN_BASE]
         if LANE_BASE <= address < LANE_BASE + 0x100 * LANES:
             lane, offset = divmod(address - LANE_BASE, 0x100)
             return self.lanes[lane].read(offset)
@@ -162,6 +163,9 @@ class Board:
         self.engine.start_epoch(epoch)
         previous = (epoch - 1) & 0xFFFFFFFF
         params = self.engine.params(previous)
+
+        # gains written before this block start apply to the whole block read after it
+        self.gains[:] = self.gain_shadow
         for lane in self.lanes:
             beam = params[lane.index] if params is not None else None
             frames = lane.compute_block(previous, 32 * (epoch - 1), beam)

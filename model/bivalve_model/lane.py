@@ -190,6 +190,7 @@ class Lane:
                 k_re[stream, column], k_im[stream, column] = rotation_coefficient(
                     phases[stream], params["r"], k, int(self.gains[column]))
         y = rotate((x_re, x_im), (k_re, k_im))
+        # the shift written before this block start applies to the whole block
         (z_re, z_im), saturated = requantize(y, self.shift)
         self._count("saturations", int(saturated.sum()))
 

@@ -21,7 +21,6 @@ module back_phase (
   logic [34:0] stored_phase, write_phase;
   logic        write_enable;
 
-  logic [34:0] phase_ram [96];
 
   // Step through one stream
   always_ff @(posedge clk or posedge rst) begin
@@ -66,10 +65,18 @@ module back_phase (
   end
 
   // Read at the start and write back once per stream
-  always_ff @(posedge clk) begin
-    if (start) stored_phase <= phase_ram[stream];
-    if (write_enable) phase_ram[stream_held] <= write_phase;
-  end
+  // The read data leaves the block RAM output register two cycles after the start and is
+  // used at step 11. The array is read only at the start, so the output holds until then,
+  // and the write of the same stream comes at step 13, after the use.
+  bram_sdp #(.WIDTH(18), .DEPTH(128), .OUTPUT_REG(1'b1)) phase_low (
+    .write_clk (clk), .write_enable, .write_addr(stream_held), .write_data(write_phase[17:0]),
+    .read_clk  (clk), .read_enable(start), .read_addr(stream), .read_data(stored_phase[17:0])
+  );
+
+  bram_sdp #(.WIDTH(17), .DEPTH(128), .OUTPUT_REG(1'b1)) phase_high (
+    .write_clk (clk), .write_enable, .write_addr(stream_held), .write_data(write_phase[34:18]),
+    .read_clk  (clk), .read_enable(start), .read_addr(stream), .read_data(stored_phase[34:18])
+  );
 
 `ifndef SYNTHESIS
   // Check for a second write to one stream within a block

@@ -9,6 +9,7 @@ module back_rotator #(
   input  logic signed [16:0]   in_re, in_im,
   input  logic [34:0]          phase,
   input  logic signed [32:0]   residual,
+  input  logic                 gain_copy,
   input  logic                 gain_we,
   input  logic [4:0]           gain_addr,
   input  logic [16:0]          gain_wdata,
@@ -22,14 +23,31 @@ module back_rotator #(
 
   localparam int DEPTH = 11;
 
-  // Hold the gain table
-  logic [16:0] gain [28];
+  // Collect gain writes in a shadow table
+  // The shadow is a packed array so that synthesis keeps it as registers. As a memory with
+  // 28 read ports it sends the yosys memory mapper out of memory.
+  logic [27:0][16:0] gain_shadow;
+  logic [27:0]       gain_written;
+  logic [16:0]       gain [28];
 
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 28; k++) begin
+      if (gain_we && gain_addr == 5'(k)) gain_shadow[k] <= gain_wdata;
+    end
+  end
+
+  // Copy the written entries at the block start
+  // A write in the copy cycle stays marked and waits for the next copy.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      gain_written <= '0;
       for (int k = 0; k < 28; k++) gain[k] <= GAIN_DEFAULT[k];
-    end else if (gain_we && gain_addr < 5'd28) begin
-      gain[gain_addr] <= gain_wdata;
+    end else begin
+      for (int k = 0; k < 28; k++) begin
+        if (gain_copy && gain_written[k]) gain[k] <= gain_shadow[k];
+        if (gain_we && gain_addr == 5'(k))  gain_written[k] <= 1'b1;
+        else if (gain_copy)                 gain_written[k] <= 1'b0;
+      end
     end
   end
 

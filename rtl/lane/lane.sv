@@ -66,20 +66,54 @@ module lane import bv_pkg::*; #(
   logic        slot_missing_inc, frame_stale_inc, rejoin_inc;
   logic        saturation_inc, tx_frame_inc, overflow_inc;
 
+  // Register the timebase, parameters and gain writes at the lane's edge
+  // They fan out from the engine and the gain registers to all four lanes across the die.
+  // The front end runs one cycle behind the timebase. The back end copies its channel table
+  // at the timebase's own strobe and its gains and shift one cycle later, from the delayed
+  // gain writes and shift, so every table keeps its block-start rule.
+  logic        run, strobe, load;
+  logic [47:0] bsn;
+  logic [6:0]  cycle;
+  beam_param_t param_edge;
+  logic        gain_write;
+  logic [4:0]  gain_index;
+  logic [16:0] gain_value;
+  logic [3:0]  shift;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      run           <= 1'b0;
+      strobe        <= 1'b0;
+      load          <= 1'b0;
+      gain_write    <= 1'b0;
+      shift         <= 4'd4;
+    end else begin
+      run           <= tb_run;
+      strobe        <= tb_strobe;
+      load          <= tb_load;
+      gain_write    <= gain_we;
+      shift         <= requant_shift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bsn           <= tb_bsn;
+    cycle         <= tb_cycle;
+    param_edge    <= param;
+    gain_index    <= gain_addr;
+    gain_value    <= gain_wdata;
+  end
+
   // Latch the engine's parameters at each block start
   // The engine holds block e-1 until cycle 2047 of epoch e, so the value taken here is
   // the one for the block that the front end reads during this epoch.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      blk_param <= '0;
-    end else if (tb_strobe && tb_bsn[4:0] == 5'd0) begin
-      blk_param <= param;
-    end
+  always_ff @(posedge clk) begin
+    if (strobe && bsn[4:0] == 5'd0) blk_param <= param_edge;
   end
 
   lane_front #(.LANE(LANE)) front (
     .clk, .rst,
-    .tb_run, .tb_strobe, .tb_load, .tb_bsn, .tb_cycle,
+    .tb_run(run), .tb_strobe(strobe), .tb_load(load), .tb_bsn(bsn), .tb_cycle(cycle),
     .blk_param,
     .head_valid, .head_bsn, .head_flags, .head_pop, .rd_stream, .rd_sample, .link_up,
     .lane_enable,
@@ -117,9 +151,9 @@ module lane import bv_pkg::*; #(
     .tb_strobe, .tb_bsn,
     .blk_param,
     .v_valid, .v_sop, .v_eop, .v_stream, .v_re, .v_im, .v_data_valid, .v_block,
-    .requant_shift,
+    .requant_shift(shift),
     .chan_we, .chan_addr, .chan_wdata,
-    .gain_we, .gain_addr, .gain_wdata,
+    .gain_we(gain_write), .gain_addr(gain_index), .gain_wdata(gain_value),
     .txf_valid, .txf_data, .txf_commit, .txf_block, .txf_slot, .txf_flags, .txf_ready,
     .saturation_inc, .tx_frame_inc, .overflow_inc
   );

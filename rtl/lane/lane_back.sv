@@ -49,6 +49,15 @@ module lane_back import bv_pkg::*; #(
     end
   end
 
+  // Copy the gains one cycle after the block start, from a register, because the copy
+  // enables 504 registers. A gain write in the copy cycle waits for the next copy.
+  logic copy_start;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) copy_start <= 1'b0;
+    else     copy_start <= table_start;
+  end
+
   // Copy the shadow to the active table at every block start of the timebase
   // The block that the front end reads in this epoch then sees one channel number per
   // stream, and a write in the strobe cycle itself waits for the next copy.
@@ -77,22 +86,12 @@ module lane_back import bv_pkg::*; #(
     if (rst) begin
       block_load    <= 1'b0;
       block_bank    <= 1'b0;
-      block_tau     <= '0;
-      block_delta   <= '0;
       table_written <= 1'b0;
       load_pending  <= 1'b1;
-      for (int b = 0; b < 2; b++) begin
-        bank_residual[b] <= '0;
-        bank_flags[b]    <= '0;
-      end
     end else begin
       if (block_start) begin
-        block_load                 <= blk_param.load || load_pending;
-        block_bank                 <= !block_bank;
-        bank_residual[!block_bank] <= blk_param.r;
-        bank_flags[!block_bank]    <= {blk_param.clamp, blk_param.noset, blk_param.expired};
-        block_tau                  <= blk_param.tau35;
-        block_delta                <= blk_param.delta35;
+        block_load <= blk_param.load || load_pending;
+        block_bank <= !block_bank;
       end
 
       // Mark a table write for the next copy, which then forces the absolute phase
@@ -100,6 +99,15 @@ module lane_back import bv_pkg::*; #(
       else if (chan_we) table_written <= 1'b1;
       if (table_start && table_written) load_pending <= 1'b1;
       else if (block_start)             load_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      bank_residual[!block_bank] <= blk_param.r;
+      bank_flags[!block_bank]    <= {blk_param.clamp, blk_param.noset, blk_param.expired};
+      block_tau                  <= blk_param.tau35;
+      block_delta                <= blk_param.delta35;
     end
   end
 
@@ -225,19 +233,20 @@ module lane_back import bv_pkg::*; #(
 
   // Rotate by the gain and the fringe phase
   logic               rotated_valid;
-  logic [6:0]         rotated_tag;
+  logic [7:0]         rotated_tag;
   logic signed [18:0] rotated_re, rotated_im;
 
-  back_rotator #(.TAG_WIDTH(7)) rotator (
+  back_rotator #(.TAG_WIDTH(8)) rotator (
     .clk, .rst,
     .in_valid(select_valid),
     .in_first(select_valid && select_first),
     .in_channel(select_channel),
-    .in_tag({select_first, select_last, select_channel}),
+    .in_tag({select_bank, select_first, select_last, select_channel}),
     .in_re(signed'(select_x[33:17])),
     .in_im(signed'(select_x[16:0])),
     .phase(tag_phase[tag_rotate[2:0]]),
     .residual(bank_residual[select_bank]),
+    .gain_copy(copy_start),
     .gain_we, .gain_addr, .gain_wdata,
     .out_valid(rotated_valid),
     .out_tag(rotated_tag),
@@ -245,14 +254,32 @@ module lane_back import bv_pkg::*; #(
     .out_im(rotated_im)
   );
 
+  // Take the shift at the block start of the timebase into the bank of the next block
+  // The bank keeps the frames of a block cut short by a timebase load on their own shift.
+  logic [3:0]  shift_bank [2];
+  logic [19:0] half_bank [2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int b = 0; b < 2; b++) begin
+        shift_bank[b] <= 4'd4;
+        half_bank[b]  <= 20'd8;
+      end
+    end else if (table_start) begin
+      shift_bank[!block_bank] <= requant_shift;
+      half_bank[!block_bank]  <= requant_shift == 4'd0 ? 20'd0 : 20'd1 << (requant_shift - 4'd1);
+    end
+  end
+
   // Requantize, rounding halves away from zero
-  logic [19:0] half;
+  logic        rotated_bank;
+  logic [6:0]  rotated_label;
   logic        magnitude_valid, magnitude_negative_re, magnitude_negative_im;
   logic [19:0] magnitude_re, magnitude_im;
   logic [6:0]  magnitude_tag;
   logic [3:0]  magnitude_shift;
 
-  assign half = requant_shift == 4'd0 ? 20'd0 : 20'd1 << (requant_shift - 4'd1);
+  assign {rotated_bank, rotated_label} = rotated_tag;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) magnitude_valid <= 1'b0;
@@ -262,10 +289,10 @@ module lane_back import bv_pkg::*; #(
   always_ff @(posedge clk) begin
     magnitude_negative_re <= rotated_re < 0;
     magnitude_negative_im <= rotated_im < 0;
-    magnitude_re          <= 20'(rotated_re < 0 ? -rotated_re : rotated_re) + half;
-    magnitude_im          <= 20'(rotated_im < 0 ? -rotated_im : rotated_im) + half;
-    magnitude_tag         <= rotated_tag;
-    magnitude_shift       <= requant_shift;
+    magnitude_re          <= 20'(rotated_re < 0 ? -rotated_re : rotated_re) + half_bank[rotated_bank];
+    magnitude_im          <= 20'(rotated_im < 0 ? -rotated_im : rotated_im) + half_bank[rotated_bank];
+    magnitude_tag         <= rotated_label;
+    magnitude_shift       <= shift_bank[rotated_bank];
   end
 
   // Shift, then limit to 127 and restore the sign
@@ -345,11 +372,7 @@ module lane_back import bv_pkg::*; #(
       accept          <= 1'b0;
       commit_pending  <= 1'b0;
       txf_valid       <= 1'b0;
-      txf_data        <= '0;
       txf_commit      <= 1'b0;
-      txf_block       <= '0;
-      txf_slot        <= '0;
-      txf_flags       <= '0;
       saturation_inc  <= 1'b0;
       tx_frame_inc    <= 1'b0;
       overflow_inc    <= 1'b0;
@@ -365,19 +388,23 @@ module lane_back import bv_pkg::*; #(
       if (z_valid) begin
         frame_saturated <= frame_saturated_now;
         if (z_pol) begin
-          accept   <= accept_now;
-          txf_data <= {x_samples[z_channel], z_re, z_im};
+          accept <= accept_now;
         end else if (z_last) begin
           x_data_valid <= out_header[32];
         end
       end
 
-      if (out_done && z_pol) begin
-        txf_block <= out_header[31:0];
-        txf_slot  <= out_header[39:34];
-        txf_flags <= {2'b00, frame_saturated_now, out_flags[0], out_flags[1], out_flags[2],
-                      out_header[32] && !flag_any, x_data_valid && !flag_any};
-      end
+    end
+  end
+
+  // Frame words and header, qualified by txf_valid and txf_commit
+  always_ff @(posedge clk) begin
+    if (z_valid && z_pol) txf_data <= {x_samples[z_channel], z_re, z_im};
+    if (out_done && z_pol) begin
+      txf_block <= out_header[31:0];
+      txf_slot  <= out_header[39:34];
+      txf_flags <= {2'b00, frame_saturated_now, out_flags[0], out_flags[1], out_flags[2],
+                    out_header[32] && !flag_any, x_data_valid && !flag_any};
     end
   end
 

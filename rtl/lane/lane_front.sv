@@ -102,7 +102,6 @@ module lane_front import bv_pkg::*; #(
     if (rst) begin
       rejoin_wait      <= 1'b1;
       rejoin_inc       <= 1'b0;
-      valid_from       <= '0;
       valid_from_known <= 1'b0;
     end else begin
       rejoin_inc <= 1'b0;
@@ -111,14 +110,14 @@ module lane_front import bv_pkg::*; #(
       end else if (block_start && rejoin_wait) begin
         rejoin_wait      <= 1'b0;
         rejoin_inc       <= 1'b1;
-        valid_from       <= tb_bsn;
         valid_from_known <= 1'b1;
       end
-      if (strobe && tb_load) begin
-        valid_from       <= tb_bsn;
-        valid_from_known <= 1'b1;
-      end
+      if (strobe && tb_load) valid_from_known <= 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((link_up && block_start && rejoin_wait) || (strobe && tb_load)) valid_from <= tb_bsn;
   end
 
   // Head of the alignment FIFO against the slot BSN
@@ -151,11 +150,12 @@ module lane_front import bv_pkg::*; #(
   logic          lose_now, lost_seen, read_lost, lost_known;
   logic [47:0]   lost_bsn;
 
-  logic          stage0_valid, stage1_valid, stage2_valid;
+  logic          stage0_valid, stage1_valid, stage2_valid, stage3_valid;
   logic          stage0_last, stage1_last, stage2_last;
-  logic [1:0]    stage0_kind, stage1_kind, stage2_kind;
-  logic [4:0]    stage0_offset, stage1_offset, stage2_offset;
-  logic [6:0]    stage1_stream, stage2_stream;
+  logic [1:0]    stage0_kind, stage1_kind, stage2_kind, stage3_kind;
+  logic [4:0]    stage0_offset, stage1_offset, stage2_offset, stage3_offset;
+  logic [6:0]    stage1_stream, stage2_stream, stage3_stream;
+  logic [15:0]   sample;
 
   logic          write_enable;
   logic [3:0]    write_bank;
@@ -170,7 +170,6 @@ module lane_front import bv_pkg::*; #(
     if (rst) begin
       writer_state     <= WRITER_IDLE;
       settle           <= '0;
-      slot_bsn         <= '0;
       issuing          <= 1'b0;
       issue_stream     <= '0;
       issue_kind       <= KIND_ZERO;
@@ -198,7 +197,6 @@ module lane_front import bv_pkg::*; #(
 
       if (strobe) begin
         writer_state <= WRITER_LOOK;
-        slot_bsn     <= tb_bsn[31:0];
         settle       <= 3'd1;
         issuing      <= 1'b0;
       end else begin
@@ -256,18 +254,26 @@ module lane_front import bv_pkg::*; #(
   end
 
   // Follow the read of the head frame, rd_sample arrives two cycles after rd_stream
+  // The sample is registered as it enters, before any logic, because it comes from the
+  // receive side of the die, so the history write is one stage later.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       stage0_valid <= 1'b0;
       stage1_valid <= 1'b0;
       stage2_valid <= 1'b0;
+      stage3_valid <= 1'b0;
       write_enable <= 1'b0;
     end else begin
       stage0_valid <= issuing && !strobe;
       stage1_valid <= stage0_valid;
       stage2_valid <= stage1_valid;
-      write_enable <= stage2_valid;
+      stage3_valid <= stage2_valid;
+      write_enable <= stage3_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (strobe) slot_bsn <= tb_bsn[31:0];
   end
 
   always_ff @(posedge clk) begin
@@ -286,11 +292,16 @@ module lane_front import bv_pkg::*; #(
     stage2_kind   <= stage1_kind;
     stage2_offset <= stage1_offset;
 
+    stage3_stream <= stage2_stream;
+    stage3_kind   <= stage2_kind;
+    stage3_offset <= stage2_offset;
+    sample        <= rd_sample;
+
     write_bank    <= slot_bank;
-    write_address <= {stage2_stream, stage2_offset};
-    case (stage2_kind)
-      KIND_GOOD:    write_data <= {2'b00, rd_sample};
-      KIND_INVALID: write_data <= {2'b01, rd_sample};
+    write_address <= {stage3_stream, stage3_offset};
+    case (stage3_kind)
+      KIND_GOOD:    write_data <= {2'b00, sample};
+      KIND_INVALID: write_data <= {2'b01, sample};
       default:      write_data <= {2'b01, 16'h0000};
     endcase
   end
@@ -305,17 +316,19 @@ module lane_front import bv_pkg::*; #(
       lost_seen  <= 1'b0;
       read_lost  <= 1'b0;
       lost_known <= 1'b0;
-      lost_bsn   <= '0;
     end else begin
       read_lost <= lose_now;
       if (strobe) lost_seen <= 1'b0;
       if (lose_now) begin
         lost_seen  <= 1'b1;
         lost_known <= 1'b1;
-        lost_bsn   <= tb_bsn;
       end
       if (strobe && tb_load) lost_known <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lose_now) lost_bsn <= tb_bsn;
   end
 
   // Block setup
@@ -339,10 +352,6 @@ module lane_front import bv_pkg::*; #(
     if (rst) begin
       setup_active <= 1'b0;
       setup_cycle  <= '0;
-      read_delay   <= '0;
-      read_base    <= '0;
-      window_start <= '0;
-      block_number <= '0;
       block_ok     <= 1'b0;
     end else begin
       if (setup_active) begin
@@ -354,20 +363,22 @@ module lane_front import bv_pkg::*; #(
         setup_cycle  <= '0;
       end
 
-      // Take the parameters once the previous block's last stream has been issued
-      if (setup_active && setup_cycle == 6'(READ_START - 2)) begin
-        read_delay   <= blk_param.d;
-        read_base    <= slot_bank >= 4'd8 ? slot_bank - 4'd8 : slot_bank + 4'd2;
-        window_start <= tb_bsn - 48'd256 - 48'(blk_param.d);
-        block_number <= tb_bsn[36:5] - 32'd1;
-      end
-
       // Flag the block if its window starts before valid-from
       if (strobe && tb_load || block_start) begin
         block_ok <= 1'b0;
       end else if (setup_active && setup_cycle == 6'(READ_START - 1)) begin
         block_ok <= valid_from_known && !window_lead[47] && !(lost_known && lost_offset[47:8] == '0);
       end
+    end
+  end
+
+  // Take the parameters once the previous block's last stream has been issued
+  always_ff @(posedge clk) begin
+    if (setup_active && setup_cycle == 6'(READ_START - 2)) begin
+      read_delay   <= blk_param.d;
+      read_base    <= slot_bank >= 4'd8 ? slot_bank - 4'd8 : slot_bank + 4'd2;
+      window_start <= tb_bsn - 48'd256 - 48'(blk_param.d);
+      block_number <= tb_bsn[36:5] - 32'd1;
     end
   end
 
@@ -530,7 +541,6 @@ module lane_front import bv_pkg::*; #(
       v_sop          <= 1'b0;
       v_eop          <= 1'b0;
       v_data_valid   <= 1'b0;
-      v_block        <= '0;
       stream_invalid <= 1'b0;
     end else begin
       v_valid      <= filter_valid;
@@ -539,11 +549,11 @@ module lane_front import bv_pkg::*; #(
       v_data_valid <= filter_valid && out_eop && out_ok && !out_invalid &&
                       !(stream_invalid && !out_sop);
       if (filter_valid) stream_invalid <= out_invalid || (stream_invalid && !out_sop);
-      if (filter_valid && out_block_first) v_block <= block_number;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (filter_valid && out_block_first) v_block <= block_number;
     v_stream <= out_stream;
     v_re     <= filter_re;
     v_im     <= filter_im;

@@ -40,6 +40,8 @@ class Block:
         self.load = 0
         self.clamp = self.noset = self.expired = 0
         self.shift = 4
+        self.shift_changes = []
+        self.late_gain_writes = []
         self.streams = 96
         self.first = FRAME_OFFSET
         self.length = BLOCK_CYCLES
@@ -68,12 +70,21 @@ def make_blocks(generator):
     # channel table before the first block and a rewrite before block 3
     blocks[0].channel_writes = [(ch, generator.randint(0, 511)) for ch in range(48)]
     blocks[3].channel_writes = [(5, 511), (17, 0), (40, 333)]
-    # new gains ahead of block 2, a shift of 1 in block 3 and 0 in block 7
+    # new gains ahead of block 2, shifts of 1 and 15 in blocks 3 and 6
     blocks[2].gain_writes = [(k, generator.randint(30000, 131071)) for k in (0, 3, 13, 14, 27)]
     blocks[2].ready_low = (FRAME_OFFSET + 600, FRAME_OFFSET + 900)
     blocks[3].shift = 1
-    blocks[7].shift = 0
     blocks[6].shift = 15
+    # gain writes in the cycle after the strobe and inside block 3, which only block 4 may use,
+    # and one in the strobe cycle of block 4, which block 4 must use
+    blocks[3].late_gain_writes = [(STROBE_OFFSET + 1, 5, 40000), (FRAME_OFFSET + 32 * 40 + 3, 20, 90000)]
+    blocks[4].late_gain_writes = [(STROBE_OFFSET, 7, 120000)]
+    # shift 0 from the strobe cycle of block 7, 9 inside block 7 for block 8, and 2 from the
+    # cycle after the strobe of block 8, which blocks 9 and 10 use while block 11 returns to 4
+    for index in (7, 8, 9):
+        blocks[index].shift = None
+    blocks[7].shift_changes = [(STROBE_OFFSET, 0), (FRAME_OFFSET + 32 * 50 + 7, 9)]
+    blocks[8].shift_changes = [(STROBE_OFFSET + 1, 2)]
     # an explicit load, flags and invalid streams
     blocks[4].load = 1
     blocks[4].clamp = 1
@@ -145,11 +156,16 @@ def write_stimulus(path, blocks):
                 control[CONTROL_OFFSET + offset] = write
         for offset, (ch, c) in enumerate(block.middle_writes):
             control[FRAME_OFFSET + 32 * MIDDLE_STREAM + 10 + offset] = ("C", ch, c)
+        for cycle, k, g in block.late_gain_writes:
+            assert control[cycle] is None
+            control[cycle] = ("G", k, g)
+        shift_rows = dict(block.shift_changes)
+        if block.shift is not None:
+            shift_rows[0] = block.shift
         if reset_at is not None:
             rows[reset_at:] = [None] * (block.length - reset_at)
         for cycle in range(block.length):
-            if cycle == 0:
-                shift = block.shift
+            shift = shift_rows.get(cycle, shift)
             point = rows[cycle] or (0, 0, 0, 0, 0, 0, 0, 0)
             write = control[cycle]
             channel_write = (1, write[1], write[2]) if write and write[0] == "C" else (0, 0, 0)
@@ -193,11 +209,59 @@ def write_misuse(path, blocks, kind):
     path.write_text("\n".join(lines) + "\n")
 
 
+def block_settings(blocks):
+    """Gains and shift of each block under the block-start rule
+
+    A gain write up to the strobe cycle, and the shift present in the strobe cycle, are used by
+    the block read after that strobe, because the gains are copied one cycle after the strobe.
+    A reset restores the default gains and drops writes not yet copied.
+    """
+    offsets, total = [], 0
+    for block in blocks:
+        offsets.append(total)
+        total += block.length
+    events = []
+    for block, offset in zip(blocks, offsets):
+        # ordered by cycle, then reset, gain write or shift, strobe
+        events.append((offset + block.strobe, 2, "strobe", block.index))
+        if block.index == RESET_BLOCK:
+            events.append((offset + FRAME_OFFSET + 32 * RESET_FRAME - 20, 0, "reset", None))
+        if block.shift is not None:
+            events.append((offset, 1, "shift", block.shift))
+        for cycle, value in block.shift_changes:
+            events.append((offset + cycle, 1, "shift", value))
+        for cycle, k, g in block.late_gain_writes:
+            events.append((offset + cycle, 1, "gain", (k, g)))
+        if block.index + 1 < len(blocks):
+            for position, (k, g) in enumerate(blocks[block.index + 1].gain_writes):
+                events.append((offset + CONTROL_OFFSET + len(blocks[block.index + 1].channel_writes)
+                               + position, 1, "gain", (k, g)))
+    events.sort(key=lambda event: event[:2])
+    active = [int(g) for g in gain_default()]
+    pending = {}
+    shift = 4
+    settings = {}
+    for _, _, kind, value in events:
+        if kind == "reset":
+            active = [int(g) for g in gain_default()]
+            pending = {}
+        elif kind == "strobe":
+            for k, g in pending.items():
+                active[k] = g
+            pending = {}
+            settings[value] = (list(active), shift)
+        elif kind == "gain":
+            pending[value[0]] = value[1]
+        else:
+            shift = value
+    return settings
+
+
 def expected_frames(blocks):
     """Committed frame candidates and saturation counts per block, from the model"""
+    settings = block_settings(blocks)
     shadow = [0] * 48
     channels = [0] * 48
-    gains = [int(g) for g in gain_default()]
     phase_ram = [None] * 96
     written = False
     pending = True
@@ -208,11 +272,9 @@ def expected_frames(blocks):
         for ch, c in block.channel_writes:
             shadow[ch] = c
             written = True
-        for k, g in block.gain_writes:
-            gains[k] = g
+        gains, shift = settings[block.index]
         if block.index == RESET_BLOCK + 1:
             shadow = [c for _, c in blocks[0].channel_writes]
-            gains = [int(g) for g in gain_default()]
             pending = True
 
         # copy the table at the block strobe, a write in that cycle waits for the next copy
@@ -242,7 +304,7 @@ def expected_frames(blocks):
                 coefficient = rotation_coefficient(phi, block.residual, k, gains[k + 14])
                 y = rotate((int(x_re[f]), int(x_im[f])), coefficient)
                 rotated[block.index].append((int(y[0]), int(y[1])))
-                (z_re, z_im), saturated = requantize(y, block.shift)
+                (z_re, z_im), saturated = requantize(y, shift)
                 row.append((int(z_re) & 0xFF, int(z_im) & 0xFF, saturated))
                 count += int(saturated)
             samples[stream] = row
