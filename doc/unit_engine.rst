@@ -79,6 +79,39 @@ first block start at or after the loaded BSN, so a load onto the block start of
 M0 swaps there, and refuses any other pending commit as late (result 2,
 LATE_COUNT). The first block prepared after any load carries load.
 
+Set storage
+~~~~~~~~~~~
+
+The shadow coefficients are held in LUT RAM, 16 words split into a 32-bit and
+an 8-bit half because COEF_LO and COEF_HI are written separately. The active
+coefficients are held in two LUT RAM banks of the same shape. While the
+checksum of a commit runs, every shadow half that it fetches is also written
+into the bank that is not active. The swap then only flips active_bank, so no
+coefficient data moves at the block start. Shadow writes are refused from the
+command until the swap or a cancel, so the copy equals the shadow at the swap.
+A commit that is refused or cancelled leaves a partial copy in the inactive
+bank, which is harmless because only a completed check can lead to a swap.
+
+The RAM has no reset. After a reset a sweep writes zero into every shadow half
+that the host has not written since, one word per cycle, and stalls in a cycle
+with a shadow write from the bus. It ends 16 cycles after the reset at the
+earliest. Until then a register read of a half not yet written returns zero,
+and a checksum waits for the sweep to end. A written flag per half, cleared by
+the reset, tells the sweep and the reads which halves the host has written.
+Bus writes act as at any other time. The active banks need no clearing,
+because nothing is taken from them before the first swap. VALIDITY and the
+command arguments stay in flip-flops.
+
+========================  ===================================================
+Read port                 Use
+========================  ===================================================
+shadow                    register reads of offsets 0x00 to 0x1F, and the
+                          checksum fetch with its copy to the inactive bank.
+                          The port follows the checksum while it runs,
+                          because no request arrives while rb_busy is high.
+active, both banks        the coefficient added in each Horner step
+========================  ===================================================
+
 Evaluation schedule
 ~~~~~~~~~~~~~~~~~~~
 
@@ -89,17 +122,20 @@ with its epoch comparisons and acts on it in cycle 1.
 Cycle     Step
 ========  ===============================================================
 1         swap or load rules, evaluation starts
-2 to 4    elapsed blocks t for e and e + 1, expiry test, u24
-34 to 57  24 Horner products issued, one per cycle
-62        last product added to its coefficient
-66 to 71  d, r, clamp, tau35 and delta35 of beams 0 to 3
+2 to 28   elapsed blocks t for e and e + 1, expiry test, u24 shifted into
+          place by one bit per cycle
+34 to 65  32 Horner steps issued, one per cycle
+70        last product added to its coefficient
+74 to 79  d, r, clamp, tau35 and delta35 of beams 0 to 3
 2047      output register loads, so the value is seen from cycle 2048
 ========  ===============================================================
 
-Eight evaluations run interleaved: tau(e) and tau(e + 1) of each beam. Product
-i (0 to 23) belongs to evaluation ``i mod 8`` and Horner step ``i div 8``, so
+Eight evaluations run interleaved: tau(e) and tau(e + 1) of each beam. Step
+i (0 to 31) belongs to evaluation ``i mod 8`` and Horner step ``i div 8``, so
 each evaluation issues every eight cycles, and its previous step is finished
-six cycles after issue. Evaluating tau(e + 1) directly makes delta35 exact
+six cycles after issue. Horner step 0 multiplies zero and adds a3, so that a3
+reaches the accumulator through the same adder as a2, a1 and a0 and the active
+set needs only one read port. Evaluating tau(e + 1) directly makes delta35 exact
 without any carried state, which the testbench checks by accumulating delta35
 over every block and comparing it with tau35.
 
@@ -118,9 +154,12 @@ Register fabric
 
 The crossing holds each sys_clk request in registers, toggles a request bit
 and waits for the acknowledge toggle from dsp_clk. On dsp_clk it issues one
-rb_valid pulse once the bus is idle and rb_busy is low, collects the ORed
-rb_rdata of all slaves one cycle later and decides mapped or unmapped from the
-address. Addresses outside 0x0000 to 0x021B and 0x1000 to 0x13FF end with err.
+rb_valid pulse once the bus is idle and rb_busy is low, and decides mapped or
+unmapped from the address. Every slave sits behind a register slice
+(rtl/control/reg_slice.sv) in both directions, and the ORed read data is
+registered once more, so the crossing collects it four cycles after rb_valid.
+A slave still answers one cycle after it sees rb_valid. Addresses outside
+0x0000 to 0x021B and 0x1000 to 0x13FF end with err.
 
 The sys side toggles the request bit only while it sees the dsp side out of
 reset (through a two-flop synchronizer) and no acknowledge is owed. Until then
@@ -151,10 +190,32 @@ discarded. Note that such a write can therefore act after the host was told it
 failed.
 
 Each lane has its own lane_regs. The 0x18 offset holds TX_OVERFLOWS. Counters
-saturate at 2**32 - 1, and a write in the same cycle as an increment clears the
-counter and loses the increment. Channel table writes appear on chan_we for one
-cycle and are also kept for reads. The gain table sits in gain_regs, one
-instance for the board, whose gain_we output goes to every lane.
+saturate at 2**32 - 1, and a write in the same cycle as an increment leaves the
+counter at 1, in the engine as in the lanes. Channel table writes appear on
+chan_we for one cycle and are also kept for reads. The gain table sits in
+gain_regs, one instance for the board, whose gain_we output goes to every lane.
+
+The copies kept for reads are LUT RAM (48 x 9 per lane, 28 x 17 for the gains)
+with one written flag per entry in flip-flops. An entry whose flag is clear
+reads its reset value, which is 0 for CHANNEL and the generated default for
+the gains, so a reset still restores both tables as seen from the bus. The
+counters stay in flip-flops, and their read multiplexer fits in the cycle
+between rb_valid and rb_rdata without a further stage.
+
+Reset
+-----
+
+Control state keeps the asynchronous dsp_clk reset: flags, the schedule,
+counters, result, active_bank, the sweep, the written flags, and
+every register that the host can read. Registers that only carry data have
+none. These are the registered strobe BSN and its comparisons, the held bus
+write, the command arguments copied for a commit, the epoch, the checksum
+state, the evaluation pipeline, the active validity, identifier and M0, the
+coefficient and table RAM, and the chan_addr, chan_wdata, gain_addr and
+gain_wdata outputs. Each of them is either loaded before its first use after a
+reset or read only behind a flag that the reset clears, so the behaviour at the
+ports and registers is unchanged. The timebase keeps every reset, because all
+its registers are counters, control state or host-readable.
 
 Choices where the specification is silent
 -----------------------------------------
@@ -168,6 +229,8 @@ Choices where the specification is silent
 * PENDING_ID reads 0 unless a set is pending, ACTIVE_ID and ACTIVE_BLOCK read
   0 unless one is active.
 * CLAMP_COUNT and EXPIRED_COUNT count prepared blocks.
+* rb_busy is a register that holds the next value of ``write_waiting or
+  checking``.
 * LANE_STATUS inputs must already be in dsp_clk.
 
 Tests
@@ -179,10 +242,30 @@ writes vectors with the bit-exact model (``engine_vectors.py``), which
 tb_engine replays block by block. tb_engine also compares every presented
 block with its own Horner reference and checks commit, late, refusal,
 checksum, cancel, swap at M0, forward and backward loads, both clamp limits,
-expiry and the ordering of writes around a strobe. tb_crossing stops dsp_clk,
-resets either side in mid-access, accesses each side in its first cycle after
-reset, makes an access during a dsp_clk reset that must run after it, holds
-the dsp side in reset past the timeout, and holds rb_busy for 1 to 186 cycles
-with a request waiting. With the rb_busy term removed from the crossing, the
-engine_busy test fails. tb_lane_regs covers decode, counters, the channel and gain
-tables and a reset in mid-traffic.
+expiry and the ordering of writes around a strobe. partial_rewrite changes a
+few halves after a swap, twice, so that each new set differs from the active
+one only in part, and reads the shadow back each time. The reset test reads and
+writes the shadow during the sweep, reads every shadow word as zero afterwards
+and commits a set of which only four halves were written since the reset.
+busy_register compares rb_busy in every cycle with the state it stands for.
+
+tb_crossing puts a register slice in front of each of its two slave models, as
+the top level does. It stops dsp_clk, resets either side in mid-access,
+accesses each side in its first cycle after reset, makes an access during a
+dsp_clk reset that must run after it, holds the dsp side in reset past the
+timeout, and holds rb_busy for 1 to 186 cycles with a request waiting. With the
+rb_busy term removed from the crossing, the engine_busy test fails.
+tb_lane_regs covers decode, counters, a clear that meets an increment, the
+channel and gain tables and a reset in mid-traffic, after which every entry
+must read its reset value except those written since.
+
+The last step is a four-state run in Icarus (``tb_fourstate.sv``). Icarus
+cannot read the array parameters of the RTL, so the script first writes the
+timebase, engine, lane and gain blocks as a generic Yosys netlist
+(``fourstate_wrap.sv`` joins them), with the RAM kept as arrays that start
+unknown. The run reads every register of the four blocks after a reset, commits
+a set, resets again in mid-traffic and reads again. It fails if rb_rdata,
+rb_busy, the timebase outputs, the beam parameters or the lane and gain
+controls are ever unknown out of reset, or chan_addr, chan_wdata, gain_addr or
+gain_wdata while their write strobe is high. With the sweep's read gating
+removed from the engine, the run sees the unknown RAM word and fails.

@@ -70,45 +70,72 @@ module lane_regs #(
   assign increment = {overflow_inc, tx_frame_inc, rejoin_inc, lock_loss_inc, saturation_inc,
                       frame_stale_inc, slot_missing_inc, crc_error_inc, frame_good_inc};
 
-  // A clear in the same cycle as an increment wins, and the increment is lost.
+  // The carry out of count + 1 is set only at the maximum, and ORing it into the sum holds the
+  // count there without a separate all-ones compare.
+  logic [32:0] count_next [COUNTERS];
+
+  always_comb begin
+    for (int n = 0; n < COUNTERS; n++) count_next[n] = {1'b0, count[n]} + 33'd1;
+  end
+
+  // A clear in the same cycle as an increment leaves the count at 1.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int n = 0; n < COUNTERS; n++) count[n] <= '0;
     end else begin
       for (int n = 0; n < COUNTERS; n++) begin
-        if (write_strobe && counter_hit && counter_index == 4'(n)) count[n] <= '0;
-        else if (increment[n] && count[n] != '1)                  count[n] <= count[n] + 32'd1;
+        if (write_strobe && counter_hit && counter_index == 4'(n))
+          count[n] <= 32'(increment[n]);
+        else if (increment[n])
+          count[n] <= count_next[n][31:0] | {32{count_next[n][32]}};
       end
     end
   end
 
-  // control registers and the channel table
-  logic [8:0] channel [CHANNELS];
+  // control registers
+  logic channel_write;
+
+  assign channel_write = write_strobe && channel_hit;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       lane_enable   <= 1'b1;
       requant_shift <= 4'd4;
       chan_we       <= 1'b0;
-      chan_addr     <= '0;
-      chan_wdata    <= '0;
-      for (int n = 0; n < CHANNELS; n++) channel[n] <= '0;
     end else begin
-      chan_we <= 1'b0;
-      if (write_strobe) begin
-        if (offset == ADDR_LANE_CONTROL)  lane_enable   <= rb_wdata[0];
-        if (offset == ADDR_REQUANT_SHIFT) requant_shift <= rb_wdata[3:0];
-        if (channel_hit) begin
-          channel[channel_index] <= rb_wdata[8:0];
-          chan_we                <= 1'b1;
-          chan_addr              <= channel_index;
-          chan_wdata             <= rb_wdata[8:0];
-        end
-      end
+      chan_we <= channel_write;
+      if (write_strobe && offset == ADDR_LANE_CONTROL)  lane_enable   <= rb_wdata[0];
+      if (write_strobe && offset == ADDR_REQUANT_SHIFT) requant_shift <= rb_wdata[3:0];
+    end
+  end
+
+  // keep the channel table in LUT RAM
+  // The RAM has no reset, so an entry reads zero until it is written after reset.
+  logic [8:0]          channel [CHANNELS];
+  logic [CHANNELS-1:0] channel_written;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                channel_written                <= '0;
+    else if (channel_write) channel_written[channel_index] <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (channel_write) begin
+      channel[channel_index] <= rb_wdata[8:0];
+      chan_addr              <= channel_index;
+      chan_wdata             <= rb_wdata[8:0];
     end
   end
 
   // register reads
+  logic [31:0] count_read;
+
+  always_comb begin
+    count_read = '0;
+    for (int n = 0; n < COUNTERS; n++)
+      if (counter_index == 4'(n)) count_read = count[n];
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       rb_rdata <= '0;
@@ -116,8 +143,8 @@ module lane_regs #(
       rb_rdata <= '0;
       if (selected && !rb_write) begin
         if (counter_hit)
-          rb_rdata <= count[counter_index];
-        else if (channel_hit)
+          rb_rdata <= count_read;
+        else if (channel_hit && channel_written[channel_index])
           rb_rdata <= {23'h0, channel[channel_index]};
         else if (offset == ADDR_LANE_STATUS)
           rb_rdata <= {27'h0, rejoin_wait, training, frame_lock, clock_present, link_up};

@@ -30,11 +30,7 @@ module delay_engine
   localparam logic [7:0] ADDR_ACTIVE_ID      = 8'h26;
   localparam logic [7:0] ADDR_PENDING_ID     = 8'h27;
   localparam logic [7:0] ADDR_ACTIVE_BLOCK   = 8'h28;
-  localparam logic [7:0] ADDR_LATE_COUNT     = 8'h30;
-  localparam logic [7:0] ADDR_WRITE_REFUSED  = 8'h31;
-  localparam logic [7:0] ADDR_COMMIT_REFUSED = 8'h32;
-  localparam logic [7:0] ADDR_CRC_REFUSED    = 8'h33;
-  localparam logic [7:0] ADDR_CANCEL_COUNT   = 8'h34;
+  localparam logic [7:0] ADDR_COUNTERS       = 8'h30;
 
   localparam logic [3:0] RESULT_NONE       = 4'd0;
   localparam logic [3:0] RESULT_PENDING    = 4'd1;
@@ -71,18 +67,33 @@ module delay_engine
   localparam logic [31:0][63:0] CRC_MASKS = crc_masks();
 
   // saturating count
+  // The carry out of count + 1 is set only at the maximum, and ORing it into the sum holds the
+  // count there without a separate all-ones compare.
   function automatic logic [31:0] bump(input logic [31:0] count);
-    return (count == '1) ? count : count + 32'd1;
+    logic [32:0] sum;
+    sum = {1'b0, count} + 33'd1;
+    return sum[31:0] | {32{sum[32]}};
   endfunction
 
   // shadow and active sets
-  logic [39:0] shadow_coef [16];
+  // The shadow coefficients sit in LUT RAM written by the host, the active ones in two LUT RAM
+  // banks. The checksum fetch of a commit copies every shadow word into the bank that is not
+  // active, so the swap only flips active_bank and no data moves at the block start.
+  logic [31:0] shadow_low  [16];
+  logic [7:0]  shadow_high [16];
+  logic [31:0] active_low  [32];
+  logic [7:0]  active_high [32];
+  logic        active_bank;
+  logic        sweeping;
+  logic [3:0]  sweep_index;
+  logic [15:0] low_written;
+  logic [15:0] high_written;
+  logic        coef_write;
   logic [4:0]  shadow_validity;
   logic [31:0] set_id;
   logic [31:0] commit_block;
   logic [31:0] commit_crc;
 
-  logic [39:0] active_coef [16];
   logic [4:0]  active_validity;
   logic [31:0] active_id;
   logic [31:0] active_block;
@@ -99,13 +110,8 @@ module delay_engine
   logic [31:0] epoch;
   logic        has_epoch;
 
-  logic [31:0] late_count;
-  logic [31:0] write_refused;
-  logic [31:0] commit_refused;
-  logic [31:0] crc_refused;
-  logic [31:0] cancel_count;
-  logic [31:0] clamp_count   [4];
-  logic [31:0] expired_count [4];
+  // counters at offsets 0x30 to 0x3F, where 0x35 to 0x37 stay zero
+  logic [31:0] counter [16];
 
   // timebase events
   // The events are registered and their epoch compared in the strobe cycle, so that the set
@@ -128,24 +134,22 @@ module delay_engine
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      strobe_seen   <= 1'b0;
-      block_start   <= 1'b0;
-      load_event    <= 1'b0;
-      strobe_bsn    <= '0;
-      last_bsn      <= '0;
-      bsn_earlier   <= 1'b0;
-      m0_passed    <= 1'b0;
-      m0_equal      <= 1'b0;
+      strobe_seen <= 1'b0;
+      block_start <= 1'b0;
+      load_event  <= 1'b0;
     end else begin
-      strobe_seen   <= tb_strobe;
-      block_start   <= tb_strobe && tb_bsn[4:0] == 5'd0;
-      load_event    <= tb_strobe && tb_load;
-      strobe_bsn    <= tb_bsn;
-      if (strobe_seen) last_bsn <= strobe_bsn;
-      bsn_earlier   <= has_epoch && tb_bsn <= last_bsn;
-      m0_passed    <= later(next_block, pending_block);
-      m0_equal      <= pending_block == tb_bsn[36:5];
+      strobe_seen <= tb_strobe;
+      block_start <= tb_strobe && tb_bsn[4:0] == 5'd0;
+      load_event  <= tb_strobe && tb_load;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    strobe_bsn  <= tb_bsn;
+    if (strobe_seen) last_bsn <= strobe_bsn;
+    bsn_earlier <= has_epoch && tb_bsn <= last_bsn;
+    m0_passed   <= later(next_block, pending_block);
+    m0_equal    <= pending_block == tb_bsn[36:5];
   end
 
   // A load is backward when it does not move past the BSN of the slot before it. A pending M0
@@ -169,7 +173,6 @@ module delay_engine
   logic [7:0]  exec_offset;
   logic [31:0] exec_data;
   logic        exec_shadow;
-  logic [32:0] exec_word;
   logic        exec_command_1;
   logic        exec_command_2;
   logic        exec_write;
@@ -181,24 +184,20 @@ module delay_engine
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_waiting  <= 1'b0;
-      exec_offset    <= '0;
-      exec_data      <= '0;
-      exec_shadow    <= 1'b0;
-      exec_word      <= '0;
-      exec_command_1 <= 1'b0;
-      exec_command_2 <= 1'b0;
+      write_waiting <= 1'b0;
     end else begin
-      if (exec_write) write_waiting <= 1'b0;
-      if (write_strobe) begin
-        write_waiting  <= 1'b1;
-        exec_offset    <= offset;
-        exec_data      <= rb_wdata;
-        exec_shadow    <= offset <= ADDR_VALIDITY;
-        exec_word      <= (offset <= ADDR_VALIDITY) ? 33'd1 << offset[5:0] : 33'd0;
-        exec_command_1 <= offset == ADDR_COMMAND && rb_wdata == 32'd1;
-        exec_command_2 <= offset == ADDR_COMMAND && rb_wdata == 32'd2;
-      end
+      if (exec_write)   write_waiting <= 1'b0;
+      if (write_strobe) write_waiting <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_strobe) begin
+      exec_offset    <= offset;
+      exec_data      <= rb_wdata;
+      exec_shadow    <= offset <= ADDR_VALIDITY;
+      exec_command_1 <= offset == ADDR_COMMAND && rb_wdata == 32'd1;
+      exec_command_2 <= offset == ADDR_COMMAND && rb_wdata == 32'd2;
     end
   end
 
@@ -236,8 +235,11 @@ module delay_engine
   endfunction
 
   logic        read_shadow;
-  logic [31:0] read_word;
-  logic [31:0] crc_source;
+  logic        read_zero;
+  logic [5:0]  shadow_index;
+  logic [3:0]  shadow_address;
+  logic [39:0] shadow_coef;
+  logic [31:0] shadow_value;
   logic [5:0]  crc_index;
   logic [31:0] crc_state;
   logic [31:0] crc_word;
@@ -246,9 +248,18 @@ module delay_engine
   logic        crc_done;
 
   assign read_shadow = selected && !rb_write && offset <= ADDR_VALIDITY;
-  assign read_word   = shadow_word(offset[5], offset[0], shadow_coef[offset[4:1]], shadow_validity);
-  assign crc_source  = shadow_word(crc_index[5], crc_index[0], shadow_coef[crc_index[4:1]], shadow_validity);
+  assign read_zero   = sweeping && !offset[5] &&
+                       !(offset[0] ? high_written[offset[4:1]] : low_written[offset[4:1]]);
   assign crc_done    = crc_index == 6'd35;
+
+  // Register reads and the checksum share one read port. The port follows the checksum while
+  // it runs, because the crossing starts no request while rb_busy is high.
+  assign shadow_index   = checking ? crc_index : offset[5:0];
+  assign shadow_address = shadow_index[4:1];
+
+  assign shadow_coef    = {shadow_high[shadow_address], shadow_low[shadow_address]};
+  assign shadow_value   = shadow_word(shadow_index[5], shadow_index[0], shadow_coef,
+                                       shadow_validity);
 
   always_comb begin
     for (int k = 0; k < 32; k++) crc_next[k] = ^({crc_state, crc_word} & CRC_MASKS[k]);
@@ -265,57 +276,86 @@ module delay_engine
   logic check_late;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      crc_match     <= 1'b0;
-      late_now      <= 1'b0;
-      strobe_seen_d <= 1'b0;
-    end else begin
-      crc_match     <= ~crc_state == pending_crc;
-      late_now      <= !has_epoch || !later(pending_block, epoch);
-      strobe_seen_d <= strobe_seen;
-    end
+    if (rst) strobe_seen_d <= 1'b0;
+    else     strobe_seen_d <= strobe_seen;
+  end
+
+  always_ff @(posedge clk) begin
+    crc_match <= ~crc_state == pending_crc;
+    late_now  <= !has_epoch || !later(pending_block, epoch);
   end
 
   assign check_finish  = checking && crc_done && !command && !strobe_seen && !strobe_seen_d;
 
-  // hold off the next bus request until a write has acted and a commit is decided
-  assign rb_busy = write_waiting || checking;
   assign check_bad_crc = check_finish && !crc_match;
   assign check_late    = check_finish && !check_bad_crc && (late_at_arrival || late_now);
+
+  // clear the shadow set after a reset
+  // The RAM has no reset, so a sweep writes zero into every half not written since the reset,
+  // one word per cycle, and gives way to bus writes. Until it ends, a register read of a half
+  // not yet written returns zero and the checksum waits.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sweeping     <= 1'b1;
+      sweep_index  <= '0;
+      low_written  <= '0;
+      high_written <= '0;
+    end else begin
+      if (sweeping && !coef_write) begin
+        sweep_index <= sweep_index + 4'd1;
+        if (sweep_index == 4'd15) sweeping <= 1'b0;
+      end
+      if (coef_write && !exec_offset[0]) low_written[exec_offset[4:1]]  <= 1'b1;
+      if (coef_write && exec_offset[0])  high_written[exec_offset[4:1]] <= 1'b1;
+    end
+  end
+
+  // write the shadow words
+  logic        low_write;
+  logic        high_write;
+  logic [3:0]  write_address;
+  logic [31:0] write_data;
+
+  assign coef_write    = shadow_write && !busy && !exec_offset[5];
+  assign low_write     = coef_write ? !exec_offset[0] : sweeping && !low_written[sweep_index];
+  assign high_write    = coef_write ? exec_offset[0] : sweeping && !high_written[sweep_index];
+  assign write_address = coef_write ? exec_offset[4:1] : sweep_index;
+  assign write_data    = coef_write ? exec_data : '0;
+
+  always_ff @(posedge clk) begin
+    if (low_write)  shadow_low[write_address]  <= write_data;
+    if (high_write) shadow_high[write_address] <= write_data[7:0];
+  end
+
+  // copy each fetched shadow half into the bank that is not active
+  logic       copy_write;
+  logic [4:0] copy_address;
+
+  assign copy_write   = checking && !sweeping && crc_index < 6'd32;
+  assign copy_address = {!active_bank, crc_index[4:1]};
+
+  always_ff @(posedge clk) begin
+    if (copy_write && !crc_index[0]) active_low[copy_address]  <= shadow_coef[31:0];
+    if (copy_write && crc_index[0])  active_high[copy_address] <= shadow_coef[39:32];
+  end
 
   // command and set state
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int i = 0; i < 16; i++) begin
-        shadow_coef[i] <= '0;
-        active_coef[i] <= '0;
-      end
+      active_bank     <= 1'b0;
       shadow_validity <= '0;
       set_id          <= '0;
       commit_block    <= '0;
       commit_crc      <= '0;
-      active_validity <= '0;
-      active_id       <= '0;
-      active_block    <= '0;
       active_valid    <= 1'b0;
       pending         <= 1'b0;
       checking        <= 1'b0;
-      pending_id      <= '0;
-      pending_block   <= '0;
-      pending_crc     <= '0;
-      late_at_arrival <= 1'b0;
       result          <= RESULT_NONE;
-      epoch           <= '0;
       has_epoch       <= 1'b0;
       crc_index       <= '0;
-      crc_state       <= '1;
-      crc_word        <= '0;
       crc_word_valid  <= 1'b0;
     end else begin
-      if (strobe_seen) begin
-        epoch     <= strobe_epoch;
-        has_epoch <= 1'b1;
-      end
+      if (strobe_seen) has_epoch <= 1'b1;
 
       // apply timebase loads and the swap
       if (late_by_load) begin
@@ -328,23 +368,15 @@ module delay_engine
       end
       if (backward) active_valid <= 1'b0;
       if (swap) begin
-        active_coef     <= shadow_coef;
-        active_validity <= shadow_validity;
-        active_id       <= pending_id;
-        active_block    <= pending_block;
-        active_valid    <= 1'b1;
-        pending         <= 1'b0;
-        result          <= RESULT_EFFECT;
+        active_bank  <= !active_bank;
+        active_valid <= 1'b1;
+        pending      <= 1'b0;
+        result       <= RESULT_EFFECT;
       end
 
       // write the shadow set and command arguments
-      if (shadow_write && !busy) begin
-        if (exec_word[32]) shadow_validity <= (exec_data[4:0] > 5'd24) ? 5'd24 : exec_data[4:0];
-        for (int w = 0; w < 32; w++) begin
-          if (exec_word[w] && w % 2 == 1) shadow_coef[w / 2][39:32] <= exec_data[7:0];
-          if (exec_word[w] && w % 2 == 0) shadow_coef[w / 2][31:0]  <= exec_data;
-        end
-      end
+      if (shadow_write && !busy && exec_offset[5])
+        shadow_validity <= (exec_data[4:0] > 5'd24) ? 5'd24 : exec_data[4:0];
       if (exec_write && exec_offset == ADDR_SET_ID)       set_id       <= exec_data;
       if (exec_write && exec_offset == ADDR_COMMIT_BLOCK) commit_block <= exec_data;
       if (exec_write && exec_offset == ADDR_COMMIT_CRC)   commit_crc   <= exec_data;
@@ -353,14 +385,6 @@ module delay_engine
       if (commit_repeat_pending) result <= RESULT_IS_PENDING;
       if (commit_busy)           result <= RESULT_REFUSED;
       if (commit_repeat_active)  result <= RESULT_IS_ACTIVE;
-      // The command arguments are copied in every cycle without a commit, so that a commit
-      // only has to stop copying. This keeps the commit decision off wide enables.
-      if (!busy) begin
-        pending_id      <= set_id;
-        pending_block   <= commit_block;
-        pending_crc     <= commit_crc;
-        late_at_arrival <= !has_epoch || !later(commit_block, epoch);
-      end
       if (commit_start) begin
         checking <= 1'b1;
         result   <= RESULT_NONE;
@@ -373,18 +397,13 @@ module delay_engine
       // Words 0 to 32 are fetched at indices 0 to 32 and folded in a cycle later, and the match
       // is ready at index 35.
       crc_word_valid <= 1'b0;
-      if (!checking) begin
-        crc_index <= '0;
-        crc_state <= '1;
-      end
-      if (checking && crc_index < 6'd33) begin
-        crc_word       <= crc_source;
+      if (!checking) crc_index <= '0;
+      if (checking && !sweeping && crc_index < 6'd33) begin
         crc_word_valid <= 1'b1;
         crc_index      <= crc_index + 6'd1;
       end else if (checking && crc_index >= 6'd33 && !crc_done) begin
         crc_index <= crc_index + 6'd1;
       end
-      if (crc_word_valid) crc_state <= crc_next;
       if (check_finish) begin
         checking <= 1'b0;
         if (check_bad_crc)   result <= RESULT_BAD_CRC;
@@ -397,11 +416,43 @@ module delay_engine
     end
   end
 
+  // copy set data and checksum words
+  always_ff @(posedge clk) begin
+    if (strobe_seen) epoch <= strobe_epoch;
+    if (swap) begin
+      active_validity <= shadow_validity;
+      active_id       <= pending_id;
+      active_block    <= pending_block;
+    end
+
+    // The command arguments are copied in every cycle without a commit, so that a commit
+    // only has to stop copying. This keeps the commit decision off wide enables.
+    if (!busy) begin
+      pending_id      <= set_id;
+      pending_block   <= commit_block;
+      pending_crc     <= commit_crc;
+      late_at_arrival <= !has_epoch || !later(commit_block, epoch);
+    end
+
+    if (!checking)                     crc_state <= '1;
+    if (checking && !sweeping && crc_index < 6'd33) crc_word <= shadow_value;
+    if (crc_word_valid)                crc_state <= crc_next;
+  end
+
+  // hold off the next bus request until a write has acted and a commit is decided
+  // The flag is registered from the next values of write_waiting and checking.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) rb_busy <= 1'b0;
+    else     rb_busy <= write_strobe || (write_waiting && !exec_write) || commit_start
+                        || (checking && !cancel_check && !check_finish);
+  end
+
   // evaluation schedule
-  // Steps 0 to 2 derive u. Steps 32 to 55 issue the Horner products of eight evaluations
-  // (tau(e) and tau(e+1) of four beams) round robin, one product per cycle, and steps 64 to 67
-  // read the results of each beam into a three-stage pipeline that derives its parameters.
-  localparam logic [6:0] STEP_LAST = 7'd72;
+  // Steps 0 to 26 derive u. Steps 32 to 63 issue the Horner steps of eight evaluations (tau(e)
+  // and tau(e+1) of four beams) round robin, one per cycle, and steps 72 to 75 read the results
+  // of each beam into a three-stage pipeline that derives its parameters. The first eight steps
+  // multiply zero and so load a3, which leaves the active set with a single read port.
+  localparam logic [6:0] STEP_LAST = 7'd80;
 
   logic        running;
   logic [6:0]  step;
@@ -420,12 +471,10 @@ module delay_engine
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      running    <= 1'b0;
-      step       <= '0;
-      prepared   <= 1'b0;
-      load_next  <= 1'b0;
-      eval_epoch <= '0;
-      eval_load  <= 1'b0;
+      running   <= 1'b0;
+      step      <= '0;
+      prepared  <= 1'b0;
+      load_next <= 1'b0;
     end else begin
       if (running) begin
         step <= step + 7'd1;
@@ -438,12 +487,10 @@ module delay_engine
       // A load off a block boundary abandons the block in preparation, because the lanes skip
       // the partial block and take the absolute phase at the next block start.
       if (block_start) begin
-        running    <= 1'b1;
-        step       <= '0;
-        prepared   <= 1'b0;
-        eval_epoch <= strobe_epoch;
-        eval_load  <= load_next || load_event || swap;
-        load_next  <= 1'b0;
+        running   <= 1'b1;
+        step      <= '0;
+        prepared  <= 1'b0;
+        load_next <= 1'b0;
       end else if (load_event) begin
         running   <= 1'b0;
         prepared  <= 1'b0;
@@ -452,12 +499,19 @@ module delay_engine
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      eval_epoch <= strobe_epoch;
+      eval_load  <= load_next || load_event || swap;
+    end
+  end
+
   // derive u for blocks e and e+1
+  // u moves left by one place per step from step 3 on, in place of a barrel shifter. The shift
+  // is at most 24, so u is settled by step 26, before the first issue at step 32.
   logic [31:0] limit;
   logic [4:0]  shift;
   logic        beyond [2];
-  logic [23:0] u_running [2];
-  logic [23:0] u_last;
 
   always_ff @(posedge clk) begin
     if (running && step == 7'd0) begin
@@ -467,18 +521,17 @@ module delay_engine
       shift      <= 5'd24 - active_validity;
     end
     if (running && step == 7'd1) begin
-      for (int n = 0; n < 2; n++) begin
-        beyond[n]    <= elapsed[n] >= limit;
-        u_running[n] <= elapsed[n][23:0] << shift;
-      end
-      u_last <= 24'hFF_FFFF << shift;
+      for (int n = 0; n < 2; n++) beyond[n] <= elapsed[n] >= limit;
     end
     if (running && step == 7'd2) begin
-      eval_u[0]    <= beyond[0] ? u_last : u_running[0];
-      eval_u[1]    <= beyond[1] ? u_last : u_running[1];
-      eval_expired <= beyond[0];
+      for (int n = 0; n < 2; n++) eval_u[n] <= beyond[n] ? 24'hFF_FFFF : elapsed[n][23:0];
+    end else if (running && step > 7'd2 && shift != 5'd0) begin
+      for (int n = 0; n < 2; n++) eval_u[n] <= {eval_u[n][22:0], 1'b0};
+      shift <= shift - 5'd1;
     end
   end
+
+  assign eval_expired = beyond[0];
 
   // issue operands
   logic        issue;
@@ -486,7 +539,7 @@ module delay_engine
   logic [1:0]  issue_step;
   logic [39:0] sum_reg [8];
 
-  assign issue      = running && step[6:5] == 2'b01 && step[4:3] != 2'b11;
+  assign issue      = running && step[6:5] == 2'b01;
   assign issue_eval = step[2:0];
   assign issue_step = step[4:3];
 
@@ -497,7 +550,7 @@ module delay_engine
   logic [4:0]  tag_valid;
 
   always_ff @(posedge clk) begin
-    mul_s <= (issue_step == 2'd0) ? active_coef[{issue_eval[2:1], 2'd3}] : sum_reg[issue_eval];
+    mul_s <= (issue_step == 2'd0) ? '0 : sum_reg[issue_eval];
     mul_u <= eval_u[issue_eval[0]];
   end
 
@@ -561,10 +614,13 @@ module delay_engine
   end
 
   // add the coefficient
+  logic [4:0]  active_address;
   logic [39:0] addend;
 
+  assign active_address = {active_bank, tag_eval[3][2:1], 2'd3 - tag_step[3]};
+
   always_ff @(posedge clk) begin
-    addend <= active_coef[{tag_eval[3][2:1], 2'd2 - tag_step[3]}];
+    addend <= {active_high[active_address], active_low[active_address]};
     if (tag_valid[4]) sum_reg[tag_eval[4]] <= addend + product;
   end
 
@@ -580,7 +636,7 @@ module delay_engine
   beam_param_t post_param;
   beam_param_t staged [4];
 
-  assign post_read = running && step[6:2] == 5'b10000;
+  assign post_read = running && step[6:2] == 5'b10010;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) post_valid <= '0;
@@ -644,89 +700,68 @@ module delay_engine
   logic       count_expired;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      count_valid   <= 1'b0;
-      count_beam    <= '0;
-      count_clamp   <= 1'b0;
-      count_expired <= 1'b0;
-    end else begin
-      count_valid   <= post_valid[1];
-      count_beam    <= post_beam[1];
-      count_clamp   <= post_param.clamp;
-      count_expired <= post_param.expired;
-    end
+    if (rst) count_valid <= 1'b0;
+    else     count_valid <= post_valid[1];
   end
 
-  // counters
+  always_ff @(posedge clk) begin
+    count_beam    <= post_beam[1];
+    count_clamp   <= post_param.clamp;
+    count_expired <= post_param.expired;
+  end
+
+  // counter events in register order
+  logic [15:0] count_event;
+  logic [15:0] count_clear;
+
+  always_comb begin
+    count_event    = '0;
+    count_event[0] = late_by_load || check_late;
+    count_event[1] = shadow_refused;
+    count_event[2] = commit_busy;
+    count_event[3] = check_bad_crc;
+    count_event[4] = cancel_by_load || cancel_check || cancel_pending;
+    for (int b = 0; b < 4; b++) begin
+      count_event[8 + b]  = count_valid && count_beam == 2'(b) && count_clamp;
+      count_event[12 + b] = count_valid && count_beam == 2'(b) && count_expired;
+    end
+    for (int n = 0; n < 16; n++)
+      count_clear[n] = exec_write && exec_offset == ADDR_COUNTERS + 8'(n);
+  end
+
+  // A clear in the same cycle as an event leaves the count at 1.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      late_count     <= '0;
-      write_refused  <= '0;
-      commit_refused <= '0;
-      crc_refused    <= '0;
-      cancel_count   <= '0;
-      for (int b = 0; b < 4; b++) begin
-        clamp_count[b]   <= '0;
-        expired_count[b] <= '0;
-      end
+      for (int n = 0; n < 16; n++) counter[n] <= '0;
     end else begin
-      if (late_by_load || check_late)                       late_count     <= bump(late_count);
-      if (shadow_refused)                                   write_refused  <= bump(write_refused);
-      if (commit_busy)                                      commit_refused <= bump(commit_refused);
-      if (check_bad_crc)                                    crc_refused    <= bump(crc_refused);
-      if (cancel_by_load || cancel_check || cancel_pending) cancel_count   <= bump(cancel_count);
-      for (int b = 0; b < 4; b++) begin
-        if (count_valid && count_beam == 2'(b) && count_clamp)
-          clamp_count[b] <= bump(clamp_count[b]);
-        if (count_valid && count_beam == 2'(b) && count_expired)
-          expired_count[b] <= bump(expired_count[b]);
-      end
-
-      // A clear in the same cycle as an increment wins.
-      if (exec_write) begin
-        case (exec_offset)
-          ADDR_LATE_COUNT:     late_count     <= '0;
-          ADDR_WRITE_REFUSED:  write_refused  <= '0;
-          ADDR_COMMIT_REFUSED: commit_refused <= '0;
-          ADDR_CRC_REFUSED:    crc_refused    <= '0;
-          ADDR_CANCEL_COUNT:   cancel_count   <= '0;
-          default: ;
-        endcase
-        if (exec_offset[7:3] == 5'b0011_1) begin
-          if (exec_offset[2]) expired_count[exec_offset[1:0]] <= '0;
-          else                clamp_count[exec_offset[1:0]]   <= '0;
-        end
+      for (int n = 0; n < 16; n++) begin
+        if (count_clear[n])      counter[n] <= 32'(count_event[n]);
+        else if (count_event[n]) counter[n] <= bump(counter[n]);
       end
     end
   end
 
   // register reads
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       rb_rdata <= '0;
     end else begin
       rb_rdata <= '0;
       if (selected && !rb_write) begin
-        if (read_shadow) begin
-          rb_rdata <= read_word;
-        end else if (offset[7:3] == 5'b0011_1) begin
-          rb_rdata <= offset[2] ? expired_count[offset[1:0]] : clamp_count[offset[1:0]];
+        if (read_shadow && !read_zero) begin
+          rb_rdata <= shadow_value;
+        end else if (offset[7:4] == ADDR_COUNTERS[7:4]) begin
+          rb_rdata <= counter[offset[3:0]];
         end else begin
           case (offset)
-            ADDR_SET_ID:         rb_rdata <= set_id;
-            ADDR_COMMIT_BLOCK:   rb_rdata <= commit_block;
-            ADDR_COMMIT_CRC:     rb_rdata <= commit_crc;
-            ADDR_ENGINE_STATUS:  rb_rdata <= {20'h0, result, 6'h0, active_valid, pending};
-            ADDR_ACTIVE_ID:      rb_rdata <= active_valid ? active_id : '0;
-            ADDR_PENDING_ID:     rb_rdata <= pending ? pending_id : '0;
-            ADDR_ACTIVE_BLOCK:   rb_rdata <= active_valid ? active_block : '0;
-            ADDR_LATE_COUNT:     rb_rdata <= late_count;
-            ADDR_WRITE_REFUSED:  rb_rdata <= write_refused;
-            ADDR_COMMIT_REFUSED: rb_rdata <= commit_refused;
-            ADDR_CRC_REFUSED:    rb_rdata <= crc_refused;
-            ADDR_CANCEL_COUNT:   rb_rdata <= cancel_count;
-            default:             rb_rdata <= '0;
+            ADDR_SET_ID:        rb_rdata <= set_id;
+            ADDR_COMMIT_BLOCK:  rb_rdata <= commit_block;
+            ADDR_COMMIT_CRC:    rb_rdata <= commit_crc;
+            ADDR_ENGINE_STATUS: rb_rdata <= {20'h0, result, 6'h0, active_valid, pending};
+            ADDR_ACTIVE_ID:     rb_rdata <= active_valid ? active_id : '0;
+            ADDR_PENDING_ID:    rb_rdata <= pending ? pending_id : '0;
+            ADDR_ACTIVE_BLOCK:  rb_rdata <= active_valid ? active_block : '0;
+            default:            rb_rdata <= '0;
           endcase
         end
       end

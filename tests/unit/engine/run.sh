@@ -47,8 +47,33 @@ fi
 
 ARGS="+vectors=$build/engine_vectors.hex" \
 run_bench tb_engine "$rtl/common/bv_pkg.sv" "$rtl/engine/timebase.sv" "$rtl/engine/delay_engine.sv"
-run_bench tb_crossing "$rtl/common/reset_sync.sv" "$rtl/common/sync_bit.sv" "$rtl/control/reg_crossing.sv"
+run_bench tb_crossing "$rtl/common/reset_sync.sv" "$rtl/common/sync_bit.sv" "$rtl/control/reg_slice.sv" \
+  "$rtl/control/reg_crossing.sv"
 run_bench tb_lane_regs "$rtl/control/lane_regs.sv" "$rtl/control/gain_regs.sv"
+
+# four-state run of the register blocks, on a generic netlist because Icarus cannot read the
+# array parameters of the RTL
+echo "unit_engine: four-state run with Icarus"
+fourstate=$build/fourstate
+mkdir -p "$fourstate"
+if TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$fourstate/yosys.log" -p "read_slang -I $rtl/generated -I $rtl/common \
+      --top fourstate_wrap $rtl/common/bv_pkg.sv $rtl/engine/timebase.sv $rtl/engine/delay_engine.sv \
+      $rtl/control/lane_regs.sv $rtl/control/gain_regs.sv $here/fourstate_wrap.sv; \
+      proc; flatten; bwmuxmap; opt -purge; memory -nomap; opt_clean; \
+      write_verilog -noattr $fourstate/netlist.v" >/dev/null 2>&1 &&
+   iverilog -g2012 -o "$fourstate/tb.vvp" -s tb_fourstate "$fourstate/netlist.v" \
+      "$here/tb_fourstate.sv" >"$fourstate/build.log" 2>&1; then
+  vvp -n "$fourstate/tb.vvp" >"$fourstate/run.log" 2>&1
+  grep -E "running|FAIL|RESULT|checks" "$fourstate/run.log" | sed 's/^/  /'
+  if grep -q "^RESULT fourstate PASS$" "$fourstate/run.log"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+  fi
+else
+  echo "unit_engine: the four-state run did not build, see $fourstate"
+  failed=$((failed + 1))
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -38,6 +38,32 @@ module tb_crossing;
   // no request may start while the engine reports itself busy
   always @(posedge dsp_clk) if (rb_valid && $past(rb_busy)) valid_while_busy++;
 
+  // put a register slice in front of each slave, as the top level does
+  logic        slave_valid [2];
+  logic        slave_write [2];
+  logic [15:0] slave_addr  [2];
+  logic [31:0] slave_wdata [2];
+  logic [31:0] slave_rdata [2];
+
+  for (genvar n = 0; n < 2; n++) begin : bus_slice
+    reg_slice slice (
+      .clk        (dsp_clk),
+      .rst        (dsp_rst),
+      .up_valid   (rb_valid),
+      .up_write   (rb_write),
+      .up_addr    (rb_addr),
+      .up_wdata   (rb_wdata),
+      .up_rdata   (rb_rdata[n]),
+      .up_busy    (),
+      .down_valid (slave_valid[n]),
+      .down_write (slave_write[n]),
+      .down_addr  (slave_addr[n]),
+      .down_wdata (slave_wdata[n]),
+      .down_rdata (slave_rdata[n]),
+      .down_busy  (1'b0)
+    );
+  end
+
   // dsp slave: 16 registers at 0x0000, the lane block reads a fixed pattern
   logic [31:0] regs [16];
   int          executed = 0;
@@ -45,20 +71,21 @@ module tb_crossing;
 
   always_ff @(posedge dsp_clk or posedge dsp_rst) begin
     if (dsp_rst) begin
-      rb_rdata[0] <= '0;
-      rb_rdata[1] <= '0;
+      slave_rdata[0] <= '0;
+      slave_rdata[1] <= '0;
     end else begin
-      rb_rdata[0] <= '0;
-      rb_rdata[1] <= '0;
-      if (rb_valid) begin
+      slave_rdata[0] <= '0;
+      slave_rdata[1] <= '0;
+      if (slave_valid[0]) begin
         executed++;
-        if (rb_write) executed_writes.push_back(int'(rb_wdata));
-        if (rb_addr < 16'h0010) begin
-          if (rb_write) regs[rb_addr[3:0]] <= rb_wdata;
-          else          rb_rdata[0] <= regs[rb_addr[3:0]];
+        if (slave_write[0]) executed_writes.push_back(int'(slave_wdata[0]));
+        if (slave_addr[0] < 16'h0010) begin
+          if (slave_write[0]) regs[slave_addr[0][3:0]] <= slave_wdata[0];
+          else                slave_rdata[0] <= regs[slave_addr[0][3:0]];
         end
-        if (rb_addr[15:8] == 8'h10 && !rb_write) rb_rdata[1] <= {16'hA5A5, rb_addr};
       end
+      if (slave_valid[1] && slave_addr[1][15:8] == 8'h10 && !slave_write[1])
+        slave_rdata[1] <= {16'hA5A5, slave_addr[1]};
     end
   end
 

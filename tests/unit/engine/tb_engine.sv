@@ -22,6 +22,7 @@ module tb_engine;
   logic        tb_run, tb_strobe, tb_load;
   logic [47:0] tb_bsn;
   logic [6:0]  tb_cycle;
+  logic        engine_busy;
   beam_param_t param [4];
 
   timebase u_timebase (
@@ -32,9 +33,25 @@ module tb_engine;
 
   delay_engine u_engine (
     .clk, .rst, .tb_run, .tb_strobe, .tb_bsn, .tb_cycle, .tb_load,
-    .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_rdata(engine_rdata),
+    .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_rdata(engine_rdata), .rb_busy(engine_busy),
     .param
   );
+
+  // compare the registered busy flag with the state it stands for
+  int busy_cycles     = 0;
+  int busy_mismatches = 0;
+
+  always @(negedge clk) begin
+    if (!rst) begin
+      if (engine_busy) busy_cycles++;
+      if (engine_busy !== (u_engine.write_waiting || u_engine.checking)) begin
+        busy_mismatches++;
+        if (busy_mismatches <= 5)
+          $display("  FAIL rb_busy %b with write_waiting %b and checking %b (t=%0t)", engine_busy,
+                   u_engine.write_waiting, u_engine.checking, $time);
+      end
+    end
+  end
 
   // register addresses
   localparam logic [15:0] STATUS        = 16'h0002;
@@ -766,9 +783,54 @@ module tb_engine;
     wait_blocks(2);
     end_test();
 
+    // rewrite parts of the shadow set after a swap, so that each new set differs only in part
+    begin_test("partial_rewrite");
+    random_set(0, 5'd20, 21);
+    write_set(0);
+    e = epoch_now();
+    commit(0, 32'hA2, e + 2, set_crc(0), result);
+    expect_eq("first set accepted", 64'(result), 64'd1);
+    wait_blocks(3);
+    expect_reg(ACTIVE_ID, 32'hA2);
+    for (int w = 0; w < 33; w++) expect_reg(16'h0100 + 16'(w), set_word(0, w));
+    for (int i = 0; i < 16; i++) set_coef[1][i] = set_coef[0][i];
+    set_validity[1]       = 5'd18;
+    set_coef[1][3][31:0]  = 32'h1357_9BDF;
+    set_coef[1][6][39:32] = 8'hF5;
+    set_coef[1][12]       = 40'h01_8000_0001;
+    bus_write(16'h0106, 32'hDEAD_BEEF);
+    bus_write(16'h0106, set_word(1, 6));
+    bus_write(16'h010D, set_word(1, 13));
+    bus_write(16'h0118, set_word(1, 24));
+    bus_write(16'h0119, set_word(1, 25));
+    bus_write(VALIDITY, 32'd18);
+    for (int w = 0; w < 33; w++) expect_reg(16'h0100 + 16'(w), set_word(1, w));
+    e = epoch_now();
+    commit(1, 32'hA3, e + 2, set_crc(1), result);
+    expect_eq("mixed set accepted", 64'(result), 64'd1);
+    wait_blocks(3);
+    expect_reg(ACTIVE_ID, 32'hA3);
+    // go back to the first set's values for two of the halves
+    for (int i = 0; i < 16; i++) set_coef[2][i] = set_coef[1][i];
+    set_validity[2]      = 5'd18;
+    set_coef[2][3][31:0] = set_coef[0][3][31:0];
+    set_coef[2][5]       = 40'hFF_FFFF_0000;
+    bus_write(16'h0106, set_word(2, 6));
+    bus_write(16'h010A, set_word(2, 10));
+    bus_write(16'h010B, set_word(2, 11));
+    for (int w = 0; w < 33; w++) expect_reg(16'h0100 + 16'(w), set_word(2, w));
+    e = epoch_now();
+    commit(2, 32'hA4, e + 2, set_crc(2), result);
+    expect_eq("third set accepted", 64'(result), 64'd1);
+    wait_blocks(4);
+    expect_reg(ACTIVE_ID, 32'hA4);
+    for (int w = 0; w < 33; w++) expect_reg(16'h0100 + 16'(w), set_word(2, w));
+    end_test();
+
     // a reset ends the timebase and the sets
     begin_test("reset");
     link_up = '0;
+    expect_eq("old shadow word nonzero", 64'(set_word(2, 30) != 32'h0), 64'd1);
     @(negedge clk);
     rst = 1'b1;
     repeat (3) @(negedge clk);
@@ -778,16 +840,47 @@ module tb_engine;
     ref_has_epoch = 1'b0;
     ref_clean   = 1'b0;
     presented   = 0;
+    // access the shadow while it is still being cleared
+    expect_reg(16'h011E, 32'h0);
+    bus_write(16'h011F, 32'h0000_0077);
+    expect_reg(16'h011F, 32'h0000_0077);
+    expect_reg(16'h011E, 32'h0);
+    repeat (20) @(negedge clk);
+    expect_reg(16'h011F, 32'h0000_0077);
+    bus_write(16'h011F, 32'h0);
     @(negedge clk);
     expect_eq("timebase stopped", 64'(tb_run), 64'd0);
     expect_eq("noset after reset", 64'(param[0].noset), 64'd1);
     expect_reg(ENGINE_STATUS, 32'h0);
+    for (int w = 0; w < 33; w++) expect_reg(16'h0100 + 16'(w), 32'h0);
     host_load(48'h1_0000_0040);
     wait_slot(5'd2, 7'd0);
     expect_eq("host start BSN high", 64'(tb_bsn[47:32]), 64'd1);
     bus_read(BSN_LO, value);
     expect_reg(BSN_HI, 32'h1);
     wait_blocks(2);
+    // commit a set of which only a few halves were written after the reset
+    for (int i = 0; i < 16; i++) set_coef[3][i] = '0;
+    set_validity[3]      = 5'd12;
+    set_coef[3][7]       = samples(0.75);
+    set_coef[3][4][31:0] = 32'h8000_0000;
+    set_coef[3][9][39:32] = 8'h02;
+    bus_write(16'h010E, set_word(3, 14));
+    bus_write(16'h010F, set_word(3, 15));
+    bus_write(16'h0108, set_word(3, 8));
+    bus_write(16'h0113, set_word(3, 19));
+    bus_write(VALIDITY, 32'd12);
+    for (int w = 0; w < 33; w++) expect_reg(16'h0100 + 16'(w), set_word(3, w));
+    e = epoch_now();
+    commit(3, 32'hB1, e + 2, set_crc(3), result);
+    expect_eq("set written after reset accepted", 64'(result), 64'd1);
+    wait_blocks(4);
+    expect_reg(ACTIVE_ID, 32'hB1);
+    end_test();
+
+    begin_test("busy_register");
+    expect_eq("rb_busy mismatches", 64'(busy_mismatches), 64'd0);
+    expect_eq("rb_busy seen high", 64'(busy_cycles > 1000), 64'd1);
     end_test();
 
     $display("engine: %0d checks, %0d failures", checks, failures);

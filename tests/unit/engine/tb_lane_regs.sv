@@ -164,7 +164,7 @@ module tb_lane_regs;
       increment = '0;
     end
     for (int n = 0; n < 9; n++) expect_reg(BASE + 16'h10 + 16'(n), 32'(n + 3));
-    // a clear in the same cycle as an increment wins
+    // a clear in the same cycle as an increment leaves the count at 1
     @(negedge clk);
     increment = 9'h1FF;
     rb_valid = 1'b1;
@@ -174,7 +174,7 @@ module tb_lane_regs;
     @(negedge clk);
     rb_valid = 1'b0;
     increment = '0;
-    expect_reg(BASE + 16'h14, 32'h0);
+    expect_reg(BASE + 16'h14, 32'h1);
     expect_reg(BASE + 16'h15, 32'd9);
     // saturate at the maximum
     u_lane.count[8] = 32'hFFFF_FFFE;
@@ -215,8 +215,13 @@ module tb_lane_regs;
     rb_valid = 1'b0;
     increment = '0;
     expect_reg(BASE + 16'h10, 32'h0);
-    expect_reg(BASE + 16'h40, 32'h0);
-    expect_reg(16'h0200, 32'(GAIN_DEFAULT[0]));
+    for (int ch = 0; ch < 48; ch++) expect_reg(BASE + 16'h40 + 16'(ch), 32'h0);
+    for (int k = 0; k < 28; k++) expect_reg(16'h0200 + 16'(k), 32'(GAIN_DEFAULT[k]));
+    // write a few entries after the reset and read them back among the reset values
+    bus_write(BASE + 16'h45, 32'h0AB);
+    bus_write(16'h0203, 32'h1_2345);
+    for (int ch = 0; ch < 48; ch++) expect_reg(BASE + 16'h40 + 16'(ch), (ch == 5) ? 32'h0AB : 32'h0);
+    for (int k = 0; k < 28; k++) expect_reg(16'h0200 + 16'(k), (k == 3) ? 32'h1_2345 : 32'(GAIN_DEFAULT[k]));
     end_test();
 
     $display("lane_regs: %0d checks, %0d failures", checks, failures);
