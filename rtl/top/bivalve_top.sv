@@ -98,6 +98,25 @@ module bivalve_top
     .rgmii_txc   (rgmii_txc_int)
   );
 
+  // Local copies of the domain resets
+  // Each unit takes its own synchronizer stage of the domain reset, so the reset nets that reach
+  // tens of thousands of flip-flops stay inside one unit. Every copy has the same depth, so all
+  // units of a domain leave reset on the same edge.
+  logic dsp_rst_lane [LANES];
+  logic dsp_rst_control;
+  logic dsp_rst_capture;
+  logic sys_rst_port;
+  logic sys_rst_capture;
+
+  for (genvar n = 0; n < LANES; n++) begin : lane_reset
+    reset_sync copy (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_lane[n]));
+  end
+
+  reset_sync control_reset (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_control));
+  reset_sync capture_dsp_reset (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_capture));
+  reset_sync port_reset (.clk(sys_clk), .arst(sys_rst), .rst(sys_rst_port));
+  reset_sync capture_sys_reset (.clk(sys_clk), .arst(sys_rst), .rst(sys_rst_capture));
+
   // Gather the link pins into arrays
   logic        rx_clk  [LANES];
   logic [4:0]  rx_pad  [LANES];
@@ -142,7 +161,7 @@ module bivalve_top
   for (genvar n = 0; n < SLAVES; n++) begin : bus_slice
     reg_slice slice (
       .clk        (dsp_clk),
-      .rst        (dsp_rst),
+      .rst        (n < LANES ? dsp_rst_lane[n % LANES] : dsp_rst_control),
       .up_valid   (rb_valid),
       .up_write   (rb_write),
       .up_addr    (rb_addr),
@@ -169,7 +188,7 @@ module bivalve_top
 
   timebase timebase (
     .clk         (dsp_clk),
-    .rst         (dsp_rst),
+    .rst         (dsp_rst_control),
     .link_up     (link_up),
     .head_valid  (head_valid),
     .head_bsn    (head_bsn),
@@ -189,7 +208,7 @@ module bivalve_top
 
   delay_engine engine (
     .clk       (dsp_clk),
-    .rst       (dsp_rst),
+    .rst       (dsp_rst_control),
     .tb_run    (tb_run),
     .tb_strobe (tb_strobe),
     .tb_load   (tb_load),
@@ -206,7 +225,7 @@ module bivalve_top
 
   gain_regs gain_table (
     .clk        (dsp_clk),
-    .rst        (dsp_rst),
+    .rst        (dsp_rst_control),
     .rb_valid   (slave_valid[LANES + 2]),
     .rb_write   (slave_write[LANES + 2]),
     .rb_addr    (slave_addr[LANES + 2]),
@@ -248,7 +267,7 @@ module bivalve_top
       .dly_direction  (dly_direction),
       .dly_cflag      (dly_cflag),
       .clk            (dsp_clk),
-      .rst            (dsp_rst),
+      .rst            (dsp_rst_lane[n]),
       .head_valid     (head_valid[n]),
       .head_bsn       (head_bsn[n]),
       .head_flags     (head_flags),
@@ -266,7 +285,7 @@ module bivalve_top
 
     lane #(.LANE(n)) lane (
       .clk            (dsp_clk),
-      .rst            (dsp_rst),
+      .rst            (dsp_rst_lane[n]),
       .tb_run         (tb_run),
       .tb_strobe      (tb_strobe),
       .tb_load        (tb_load),
@@ -305,7 +324,7 @@ module bivalve_top
 
     tx_link #(.LANE(n)) tx (
       .clk        (dsp_clk),
-      .rst        (dsp_rst),
+      .rst        (dsp_rst_lane[n]),
       .txf_valid  (txf_valid[n]),
       .txf_data   (txf_data[n]),
       .txf_commit (txf_commit[n]),
@@ -346,7 +365,7 @@ module bivalve_top
     .SLAVES (LANES + 3)
   ) crossing (
     .sys_clk  (sys_clk),
-    .sys_rst  (sys_rst),
+    .sys_rst  (sys_rst_port),
     .req      (sys_req),
     .write    (sys_write),
     .addr     (sys_addr),
@@ -355,7 +374,7 @@ module bivalve_top
     .err      (sys_err),
     .rdata    (sys_rdata),
     .dsp_clk  (dsp_clk),
-    .dsp_rst  (dsp_rst),
+    .dsp_rst  (dsp_rst_control),
     .rb_valid (rb_valid),
     .rb_write (rb_write),
     .rb_addr  (rb_addr),
@@ -393,7 +412,7 @@ module bivalve_top
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
   ) port (
     .sys_clk            (sys_clk),
-    .sys_rst            (sys_rst),
+    .sys_rst            (sys_rst_port),
     .rgmii_rx_clk       (rgmii_rxc),
     .rgmii_rxd_ddr      (rgmii_rxd_ddr),
     .rgmii_rx_ctl_ddr   (rgmii_rx_ctl_ddr),
@@ -437,7 +456,7 @@ module bivalve_top
   // Share the sys side of the register path between the port and the simulation port
   sys_reg_access access (
     .clk        (sys_clk),
-    .rst        (sys_rst),
+    .rst        (sys_rst_port),
     .port_req   (port_req),
     .port_write (port_write),
     .port_addr  (port_addr),
@@ -474,7 +493,7 @@ module bivalve_top
 
   reset_sync sim_reset (
     .clk  (sim_rb_clk),
-    .arst (sys_rst),
+    .arst (sys_rst_port),
     .rst  (sim_rst)
   );
 
@@ -504,7 +523,7 @@ module bivalve_top
 
   capture capture (
     .clk           (dsp_clk),
-    .rst           (dsp_rst),
+    .rst           (dsp_rst_capture),
     .txf_valid     (txf_valid),
     .txf_data      (txf_data),
     .txf_commit    (txf_commit),
@@ -512,7 +531,7 @@ module bivalve_top
     .txf_slot      (txf_slot),
     .txf_flags     (txf_flags),
     .sys_clk       (sys_clk),
-    .sys_rst       (sys_rst),
+    .sys_rst       (sys_rst_capture),
     .trigger_async (trigger_in),
     .reg_valid     (sys_reg_valid),
     .reg_write     (sys_reg_write),
@@ -550,20 +569,20 @@ module bivalve_top
   logic [1:0] dsp_flags, dsp_status;
 
   // Register the link summary first, because the OR of four links can glitch
-  always_ff @(posedge dsp_clk or posedge dsp_rst) begin
-    if (dsp_rst) dsp_flags <= '0;
+  always_ff @(posedge dsp_clk or posedge dsp_rst_control) begin
+    if (dsp_rst_control) dsp_flags <= '0;
     else         dsp_flags <= {|link_up, tb_run};
   end
 
   sync_bit #(.WIDTH(2)) status_sync (
     .clk (sys_clk),
-    .rst (sys_rst),
+    .rst (sys_rst_port),
     .d   (dsp_flags),
     .q   (dsp_status)
   );
 
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
-    if (sys_rst) led <= '0;
+  always_ff @(posedge sys_clk or posedge sys_rst_port) begin
+    if (sys_rst_port) led <= '0;
     else         led <= {capture_frozen, 1'b1, dsp_status};
   end
 

@@ -23,6 +23,7 @@ module board_clocks #(
 );
 
   logic dsp_locked, sys_locked;
+  logic sdram_clk_pll, rgmii_txc_pll;
   logic dsp_pll_eclk;
   logic eclk_stop;
 
@@ -145,8 +146,8 @@ module board_clocks #(
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (sys_clk),
-    .CLKOS        (sdram_clk),
-    .CLKOS2       (rgmii_txc),
+    .CLKOS        (sdram_clk_pll),
+    .CLKOS2       (rgmii_txc_pll),
     .CLKOS3       (),
     .LOCK         (sys_locked),
     .INTLOCK      (),
@@ -155,14 +156,20 @@ module board_clocks #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // Release each domain reset in its own clock
-  logic dsp_rst_local;
-  logic sys_rst_local;
+  // Buffer the two forwarded clocks explicitly
+  // nextpnr gives the first eight global networks, the only ones that also reach logic and block
+  // RAM clock pins, to the clocks it promotes itself, in the order of their size from the smallest.
+  // These two clocks reach one output register each, so promoted they would take two of those
+  // eight and leave dsp_clk or sys_clk on fabric routing. Their own buffers come after the
+  // promoted clocks.
+  DCCA sdram_clk_buffer (.CLKI(sdram_clk_pll), .CE(1'b1), .CLKO(sdram_clk));
+  DCCA rgmii_txc_buffer (.CLKI(rgmii_txc_pll), .CE(1'b1), .CLKO(rgmii_txc));
 
+  // Release each domain reset in its own clock
   reset_sync dsp_reset (
     .clk  (dsp_clk),
     .arst (!dsp_locked | dsp_soft_rst),
-    .rst  (dsp_rst_local)
+    .rst  (dsp_rst)
   );
 
   reset_sync tx_reset (
@@ -174,12 +181,8 @@ module board_clocks #(
   reset_sync sys_reset (
     .clk  (sys_clk),
     .arst (!sys_locked | sys_soft_rst),
-    .rst  (sys_rst_local)
+    .rst  (sys_rst)
   );
 
-  // Drive the two large resets on global networks. Each reaches tens of thousands of flip-flops
-  // across the die, which congests the fabric routing and makes a slow release path.
-  DCCA dsp_reset_global (.CLKI(dsp_rst_local), .CE(1'b1), .CLKO(dsp_rst));
-  DCCA sys_reset_global (.CLKI(sys_rst_local), .CE(1'b1), .CLKO(sys_rst));
 
 endmodule
