@@ -4,13 +4,13 @@ SHELL      := /bin/bash
 BUILD      := build
 PYTHON     ?= python3
 SOURCES    := $(shell sed -e 's/\#.*//' -e '/^+/d' flow/sources.f)
-RTL_INPUTS := flow/sources.f $(SOURCES) $(wildcard rtl/generated/*.svh)
+RTL_INPUTS := flow/sources.f flow/ecp5_blackboxes.v $(SOURCES) $(wildcard rtl/generated/*.svh)
 SEEDS      := 1 2 3 4
 SEED       := 1
 LINT_FLAGS := --lint-only -Wall --timescale 1ps/1ps --top-module bivalve_top
 
 .PHONY: test lint model-test unit tb pins synth pack pnr cdc fourstate netlist-smoke coverage models \
-        ooc model mutants release clean
+        ooc model mutants release clean utilization soak
 
 # CI entry point
 test: lint model-test pins unit tb pack mutants
@@ -30,6 +30,10 @@ unit:
 
 tb:
 	bash tests/tb/run_all.sh
+
+# soak scenario of 520 blocks, outside CI, with the testbench's long memories
+soak:
+	TB_BUILD=$(BUILD)/soak TB_DEFINES=-DTB_LONG bash tests/tb/run_all.sh soak
 
 pins:
 	$(PYTHON) flow/check_pins.py --lpf constraints/bivalve.lpf
@@ -71,6 +75,12 @@ models:
 
 ooc:
 	bash flow/ooc_all.sh
+
+# per-unit utilization from a synthesis that keeps the hierarchy
+utilization:
+	flow/stage.sh $(BUILD)/hier "$(RTL_INPUTS) flow/synth_hier.tcl" \
+	  env SYNTH_OUT=$(BUILD)/hier yosys -q -l $(BUILD)/hier/yosys.log -c flow/synth_hier.tcl
+	$(PYTHON) flow/unit_utilization.py $(BUILD)/hier/stat.txt
 
 # everything a release needs, from a clean checkout
 release: test pnr cdc fourstate netlist-smoke coverage models

@@ -71,8 +71,7 @@ Opcode   Request                Request payload             Response payload
 0x05     cancel                 none                        engine state
 0x06     capture arm            none                        CAPTURE_STATUS
 0x07     capture trigger        none                        CAPTURE_STATUS
-0x08     capture read           record index, count (1 to   16 words per record
-                                15)
+0x08     capture read           line index, count (1 to 8)  16 words per line
 0x09     flash erase            offset of a 64 KB block     none
 0x0A     flash program          offset of a 256-byte page,  none
                                 64 words
@@ -84,11 +83,22 @@ Opcode   Request                Request payload             Response payload
                                 the primary image
 =======  =====================  ==========================  ==========================
 
+A capture read returns count lines of 16 64-bit words from line index i on,
+each word as two payload words with the high half first. Capture record r is
+lines 43 r to 43 r + 42 (:doc:`data_formats`).
+
 The engine state is three words: ENGINE_STATUS, PENDING_ID and ACTIVE_ID, read
 after the command. For a shadow set write the result byte is 3 when the write
 was refused because a commit is pending, else 0. Register addresses are those of :doc:`microarchitecture`
 and :doc:`interface`. Flash offsets are relative to the start of the primary
-region, and an erase or program outside it is refused with status 4. The
+region, and an erase or program outside it is refused with status 4. An erase
+offset must be a multiple of 64 KB and a program offset a multiple of 256,
+else the request is refused with status 4 too. Reads and checks may address
+the whole flash, the address wrapping at 16 MB (the boot record is at offset
+0xBFE000), but an offset of 16 MB or more is refused with status 4. A check or
+a reload longer than 4 MB is refused with status 4. The program payload is
+the 256 bytes of the page in flash order, the first byte in bits 31:24 of the
+first data word. A confirm whose word is not 0x434F4E46 is malformed. The
 domain mask of a soft reset uses the bit order of SOFT_RESET in
 :doc:`interface`.
 
@@ -106,6 +116,7 @@ Status  Meaning
 5       dsp_clk domain in reset or not responding, see below
 6       capture not frozen, nothing read
 7       reload refused, the primary region does not match the given CRC
+8       confirm refused, no confirmation window is running
 ======  ===========================================================================
 
 Sequence numbers and the replay record

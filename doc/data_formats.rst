@@ -339,7 +339,23 @@ significant bit first.
 Capture record
 --------------
 
-Capture writes one 16-word (128-byte) record of 64-bit words per transmit
-frame of a selected lane. Word 0 holds the frame's bits 24 to 71 in bits 63:16
-and 0x5A3C in bits 15:0. Words 1 to 14 hold frame bits 72 to 967, eight bytes
-per word with the first byte in bits 63:56. Word 15 is zero.
+Capture writes records of 688 64-bit words (5,504 bytes). A record holds up to
+48 transmit frames of one block, in the order in which the selected lanes hand
+them to their transmit links, behind a 16-word header.
+
+=========  ============================================================
+Words      Content
+=========  ============================================================
+0          bits 63:32 block number (frame bits 24 to 55), bits 21:16
+           frame count n (1 to 48), bits 15:0 0x5A3C, other bits zero
+1 to 12    entry k in bits 63 - 16 (k mod 4) down to 48 - 16 (k mod 4)
+           of word 1 + k / 4, entries n to 47 zero
+13 to 15   zero
+16 to 687  payload of frame k in words 16 + 14 k to 29 + 14 k
+=========  ============================================================
+
+The entry of a frame is its bits 56 to 71 (beam, slot and flags, the beam in
+bits 15:14). The payload is frame bits 72 to 967, eight bytes per word with the
+first byte in bits 63:56. A record is closed after 48 frames, before a frame of
+another block and when the capture freezes. The payload words of frames n to
+47 of a short record are not written and hold older data.

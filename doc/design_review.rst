@@ -232,11 +232,11 @@ output alignment.
      - Two beams of 128-byte capture records need 342.9 MB/s, so the 256 MB
        hold 0.78 s, not the required 0.9 s.
      - low
-     - None yet. Samples alone fill the memory in 0.895 s. A 688-word record
-       of 48 frames that share one header, with a 2-byte entry per frame,
-       gives 0.874 s (:doc:`unit_capture`, Capture depth). It is not built,
-       and the figure stays a known miss.
-     - Arithmetic in the specification
+     - Records of 688 words hold 48 frames behind one 16-word header with a
+       2-byte entry per frame, which gives 0.874 s (:doc:`unit_capture`,
+       Capture depth). Samples alone fill the memory in 0.895 s, so 0.9 s
+       cannot be reached, and the 3% left is recorded as a limitation.
+     - Capture unit testbench, top-level capture scenarios, model tests
      - open
    * - M7
      - Had SET_ID been refused while a set is pending, a commit of set C

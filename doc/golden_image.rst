@@ -13,9 +13,10 @@ names as its next boot address.
 Flash layout
 ------------
 
-The flash is assumed to be a 128 Mbit SPI NOR device with 4 KB sectors, 64 KB
-blocks and 256-byte pages. An uncompressed LFE5U-85F bitstream packed by
-ecppack is 1,927,725 bytes, so each image region leaves room to spare.
+The flash is assumed to be a Winbond W25Q128JV, a 128 Mbit SPI NOR device
+with 4 KB sectors, 64 KB blocks and 256-byte pages that the ECP5 can boot
+from. An uncompressed LFE5U-85F bitstream packed by ecppack is 1,927,725
+bytes, so each image region leaves room to spare.
 
 ==========  ========  ==========================================================
 Offset      Size      Content
@@ -31,6 +32,62 @@ Offset      Size      Content
 Requests 0x09 and 0x0A write only inside the primary region (see
 :doc:`control_protocol`). The board identity, the boot record and the golden
 image cannot be written over Ethernet.
+
+Flash commands
+--------------
+
+The flash programmer (``rtl/flash``) uses the part's single-bit SPI commands
+in mode 0 and nothing else. Every address is three bytes, most significant
+first.
+
+=======  ==================  =====================================  ===================
+Code     Command             Bytes after the code                   Used for
+=======  ==================  =====================================  ===================
+0x03     read data           address, then data until deselect      reads, checks and
+                                                                    the boot record
+0x0B     fast read           address, one dummy byte, then data     not used
+0x02     page program        address, 1 to 256 data bytes           request 0x0A, boot
+                                                                    record entries
+0x20     sector erase 4 KB   address                                boot record sectors
+0xD8     block erase 64 KB   address                                request 0x09
+0x06     write enable        none                                   before every
+                                                                    program and erase
+0x05     read status 1       status bytes until deselect            busy polling
+=======  ==================  =====================================  ===================
+
+Status register 1 holds the busy bit (bit 0, set while a program or erase
+runs) and the write enable latch (bit 1, cleared when the program or erase
+ends). The device ignores every command but 0x05 while it is busy, so the
+programmer polls the busy bit before every command and again after every
+program or erase, and it issues a write enable before each one. A program
+within a page wraps at the page end and can only clear bits, and an erase sets
+every bit of its sector or block.
+
+The flash clock is sys_clk divided by four (31.25 MHz), below the 50 MHz limit
+of command 0x03, so no dummy cycles are needed. The clock leaves through
+USRMCLK on the configuration clock pin after configuration. MISO is sampled
+24 ns after the falling clock edge that launches it, which leaves about 7 ns
+beyond the flash's output delay and the assumed pad and USRMCLK delays. The
+chip select stays high for at least 64 ns between commands.
+
+A read of the whole primary region takes 1.07 s at this clock. The part's
+program and erase times are taken from its data sheet and are assumed here.
+They must be confirmed against the revision fitted.
+
+=====================  =============  =============  =========
+Operation              Typical        Maximum        Status
+=====================  =============  =============  =========
+page program           0.4 ms         3 ms           assumed
+sector erase 4 KB      45 ms          400 ms         assumed
+block erase 64 KB      150 ms         2 s            assumed
+=====================  =============  =============  =========
+
+The simulation model (``sim/flash/spi_flash_model.sv``) implements the
+commands of this table, the busy bit and the write enable latch, with program
+and erase times set by parameters in the microsecond range. It counts every
+command that reaches it while busy, without a write enable, or with the chip
+select raised inside a byte, and the testbenches check that the count stays
+zero.
 
 Next boot addresses
 -------------------
@@ -58,8 +115,10 @@ written primary image could not be started by a reload at all.
 Boot record
 -----------
 
-The boot record is a log of 32-byte entries. The newest entry with a correct
-CRC-32 is the current one.
+The boot record is a log of 32-byte entries, each with its own entry number.
+The valid entry (correct CRC-32) with the highest entry number, compared as a
+32-bit serial number, is the current one. Every field is big-endian, and the
+CRC-32 is the one of Ethernet and zlib.
 
 =======  ======  ==============================================================
 Bytes    Width   Field
@@ -68,7 +127,8 @@ Bytes    Width   Field
 4-7      32      flags: bit 0 primary confirmed, bit 1 trial boot requested
 8-11     32      primary image length in bytes
 12-15    32      CRC-32 of the primary image over that length
-16-27    96      zero
+16-19    32      entry number, one above the previous entry
+20-27    64      zero
 28-31    32      CRC-32 of bytes 0 to 27
 =======  ======  ==============================================================
 
@@ -76,9 +136,24 @@ Both images write a new entry with the epoch incremented at every
 configuration, and read it back, before they answer any request. Two
 configurations therefore never share an epoch. A reload that strikes before
 the entry is written leaves the old epoch in the record, but no request was
-answered under the lost one. When a sector is full, the other sector is
-erased and the next entry goes there. Each configuration programs one entry,
-so a sector is erased once in 128 configurations.
+answered under the lost one. The configuration entry keeps the confirmed
+flag, the length and the CRC-32 of the current entry and clears the trial
+flag. Later entries of the same configuration (first erase, reload, confirm)
+keep its epoch.
+
+At configuration the image reads each sector from its first entry up to its
+first free entry (32 bytes of 0xFF). Entries are written in slot order, so a
+sector's used slots come first, and a new entry goes to the slot after the
+last used one in the sector of the current entry. When that sector is full,
+the other sector is erased and the entry goes to its first slot. The slot
+pointer advances before the program starts, so an entry cut by a reset is
+skipped and never written twice. With no valid entry, the epoch starts at 1
+and the flags are clear.
+
+An entry that does not read back as written leaves the image silent. It
+answers no request and does not toggle the watchdog, so the supervisor
+configures the device again, and the next configuration writes the following
+slot.
 
 Updating the primary image
 --------------------------
@@ -101,16 +176,25 @@ You update a station with these steps.
 5. Confirm the new image with request 0x0D within 30 minutes of its
    configuration. The image writes an entry with the confirmed flag.
 
-Because the golden image clears the trial flag before it reloads, a new image
-that hangs or is not confirmed returns to the golden image and stays there,
-and the host can program the region again.
+Because every configuration clears the trial flag, a new image that hangs or
+is not confirmed returns to the golden image and stays there, and the host
+can program the region again.
+
+A primary image that configures without the confirmed flag runs a
+confirmation window of 30 minutes, shown by BOOT_STATUS bit 2 and
+CONFIRM_SECONDS. Request 0x0D is accepted once, inside the window, and any
+other confirm is answered with status 8. The first erase ends the window
+without holding the watchdog, because the region no longer holds the image
+that the window was testing.
 
 Automatic start of the primary image
 ------------------------------------
 
 When the golden image configures and the boot record holds a confirmed primary
 image, it checks the region's CRC-32 over the recorded length. If it matches,
-the golden image reloads into the primary image after a hold-off of 30 s. Any
+the golden image reloads into the primary image after a hold-off of 30 s, by
+holding watchdog_out still and dropping every request as after request 0x0F.
+Any
 request other than an epoch query during the hold-off cancels the automatic
 reload, so that you can keep a station in the golden image for maintenance.
 BOOT_STATUS bit 3 shows the waiting reload. A confirmed primary image that
@@ -138,6 +222,14 @@ first timeout after a pulse            long enough to      assumed
                                        cover
                                        configuration
 =====================================  ==================  =========
+
+A check or a reload reads up to 4 MB, which takes 1.07 s. The heartbeat waits
+for the engine during that time, so the watchdog shows a gap of up to 1.2 s,
+within the supervisor's 2 s. A configuration reads the boot record (at most
+8 KB, 2.1 ms) and writes one entry before the first heartbeat, which takes
+about 3 ms with the typical program time, and about 50 ms in the one
+configuration in 128 that erases a sector first. The golden image also checks
+a confirmed primary image before its first heartbeat.
 
 A reload therefore takes up to 2 s plus the configuration time. The build must
 check the bitstream options that set the next boot addresses, and the

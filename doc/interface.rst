@@ -162,12 +162,13 @@ Address  Name              Type  Meaning
                                  (reset 0)
 0x8011   CAPTURE_LANES     RW    lane mask, bits 3:0 (reset 0x3). A value with
                                  more than two bits set is refused with status 4.
-0x8012   CAPTURE_POST      RW    records written after the trigger (reset 2**20)
+0x8012   CAPTURE_POST      RW    frames written after the trigger (reset 2**20)
 0x8013   CAPTURE_STATUS    RO    bit 0 armed, bit 1 triggered, bit 2 frozen, bit 3
                                  buffer wrapped, bit 4 SDRAM ready
-0x8014   CAPTURE_TRIGGER   RO    record index of the trigger
+0x8014   CAPTURE_TRIGGER   RO    record index of the trigger (record r starts at
+                                 SDRAM word 688 r, readback line 43 r)
 0x8015   CAPTURE_END       RO    record index after the last record written
-0x8016   CAPTURE_DROPS     RC    records dropped because the SDRAM fell behind
+0x8016   CAPTURE_DROPS     RC    frames dropped because the SDRAM fell behind
 0x8020   MAC_ADDR_HI       RO    MAC address bits 47:32
 0x8021   MAC_ADDR_LO       RO    MAC address bits 31:0
 0x8022   IP_ADDR           RO    IPv4 address

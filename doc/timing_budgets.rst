@@ -141,6 +141,27 @@ With phi in nanoseconds, the four margins before the spreads are:
 
 Read data is therefore captured by the second sys_clk edge after the SDRAM
 clock edge that presents it, which the controller's read latency must count.
+Counted in sys_clk edges from the one at which the controller issues READ
+(edge 0), the command leaves the pin register at edge 3 and is sampled by the
+SDRAM clock edge that follows edge 3 by phi. With a CAS latency of 3 the first
+beat is driven tAC after the SDRAM edge of edge 5 and presented at the one of
+edge 6. It is valid at the input register from edge 5 plus phi + 10.295 ns, which
+is 5.5 ns after edge 6 at phi = 3.2, until 3.1 ns after edge 7. Edge 7 takes it
+into the input register and edge 8 into the read data register, so the
+controller's ``READ_CAPTURE`` is 8. Edge 6 would need phi below -2.6 ns, and
+edge 8 a read hold margin of phi - 8.363, so no phase in the range that the
+write path allows gives another count.
+
+The SDRAM model (``sim/sdram/sdram_model.sv``) applies the same figures, so a
+testbench sees this timing. Its clock input, commands and write data are
+delayed by the clock path (2.75 + 0.6 ns) and the output path (3.02 + 0.6 ns),
+and each beat reaches the device's input register from tAC + 0.945 + 0.6 ns after
+the edge before the one that presents it until tOH + 0.945 + 0.6 ns after that
+edge, and is unknown in between. The model also checks tIS and tIH at its pins.
+The testbenches clock it from a copy of sys_clk delayed by phi (the PLL output
+at the top level, a 3.2 ns delay in the unit testbench). A model that drives a
+beat without the access time, as an earlier version did, shows the beat one
+sys_clk edge early and makes the controller read the next word.
 
 ================  ===========  ===========  ===========  ===========  ===========
 phi (ns)          Write setup  Write hold   Read setup   Read hold    Smallest

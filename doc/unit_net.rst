@@ -7,9 +7,11 @@ executes the UDP control requests of :doc:`control_protocol` and sends the
 responses. Register requests leave it on a four-phase register master that the
 top level connects to the register crossing and to the capture registers, and
 capture reads leave it on the capture readback port. A heartbeat, an epoch
-query looped through the same request path, toggles the watchdog output.
+query looped through the same request path, toggles the watchdog output. The
+flash programmer keeps the boot record of :doc:`golden_image` and serves the
+flash and reload requests.
 
-The port is built from five parts, all on sys_clk except the first:
+The port is built from six parts, all on sys_clk except the first:
 
 - ``rgmii_rx`` in the rgmii_rxc domain finds the start frame delimiter and
   writes the frame bytes into the receive FIFO.
@@ -22,6 +24,10 @@ The port is built from five parts, all on sys_clk except the first:
   sys_clk registers.
 - ``mac_tx`` sends the response from a 2048-byte buffer (one DP16KD) with
   preamble, padding, FCS and the inter-frame gap.
+- ``flash_programmer`` (``rtl/flash``) reads and writes the configuration
+  flash through ``flash_spi`` and USRMCLK, writes the boot record entry of
+  each configuration, and runs the confirmation window and the golden image's
+  automatic start.
 
 Ports
 -----
@@ -46,6 +52,9 @@ rb_req ... rb_rdata           sys_clk       register master, four-phase
 cap_rd_req ... data           sys_clk       capture readback, one 64-bit word per request
 watchdog_toggle          out  sys_clk       changes level once per heartbeat response
 soft_reset_request[6:0]  out  sys_clk       one-cycle pulse of the domain mask
+flash_cs_n               out  sys_clk       flash chip select, high in reset
+flash_mosi               out  sys_clk       flash data in, low in reset
+flash_miso               in   sys_clk       flash data out, registered before use
 =======================  ===  ============  =============================================
 
 The register master holds ``rb_req`` with its address and data until
@@ -63,20 +72,24 @@ Parameter          Default             Meaning
 =================  ==================  ==============================================
 MAC_ADDRESS        02:42:56:00:00:01   board MAC address (locally administered)
 IP_ADDRESS         192.168.10.2        board IPv4 address
-BOOT_EPOCH         1                   boot epoch reported and checked
-IMAGE_PRIMARY      1                   IMAGE_ID bit 0 and the epoch query's image word
+IMAGE_PRIMARY      1                   1 for the primary image, 0 for the golden
+                                       image. IMAGE_ID bit 0 and the epoch query's
+                                       image word
 IMAGE_VERSION      1                   IMAGE_ID bits 31:16
-IMAGE_CONFIRMED    1                   BOOT_STATUS bit 0 and the epoch query's
-                                       confirmed word
 HEARTBEAT_CYCLES   12,500,000          sys_clk cycles between heartbeats (100 ms)
 PHY_RESET_CYCLES   1,250,000           PHY reset hold after sys_rst (10 ms)
 CLOCK_LOSS_CYCLES  64                  sys_clk cycles without an rgmii_rxc edge
                                        before the receive domain is reset
+SECOND_CYCLES      125,000,000         sys_clk cycles in one second of the
+                                       confirmation window and the hold-off
+CONFIRM_SECONDS    1800                confirmation window of an unconfirmed
+                                       primary image
+AUTOSTART_SECONDS  30                  golden image's hold-off before it starts a
+                                       confirmed primary image
 =================  ==================  ==============================================
 
-The boot record reader is not built, so the boot epoch and the image flags are
-parameters. Until it exists, every configuration of one bitstream reports the
-same epoch, and the epoch check cannot tell two boots apart.
+The boot epoch and the confirmed flag come from the boot record. MAC_ADDRESS
+and IP_ADDRESS stay parameters, because the board identity sector is not read.
 
 Receive path
 ------------
@@ -110,8 +123,8 @@ Control requests
 ----------------
 
 The engine applies the rules of :doc:`control_protocol` in this order: header
-check (status 3), epoch query, epoch check (status 1), opcode supported (status
-8), replay record, old duplicate, execution. Before the rules, a request is
+check (status 3), epoch query, epoch check (status 1), replay record, old
+duplicate, execution. Before the rules, a request is
 malformed when its magic or version is wrong, its opcode is above 0x0F, the UDP
 length differs from 24 plus four times the payload length, or the payload
 length or count does not fit the opcode.
@@ -137,8 +150,22 @@ Opcode   Accesses
          CAPTURE_STATUS as the payload.
 0x07     as 0x06 with bit 1 set.
 0x08     read of CAPTURE_STATUS. Status 6 when bit 2 (frozen) is clear,
-         otherwise 16 readback words per record, 32 payload words.
+         otherwise 16 readback words per line, 32 payload words.
+0x09     one block erase at 0x400000 plus the offset. While the record holds
+         a flag or a confirmation window runs, a boot record entry with the
+         flags clear is written first.
+0x0A     64 page buffer loads, one per payload word, then one page program.
+0x0B     one four-byte read per word, at 0x400000 plus the offset plus 4 i,
+         modulo 16 MB.
+0x0C     one read over the length, summed with CRC-32.
+0x0D     one boot record entry with the confirmed flag, status 8 when no
+         confirmation window runs.
 0x0E     none before the response, see below.
+0x0F     with a length, a CRC-32 over the primary region (status 7 on a
+         mismatch) and a boot record entry with the trial flag. With length
+         zero, nothing in the primary image, and in the golden image a check
+         of the recorded image (status 7 when it is not confirmed or does not
+         match). The reload itself follows the response, see below.
 =======  ======================================================================
 
 The engine state is ENGINE_STATUS, PENDING_ID and ACTIVE_ID, read in that order
@@ -153,24 +180,25 @@ without a bus access. Every other address, including the capture registers
 register crossing to dsp_clk and 0x8010 to 0x801F to the capture unit, and ends
 any other address from 0x8000 up with an error.
 
-Capture read records are 128 bytes (16 words of 64 bits), and each 64-bit word
-is returned as two payload words, high half first. A record therefore fills 32
-payload words, and at most 8 records fit the 256-word payload, so the port
-accepts a count of 1 to 8 and answers a larger count with status 3. Record
-i + k is read from word address 16 x ((i + k) mod 2**21). A record index of
-2**21 or more is refused with status 4.
+Capture reads move lines of 128 bytes (16 words of 64 bits), and each 64-bit
+word is returned as two payload words, high half first. A line therefore fills
+32 payload words, and at most 8 lines fit the 256-word payload, so the port
+accepts a count of 1 to 8 and answers a larger count with status 3. Line
+i + k is read from word address 16 x ((i + k) mod 2**21). A line index of
+2**21 or more is refused with status 4. A 688-word capture record is 43 lines,
+and record r starts at line 43 r (:doc:`data_formats`).
 
-The flash and reload opcodes (0x09 to 0x0D and 0x0F) are not built in this
-port. They are answered with status 8, "not supported by this image", which
-this unit adds to the status table. Such a request is neither executed nor
-recorded.
+Flash requests pass to the programmer one operation at a time, and the engine
+waits for each to finish, including the device's busy time, so a read or a
+check always sees a finished program. Every operation polls the busy bit
+first, so one cut by a sys_clk reset cannot meet the next.
 
 Replay record
 -------------
 
 The record holds the sequence number, a completed flag, the status, the result
-byte, up to three payload words, and the domain mask of a soft reset still
-owed. Its flops have no reset input. They start from their configuration
+byte, up to three payload words, and the domain mask of a soft reset or the
+reload still owed. Its flops have no reset input. They start from their configuration
 values, so a sys_clk reset, whether from the PLL or a soft reset, leaves the
 record as it was. Their write enables are decoded from the request state,
 which the reset clears, so the reset cannot write them either.
@@ -183,10 +211,10 @@ response, and the retransmission is answered from the record. Register reads
 and capture reads are executed again when they are retransmitted after they
 completed, as the protocol allows, and their payload is not kept.
 
-Soft reset requests
--------------------
+Soft reset and reload requests
+------------------------------
 
-A soft reset request is answered before it acts. After the response has left
+A soft reset or reload request is answered before it acts. After the response has left
 the MAC, including the inter-frame gap, the engine clears the owed mask in the
 record and pulses ``soft_reset_request`` in the same cycle, so the record is
 updated even when the pulse resets sys_clk. A response lost to a reset leaves
@@ -196,6 +224,11 @@ a request for one receive link resets that link alone, as SOFT_RESET does. The
 top level stretches the sys_clk bit to 16 sys_clk cycles and passes every other
 bit to dsp_clk as a toggle, where it is stretched to 16 dsp_clk cycles like a
 SOFT_RESET write.
+
+A reload acts at the same point by setting the programmer's hold flag. The
+flag has no reset input, so it lasts until the device configures again. While
+it is set, the engine drops every frame (epoch queries too), takes no
+heartbeat, and the watchdog output holds its level.
 
 Heartbeat and watchdog
 ----------------------
@@ -209,7 +242,10 @@ the transmit buffer. The engine then counts it in HEARTBEATS and toggles
 FCS check, so the receive FIFO and the FCS check are not covered by it.
 
 The watchdog flop has no reset input, so it holds its level through a sys_clk
-reset. The holds for a reload and for an unconfirmed image are not built.
+reset. It also holds after a reload, during the golden image's reload for a
+trial, and once the confirmation window has run out. The heartbeat waits while
+the engine runs a long flash operation, so a 4 MB check leaves a gap of about
+1.1 s in the watchdog edges.
 
 Resets
 ------
@@ -227,9 +263,14 @@ synchronizers give.
 ==================  ===========================================================
 Reset               Effect
 ==================  ===========================================================
-sys_clk             The FIFO read side, frame slots, engine, counters and
-                    transmitter restart. A frame being sent is cut. The
-                    record, the watchdog level and phy_reset_n are kept.
+sys_clk             The FIFO read side, frame slots, engine, counters,
+                    transmitter and flash programmer restart. A frame being
+                    sent is cut, and so is a flash command, with the chip
+                    select raised. The record, the watchdog level,
+                    phy_reset_n, the boot state (epoch, flags, record slot,
+                    hold, window and hold-off timers) are kept. A reset
+                    during the configuration's boot record update starts it
+                    again, which may use one more epoch.
 rgmii_rxc           The frame being received is lost. The FIFO is emptied and
                     the engine never sees a partial frame.
 ==================  ===========================================================
@@ -237,11 +278,26 @@ rgmii_rxc           The frame being received is lost. The FIFO is emptied and
 In the first cycle after either reset ends, a frame whose preamble starts in
 that cycle is received.
 
+Registers that hold data take no reset: the received bytes and the FCS in
+``rgmii_rx``, ``rx_fifo`` and ``mac_rx``, the slot lengths, the request bytes,
+decoded fields, reply words and header bytes of the engine, the register and
+flash request fields, and the buffer address and FCS of ``mac_tx``. Each is
+written before the flag or state that uses it, so a reset changes nothing
+that the ports show. Valid flags, states, counters and the pins keep the
+reset.
+
+The port contains a net ``reconfigure`` that is tied low. A testbench forces it
+high together with a sys_clk reset to model a new configuration of the
+device, which returns the replay record and the programmer's boot state to
+their configuration values while the flash model keeps its contents.
+Synthesis removes it as a constant.
+
 Registers
 ---------
 
-IMAGE_ID, BOOT_EPOCH, BOOT_STATUS, MAC_ADDR_HI, MAC_ADDR_LO and IP_ADDR come
-from the parameters. CONFIRM_SECONDS reads zero. RB_LATE_ACKS reads zero,
+IMAGE_ID, MAC_ADDR_HI, MAC_ADDR_LO and IP_ADDR come from the parameters.
+BOOT_EPOCH, BOOT_STATUS and CONFIRM_SECONDS come from the programmer.
+BOOT_STATUS bit 1 shows a trial flag found at configuration. RB_LATE_ACKS reads zero,
 because the discarded acknowledges are visible only inside the register
 crossing. The counters follow the rules of :doc:`interface`. REQUESTS counts
 executed requests other than re-executed reads, and REPLAYS counts every
@@ -251,9 +307,8 @@ reads.
 Not built
 ---------
 
-- Flash erase, program, read and check, image confirmation and reload
-  (status 8), and the boot record reader that supplies the boot epoch.
-- The watchdog holds after a reload and after an unconfirmed primary image.
+- The board identity sector is not read, so every board answers on the
+  parameter addresses.
 - MDIO transactions. The PHY runs from its strap settings.
 
 Verification
@@ -262,8 +317,9 @@ Verification
 ``tests/unit/net/run.sh`` lints the RTL with Verilator and runs
 ``tb_control_port`` under Icarus and under Verilator. The testbench drives the
 RGMII pins through the RGMII host model (``sim/rgmii/rgmii_host.sv``), the
-IDDRX1F and ODDRX1F models, a register-bus stub with a small engine model and a
-capture stub. The host model's receive clock runs 250 ppm slower than sys_clk,
+IDDRX1F and ODDRX1F models, a register-bus stub with a small engine model, a
+capture stub, and the flash model with a boot record entry of epoch 6, so the
+port boots with epoch 7. The host model's receive clock runs 250 ppm slower than sys_clk,
 and it checks the preamble, FCS and gap of every frame it receives. The
 receive domain is reset the way the board does it, by stopping rgmii_rxc in the
 middle of a frame.
@@ -276,8 +332,8 @@ address
 ICMP echo                                  both checksums, echoed data
 epoch query                                epoch, image, confirmed
 register write, read, retransmissions      bus writes counted once, fresh read
-old duplicate, epoch mismatch, malformed,  drop, status 1, 3, 8 and 4
-unsupported and unmapped requests
+old duplicate, epoch mismatch, malformed,  drop, status 1, 3 and 4
+misaligned erase and unmapped requests
 request during a bus timeout               status 5, RB_TIMEOUTS
 bad FCS, receive error                     dropped, RX_ERRORS
 shadow write, commit, refused write,       result bytes and engine state
@@ -303,3 +359,49 @@ FCS test fails on a copy of ``mac_rx`` without the CRC check.
 The stub does not check the set checksum, and the capture stub answers every
 read, so the capture timeout is not exercised. Out-of-context timing is
 recorded in ``runs/ooc-net.md``.
+
+``tests/unit/flash/run.sh`` lints the port with the programmer and runs
+``tb_flash`` under Verilator against the flash model, with program and erase
+times of 5 us to 40 us and one second of 2,500 cycles. Each configuration is a
+fresh instance of the control port held in reset until its turn, so every
+flop without a reset starts from its configuration value, and all instances
+share one flash model and one RGMII host. Sector 0 of the boot record starts
+with 126 valid entries, so the run crosses into sector 1.
+
+=========================================  =====================================
+Configuration                              Checked
+=========================================  =====================================
+0, primary, unconfirmed                    epoch from the newest entry plus one,
+                                           entry read back in the next slot,
+                                           erase with its flag-clearing entry,
+                                           two pages programmed, read back and
+                                           checked with CRC-32, boot record read
+                                           through 0x0B, five erases and
+                                           programs outside the region or
+                                           misaligned refused with status 4 and
+                                           no flash command, reload with a wrong
+                                           CRC-32 refused with status 7, reload
+                                           answered before the hold, trial entry
+                                           written after a sector erase, epoch
+                                           query dropped, watchdog held
+1, golden, trial flag set                  trial flag cleared under a new epoch,
+                                           requests dropped, watchdog held
+2, primary, unconfirmed                    BOOT_STATUS and CONFIRM_SECONDS,
+                                           watchdog toggles in the window and
+                                           holds after it, requests answered
+3, primary, unconfirmed                    wrong confirm word status 3, confirm
+                                           status 0, second confirm status 8,
+                                           watchdog toggles past the window
+4, primary, confirmed                      confirmed flag kept
+5, golden, confirmed image                 BOOT_STATUS bit 3 in the hold-off,
+                                           requests dropped after it
+6, golden, confirmed image                 a register read cancels the
+                                           automatic start
+=========================================  =====================================
+
+The run ends with the flash model's count of protocol errors, which must be
+zero. ``run.sh`` then runs the testbench again with the newest preloaded entry
+corrupted (``+plant_bad_entry``) and passes only if that run reports failures.
+The Icarus run is left out because seven instances of the port over 12 ms of
+simulated time take too long there. A sys_clk reset during a flash operation
+and a boot record update that fails to read back are not exercised.

@@ -33,6 +33,8 @@ rtl/net/rx_fifo.sv
 rtl/net/mac_rx.sv
 rtl/net/mac_tx.sv
 rtl/net/request_engine.sv
+rtl/flash/flash_spi.sv
+rtl/flash/flash_programmer.sv
 rtl/net/control_port.sv
 rtl/top/board_clocks.sv
 rtl/top/rx_pins.sv

@@ -1,6 +1,6 @@
 // Capture unit
 module capture import bv_pkg::*; #(
-  parameter int RECORD_BITS      = 21,
+  parameter int RECORDS          = 48770,
   parameter int INIT_WAIT        = 25000,
   parameter int REFRESH_INTERVAL = 900
 ) (
@@ -41,9 +41,14 @@ module capture import bv_pkg::*; #(
   input  logic [63:0] sdram_dq_in
 );
 
-  localparam logic [RECORD_BITS-1:0] LAST_RECORD = '1;
+  localparam int          INDEX_BITS    = $clog2(RECORDS);
+  localparam int          RECORD_FRAMES = 48;
+  localparam int          HEADER_WORDS  = 16;
+  localparam int          FRAME_WORDS   = 14;
+  localparam int          RECORD_WORDS  = HEADER_WORDS + RECORD_FRAMES * FRAME_WORDS;
+  localparam logic [15:0] RECORD_MARK   = 16'h5A3C;
 
-  // hold the record FIFO empty on both sides until the SDRAM is ready and both domains run
+  // hold the frame FIFO empty on both sides until the SDRAM is ready and both domains run
   logic sys_hold, fifo_clear, fifo_rst, sys_fifo_rst;
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
@@ -95,15 +100,12 @@ module capture import bv_pkg::*; #(
     .ram_write, .ram_addr(ram_waddr), .ram_wdata, .publish_gray, .drop_gray
   );
 
-  // hold 32 record slots of 16 words
+  // hold 32 frame slots of 16 words
   logic [8:0]  ram_raddr;
   logic [63:0] ram_q, ram_data;
-  logic        ram_read;
-  logic [1:0]  last_word_read;
-  logic [4:0]  ram_tag;
   logic [3:0]  ram_word;
-
-  assign ram_raddr = {ram_tag, ram_word};
+  logic [4:0]  frame_tag;
+  logic        streaming;
 
   // read through the RAM output register, two cycles from the address
   for (genvar quarter = 0; quarter < 4; quarter++) begin : record_ram
@@ -115,10 +117,8 @@ module capture import bv_pkg::*; #(
     );
   end
 
-  // supply the zero last word
-  always_ff @(posedge sys_clk) last_word_read <= {last_word_read[0], ram_word == 4'd15};
-
-  assign ram_data = last_word_read[1] ? '0 : ram_q;
+  // address the frame's word 0 while waiting, its payload words 1 to 14 while writing
+  assign ram_raddr = {frame_tag, streaming ? ram_word + 4'd1 : 4'd0};
 
   // read the published counts in sys_clk
   logic [6:0] publish_gray_seen, write_seen, drop_gray_seen, drop_seen, drop_taken;
@@ -139,12 +139,12 @@ module capture import bv_pkg::*; #(
   // registers
   typedef enum logic [1:0] {IDLE, ARMED, TRIGGERED, FROZEN} mode_t;
 
-  mode_t                  mode;
-  logic                   trigger_enable, read_refused, wrapped, started, post_done;
-  logic [31:0]            post_length, post_left, drop_total;
-  logic [RECORD_BITS-1:0] record_index, trigger_index, block_index;
-  logic [31:0]            block_number;
-  logic                   block_seen;
+  mode_t                 mode;
+  logic                  trigger_enable, read_refused, wrapped, started, post_done;
+  logic [31:0]           post_length, post_left, drop_total;
+  logic [INDEX_BITS-1:0] record_index, trigger_index, block_index;
+  logic [31:0]           block_number;
+  logic                  block_seen;
 
   // detect the trigger pin
   logic trigger_seen, trigger_last, pin_edge;
@@ -172,81 +172,108 @@ module capture import bv_pkg::*; #(
     trigger       = (write_control && reg_wdata[1]) || pin_edge;
   end
 
-  // record writer: each record of the FIFO is written or passed over
-  logic                   writing, counting, in_flight, flight_valid;
-  logic                   wr_done, rd_go, rd_done, reading;
-  logic [31:0]            header_block;
-  logic                   header_first, header_new_block, header_slot_zero;
-  logic [2:0]             header_next;
-  logic                   record_counts;
-  logic [RECORD_BITS-1:0] next_index;
-  logic [6:0]             drop_delta;
-  logic [32:0]            drop_sum;
-  logic [24:0]            read_addr;
-  logic [63:0]            read_data;
+  // Frame writer
+  // Each frame at the head of the FIFO is looked at through its word 0, then written into the open
+  // record or passed over. A record is closed by writing its header when it holds 48 frames, when
+  // a frame of another block arrives and when the capture freezes.
+  typedef enum logic [2:0] {W_WAIT, W_LOOK, W_HEADER, W_FRAME, W_DRAIN} writer_t;
 
-  assign writing       = mode == ARMED || (mode == TRIGGERED && !post_done);
-  assign record_counts = flight_valid && (started || header_first);
-  assign next_index    = record_index + 1'b1;
-  assign counting      = mode == ARMED || mode == TRIGGERED;
-  assign drop_sum      = {1'b0, write_drops ? 32'd0 : drop_total} + 33'(drop_delta);
+  writer_t     writer;
+  logic [1:0]  look_wait;
+  logic        writing, counting, frame_valid, cancel, closing, head_ready;
+  logic        wr_req, wr_done, rd_go, rd_done, reading;
+  logic [24:0] wr_addr, record_base, frame_addr, next_base, next_frame_addr;
+  logic [4:0]  wr_length;
+  logic [5:0]  frame_count;
+  logic [31:0] record_block, look_block;
+  logic [15:0] look_entry;
+  logic        look_slot_zero, new_record, take_frame, pass_frame, close_now;
+  logic [63:0] entry_word [12];
+  logic [6:0]  drop_delta;
+  logic [32:0] drop_sum;
+  logic [24:0] read_addr;
+  logic [63:0] read_data;
 
+  assign writing    = mode == ARMED || (mode == TRIGGERED && !post_done);
+  assign counting   = mode == ARMED || mode == TRIGGERED;
+  assign drop_sum   = {1'b0, write_drops ? 32'd0 : drop_total} + 33'(drop_delta);
+  assign new_record = frame_count != 0 && (look_block != record_block || frame_count == 6'(RECORD_FRAMES));
+  assign close_now  = mode == TRIGGERED && post_done && writer == W_WAIT && frame_count != 0;
+  assign take_frame = writer == W_FRAME && wr_done && frame_valid && !cancel && !arm;
+  assign pass_frame = (writer == W_WAIT && head_ready && !writing && !close_now) ||
+                      (writer == W_LOOK && look_wait == 0 && frame_valid && !started && !look_slot_zero);
+
+  assign wr_req    = writer == W_HEADER || writer == W_FRAME;
+  assign wr_addr   = writer == W_HEADER ? record_base : frame_addr;
+  assign wr_length = writer == W_HEADER ? 5'(HEADER_WORDS) : 5'(FRAME_WORDS);
+  assign streaming = writer == W_FRAME;
+
+  // Move the FIFO read count, which the FIFO reset clears
+  // head_ready is registered and stays low for the cycle after a frame is taken, so it never
+  // shows a frame that the read count has just passed.
   always_ff @(posedge sys_clk or posedge sys_fifo_rst) begin
     if (sys_fifo_rst) begin
-      read_count   <= '0;
-      read_gray    <= '0;
-      drop_taken   <= '0;
-      drop_delta   <= '0;
-      flight_valid <= 1'b0;
+      read_count  <= '0;
+      read_gray   <= '0;
+      head_ready  <= 1'b0;
+      drop_taken  <= '0;
+      drop_delta  <= '0;
+      frame_valid <= 1'b0;
     end else begin
+      head_ready <= read_count != write_seen && !pass_frame && !take_frame;
       drop_taken <= drop_seen;
       drop_delta <= counting ? drop_seen - drop_taken : 7'd0;
 
-      // pass over records while not writing, one per cycle
-      if (!in_flight && read_count != write_seen && !writing) begin
-        read_count <= read_count + 1'b1;
-        read_gray  <= (read_count + 1'b1) ^ ((read_count + 1'b1) >> 1);
+      if (writer == W_WAIT && head_ready && writing && !close_now) frame_valid <= 1'b1;
+
+      if (pass_frame || take_frame) begin
+        frame_valid <= 1'b0;
+        read_count  <= read_count + 1'b1;
+        read_gray   <= (read_count + 1'b1) ^ ((read_count + 1'b1) >> 1);
       end
 
-      if (!in_flight && read_count != write_seen && writing) flight_valid <= 1'b1;
-
-      // leave a record cut by an arm in the FIFO, so the new capture takes it again
-      if (arm) flight_valid <= 1'b0;
-
-      if (wr_done && flight_valid) begin
-        flight_valid <= 1'b0;
-        read_count   <= read_count + 1'b1;
-        read_gray    <= (read_count + 1'b1) ^ ((read_count + 1'b1) >> 1);
-      end
+      // leave a frame cut by an arm in the FIFO, so the new capture takes it again
+      if (arm) frame_valid <= 1'b0;
     end
   end
 
-  // note the header word as the controller streams it, and whether it starts a new block
-  always_ff @(posedge sys_clk or posedge sys_rst) begin
-    if (sys_rst) begin
-      header_next      <= '0;
-      header_slot_zero <= 1'b0;
-      header_first     <= 1'b0;
-      header_new_block <= 1'b0;
-    end else begin
-      header_next <= {header_next[1:0], ram_read && ram_word == 4'd0};
-      if (header_next[1]) header_slot_zero <= ram_q[29:24] == 6'd0;
-      if (header_next[2]) begin
-        header_first     <= header_slot_zero;
-        header_new_block <= header_slot_zero && (!block_seen || header_block != block_number);
-      end
-    end
-  end
-
-  // keep the block number of the header and of the newest block, read only behind their flags
+  // Hold the frame's slot, header fields, entries and addresses, read only behind the writer state
+  // The next record's addresses settle two cycles after the record index moves, and a record
+  // closes no sooner than a frame look and write after that.
   always_ff @(posedge sys_clk) begin
-    if (header_next[1]) header_block <= ram_q[63:32];
-    if (wr_done && record_counts && header_new_block) block_number <= header_block;
+    next_base       <= record_index == INDEX_BITS'(RECORDS - 1) ? 25'd0 : record_base + 25'(RECORD_WORDS);
+    next_frame_addr <= next_base + 25'(HEADER_WORDS);
+
+    if (writer == W_WAIT) frame_tag <= read_count[4:0];
+    if (writer == W_LOOK) begin
+      look_block     <= ram_q[63:32];
+      look_entry     <= ram_q[31:16];
+      look_slot_zero <= ram_q[29:24] == 6'd0;
+    end
+    if (take_frame) begin
+      entry_word[frame_count[5:2]][16 * (3 - int'(frame_count[1:0])) +: 16] <= look_entry;
+      frame_addr <= frame_addr + 25'(FRAME_WORDS);
+      if (frame_count == 0) record_block <= look_block;
+    end
+    if (writer == W_HEADER && wr_done && !cancel && !arm) begin
+      record_base <= next_base;
+      frame_addr  <= next_frame_addr;
+    end
+    if (arm) begin
+      record_base <= '0;
+      frame_addr  <= 25'(HEADER_WORDS);
+    end
+    if (take_frame && look_slot_zero && (!block_seen || look_block != block_number)) block_number <= look_block;
   end
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
       mode           <= IDLE;
+      writer         <= W_WAIT;
+      look_wait      <= '0;
+      cancel         <= 1'b0;
+      closing        <= 1'b0;
+      frame_count    <= '0;
       trigger_enable <= 1'b0;
       lanes_reg      <= 4'h3;
       post_length    <= 32'h0010_0000;
@@ -259,7 +286,6 @@ module capture import bv_pkg::*; #(
       block_seen     <= 1'b0;
       wrapped        <= 1'b0;
       started        <= 1'b0;
-      in_flight      <= 1'b0;
       read_refused   <= 1'b0;
       reading        <= 1'b0;
       rd_go          <= 1'b0;
@@ -274,43 +300,78 @@ module capture import bv_pkg::*; #(
       if (write_lanes)   lanes_reg      <= reg_wdata[3:0];
       if (write_post)    post_length    <= reg_wdata;
 
-      // count dropped records while a capture runs
+      // count dropped frames while a capture runs
       if (write_drops || drop_delta != 0)
         drop_total <= drop_sum[32] ? '1 : drop_sum[31:0];
 
-      // start a record write
-      if (!in_flight && read_count != write_seen && writing) in_flight <= 1'b1;
+      // step the frame writer
+      case (writer)
+        W_WAIT:
+          if (close_now) begin
+            closing <= 1'b1;
+            writer  <= W_HEADER;
+          end else if (head_ready && writing) begin
+            look_wait <= 2'd3;
+            writer    <= W_LOOK;
+          end
 
-      // account for a finished record
-      if (wr_done) begin
-        in_flight <= 1'b0;
-        if (record_counts) begin
-          started      <= 1'b1;
-          record_index <= next_index;
-          if (record_index == LAST_RECORD) wrapped <= 1'b1;
-          if (header_new_block) begin
-            block_seen   <= 1'b1;
-            block_index  <= record_index;
+        // wait for word 0 through the RAM, then decide
+        W_LOOK:
+          if (look_wait != 0) look_wait <= look_wait - 1'b1;
+          else if (!frame_valid || pass_frame) writer <= W_WAIT;
+          else writer <= new_record ? W_HEADER : W_FRAME;
+
+        W_HEADER:
+          if (wr_done) begin
+            if (!cancel && !arm) begin
+              record_index <= record_index == INDEX_BITS'(RECORDS - 1) ? '0 : record_index + 1'b1;
+              if (record_index == INDEX_BITS'(RECORDS - 1)) wrapped <= 1'b1;
+              frame_count <= '0;
+            end
+            closing <= 1'b0;
+            cancel  <= 1'b0;
+            writer  <= closing || cancel || arm ? W_WAIT : W_FRAME;
           end
-          if (mode == TRIGGERED && !post_done) begin
-            post_left <= post_left - 1'b1;
-            post_done <= post_left == 32'd1;
+
+        W_FRAME:
+          if (wr_done) begin
+            cancel <= 1'b0;
+            writer <= W_WAIT;
           end
+
+        default: writer <= W_WAIT;
+      endcase
+
+      // account for a frame written
+      if (take_frame) begin
+        started     <= 1'b1;
+        frame_count <= frame_count + 1'b1;
+        if (look_slot_zero && (!block_seen || look_block != block_number)) begin
+          block_seen  <= 1'b1;
+          block_index <= record_index;
+        end
+        if (mode == TRIGGERED && !post_done) begin
+          post_left <= post_left - 1'b1;
+          post_done <= post_left == 32'd1;
         end
       end
 
-      // freeze once the post-trigger records are written
-      if (mode == TRIGGERED && !writing && !in_flight) mode <= FROZEN;
+      // freeze once the post-trigger frames are written and the last record is closed
+      if (mode == TRIGGERED && post_done && writer == W_WAIT && frame_count == 0) mode <= FROZEN;
 
       // arm, then trigger, in the same cycle if both are asked for
       if (arm) begin
         mode          <= ARMED;
         record_index  <= '0;
         trigger_index <= '0;
+        frame_count   <= '0;
         started       <= 1'b0;
         block_seen    <= 1'b0;
         wrapped       <= 1'b0;
         read_refused  <= 1'b0;
+        closing       <= 1'b0;
+        if (writer == W_LOOK) writer <= W_WAIT;
+        if (wr_req && !wr_done) cancel <= 1'b1;
       end
       if (trigger && (arm || mode == ARMED)) begin
         mode          <= TRIGGERED;
@@ -353,6 +414,28 @@ module capture import bv_pkg::*; #(
     end
   end
 
+  // Make the header words two cycles after ram_word, as the RAM does
+  // The source select travels with the data, so the last beat of a request keeps its source.
+  logic [63:0] header_word, header_data, header_next;
+  logic [1:0]  header_source;
+
+  always_comb begin
+    header_word = '0;
+    if (ram_word == 4'd0) header_word = {record_block, 10'd0, frame_count, RECORD_MARK};
+    else if (ram_word <= 4'd12)
+      for (int lane = 0; lane < 4; lane++)
+        if ({ram_word - 4'd1, 2'(lane)} < frame_count)
+          header_word[16 * (3 - lane) +: 16] = entry_word[ram_word - 4'd1][16 * (3 - lane) +: 16];
+  end
+
+  always_ff @(posedge sys_clk) begin
+    header_next   <= header_word;
+    header_data   <= header_next;
+    header_source <= {header_source[0], writer == W_HEADER};
+  end
+
+  assign ram_data = header_source[1] ? header_data : ram_q;
+
   // hold the readback address and answer, which count only with rd_go and rd_valid
   always_ff @(posedge sys_clk) begin
     if (rd_req && !reading) begin
@@ -365,8 +448,8 @@ module capture import bv_pkg::*; #(
   // SDRAM controller
   sdram_ctrl #(.INIT_WAIT(INIT_WAIT), .REFRESH_INTERVAL(REFRESH_INTERVAL)) controller (
     .clk(sys_clk), .rst(sys_rst), .ready(sdram_ready),
-    .wr_req(in_flight), .wr_record(21'(record_index)), .wr_tag(read_count[4:0]), .wr_done,
-    .ram_read, .ram_tag, .ram_word, .ram_data,
+    .wr_req, .wr_addr, .wr_length, .wr_done,
+    .ram_word, .ram_data,
     .rd_go, .rd_addr(read_addr), .rd_done, .rd_data(read_data),
     .sdram_a, .sdram_ba, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_cke,
     .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in

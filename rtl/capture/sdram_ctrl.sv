@@ -17,13 +17,11 @@ module sdram_ctrl #(
   input  logic        rst,
   output logic        ready,
 
-  // record writes, 16 words from the record RAM
+  // writes of 1 to 16 words at any address, data two cycles after ram_word
   input  logic        wr_req,
-  input  logic [20:0] wr_record,
-  input  logic [4:0]  wr_tag,
+  input  logic [24:0] wr_addr,
+  input  logic [4:0]  wr_length,
   output logic        wr_done,
-  output logic        ram_read,
-  output logic [4:0]  ram_tag,
   output logic [3:0]  ram_word,
   input  logic [63:0] ram_data,
 
@@ -69,7 +67,10 @@ module sdram_ctrl #(
   op_t         op;
   logic [14:0] power_count;
   logic [3:0]  init_count;
-  logic [3:0]  beat;
+  logic [2:0]  beat;
+  logic [2:0]  skip;
+  logic [4:0]  left, left_after;
+  logic [3:0]  next_word;
   logic [3:0]  row_wait, rw_wait, pre_wait;
   logic        row_ready, rw_ready, pre_ready;
   logic [9:0]  refresh_count;
@@ -78,7 +79,6 @@ module sdram_ctrl #(
   logic [1:0]  open_bank;
   logic [12:0] open_row;
   logic [24:0] target;
-  logic [4:0]  tag;
   logic        read_pending;
 
   // issue stage, three cycles ahead of the pins to match the record RAM
@@ -86,6 +86,7 @@ module sdram_ctrl #(
   logic [12:0] a0, a1, a2;
   logic [1:0]  ba0, ba1, ba2;
   logic        oe0, oe1, oe2;
+  logic [7:0]  dqm0, dqm1, dqm2;
   logic        cke0;
   logic [READ_CAPTURE:1] read_marker;
 
@@ -96,9 +97,8 @@ module sdram_ctrl #(
 
   assign target_row   = target[24:12];
   assign target_bank  = target[11:10];
-  assign request_addr = wr_req ? {wr_record, 4'd0} : rd_addr;
-
-  assign ram_tag = tag;
+  assign request_addr = wr_req ? wr_addr : rd_addr;
+  assign left_after   = skip == 0 && left != 0 ? left - 1'b1 : left;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -107,6 +107,9 @@ module sdram_ctrl #(
       power_count   <= '0;
       init_count    <= '0;
       beat          <= '0;
+      skip          <= '0;
+      left          <= '0;
+      next_word     <= '0;
       row_wait      <= '0;
       rw_wait       <= '0;
       pre_wait      <= '0;
@@ -117,21 +120,20 @@ module sdram_ctrl #(
       refresh_due   <= 1'b0;
       open_valid    <= 1'b0;
       row_hit       <= 1'b0;
-      tag           <= '0;
       read_pending  <= 1'b0;
       ready         <= 1'b0;
       cmd0          <= CMD_NOP;
       a0            <= '0;
       ba0           <= '0;
       oe0           <= 1'b0;
+      dqm0          <= '0;
       cke0          <= 1'b0;
-      ram_read      <= 1'b0;
       ram_word      <= '0;
       wr_done       <= 1'b0;
     end else begin
       cmd0     <= CMD_NOP;
       oe0      <= 1'b0;
-      ram_read <= 1'b0;
+      dqm0     <= '0;
       wr_done  <= 1'b0;
 
       // count down the command spacing, with a registered zero flag for each counter
@@ -210,10 +212,12 @@ module sdram_ctrl #(
             op    <= OP_REFRESH;
             state <= open_valid ? S_PRE : S_REFRESH;
           end else if ((wr_req && !wr_done) || read_pending) begin
-            op     <= wr_req ? OP_WRITE : OP_READ;
-            tag    <= wr_tag;
-            beat   <= '0;
-            state  <= S_DECIDE;
+            op        <= wr_req ? OP_WRITE : OP_READ;
+            beat      <= '0;
+            skip      <= wr_addr[2:0];
+            left      <= wr_length;
+            next_word <= '0;
+            state     <= S_DECIDE;
           end
 
         // keep the open row when it holds the target
@@ -258,25 +262,38 @@ module sdram_ctrl #(
             state      <= op == OP_WRITE ? S_WRITE : S_READ;
           end
 
-        // stream 16 words as two bursts of eight
+        // Stream the span in aligned bursts of eight, masking the beats outside it
+        // A burst never crosses a row. When the next one starts a new row, that row is opened first.
         S_WRITE:
           if (beat != 0 || rw_ready) begin
-            oe0      <= 1'b1;
-            ram_read <= 1'b1;
-            ram_word <= beat;
-            beat     <= beat + 1'b1;
-            if (beat[2:0] == 0) begin
+            oe0  <= 1'b1;
+            beat <= beat + 1'b1;
+            if (beat == 0) begin
               cmd0      <= CMD_WRITE;
-              a0        <= {3'b000, target[9:4], beat[3], 3'b000};
+              a0        <= {3'b000, target[9:3], 3'b000};
               ba0       <= target_bank;
               rw_wait   <= 4'(BURST - 1);
               rw_ready  <= BURST == 1;
               pre_wait  <= 4'(BURST - 2 + T_WR);
               pre_ready <= 1'b0;
             end
-            if (beat == 4'd15) begin
-              wr_done <= 1'b1;
-              state   <= S_IDLE;
+            if (skip != 0) begin
+              skip <= skip - 1'b1;
+              dqm0 <= '1;
+            end else if (left != 0) begin
+              ram_word  <= next_word;
+              next_word <= next_word + 1'b1;
+              left      <= left - 1'b1;
+            end else begin
+              dqm0 <= '1;
+            end
+            if (beat == 3'(BURST - 1)) begin
+              if (left_after == 0) begin
+                wr_done <= 1'b1;
+                state   <= S_IDLE;
+              end else if (target[9:3] == '1) begin
+                state <= S_PRE;
+              end
             end
           end
 
@@ -304,6 +321,7 @@ module sdram_ctrl #(
   // hold the request address and the open row, valid only with their state and open_valid
   always_ff @(posedge clk) begin
     if (state == S_IDLE && !refresh_due && ((wr_req && !wr_done) || read_pending)) target <= request_addr;
+    if (state == S_WRITE && beat == 3'(BURST - 1)) target[24:3] <= target[24:3] + 1'b1;
     if (state == S_ACTIVE && row_ready) begin
       open_bank <= target_bank;
       open_row  <= target_row;
@@ -321,6 +339,8 @@ module sdram_ctrl #(
       ba2         <= '0;
       oe1         <= 1'b0;
       oe2         <= 1'b0;
+      dqm1        <= '1;
+      dqm2        <= '1;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= CMD_NOP;
       sdram_a     <= '0;
       sdram_ba    <= '0;
@@ -336,11 +356,13 @@ module sdram_ctrl #(
       ba2  <= ba1;
       oe1  <= oe0;
       oe2  <= oe1;
+      dqm1 <= dqm0;
+      dqm2 <= dqm1;
       {sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n} <= cmd2;
       sdram_a     <= a2;
       sdram_ba    <= ba2;
       sdram_cke   <= cke0;
-      sdram_dqm   <= ready ? 8'h00 : 8'hFF;
+      sdram_dqm   <= ready ? dqm2 : 8'hFF;
       sdram_dq_oe <= oe2;
     end
   end

@@ -2,13 +2,14 @@
 module control_port #(
   parameter logic [47:0] MAC_ADDRESS       = 48'h02_42_56_00_00_01,
   parameter logic [31:0] IP_ADDRESS        = 32'hC0A8_0A02,
-  parameter logic [31:0] BOOT_EPOCH        = 32'h0000_0001,
   parameter logic        IMAGE_PRIMARY     = 1'b1,
   parameter logic [15:0] IMAGE_VERSION     = 16'h0001,
-  parameter logic        IMAGE_CONFIRMED   = 1'b1,
   parameter int          HEARTBEAT_CYCLES  = 12_500_000,
   parameter int          PHY_RESET_CYCLES  = 1_250_000,
-  parameter int          CLOCK_LOSS_CYCLES = 64
+  parameter int          CLOCK_LOSS_CYCLES = 64,
+  parameter int          SECOND_CYCLES     = 125_000_000,
+  parameter int          CONFIRM_SECONDS   = 1800,
+  parameter int          AUTOSTART_SECONDS = 30
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -39,7 +40,11 @@ module control_port #(
   input  logic [63:0] cap_rd_data,
 
   output logic        watchdog_toggle,
-  output logic [6:0]  soft_reset_request
+  output logic [6:0]  soft_reset_request,
+
+  output logic        flash_cs_n,
+  output logic        flash_mosi,
+  input  logic        flash_miso
 );
 
   // receive clock domain reset
@@ -176,14 +181,39 @@ module control_port #(
     end
   end
 
-  // Keep the watchdog level through a sys_clk reset
+  // Keep the watchdog level through a sys_clk reset, and hold it still on purpose
+  logic watchdog_hold;
+
   always_ff @(posedge sys_clk) begin
-    if (heartbeat_answered) watchdog <= !watchdog;
+    if (heartbeat_answered && !watchdog_hold) watchdog <= !watchdog;
   end
 
   assign watchdog_toggle = watchdog;
 
+  // Model a new configuration of the device in simulation
+  // Synthesis sees a constant. A testbench forces the net high, together with a sys_clk reset,
+  // to return the replay record and the boot state to their configuration values.
+  logic        reconfigure;
+
+  assign reconfigure = 1'b0;
+
   // request engine and transmitter
+  logic        boot_ready;
+  logic [31:0] boot_epoch;
+  logic [3:0]  boot_status;
+  logic [10:0] confirm_seconds;
+  logic        reload_hold;
+  logic        reload_start;
+  logic        request_seen;
+  logic        flash_request;
+  logic [2:0]  flash_operation;
+  logic [23:0] flash_address;
+  logic [31:0] flash_word;
+  logic [23:0] flash_length;
+  logic [31:0] flash_crc;
+  logic        flash_done;
+  logic [31:0] flash_rdata;
+  logic        flash_refused;
   logic        tx_write;
   logic [10:0] tx_addr;
   logic [7:0]  tx_data;
@@ -194,10 +224,8 @@ module control_port #(
   request_engine #(
     .MAC_ADDRESS     (MAC_ADDRESS),
     .IP_ADDRESS      (IP_ADDRESS),
-    .BOOT_EPOCH      (BOOT_EPOCH),
     .IMAGE_PRIMARY   (IMAGE_PRIMARY),
-    .IMAGE_VERSION   (IMAGE_VERSION),
-    .IMAGE_CONFIRMED (IMAGE_CONFIRMED)
+    .IMAGE_VERSION   (IMAGE_VERSION)
   ) engine (
     .clk                (sys_clk),
     .rst                (sys_rst),
@@ -228,7 +256,56 @@ module control_port #(
     .cap_rd_addr        (cap_rd_addr),
     .cap_rd_valid       (cap_rd_valid),
     .cap_rd_data        (cap_rd_data),
-    .soft_reset_request (soft_reset_request)
+    .soft_reset_request (soft_reset_request),
+    .reconfigure        (reconfigure),
+    .boot_ready         (boot_ready),
+    .boot_epoch         (boot_epoch),
+    .boot_status        (boot_status),
+    .confirm_seconds    (confirm_seconds),
+    .reload_hold        (reload_hold),
+    .reload_start       (reload_start),
+    .request_seen       (request_seen),
+    .flash_request      (flash_request),
+    .flash_operation    (flash_operation),
+    .flash_address      (flash_address),
+    .flash_word         (flash_word),
+    .flash_length       (flash_length),
+    .flash_crc          (flash_crc),
+    .flash_done         (flash_done),
+    .flash_rdata        (flash_rdata),
+    .flash_refused      (flash_refused)
+  );
+
+  // flash programmer and boot record
+  flash_programmer #(
+    .IMAGE_PRIMARY     (IMAGE_PRIMARY),
+    .SECOND_CYCLES     (SECOND_CYCLES),
+    .CONFIRM_SECONDS   (CONFIRM_SECONDS),
+    .AUTOSTART_SECONDS (AUTOSTART_SECONDS)
+  ) flash (
+    .clk             (sys_clk),
+    .rst             (sys_rst),
+    .reconfigure     (reconfigure),
+    .request         (flash_request),
+    .operation       (flash_operation),
+    .address         (flash_address),
+    .word            (flash_word),
+    .length          (flash_length),
+    .crc             (flash_crc),
+    .done            (flash_done),
+    .read_data       (flash_rdata),
+    .refused         (flash_refused),
+    .ready           (boot_ready),
+    .epoch           (boot_epoch),
+    .boot_status     (boot_status),
+    .confirm_seconds (confirm_seconds),
+    .reload_start    (reload_start),
+    .request_seen    (request_seen),
+    .reload_hold     (reload_hold),
+    .watchdog_hold   (watchdog_hold),
+    .flash_cs_n      (flash_cs_n),
+    .flash_mosi      (flash_mosi),
+    .flash_miso      (flash_miso)
   );
 
   mac_tx mac_transmitter (

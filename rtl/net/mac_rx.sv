@@ -85,14 +85,19 @@ module mac_rx import net_pkg::*; #(
   // Compare the residue every cycle, so it is ready in the cycle after the end word
   always_ff @(posedge clk) crc_match <= crc == FCS_RESIDUE;
 
+  // Run the frame check sequence and keep the length of a good frame
+  always_ff @(posedge clk) begin
+    if (start)                                                crc <= crc32_byte(32'hFFFF_FFFF, word_byte);
+    else if (fifo_enable && fifo_valid && receiving && !word_end) crc <= crc32_byte(crc, word_byte);
+    if (closing && frame_good) slot_length[write_slot] <= count - 11'd4;
+  end
+
   // Check the FCS and hand good frames over in arrival order
   // The frame is judged in the cycle after its end word. The next frame's first byte is at
   // least a gap and a preamble later.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       slot_full      <= '0;
-      slot_length[0] <= '0;
-      slot_length[1] <= '0;
       write_slot     <= 1'b0;
       read_slot      <= 1'b0;
       receiving      <= 1'b0;
@@ -102,7 +107,6 @@ module mac_rx import net_pkg::*; #(
       too_big        <= 1'b0;
       closing        <= 1'b0;
       closing_error  <= 1'b0;
-      crc            <= '1;
       good_frame     <= 1'b0;
       bad_frame      <= 1'b0;
     end else begin
@@ -117,7 +121,6 @@ module mac_rx import net_pkg::*; #(
         too_long    <= 1'b0;
         long_enough <= 1'b0;
         too_big     <= 1'b0;
-        crc         <= crc32_byte(32'hFFFF_FFFF, word_byte);
       end else if (fifo_valid && receiving) begin
         if (!word_end) begin
           // track the size limits as the count passes them
@@ -125,7 +128,6 @@ module mac_rx import net_pkg::*; #(
           else                  count <= count + 11'd1;
           if (count == 11'd63) long_enough <= 1'b1;
           if (count == 11'(MAX_FRAME)) too_big <= 1'b1;
-          crc <= crc32_byte(crc, word_byte);
         end else begin
           receiving     <= 1'b0;
           closing       <= 1'b1;
@@ -136,10 +138,9 @@ module mac_rx import net_pkg::*; #(
       if (closing) begin
         closing <= 1'b0;
         if (frame_good) begin
-          slot_full[write_slot]   <= 1'b1;
-          slot_length[write_slot] <= count - 11'd4;
-          write_slot              <= !write_slot;
-          good_frame              <= 1'b1;
+          slot_full[write_slot] <= 1'b1;
+          write_slot            <= !write_slot;
+          good_frame            <= 1'b1;
         end else begin
           bad_frame <= 1'b1;
         end

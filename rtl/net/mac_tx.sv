@@ -20,8 +20,6 @@ module mac_tx import net_pkg::*; (
 
   typedef enum logic [2:0] {IDLE, PREAMBLE, DELIMITER, DATA, PAD, FCS, GAP} phase_t;
 
-  logic [7:0]  buffer [2048];
-  logic [7:0]  buffer_q1;
   logic [7:0]  buffer_q2;
   phase_t      phase;
   logic [10:0] count;
@@ -33,16 +31,22 @@ module mac_tx import net_pkg::*; (
   logic [7:0]  line_byte;
   logic [7:0]  fcs_byte;
 
-  // Hold the frame to send
-  always_ff @(posedge clk) begin
-    if (buffer_write) buffer[buffer_addr] <= buffer_data;
-  end
-
-  // Read two cycles ahead of the byte on the wire
-  always_ff @(posedge clk) begin
-    buffer_q1 <= buffer[read_addr];
-    buffer_q2 <= buffer_q1;
-  end
+  // Hold the frame to send, read two cycles ahead of the byte on the wire
+  // The block RAM's own output register takes the second cycle, because its read register
+  // leaves no room for the routing that follows.
+  bram_sdp #(
+    .WIDTH (8),
+    .DEPTH (2048)
+  ) buffer (
+    .write_clk    (clk),
+    .write_enable (buffer_write),
+    .write_addr   (buffer_addr),
+    .write_data   (buffer_data),
+    .read_clk     (clk),
+    .read_enable  (1'b1),
+    .read_addr    (read_addr),
+    .read_data    (buffer_q2)
+  );
 
   assign line_byte = phase == DATA ? buffer_q2 : 8'h00;
 
@@ -55,16 +59,25 @@ module mac_tx import net_pkg::*; (
     endcase
   end
 
+  // Step the buffer address and the FCS, and take the frame size at the start
+  always_ff @(posedge clk) begin
+    if (phase == IDLE) begin
+      read_addr <= '0;
+      crc       <= '1;
+      data_last <= length - 11'd1;
+      needs_pad <= length < MIN_DATA;
+    end else if (phase == PREAMBLE && count == 11'd6 || phase == DELIMITER || phase == DATA) begin
+      read_addr <= read_addr + 11'd1;
+    end
+    if (phase == DATA || phase == PAD) crc <= crc32_byte(crc, line_byte);
+  end
+
   // Send preamble, data, padding, FCS and gap
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phase      <= IDLE;
       count      <= '0;
       sent       <= '0;
-      data_last  <= '0;
-      needs_pad  <= 1'b0;
-      read_addr  <= '0;
-      crc        <= '1;
       done       <= 1'b0;
       txd_ddr    <= '0;
       tx_ctl_ddr <= '0;
@@ -72,23 +85,13 @@ module mac_tx import net_pkg::*; (
       done  <= 1'b0;
       count <= count + 11'd1;
 
-      if (phase == PREAMBLE && count == 11'd6 || phase == DELIMITER || phase == DATA) begin
-        read_addr <= read_addr + 11'd1;
-      end
-
       case (phase)
         IDLE: begin
           txd_ddr    <= '0;
           tx_ctl_ddr <= '0;
           count      <= '0;
-          read_addr  <= '0;
-          crc        <= '1;
           sent       <= '0;
-          if (start) begin
-            phase     <= PREAMBLE;
-            data_last <= length - 11'd1;
-            needs_pad <= length < MIN_DATA;
-          end
+          if (start) phase <= PREAMBLE;
         end
 
         PREAMBLE: begin
@@ -107,7 +110,6 @@ module mac_tx import net_pkg::*; (
         DATA, PAD: begin
           txd_ddr    <= {line_byte[3:0], line_byte[7:4]};
           tx_ctl_ddr <= 2'b11;
-          crc        <= crc32_byte(crc, line_byte);
           sent       <= sent + 11'd1;
           if (phase == DATA && count == data_last) begin
             if (needs_pad) phase <= PAD;

@@ -2,10 +2,8 @@
 module request_engine import net_pkg::*; #(
   parameter logic [47:0] MAC_ADDRESS     = 48'h02_42_56_00_00_01,
   parameter logic [31:0] IP_ADDRESS      = 32'hC0A8_0A02,
-  parameter logic [31:0] BOOT_EPOCH      = 32'h0000_0001,
   parameter logic        IMAGE_PRIMARY   = 1'b1,
   parameter logic [15:0] IMAGE_VERSION   = 16'h0001,
-  parameter logic        IMAGE_CONFIRMED = 1'b1,
   parameter int          CAPTURE_TIMEOUT = 1023
 ) (
   input  logic        clk,
@@ -44,7 +42,26 @@ module request_engine import net_pkg::*; #(
   input  logic        cap_rd_valid,
   input  logic [63:0] cap_rd_data,
 
-  output logic [6:0]  soft_reset_request
+  output logic [6:0]  soft_reset_request,
+
+  input  logic        reconfigure,
+  input  logic        boot_ready,
+  input  logic [31:0] boot_epoch,
+  input  logic [3:0]  boot_status,
+  input  logic [10:0] confirm_seconds,
+  input  logic        reload_hold,
+  output logic        reload_start,
+  output logic        request_seen,
+
+  output logic        flash_request,
+  output logic [2:0]  flash_operation,
+  output logic [23:0] flash_address,
+  output logic [31:0] flash_word,
+  output logic [23:0] flash_length,
+  output logic [31:0] flash_crc,
+  input  logic        flash_done,
+  input  logic [31:0] flash_rdata,
+  input  logic        flash_refused
 );
 
   // opcodes and status codes
@@ -57,7 +74,13 @@ module request_engine import net_pkg::*; #(
   localparam logic [7:0] OP_ARM     = 8'h06;
   localparam logic [7:0] OP_TRIGGER = 8'h07;
   localparam logic [7:0] OP_CAPTURE = 8'h08;
+  localparam logic [7:0] OP_ERASE   = 8'h09;
+  localparam logic [7:0] OP_PROGRAM = 8'h0A;
+  localparam logic [7:0] OP_FLASH   = 8'h0B;
+  localparam logic [7:0] OP_CHECK   = 8'h0C;
+  localparam logic [7:0] OP_CONFIRM = 8'h0D;
   localparam logic [7:0] OP_RESET   = 8'h0E;
+  localparam logic [7:0] OP_RELOAD  = 8'h0F;
 
   localparam logic [7:0] STATUS_OK          = 8'd0;
   localparam logic [7:0] STATUS_EPOCH       = 8'd1;
@@ -66,7 +89,19 @@ module request_engine import net_pkg::*; #(
   localparam logic [7:0] STATUS_ADDRESS     = 8'd4;
   localparam logic [7:0] STATUS_DSP         = 8'd5;
   localparam logic [7:0] STATUS_NOT_FROZEN  = 8'd6;
-  localparam logic [7:0] STATUS_UNSUPPORTED = 8'd8;
+  localparam logic [7:0] STATUS_RELOAD      = 8'd7;
+  localparam logic [7:0] STATUS_NOT_PENDING = 8'd8;
+
+  localparam logic [2:0] FLASH_READ    = 3'd0;
+  localparam logic [2:0] FLASH_CHECK   = 3'd1;
+  localparam logic [2:0] FLASH_ERASE   = 3'd2;
+  localparam logic [2:0] FLASH_LOAD    = 3'd3;
+  localparam logic [2:0] FLASH_PROGRAM = 3'd4;
+  localparam logic [2:0] FLASH_RELOAD  = 3'd5;
+  localparam logic [2:0] FLASH_CONFIRM = 3'd6;
+
+  localparam logic [31:0] CONFIRM_WORD  = 32'h434F_4E46;
+  localparam logic [23:0] PRIMARY_BASE  = 24'h40_0000;
 
   localparam logic [15:0] ENGINE_STATUS  = 16'h0125;
   localparam logic [15:0] ACTIVE_ID      = 16'h0126;
@@ -83,17 +118,17 @@ module request_engine import net_pkg::*; #(
   localparam int REPLY_HEADER = 58;
   localparam logic [10:0] PAYLOAD = 11'd58;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     IDLE, LOAD, CLASSIFY, DISPATCH, FOLD, ROUTE, CONTROL_CHECK, DECIDE, CONTROL, EXEC, ISSUE, FETCH,
-    ACCESS, LOCAL, ACCESS_WAIT, ACCESS_RELEASE, AFTER, CAPTURE_WAIT, PUT, PUT_CHECK, PUT_WORDS, FINISH,
+    ACCESS, LOCAL, ACCESS_WAIT, ACCESS_RELEASE, AFTER, CAPTURE_WAIT, FLASH_WAIT, PUT, PUT_CHECK, PUT_WORDS,
+    FINISH,
     REPLY, HEADER_SUM, HEADER_LOAD, HEADER, COPY, SEND, SEND_WAIT, DONE
   } state_t;
 
   typedef enum logic [1:0] {KIND_ARP, KIND_ICMP, KIND_UDP} kind_t;
 
   typedef enum logic [2:0] {
-    DO_MALFORMED, DO_EPOCH_QUERY, DO_EPOCH_REFUSE, DO_UNSUPPORTED, DO_UNKNOWN, DO_REPLAY,
-    DO_DROP, DO_EXECUTE
+    DO_MALFORMED, DO_EPOCH_QUERY, DO_EPOCH_REFUSE, DO_UNKNOWN, DO_REPLAY, DO_DROP, DO_EXECUTE
   } action_t;
 
   // Build the heartbeat request, an epoch query addressed to the board itself
@@ -170,18 +205,22 @@ module request_engine import net_pkg::*; #(
   logic        count_high;
   logic        capture_count_high;
   logic [31:0] write_words;
+  logic        block_misplaced;
+  logic        page_misplaced;
+  logic        flash_offset_high;
+  logic        check_length_high;
+  logic        reload_length_high;
+  logic        confirm_word;
   logic [15:0] ip_room;
   logic [15:0] udp_expected;
   logic [15:0] words_expected;
   logic        long_enough;
   logic [7:0]  opcode;
   logic [31:0] sequence_number;
-  logic [15:0] address;
   logic [8:0]  count;
   logic [20:0] record_index;
   logic        request_malformed;
   logic        address_refused;
-  logic        request_supported;
   logic        request_is_read;
   logic        epoch_matches;
   action_t     action;
@@ -196,6 +235,24 @@ module request_engine import net_pkg::*; #(
   logic        op_engine;
   logic        op_capture_control;
   logic        op_capture;
+  logic        op_erase;
+  logic        op_program;
+  logic        op_flash;
+  logic        op_check;
+  logic        op_confirm;
+  logic        op_reload;
+  logic        op_flash_any;
+  logic [2:0]  flash_code;
+  logic [8:0]  flash_last;
+  logic [8:0]  flash_words;
+  logic [23:0] flash_step;
+  logic        plan_flash;
+  logic [2:0]  plan_flash_operation;
+  logic [23:0] plan_flash_address;
+  logic        access_flash;
+  logic [2:0]  access_flash_operation;
+  logic [23:0] access_flash_address;
+  logic        action_reload;
   logic        plan_finish;
   logic        plan_step;
   logic        plan_capture;
@@ -203,7 +260,9 @@ module request_engine import net_pkg::*; #(
   logic        plan_write;
   logic        plan_command;
   logic [8:0]  plan_words;
-  logic [15:0] plan_addr;
+  logic [15:0] plan_sum;
+  logic [2:0]  plan_fixed;
+  logic [15:0] access_base;
   logic [10:0] plan_offset;
   logic [24:0] plan_capture_addr;
   logic        after_word;
@@ -214,7 +273,7 @@ module request_engine import net_pkg::*; #(
   logic        after_count;
   logic        lanes_refused;
   logic        words_done;
-  logic [15:0] local_select;
+  logic [16:0] local_select;
   logic [1:0]  step;
   logic [8:0]  index;
   logic [7:0]  status;
@@ -251,6 +310,8 @@ module request_engine import net_pkg::*; #(
   logic [7:0]  header_shift [REPLY_HEADER];
   logic [10:0] header_last;
   logic [10:0] copy_end;
+  logic [10:0] copy_last;
+  logic        load_more;
 
   // replay record, cleared only by configuration
   // The initializers are the configuration values, because these flops have no reset input.
@@ -264,6 +325,7 @@ module request_engine import net_pkg::*; #(
   logic [31:0] record_word [3] = '{32'd0, 32'd0, 32'd0};
   logic        record_owed     = 1'b0;
   logic [6:0]  record_mask     = '0;
+  logic        record_reload   = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   logic        record_open;
@@ -312,6 +374,12 @@ module request_engine import net_pkg::*; #(
   assign words            = {request[54], request[55]};
   assign expected_epoch   = {request[50], request[51], request[52], request[53]};
 
+  logic [23:0] address_offset;
+
+  assign address_offset = argument[0][23:0];
+  assign flash_step     = op_flash   ? {13'd0, index, 2'b00} :
+                          op_program ? {16'd0, index[5:0], 2'b00} : 24'd0;
+
   for (genvar w = 0; w < 4; w++) begin : g_argument
     assign argument[w] = {request[58 + 4 * w], request[59 + 4 * w], request[60 + 4 * w],
                           request[61 + 4 * w]};
@@ -345,7 +413,13 @@ module request_engine import net_pkg::*; #(
       OP_COMMIT:  shape_ok = words == 16'd3;
       OP_CAPTURE: shape_ok = words == 16'd2 && !count_low && !capture_count_high;
       OP_RESET:   shape_ok = words == 16'd1;
-      default:    shape_ok = request[45] <= 8'h0F;
+      OP_ERASE:   shape_ok = words == 16'd1;
+      OP_PROGRAM: shape_ok = words == 16'd65;
+      OP_FLASH:   shape_ok = words == 16'd2 && count_in_range;
+      OP_CHECK:   shape_ok = words == 16'd2;
+      OP_CONFIRM: shape_ok = words == 16'd1 && confirm_word;
+      OP_RELOAD:  shape_ok = words == 16'd2;
+      default:    shape_ok = 1'b0;
     endcase
   end
 
@@ -383,6 +457,12 @@ module request_engine import net_pkg::*; #(
     count_high         <= argument[1] > 32'd254;
     capture_count_high <= argument[1] > 32'd8;
     write_words        <= argument[1] + 32'd2;
+    block_misplaced    <= argument[0][31:22] != 10'd0 || argument[0][15:0] != 16'd0;
+    page_misplaced     <= argument[0][31:22] != 10'd0 || argument[0][7:0] != 8'd0;
+    flash_offset_high  <= argument[0][31:24] != 8'd0;
+    check_length_high  <= argument[1] > 32'h40_0000;
+    reload_length_high <= argument[0] > 32'h40_0000;
+    confirm_word       <= argument[0] == CONFIRM_WORD;
   end
 
   always_ff @(posedge clk) begin
@@ -419,12 +499,14 @@ module request_engine import net_pkg::*; #(
   // Decide the handling of an access result while the access runs
   // The flags are exclusive, so the result handling needs no priority chain.
   always_ff @(posedge clk) begin
-    after_word    <= op_read || op_engine && step == 2'd2 || op_capture_control && step == 2'd2;
+    after_word    <= op_read || op_engine && step == 2'd2 || op_capture_control && step == 2'd2 ||
+                     op_flash || op_check;
     after_shadow  <= op_shadow && step == 2'd0;
     after_engine  <= op_engine && !op_shadow && step != 2'd2 && (!op_commit || index == 9'd3);
     after_control <= op_capture_control && step != 2'd2;
     after_capture <= op_capture;
-    after_count   <= op_write || op_shadow && step == 2'd1 || op_commit && step != 2'd2 && index != 9'd3;
+    after_count   <= op_write || op_shadow && step == 2'd1 || op_commit && step != 2'd2 && index != 9'd3 ||
+                     op_erase || op_program || op_confirm || op_reload;
   end
 
   // Choose what to do with a well-formed request
@@ -432,7 +514,6 @@ module request_engine import net_pkg::*; #(
     if (request_malformed)                                    action = DO_MALFORMED;
     else if (opcode == OP_EPOCH)                              action = DO_EPOCH_QUERY;
     else if (!epoch_matches)                                  action = DO_EPOCH_REFUSE;
-    else if (!request_supported)                              action = DO_UNSUPPORTED;
     else if (record_valid && sequence_same) begin
       if (!record_done)                                       action = DO_UNKNOWN;
       else if (request_is_read)                               action = DO_EXECUTE;
@@ -465,11 +546,30 @@ module request_engine import net_pkg::*; #(
       record_result  <= result;
       record_words   <= reply_words[1:0];
       for (int i = 0; i < 3; i++) record_word[i] <= reply_word[i];
-      record_owed    <= opcode == OP_RESET && status == STATUS_OK;
+      record_owed    <= (opcode == OP_RESET || opcode == OP_RELOAD) && status == STATUS_OK;
       record_mask    <= action_mask;
+      record_reload  <= opcode == OP_RELOAD;
     end
     if (record_acted) record_owed <= 1'b0;
+    if (reconfigure) begin
+      record_valid <= 1'b0;
+      record_owed  <= 1'b0;
+    end
   end
+
+  // Name the fixed registers that a request's planning can pick
+  function automatic logic [15:0] fixed_address(input logic [2:0] code, input logic [15:0] base_sum);
+    case (code)
+      3'd1:    return ENGINE_STATUS;
+      3'd2:    return PENDING_ID;
+      3'd3:    return ACTIVE_ID;
+      3'd4:    return VALIDITY;
+      3'd5:    return COMMAND;
+      3'd6:    return CAPTURE_STATUS;
+      3'd7:    return CAPTURE_CONTROL;
+      default: return base_sum;
+    endcase
+  endfunction
 
   // Address the board registers through a one-hot select decoded a cycle ahead
   function automatic logic [5:0] local_address(input int number);
@@ -482,15 +582,16 @@ module request_engine import net_pkg::*; #(
       13:      return 6'h23;
       14:      return 6'h24;
       15:      return 6'h25;
+      16:      return 6'h03;
       default: return 6'(6 + number);
     endcase
   endfunction
 
-  logic [31:0] local_value [16];
+  logic [31:0] local_value [17];
 
   assign local_value[0]  = {IMAGE_VERSION, 15'd0, IMAGE_PRIMARY};
-  assign local_value[1]  = BOOT_EPOCH;
-  assign local_value[2]  = {31'd0, IMAGE_CONFIRMED};
+  assign local_value[1]  = boot_epoch;
+  assign local_value[2]  = {28'd0, boot_status};
   assign local_value[3]  = rb_timeouts;
   assign local_value[4]  = requests;
   assign local_value[5]  = replays;
@@ -504,10 +605,11 @@ module request_engine import net_pkg::*; #(
   assign local_value[13] = rx_frames;
   assign local_value[14] = rx_errors;
   assign local_value[15] = tx_frames;
+  assign local_value[16] = {21'd0, confirm_seconds};
 
   always_comb begin
     local_rdata = '0;
-    for (int i = 0; i < 16; i++) local_rdata |= local_select[i] ? local_value[i] : 32'd0;
+    for (int i = 0; i < 17; i++) local_rdata |= local_select[i] ? local_value[i] : 32'd0;
   end
 
   always_ff @(posedge clk) local_rdata_q <= local_rdata;
@@ -645,10 +747,10 @@ module request_engine import net_pkg::*; #(
           47:      header_value[i] = sequence_number[23:16];
           48:      header_value[i] = sequence_number[15:8];
           49:      header_value[i] = sequence_number[7:0];
-          50:      header_value[i] = BOOT_EPOCH[31:24];
-          51:      header_value[i] = BOOT_EPOCH[23:16];
-          52:      header_value[i] = BOOT_EPOCH[15:8];
-          53:      header_value[i] = BOOT_EPOCH[7:0];
+          50:      header_value[i] = boot_epoch[31:24];
+          51:      header_value[i] = boot_epoch[23:16];
+          52:      header_value[i] = boot_epoch[15:8];
+          53:      header_value[i] = boot_epoch[7:0];
           54:      header_value[i] = status;
           55:      header_value[i] = result;
           56:      header_value[i] = {7'd0, reply_words[8]};
@@ -664,22 +766,11 @@ module request_engine import net_pkg::*; #(
     if (rst) begin
       state              <= IDLE;
       put_to_words       <= 1'b0;
-      kind               <= KIND_UDP;
       internal           <= 1'b0;
-      length             <= '0;
-      for (int i = 0; i < HEADER_BYTES; i++) request[i] <= '0;
-      read_addr          <= '0;
       read_valid         <= '0;
-      for (int i = 0; i < 4; i++) read_offset[i] <= '0;
       load_next          <= '0;
-      opcode             <= '0;
-      sequence_number    <= '0;
-      address            <= '0;
-      count              <= '0;
-      record_index       <= '0;
       request_malformed  <= 1'b0;
       address_refused    <= 1'b0;
-      request_supported  <= 1'b0;
       request_is_read    <= 1'b0;
       epoch_matches      <= 1'b0;
       step               <= '0;
@@ -690,65 +781,49 @@ module request_engine import net_pkg::*; #(
       op_engine          <= 1'b0;
       op_capture_control <= 1'b0;
       op_capture         <= 1'b0;
+      op_erase           <= 1'b0;
+      op_program         <= 1'b0;
+      op_flash           <= 1'b0;
+      op_check           <= 1'b0;
+      op_confirm         <= 1'b0;
+      op_reload          <= 1'b0;
+      op_flash_any       <= 1'b0;
+      plan_flash         <= 1'b0;
+      access_flash       <= 1'b0;
+      action_reload      <= 1'b0;
+      reload_start       <= 1'b0;
+      request_seen       <= 1'b0;
+      flash_request      <= 1'b0;
       plan_finish        <= 1'b0;
       plan_step          <= 1'b0;
       plan_capture       <= 1'b0;
       plan_fetch         <= 1'b0;
       plan_write         <= 1'b0;
       plan_command       <= 1'b0;
-      plan_words         <= '0;
-      plan_addr          <= '0;
-      plan_offset        <= '0;
-      plan_capture_addr  <= '0;
       lanes_refused      <= 1'b0;
       words_done         <= 1'b0;
-      local_select       <= '0;
       index              <= '0;
-      status             <= '0;
-      result             <= '0;
-      reply_words        <= '0;
-      for (int i = 0; i < 3; i++) reply_word[i] <= '0;
       recordable         <= 1'b0;
       action_pending     <= 1'b0;
-      action_mask        <= '0;
       access_write       <= 1'b0;
-      access_addr        <= '0;
-      access_wdata       <= '0;
-      access_rdata       <= '0;
       access_err         <= 1'b0;
       access_local       <= 1'b0;
-      fetch_offset       <= '0;
       fetch_issued       <= '0;
-      fetch_word         <= '0;
-      put_offset         <= '0;
-      put_value          <= '0;
       put_left           <= '0;
       capture_timer      <= '0;
       sum_index          <= '0;
-      sum                <= '0;
-      sum_addend         <= '0;
       fold_to_route      <= 1'b0;
       fold_count         <= '0;
+      load_more          <= 1'b0;
       action_taken       <= DO_DROP;
       same_sequence      <= 1'b0;
-      reply_ip_length    <= '0;
       header_offset      <= '0;
-      for (int i = 0; i < REPLY_HEADER; i++) header_shift[i] <= '0;
-      header_last        <= '0;
-      copy_end           <= '0;
       heartbeat_taken    <= 1'b0;
       heartbeat_answered <= 1'b0;
       tx_write           <= 1'b0;
-      tx_addr            <= '0;
-      tx_data            <= '0;
       tx_start           <= 1'b0;
-      tx_length          <= '0;
       rb_req             <= 1'b0;
-      rb_write           <= 1'b0;
-      rb_addr            <= '0;
-      rb_wdata           <= '0;
       cap_rd_req         <= 1'b0;
-      cap_rd_addr        <= '0;
       soft_reset_request <= '0;
       count_timeout      <= 1'b0;
       count_request      <= 1'b0;
@@ -769,27 +844,29 @@ module request_engine import net_pkg::*; #(
       count_refused      <= 1'b0;
       count_stale        <= 1'b0;
       count_malformed    <= 1'b0;
+      reload_start       <= 1'b0;
+      request_seen       <= 1'b0;
+      flash_request      <= 1'b0;
 
       // advance the read pipeline
       read_valid     <= {read_valid[2:0], 1'b0};
-      read_offset[1] <= read_offset[0];
-      read_offset[2] <= read_offset[1];
-      read_offset[3] <= read_offset[2];
 
       case (state)
         // take the heartbeat first, then the oldest frame
         IDLE: begin
           load_next  <= '0;
-          sum        <= '0;
-          sum_addend <= '0;
-          if (heartbeat_due) begin
+          if (!boot_ready) begin
+            internal <= 1'b0;
+          end else if (reload_hold) begin
+            // drop every frame until the device configures again
+            internal <= 1'b0;
+            if (frame_ready) state <= DONE;
+          end else if (heartbeat_due) begin
             internal        <= 1'b1;
             heartbeat_taken <= 1'b1;
-            length          <= 11'd60;
             state           <= LOAD;
           end else if (frame_ready) begin
             internal <= 1'b0;
-            length   <= frame_length;
             state    <= LOAD;
           end
         end
@@ -797,17 +874,9 @@ module request_engine import net_pkg::*; #(
         // copy the first bytes of the frame into registers
         LOAD: begin
           if (load_next < 11'(HEADER_BYTES)) begin
-            read_addr      <= load_next;
             read_valid[0]  <= 1'b1;
-            read_offset[0] <= load_next;
             load_next      <= load_next + 11'd1;
           end
-          if (read_valid[3]) request[read_offset[3][6:0]] <= source_q;
-          sum_addend <= '0;
-          if (read_valid[3] && read_offset[3] >= 11'd14 && read_offset[3] < 11'd34) begin
-            sum_addend <= read_offset[3][0] ? {8'd0, source_q} : {source_q, 8'd0};
-          end
-          sum <= sum + {4'd0, sum_addend};
           if (read_valid[3] && read_offset[3] == 11'(HEADER_BYTES - 1)) state <= CLASSIFY;
         end
 
@@ -821,9 +890,6 @@ module request_engine import net_pkg::*; #(
         // answer ARP, or check an IPv4 header addressed to the board
         DISPATCH: begin
           if (arp_match) begin
-            kind          <= KIND_ARP;
-            tx_length     <= 11'd42;
-            header_last   <= 11'd41;
             state         <= HEADER_LOAD;
           end else if (ip_match) begin
             state <= FOLD;
@@ -834,7 +900,6 @@ module request_engine import net_pkg::*; #(
 
         // fold the carries of the 20-bit header sum
         FOLD: begin
-          sum        <= {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
           fold_count <= fold_count + 2'd1;
           if (fold_count == 2'd1 && fold_to_route) state <= ROUTE;
           else if (fold_count == 2'd1)             state <= HEADER_LOAD;
@@ -844,17 +909,9 @@ module request_engine import net_pkg::*; #(
           if (sum[15:0] != 16'hFFFF) begin
             state <= DONE;
           end else if (icmp_echo) begin
-            kind            <= KIND_ICMP;
-            reply_ip_length <= ip_length;
-            tx_length       <= 11'(ip_length + 16'd14);
-            copy_end        <= 11'(ip_length + 16'd14);
-            header_last     <= 11'd37;
-            sum             <= '0;
-            sum_addend      <= '0;
             sum_index       <= '0;
             state           <= HEADER_SUM;
           end else if (udp_control) begin
-            kind  <= KIND_UDP;
             state <= CONTROL_CHECK;
           end else begin
             state <= DONE;
@@ -863,7 +920,6 @@ module request_engine import net_pkg::*; #(
 
         // decode the control header
         CONTROL_CHECK: begin
-          opcode             <= decoded_opcode;
           op_read            <= decoded_opcode == OP_READ;
           op_write           <= decoded_opcode == OP_WRITE;
           op_shadow          <= decoded_opcode == OP_SHADOW;
@@ -872,19 +928,27 @@ module request_engine import net_pkg::*; #(
                                 decoded_opcode == OP_CANCEL;
           op_capture_control <= decoded_opcode == OP_ARM || decoded_opcode == OP_TRIGGER;
           op_capture         <= decoded_opcode == OP_CAPTURE;
-          action_mask        <= argument[0][6:0];
-          sequence_number   <= {request[46], request[47], request[48], request[49]};
-          address           <= argument[0][15:0];
-          count             <= argument[1][8:0];
-          record_index      <= argument[0][20:0];
+          op_erase           <= decoded_opcode == OP_ERASE;
+          op_program         <= decoded_opcode == OP_PROGRAM;
+          op_flash           <= decoded_opcode == OP_FLASH;
+          op_check           <= decoded_opcode == OP_CHECK;
+          op_confirm         <= decoded_opcode == OP_CONFIRM;
+          op_reload          <= decoded_opcode == OP_RELOAD;
+          op_flash_any       <= decoded_opcode >= OP_ERASE && decoded_opcode <= OP_CONFIRM ||
+                                decoded_opcode == OP_RELOAD;
           request_malformed <= !header_ok || !length_match || !shape_match;
-          epoch_matches     <= expected_epoch == BOOT_EPOCH;
-          request_supported <= decoded_opcode <= OP_CAPTURE || decoded_opcode == OP_RESET;
-          request_is_read   <= decoded_opcode == OP_READ || decoded_opcode == OP_CAPTURE;
+          epoch_matches     <= expected_epoch == boot_epoch;
+          request_is_read   <= decoded_opcode == OP_READ || decoded_opcode == OP_CAPTURE ||
+                               decoded_opcode == OP_FLASH || decoded_opcode == OP_CHECK;
           case (decoded_opcode)
             OP_READ, OP_WRITE: address_refused <= address_high || first_region == 2'd0 ||
                                                   first_region != last_region;
             OP_CAPTURE:        address_refused <= index_high;
+            OP_ERASE:          address_refused <= block_misplaced;
+            OP_PROGRAM:        address_refused <= page_misplaced;
+            OP_FLASH:          address_refused <= flash_offset_high;
+            OP_CHECK:          address_refused <= flash_offset_high || check_length_high;
+            OP_RELOAD:         address_refused <= reload_length_high;
             default:           address_refused <= 1'b0;
           endcase
           state <= DECIDE;
@@ -898,48 +962,32 @@ module request_engine import net_pkg::*; #(
 
         // apply the replay rules
         CONTROL: begin
-          status         <= STATUS_OK;
-          result         <= '0;
-          reply_words    <= '0;
+          request_seen   <= !internal && action_taken != DO_EPOCH_QUERY;
+          action_reload  <= op_reload;
           step           <= '0;
           index          <= '0;
           recordable     <= 1'b0;
           action_pending <= 1'b0;
           case (action_taken)
             DO_MALFORMED: begin
-              status          <= STATUS_MALFORMED;
               count_malformed <= 1'b1;
               state           <= REPLY;
             end
             DO_EPOCH_QUERY: begin
-              reply_word[0] <= BOOT_EPOCH;
-              reply_word[1] <= {31'd0, IMAGE_PRIMARY};
-              reply_word[2] <= {31'd0, IMAGE_CONFIRMED};
-              reply_words   <= 9'd3;
               put_to_words  <= 1'b1;
               state         <= PUT_CHECK;
             end
             DO_EPOCH_REFUSE: begin
-              status        <= STATUS_EPOCH;
               count_refused <= 1'b1;
               state         <= REPLY;
             end
-            DO_UNSUPPORTED: begin
-              status <= STATUS_UNSUPPORTED;
-              state  <= REPLY;
-            end
             DO_UNKNOWN: begin
-              status       <= STATUS_UNKNOWN;
               count_replay <= 1'b1;
               state        <= REPLY;
             end
             DO_REPLAY: begin
-              status         <= record_status;
-              result         <= record_result;
-              reply_words    <= {7'd0, record_words};
-              for (int i = 0; i < 3; i++) reply_word[i] <= record_word[i];
               action_pending <= record_owed;
-              action_mask    <= record_mask;
+              action_reload  <= record_reload;
               count_replay   <= 1'b1;
               put_to_words   <= 1'b1;
               state          <= PUT_CHECK;
@@ -953,7 +1001,6 @@ module request_engine import net_pkg::*; #(
               if (same_sequence) count_replay <= 1'b1;
               else               count_request <= 1'b1;
               if (address_refused) begin
-                status <= STATUS_ADDRESS;
                 state  <= FINISH;
               end else begin
                 state <= EXEC;
@@ -971,49 +1018,36 @@ module request_engine import net_pkg::*; #(
           plan_fetch        <= 1'b0;
           plan_write        <= 1'b0;
           plan_command      <= 1'b0;
-          plan_words        <= '0;
-          plan_addr         <= '0;
-          plan_offset       <= PAYLOAD + {index, 2'b00};
-          plan_capture_addr <= {record_index, 4'd0} + {16'd0, index};
-          if (op_read) begin
+          plan_flash        <= 1'b0;
+          if (op_flash_any) begin
+            plan_finish <= index == flash_last;
+            plan_flash  <= 1'b1;
+            plan_fetch  <= op_program && index != 9'd64;
+          end else if (op_read) begin
             plan_finish <= index == count;
-            plan_words  <= count;
-            plan_addr   <= address + {7'd0, index};
           end else if (op_write) begin
             plan_finish <= index == count;
             plan_write  <= 1'b1;
             plan_fetch  <= 1'b1;
-            plan_addr   <= address + {7'd0, index};
-            plan_offset <= PAYLOAD + 11'd8 + {index, 2'b00};
           end else if (op_engine && step == 2'd2) begin
             plan_finish <= index == 9'd3;
-            plan_words  <= 9'd3;
-            plan_addr   <= index == 9'd0 ? ENGINE_STATUS : index == 9'd1 ? PENDING_ID : ACTIVE_ID;
           end else if (op_shadow && step == 2'd0) begin
-            plan_addr <= ENGINE_STATUS;
           end else if (op_shadow) begin
             plan_step  <= index == 9'd33;
             plan_write <= 1'b1;
             plan_fetch <= 1'b1;
-            plan_addr  <= index == 9'd32 ? VALIDITY : COEF_BASE + {7'd0, index};
           end else if (op_commit && index != 9'd3) begin
             plan_write <= 1'b1;
             plan_fetch <= 1'b1;
-            plan_addr  <= SET_ID + {7'd0, index};
           end else if (op_engine) begin
             plan_write   <= 1'b1;
             plan_command <= 1'b1;
-            plan_addr    <= COMMAND;
           end else if (op_capture_control) begin
             plan_finish <= step == 2'd3;
-            plan_words  <= 9'd1;
             plan_write  <= step == 2'd1;
-            plan_addr   <= step == 2'd2 ? CAPTURE_STATUS : CAPTURE_CONTROL;
           end else if (op_capture && step == 2'd0) begin
-            plan_addr <= CAPTURE_STATUS;
           end else if (op_capture) begin
             plan_finish  <= index == {count[4:0], 4'd0};
-            plan_words   <= {count[3:0], 5'd0};
             plan_capture <= 1'b1;
           end else begin
             // soft reset, acted on after the response has been sent
@@ -1024,15 +1058,11 @@ module request_engine import net_pkg::*; #(
 
         ISSUE: begin
           lanes_refused <= 1'b0;
-          access_local  <= plan_addr[15:4] == 12'h800 || plan_addr[15:4] == 12'h802;
-          for (int i = 0; i < 16; i++) local_select[i] <= plan_addr[5:0] == local_address(i);
+          access_local  <= plan_fixed == 3'd0 && (plan_sum[15:4] == 12'h800 || plan_sum[15:4] == 12'h802);
           access_write <= plan_write;
-          access_addr  <= plan_addr;
-          fetch_offset <= plan_offset;
+          access_flash <= plan_flash;
           fetch_issued <= '0;
-          if (plan_command) access_wdata <= op_commit ? 32'd1 : 32'd2;
           if (plan_finish) begin
-            reply_words <= plan_words;
             state       <= FINISH;
           end else if (plan_step) begin
             step  <= 2'd2;
@@ -1040,7 +1070,6 @@ module request_engine import net_pkg::*; #(
             state <= EXEC;
           end else if (plan_capture) begin
             cap_rd_req    <= 1'b1;
-            cap_rd_addr   <= plan_capture_addr;
             capture_timer <= '0;
             state         <= CAPTURE_WAIT;
           end else if (plan_fetch) begin
@@ -1053,14 +1082,10 @@ module request_engine import net_pkg::*; #(
         // read one payload word of the request
         FETCH: begin
           if (fetch_issued != 3'd4) begin
-            read_addr      <= fetch_offset;
             read_valid[0]  <= 1'b1;
-            fetch_offset   <= fetch_offset + 11'd1;
             fetch_issued   <= fetch_issued + 3'd1;
           end
-          if (read_valid[3]) fetch_word <= {fetch_word[15:0], source_q};
           if (read_valid[3] && !read_valid[2] && fetch_issued == 3'd4) begin
-            access_wdata  <= {fetch_word, source_q};
             lanes_refused <= access_addr == CAPTURE_LANES &&
                              {2'd0, source_q[0]} + {2'd0, source_q[1]} + {2'd0, source_q[2]} +
                              {2'd0, source_q[3]} > 3'd2;
@@ -1071,29 +1096,27 @@ module request_engine import net_pkg::*; #(
         // access a register here or across the bus
         ACCESS: begin
           if (lanes_refused) begin
-            status <= STATUS_ADDRESS;
             state  <= FINISH;
+          end else if (access_flash) begin
+            flash_request   <= 1'b1;
+            access_err      <= 1'b0;
+            state           <= FLASH_WAIT;
           end else if (access_local) begin
             access_err <= 1'b0;
             state      <= LOCAL;
           end else begin
             rb_req   <= 1'b1;
-            rb_write <= access_write;
-            rb_addr  <= access_addr;
-            rb_wdata <= access_wdata;
             state    <= ACCESS_WAIT;
           end
         end
 
         LOCAL: begin
-          access_rdata <= local_rdata_q;
           state        <= AFTER;
         end
 
         ACCESS_WAIT: begin
           if (rb_ack) begin
             rb_req        <= 1'b0;
-            access_rdata  <= rb_rdata;
             access_err    <= rb_err;
             count_timeout <= rb_err;
             state         <= ACCESS_RELEASE;
@@ -1110,10 +1133,6 @@ module request_engine import net_pkg::*; #(
 
           // return the word read
           if (after_word) begin
-            reply_word[index[1:0]] <= access_rdata;
-            if (op_engine && !op_shadow && index == 9'd0) result <= {4'd0, access_rdata[11:8]};
-            put_offset <= PAYLOAD + {index, 2'b00};
-            put_value  <= {access_rdata, 32'd0};
             put_left   <= 4'd4;
             index      <= index + 9'd1;
             step       <= op_capture_control ? 2'd3 : step;
@@ -1122,7 +1141,6 @@ module request_engine import net_pkg::*; #(
 
           // refuse the whole set while a commit is pending
           if (after_shadow) begin
-            result <= access_rdata[0] ? 8'd3 : 8'd0;
             step   <= access_rdata[0] ? 2'd2 : 2'd1;
             index  <= '0;
           end
@@ -1133,12 +1151,10 @@ module request_engine import net_pkg::*; #(
           end
 
           if (after_control) begin
-            access_wdata <= {29'd0, access_rdata[2], opcode == OP_TRIGGER, opcode == OP_ARM};
             step         <= step + 2'd1;
           end
 
           if (after_capture && !access_rdata[2]) begin
-            status <= STATUS_NOT_FROZEN;
             state  <= FINISH;
           end else if (after_capture) begin
             step  <= 2'd1;
@@ -1148,22 +1164,26 @@ module request_engine import net_pkg::*; #(
           if (after_count) index <= index + 9'd1;
 
           if (access_err) begin
-            status      <= STATUS_DSP;
-            reply_words <= '0;
             state       <= FINISH;
+          end
+        end
+
+        // A refused reload or confirmation ends the request.
+        FLASH_WAIT: begin
+          if (flash_done && flash_refused) begin
+            state  <= FINISH;
+          end else if (flash_done) begin
+            state <= AFTER;
           end
         end
 
         CAPTURE_WAIT: begin
           capture_timer <= capture_timer + 10'd1;
           if (cap_rd_valid) begin
-            put_offset <= PAYLOAD + {index[7:0], 3'b000};
-            put_value  <= cap_rd_data;
             put_left   <= 4'd8;
             index      <= index + 9'd1;
             state      <= PUT;
           end else if (capture_timer == 10'(CAPTURE_TIMEOUT)) begin
-            status <= STATUS_DSP;
             state  <= FINISH;
           end
         end
@@ -1171,10 +1191,6 @@ module request_engine import net_pkg::*; #(
         // write bytes of the response payload
         PUT: begin
           tx_write   <= 1'b1;
-          tx_addr    <= put_offset;
-          tx_data    <= put_value[63:56];
-          put_value  <= {put_value[55:0], 8'd0};
-          put_offset <= put_offset + 11'd1;
           put_left   <= put_left - 4'd1;
           if (put_left == 4'd1 && put_to_words) state <= PUT_CHECK;
           else if (put_left == 4'd1)              state <= EXEC;
@@ -1189,8 +1205,6 @@ module request_engine import net_pkg::*; #(
           if (words_done) begin
             state <= REPLY;
           end else begin
-            put_offset <= PAYLOAD + {index, 2'b00};
-            put_value  <= {reply_word[index[1:0]], 32'd0};
             put_left   <= 4'd4;
             index      <= index + 9'd1;
             state      <= PUT;
@@ -1199,25 +1213,17 @@ module request_engine import net_pkg::*; #(
 
         // close the record and owe the soft reset
         FINISH: begin
-          if (status != STATUS_OK) reply_words <= '0;
-          action_pending <= opcode == OP_RESET && status == STATUS_OK;
+          action_pending <= (opcode == OP_RESET || opcode == OP_RELOAD) && status == STATUS_OK;
           state          <= REPLY;
         end
 
         REPLY: begin
-          reply_ip_length <= 16'd44 + {5'd0, reply_words, 2'b00};
-          tx_length       <= PAYLOAD + {reply_words, 2'b00};
-          header_last     <= PAYLOAD - 11'd1;
-          sum             <= '0;
-          sum_addend      <= '0;
           sum_index       <= '0;
           state           <= HEADER_SUM;
         end
 
         // add the header halves one cycle after they are selected
         HEADER_SUM: begin
-          sum_addend    <= reply_half;
-          sum           <= sum + {4'd0, sum_addend};
           sum_index     <= sum_index + 4'd1;
           fold_count    <= '0;
           fold_to_route <= 1'b0;
@@ -1225,7 +1231,6 @@ module request_engine import net_pkg::*; #(
         end
 
         HEADER_LOAD: begin
-          for (int i = 0; i < REPLY_HEADER; i++) header_shift[i] <= header_value[i];
           header_offset <= '0;
           load_next     <= 11'd38;
           state         <= HEADER;
@@ -1233,28 +1238,24 @@ module request_engine import net_pkg::*; #(
 
         HEADER: begin
           tx_write      <= 1'b1;
-          tx_addr       <= header_offset;
-          tx_data       <= header_shift[0];
-          for (int i = 0; i < REPLY_HEADER - 1; i++) header_shift[i] <= header_shift[i + 1];
           header_offset <= header_offset + 11'd1;
+          load_more     <= load_next < copy_end;
           if (header_offset == header_last && kind == KIND_ICMP) state <= COPY;
           else if (header_offset == header_last)                 state <= SEND;
         end
 
         // echo the ICMP identifier, sequence and data
+        // The next comparison is made a cycle ahead from the registered count.
         COPY: begin
-          if (load_next < copy_end) begin
-            read_addr      <= load_next;
-            read_valid[0]  <= 1'b1;
-            read_offset[0] <= load_next;
-            load_next      <= load_next + 11'd1;
+          if (load_more) begin
+            read_valid[0] <= 1'b1;
+            load_next     <= load_next + 11'd1;
+            load_more     <= load_next + 11'd1 < copy_end;
           end
           if (read_valid[3]) begin
             tx_write <= 1'b1;
-            tx_addr  <= read_offset[3];
-            tx_data  <= source_q;
           end
-          if (read_valid[3] && read_offset[3] == copy_end - 11'd1) state <= SEND;
+          if (read_valid[3] && read_offset[3] == copy_last) state <= SEND;
         end
 
         // keep the heartbeat answer off the wire
@@ -1270,9 +1271,8 @@ module request_engine import net_pkg::*; #(
 
         SEND_WAIT: begin
           if (tx_done) begin
-            if (action_pending) begin
-              soft_reset_request <= action_mask;
-            end
+            if (action_pending && action_reload) reload_start <= 1'b1;
+            else if (action_pending)             soft_reset_request <= action_mask;
             state <= DONE;
           end
         end
@@ -1283,6 +1283,333 @@ module request_engine import net_pkg::*; #(
         end
       endcase
     end
+  end
+
+  // Keep the request data, which takes no reset
+  always_ff @(posedge clk) begin
+    // advance the read pipeline
+    read_offset[1] <= read_offset[0];
+    read_offset[2] <= read_offset[1];
+    read_offset[3] <= read_offset[2];
+
+    case (state)
+      // take the heartbeat first, then the oldest frame
+      IDLE: begin
+        sum        <= '0;
+        sum_addend <= '0;
+        length     <= heartbeat_due ? 11'd60 : frame_length;
+      end
+
+      // copy the first bytes of the frame into registers
+      LOAD: begin
+        if (load_next < 11'(HEADER_BYTES)) begin
+          read_addr      <= load_next;
+          read_offset[0] <= load_next;
+        end
+        if (read_valid[3]) request[read_offset[3][6:0]] <= source_q;
+        sum_addend <= '0;
+        if (read_valid[3] && read_offset[3] >= 11'd14 && read_offset[3] < 11'd34) begin
+          sum_addend <= read_offset[3][0] ? {8'd0, source_q} : {source_q, 8'd0};
+        end
+        sum <= sum + {4'd0, sum_addend};
+      end
+
+      // answer ARP, or check an IPv4 header addressed to the board
+      DISPATCH: begin
+        if (arp_match) begin
+          kind          <= KIND_ARP;
+          tx_length     <= 11'd42;
+          header_last   <= 11'd41;
+        end
+      end
+
+      // fold the carries of the 20-bit header sum
+      FOLD: begin
+        sum        <= {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+      end
+
+      ROUTE: begin
+        if (icmp_echo) begin
+          kind            <= KIND_ICMP;
+          reply_ip_length <= ip_length;
+          tx_length       <= 11'(ip_length + 16'd14);
+          copy_end        <= 11'(ip_length + 16'd14);
+          copy_last       <= 11'(ip_length + 16'd13);
+          header_last     <= 11'd37;
+          sum             <= '0;
+          sum_addend      <= '0;
+        end else begin
+          kind <= KIND_UDP;
+        end
+      end
+
+      // decode the control header
+      CONTROL_CHECK: begin
+        opcode             <= decoded_opcode;
+        flash_length       <= decoded_opcode == OP_RELOAD ? argument[0][23:0] : argument[1][23:0];
+        flash_crc          <= argument[1];
+        action_mask        <= argument[0][6:0];
+        sequence_number   <= {request[46], request[47], request[48], request[49]};
+        count             <= argument[1][8:0];
+        record_index      <= argument[0][20:0];
+        access_base       <= decoded_opcode == OP_SHADOW ? COEF_BASE :
+                             decoded_opcode == OP_COMMIT ? SET_ID : argument[0][15:0];
+        case (decoded_opcode)
+          OP_FLASH: begin
+            flash_code  <= FLASH_READ;
+            flash_last  <= argument[1][8:0];
+            flash_words <= argument[1][8:0];
+          end
+          OP_CHECK: begin
+            flash_code  <= FLASH_CHECK;
+            flash_last  <= 9'd1;
+            flash_words <= 9'd1;
+          end
+          OP_PROGRAM: begin
+            flash_code  <= FLASH_PROGRAM;
+            flash_last  <= 9'd65;
+            flash_words <= 9'd0;
+          end
+          default: begin
+            flash_code  <= decoded_opcode == OP_ERASE ? FLASH_ERASE :
+                           decoded_opcode == OP_CONFIRM ? FLASH_CONFIRM : FLASH_RELOAD;
+            flash_last  <= 9'd1;
+            flash_words <= 9'd0;
+          end
+        endcase
+      end
+
+      // apply the replay rules
+      CONTROL: begin
+        status         <= STATUS_OK;
+        result         <= '0;
+        reply_words    <= '0;
+        case (action_taken)
+          DO_MALFORMED: begin
+            status          <= STATUS_MALFORMED;
+          end
+          DO_EPOCH_QUERY: begin
+            reply_word[0] <= boot_epoch;
+            reply_word[1] <= {31'd0, IMAGE_PRIMARY};
+            reply_word[2] <= {31'd0, boot_status[0]};
+            reply_words   <= 9'd3;
+          end
+          DO_EPOCH_REFUSE: begin
+            status        <= STATUS_EPOCH;
+          end
+          DO_UNKNOWN: begin
+            status       <= STATUS_UNKNOWN;
+          end
+          DO_REPLAY: begin
+            status         <= record_status;
+            result         <= record_result;
+            reply_words    <= {7'd0, record_words};
+            for (int i = 0; i < 3; i++) reply_word[i] <= record_word[i];
+            action_mask    <= record_mask;
+          end
+          default: begin
+            if (address_refused) begin
+              status <= STATUS_ADDRESS;
+            end
+          end
+        endcase
+      end
+
+      // plan the next access of the request
+      EXEC: begin
+        plan_words        <= '0;
+        plan_offset       <= PAYLOAD + {index, 2'b00};
+        plan_capture_addr <= {record_index, 4'd0} + {16'd0, index};
+        if (op_read) begin
+          plan_words  <= count;
+        end else if (op_write) begin
+          plan_offset <= PAYLOAD + 11'd8 + {index, 2'b00};
+        end else if (op_engine && step == 2'd2) begin
+          plan_words  <= 9'd3;
+        end else if (op_capture_control) begin
+          plan_words  <= 9'd1;
+        end else if (op_capture && step != 2'd0) begin
+          plan_words   <= {count[3:0], 5'd0};
+        end
+
+        // Plan the register address as the request's base plus the index, or one fixed register.
+        // The base is chosen when the request is decoded, and the fixed register is applied in
+        // ISSUE, which keeps both the adder and the address select off the decode.
+        plan_sum   <= access_base + {7'd0, index};
+        plan_fixed <= 3'd0;
+        if (op_engine && step == 2'd2) begin
+          plan_fixed <= index == 9'd0 ? 3'd1 : index == 9'd1 ? 3'd2 : 3'd3;
+        end else if (op_shadow && step == 2'd0) begin
+          plan_fixed <= 3'd1;
+        end else if (op_shadow && index == 9'd32) begin
+          plan_fixed <= 3'd4;
+        end else if (op_engine && !op_shadow && !(op_commit && index != 9'd3)) begin
+          plan_fixed <= 3'd5;
+        end else if (op_capture_control) begin
+          plan_fixed <= step == 2'd2 ? 3'd6 : 3'd7;
+        end else if (op_capture && step == 2'd0) begin
+          plan_fixed <= 3'd6;
+        end
+
+        // plan a flash operation, each flash request being a sequence of them
+        if (op_flash_any) begin
+          plan_words           <= flash_words;
+          plan_offset          <= PAYLOAD + 11'd4 + {index, 2'b00};
+          plan_flash_operation <= op_program && index != 9'd64 ? FLASH_LOAD : flash_code;
+          plan_flash_address   <= PRIMARY_BASE + address_offset + flash_step;
+        end
+      end
+
+      ISSUE: begin
+        for (int i = 0; i < 17; i++) local_select[i] <= plan_sum[5:0] == local_address(i);
+        access_addr  <= fixed_address(plan_fixed, plan_sum);
+        access_flash_operation <= plan_flash_operation;
+        access_flash_address   <= plan_flash_address;
+        fetch_offset <= plan_offset;
+        if (plan_command) access_wdata <= op_commit ? 32'd1 : 32'd2;
+        if (plan_finish)  reply_words <= plan_words;
+        if (plan_capture) cap_rd_addr <= plan_capture_addr;
+      end
+
+      // read one payload word of the request
+      FETCH: begin
+        if (fetch_issued != 3'd4) begin
+          read_addr      <= fetch_offset;
+          fetch_offset   <= fetch_offset + 11'd1;
+        end
+        if (read_valid[3]) fetch_word <= {fetch_word[15:0], source_q};
+        if (read_valid[3] && !read_valid[2] && fetch_issued == 3'd4) begin
+          access_wdata  <= {fetch_word, source_q};
+        end
+      end
+
+      // access a register here or across the bus
+      ACCESS: begin
+        flash_operation <= access_flash_operation;
+        flash_address   <= access_flash_address;
+        flash_word      <= access_wdata;
+        if (lanes_refused) status <= STATUS_ADDRESS;
+        if (!lanes_refused && !access_flash && !access_local) begin
+          rb_write <= access_write;
+          rb_addr  <= access_addr;
+          rb_wdata <= access_wdata;
+        end
+      end
+
+      LOCAL: begin
+        access_rdata <= local_rdata_q;
+      end
+
+      ACCESS_WAIT: begin
+        if (rb_ack) begin
+          access_rdata  <= rb_rdata;
+        end
+      end
+
+      // take the result of the access, a bus error ending the request
+      AFTER: begin
+        // return the word read
+        if (after_word) begin
+          reply_word[index[1:0]] <= access_rdata;
+          if (op_engine && !op_shadow && index == 9'd0) result <= {4'd0, access_rdata[11:8]};
+          put_offset <= PAYLOAD + {index, 2'b00};
+          put_value  <= {access_rdata, 32'd0};
+        end
+
+        // refuse the whole set while a commit is pending
+        if (after_shadow) begin
+          result <= access_rdata[0] ? 8'd3 : 8'd0;
+        end
+
+        if (after_control) begin
+          access_wdata <= {29'd0, access_rdata[2], opcode == OP_TRIGGER, opcode == OP_ARM};
+        end
+
+        if (after_capture && !access_rdata[2]) begin
+          status <= STATUS_NOT_FROZEN;
+        end
+
+        if (access_err) begin
+          status      <= STATUS_DSP;
+          reply_words <= '0;
+        end
+      end
+
+      // A refused reload or confirmation ends the request.
+      FLASH_WAIT: begin
+        access_rdata <= flash_rdata;
+        if (flash_done && flash_refused) begin
+          status <= op_reload ? STATUS_RELOAD : STATUS_NOT_PENDING;
+        end
+      end
+
+      CAPTURE_WAIT: begin
+        if (cap_rd_valid) begin
+          put_offset <= PAYLOAD + {index[7:0], 3'b000};
+          put_value  <= cap_rd_data;
+        end else if (capture_timer == 10'(CAPTURE_TIMEOUT)) begin
+          status <= STATUS_DSP;
+        end
+      end
+
+      // write bytes of the response payload
+      PUT: begin
+        tx_addr    <= put_offset;
+        tx_data    <= put_value[63:56];
+        put_value  <= {put_value[55:0], 8'd0};
+        put_offset <= put_offset + 11'd1;
+      end
+
+      PUT_WORDS: begin
+        if (!words_done) begin
+          put_offset <= PAYLOAD + {index, 2'b00};
+          put_value  <= {reply_word[index[1:0]], 32'd0};
+        end
+      end
+
+      // close the record and owe the soft reset
+      FINISH: begin
+        if (status != STATUS_OK) reply_words <= '0;
+      end
+
+      REPLY: begin
+        reply_ip_length <= 16'd44 + {5'd0, reply_words, 2'b00};
+        tx_length       <= PAYLOAD + {reply_words, 2'b00};
+        header_last     <= PAYLOAD - 11'd1;
+        sum             <= '0;
+        sum_addend      <= '0;
+      end
+
+      // add the header halves one cycle after they are selected
+      HEADER_SUM: begin
+        sum_addend    <= reply_half;
+        sum           <= sum + {4'd0, sum_addend};
+      end
+
+      HEADER_LOAD: begin
+        for (int i = 0; i < REPLY_HEADER; i++) header_shift[i] <= header_value[i];
+      end
+
+      HEADER: begin
+        tx_addr       <= header_offset;
+        tx_data       <= header_shift[0];
+        for (int i = 0; i < REPLY_HEADER - 1; i++) header_shift[i] <= header_shift[i + 1];
+      end
+
+      // echo the ICMP identifier, sequence and data
+      COPY: begin
+        if (load_more) begin
+          read_addr      <= load_next;
+          read_offset[0] <= load_next;
+        end
+        if (read_valid[3]) begin
+          tx_addr  <= read_offset[3];
+          tx_data  <= source_q;
+        end
+      end
+
+      default: ;
+    endcase
   end
 
 endmodule

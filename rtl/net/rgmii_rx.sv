@@ -21,15 +21,13 @@ module rgmii_rx (
 
   // Register the pins
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      data_byte  <= '0;
-      data_valid <= 1'b0;
-      data_error <= 1'b0;
-    end else begin
-      data_byte  <= {rxd_ddr[3:0], rxd_ddr[7:4]};
-      data_valid <= rx_ctl_ddr[1];
-      data_error <= rx_ctl_ddr[1] ^ rx_ctl_ddr[0];
-    end
+    if (rst) data_valid <= 1'b0;
+    else     data_valid <= rx_ctl_ddr[1];
+  end
+
+  always_ff @(posedge clk) begin
+    data_byte  <= {rxd_ddr[3:0], rxd_ddr[7:4]};
+    data_error <= rx_ctl_ddr[1] ^ rx_ctl_ddr[0];
   end
 
   // Find the start frame delimiter and pass the frame on
@@ -38,7 +36,6 @@ module rgmii_rx (
     if (rst) begin
       state       <= IDLE;
       fifo_valid  <= 1'b0;
-      fifo_data   <= '0;
       first       <= 1'b0;
       frame_error <= 1'b0;
     end else begin
@@ -71,13 +68,11 @@ module rgmii_rx (
               frame_error <= 1'b1;
             end else begin
               fifo_valid <= 1'b1;
-              fifo_data  <= {first, 2'b00, data_byte};
               first      <= 1'b0;
             end
             if (data_error) frame_error <= 1'b1;
           end else if (!fifo_full) begin
             fifo_valid <= 1'b1;
-            fifo_data  <= {2'b01, frame_error, 8'h00};
             state      <= IDLE;
           end else begin
             state <= ENDING;
@@ -89,7 +84,6 @@ module rgmii_rx (
             state <= DISCARD;
           end else if (!fifo_full) begin
             fifo_valid <= 1'b1;
-            fifo_data  <= {2'b01, frame_error, 8'h00};
             if (data_valid) state <= DISCARD;
             else            state <= IDLE;
           end
@@ -100,6 +94,12 @@ module rgmii_rx (
         end
       endcase
     end
+  end
+
+  // Form the word that fifo_valid writes, a byte or the end of the frame
+  always_ff @(posedge clk) begin
+    if (state == DATA && data_valid)           fifo_data <= {first, 2'b00, data_byte};
+    else if (state == DATA || state == ENDING) fifo_data <= {2'b01, frame_error, 8'h00};
   end
 
 endmodule

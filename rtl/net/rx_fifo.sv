@@ -135,13 +135,10 @@ module rx_fifo #(
   end
 
   always_ff @(posedge read_clk or posedge read_rst) begin
-    if (read_rst) begin
-      read_valid <= 1'b0;
-      read_data  <= '0;
-    end else begin
-      read_valid <= read_enable && !empty;
-      read_data  <= memory[read_binary[DEPTH_LOG2-1:0]];
-    end
+    if (read_rst) read_valid <= 1'b0;
+    else          read_valid <= read_enable && !empty;
   end
+
+  always_ff @(posedge read_clk) read_data <= memory[read_binary[DEPTH_LOG2-1:0]];
 
 endmodule

@@ -435,7 +435,10 @@ module bivalve_top
     .cap_rd_valid       (capture_rd_valid),
     .cap_rd_data        (capture_rd_data),
     .watchdog_toggle    (watchdog_out),
-    .soft_reset_request (soft_reset_request)
+    .soft_reset_request (soft_reset_request),
+    .flash_cs_n         (flash_cs_n),
+    .flash_mosi         (flash_mosi),
+    .flash_miso         (flash_miso)
   );
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
@@ -592,12 +595,8 @@ module bivalve_top
     .pad (rgmii_txc)
   );
 
-  // Keep the flash deselected until the flash programmer exists
-  assign flash_cs_n = 1'b1;
-  assign flash_mosi = 1'b0;
-
   // Inputs of units that are not built yet
   logic unused_inputs;
-  assign unused_inputs = ^{flash_miso, host_err, host_ack, host_rdata, sdram_ready};
+  assign unused_inputs = ^{host_err, host_ack, host_rdata, sdram_ready};
 
 endmodule

@@ -13,7 +13,14 @@ module sdram_model #(
   parameter real T_POWER_NS = 100000.0,
   parameter int  INIT_REFRESHES = 2,
   parameter int  CAS_LATENCY = 3,
-  parameter int  BURST = 8
+  parameter int  BURST = 8,
+  parameter real T_AC_NS    = 5.4,
+  parameter real T_OH_NS    = 3.0,
+  parameter real T_IS_NS    = 1.5,
+  parameter real T_IH_NS    = 0.8,
+  parameter real CLOCK_PATH_NS  = 3.35,
+  parameter real OUTPUT_PATH_NS = 3.62,
+  parameter real INPUT_PATH_NS  = 1.545
 ) (
   input  logic        clk,
   input  logic        cke,
@@ -31,6 +38,21 @@ module sdram_model #(
 );
 
   localparam longint NEVER = -1000000;
+
+  // Move the pins to the SDRAM's side of the board
+  // clk, the commands and the write data are the device's register outputs, and dq_out is what
+  // reaches its input register, so the board and I/O cell delays of the timing budget sit here.
+  wire        clock;
+  wire        cke_in, cs_n_in, ras_n_in, cas_n_in, we_n_in, write_oe;
+  wire [1:0]  ba_in;
+  wire [12:0] a_in;
+  wire [7:0]  dqm_in;
+  wire [63:0] write_data;
+
+  assign #(CLOCK_PATH_NS * 1ns)  clock = clk;
+  assign #(OUTPUT_PATH_NS * 1ns) {cke_in, cs_n_in, ras_n_in, cas_n_in, we_n_in, ba_in, a_in, dqm_in} =
+                                 {cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm};
+  assign #(OUTPUT_PATH_NS * 1ns) {write_oe, write_data} = {dq_in_oe, dq_in};
 
   logic [63:0] memory [logic [24:0]];
 
@@ -55,6 +77,10 @@ module sdram_model #(
   int          init_refreshes = 0;
   logic        cke_seen_low = 1'b0;
 
+  // read data as presented at each clock edge, before the access and hold times
+  logic [63:0] presented;
+  logic        presented_oe;
+
   // bursts in flight
   longint      write_until = NEVER;
   longint      read_until = NEVER;
@@ -73,8 +99,8 @@ module sdram_model #(
       last_precharge[b]  = NEVER;
       last_write_data[b] = NEVER;
     end
-    dq_out = '0;
-    dq_oe  = 1'b0;
+    presented    = '0;
+    presented_oe = 1'b0;
   end
 
   function automatic real since(longint then);
@@ -98,28 +124,28 @@ module sdram_model #(
     return !(bank_active[0] || bank_active[1] || bank_active[2] || bank_active[3]);
   endfunction
 
-  always @(posedge clk) begin
+  always @(posedge clock) begin
     logic [3:0] command;
     cycle++;
-    command = {cs_n, ras_n, cas_n, we_n};
+    command = {cs_n_in, ras_n_in, cas_n_in, we_n_in};
 
-    // take write data for a burst in progress
-    if (cycle <= write_until) begin
-      if (!dq_in_oe) violation("write data beat without the controller driving dq");
+    // take write data for a burst in progress, which a low CKE suspends
+    if (cke_in && cycle <= write_until) begin
+      if (!write_oe) violation("write data beat without the controller driving dq");
       for (int i = 0; i < 8; i++)
-        if (!dqm[i]) begin
+        if (!dqm_in[i]) begin
           logic [24:0] where;
           where = address(write_row, write_bank, burst_column(write_column, int'(cycle - write_start)));
           if (!memory.exists(where)) memory[where] = 'x;
-          memory[where][8*i +: 8] = dq_in[8*i +: 8];
+          memory[where][8*i +: 8] = write_data[8*i +: 8];
         end
     end
 
     // check the bus for two drivers
-    if (dq_oe && dq_in_oe) violation("controller and SDRAM drive dq together");
+    if (driving && write_oe) violation("controller and SDRAM drive dq together");
 
     // check the refresh interval while the clock is enabled
-    if (!cke) begin
+    if (!cke_in) begin
       if (mode_set && !cke_seen_low) begin
         cke_seen_low = 1'b1;
         memory.delete();
@@ -130,11 +156,11 @@ module sdram_model #(
       refresh_reference = cycle;
     end
 
-    if (cke && !cs_n && command != 4'b0111) begin
+    if (cke_in && !cs_n_in && command != 4'b0111) begin
       commands++;
       if (!powered_up) begin
         if (real'(cycle) * CLOCK_NS < T_POWER_NS) violation("command before the power-up wait");
-        if (command != 4'b0010 || !a[10]) violation("first command is not PRECHARGE ALL");
+        if (command != 4'b0010 || !a_in[10]) violation("first command is not PRECHARGE ALL");
         powered_up = 1'b1;
       end
       if (last_mode != NEVER && cycle - last_mode < T_MRD_CK) violation("command within tMRD");
@@ -144,44 +170,44 @@ module sdram_model #(
         // ACTIVE
         4'b0011: begin
           if (!mode_set) violation("ACTIVE before the mode register is loaded");
-          if (bank_active[ba]) violation($sformatf("ACTIVE to open bank %0d", ba));
-          if (since(last_precharge[ba]) < T_RP_NS) violation("tRP before ACTIVE");
-          if (since(last_activate[ba]) < T_RC_NS) violation("tRC");
+          if (bank_active[ba_in]) violation($sformatf("ACTIVE to open bank %0d", ba_in));
+          if (since(last_precharge[ba_in]) < T_RP_NS) violation("tRP before ACTIVE");
+          if (since(last_activate[ba_in]) < T_RC_NS) violation("tRC");
           if (since(last_activate_any) < T_RRD_NS) violation("tRRD");
           if (since(last_refresh) < T_RFC_NS) violation("tRFC before ACTIVE");
-          bank_active[ba]   = 1'b1;
-          bank_row[ba]      = a;
-          last_activate[ba] = cycle;
+          bank_active[ba_in]   = 1'b1;
+          bank_row[ba_in]      = a_in;
+          last_activate[ba_in] = cycle;
           last_activate_any = cycle;
         end
 
         // READ and WRITE, burst of eight, no auto precharge
         4'b0101, 4'b0100: begin
-          if (!bank_active[ba]) violation($sformatf("READ or WRITE to closed bank %0d", ba));
-          if (since(last_activate[ba]) < T_RCD_NS) violation("tRCD");
-          if (a[10]) violation("auto precharge is not expected");
+          if (!bank_active[ba_in]) violation($sformatf("READ or WRITE to closed bank %0d", ba_in));
+          if (since(last_activate[ba_in]) < T_RCD_NS) violation("tRCD");
+          if (a_in[10]) violation("auto precharge is not expected");
           if (cycle <= write_until || cycle <= read_until) violation("burst interrupted");
           if (command == 4'b0100) begin
             if (cycle <= read_until + 1) violation("WRITE too soon after READ data");
             write_start     = cycle;
             write_until     = cycle + BURST - 1;
-            write_bank      = ba;
-            write_row       = bank_row[ba];
-            write_column    = a[9:0];
-            last_write_data[ba] = write_until;
+            write_bank      = ba_in;
+            write_row       = bank_row[ba_in];
+            write_column    = a_in[9:0];
+            last_write_data[ba_in] = write_until;
             // the first beat is taken with the command
-            if (!dq_in_oe) violation("write data beat without the controller driving dq");
+            if (!write_oe) violation("write data beat without the controller driving dq");
             for (int i = 0; i < 8; i++)
-              if (!dqm[i]) begin
+              if (!dqm_in[i]) begin
                 logic [24:0] where;
                 where = address(write_row, write_bank, write_column);
                 if (!memory.exists(where)) memory[where] = 'x;
-                memory[where][8*i +: 8] = dq_in[8*i +: 8];
+                memory[where][8*i +: 8] = write_data[8*i +: 8];
               end
           end else begin
             read_until = cycle + CAS_LATENCY + BURST - 1;
             for (int beat = 0; beat < BURST; beat++) begin
-              read_address.push_back(address(bank_row[ba], ba, burst_column(a[9:0], beat)));
+              read_address.push_back(address(bank_row[ba_in], ba_in, burst_column(a_in[9:0], beat)));
               read_cycle.push_back(cycle + CAS_LATENCY - 1 + beat);
             end
           end
@@ -190,7 +216,7 @@ module sdram_model #(
         // PRECHARGE, one bank or all
         4'b0010: begin
           for (int b = 0; b < 4; b++)
-            if (a[10] || b == int'(ba)) begin
+            if (a_in[10] || b == int'(ba_in)) begin
               if (bank_active[b] && since(last_activate[b]) < T_RAS_NS) violation("tRAS");
               if (since(last_write_data[b]) < T_WR_NS) violation("tWR");
               bank_active[b]    = 1'b0;
@@ -216,8 +242,8 @@ module sdram_model #(
           if (since(last_precharge_any) < T_RP_NS) violation("tRP before LOAD MODE");
           if (since(last_refresh) < T_RFC_NS) violation("tRFC before LOAD MODE");
           if (!mode_set && init_refreshes < INIT_REFRESHES) violation("too few refreshes before LOAD MODE");
-          if (a[2:0] != 3'd3 || a[3] || a[6:4] != 3'(CAS_LATENCY) || a[9] || ba != 0)
-            violation($sformatf("mode word 0x%0h is not burst 8, sequential, CL %0d", a, CAS_LATENCY));
+          if (a_in[2:0] != 3'd3 || a_in[3] || a_in[6:4] != 3'(CAS_LATENCY) || a_in[9] || ba_in != 0)
+            violation($sformatf("mode word 0x%0h is not burst 8, sequential, CL %0d", a_in, CAS_LATENCY));
           mode_set          = 1'b1;
           last_mode         = cycle;
           if (cke_seen_low || refresh_reference == NEVER) refresh_reference = cycle;
@@ -228,16 +254,52 @@ module sdram_model #(
       endcase
     end
 
-    // drive read data, valid at the CAS latency edge
-    dq_oe <= 1'b0;
+    // present the beat of the next edge, which the CAS latency counts to
+    presented_oe <= 1'b0;
     while (read_cycle.size() > 0 && read_cycle[0] < cycle) begin
       void'(read_cycle.pop_front());
       void'(read_address.pop_front());
     end
     if (read_cycle.size() > 0 && read_cycle[0] == cycle) begin
-      dq_oe  <= 1'b1;
-      dq_out <= memory.exists(read_address[0]) ? memory[read_address[0]] : 'x;
+      presented_oe <= 1'b1;
+      presented    <= memory.exists(read_address[0]) ? memory[read_address[0]] : 'x;
     end
   end
+
+  // Drive each beat from tAC after the edge before it until tOH after its own edge
+  // Between the two, while an old beat has gone and the new one is not yet valid, dq is unknown.
+  wire [64:0] access_copy, hold_copy, at_pins;
+  wire        driving;
+
+  assign #(T_AC_NS * 1ns) access_copy = {presented_oe, presented};
+  assign #(T_OH_NS * 1ns) hold_copy   = {presented_oe, presented};
+  assign at_pins = access_copy === hold_copy ? access_copy : {access_copy[64] | hold_copy[64], 64'bx};
+  assign driving = at_pins[64];
+
+  assign #(INPUT_PATH_NS * 1ns) {dq_oe, dq_out} = at_pins;
+
+  // check setup and hold at the SDRAM pins while the clock is enabled
+  realtime last_edge = -1.0e9;
+  realtime last_change = -1.0e9;
+  int      setup_hold_errors = 0;
+
+  always @(posedge clock) begin
+    if (cke_in && $realtime - last_change < T_IS_NS * 1ns) begin
+      setup_hold_errors++;
+      violation($sformatf("input setup %0.2f ns before the clock", ($realtime - last_change) / 1ns));
+    end
+    last_edge = $realtime;
+  end
+
+  task automatic input_changed();
+    if (cke_in && $realtime - last_edge < T_IH_NS * 1ns) begin
+      setup_hold_errors++;
+      violation($sformatf("input hold %0.2f ns after the clock", ($realtime - last_edge) / 1ns));
+    end
+    last_change = $realtime;
+  endtask
+
+  always @(cs_n_in, ras_n_in, cas_n_in, we_n_in, ba_in, a_in, dqm_in) input_changed();
+  always @(write_data) if (write_oe) input_changed();
 
 endmodule

@@ -22,7 +22,7 @@ if [ $# -eq 0 ]; then
   for case in tests/cases/murphi_*.txt; do
     [ -e "$case" ] || continue
     name=$(basename "$case" .txt)
-    printf '%s\n' "${scenarios[@]}" | grep -qx "$name" || not_run+=("$name")
+    grep -qx -- "$name" <<< "$(printf '%s\n' "${scenarios[@]}")" || not_run+=("$name")
   done
 fi
 
@@ -30,7 +30,7 @@ fi
 echo "tb: building with Verilator"
 start=$SECONDS
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps -DSIM_REGPORT \
-     --top-module tb_top -Irtl/generated -Irtl/common -f flow/sources.f ${TB_EXTRA_SOURCES:-} \
+     --top-module tb_top -Irtl/generated -Irtl/common ${TB_DEFINES:-} -f flow/sources.f ${TB_EXTRA_SOURCES:-} \
      ${TB_SIM_MODELS:-sim/ecp5/*.v} "$here/tb_top.sv" -Mdir "$out/obj" -o tb_top -j "$jobs" \
      > "$out/build.log" 2>&1; then
   grep -m 20 '%Error' "$out/build.log"
@@ -101,8 +101,9 @@ if [ $# -eq 0 ]; then
   listed=$(sed -e 's/#.*//' -e 's/:.*//' -e '/^ *$/d' "$here/known_misses.txt")
   for name in "${scenarios[@]}" "${not_run[@]}"; do
     line=$(cat "$out/$name/result" 2>/dev/null || echo "FAIL $name")
-    printf '%s\n' "${not_run[@]}" | grep -qx "$name" && line="FAIL $name"
-    if printf '%s\n' $listed | grep -qx "$name"; then
+    # Here-strings, not pipes: with pipefail an early exit of grep -q would fail the pipe.
+    grep -qx -- "$name" <<< "$(printf '%s\n' "${not_run[@]}")" && line="FAIL $name"
+    if grep -qx -- "$name" <<< "$(printf '%s\n' $listed)"; then
       case $line in
         PASS*) echo "tb: $name is listed as a known miss but passed"; unexpected=$((unexpected + 1)) ;;
         *) echo "tb: known miss $name: $(grep -m 1 "^$name:" "$here/known_misses.txt" | cut -d: -f2- | sed 's/^ *//')" ;;

@@ -10,7 +10,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "model"))
 
 from bivalve_model import vectors  # noqa: E402
-from bivalve_model.capture import capture_record  # noqa: E402
+from bivalve_model.capture import FRAME_WORDS, frame_entry, frame_payload  # noqa: E402
 from bivalve_model.chain import Board, Scenario  # noqa: E402
 from bivalve_model.engine import set_checksum, set_words  # noqa: E402
 
@@ -39,6 +39,8 @@ OP_WRITE, OP_READ, OP_START, OP_WAIT_LINKS, OP_RESET_DSP, OP_RESET_SYS, OP_END =
 OP_RESET_RX, OP_SOFT_RESET, OP_STROBE_WRITE = 8, 9, 10
 OP_CAPTURE_ARM, OP_CAPTURE_TRIGGER, OP_CAPTURE_CHECK = 11, 12, 13
 OP_NET_BASICS = 14
+OP_REF_LOSS, OP_NET_OUTAGE, OP_TRIGGER_PIN, OP_NET_CAPTURE, OP_CAPTURE_REARM = 15, 16, 17, 18, 19
+OP_RELOAD_REPLY_LOST, OP_RELOAD_RETRANSMIT = 20, 21
 
 # Link entry kinds
 KINDS = {"good": 0, "invalid": 1, "crc": 2, "missing": 3, "down": 4}
@@ -54,7 +56,7 @@ class Case:
 
     def __init__(self, scenario, doc, ppm=(0, 0, 0, 0), wander_ps=0, wander_ns=40000,
                  reads=(), actions=(), compare_until=None, loose=0, optional_blocks=(),
-                 strobe_writes=(), capture_lanes=0, plusargs=()):
+                 strobe_writes=(), capture_lanes=0, plusargs=(), after_reset=None):
         self.scenario = scenario
         self.doc = doc
         self.ppm = ppm
@@ -68,6 +70,16 @@ class Case:
         self.strobe_writes = list(strobe_writes)
         self.capture_lanes = capture_lanes
         self.plusargs = list(plusargs)
+        self.after_reset = after_reset
+
+
+class Restart:
+    """A second model run that the board follows from slot resume, after a dsp_clk reset"""
+
+    def __init__(self, resume, scenario, reads=()):
+        self.resume = resume
+        self.scenario = scenario
+        self.reads = list(reads)
 
 
 class RecordingBoard(Board):
@@ -207,9 +219,11 @@ def case_capture():
     post = 2 * 96
     writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
     scenario = Scenario("capture", START_BSN, slots, seed=30, writes=writes, lead=TRAINING_SLOTS)
-    return Case(scenario, "lanes 1 and 2 captured, register trigger, records compared with the model",
+    return Case(scenario, "lanes 1 and 2 captured, a trigger_in pulse ignored while disabled, register "
+                          "trigger, records compared with the model",
                 actions=[(32 * 9 + 5, OP_CAPTURE_ARM, lanes | post << 8),
-                         (32 * 11 + 10, OP_CAPTURE_TRIGGER, 0),
+                         (32 * 10 + 12, OP_TRIGGER_PIN, 0, 1),
+                         (32 * 11 + 10, OP_CAPTURE_TRIGGER, produced_block(32 * 11 + 10)),
                          (32 * 14 + 4, OP_CAPTURE_CHECK, lanes)],
                 capture_lanes=lanes)
 
@@ -415,6 +429,161 @@ def case_murphi_sysclk_reset_replay():
                 plusargs=["+ethernet=1", "+replay_reset=2"])
 
 
+def case_murphi_reload_reply_lost():
+    slots = 32 * 14
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("murphi_reload_reply_lost", START_BSN, slots, seed=41, writes=writes,
+                        lead=TRAINING_SLOTS)
+    return Case(scenario, "murphi_reload_reply_lost: reload and sys_clk soft reset responses cut, then replayed",
+                actions=[(32 * 4, OP_RELOAD_REPLY_LOST, 0)],
+                reads=[(32 * 13 + 22, engine_reads() + lane_reads())])
+
+
+def case_murphi_reload_retransmit():
+    slots = 32 * 14
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("murphi_reload_retransmit", START_BSN, slots, seed=42, writes=writes,
+                        lead=TRAINING_SLOTS)
+    return Case(scenario, "murphi_reload_retransmit: write and reload sent before a configuration, retransmitted after",
+                actions=[(32 * 4, OP_RELOAD_RETRANSMIT, 0)],
+                reads=[(32 * 13 + 22, engine_reads() + lane_reads())])
+
+
+def produced_block(slot):
+    """Block whose frames the lanes produce at a slot, when no load lies before it in its epoch"""
+    return ((START_BSN + slot) >> 5) - 1
+
+
+def case_capture_net():
+    slots = 32 * 20
+    lanes = 0x9
+    post = 3 * 96
+    trigger_slot = 32 * 11 + 14
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("capture_net", START_BSN, slots, seed=35, writes=writes, lead=TRAINING_SLOTS)
+    return Case(scenario, "lanes 0 and 3 captured, trigger_in pulse, records read back over Ethernet",
+                actions=[(32 * 9 + 5, OP_CAPTURE_ARM, lanes | post << 8, 1),
+                         (trigger_slot, OP_TRIGGER_PIN, produced_block(trigger_slot)),
+                         (32 * 14 + 20, OP_CAPTURE_CHECK, lanes),
+                         (32 * 15 + 8, OP_NET_CAPTURE, 43),
+                         (32 * 19 + 10, OP_CAPTURE_REARM, 0)],
+                capture_lanes=lanes)
+
+
+def case_ref_loss():
+    # the loss comes after the capture check, which ends 20 us after the freeze
+    loss_slot = 32 * 12 + 6
+    outage_ns = 360_000
+    resume = 32 * 25
+    after_slots = 32 * 11
+    lanes = 0x6
+    post = 2 * 96
+    trigger_slot = 32 * 9 + 10
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("ref_loss", START_BSN, resume + after_slots, seed=33, writes=writes,
+                        lead=TRAINING_SLOTS)
+
+    # the board is programmed again after the reference returns, on the links' own timeline
+    restart_bsn = START_BSN + resume
+    restart_writes = base_writes() + commit_writes(5, SECOND_SET, 10, 2, (restart_bsn >> 5) + 2)
+    second = Scenario("ref_loss_restart", restart_bsn, after_slots, seed=33, writes=restart_writes,
+                      lead=TRAINING_SLOTS)
+    restart = Restart(resume, second, reads=[(32 * 10 + 22, engine_reads() + lane_reads() + [LOAD_COUNT])])
+    return Case(scenario, "the station reference stops for 360 us after a capture, accesses during it, "
+                          "output compared again after a new start",
+                actions=[(32 * 8 + 5, OP_CAPTURE_ARM, lanes | post << 8),
+                         (trigger_slot, OP_CAPTURE_TRIGGER, produced_block(trigger_slot)),
+                         (32 * 11 + 2, OP_CAPTURE_CHECK, lanes),
+                         (loss_slot, OP_REF_LOSS, outage_ns)],
+                compare_until=loss_slot, capture_lanes=lanes, after_reset=restart)
+
+
+def case_network_outage():
+    slots = 32 * 18
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("network_outage", START_BSN, slots, seed=34, writes=writes, lead=TRAINING_SLOTS)
+    return Case(scenario, "RGMII receive clock and data stopped for 500 us, longer than the scaled "
+                          "supervisor time, while frames are compared",
+                actions=[(32 * 2, OP_NET_OUTAGE, 500_000)],
+                reads=[(32 * 17 + 22, engine_reads() + lane_reads() + [LOAD_COUNT])])
+
+
+def case_backward_load():
+    slots = 32 * 30
+    back_slot = 32 * 6 + 10
+    # The links keep their BSNs, and the alignment FIFOs hold the 16 frames that follow the load's
+    # slot until the timebase reaches them. The model does not hold frames that far ahead, so the
+    # load goes back 60 blocks and the scenario ends long before those frames are due.
+    back_bsn = START_BSN - 32 * 60 + 16
+    forward_slot = 32 * 17 + 10
+    forward_bsn = START_BSN + forward_slot + 1
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    writes += commit_writes(32 * 4 + 3, SECOND_SET, 4, 2, FIRST + 1000)
+    writes += [(back_slot, LOAD_LO, back_bsn & 0xFFFFFFFF), (back_slot, LOAD_HI, back_bsn >> 32),
+               (back_slot, TB_CONTROL, 2)]
+
+    # a new set on the reloaded timeline, late enough that whole no-set blocks are compared first,
+    # then a forward load back onto the links
+    writes += commit_writes(back_slot + 40, POINTED_SET, 6, 3, FIRST - 51)
+    writes += [(forward_slot, LOAD_LO, forward_bsn & 0xFFFFFFFF), (forward_slot, LOAD_HI, forward_bsn >> 32),
+               (forward_slot, TB_CONTROL, 2)]
+    scenario = Scenario("backward_load", START_BSN, slots, seed=36, writes=writes, lead=TRAINING_SLOTS)
+
+    # reads fall at slot 22 of a block on either timeline
+    reads = [(32 * 5 + 22, engine_reads()), (32 * 6 + 17, engine_reads() + [LOAD_COUNT]),
+             (32 * 10 + 17, engine_reads()), (32 * 15 + 17, engine_reads()),
+             (32 * 18 + 22, engine_reads() + [LOAD_COUNT]), (32 * 29 + 22, engine_reads())]
+    return Case(scenario, "backward load cancels a commit pending for a far block, no-set frames until "
+                          "a new set takes effect, then a forward load back onto the links",
+                reads=reads)
+
+
+GAIN_BASE = 0x0200
+REQUANT_SHIFT = 0x02
+
+
+def case_gain_shift():
+    slots = 32 * 14
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+
+    # mid-block, then in the last slot of an epoch
+    middle = 32 * 9 + 15
+    last = 32 * 10 + 31
+    writes += [(middle, GAIN_BASE + 5, 0x0C000), (middle, lane_register(2, REQUANT_SHIFT), 3)]
+    writes += [(last, GAIN_BASE + 20, 0x14000), (last, lane_register(0, REQUANT_SHIFT), 6)]
+    scenario = Scenario("gain_shift", START_BSN, slots, seed=38, writes=writes, lead=TRAINING_SLOTS)
+    readback = [GAIN_BASE + 5, GAIN_BASE + 20, lane_register(0, REQUANT_SHIFT), lane_register(2, REQUANT_SHIFT)]
+    return Case(scenario, "a gain and a shift written in mid-block and in the last slot of an epoch, "
+                          "taken at the next block start",
+                reads=[(middle, readback), (last, readback), (32 * 13 + 22, readback)])
+
+
+SOAK_FIRST = [
+    [vectors.fixed_delay(1.3), vectors.fixed_delay(29.0), vectors.fixed_delay(-0.4), vectors.fixed_delay(0.05)],
+    [vectors.fixed_delay(30.5), vectors.fixed_delay(-29.8), 0, 0],
+    [vectors.fixed_delay(15.0), vectors.fixed_delay(40.0), vectors.fixed_delay(-90.0), vectors.fixed_delay(50.0)],
+    [vectors.fixed_delay(31.2), vectors.fixed_delay(-30.5), 0, 0],
+]
+SOAK_SECOND = [
+    [vectors.fixed_delay(16.0), vectors.fixed_delay(-14.0), 0, 0],
+    [vectors.fixed_delay(0.9), vectors.fixed_delay(28.0), 0, 0],
+    [vectors.fixed_delay(20.3), vectors.fixed_delay(-19.0), vectors.fixed_delay(8.0), vectors.fixed_delay(-6.0)],
+    [vectors.fixed_delay(4.4), vectors.fixed_delay(25.0), 0, 0],
+]
+
+
+def case_soak():
+    blocks = 520
+    slots = 32 * blocks
+    writes = base_writes() + commit_writes(5, SOAK_FIRST, 9, 1, FIRST + 2)
+    writes += commit_writes(32 * 255 + 3, SOAK_SECOND, 9, 2, FIRST + 262)
+    scenario = Scenario("soak", START_BSN, slots, seed=37, writes=writes, lead=TRAINING_SLOTS)
+    reads = [(32 * 261 + 22, engine_reads()), (32 * 263 + 22, engine_reads()),
+             (32 * (blocks - 1) + 22, engine_reads() + lane_reads() + [LOAD_COUNT])]
+    return Case(scenario, "520 blocks, delays sweeping about 30 samples, a set switch at block B+262",
+                reads=reads)
+
+
 CASES = {
     "normal": case_normal,
     "stalls": case_stalls,
@@ -439,6 +608,18 @@ CASES = {
     "murphi_commit_state_snapshot": case_murphi_commit_state_snapshot,
     "ethernet": case_ethernet,
     "murphi_sysclk_reset_replay": case_murphi_sysclk_reset_replay,
+    "murphi_reload_reply_lost": case_murphi_reload_reply_lost,
+    "murphi_reload_retransmit": case_murphi_reload_retransmit,
+    "capture_net": case_capture_net,
+    "ref_loss": case_ref_loss,
+    "network_outage": case_network_outage,
+    "backward_load": case_backward_load,
+    "gain_shift": case_gain_shift,
+}
+
+# Long scenarios, run only by name and outside CI
+LONG_CASES = {
+    "soak": case_soak,
 }
 
 
@@ -464,7 +645,7 @@ def expected_read(board, slot, address, value):
 
 
 def build(name, out):
-    case = CASES[name]()
+    case = CASES[name]() if name in CASES else LONG_CASES[name]()
     scenario = case.scenario
     os.makedirs(out, exist_ok=True)
 
@@ -475,6 +656,13 @@ def build(name, out):
     board = RecordingBoard(scenario, case.reads)
     frames = board.run()
     assert board.align_latency == ALIGN
+
+    # A restart after a dsp_clk reset is a second model run on the same link data
+    restart = case.after_reset
+    if restart is not None:
+        second = RecordingBoard(restart.scenario, restart.reads)
+        restart_frames = second.run()
+        resume_block = min(frame["block"] for frame in restart_frames[0])
 
     # Link entries: kind, send slot, BSN, 165 words
     for lane in range(4):
@@ -491,22 +679,25 @@ def build(name, out):
         last_block = ((START_BSN + case.compare_until) >> 5) - 2
     for lane in range(4):
         kept = [f for f in frames[lane] if last_block is None or f["block"] <= last_block]
+        if restart is not None:
+            kept += restart_frames[lane]
         words = [len(kept)]
         for frame in kept:
             mask = "X" if frame["block"] in case.optional_blocks else frame["mask"]
             words += [MASKS[mask], frame["block"], frame["slot"], 0] + list(frame["words"])
         write_mem(os.path.join(out, f"expect{lane}.mem"), words, f"lane {lane} expected frames of {name}")
 
-    # Capture records of the selected lanes: lane, block, slot, mask, 16 words as high and low halves
+    # Captured frames of the selected lanes: count and payload length in 64-bit words, then per
+    # frame lane, block, slot, mask, record entry and the payload words as high and low halves
     if case.capture_lanes:
         entries = [(lane, frame) for lane in range(4) if case.capture_lanes >> lane & 1
                    for frame in frames[lane]]
-        words = [len(entries)]
+        words = [len(entries), FRAME_WORDS]
         for lane, frame in entries:
-            words += [lane, frame["block"], frame["slot"], MASKS[frame["mask"]]]
-            for word in capture_record(frame["words"]):
+            words += [lane, frame["block"], frame["slot"], MASKS[frame["mask"]], frame_entry(frame["words"])]
+            for word in frame_payload(frame["words"]):
                 words += [word >> 32, word & 0xFFFFFFFF]
-        write_mem(os.path.join(out, "capture.mem"), words, f"capture records of {name}")
+        write_mem(os.path.join(out, "capture.mem"), words, f"captured frames of {name}")
 
     # Register script: slot, operation, address, data, expected, mask
     script = []
@@ -522,7 +713,22 @@ def build(name, out):
              for slot, address, data in scenario.writes if slot >= 0]
     timed += [(slot, 1, (OP_READ, address, 0) + expected_read(board, slot, address, value))
               for slot, address, value in board.snapshots]
-    timed += [(slot, 2, (op, 0, duration, 0, 0)) for slot, op, duration in case.actions]
+    timed += [(action[0], 2, (action[1], action[3] if len(action) > 3 else 0, action[2], 0, 0))
+              for action in case.actions]
+
+    # After a restart: the prelude once the reset is over, the load, then the second run's steps
+    if restart is not None:
+        resume = restart.resume
+        prelude = [(address, data) for slot, address, data in restart.scenario.writes if slot < 0]
+        timed += [(resume - 64, 0, (OP_WRITE, address, data, 0, 0)) for address, data in prelude]
+        restart_bsn = restart.scenario.start_bsn
+        timed += [(resume - 2, 0, (OP_WRITE, LOAD_LO, restart_bsn & 0xFFFFFFFF, 0, 0)),
+                  (resume - 2, 0, (OP_WRITE, LOAD_HI, restart_bsn >> 32, 0, 0)),
+                  (resume - 1, 0, (OP_START, TB_CONTROL, 3, 0, 0))]
+        timed += [(resume + slot, 0, (OP_WRITE, address, data, 0, 0))
+                  for slot, address, data in restart.scenario.writes if slot >= 0]
+        timed += [(resume + slot, 1, (OP_READ, address, 0) + expected_read(second, slot, address, value))
+                  for slot, address, value in second.snapshots]
     for slot, _, entry in sorted(timed, key=lambda item: (item[0], item[1])):
         script.append((slot,) + entry)
     end_slot = scenario.slots + 40
@@ -538,6 +744,9 @@ def build(name, out):
     args += [f"+wander_ps={case.wander_ps}", f"+wander_ns={case.wander_ns}"]
     if case.compare_until is not None:
         args.append(f"+last_block={last_block}")
+    if restart is not None:
+        args.append(f"+resume_block={resume_block}")
+    args.append(f"+time_limit_us={int((TRAINING_SLOTS + end_slot + 100) * SLOT_PS / 1e6) + 200}")
     if case.loose:
         args.append(f"+loose={case.loose}")
     args += case.plusargs
@@ -556,7 +765,7 @@ def main(argv=None):
     if arguments.list:
         print(" ".join(CASES))
         return 0
-    if arguments.scenario not in CASES or not arguments.out:
+    if arguments.scenario not in CASES and arguments.scenario not in LONG_CASES or not arguments.out:
         parser.error("give --scenario NAME and --out DIR, or --list")
     build(arguments.scenario, arguments.out)
     return 0

@@ -4,6 +4,7 @@
 // The run script compiles only the primitive models, so the SDRAM model comes in here.
 `include "sim/sdram/sdram_model.sv"
 `include "sim/rgmii/rgmii_host.sv"
+`include "sim/flash/spi_flash_model.sv"
 
 module tb_top;
 
@@ -11,16 +12,30 @@ module tb_top;
   localparam longint ORIGIN_PS = 64'd20_000_000;
   localparam int     LINK_ENTRY   = 168;
   localparam int     EXPECT_ENTRY = 88;
-  localparam int     LINK_WORDS   = 1 + 1400 * LINK_ENTRY;
-  localparam int     EXPECT_WORDS = 1 + 1200 * EXPECT_ENTRY;
+`ifdef TB_LONG
+  localparam int     LINK_SLOTS   = 18000;
+  localparam int     EXPECT_FRAMES = 26000;
+`else
+  localparam int     LINK_SLOTS   = 2200;
+  localparam int     EXPECT_FRAMES = 2000;
+`endif
+  localparam int     LINK_WORDS   = 1 + LINK_SLOTS * LINK_ENTRY;
+  localparam int     EXPECT_WORDS = 1 + EXPECT_FRAMES * EXPECT_ENTRY;
   localparam int     REG_WORDS    = 1 + 2000 * 8;
+
+  // The heartbeat runs 5000 times faster than the board's 100 ms, so the supervisor's assumed
+  // 2 s without a watchdog edge becomes 400 us.
+  localparam int     HEARTBEAT_CYCLES = 2500;
+  localparam longint SUPERVISOR_PS    = 64'd400_000_000;
+  localparam longint HEARTBEAT_PS     = 64'd20_000_000;
 
   localparam int OP_WRITE = 0, OP_READ = 1, OP_START = 2, OP_WAIT_LINKS = 3, OP_RESET_DSP = 4,
                  OP_RESET_SYS = 5, OP_END = 6, OP_RESET_RX = 8, OP_SOFT_RESET = 9, OP_STROBE_WRITE = 10,
                  OP_CAPTURE_ARM = 11, OP_CAPTURE_TRIGGER = 12, OP_CAPTURE_CHECK = 13,
-                 OP_NET_BASICS = 14;
-  localparam int CAPTURE_ENTRY = 36;
-  localparam int CAPTURE_WORDS = 1 + 2000 * CAPTURE_ENTRY;
+                 OP_NET_BASICS = 14, OP_REF_LOSS = 15, OP_NET_OUTAGE = 16, OP_TRIGGER_PIN = 17,
+                 OP_NET_CAPTURE = 18, OP_CAPTURE_REARM = 19, OP_RELOAD_REPLY_LOST = 20,
+                 OP_RELOAD_RETRANSMIT = 21;
+  localparam int CAPTURE_WORDS = 2 + 2000 * (4 + 2 * 64);
 
   // Scenario options
   string  dir, name;
@@ -28,6 +43,8 @@ module tb_top;
   int     ppm [4];
   int     wander_ps, wander_ns;
   longint last_block;
+  longint resume_block;
+  longint time_limit;
   longint origin;
   int     loose;
   int     ethernet;
@@ -56,6 +73,7 @@ module tb_top;
   wire         rgmii_txc, rgmii_tx_ctl, rgmii_rxc, rgmii_rx_ctl;
   wire  [3:0]  rgmii_txd, rgmii_rxd;
   wire         watchdog_out;
+  wire         flash_cs_n, flash_mosi, flash_miso, flash_sck;
   wire  [3:0]  led;
 
   // Results
@@ -75,7 +93,11 @@ module tb_top;
 
   initial for (int n = 0; n < 4; n++) rx_data[n] = '0;
 
+`ifdef TB_NETLIST
   bivalve_top dut (
+`else
+  bivalve_top #(.HEARTBEAT_CYCLES(HEARTBEAT_CYCLES)) dut (
+`endif
     .sim_rb_clk   (sim_rb_clk),
     .sim_rb_req   (sim_rb_req),
     .sim_rb_write (sim_rb_write),
@@ -124,9 +146,24 @@ module tb_top;
     .trigger_in   (trigger_in),
     .watchdog_out (watchdog_out),
     .led          (led),
-    .flash_cs_n   (),
-    .flash_mosi   (),
-    .flash_miso   (1'b0)
+    .flash_cs_n   (flash_cs_n),
+    .flash_mosi   (flash_mosi),
+    .flash_miso   (flash_miso)
+  );
+
+  // Configuration flash, its clock taken from the USRMCLK model inside the control port
+  // The netlist keeps the USRMCLK cell under its flattened name.
+`ifdef TB_NETLIST
+  assign flash_sck = dut.\port.flash.shifter.clock_pin .MCLK;
+`else
+  assign flash_sck = dut.port.flash.shifter.clock_pin.MCLK;
+`endif
+
+  spi_flash_model flash (
+    .sck  (flash_sck),
+    .cs_n (flash_cs_n),
+    .mosi (flash_mosi),
+    .miso (flash_miso)
   );
 
   // SDRAM on the board's pins
@@ -175,6 +212,8 @@ module tb_top;
     if (!$value$plusargs("wander_ps=%d", wander_ps)) wander_ps = 0;
     if (!$value$plusargs("wander_ns=%d", wander_ns)) wander_ns = 40000;
     if (!$value$plusargs("last_block=%d", last_block)) last_block = -1;
+    if (!$value$plusargs("resume_block=%d", resume_block)) resume_block = -1;
+    if (!$value$plusargs("time_limit_us=%d", time_limit)) time_limit = 2000;
     if (!$value$plusargs("loose=%d", loose)) loose = 0;
     if (!$value$plusargs("ethernet=%d", ethernet)) ethernet = 0;
     if (!$value$plusargs("replay_reset=%d", replay_reset)) replay_reset = 0;
@@ -377,14 +416,21 @@ module tb_top;
     return ~crc;
   endfunction
 
+  // Block start times of each transmit link
+  longint      link_start_time [4][$];
+  logic [31:0] link_start_block [4][$];
+
   // Transmit links: capture, deframe and compare
   for (genvar n = 0; n < 4; n++) begin : capture
     logic [31:0] expect_mem [EXPECT_WORDS];
     logic [2:0]  bits [$];
     int          expected, next, first_block_seen;
     bit          started;
+    bit          resumed = 1'b0;
     logic [31:0] last_post_block;
     int          last_post_slot;
+    logic [31:0] previous_block;
+    bit          have_previous = 1'b0;
 
     initial begin
       #1;
@@ -435,14 +481,32 @@ module tb_top;
                words[83][7:0] == 8'h00;
       frames_seen[n]++;
 
-      // After a dsp_clk reset, and on a lane under soft reset, only the structure is checked
-      if (loose[n] || (dsp_reset_done && (last_block < 0 || block > 32'(last_block)))) begin
+      // Note when the frames of each block begin on this link
+      if (crc_ok && (!have_previous || block != previous_block)) begin
+        link_start_block[n].push_back(block);
+        link_start_time[n].push_back(longint'($time));
+      end
+      if (crc_ok) begin
+        previous_block = block;
+        have_previous = 1'b1;
+      end
+
+      // After a dsp_clk reset, and on a lane under soft reset, only the structure is checked,
+      // until the blocks of a restart that the model follows again
+      if (dsp_reset_done && resume_block >= 0 && crc_ok && block >= 32'(resume_block) &&
+          block < 32'(resume_block) + 32'd64 && !resumed) begin
+        resumed = 1'b1;
+        $display("tb: lane %0d compared with the model again from block %0h slot %0d", n, block, slot);
+      end
+      if (loose[n] || (dsp_reset_done && !resumed && (last_block < 0 || block > 32'(last_block)))) begin
         if (!crc_ok) begin
           frames_partial[n]++;
           repeat (8) void'(bits.pop_front());
           return;
         end
-        if (beam != n || slot > 47 || (last_post_slot >= 0 && slot != (last_post_slot + 1) % 48)) begin
+        // a load can cut a block short, so a new block may begin at slot 0
+        if (beam != n || slot > 47 ||
+            (last_post_slot >= 0 && slot != (last_post_slot + 1) % 48 && !(slot == 0 && block != last_post_block))) begin
           $display("ERROR: lane %0d frame with beam %0d slot %0d after slot %0d",
                    n, beam, slot, last_post_slot);
           frames_bad[n]++;
@@ -452,6 +516,7 @@ module tb_top;
           frames_bad[n]++;
         end
         last_post_slot = slot;
+        last_post_block = block;
         frames_after_reset[n]++;
         repeat (336) void'(bits.pop_front());
         return;
@@ -478,6 +543,18 @@ module tb_top;
           return;
         end
         $display("tb: lane %0d first compared frame block %0h slot %0d", n, block, slot);
+      end
+
+      // Skip the frames between the last compared block and a restart
+      if (last_block >= 0 && resume_block >= 0 && !resumed && block > 32'(last_block)) begin
+        if (crc_ok) begin
+          repeat (336) void'(bits.pop_front());
+        end else begin
+          $display("ERROR: lane %0d frame block %0h slot %0d with a bad CRC after the compared blocks", n, block, slot);
+          frames_bad[n]++;
+          repeat (8) void'(bits.pop_front());
+        end
+        return;
       end
 
       // Skip optional frames that were not sent
@@ -532,11 +609,19 @@ module tb_top;
 
       if (mask == 0) begin
         int differ;
+        int first_word;
         differ = 0;
-        for (int w = 0; w < 84; w++) if (words[w] != 12'(expect_word(next, 4 + w))) differ++;
+        first_word = -1;
+        for (int w = 0; w < 84; w++) begin
+          if (words[w] != 12'(expect_word(next, 4 + w))) begin
+            differ++;
+            if (first_word < 0) first_word = w;
+          end
+        end
         if (differ != 0) begin
-          $display("ERROR: lane %0d block %0h slot %0d differs in %0d words (flags %02h, expected %02h)",
-                   n, block, slot, differ, words[5][7:0], 8'(expect_word(next, 4 + 5)));
+          $display("ERROR: lane %0d block %0h slot %0d differs in %0d words (flags %02h, expected %02h), first word %0d is %03h, expected %03h",
+                   n, block, slot, differ, words[5][7:0], 8'(expect_word(next, 4 + 5)), first_word,
+                   words[first_word], 12'(expect_word(next, 4 + first_word)));
           frames_bad[n]++;
         end else begin
           frames_full[n]++;
@@ -568,7 +653,8 @@ module tb_top;
 
   // Register port, four-phase handshake
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
-                            output logic [31:0] rdata, output bit err, output bit timed_out);
+                            output logic [31:0] rdata, output bit err, output bit timed_out,
+                            input int limit = 4000);
     int cycles;
     timed_out = 1'b0;
     @(posedge sim_rb_clk);
@@ -580,7 +666,7 @@ module tb_top;
     do begin
       @(posedge sim_rb_clk);
       cycles++;
-    end while (!sim_rb_ack && cycles < 4000);
+    end while (!sim_rb_ack && cycles < limit);
     if (!sim_rb_ack) timed_out = 1'b1;
     rdata = sim_rb_rdata;
     err = sim_rb_err;
@@ -952,21 +1038,96 @@ module tb_top;
     checked_read(16'h0009, 32'd8, 32'hF, {"second access after the ", domain, " reset"});
   endtask
 
-  // Compare the frozen capture in the SDRAM model with the model's records
-  // Records run from index 0, one block at a time, with the two lanes alternating by channel slot.
+  // Compare the frozen capture in the SDRAM model with the model's frames
+  // Records of 688 words run from index 0. Each holds up to 48 frames of one block, in the order
+  // the two lanes produce them, and capture.mem gives the model's entry and payload of every frame.
+  localparam int RECORD_WORDS = 688, RECORD_FRAMES = 48, HEADER_WORDS = 16, LINE_WORDS = 16;
+
   logic [31:0] capture_mem [CAPTURE_WORDS];
   int          capture_full = 0, capture_header = 0;
+  int          capture_entries = 0, frame_words = 0;
+  logic [31:0] capture_trigger = '0;
+  longint      capture_trigger_block = -1;
+  longint      capture_post = -1;
+  logic [63:0] record [RECORD_WORDS];
+
+  function automatic int capture_base(int entry);
+    return 2 + entry * (5 + 2 * frame_words);
+  endfunction
+
+  // Find the model's frame of a lane, block and channel slot
+  function automatic int capture_entry(int lane, logic [31:0] block, int slot);
+    for (int e = 0; e < capture_entries; e++)
+      if (capture_mem[capture_base(e)] == 32'(lane) && capture_mem[capture_base(e) + 1] == block &&
+          capture_mem[capture_base(e) + 2] == 32'(slot))
+        return e;
+    return -1;
+  endfunction
+
+  // Compare frame n of record[] with a model frame: 0 in full, 1 by entry, -1 when it differs
+  function automatic int compare_frame(int entry, int n, string what);
+    int          base, differ;
+    logic [15:0] got;
+    base = capture_base(entry);
+    got  = record[1 + n / 4][16 * (3 - n % 4) +: 16];
+    if (capture_mem[base + 3] == 0) begin
+      differ = got == capture_mem[base + 4][15:0] ? 0 : 1;
+      for (int w = 0; w < frame_words; w++)
+        if (record[HEADER_WORDS + frame_words * n + w] !== {capture_mem[base + 5 + 2 * w], capture_mem[base + 6 + 2 * w]})
+          differ++;
+      if (differ != 0) begin
+        $display("ERROR: %s differs from the model in %0d of %0d words and entry", what, differ, frame_words);
+        return -1;
+      end
+      return 0;
+    end
+
+    // entry only, as for the transmit frame
+    if (got[15:8] !== capture_mem[base + 4][15:8] || got[7:6] !== 2'b00) begin
+      $display("ERROR: %s entry %04h", what, got);
+      return -1;
+    end
+    return 1;
+  endfunction
+
+  function automatic void read_capture_mem();
+    $readmemh({dir, "/capture.mem"}, capture_mem);
+    capture_entries = capture_mem[0];
+    frame_words = capture_mem[1];
+    if (frame_words != 14) begin
+      $display("ERROR: capture.mem gives %0d payload words per frame", frame_words);
+      frame_words = 14;
+      errors++;
+    end
+  endfunction
+
+  // Check a record header in record[] and return its frame count, or 0 when it is not a header
+  function automatic int record_count(string what);
+    int count;
+    count = int'(record[0][21:16]);
+    if (record[0][15:0] !== 16'h5A3C || record[0][31:22] !== 10'd0 || count < 1 || count > RECORD_FRAMES) begin
+      $display("ERROR: %s header %016h", what, record[0]);
+      return 0;
+    end
+    for (int w = 1; w < HEADER_WORDS; w++)
+      for (int k = 0; k < 4; k++)
+        if ((w > 12 || 4 * (w - 1) + k >= count) && record[w][16 * (3 - k) +: 16] !== 16'h0) begin
+          $display("ERROR: %s header word %0d is %016h past the last entry", what, w, record[w]);
+          return 0;
+        end
+    return count;
+  endfunction
 
   task automatic check_capture(input logic [3:0] lanes);
     logic [31:0] status, end_index, trigger_index, drops, rdata;
     bit          err, timed_out, frozen;
-    int          entries, lane_of [2], records;
+    int          lane_of [2], frames, after_trigger;
     longint      first_block;
     longint      limit;
 
-    $readmemh({dir, "/capture.mem"}, capture_mem);
-    entries = capture_mem[0];
-    records = 0;
+    read_capture_mem();
+    frames = 0;
+    after_trigger = 0;
     for (int n = 0, k = 0; n < 4; n++) if (lanes[n]) lane_of[k++] = n;
 
     // wait for the freeze
@@ -988,8 +1149,9 @@ module tb_top;
     checked_read(16'h8016, 32'h0, 32'hFFFF_FFFF, "capture drops");
     reg_access(1'b0, 16'h8015, 32'h0, end_index, err, timed_out);
     reg_access(1'b0, 16'h8014, 32'h0, trigger_index, err, timed_out);
+    capture_trigger = trigger_index;
     $display("tb: capture trigger index %0d, end index %0d", trigger_index, end_index);
-    if (end_index == 0 || trigger_index % 96 != 0 || end_index < trigger_index) begin
+    if (end_index == 0 || end_index <= trigger_index) begin
       $display("ERROR: capture trigger index %0d and end index %0d", trigger_index, end_index);
       reg_fails++;
     end
@@ -1009,66 +1171,70 @@ module tb_top;
       errors++;
     end
 
+    // every frame of every record, in the order the lanes made them
     first_block = -1;
     for (int r = 0; r < int'(end_index); r++) begin
-      logic [63:0] record [16];
       logic [31:0] block;
-      int          lane, slot, entry;
-      for (int w = 0; w < 16; w++) begin
+      int          count;
+      for (int w = 0; w < RECORD_WORDS; w++) begin
         logic [24:0] address;
-        address = 25'(16 * r + w);
+        address = 25'(RECORD_WORDS * r + w);
         record[w] = sdram.memory.exists(address) ? sdram.memory[address] : 'x;
       end
+      count = record_count($sformatf("capture record %0d", r));
+      if (count == 0) begin
+        errors++;
+        continue;
+      end
       block = record[0][63:32];
-      lane  = int'(record[0][31:30]);
-      slot  = int'(record[0][29:24]);
       if (first_block < 0) first_block = longint'(block);
-      if (longint'(block) != first_block + r / 96 || lane != lane_of[r % 2] || slot != (r % 96) / 2) begin
-        $display("ERROR: capture record %0d holds lane %0d block %0h slot %0d out of order", r, lane, block, slot);
+
+      // the trigger index is the first record of the block in which the trigger arrived
+      if (r == int'(trigger_index) && (record[1][61:56] != 0 ||
+                                       capture_trigger_block >= 0 && longint'(block) != capture_trigger_block)) begin
+        $display("ERROR: capture trigger record %0d holds block %0h from slot %0d, the trigger arrived in block %0h",
+                 r, block, record[1][61:56], capture_trigger_block);
         errors++;
-        continue;
       end
-      entry = -1;
-      for (int e = 0; e < entries; e++) begin
-        if (capture_mem[1 + e * CAPTURE_ENTRY] == 32'(lane) && capture_mem[2 + e * CAPTURE_ENTRY] == block &&
-            capture_mem[3 + e * CAPTURE_ENTRY] == 32'(slot)) begin
-          entry = e;
-          break;
-        end
-      end
-      if (entry < 0) begin
-        $display("ERROR: capture record %0d, lane %0d block %0h slot %0d, has no model record", r, lane, block, slot);
-        errors++;
-        continue;
-      end
-      if (capture_mem[4 + entry * CAPTURE_ENTRY] == 0) begin
-        int differ;
-        differ = 0;
-        for (int w = 0; w < 16; w++)
-          if (record[w] !== {capture_mem[5 + entry * CAPTURE_ENTRY + 2 * w], capture_mem[6 + entry * CAPTURE_ENTRY + 2 * w]})
-            differ++;
-        if (differ != 0) begin
-          $display("ERROR: capture record %0d, lane %0d block %0h slot %0d, differs in %0d words", r, lane, block, slot, differ);
+      for (int n = 0; n < count; n++) begin
+        logic [15:0] got;
+        int          lane, slot, entry, outcome;
+        got  = record[1 + n / 4][16 * (3 - n % 4) +: 16];
+        lane = int'(got[15:14]);
+        slot = int'(got[13:8]);
+        if (longint'(block) != first_block + frames / 96 || lane != lane_of[frames % 2] || slot != (frames % 96) / 2) begin
+          $display("ERROR: capture record %0d frame %0d holds lane %0d block %0h slot %0d out of order", r, n, lane,
+                   block, slot);
           errors++;
-        end else begin
-          capture_full++;
         end
-      end else begin
-        // header only, as for the transmit frame
-        if (record[0][63:24] !== {capture_mem[5 + entry * CAPTURE_ENTRY], capture_mem[6 + entry * CAPTURE_ENTRY][31:24]} ||
-            record[0][23:22] !== 2'b00) begin
-          $display("ERROR: capture record %0d header %016h", r, record[0]);
+        frames++;
+        if (r >= int'(trigger_index)) after_trigger++;
+        entry = capture_entry(lane, block, slot);
+        if (entry < 0) begin
+          $display("ERROR: capture record %0d frame %0d, lane %0d block %0h slot %0d, has no model frame", r, n,
+                   lane, block, slot);
           errors++;
-        end else begin
-          capture_header++;
+          continue;
         end
+        outcome = compare_frame(entry, n, $sformatf("capture record %0d frame %0d, lane %0d block %0h slot %0d",
+                                                   r, n, lane, block, slot));
+        if (outcome < 0) errors++;
+        else if (outcome == 0) capture_full++;
+        else capture_header++;
       end
-      records++;
     end
-    $display("tb: %0d capture records compared in full and %0d by header, blocks %0h to %0h",
-             capture_full, capture_header, first_block, first_block + (int'(end_index) - 1) / 96);
+    $display("tb: %0d captured frames compared in full and %0d by entry, in %0d records, blocks %0h to %0h, trigger block %0h",
+             capture_full, capture_header, end_index, first_block, first_block + (frames - 1) / 96,
+             capture_trigger_block);
+
+    // CAPTURE_POST frames follow the trigger, which arrives inside the block of the trigger index
+    if (capture_post >= 0 && (after_trigger < capture_post || after_trigger >= capture_post + 96)) begin
+      $display("ERROR: capture ends %0d frames after the trigger index with CAPTURE_POST %0d", after_trigger,
+               capture_post);
+      errors++;
+    end
     if (capture_full < 96) begin
-      $display("ERROR: only %0d capture records compared in full", capture_full);
+      $display("ERROR: only %0d captured frames compared in full", capture_full);
       errors++;
     end
     if (sdram.errors != 0) begin
@@ -1076,6 +1242,251 @@ module tb_top;
       errors++;
     end
   endtask
+
+  // Read 16-word lines of the frozen buffer over Ethernet from the start of the trigger record, and
+  // compare each word with the SDRAM model's copy and each whole frame with the model's
+  int net_records = 0;
+
+  task automatic net_capture_read(input int lines, input string what);
+    int done, first_line, count, compared;
+    logic [7:0] status, result;
+    first_line = int'(capture_trigger) * (RECORD_WORDS / LINE_WORDS);
+    done = 0;
+    while (done < lines) begin
+      int batch, index;
+      batch = lines - done < 8 ? lines - done : 8;
+      index = first_line + done;
+      net_payload[0] = index;
+      net_payload[1] = batch;
+      net_sequence++;
+      net_request(8'h08, net_sequence, 2, status, result);
+      reg_checks++;
+      if (status != 8'd0 || {host.receive_frame[56], host.receive_frame[57]} != 16'(2 * LINE_WORDS * batch)) begin
+        $display("ERROR: %s: capture read of %0d lines at %0d gave status %0d and %0d words",
+                 what, batch, index, status, {host.receive_frame[56], host.receive_frame[57]});
+        reg_fails++;
+        return;
+      end
+      for (int k = 0; k < LINE_WORDS * batch; k++) begin
+        logic [24:0] address;
+        logic [63:0] word;
+        word    = {got32(58 + 8 * k), got32(62 + 8 * k)};
+        address = 25'(LINE_WORDS * index + k);
+        record[LINE_WORDS * done + k] = word;
+        if (!sdram.memory.exists(address) || sdram.memory[address] !== word) begin
+          longint found;
+          found = -1;
+          foreach (sdram.memory[a]) if (found < 0 && sdram.memory[a] === word) found = longint'(a);
+          $display("ERROR: %s: line %0d word %0d read back as %016h, held at SDRAM word %0h, not at %0h",
+                   what, index, k % LINE_WORDS, word, found, address);
+          errors++;
+          break;
+        end
+      end
+      done += batch;
+    end
+
+    // the frames whose payload was read in full
+    count = record_count({what, ": trigger record"});
+    compared = 0;
+    if (count == 0) errors++;
+    for (int n = 0; n < count && HEADER_WORDS + frame_words * (n + 1) <= LINE_WORDS * lines; n++) begin
+      logic [15:0] got;
+      int          entry;
+      got   = record[1 + n / 4][16 * (3 - n % 4) +: 16];
+      entry = capture_entry(int'(got[15:14]), record[0][63:32], int'(got[13:8]));
+      if (entry < 0 || compare_frame(entry, n, $sformatf("%s: frame %0d", what, n)) < 0) begin
+        if (entry < 0) $display("ERROR: %s: frame %0d entry %04h has no model frame", what, n, got);
+        errors++;
+      end
+      compared++;
+    end
+    net_records++;
+    $display("tb: %s: %0d lines read back over Ethernet from record %0d, %0d frames compared", what, lines,
+             capture_trigger, compared);
+  endtask
+
+  // Record every watchdog edge
+  longint watchdog_edge_times [$];
+
+  always @(posedge watchdog_out or negedge watchdog_out) watchdog_edge_times.push_back(longint'($time));
+
+  // Check that the watchdog toggled through a window, at the heartbeat rate or within a bound
+  task automatic check_watchdog(input longint start, input longint finish, input longint bound,
+                                input int least, input string what);
+    longint last, gap;
+    int     edges;
+    last = start;
+    gap = 0;
+    edges = 0;
+    foreach (watchdog_edge_times[i]) begin
+      if (watchdog_edge_times[i] >= start && watchdog_edge_times[i] <= finish) begin
+        edges++;
+        if (watchdog_edge_times[i] - last > gap) gap = watchdog_edge_times[i] - last;
+        last = watchdog_edge_times[i];
+      end
+    end
+    if (finish - last > gap) gap = finish - last;
+    $display("tb: watchdog %s: %0d edges in %0d us, longest time without an edge %0d ns", what, edges,
+             (finish - start) / 1_000_000, gap / 1000);
+    if (edges < least || gap > bound) begin
+      $display("ERROR: watchdog %s: %0d edges (at least %0d), longest gap %0d ns (at most %0d)", what, edges,
+               least, gap / 1000, bound / 1000);
+      errors++;
+    end
+  endtask
+
+  // Stop the RGMII receive clock and data for a while
+  task automatic network_outage(input longint duration);
+    longint start;
+    bit     err;
+    start = longint'($time);
+    host.clock_running = 1'b0;
+    $display("tb: RGMII receive clock stopped for %0d us at %0t ns", duration / 1_000_000, $time / 1000);
+    wait_until(start + duration);
+    host.clock_running = 1'b1;
+    $display("tb: RGMII receive clock running again at %0t ns", $time / 1000);
+    check_watchdog(start, longint'($time), 2 * HEARTBEAT_PS, int'(duration / HEARTBEAT_PS) - 2,
+                   "during the network outage");
+
+    // the control port answers again
+    wait_until(longint'($time) + 64'd10_000_000);
+    net_read(16'h8022, 1, err);
+    reg_checks++;
+    if (err || net_payload[0] != BOARD_IP) begin
+      $display("ERROR: IP_ADDR read after the network outage gave %08h err %0d", net_payload[0], err);
+      reg_fails++;
+    end
+    if (host.receive_errors != 0 || host.gap_errors != 0) begin
+      $display("ERROR: %0d bad frames and %0d short gaps from the board", host.receive_errors, host.gap_errors);
+      errors++;
+    end
+  endtask
+
+  // Stop the station reference for longer than the register timeout, with accesses during it
+  task automatic reference_loss(input longint duration);
+    logic [31:0] rdata;
+    logic [7:0]  status, result;
+    bit          err, timed_out, reached;
+    longint      start, began;
+    start = longint'($time);
+    $display("tb: stopping the station reference for %0d us at %0t ns", duration / 1_000_000, $time / 1000);
+    ref_run = 1'b0;
+    dsp_reset_done = 1'b1;
+    wait_reset(0, 1'b1, reached);
+    if (reached) begin
+      // read a sys_clk register and the frozen buffer over Ethernet
+      net_read(16'h8022, 1, err);
+      reg_checks++;
+      if (err || net_payload[0] != BOARD_IP) begin
+        $display("ERROR: IP_ADDR read with the reference stopped gave %08h err %0d", net_payload[0], err);
+        reg_fails++;
+      end
+      net_read(16'h8014, 1, err);
+      reg_checks++;
+      if (err || net_payload[0] != capture_trigger) begin
+        $display("ERROR: CAPTURE_TRIGGER read with the reference stopped gave %08h err %0d", net_payload[0], err);
+        reg_fails++;
+      end
+      net_capture_read(8, "frozen buffer with the reference stopped");
+      checked_read(16'h8013, 32'h0000_0016, 32'h0000_003F, "capture status with the reference stopped");
+
+      // a dsp_clk register read over Ethernet ends with status 5
+      began = longint'($time);
+      net_payload[0] = 32'h0000_0000;
+      net_payload[1] = 1;
+      net_sequence++;
+      net_request(8'h01, net_sequence, 2, status, result);
+      reg_checks++;
+      if (status != 8'd5) begin
+        $display("ERROR: dsp_clk register read with the reference stopped gave status %0d, expected 5", status);
+        reg_fails++;
+      end
+      $display("tb: dsp_clk register read over Ethernet ended with status %0d after %0d ns", status,
+               (longint'($time) - began) / 1000);
+
+      // a dsp_clk register write on the simulation port ends with an error and never runs
+      began = longint'($time);
+      reg_access(1'b1, 16'h1002, 32'd7, rdata, err, timed_out, 30000);
+      reg_checks++;
+      if (!err || timed_out) begin
+        $display("ERROR: REQUANT_SHIFT write with the reference stopped gave err %0d timeout %0d", err, timed_out);
+        reg_fails++;
+      end
+      $display("tb: dsp_clk register write on the simulation port ended with err %0d after %0d ns", err,
+               (longint'($time) - began) / 1000);
+
+      // the timeouts are counted
+      net_read(16'h8008, 1, err);
+      reg_checks++;
+      if (err || net_payload[0] == 0) begin
+        $display("ERROR: RB_TIMEOUTS read with the reference stopped gave %08h err %0d", net_payload[0], err);
+        reg_fails++;
+      end
+      if (longint'($time) >= start + duration) begin
+        $display("ERROR: the accesses outlasted the %0d us stop of the reference", duration / 1_000_000);
+        errors++;
+      end
+    end
+    wait_until(start + duration);
+    ref_run = 1'b1;
+    wait_reset(0, 1'b0, reached);
+    if (reached) begin
+      $display("tb: dsp_clk reset ended at %0t ns", $time / 1000);
+      access_after_reset("dsp_clk");
+      checked_read(16'h1002, 32'd4, 32'hF, "REQUANT_SHIFT after the write that timed out");
+    end
+  endtask
+
+  // Compare the times at which the four links begin the frames of each block
+  task automatic check_alignment();
+    longint worst, best, delta;
+    int     matched, unmatched, worst_block;
+    worst = 0;
+    matched = 0;
+    unmatched = 0;
+    worst_block = 0;
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i < link_start_block[n].size(); i++) begin
+        bit everywhere;
+        everywhere = 1'b1;
+        for (int m = 0; m < 4; m++) begin
+          if (m == n) continue;
+          best = -1;
+          for (int j = 0; j < link_start_block[m].size(); j++) begin
+            if (link_start_block[m][j] != link_start_block[n][i]) continue;
+            delta = link_start_time[m][j] - link_start_time[n][i];
+            if (delta < 0) delta = -delta;
+            if (best < 0 || delta < best) best = delta;
+          end
+          if (best < 0) begin
+            everywhere = 1'b0;
+          end else if (best > worst) begin
+            worst = best;
+            worst_block = int'(link_start_block[n][i]);
+          end
+        end
+        if (n == 0 && everywhere) matched++;
+        if (!everywhere) unmatched++;
+      end
+    end
+    if (worst > 0)
+      $display("tb: largest output link skew %0d ns, in block %0h, over %0d blocks on all four links, %0d block starts not on every link",
+               worst / 1000, worst_block, matched, unmatched);
+    else
+      $display("tb: largest output link skew 0 ns over %0d blocks on all four links, %0d block starts not on every link",
+               matched, unmatched);
+    if (worst > 64'd35_840_000) begin
+      $display("ERROR: the output links emit block %0h %0d ns apart, more than one fine block", worst_block, worst / 1000);
+      errors++;
+    end
+    if (matched < 3) begin
+      $display("ERROR: only %0d blocks were seen on all four links, the alignment check did not run", matched);
+      errors++;
+    end
+  endtask
+
+`include "tests/tb/tb_reload.svh"
 
   // Run the register script
   logic [31:0] regs [REG_WORDS];
@@ -1152,6 +1563,16 @@ module tb_top;
         OP_NET_BASICS: begin
           wait_until(slot_time(slot));
           net_basics();
+        end
+
+        OP_RELOAD_REPLY_LOST: begin
+          wait_until(slot_time(slot));
+          reload_reply_lost();
+        end
+
+        OP_RELOAD_RETRANSMIT: begin
+          wait_until(slot_time(slot));
+          reload_retransmit();
         end
 
         OP_WAIT_LINKS: begin
@@ -1271,20 +1692,73 @@ module tb_top;
           checked_read(16'h8013, 32'h0000_0010, 32'h0000_0017, "capture idle with the SDRAM ready");
           checked_write(16'h8011, {28'h0, data[3:0]});
           checked_write(16'h8012, {8'h0, data[31:8]});
-          checked_write(16'h8010, 32'h1);
+          capture_post = longint'(data[31:8]);
+          checked_write(16'h8010, {29'h0, address[0], 2'b01});
           checked_read(16'h8013, 32'h0000_0011, 32'h0000_0017, "capture armed");
           if (led[3] !== 1'b0) begin
             $display("ERROR: LED 3 is %b before the freeze", led[3]);
             errors++;
           end
-          $display("tb: capture of lanes %b armed at %0t ns", data[3:0], $time / 1000);
+          $display("tb: capture of lanes %b armed at %0t ns, trigger_in %s", data[3:0], $time / 1000,
+                   address[0] ? "enabled" : "disabled");
         end
 
         OP_CAPTURE_TRIGGER: begin
           wait_until(slot_time(slot));
           checked_write(16'h8010, 32'h2);
           checked_read(16'h8013, 32'h0000_0013, 32'h0000_0013, "capture triggered");
-          $display("tb: capture triggered at %0t ns", $time / 1000);
+          capture_trigger_block = longint'(data);
+          $display("tb: capture triggered at %0t ns, in block %0h", $time / 1000, data);
+        end
+
+        OP_TRIGGER_PIN: begin
+          // pulse trigger_in for 25 ns, just over its 24 ns minimum
+          wait_until(slot_time(slot));
+          trigger_in = 1'b1;
+          #25000;
+          trigger_in = 1'b0;
+          #100000;
+          if (address[0]) begin
+            checked_read(16'h8013, 32'h0000_0011, 32'h0000_0017, "capture still armed after a trigger_in pulse while disabled");
+            $display("tb: trigger_in pulse while disabled at slot %0d", slot);
+          end else begin
+            checked_read(16'h8013, 32'h0000_0013, 32'h0000_0013, "capture triggered by trigger_in");
+            capture_trigger_block = longint'(data);
+            $display("tb: capture triggered by trigger_in at %0t ns, in block %0h", $time / 1000, data);
+          end
+        end
+
+        OP_NET_CAPTURE: begin
+          wait_until(slot_time(slot));
+          net_capture_read(int'(data), "frozen buffer");
+        end
+
+        OP_CAPTURE_REARM: begin
+          logic [7:0] status, result;
+          wait_until(slot_time(slot));
+          checked_write(16'h8010, 32'h1);
+          checked_read(16'h8013, 32'h0000_0011, 32'h0000_0017, "capture armed again");
+          net_payload[0] = capture_trigger;
+          net_payload[1] = 1;
+          net_sequence++;
+          net_request(8'h08, net_sequence, 2, status, result);
+          reg_checks++;
+          if (status != 8'd6) begin
+            $display("ERROR: capture read after arming again gave status %0d, expected 6", status);
+            reg_fails++;
+          end else begin
+            $display("tb: capture read after arming again refused with status 6");
+          end
+        end
+
+        OP_NET_OUTAGE: begin
+          wait_until(slot_time(slot));
+          network_outage(longint'(data) * 1000);
+        end
+
+        OP_REF_LOSS: begin
+          wait_until(slot_time(slot));
+          reference_loss(longint'(data) * 1000);
         end
 
         OP_CAPTURE_CHECK: begin
@@ -1323,7 +1797,7 @@ module tb_top;
   // Give up if the script hangs
   initial begin
     #1;
-    wait_until(ORIGIN_PS + 64'd2_000_000_000);
+    wait_until(ORIGIN_PS + time_limit * 64'd1_000_000);
     $display("ERROR: time limit reached");
     errors++;
     finish_run();
@@ -1365,6 +1839,12 @@ module tb_top;
       $display("ERROR: no frame was compared in full");
       errors++;
     end
+    check_alignment();
+`ifdef TB_NETLIST
+    $display("tb: watchdog check not run, a netlist keeps the full 100 ms heartbeat");
+`else
+    check_watchdog(64'd100_000_000, longint'($time), SUPERVISOR_PS, 1, "through the run");
+`endif
     if (errors == 0 && total_bad == 0 && total_missing == 0 && reg_fails == 0)
       $display("PASS %s: %0d frames compared in full, %0d by header, %0d register checks",
                name, total_full, total_header, reg_checks);

@@ -36,19 +36,21 @@ build() {
   fi
 }
 
-# Build the three variants side by side
-build small -GRECORD_BITS=8 &
-build full -GRECORD_BITS=21 &
-build strict -GRECORD_BITS=21 -GMODEL_TRCD_NS=30.0 &
+# Build the four variants side by side
+build small -GRECORDS=8 &
+build full -GRECORDS=48770 &
+build strict -GRECORDS=48770 -GMODEL_TRCD_NS=30.0 &
+build aligned -GRECORDS=48770 -GSDRAM_PHASE_NS=0.0 &
 wait
-for name in small full strict; do
+for name in small full strict aligned; do
   [ -x "$work/$name/Vtb_capture" ] || failed=$((failed + 1))
 done
 
-# Run the full sequence on a 256-record buffer, the first capture on the full 2**21-record
-# buffer, and the first capture against a model that assumes a 30 ns tRCD, side by side
-rm -f "$work"/records_*.txt "$work"/small.log "$work"/full.log "$work"/strict.log
-for name in small full strict; do
+# Run the full sequence on an 8-record buffer, the first capture on the full 48,770-record
+# buffer, and the first capture against a model that assumes a 30 ns tRCD and with the SDRAM
+# clock in phase with sys_clk, side by side
+rm -f "$work"/records_*.txt "$work"/small.log "$work"/full.log "$work"/strict.log "$work"/aligned.log
+for name in small full strict aligned; do
   if [ -x "$work/$name/Vtb_capture" ]; then
     echo "capture: simulating $name"
     scope=+quick
@@ -94,6 +96,17 @@ if [ -f "$work/strict.log" ]; then
   fi
 else
   echo "capture: the strict model run did not happen"
+  failed=$((failed + 1))
+fi
+
+# With the SDRAM clock in phase with sys_clk the commands miss the SDRAM's hold time
+echo "capture: the run with an unshifted SDRAM clock must fail"
+if [ -f "$work/aligned.log" ] && grep -q "sdram_model: ERROR input hold" "$work/aligned.log" &&
+   grep -q "FAIL SDRAM model timing checks" "$work/aligned.log"; then
+  echo "capture: the SDRAM model caught the hold violations"
+  passed=$((passed + 1))
+else
+  echo "capture: the SDRAM model did not catch the unshifted clock"
   failed=$((failed + 1))
 fi
 

@@ -2,11 +2,15 @@
 `timescale 1ps / 1ps
 
 module tb_capture #(
-  parameter int  RECORD_BITS = 8,
-  parameter real MODEL_TRCD_NS = 20.0
+  parameter int  RECORDS = 8,
+  parameter real MODEL_TRCD_NS = 20.0,
+  parameter real SDRAM_PHASE_NS = 3.2
 );
 
-  localparam int RECORDS = 1 << RECORD_BITS;
+  localparam int RECORD_FRAMES = 48;
+  localparam int HEADER_WORDS = 16;
+  localparam int FRAME_WORDS = 14;
+  localparam int RECORD_WORDS = HEADER_WORDS + RECORD_FRAMES * FRAME_WORDS;
   localparam int FRAMES_PER_BLOCK = 48;
   localparam int FRAME_PERIOD = 64;
   localparam int BLOCK_CYCLES = 3584;
@@ -57,7 +61,7 @@ module tb_capture #(
 
   assign sdram_dq_in = memory_oe ? memory_dq : sdram_dq_oe ? sdram_dq_out : 'x;
 
-  capture #(.RECORD_BITS(RECORD_BITS)) dut (
+  capture #(.RECORDS(RECORDS)) dut (
     .clk, .rst, .txf_valid, .txf_data, .txf_commit, .txf_block, .txf_slot, .txf_flags,
     .sys_clk, .sys_rst, .trigger_async, .reg_valid, .reg_write, .reg_addr, .reg_wdata, .reg_rdata,
     .reg_ack, .rd_req, .rd_addr, .rd_valid, .rd_data, .sdram_ready,
@@ -65,8 +69,13 @@ module tb_capture #(
     .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );
 
+  // run the SDRAM clock at the board's phase after sys_clk
+  wire sdram_clk;
+
+  assign #(SDRAM_PHASE_NS * 1ns) sdram_clk = sys_clk;
+
   sdram_model #(.T_RCD_NS(MODEL_TRCD_NS)) memory (
-    .clk(sys_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
+    .clk(sdram_clk), .cke(sdram_cke), .cs_n(sdram_cs_n), .ras_n(sdram_ras_n), .cas_n(sdram_cas_n),
     .we_n(sdram_we_n), .ba(sdram_ba), .a(sdram_a), .dqm(sdram_dqm), .dq_in(sdram_dq_out),
     .dq_in_oe(sdram_dq_oe), .dq_out(memory_dq), .dq_oe(memory_oe)
   );
@@ -85,14 +94,16 @@ module tb_capture #(
     return payload(lane, block, slot, 99)[7:0] & 8'h3F;
   endfunction
 
-  // expected 64-bit record word, built from the transmit frame fields
-  function automatic logic [63:0] record_word(int lane, logic [31:0] block, int slot, int word);
+  // expected record entry and payload words, built from the transmit frame fields
+  function automatic logic [15:0] record_entry(int lane, logic [31:0] block, int slot);
     logic [7:0] flags, first;
     flags = frame_flags(lane, block, slot);
     for (int i = 0; i < 8; i++) first[i] = flags[7 - i];
-    if (word == 0) return {block, 2'(lane), 6'(slot), first, 16'h5A3C};
-    if (word == 15) return '0;
-    return {payload(lane, block, slot, 2 * word - 2), payload(lane, block, slot, 2 * word - 1)};
+    return {2'(lane), 6'(slot), first};
+  endfunction
+
+  function automatic logic [63:0] payload_word(int lane, logic [31:0] block, int slot, int word);
+    return {payload(lane, block, slot, 2 * word), payload(lane, block, slot, 2 * word + 1)};
   endfunction
 
   // drive all four lanes in step: 48 frames per block, each 28 words and a commit
@@ -170,6 +181,7 @@ module tb_capture #(
   endtask
 
   int read_latency_min = 1000, read_latency_max = 0;
+  int words_read = 0;
 
   task automatic read_word(input logic [24:0] addr, output logic [63:0] value, output bit ok);
     int timeout;
@@ -182,6 +194,7 @@ module tb_capture #(
     for (timeout = 0; timeout < 200; timeout++) begin
       if (rd_valid) begin
         ok = 1;
+        words_read++;
         value = rd_data;
         if (dut.mode == 2'd3) begin
           if (timeout + 1 < read_latency_min) read_latency_min = timeout + 1;
@@ -204,8 +217,9 @@ module tb_capture #(
     $display("%t FAIL CAPTURE_STATUS bit %0d did not rise in %0d us", $time, bit_index, limit_us);
   endtask
 
-  // read back every record and check it word for word; report the sequence found
+  // read back every record and check it word for word; report the frames found in order
   int          records_dumped = 0;
+  int          frames_read = 0;
   int          dump_file;
 
   typedef struct {
@@ -215,39 +229,78 @@ module tb_capture #(
   } record_id_t;
 
   task automatic read_records(input int first, input int count, output record_id_t ids [$],
-                              output int bad);
+                              output int bad, output int short_records);
     bad = 0;
+    short_records = 0;
     ids = {};
     for (int r = 0; r < count; r++) begin
-      int          index;
-      logic [63:0] words [16];
+      int          index, frames;
+      logic [63:0] words [RECORD_WORDS];
+      logic [31:0] block;
       bit          ok;
-      record_id_t  id;
       index = (first + r) % RECORDS;
-      for (int w = 0; w < 16; w++) begin
-        read_word(25'(index * 16 + w), words[w], ok);
+
+      // header first, then the payload of the frames it counts
+      for (int w = 0; w < HEADER_WORDS; w++) begin
+        read_word(25'(index * RECORD_WORDS + w), words[w], ok);
         if (!ok) begin
           bad++;
           $display("%t FAIL no readback answer for record %0d", $time, index);
           return;
         end
       end
-      id.block = words[0][63:32];
-      id.lane  = int'(words[0][31:30]);
-      id.slot  = int'(words[0][29:24]);
-      for (int w = 0; w < 16; w++)
-        if (words[w] !== record_word(id.lane, id.block, id.slot, w)) begin
-          if (bad < 5)
-            $display("%t FAIL record %0d word %0d is %h, expected %h", $time, index, w, words[w],
-                     record_word(id.lane, id.block, id.slot, w));
+      block  = words[0][63:32];
+      frames = int'(words[0][21:16]);
+      if (words[0][15:0] != 16'h5A3C || words[0][31:22] != 0 || frames < 1 || frames > RECORD_FRAMES) begin
+        bad++;
+        $display("%t FAIL record %0d header word %h", $time, index, words[0]);
+        continue;
+      end
+      if (frames != RECORD_FRAMES) short_records++;
+      for (int w = 1; w < HEADER_WORDS; w++)
+        for (int k = 0; k < 4; k++)
+          if (w > 12 || 4 * (w - 1) + k >= frames)
+            if (words[w][16 * (3 - k) +: 16] != 0) begin
+              bad++;
+              $display("%t FAIL record %0d header word %0d is %h past the last entry", $time, index, w, words[w]);
+            end
+      for (int w = HEADER_WORDS; w < HEADER_WORDS + frames * FRAME_WORDS; w++) begin
+        read_word(25'(index * RECORD_WORDS + w), words[w], ok);
+        if (!ok) begin
+          bad++;
+          $display("%t FAIL no readback answer for record %0d", $time, index);
+          return;
+        end
+      end
+
+      // each frame against its entry
+      $fwrite(dump_file, "%0d", frames);
+      for (int n = 0; n < frames; n++) begin
+        record_id_t  id;
+        logic [15:0] entry;
+        entry    = words[1 + n / 4][16 * (3 - n % 4) +: 16];
+        id.block = block;
+        id.lane  = int'(entry[15:14]);
+        id.slot  = int'(entry[13:8]);
+        if (entry != record_entry(id.lane, block, id.slot)) begin
+          if (bad < 5) $display("%t FAIL record %0d entry %0d is %h", $time, index, n, entry);
           bad++;
         end
-      ids.push_back(id);
+        for (int w = 0; w < FRAME_WORDS; w++)
+          if (words[HEADER_WORDS + FRAME_WORDS * n + w] !== payload_word(id.lane, block, id.slot, w)) begin
+            if (bad < 5)
+              $display("%t FAIL record %0d frame %0d word %0d is %h, expected %h", $time, index, n, w,
+                       words[HEADER_WORDS + FRAME_WORDS * n + w], payload_word(id.lane, block, id.slot, w));
+            bad++;
+          end
+        ids.push_back(id);
+        frames_read++;
 
-      // dump the frame and its record for the model comparison
-      $fwrite(dump_file, "%0d %0d %0d %0d", id.lane, id.block, id.slot, frame_flags(id.lane, id.block, id.slot));
-      for (int word = 0; word < 28; word++) $fwrite(dump_file, " %0d", payload(id.lane, id.block, id.slot, word));
-      for (int w = 0; w < 16; w++) $fwrite(dump_file, " %0d", words[w]);
+        // dump the frame for the model comparison
+        $fwrite(dump_file, " %0d %0d %0d %0d", id.lane, id.block, id.slot, frame_flags(id.lane, id.block, id.slot));
+        for (int word = 0; word < 28; word++) $fwrite(dump_file, " %0d", payload(id.lane, id.block, id.slot, word));
+      end
+      for (int w = 0; w < HEADER_WORDS + frames * FRAME_WORDS; w++) $fwrite(dump_file, " %0d", words[w]);
       $fwrite(dump_file, "\n");
       records_dumped++;
     end
@@ -273,7 +326,7 @@ module tb_capture #(
                              input bit expect_wrap);
     logic [31:0] status, trigger_index, end_index, drops;
     record_id_t  ids [$];
-    int          first, count, bad, gaps, missing;
+    int          first, count, bad, gaps, missing, short_records, trigger_frame;
     $display("%t capture: %s, lanes 0x%h, post %0d", $time, name, lanes, post);
     reg_write_value(16'h8011, 32'(lanes));
     reg_write_value(16'h8012, 32'(post));
@@ -300,16 +353,21 @@ module tb_capture #(
     check(status[3] == expect_wrap, $sformatf("%s: wrapped bit %0d", name, status[3]));
     first = status[3] ? int'(end_index) : 0;
     count = status[3] ? RECORDS : int'(end_index);
-    check(count > post, $sformatf("%s: %0d records hold the post-trigger length", name, count));
     begin
       realtime started;
+      int      words_before;
+      words_before = words_read;
       started = $realtime;
-      read_records(first, count, ids, bad);
+      read_records(first, count, ids, bad, short_records);
       $display("%t capture: %s read back in %0.1f sys_clk cycles per word, latency %0d to %0d cycles", $time,
-               name, ($realtime - started) / 8000.0 / real'(count * 16), read_latency_min, read_latency_max);
+               name, ($realtime - started) / 8000.0 / real'(words_read - words_before), read_latency_min,
+               read_latency_max);
     end
     check(bad == 0, $sformatf("%s: %0d bad record words", name, bad));
-    check(ids.size() == count, $sformatf("%s: %0d of %0d records read", name, ids.size(), count));
+    check(ids.size() >= post, $sformatf("%s: %0d frames in %0d records hold the post-trigger length", name,
+                                       ids.size(), count));
+    if (!expect_gaps)
+      check(short_records <= 1, $sformatf("%s: %0d records short of 48 frames", name, short_records));
     if (ids.size() == 0) return;
 
     // check the order, with whole records missing only where drops were counted
@@ -335,13 +393,15 @@ module tb_capture #(
       check(ids[0].slot == 0 && (expect_gaps || (lanes & ((4'b1 << ids[0].lane) - 1)) == 0),
             $sformatf("%s: record 0 starts a block (lane %0d slot %0d)", name, ids[0].lane, ids[0].slot));
 
-    // the trigger index names the first record of a block, and post records follow the trigger
+    // the trigger index names the first record of a block, and post frames follow the trigger
     if (!expect_gaps && !status[3]) begin
-      check(ids[trigger_index].slot == 0 && order(ids[trigger_index], lanes) % (FRAMES_PER_BLOCK * $countones(lanes)) == 0,
+      trigger_frame = int'(trigger_index) * RECORD_FRAMES;
+      check(trigger_frame < ids.size() && ids[trigger_frame].slot == 0 &&
+            order(ids[trigger_frame], lanes) % (FRAMES_PER_BLOCK * $countones(lanes)) == 0,
             $sformatf("%s: trigger record %0d is the first of a block", name, trigger_index));
-      check(int'(end_index - trigger_index) >= post &&
-            int'(end_index - trigger_index) <= post + FRAMES_PER_BLOCK * $countones(lanes) + 2,
-            $sformatf("%s: %0d records from the trigger to the end", name, end_index - trigger_index));
+      check(ids.size() - trigger_frame >= post &&
+            ids.size() - trigger_frame <= post + FRAMES_PER_BLOCK * $countones(lanes) + 2,
+            $sformatf("%s: %0d frames from the trigger to the end", name, ids.size() - trigger_frame));
     end
   endtask
 
@@ -375,14 +435,14 @@ module tb_capture #(
     seen_write = bv_pkg::gray_to_bin7(dut.publish_gray_seen);
   end
 
-  // measure the record rate while the SDRAM is the bottleneck
+  // measure the frame rate while the SDRAM is the bottleneck
   bit     measure = 0;
-  int     measured_records = 0;
+  int     measured_frames = 0;
   longint measured_cycles = 0;
   always @(posedge sys_clk)
     if (measure) begin
       measured_cycles++;
-      if (dut.wr_done) measured_records++;
+      if (dut.take_frame) measured_frames++;
     end
 
   // the dsp side takes nothing while the sys side is in reset
@@ -473,11 +533,11 @@ module tb_capture #(
           measure = 1;
           #20us;
           measure = 0;
-          $display("%t capture: %0d records in %0d sys_clk cycles at saturation, %0.1f cycles each", $time,
-                   measured_records, measured_cycles, real'(measured_cycles) / real'(measured_records));
+          $display("%t capture: %0d frames in %0d sys_clk cycles at saturation, %0.1f cycles each", $time,
+                   measured_frames, measured_cycles, real'(measured_cycles) / real'(measured_frames));
         end
       join_none
-      capture_run("lanes 0 and 3 at four times the frame rate", 4'b1001, 200, 20, 0, 1, 1);
+      capture_run("lanes 0 and 3 at four times the frame rate", 4'b1001, 200, 60, 0, 1, 1);
       dsp_half_ps = 5003;
       #50us;
 
@@ -488,7 +548,7 @@ module tb_capture #(
       reg_write_value(16'h8010, 32'h1);
       #60us;
       reg_read(16'h8015, value);
-      check(value > 10, $sformatf("records written before the reset (%0d)", value));
+      check(value > 0, $sformatf("records written before the reset (%0d)", value));
       sys_rst = 1;
       #100ns;
       watch_hold = 1;
@@ -533,17 +593,18 @@ module tb_capture #(
       wait_status(2, 4000);
       begin
         record_id_t  ids [$];
-        int          bad, first, count;
+        int          bad, first, count, short_records;
         bit          seen [4];
         logic [31:0] status;
         reg_read(16'h8013, status);
         reg_read(16'h8015, value);
         first = status[3] ? int'(value) : 0;
         count = status[3] ? RECORDS : int'(value);
-        read_records(first, count, ids, bad);
+        read_records(first, count, ids, bad, short_records);
         foreach (ids[i]) seen[ids[i].lane] = 1;
-        check(bad == 0 && ids.size() == count && seen[0] && seen[1] && seen[2] && seen[3],
-              $sformatf("lane change: %0d records whole and correct, all four lanes present", count));
+        check(bad == 0 && ids.size() > 0 && seen[0] && seen[1] && seen[2] && seen[3],
+              $sformatf("lane change: %0d records with %0d frames whole and correct, all four lanes present",
+                        count, ids.size()));
       end
       reg_write_value(16'h8011, 32'h3);
 
@@ -561,17 +622,19 @@ module tb_capture #(
       reg_read(16'h8015, value);
       begin
         record_id_t ids [$];
-        int bad;
-        read_records(0, int'(value), ids, bad);
-        check(bad == 0 && ids.size() == int'(value),
-              $sformatf("dsp reset: %0d records whole and correct (%0d bad words)", value, bad));
+        int bad, short_records;
+        read_records(0, int'(value), ids, bad, short_records);
+        check(bad == 0 && ids.size() > 0,
+              $sformatf("dsp reset: %0d records with %0d frames whole and correct (%0d bad words)", value,
+                        ids.size(), bad));
       end
     end
 
     check(memory.errors == 0, $sformatf("SDRAM model timing checks (%0d violations)", memory.errors));
     check(memory.refreshes > 0, "refreshes issued");
     $fclose(dump_file);
-    $display("capture: %0d records dumped, %0d frames sent per lane", records_dumped, frames_sent);
+    $display("capture: %0d records with %0d frames dumped, %0d frames sent per lane", records_dumped, frames_read,
+             frames_sent);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

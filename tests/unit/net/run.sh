@@ -6,15 +6,18 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${BUILD_DIR:-$root/build/unit_net}
 mkdir -p "$out"
 
-rtl=("$root/rtl/common/sync_bit.sv" "$root/rtl/common/reset_sync.sv" "$root/rtl/net/net_pkg.sv"
+rtl=("$root/rtl/common/sync_bit.sv" "$root/rtl/common/reset_sync.sv" "$root/rtl/common/bram_sdp.sv"
+     "$root/rtl/net/net_pkg.sv"
      "$root/rtl/net/net_counter.sv" "$root/rtl/net/rgmii_rx.sv" "$root/rtl/net/rx_fifo.sv"
      "$root/rtl/net/mac_rx.sv" "$root/rtl/net/mac_tx.sv" "$root/rtl/net/request_engine.sv"
-     "$root/rtl/net/control_port.sv")
-sim=("$root/sim/ecp5/IDDRX1F.v" "$root/sim/ecp5/ODDRX1F.v" "$root/sim/rgmii/rgmii_host.sv"
+     "$root/rtl/flash/flash_spi.sv" "$root/rtl/flash/flash_programmer.sv" "$root/rtl/net/control_port.sv")
+sim=("$root/sim/ecp5/IDDRX1F.v" "$root/sim/ecp5/ODDRX1F.v" "$root/sim/ecp5/USRMCLK.v" "$root/sim/ecp5/DP16KD.v"
+     "$root/sim/rgmii/rgmii_host.sv" "$root/sim/flash/spi_flash_model.sv"
      "$root/tests/unit/net/tb_control_port.sv")
 
 echo "net: lint"
-if ! verilator --lint-only -Wall --top-module control_port "$root/sim/ecp5/waivers.vlt" "${rtl[@]}" > "$out/lint.log" 2>&1; then
+if ! verilator --lint-only -Wall --timescale 1ps/1ps --top-module control_port "$root/sim/ecp5/waivers.vlt" "${rtl[@]}" \
+     "$root/sim/ecp5/USRMCLK.v" "$root/sim/ecp5/DP16KD.v" > "$out/lint.log" 2>&1; then
   cat "$out/lint.log"
   echo "0 passed, 1 failed"
   exit 1

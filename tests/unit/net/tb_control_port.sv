@@ -64,18 +64,49 @@ module tb_control_port;
   logic        watchdog_toggle;
   logic [6:0]  soft_reset_request;
 
+  wire         flash_cs_n;
+  wire         flash_mosi;
+  wire         flash_miso;
+
   control_port #(
     .MAC_ADDRESS      (BOARD_MAC),
     .IP_ADDRESS       (BOARD_IP),
-    .BOOT_EPOCH       (EPOCH),
     .HEARTBEAT_CYCLES (4000),
     .PHY_RESET_CYCLES (100)
   ) dut (
     .sys_clk, .sys_rst, .rgmii_rx_clk(rxc), .rgmii_rxd_ddr, .rgmii_rx_ctl_ddr, .rgmii_txd_ddr,
     .rgmii_tx_ctl_ddr, .phy_reset_n, .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1),
     .rb_req, .rb_write, .rb_addr, .rb_wdata, .rb_ack, .rb_err, .rb_rdata,
-    .cap_rd_req, .cap_rd_addr, .cap_rd_valid, .cap_rd_data, .watchdog_toggle, .soft_reset_request
+    .cap_rd_req, .cap_rd_addr, .cap_rd_valid, .cap_rd_data, .watchdog_toggle, .soft_reset_request,
+    .flash_cs_n, .flash_mosi, .flash_miso
   );
+
+  // Configuration flash whose boot record holds a confirmed image of epoch 6
+  spi_flash_model #(
+    .PROGRAM_PS      (5_000_000),
+    .SECTOR_ERASE_PS (20_000_000),
+    .BLOCK_ERASE_PS  (40_000_000)
+  ) flash (
+    .sck  (dut.flash.shifter.clock_pin.MCLK),
+    .cs_n (flash_cs_n),
+    .mosi (flash_mosi),
+    .miso (flash_miso)
+  );
+
+  initial begin
+    logic [7:0]  entry [32];
+    logic [31:0] crc;
+    #1;
+    for (int i = 0; i < 32; i++) entry[i] = 8'h00;
+    entry[3] = 8'(EPOCH - 1);
+    entry[7] = 8'h01;
+    crc = '1;
+    for (int i = 0; i < 28; i++)
+      for (int b = 0; b < 8; b++) crc = (crc[0] ^ entry[i][b]) ? {1'b0, crc[31:1]} ^ 32'hEDB8_8320 : {1'b0, crc[31:1]};
+    crc = ~crc;
+    for (int i = 0; i < 4; i++) entry[28 + i] = crc[8 * (3 - i) +: 8];
+    for (int i = 0; i < 32; i++) flash.memory[24'hFF_E000 + 24'(i)] = entry[i];
+  end
 
   // register bus stub with a small engine model
   logic [31:0] registers [0:65535];
@@ -352,6 +383,7 @@ module tb_control_port;
     repeat (20) @(posedge sys_clk);
     sys_arst = 1'b0;
     repeat (200) @(posedge sys_clk);
+    wait (dut.boot_ready === 1'b1);
 
     $display("control_port: PHY reset and management");
     check(phy_reset_n === 1'b1 && mdio_oe === 1'b0, "phy_reset_n released, mdio released");
@@ -463,8 +495,10 @@ module tb_control_port;
     transact(8'h01, sequence_number, EPOCH, 3, arrived);
     check(arrived && reply_status() == 3, "read with a wrong payload length answered with status 3");
 
+    payload[0] = 32'h0000_1000;
+    sequence_number++;
     transact(8'h09, sequence_number, EPOCH, 1, arrived);
-    check(arrived && reply_status() == 8, "flash erase answered as not supported (status 8)");
+    check(arrived && reply_status() == 4, "flash erase of a misaligned block refused with status 4");
 
     payload[0] = 32'h0300;
     payload[1] = 32'd1;

@@ -65,6 +65,7 @@ run tb_reg_access "${access[@]}"
 run tb_soft_resets "${soft[@]}"
 # The whole board does not build under Icarus, so its smoke test runs in Verilator only
 verilator_only tb_board_smoke -DSIM_REGPORT --timescale 1ps/1ps -f "$root/flow/sources.f" "$root/sim/ecp5/"*.v \
+  "$root/sim/flash/spi_flash_model.sv" \
   "$root/tests/unit/top/tb_board_smoke.sv"
 
 echo "$passed passed, $failed failed"

@@ -42,6 +42,7 @@ module tb_board_smoke;
   logic [3:0]  rgmii_txd, led;
   wire         mdio;
   logic        flash_cs_n, flash_mosi;
+  wire         flash_miso, flash_sck;
 
   bivalve_top #(.HEARTBEAT_CYCLES(2000)) dut (
     .sim_rb_clk, .sim_rb_req, .sim_rb_write, .sim_rb_addr, .sim_rb_wdata, .sim_rb_ack, .sim_rb_err,
@@ -55,8 +56,13 @@ module tb_board_smoke;
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc(1'b0), .rgmii_rx_ctl(1'b0), .rgmii_rxd(4'h0),
     .mdc, .mdio, .phy_reset_n,
     .trigger_in(1'b0), .watchdog_out, .led,
-    .flash_cs_n, .flash_mosi, .flash_miso(1'b0)
+    .flash_cs_n, .flash_mosi, .flash_miso
   );
+
+  // Configuration flash, erased, on the clock that leaves through USRMCLK
+  assign flash_sck = dut.port.flash.shifter.clock_pin.MCLK;
+
+  spi_flash_model flash (.sck(flash_sck), .cs_n(flash_cs_n), .mosi(flash_mosi), .miso(flash_miso));
 
   // Four-phase register access on the simulation port
   task automatic access(input logic is_write, input logic [15:0] address, input logic [31:0] value,
@@ -101,9 +107,9 @@ module tb_board_smoke;
     check("no unknown output after reset", unknown == 0, $sformatf("%0d cycles with X or Z", unknown));
     // The SDRAM controller waits out the power-up time with CKE low and NOP on the command pins
     check("idle board pins", sdram_cke == 1'b0 && sdram_ras_n && sdram_cas_n && sdram_we_n &&
-          phy_reset_n == 1'b0 && flash_cs_n == 1'b1 && sdram_dq === 64'hz && mdio === 1'bz,
-          $sformatf("cke %b ras_n %b cas_n %b we_n %b phy_reset_n %b flash_cs_n %b", sdram_cke,
-                    sdram_ras_n, sdram_cas_n, sdram_we_n, phy_reset_n, flash_cs_n));
+          phy_reset_n == 1'b0 && sdram_dq === 64'hz && mdio === 1'bz,
+          $sformatf("cke %b ras_n %b cas_n %b we_n %b phy_reset_n %b", sdram_cke,
+                    sdram_ras_n, sdram_cas_n, sdram_we_n, phy_reset_n));
 
     $display("reading registers through the simulation port");
     access(1'b0, 16'h0000, 32'h0, data, error);
@@ -117,6 +123,14 @@ module tb_board_smoke;
     check("unmapped address errs", error == 1'b1, $sformatf("err %b", error));
 
     $display("checking the watchdog and a transmit link");
+    // The image answers nothing and holds the watchdog until its boot record entry is written.
+    fork
+      wait (watchdog_out !== 1'b0);
+      repeat (2_000_000) @(posedge dut.sys_clk);
+    join_any
+    disable fork;
+    check("boot record written, flash deselected", watchdog_out !== 1'b0 && flash_cs_n === 1'b1,
+          $sformatf("watchdog %b flash_cs_n %b at %0.2f us", watchdog_out, flash_cs_n, $realtime / 1.0e6));
     toggles = 0;
     last = watchdog_out;
     repeat (20000) begin
@@ -142,7 +156,7 @@ module tb_board_smoke;
   end
 
   initial begin
-    #200_000_000;
+    #400_000_000;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;

@@ -133,3 +133,36 @@ is not checked by these runs.
 
 The output register makes the record FIFO four DP16KD instead of two, which
 is the four block RAMs that the requirements give this unit.
+
+## Packed records
+
+The writer that packs 48 frames into one 688-word record, and the controller's
+masked span writes, were timed out of context on seed 1 at 167 MHz, from the
+repository root, with the command above plus `rtl/common/bram_sdp.sv`. The row
+"before" is the committed unit with its 16-word record per frame, run the same
+way.
+
+| Version | sys_clk (MHz) | dsp_clk (MHz) | LUT4 | TRELLIS_FF | DPR16X4 | DP16KD |
+|---|---|---|---|---|---|---|
+| before, one record per frame | 205.00 | 190.37 | 1565 | 1645 | 0 | 4 |
+| packed records, first run | 131.87 | not reached | | | | |
+| head flag registered | 162.92 | 190.66 | | | | |
+| next record address registered | 183.52 | 186.19 | 1948 | 1930 | 64 | 4 |
+
+The first run failed on the FIFO read count: its compare with the published
+count fanned out through the writer's state decode to the enables of the record
+registers (7.58 ns). The compare now feeds a register, `head_ready`, which is
+also held low for the cycle after a frame is taken so that it never shows a
+frame the count has just passed. The second run failed on the wrap compare of
+the record index, the base multiplexer and the 25-bit adder of the next payload
+address into `frame_addr` (6.14 ns). Both next-record addresses are now
+registers that settle two cycles after the index moves, long before the next
+record can close. The remaining sys_clk limit is the 32-bit compare of the
+looked-at block number with the open record's (5.45 ns).
+
+```
+sys_clk  look_block -> new_record -> writer state       5.45 ns
+```
+
+Yosys maps the 48 record entries (12 words of 64 bits) into 64 TRELLIS_DPR16X4
+LUT RAMs. Seeds 2 and 3 were not run for the packed records.

@@ -1,52 +1,96 @@
 # Out-of-context timing of the control port
 
 The control port runs on sys_clk (125 MHz) and rgmii_rx_clk (125 MHz), so both clocks
-must reach 167 MHz out of context. Both clocks are constrained by the single frequency
-of `flow/ooc.sh`, and the per-clock figures were read from `nextpnr.log`.
+must reach 166 MHz out of context. Both clocks are constrained by the single frequency
+of `flow/ooc.sh`, and the per-clock figures were read from `nextpnr.log`. The port now
+contains the flash programmer, and its registers follow the reset policy of the complete
+image (data registers without reset). USRMCLK is a black box here, so its cell library
+file is read first.
 
 ```
-flow/ooc.sh control_port 167 build/net/ooc_net_s1 rtl/common/sync_bit.sv rtl/common/reset_sync.sv \
-  rtl/net/net_pkg.sv rtl/net/net_counter.sv rtl/net/rgmii_rx.sv rtl/net/rx_fifo.sv rtl/net/mac_rx.sv \
-  rtl/net/mac_tx.sv rtl/net/request_engine.sv rtl/net/control_port.sv --seed 1
+flow/ooc.sh control_port 166 build/flash/ooc/after9_s1 $(yosys-config --datdir)/ecp5/cells_bb.v \
+  rtl/common/sync_bit.sv rtl/common/reset_sync.sv rtl/common/bram_sdp.sv rtl/net/net_pkg.sv \
+  rtl/net/net_counter.sv rtl/net/rgmii_rx.sv rtl/net/rx_fifo.sv rtl/net/mac_rx.sv rtl/net/mac_tx.sv \
+  rtl/net/request_engine.sv rtl/flash/flash_spi.sv rtl/flash/flash_programmer.sv \
+  rtl/net/control_port.sv --seed 1
 ```
 
 LFE5U-85F, CABGA756, speed grade 8.
 
 | Seed | sys_clk | rgmii_rx_clk | sys_clk worst path |
 |---|---|---|---|
-| 1 | 172.83 | 241.31 | receive slot DP16KD output (4.26 ns) through one LUT into its register |
-| 2 | 172.44 | 256.87 | the same |
-| 3 | 178.70 | 223.26 | the same |
-| 4 | 172.59 | 259.34 | the same |
+| 1 | 172.77 | 245.70 | received entry number through the serial comparison of the boot record scan |
+| 2 | 173.82 | 239.18 | engine state flags into the `result` reset term of the shadow write |
+| 3 | 178.67 | 251.76 | receive slot DP16KD output (4.26 ns) through one LUT into its plain register |
+| 4 | 173.07 | 235.29 | stored IPv4 length through its range compare into `ip_match` |
 
-Figures are in MHz. Both clocks meet 167 MHz on all four seeds. The receive clock's worst
-path is the FIFO fill level (read pointer synchronizer, Gray decode and subtract).
+Figures are in MHz. Both clocks meet 166 MHz on all four seeds, sys_clk with 0.2 ns to
+0.4 ns to spare in 6.02 ns. Seed 2's path, as nextpnr reports it:
 
-| Resource (seed 1) | Count |
-|---|---|
-| LUT4 | 3246 |
-| CCU2C | 557 |
-| TRELLIS_COMB (nextpnr) | 4656 |
-| TRELLIS_FF | 2940 |
-| TRELLIS_DPR16X4 (receive FIFO) | 3 |
-| DP16KD | 3 |
-| MULT18X18D | 0 |
+```
+Info:   clk-to-q  0.40  0.40 Source engine.count_refused_TRELLIS_FF_Q_DI_..._TRELLIS_FF_CE_1.Q
+Info:      logic  0.18  1.23 Source engine.after_engine_TRELLIS_FF_Q_DI_LUT4_D_C_LUT4_C_B_LUT4_C_D_LUT4_Z.F
+...
+Info:      setup  0.29  5.75 Source engine.result_TRELLIS_FF_Q_7.LSR
+```
 
-The two receive slots map to one DP16KD each and the transmit buffer to one, as intended,
-and the 16-word receive FIFO maps to distributed RAM. The requirements estimate 3,500 LUTs
-for the MAC, register bus and capture readback. This build uses 3,246 LUT4 and 557 carry
-cells (4,656 logic cells as nextpnr counts them) without the flash programmer.
+| Resource (seed 1) | Before the flash programmer | Now |
+|---|---|---|
+| LUT4 | 3246 | 4679 |
+| CCU2C | 557 | 695 |
+| TRELLIS_COMB (nextpnr) | 4656 | 6443 |
+| TRELLIS_FF | 2940 | 4300 |
+| TRELLIS_DPR16X4 (receive FIFO, page buffer) | 3 | 6 |
+| DP16KD | 3 | 4 |
+| MULT18X18D | 0 | 0 |
 
-The two cross-domain paths that nextpnr reports on seed 1 are short. A write pointer bit
-to its synchronizer takes 0.92 ns (rgmii_rx_clk to sys_clk). The clock-loss flag to the
-receive reset synchronizer takes 1.14 ns (sys_clk to rgmii_rx_clk).
+The requirements estimate 3,500 LUTs for the MAC, register bus and capture readback and
+give no figure for the flash programmer. The port now uses 4,679 LUT4 and 695 carry
+cells. The flash programmer and the engine's flash requests account for about 1,400
+LUT4, most of them in the boot record scan and entry logic.
+
+## Flash programmer and reset policy
+
+The flash programmer was added first and timed as it stood (the row "before"). The reset
+policy was then applied to `rgmii_rx`, `rx_fifo`, `mac_rx`, `mac_tx` and the engine, whose
+single state machine block was split into a control block with the asynchronous reset and
+a data block without it, and the programmer's paths were fixed step by step. Rows with
+one figure are seed 1 only.
+
+| Step | sys_clk | rgmii_rx_clk | Worst path afterwards |
+|---|---|---|---|
+| Before: flash programmer added, every engine register reset | 125.13 | 244.50 | page buffer DP16KD output (4.26 ns) through the byte select and the entry mux into `spi_transmit` |
+| Reset policy applied, page buffer followed by a plain register, send byte registered | 145.33 | 254.71 | boot record entry byte mux and the CRC-32 step into `sum` |
+| CRC-32 fed from a registered byte, entry judged over two cycles after its last byte | 148.72 | 245.28 | received byte position into the scan and entry field enables |
+| Read-back compare registered, entry fields collected outside the job decode (seeds 1, 2) | 148.4, 155.8 | 253.7, 259.9 | second counter compare and the CRC match into the seconds countdown |
+| Second tick and CRC match registered (seeds 1, 2) | 165.43, 164.96 | 238.6, 257.4 | transmit buffer DP16KD output through a LUT into the second read register |
+| Transmit buffer on `bram_sdp` with its output register (seeds 1, 2, 3) | 165.45, 164.80, 164.53 | 260.8, 232.7, 272.0 | engine state flags through the flash planning chain into `plan_flash_operation` |
+| Flash requests planned from codes chosen at decode (seeds 1, 2, 3) | 170.24, 159.11, 174.76 | 273.6, 244.0, 244.9 | seed 2: ICMP copy end compare into `read_valid` |
+| ICMP copy compare made a cycle ahead (seeds 1 to 4) | 164.74, 160.82, 158.43, 170.01 | 248.8, 249.4, 243.8, 253.9 | register address adders behind the planning chain into `plan_addr` |
+| Register address as a base chosen at decode plus the index (seeds 1 to 4) | 170.56, 165.73, 166.47, 177.27 | 276.3, 255.8, 263.4, 263.8 | engine state flags into the fixed-register select of `plan_addr` |
+| Fixed register chosen as a 3-bit code and applied in ISSUE (seeds 1 to 4) | 172.77, 173.82, 178.67, 173.07 | 245.7, 239.2, 251.8, 235.3 | the table above |
+
+The reset policy and the programmer's fixes were timed together after the first row, so
+the gain of the policy alone was not measured. The first row's failure came from the
+programmer, not from the resets. The page buffer maps to a DP16KD, whose 4.26 ns
+clock-to-output left no room for the byte select, and the same held for the transmit
+buffer once the engine's planning got faster. Both now have a plain register after the
+RAM (the transmit buffer through the block's own output register). The later steps each
+move a decision one cycle ahead of its use, as in the first closure below.
+
+What was not checked: the cross-domain paths were read only for the worst path in each
+direction (0.9 ns to 1.4 ns on every seed), and the path from the flash clock register to
+the USRMCLK pin is reported by nextpnr as unconstrained. The full-device run has not been
+repeated with the flash programmer, and the margin of 0.2 ns on seed 1 should be watched
+there.
 
 ## Runs that decided something
 
 The first build reached 104.5 MHz in sys_clk. Nearly every later step removed one kind
 of deep logic from the request engine, a single state machine that serves ARP, ICMP and
-the control requests. Figures before the first row with several seeds are from seed 1
-only, and the last row is the table above.
+the control requests. These rows are the first closure, before the flash programmer and
+at a target of 167 MHz. Figures before the first row with several seeds are from seed 1
+only.
 
 | Step | sys_clk | rgmii_rx_clk | Worst path afterwards |
 |---|---|---|---|

@@ -22,9 +22,12 @@ scenario's inputs with `tests/tb/scenarios.py`, runs the scenarios side by side
 and ends with the line `N passed, M failed`. Each scenario prints its progress
 and ends with a `PASS` or `FAIL` line that gives its counts. Outputs go to
 `build/tb/<scenario>/` (`sim.log`, the model's vector files and the memory
-images that the testbench reads). `TB_JOBS` sets the number of parallel runs
-and `TB_BUILD` the output folder. A scenario takes about 25 s of simulation for
-1 ms of board time, and the model needs about 15 s to write its vectors.
+images that the testbench reads). `TB_JOBS` sets the number of parallel runs,
+`TB_BUILD` the output folder and `TB_DEFINES` extra Verilator defines. A
+scenario takes about 25 s of simulation for 1 ms of board time, and the model
+needs about 15 s to write its vectors. The run stops with an error at the time
+limit that `scenarios.py` gives (`+time_limit_us`), 200 us after the end of its
+register script.
 
 ## How a run works
 
@@ -56,10 +59,29 @@ channel slot. The compare mask of the model decides what is compared.
 Frames of blocks before the first expected block and after the last are not
 compared. An expected A or H frame that never arrives counts as missing.
 
+## Checks in every scenario
+
 Two assertions run in every scenario. In dsp_clk, the synchronized count of
 good frames of each alignment FIFO must move by at most one step per cycle,
 and in rx_clk the synchronized read count likewise. A run in which a count
 never moved fails, because the check did not run.
+
+Every scenario also checks the output link alignment. The testbench notes the
+time at which each transmit link begins the frames of a block (its first frame
+with a good CRC whose block number differs from the frame before). For every
+such start it finds the nearest start of the same block number on each other
+link, and the largest difference must not exceed one fine block (35.84 us),
+which is what the downstream receiver buffers. The run prints the largest skew
+and the number of blocks seen on all four links, and fails if fewer than three
+were, because the check then did not run. A block number that comes round
+again after a backward load is matched to its nearest occurrence.
+
+The board's heartbeat is scaled by 1/5000 through the top level's
+`HEARTBEAT_CYCLES` parameter (2500 sys_clk cycles, 20 us instead of 100 ms), so
+the supervisor's assumed 2 s without a watchdog edge becomes 400 us. Every
+scenario records the edges of `watchdog_out` and fails if, from 100 us on, it
+goes 400 us without one. The netlist smoke test keeps the full 100 ms and
+prints that this check was not run there.
 
 The testbench reads these internal signals by hierarchical name, and needs
 them to keep their names: `dut.dsp_rst`, `dut.sys_rst`, `dut.tx_rst`,
@@ -81,7 +103,12 @@ cannot see a released bus at the pins.
 | reset_tx | soft reset of the tx_clk domain while a block is being sent, the block in flight is optional |
 | reset_sys | the oscillator stops for 4 us, so sys_clk resets alone, and every frame is still compared |
 | reset_dsp | the station reference stops for 4 us; a read of `ID` made during the reset must wait and return after it without error, later frames are checked by structure and must carry the no-set flag |
-| capture | lanes 1 and 2 selected, armed at a mid-block slot, triggered by register with `CAPTURE_POST` 192, frozen; every record in the SDRAM model's memory is compared bit for bit with the model's capture record of the same transmit frame |
+| capture | lanes 1 and 2 selected, armed at a mid-block slot, a `trigger_in` pulse while the pin is disabled must be ignored, then triggered by register with `CAPTURE_POST` 192, frozen; every frame of every record in the SDRAM model's memory is compared bit for bit with the model's entry and payload of the same transmit frame |
+| capture_net | lanes 0 and 3, armed with `trigger_in` enabled and triggered by a 25 ns pulse on the pin in slot 14 of a block; the SDRAM is compared as in capture, then the 43 lines of the trigger record are read back over Ethernet (request 0x08, at most 8 lines a request) and compared with the model's frames and the SDRAM model's copy; arming again makes a readback answer status 6 |
+| ref_loss | after a capture, the station reference stops for 360 us, longer than the 2**14-cycle register timeout (see below); after it the board is programmed again and its output is compared with a second model run |
+| network_outage | the RGMII receive clock and data stop for 500 us, longer than the scaled supervisor time; `watchdog_out` must toggle at the heartbeat rate throughout and every frame is compared; the control port must answer afterwards |
+| backward_load | set 1 active, set 2 pending for block B+1000; a host load 60 blocks back, off a block boundary, cancels it (result 6, `CANCEL_COUNT` 1) and invalidates set 1, so frames carry the no-set flag until set 3, committed on the reloaded timeline for block B-51, takes effect. The links keep their BSNs, so every slot on the reloaded timeline is missing and its samples are zero; blocks B-52 (no set) and B-51 (set 3) are compared in full. The alignment FIFOs keep the 16 frames after the load until the timebase reaches their BSNs, which the model does not follow, so the load goes back far enough that they never fall due. A forward load then puts the timebase back onto the links and valid frames are compared again |
+| gain_shift | gain entries 5 and 20 and the shift of lanes 2 and 0 are written in mid-block and in the last slot of an epoch; each must read back at once and take effect at the next block start, as the model does, so every frame is compared in full |
 | start_realign | blocks flagged until the window is full, then a host load 5 slots forward that passes a pending M0 |
 | switch | a second set re-points every beam at one block |
 | clamp | delays past both clamp limits, fixed and ramping |
@@ -91,16 +118,54 @@ cannot see a released bus at the pins.
 After every reset the testbench reads `ID`, writes `ALIGN_LATENCY` and reads it
 back, starting in the first register-port cycle after the reset ends.
 
+### Loss of the station reference
+
+While the reference is stopped in `ref_loss`, the testbench reads `IP_ADDR` and
+`CAPTURE_TRIGGER` over Ethernet, reads 8 records of the frozen buffer back
+over Ethernet, and reads `CAPTURE_STATUS` on the simulation port. All must
+succeed. A read of `ID` over Ethernet must then end with status 5, and a write
+of 7 to `REQUANT_SHIFT` of lane 0 on the simulation port must end with
+`sim_rb_err`, after which `RB_TIMEOUTS` must be nonzero. The run prints how
+long each of the two accesses waited. After the reset, `REQUANT_SHIFT` must
+read 4, its reset value, so the timed-out write never ran. No flash request is
+made while the reference is stopped.
+
+The board has then lost its channel tables, sets and timebase. The testbench
+writes the channel tables again, loads the timebase on the links' own timeline
+at a block start, and commits a new set. `scenarios.py` models this as a
+second run of the model that starts at that BSN on the same link data (the
+samples depend only on the seed, lane and BSN). Blocks up to the stop are
+compared with the first run, the blocks between the stop and the restart by
+structure only (valid flags clear, no-set flag set, slots in order, where a
+block cut short by a load may end early), and every block from the restart
+with the second run. As in the first run, `LOAD_COUNT` is expected one higher
+than the second run's value, because the timebase auto-starts after the reset
+before it is loaded.
+
+### Capture records
+
+`capture.mem` gives every captured frame of the model with its record entry
+and its 14 payload words, taken from the model's `frame_entry` and
+`frame_payload`. Record r is expected at SDRAM word address 688 r, with up to
+48 frames of one block. `check_capture` also checks that the record at the
+trigger index starts with slot 0 of the block in which the trigger arrived (the
+block that the lanes produce in the trigger's slot), and that the records from
+the trigger index on hold between `CAPTURE_POST` and `CAPTURE_POST` + 95
+frames, because the trigger index is the record of its block's first frame and
+`CAPTURE_POST` frames follow the trigger itself. A readback over Ethernet
+reads 16-word lines, at most 8 per request (256 payload words of two per 64-bit
+word), from line 43 x `CAPTURE_TRIGGER`.
+
 The capture scenario reads `CAPTURE_STATUS` before the arm (idle, SDRAM ready),
 after it and after the trigger, then polls it each slot until the buffer is
 frozen. It then checks the status (frozen, ready, not wrapped), `CAPTURE_DROPS`
-(zero), that the trigger index is a block start, that an unmapped sys_clk
-address (0x8030) ends with an error and that LED 3 is lit. Records 0 to
-`CAPTURE_END` - 1 must hold whole blocks, with the two lanes alternating by
-channel slot. A record whose transmit frame the model compares in full is
-compared in all 16 words, and one compared by header in word 0. At least 96
-records must be compared in full, and the SDRAM model must report no timing
-violation. `scenarios.py` writes the model's records to `capture.mem`.
+(zero), that an unmapped sys_clk address (0x8030) ends with an error and that
+LED 3 is lit. The frames of records 0 to `CAPTURE_END` - 1 must make whole
+blocks, with the two lanes alternating by channel slot. A frame that the model
+compares in full is compared in its entry and all 14 payload words, and one
+compared by header in its beam and slot. At least 96 frames must be compared in
+full, and the SDRAM model must report no timing violation. `scenarios.py`
+writes the model's frames to `capture.mem`.
 
 ## Ethernet scenarios
 
@@ -115,6 +180,21 @@ and reads `IP_ADDR` and `CAPTURE_STATUS` at slot 256, with the FCS and gap of
 every frame from the board checked. Each request takes about 2 us, so reads of
 a slot are made up to a few slots later than the model's, which the registers
 compared here tolerate.
+
+## Soak run
+
+```
+make soak
+```
+
+builds the testbench with `TB_LONG`, which enlarges its link and frame
+memories, into `build/soak/` and runs the `soak` scenario, which is not in the
+CI list. It runs 520 blocks (about 18.6 ms of board time). Set 1 (V = 9) and
+set 2, which takes over at block B+262, sweep the four beams' delays between
+0.9 and 31.2 samples, so the whole-sample delay steps 97 times in all and the
+fringe phase wraps thousands of times. Every frame and the engine counters are
+compared with the model. The model needs several minutes to write the vectors before the
+simulation starts. The last run is recorded in `runs/soak.md`.
 
 ## Murphi cases
 
@@ -139,10 +219,22 @@ and flash requests, which the control port answers with status 8.
 
 ## Known weaknesses
 
-- The capture readback (request 0x08), soft resets requested over Ethernet,
-  the heartbeat and watchdog output, and the trigger pin are not driven or
-  checked at the top level. The capture is checked once per run, without a wrap and without a
-  reset during the capture.
+- Soft resets requested over Ethernet are not driven at the top level. The
+  capture is checked once per run, without a wrap and without a reset during
+  the capture.
+- The heartbeat is checked only at its scaled period. The holds of
+  `watchdog_out` after a reload request and after an unconfirmed primary image
+  are not checked by these scenarios. The supervisor is not simulated.
+- A frame compared by header (mask H) is not checked for its clamp, no-set and
+  expired flags, because the model does not know the parameters of the block
+  after a load. The no-set flag of `backward_load` is therefore checked only in
+  the blocks that it compares in full.
+- The output link alignment is measured where the testbench parses each frame,
+  one bit time after the last bit, which is the same offset on every link.
+- The gain and shift writes of `gain_shift` land far from a block strobe. The
+  two-cycle margin of the rule at the strobe is not placed exactly.
+- `ref_loss` covers one stop of the reference. An access whose request meets
+  the start of the reset is not placed.
 - A rejoin after a link loss is compared with the model only as far as the
   model's timing of the loss allows. The model applies a `down` event at the
   slot of the frame's BSN, while the link stops sending `align_latency` slots
