@@ -76,6 +76,19 @@ models:
 ooc:
 	bash flow/ooc_all.sh
 
+# golden image at full size, and the flash image from both bitstreams
+.PHONY: golden flash-image system
+golden:
+	flow/golden.sh $(BUILD)/golden
+
+flash-image:
+	$(PYTHON) flow/flash_image.py --golden $(BUILD)/golden/golden_top.bit \
+	  --primary $(BUILD)/pnr/seed$(SEED)/bivalve_top.bit --out $(BUILD)/golden/flash_image.bin
+
+# image switching with the golden image, the flash and the board supervisor, outside CI
+system:
+	bash tests/system/run.sh
+
 # per-unit utilization from a synthesis that keeps the hierarchy
 utilization:
 	flow/stage.sh $(BUILD)/hier "$(RTL_INPUTS) flow/synth_hier.tcl" \
@@ -83,7 +96,7 @@ utilization:
 	$(PYTHON) flow/unit_utilization.py $(BUILD)/hier/stat.txt
 
 # everything a release needs, from a clean checkout
-release: test pnr cdc fourstate netlist-smoke coverage models
+release: test pnr cdc fourstate netlist-smoke coverage models golden flash-image system
 
 model:
 	$(MAKE) -C formal/murphi model

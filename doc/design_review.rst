@@ -131,8 +131,14 @@ output alignment.
      - Watchdog output to a board supervisor on PROGRAMN, primary CRC read
        back before reload.
      - Bitstream option check in the build, watchdog tests, supervisor stated
-       as a board assumption
-     - open
+       as a board assumption. The next boot address is checked by
+       flow/golden.sh and flow/flash_image.py. tests/system/run.sh covers a
+       primary image that fails to configure (with and without the device
+       fallback), one that hangs, and one never confirmed, with a supervisor
+       model and the primary's control path in place of the whole primary
+       image.
+     - covered (system testbench: hang, failed configuration, unconfirmed
+       trial)
    * - R13
      - The SDRAM pin list added to 93, not 94.
      - low
@@ -145,8 +151,13 @@ output alignment.
      - high
      - The golden image names the primary image and the primary names the
        golden image. A failed configuration still falls back to address 0.
-     - Bitstream option check of both images, reload tests in the testbench
-     - open
+     - Bitstream option check of both images, reload tests in the testbench.
+       flow/flash_image.py checks both bitstreams (run on the golden image and
+       on the primary bitstream of an earlier full-size run). The system
+       testbench reloads from the golden image into the primary (request 0x0F,
+       automatic start, trial), and its run with a golden image that names
+       address 0 fails as it must.
+     - covered (golden option check, system testbench reloads)
    * - S2
      - A set that outlived its validity had no defined result.
      - medium

@@ -234,4 +234,143 @@ a confirmed primary image before its first heartbeat.
 A reload therefore takes up to 2 s plus the configuration time. The build must
 check the bitstream options that set the next boot addresses, and the
 testbench must cover the heartbeat and each case in which it is held. The
-supervisor itself is not simulated.
+system testbench models the supervisor as this table states it, with its
+times scaled (see Testing the image switching).
+
+Building the images
+-------------------
+
+The golden image is built from ``rtl/golden/golden_top.sv`` with ``make
+golden``, which runs ``flow/golden.sh``. The script checks the golden ports
+against the board's pin plan (``flow/golden_pins.py``), synthesizes the
+sources of ``flow/golden_sources.f`` with yosys, places and routes seeds 1 to 4
+with nextpnr on the LFE5U-85F (CABGA756, speed grade 8) and the board's LPF,
+and tabulates every clock and the hold result with ``flow/pnr_summary.py``.
+It fails unless seed 1 and at least one other seed meet every clock with no
+hold violation. It then packs seed 1 with ``ecppack --bootaddr 0x400000
+--compress`` and checks the packed options. The results are in
+``build/golden``, with the bitstream in ``golden_top.bit``.
+
+The golden top level uses the board's pin names, so the same LPF applies.
+Its ports and the pins that it leaves alone are listed below.
+
+=========================  ==========================================================
+Pins                       Use in the golden image
+=========================  ==========================================================
+osc_clk                    oscillator PLL, sys_clk and the RGMII transmit clock at
+                           125 MHz, as in the primary image
+rgmii_*, mdc, mdio,        Ethernet control port with the flash programmer, the
+phy_reset_n                boot record and the heartbeat
+flash_cs_n, flash_mosi,    configuration flash, with the clock through USRMCLK
+flash_miso
+watchdog_out               heartbeat of the control path
+led[3:0]                   0 follows watchdog_out, 1 shows the PHY out of reset, 2 and
+                           3 are dark (LED 2 lit marks the primary image)
+sdram_cs_n, sdram_cke,     driven high, low and low, so the SDRAM stays deselected
+sdram_clk                  and powered down
+ref_clk, rx*, tx*,         not connected, so the device leaves them as unused I/O
+trigger_in, other SDRAM
+=========================  ==========================================================
+
+The golden image has no station reference, links, lanes, capture unit or
+SDRAM controller. Its control port answers requests for its own registers
+(0x8000 to 0x800F and 0x8020 to 0x802F) as the primary image does. A register
+access outside these two blocks, and requests 0x03 to 0x08, are refused with
+status 4 (unmapped), and request 0x0E acts on the sys_clk domain only.
+
+The flash image is built with ``make flash-image`` from the golden bitstream
+and the primary bitstream of ``make pnr`` (seed 1). ``flow/flash_image.py``
+reads the header of each bitstream, checks the LFE5U-85F IDCODE, that
+multi-boot is enabled in control register 0, and the next boot address that
+ecpunpack reports (0x400000 for the golden image, 0 for the primary image).
+It then lays out the 16 MB image at the offsets of the flash layout, reads the
+written file back and checks every region, including that each one is erased
+beyond its content. You can check one bitstream alone with ``--check-boot
+FILE ADDRESS``.
+
+The board identity sector starts with the block below. Give the board's
+addresses with ``--mac`` and ``--ip``, which default to those of the control
+port's parameters (02:42:56:00:00:01 and 192.168.10.2). Note that the control
+port takes its addresses from those parameters and does not read this block.
+
+=======  ======  ==============================================================
+Bytes    Width   Field
+=======  ======  ==============================================================
+0-5      48      MAC address
+6-9      32      IPv4 address
+10-11    16      zero
+12-15    32      CRC-32 of bytes 0 to 11
+=======  ======  ==============================================================
+
+The boot record gets one entry with epoch 0 and entry number 0. By default it
+marks the primary image confirmed with its length and CRC-32, so the first
+power-up of the board starts the primary image after the golden image's
+hold-off. With ``--unconfirmed`` the entry is clear and the board stays in
+the golden image until a host reloads it.
+
+Testing the image switching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/system/run.sh`` runs the system testbench under Verilator. It holds
+the flash model, a model of the board supervisor, and a configuration model
+that loads the image named as next boot address (address 0 at power-up) and
+falls back to address 0 when the image does not configure. Each configuration
+starts a fresh instance of the golden top level or of the primary control path
+(the control port built as the primary image with a register bus that answers
+every address, in ``tests/system/primary_path.sv``), so every flop starts from
+its configuration value. The test images in the flash carry the header that
+ecppack writes, followed by a short record that the configuration model reads
+in place of the configuration frames: the image kind, its next boot address
+and a CRC-32 that stands for the device's frame checks.
+
+The testbench runs one board second in 100 us. The times that it uses are
+listed below.
+
+=================================  ===============  ===============
+Time                               Board            Testbench
+=================================  ===============  ===============
+heartbeat                          100 ms           10 us
+supervisor timeout                 2 s              200 us
+first timeout after a pulse        assumed          400 us
+PROGRAMN pulse                     at least 1 us    1 us
+configuration                      assumed          50 us
+automatic start hold-off           30 s             3 ms
+confirmation window                30 min           1 ms (10 s)
+=================================  ===============  ===============
+
+The confirmation window is cut to 10 board seconds to keep the run short.
+The flash clock is not scaled, so the test images are kept under 330 bytes. A
+check of one then takes about 85 us, which keeps the proportion of a check of
+the whole region (1.07 s) to the supervisor's 2 s. A larger image starves the
+heartbeat during a check and lets the supervisor reload the device.
+
+The testbench runs these cases in one simulation, twice: once with the
+device's fallback to address 0, and once without it, where the device stays
+unconfigured until the supervisor's next pulse loads address 0.
+
+=============================================  ==================================================
+Case                                           What is checked
+=============================================  ==================================================
+power-up                                       golden image from address 0, confirmed primary
+                                               offered (BOOT_STATUS bits 3 and 0)
+golden image, network idle                     no PROGRAMN pulse for 20 supervisor periods
+automatic start                                watchdog held after the hold-off, one pulse, the
+                                               primary loads from 0x400000 with a new epoch
+primary image, network idle                    no pulse for 5 supervisor periods
+primary image hangs (its sys_clk stops)        one pulse, the golden image loads from address 0
+request during the hold-off                    BOOT_STATUS bit 3 cleared, no reload
+signal path register in the golden image       status 4
+reload request in the golden image             the confirmed primary loads, and the same request
+                                               sent again afterwards gets status 1 and no reload
+update with an image that does not configure   trial reload to the golden image, which passes it
+                                               on, then the fallback to address 0, and the golden
+                                               image stays with the primary unconfirmed
+update from the golden image                   status 7 for a wrong CRC-32, then the new primary
+                                               loads directly and request 0x0D confirms it
+reload request in the primary image            golden image, then the automatic start
+trial that is never confirmed                  golden image, primary in its window, watchdog held
+                                               when the window ends, back to the golden image
+=============================================  ==================================================
+
+The run with a golden image that names address 0 as its next boot address
+must fail, and ``run.sh`` counts it as passed only when it does.

@@ -172,7 +172,14 @@ module request_engine import net_pkg::*; #(
     endcase
   endfunction
 
+  // The golden image has only the board registers, without the capture block at 0x8010. Its
+  // two remaining blocks get different codes, so that an access across the gap is refused.
   function automatic logic [1:0] region(input logic [16:0] address);
+    if (!IMAGE_PRIMARY) begin
+      if (address >= 17'h08000 && address < 17'h08010) return 2'd3;
+      if (address >= 17'h08020 && address < 17'h08030) return 2'd2;
+      return 2'd0;
+    end
     if (address < 17'h0021C)                           return 2'd1;
     if (address >= 17'h01000 && address < 17'h01400) return 2'd2;
     if (address >= 17'h08000 && address < 17'h08030) return 2'd3;
@@ -943,7 +950,9 @@ module request_engine import net_pkg::*; #(
           case (decoded_opcode)
             OP_READ, OP_WRITE: address_refused <= address_high || first_region == 2'd0 ||
                                                   first_region != last_region;
-            OP_CAPTURE:        address_refused <= index_high;
+            OP_CAPTURE:        address_refused <= index_high || !IMAGE_PRIMARY;
+            OP_SHADOW, OP_COMMIT, OP_CANCEL, OP_ARM, OP_TRIGGER:
+                               address_refused <= !IMAGE_PRIMARY;
             OP_ERASE:          address_refused <= block_misplaced;
             OP_PROGRAM:        address_refused <= page_misplaced;
             OP_FLASH:          address_refused <= flash_offset_high;
