@@ -171,8 +171,9 @@ output alignment.
      - high
      - The sys_clk side ends an access after 2**14 cycles or at a dsp_clk
        reset with status 5, and discards late acknowledges.
-     - Testbench with ref_clk stopped during and between register accesses
-     - open
+     - Testbench with ref_clk stopped during and between register accesses,
+       scenario ref_loss
+     - covered (ref_loss)
    * - S4
      - The watchdog toggled only while the Ethernet port answered, so a
        network outage booted the golden image and stopped a healthy signal
@@ -181,24 +182,26 @@ output alignment.
      - Heartbeat request looped through the MAC and control path. Host
        contact is needed only to confirm a new primary image, within 30
        minutes.
-     - Testbench with the RGMII link idle for longer than the supervisor time
-     - open
+     - Testbench with the RGMII link idle for longer than the supervisor time,
+       scenario network_outage (heartbeat scaled by 1/5000)
+     - covered (network_outage)
    * - S5
      - After a backward timebase load, a commit pending for a far block locked
        out new sets for hours, and nothing could cancel it.
      - medium
      - COMMAND = 2 cancels. A backward load cancels the pending commit and
        invalidates the active set.
-     - Engine model (backward loads), testbench cancel and backward load
-     - open
+     - Engine model (backward loads), testbench cancel and backward load,
+       scenario backward_load
+     - covered (backward_load)
    * - S6
      - A reload request retransmitted after the reload was executed again by
        the new image, whose replay record was empty.
      - high
      - Boot epoch expected in every request except the epoch query, refused
        with the current epoch on a mismatch.
-     - Message model (variant 1), testbench retransmission after reload
-     - open
+     - Message model (variant 1), murphi_reload_retransmit
+     - covered (murphi_reload_retransmit)
    * - M1
      - A commit response gave only a result code. A pending set took effect
        without a message, and the host's later view missed it.
@@ -231,14 +234,16 @@ output alignment.
      - medium
      - Record marks whether the action is done, and a replay starts it.
      - Message model (variant 5), murphi_reload_reply_lost
-     - open
+     - covered (murphi_reload_reply_lost)
    * - M5
      - A reload just after configuration, before the incremented epoch
        reached flash, gave the next image the same epoch.
      - medium
      - Epoch written and read back before the first answer.
-     - Testbench of the boot-record update, not covered by the models
-     - open
+     - Testbench of the boot-record update (flash unit testbench, boot record
+       advance across configurations, planted corrupt entry), not covered by
+       the models
+     - covered (tests/unit/flash)
    * - M6
      - Two beams of 128-byte capture records need 342.9 MB/s, so the 256 MB
        hold 0.78 s, not the required 0.9 s.
@@ -248,7 +253,7 @@ output alignment.
        Capture depth). Samples alone fill the memory in 0.895 s, so 0.9 s
        cannot be reached, and the 3% left is recorded as a limitation.
      - Capture unit testbench, top-level capture scenarios, model tests
-     - open
+     - covered (capture, capture_net; 0.874 s)
    * - M7
      - Had SET_ID been refused while a set is pending, a commit of set C
        during pending B would keep B's identifier and report "same identifier

@@ -106,14 +106,15 @@ Block m with delay 31 needs samples from 32m - 255 on, and it is read while
 slots 32m + 32 to about 32m + 60 are written, so the history must hold 316
 samples per stream. Ten banks of 32 (320 samples) are used.
 
-Capture writes one 128-byte record per transmit frame (:doc:`data_formats`).
-Two lanes write 2 x 48 x 128 bytes every 35.84 us, which is 342.9 MB/s or
-2.74 Gb/s, 49% of the 5.6 Gb/s that the 64-bit 125 MHz SDRAM gives at 70%
-efficiency. The 256 MB (2**28 bytes) then hold 2**21 records, or 0.78 s of two
-beams. The requirement's figure of about 0.9 s counts only the 1.2 Gb/s
-payload of each beam (300 MB/s for two). The record adds its header word and
-padding (128 bytes for 112 bytes of samples), and the external figure of
-0.9 s is not met with this record format.
+Capture writes the transmit frames of the selected lanes into records of 688
+64-bit words, each holding 48 frames of 14 words behind one 16-word header with
+a 2-byte entry per frame (:doc:`data_formats`, Capture record). Two lanes write
+2 x 48 frames, two records of 5504 bytes, every 35.84 us, which is 307.1 MB/s
+or 2.46 Gb/s, 44% of the 5.6 Gb/s that the 64-bit 125 MHz SDRAM gives at 70%
+efficiency. The 256 MB (2**28 bytes) hold 48,770 records, or 0.874 s of two
+beams. The samples alone (300 MB/s for two beams) would fill them in 0.895 s,
+so the requirement's "about 0.9 s" is reached within 3%, and the shortfall is
+the shared header (:doc:`unit_capture`, Capture depth).
 
 Timebase and block sequence number
 ----------------------------------
@@ -343,24 +344,22 @@ saturation rate, and a smaller S keeps more of the low bits.
 Capture
 -------
 
-The capture unit and the SDRAM controller are not built yet. The rules below
-are the ones they will implement.
-
-- CAPTURE_LANES selects one or two lanes (at most two bits set). The record
-  of a frame is the one defined in :doc:`data_formats` (Capture record).
+- CAPTURE_LANES selects one or two lanes (at most two bits set). The frames
+  are stored in records as defined in :doc:`data_formats` (Capture record).
 - Arming (request 0x06 or CAPTURE_CONTROL bit 0) clears the capture status and
-  starts writing at the next block boundary. Records of the selected lanes are
-  written in the order the frames are produced, into a circular buffer that
-  spans the whole SDRAM (2**21 records).
+  starts writing at the next block boundary. Frames of the selected lanes are
+  written in the order they are produced, into a circular buffer of records
+  that spans the whole SDRAM (48,770 records).
 - A trigger is a rising edge on trigger_in while enabled (CAPTURE_CONTROL bit
   2), or request 0x07. It is ignored unless the capture is armed and not yet
-  triggered. The unit notes the index of the first record of the block in which
-  the trigger arrived, writes CAPTURE_POST more records and then freezes.
+  triggered. The unit notes the index of the record that holds the first frame
+  of the block in which the trigger arrived, writes CAPTURE_POST more frames and
+  then freezes (:doc:`unit_capture`).
 - A frozen buffer can be read back (request 0x08), in any order and as often as
   needed. A read while the capture is not frozen returns status 6.
 - Arming again discards the frozen record and starts a new one.
-- If the SDRAM falls behind, whole records are dropped and counted in
-  CAPTURE_DROPS. A record is never written in part.
+- If the SDRAM falls behind, whole frames are dropped and counted in
+  CAPTURE_DROPS. A frame is never written in part.
 
 trigger_in is synchronized to sys_clk and must stay high for at least three
 sys_clk cycles (24 ns).
