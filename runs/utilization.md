@@ -1,0 +1,68 @@
+# Utilization per unit
+
+`make utilization` synthesizes the complete image with its hierarchy kept
+(`flow/synth_hier.tcl`, yosys with `read_slang --keep-hierarchy` and
+`synth_ecp5 -nowidelut -noflatten`) and sums each unit's cells with
+`flow/unit_utilization.py`. The table below is from commit ee4dd63 (the complete
+primary image with the flash programmer). LUT4 + 2 CCU2C counts each carry cell
+as the two LUTs it holds, and a LUT RAM as four. The estimate is the
+requirements' figure for the unit; the front-end row adds the delay buffer and
+polyphase rows, and the back-end row takes the requantizer and reorder share of
+the last lane row (the transmit framer is listed apart with 700).
+
+| Unit | Count | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT4 + 2 CCU2C per unit | estimate LUTs per unit | ratio |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Receive link, frame check, alignment FIFO | 4 | 3939 | 596 | 3788 | 40 | 8 | 0 | 1323 | 1300 | 1.02 |
+| Whole-sample delay, history write, polyphase front end | 4 | 7700 | 1584 | 10068 | 0 | 120 | 64 | 2717 | 3100 | 0.88 |
+| 32-point FFT | 4 | 4272 | 2272 | 4416 | 196 | 0 | 12 | 2400 | 1800 | 1.33 |
+| Passband correction, fringe rotation, requantizer, reorder | 4 | 6481 | 1276 | 13708 | 152 | 16 | 20 | 2410 | 2200 | 1.10 |
+| Transmit FIFO and framer | 4 | 2258 | 132 | 1240 | 128 | 8 | 0 | 758 | 700 | 1.08 |
+| Lane registers and lane glue | 4 | 2763 | 628 | 3348 | 36 | 0 | 0 | 1041 | - | - |
+| Delay-model engine | 1 | 2162 | 494 | 2929 | 69 | 0 | 6 | 3426 | 2500 | 1.37 |
+| Timebase, gain table, register crossing and slices | 1 | 670 | 177 | 1102 | 10 | 0 | 0 | 1064 | - | - |
+| Capture and 64-bit SDRAM controller | 1 | 1926 | 156 | 1931 | 64 | 4 | 0 | 2494 | 3000 | 0.83 |
+| Gigabit MAC, register bus, capture readback, flash programmer | 1 | 4873 | 700 | 4458 | 6 | 4 | 0 | 6297 | 3500 | 1.80 |
+| Clocks, resets, I/O cells | 1 | 118 | 42 | 160 | 0 | 0 | 0 | 202 | - | - |
+| Whole image | | 37111 | 8036 | 47111 | 701 | 160 | 102 | | 45,400 | |
+
+The unit rows overlap by 51 LUT4, 21 CCU2C and 37 flip-flops (the script's
+residual), which is below the table's resolution. The whole image is 37,111
+LUT4 plus 8,036 carry cells, about 53,200 LUTs against the requirements'
+estimate of 45,400, or 1.17 times. After flat synthesis and packing the same
+tree takes 59,627 of 83,640 logic cells (71%) and 42,266 flip-flops.
+
+## Units more than a fifth above their estimate
+
+- **Gigabit MAC and control port, 1.80.** The flash programmer with its page
+  buffer, boot-record reader and writer and CRC takes about 1,400 LUT4. The
+  replay record, ten 32-bit network counters and the request decode, which
+  planned every address and flash access from decoded values to meet 166 MHz,
+  make up most of the rest. The architecture's row lists the flash programmer
+  in this unit; the requirements' estimate of 3,500 does not grow with it.
+- **Delay-model engine, 1.37.** Thirteen saturating 32-bit counters with their
+  clear and read logic take about 1,100 LUT4 and 416 flip-flops, half the
+  unit. The coefficient sets, which took 1,280 flip-flops and four 40-bit
+  16-to-1 multiplexers before, are in LUT RAM now (`runs/ooc-engine.md`).
+- **32-point FFT, 1.33.** The architecture moves the W8 stage from three
+  multipliers to shift-and-add logic, so that a lane fits 24 multipliers (review
+  row R8). The four butterfly stages of 2 x 19-bit complex data in carry logic,
+  and the W8 stage's adders, take the 600 LUTs above the estimate.
+
+## Flip-flops
+
+The requirements give no flip-flop estimate. The four lanes hold 31,540 of the
+47,111 (36,568 with their links), most of them pipeline registers of complex
+data: the back end 3,427 per lane (rotator products, requantizer, the
+28-entry gain shadow of 504 and the reorder staging), the front end 2,517 per
+lane (tap rotator, filter products and the history write path), and the FFT
+1,104 per lane.
+
+## Before this round
+
+The same synthesis of commit e97f47e (before the engine tables moved into LUT
+RAM, with the old record format and no flash programmer) gave the engine 4,548
+LUT4 and 4,278 flip-flops, each lane's register block 1,133 LUT4 and 773
+flip-flops, and the gain table 435 LUT4 and 516 flip-flops. Its front-end
+figures are not comparable, because that tree read the history banks through
+a read register in the parent module, which the hierarchical synthesis could
+not merge, so they mapped to LUT RAM there.
