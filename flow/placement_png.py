@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Placement picture: python3 flow/placement_png.py ROUTED.json OUT.png"""
+"""Placement picture: python3 flow/placement_png.py ROUTED.json|PLACEMENT.json OUT.png"""
 
 import json
 import re
@@ -45,7 +45,11 @@ def write_png(path, width, height, pixels):
 def main():
     design = json.load(open(sys.argv[1]))
     cells = {}
-    for module in design["modules"].values():
+    # a placement written by flow/placement_dump.py: cell name -> [type, x, y]
+    for name, (kind, x, y) in design.get("cells", {}).items():
+        if x >= 0 and y >= 0:
+            cells[name] = (x, y, kind)
+    for module in design.get("modules", {}).values():
         for name, cell in module.get("cells", {}).items():
             bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
             match = re.match(r"X(\d+)/Y(\d+)/", bel)
