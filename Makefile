@@ -10,7 +10,7 @@ SEED       := 1
 LINT_FLAGS := --lint-only -Wall --timescale 1ps/1ps --top-module bivalve_top
 
 .PHONY: test lint model-test unit tb pins synth pack pnr cdc fourstate netlist-smoke coverage models \
-        ooc model mutants release clean utilization soak
+        ooc model mutants mutants-all release clean utilization soak
 
 # CI entry point
 test: lint model-test pins unit tb pack mutants
@@ -101,8 +101,14 @@ release: test pnr cdc fourstate netlist-smoke coverage models golden flash-image
 model:
 	$(MAKE) -C formal/murphi model
 
+# planted faults: the CI rows three at a time, or every row four at a time outside CI
 mutants:
-	$(PYTHON) flow/mutants.py run
+	$(PYTHON) flow/mutants.py selftest
+	$(PYTHON) flow/mutants.py run --ci --jobs 3
+
+mutants-all:
+	$(PYTHON) flow/mutants.py selftest
+	$(PYTHON) flow/mutants.py run --jobs 4 --baseline
 
 clean:
 	rm -rf $(BUILD)/*
