@@ -104,6 +104,15 @@ for text in open(info):
 if not lines:
     print("coverage: FAIL, the coverage data names no file under rtl/")
     sys.exit(1)
+
+# every source with a procedural block must have coverage points
+sources = [text.split("#")[0].strip() for text in open(os.path.join(root, "flow/sources.f"))]
+missing = [path for path in sources if path.startswith("rtl/") and path not in lines
+           and "always" in open(os.path.join(root, path)).read()]
+for path in missing:
+    print(f"coverage: FAIL, {path} has procedural blocks but no coverage points")
+if missing:
+    sys.exit(1)
 rows = []
 for path in sorted(lines):
     total = len(lines[path])

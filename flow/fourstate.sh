@@ -41,20 +41,36 @@ EOF
   netlist=$out/injected.json
 fi
 
-# write the netlist as Verilog
-echo "fourstate: writing $netlist as Verilog"
-yosys -q -l "$out/yosys.log" -p "read_json $netlist; write_verilog -noattr $out/netlist.v"
+# check the converted cells against the yosys cell models
+bash tests/netlist/check_fourstate_cells.sh "$out/cells" || {
+  echo "fourstate: FAIL, the converted cells do not match the yosys cell models"; exit 1; }
 
-# build with the yosys cell models, the RAM and multiplier models and the I/O and clock models
+# write the netlist as Verilog, with the LUT and carry cells as gate expressions and the
+# registers renamed to the four-state register model
+echo "fourstate: writing $netlist as Verilog"
+yosys -q -l "$out/yosys.log" -p "read_json $netlist; techmap -map tests/netlist/fourstate_cells.v; simplemap; \
+  opt_expr -mux_bool -keepdc; opt_clean; chtype -map TRELLIS_FF fourstate_ff; tee -q -o $out/cells.txt stat; \
+  write_verilog -noattr $out/netlist.v" || { echo "fourstate: FAIL, yosys could not convert the netlist"; exit 1; }
+if grep -qE '^ +[0-9]+ +(LUT4|CCU2C|TRELLIS_FF)$' "$out/cells.txt"; then
+  echo "fourstate: FAIL, cells left unconverted"
+  exit 1
+fi
+grep -E '^ +[0-9]+ +(fourstate_ff|DP16KD|MULT18X18D|TRELLIS_DPR16X4|\$_MUX_|\$_AND_|\$_OR_|\$_XOR_|\$_NOT_)$' "$out/cells.txt" |
+  sed 's/^ */fourstate: /' || true
+
+# build with the register model, the yosys RAM and buffer models, the RAM and multiplier
+# models and the I/O and clock models
 echo "fourstate: building with Icarus"
+start=$SECONDS
 iverilog -g2012 -o "$out/fourstate.vvp" -s fourstate_tb -I "$cells" \
-  "$cells/common_sim.vh" "$cells/ccu2c_sim.vh" "$(yosys-config --datdir)/simcells.v" \
+  "$cells/common_sim.vh" "$(yosys-config --datdir)/simcells.v" tests/netlist/fourstate_ff.v \
   tests/netlist/ecp5_ram_mult.v sim/ecp5/*.v \
   "$out/netlist.v" tests/netlist/fourstate_tb.v > "$out/build.log" 2>&1 || {
   grep -v -i warning "$out/build.log" | head -n 20
   echo "fourstate: FAIL, the netlist did not build, see $out/build.log"
   exit 1
 }
+echo "fourstate: built in $((SECONDS - start)) s"
 
 # run and read the verdict
 echo "fourstate: running"

@@ -88,12 +88,16 @@ module fourstate_tb;
   always #3332 if (running) rx_clk[2] = ~rx_clk[2];
   always #3335 if (running) rx_clk[3] = ~rx_clk[3];
 
+  // The flash clock leaves through USRMCLK, which has no port, so its model's pin net is read
+  wire flash_sck = dut.\port.flash.shifter.clock_pin .MCLK;
+
   // Every control output, one bit each, named below
-  localparam integer SIGNALS = 60;
+  localparam integer SIGNALS = 61;
   wire [SIGNALS-1:0] observed = {
     tx_clk[0], tx_data[0], tx_clk[1], tx_data[1], tx_clk[2], tx_data[2], tx_clk[3], tx_data[3],
     watchdog_out, led, sdram_dqm, sdram_a, sdram_ba, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
-    sdram_cke, sdram_clk, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n, flash_cs_n, flash_mosi
+    sdram_cke, sdram_clk, rgmii_txc, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n, flash_cs_n, flash_mosi,
+    flash_sck
   };
 
   // Name of bit index of observed, counted from the last output
@@ -125,7 +129,8 @@ module fourstate_tb;
         56: name_of = "mdc";
         57: name_of = "phy_reset_n";
         58: name_of = "flash_cs_n";
-        default: name_of = "flash_mosi";
+        59: name_of = "flash_mosi";
+        default: name_of = "flash_sck";
       endcase
     end
   endfunction
