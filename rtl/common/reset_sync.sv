@@ -13,7 +13,9 @@ module reset_sync (
   (* async_reg = "true" *) logic [2:0] stages = '1;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clk or posedge arst) begin
+  // Keep every instance, because copies of one domain reset are made on purpose to split its
+  // fanout, and synthesis would merge them.
+  (* keep *) always_ff @(posedge clk or posedge arst) begin
     if (arst) stages <= '1;
     else      stages <= {stages[1:0], 1'b0};
   end

@@ -19,12 +19,13 @@ module reg_slice (
 );
 
   // register the request toward the slave
-  always_ff @(posedge clk or posedge rst) begin
+  // Every slice keeps its own registers, which synthesis would otherwise merge across slices.
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) down_valid <= 1'b0;
     else     down_valid <= up_valid;
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     down_write <= up_write;
     down_addr  <= up_addr;
     down_wdata <= up_wdata;

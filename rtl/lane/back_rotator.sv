@@ -128,14 +128,15 @@ module back_rotator #(
   logic signed [17:0] cosine, sine;
   logic [16:0]        gain_held;
 
-  always_ff @(posedge clk) begin
+  // The operands are registered inside the multipliers.
+  always_comb begin
     case (quadrant_held)
-      2'd0:    begin cosine <=  18'(falling_held); sine <=  18'(rising_held);  end
-      2'd1:    begin cosine <= -18'(rising_held);  sine <=  18'(falling_held); end
-      2'd2:    begin cosine <= -18'(falling_held); sine <= -18'(rising_held);  end
-      default: begin cosine <=  18'(rising_held);  sine <= -18'(falling_held); end
+      2'd0:    begin cosine =  18'(falling_held); sine =  18'(rising_held);  end
+      2'd1:    begin cosine = -18'(rising_held);  sine =  18'(falling_held); end
+      2'd2:    begin cosine = -18'(falling_held); sine = -18'(rising_held);  end
+      default: begin cosine =  18'(rising_held);  sine = -18'(falling_held); end
     endcase
-    gain_held <= gain[channel_line[4]];
+    gain_held = gain[channel_line[4]];
   end
 
   // Scale by the gain to form K
@@ -143,10 +144,10 @@ module back_rotator #(
   logic signed [35:0] round_cosine, round_sine;
   logic signed [16:0] k_re, k_im;
 
-  always_ff @(posedge clk) begin
-    gain_cosine <= 36'(signed'({1'b0, gain_held})) * 36'(cosine);
-    gain_sine   <= 36'(signed'({1'b0, gain_held})) * 36'(sine);
-  end
+  mult_reg #(.A_WIDTH(18), .B_WIDTH(18), .P_WIDTH(36)) multiply_cosine (
+    .clk (clk), .a (signed'({1'b0, gain_held})), .b (cosine), .p (gain_cosine));
+  mult_reg #(.A_WIDTH(18), .B_WIDTH(18), .P_WIDTH(36)) multiply_sine (
+    .clk (clk), .a (signed'({1'b0, gain_held})), .b (sine), .p (gain_sine));
 
   assign round_cosine = gain_cosine + 36'sd131072;
   assign round_sine   = 36'sd131072 - gain_sine;
@@ -160,13 +161,13 @@ module back_rotator #(
   logic signed [16:0] coefficient_re, x_re, x_im;
   logic signed [17:0] coefficient_sum, coefficient_diff, x_sum;
 
-  always_ff @(posedge clk) begin
-    coefficient_re   <= k_re;
-    coefficient_sum  <= 18'(k_re) + 18'(k_im);
-    coefficient_diff <= 18'(k_im) - 18'(k_re);
-    x_re             <= re_line[7];
-    x_im             <= im_line[7];
-    x_sum            <= 18'(re_line[7]) + 18'(im_line[7]);
+  always_comb begin
+    coefficient_re   = k_re;
+    coefficient_sum  = 18'(k_re) + 18'(k_im);
+    coefficient_diff = 18'(k_im) - 18'(k_re);
+    x_re             = re_line[7];
+    x_im             = im_line[7];
+    x_sum            = 18'(re_line[7]) + 18'(im_line[7]);
   end
 
   // Multiply and round by 2^15
@@ -174,10 +175,14 @@ module back_rotator #(
   logic signed [36:0] rotated_re, rotated_im;
   logic signed [36:0] round_re, round_im;
 
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_1 (
+    .clk (clk), .a (coefficient_re), .b (x_sum), .p (product_1));
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_2 (
+    .clk (clk), .a (x_im), .b (coefficient_sum), .p (product_2));
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_3 (
+    .clk (clk), .a (x_re), .b (coefficient_diff), .p (product_3));
+
   always_ff @(posedge clk) begin
-    product_1  <= 36'(coefficient_re) * 36'(x_sum);
-    product_2  <= 36'(x_im) * 36'(coefficient_sum);
-    product_3  <= 36'(x_re) * 36'(coefficient_diff);
     rotated_re <= 37'(product_1) - 37'(product_2);
     rotated_im <= 37'(product_1) + 37'(product_3);
   end

@@ -104,13 +104,14 @@ module fft32 (
   logic signed [16:0] x_re, x_im, c_re;
   logic signed [17:0] x_sum, c_sum, c_diff;
 
-  always_ff @(posedge clk) begin
-    x_re   <= h_re;
-    x_im   <= h_im;
-    x_sum  <= 18'(h_re) + 18'(h_im);
-    c_re   <= FFT_TWIDDLE_RE[h_exponent];
-    c_sum  <= 18'(FFT_TWIDDLE_RE[h_exponent]) + 18'(FFT_TWIDDLE_IM[h_exponent]);
-    c_diff <= 18'(FFT_TWIDDLE_IM[h_exponent]) - 18'(FFT_TWIDDLE_RE[h_exponent]);
+  // The operands are registered inside the multipliers.
+  always_comb begin
+    x_re   = h_re;
+    x_im   = h_im;
+    x_sum  = 18'(h_re) + 18'(h_im);
+    c_re   = FFT_TWIDDLE_RE[h_exponent];
+    c_sum  = 18'(FFT_TWIDDLE_RE[h_exponent]) + 18'(FFT_TWIDDLE_IM[h_exponent]);
+    c_diff = 18'(FFT_TWIDDLE_IM[h_exponent]) - 18'(FFT_TWIDDLE_RE[h_exponent]);
   end
 
   // Multiply in three-multiplier form
@@ -119,10 +120,11 @@ module fft32 (
   logic signed [16:0] t_re, t_im;
   logic signed [36:0] t_round_re, t_round_im;
 
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_1 (.clk(clk), .a(c_re), .b(x_sum), .p(product_1));
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_2 (.clk(clk), .a(x_im), .b(c_sum), .p(product_2));
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_3 (.clk(clk), .a(x_re), .b(c_diff), .p(product_3));
+
   always_ff @(posedge clk) begin
-    product_1   <= 36'(c_re) * 36'(x_sum);
-    product_2   <= 36'(x_im) * 36'(c_sum);
-    product_3   <= 36'(x_re) * 36'(c_diff);
     twiddled_re <= 37'(product_1) - 37'(product_2);
     twiddled_im <= 37'(product_1) + 37'(product_3);
   end

@@ -20,7 +20,6 @@ module front_filter #(
   localparam int LATENCY = 8;
 
   logic signed [17:0] coefficient [8];
-  logic signed [7:0]  sample_re [8], sample_im [8];
   logic signed [25:0] product_re [8], product_im [8];
   logic signed [25:0] product_re_q [8], product_im_q [8];
   logic signed [26:0] pair_re [4], pair_im [4];
@@ -38,20 +37,31 @@ module front_filter #(
     else                            return rounded[15:0];
   endfunction
 
-  // Look up coefficients and register the operands
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 8; q++) begin
-      coefficient[q] <= PFB_PROTOTYPE[32 * q + int'(in_point)];
-      sample_re[q]   <= tap_re[q];
-      sample_im[q]   <= tap_im[q];
-    end
+  // Look up coefficients
+  always_comb begin
+    for (int q = 0; q < 8; q++) coefficient[q] = PFB_PROTOTYPE[32 * q + int'(in_point)];
   end
 
-  // Multiply, registered twice
+  // Multiply in the multiplier blocks' own operand and product registers
+  for (genvar q = 0; q < 8; q++) begin : g_tap
+    mult_reg #(.A_WIDTH(18), .B_WIDTH(8), .P_WIDTH(26)) multiply_re (
+      .clk (clk),
+      .a   (coefficient[q]),
+      .b   (tap_re[q]),
+      .p   (product_re[q])
+    );
+
+    mult_reg #(.A_WIDTH(18), .B_WIDTH(8), .P_WIDTH(26)) multiply_im (
+      .clk (clk),
+      .a   (coefficient[q]),
+      .b   (tap_im[q]),
+      .p   (product_im[q])
+    );
+  end
+
+  // register the products once more
   always_ff @(posedge clk) begin
     for (int q = 0; q < 8; q++) begin
-      product_re[q]   <= coefficient[q] * sample_re[q];
-      product_im[q]   <= coefficient[q] * sample_im[q];
       product_re_q[q] <= product_re[q];
       product_im_q[q] <= product_im[q];
     end

@@ -80,7 +80,9 @@ module lane import bv_pkg::*; #(
   logic [16:0] gain_value;
   logic [3:0]  shift;
 
-  always_ff @(posedge clk or posedge rst) begin
+  // Keep the entry registers of each lane apart. Synthesis would otherwise merge the four
+  // lanes' copies, which have the same inputs, into one set that drives every lane.
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       run           <= 1'b0;
       strobe        <= 1'b0;
@@ -96,7 +98,7 @@ module lane import bv_pkg::*; #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     bsn           <= tb_bsn;
     cycle         <= tb_cycle;
     param_edge    <= param;

@@ -1,6 +1,7 @@
 // Multiplier model for netlist simulation
-// This covers the mode that synth_ecp5 produces, an unregistered MULT18X18D. Any other setting
-// stops the simulation. The block RAM model is sim/ecp5/DP16KD.v.
+// This covers the unregistered MULT18X18D that synth_ecp5 produces and the input and output
+// registers on CLK0 that mult_reg instantiates. Any other setting stops the simulation. The
+// block RAM model is sim/ecp5/DP16KD.v.
 `timescale 1ps/1ps
 
 
@@ -55,16 +56,36 @@ module MULT18X18D (
   parameter MULT_BYPASS = "DISABLED";
   parameter RESETMODE = "SYNC";
 
-  wire [17:0] a = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
-  wire [17:0] b = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+  wire [17:0] a_pin = {A17, A16, A15, A14, A13, A12, A11, A10, A9, A8, A7, A6, A5, A4, A3, A2, A1, A0};
+  wire [17:0] b_pin = {B17, B16, B15, B14, B13, B12, B11, B10, B9, B8, B7, B6, B5, B4, B3, B2, B1, B0};
+
+  // Input and output registers on CLK0 with CE0 and RST0, the only registered setting modelled
+  // The registers start cleared, as the device's global reset leaves them after configuration.
+  reg [17:0] a_reg = 18'd0, b_reg = 18'd0;
+  reg [35:0] p_reg = 36'd0;
+  wire [17:0] a = (REG_INPUTA_CLK == "CLK0") ? a_reg : a_pin;
+  wire [17:0] b = (REG_INPUTB_CLK == "CLK0") ? b_reg : b_pin;
 
   // extend each operand by its sign input and multiply
   wire signed [18:0] a_ext = {SIGNEDA & a[17], a};
   wire signed [18:0] b_ext = {SIGNEDB & b[17], b};
   wire signed [37:0] product = a_ext * b_ext;
 
+  always @(posedge CLK0) begin
+    if (RST0) begin
+      a_reg <= 18'd0;
+      b_reg <= 18'd0;
+      p_reg <= 36'd0;
+    end else if (CE0) begin
+      a_reg <= a_pin;
+      b_reg <= b_pin;
+      p_reg <= product[35:0];
+    end
+  end
+
   assign {P35, P34, P33, P32, P31, P30, P29, P28, P27, P26, P25, P24, P23, P22, P21, P20, P19, P18,
-          P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} = product[35:0];
+          P17, P16, P15, P14, P13, P12, P11, P10, P9, P8, P7, P6, P5, P4, P3, P2, P1, P0} =
+    (REG_OUTPUT_CLK == "CLK0") ? p_reg : product[35:0];
   assign SIGNEDP = SIGNEDA | SIGNEDB;
   assign {SROA17, SROA16, SROA15, SROA14, SROA13, SROA12, SROA11, SROA10, SROA9, SROA8, SROA7, SROA6,
           SROA5, SROA4, SROA3, SROA2, SROA1, SROA0} = a;
@@ -78,9 +99,11 @@ module MULT18X18D (
           ROC3, ROC2, ROC1, ROC0} = 18'd0;
 
   initial begin
-    if (REG_INPUTA_CLK != "NONE" || REG_INPUTB_CLK != "NONE" || REG_INPUTC_CLK != "NONE" ||
-        REG_PIPELINE_CLK != "NONE" || REG_OUTPUT_CLK != "NONE") begin
-      $display("MULT18X18D %m: registered modes are not modelled");
+    if ((REG_INPUTA_CLK != "NONE" && REG_INPUTA_CLK != "CLK0") ||
+        (REG_INPUTB_CLK != "NONE" && REG_INPUTB_CLK != "CLK0") || REG_INPUTC_CLK != "NONE" ||
+        REG_PIPELINE_CLK != "NONE" || (REG_OUTPUT_CLK != "NONE" && REG_OUTPUT_CLK != "CLK0") ||
+        RESETMODE != "SYNC") begin
+      $display("MULT18X18D %m: this register setting is not modelled");
       $finish(1);
     end
   end
