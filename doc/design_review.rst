@@ -96,7 +96,9 @@ output alignment.
        the 52 in row 58, and one lane had no row in its band.
      - medium
      - FFT W8 stage by shift and add, 24 multipliers per lane, row plan.
-     - Floorplanned full-size place and route with per-lane figures
+     - Floorplanned full-size place and route with per-lane figures. The
+       row plan and a quadrant plan were placed at full size (runs B and D),
+       but no run of the complete image has finished routing.
      - open
    * - R9
      - Bins -14 to +13 reach 14 kHz past the lower coarse edge, where the

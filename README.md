@@ -39,6 +39,12 @@ catch.
 | `make fourstate` | four-state run of the netlist in Icarus, and the same run with an unknown value planted, which must fail |
 | `make netlist-smoke` | a testbench scenario on the synthesized netlist |
 | `make coverage` | line coverage of the RTL by the top-level testbench |
+| `make golden` | the golden image at full size on four seeds, packed with next boot address 0x400000 |
+| `make flash-image` | the 16 MB flash image from the golden and primary bitstreams, with each offset checked |
+| `make system` | the system testbench of the image switching (golden image, flash, board supervisor) |
+| `make soak` | a 520-block top-level scenario compared with the model throughout |
+| `make mutants-all` | every planted fault of `tests/mutants.csv`, after a baseline run of each check |
+| `make utilization` | per-unit utilization from a synthesis that keeps the hierarchy |
 | `make release` | all of the above from a clean checkout |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`, not run in CI) |
 | `make ooc` | out-of-context timing of the main units |
@@ -49,27 +55,35 @@ link to a folder elsewhere.
 ## Status
 
 Figures below name the run or check that made them, and runs are recorded in
-`runs/`. The test counts come from a run of `.ci/run` on a clean checkout of
-commit 55e5f2e, which passed in about eight minutes with four stages side by side.
+`runs/`. The test counts come from `.ci/run` on a clean checkout of commit
+16a60d4, which passed in 565 s with four stages side by side on a machine busy
+with place-and-route jobs. Later commits change the planted-fault stage, which
+now runs 12 rows (`runs/mutants.md`), and the multipliers and replicated
+registers, after which the unit testbenches of the front and back end and all
+30 top-level scenarios passed again (commit 23754da).
 
 | Item | State | Source |
 |---|---|---|
 | Bit-exact model, filter stopband | -76.6 dB beyond 1.5 fine channels through the model's arithmetic, target -60 dB, met | `runs/filter-figures.md` |
 | Corrected ripple, white-noise power per channel | 0.00013 dB peak to peak, target 0.01 dB, met | `runs/filter-figures.md` |
 | Corrected ripple, channel centres | 0.073 dB peak to peak, target 0.01 dB, **not met** (see known issues) | `runs/filter-figures.md` |
-| Model tests | 79 passed, 1 expected failure (the centre ripple) | `make model-test` |
+| Model tests | 85 passed, 1 expected failure (the centre ripple) | `make model-test` |
 | Murphi models | both pass, each of 11 broken variants caught | `doc/protocol_models.rst` |
-| Top-level testbench | 23 of 25 scenarios pass bit for bit against the model, 2 listed known misses | `make tb` |
-| Unit testbenches | 7 units, 548 checks, all pass | `make unit` |
+| Top-level testbench | 30 scenarios pass bit for bit against the model, none listed as a known miss; every scenario checks the transmit alignment (largest skew 0 ns) and the watchdog | `make tb` |
+| Soak | 520 blocks, 98,112 frames compared in full, passed | `runs/soak.md` |
+| Unit testbenches | 8 units, 598 checks, all pass | `make unit` |
 | Pin plan | 13 checks pass, every port placed with its I/O standard | `runs/pin-check.md` |
-| Planted faults | 3 of 3 caught | `make mutants` |
-| Full-size place and route, main path (run 3, commit 6977713) | every clock met on all four seeds, dsp_clk 106.8 to 125.6 MHz, no hold or min-delay violation listed; but yosys had folded the register-dependent logic, because nothing wrote registers yet | `runs/pnr-run3.md` |
-| Full-size place and route, complete image (run 4, commit a41f00f) | **not met**: 75% of the logic cells, routing did not converge with either router, placement estimates dsp_clk 61 to 73 MHz and sys_clk 76 to 87 MHz | `runs/pnr-run4.md` |
-| Clock crossings | checked on the routed main path (run before the control port): 81 crossings, 4 problems, whose two real causes are fixed since; not yet run on a routed complete image | `runs/cdc.md` |
-| Netlist smoke test | the shortest scenario passed on the synthesized netlist (zero-delay) | `runs/netlist.md` |
-| Line coverage | 91.7% of the RTL lines, target 90%, commit a5c27b9 | `runs/coverage.md` |
-| Four-state run | no unknown value on 60 control outputs after reset, on a netlist before the Ethernet port was connected; a run on the complete image (commit a5c27b9) had not finished its Icarus build after 40 minutes and was not completed | `flow/fourstate.sh` |
-| Flash programmer, reload, golden image | not built | |
+| Planted faults | 29 rows, two or more per unit: 20 caught, 8 listed misses, 1 shown equivalent; CI runs 12 | `runs/mutants.md` |
+| Golden image | every clock met on four seeds at full size (sys_clk 159.7 to 171.1 MHz), no hold violation, packed with next boot address 0x400000 | `runs/golden-pnr.md` |
+| Image switching | system testbench, every fallback path of review row R12, 101 checks pass, a golden image that names address 0 caught | `runs/golden-system.md` |
+| Capture depth | 0.874 s of two beams in 256 MB (688-word records of 48 frames), samples alone would give 0.895 s | `doc/unit_capture.rst` |
+| Utilization, complete image | per unit at commit ee4dd63, 1.17 times the requirements' LUT estimate; packed at commit 23754da: 60,730 of 83,640 logic cells (72%), 41,337 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/utilization.md`, `runs/pnr-runEF.md` |
+| Full-size place and route, complete image (runs A to F, commits 502ed33 to 23754da) | **not met**: routing does not converge with either router, placement estimates dsp_clk 56 to 77 MHz, sys_clk 60 to 116 MHz over all runs | `runs/pnr-runA.md` to `runs/pnr-runEF.md` |
+| Full-size place and route, main path (run 3, commit 6977713) | figures withdrawn: dsp_clk was routed on fabric wires, not on a global network (found in run A) | `runs/pnr-run3.md`, `runs/pnr-runA.md` |
+| Clock crossings | not run on a routed complete image, because none exists; the faults found on the routed main path and the two of the same shape are fixed in RTL | `runs/cdc.md` |
+| Line coverage | 92.2% of the RTL lines (3,923 of 4,256), target 90%, commit 9e1f8d0 | `runs/coverage.md` |
+| Netlist smoke test | the shortest scenario passes on the synthesized complete image, commit 9e1f8d0; not repeated after the registered multipliers of commit 23754da | `runs/netlist.md` |
+| Four-state run | no unknown value on 61 output bits after reset on the complete image, planted unknown caught, commits 9e1f8d0 and 23754da | `runs/fourstate.md` |
 
 ## Known issues
 
@@ -77,7 +91,43 @@ Each entry gives the cause and the best figure reached. A failing
 testbench scenario stays in the run and is listed in
 `tests/tb/known_misses.txt`, which the testbench compares with its results.
 
-1. **Corrected ripple at the channel centres, 0.073 dB against 0.01 dB.** The
+1. **Full-size timing of the complete image is not met, and no run of it has
+   finished routing.** Six runs were made in this round, each after a
+   different fix (`runs/pnr-runA.md` to `runs/pnr-runEF.md`): the register bus
+   was pipelined and the reset nets split per unit; every unit was closed out
+   of context at a third above its clock (data registers without reset, block
+   RAM output registers, engine and register tables in LUT RAM, registered
+   lane inputs); dsp_clk and sys_clk were moved onto global networks, which
+   nextpnr had left on fabric wires since run 3; router 2 was used and its
+   congestion map read; each lane's RAMs and multipliers were kept in one
+   quarter of the die; the multipliers were given their own input and output
+   registers; and registers replicated on purpose, which yosys had merged back
+   into one, were kept apart. Router 1 stalls near 80,000 overused wires and
+   router 2 near 1,400 to 4,000 before drifting up. The best placement
+   estimates are dsp_clk 76.9 MHz (run B, row-plan floorplan) and sys_clk
+   116.2 MHz (run B, static placer); the last run gives 56 to 70 MHz for both.
+   The congestion covers the whole die at 71 to 72% logic use and is led by
+   the lanes' history RAM read buses, tap rotators and filter products and by
+   the write decode of each lane's gain shadow table. Because nextpnr writes
+   critical paths only after routing, no path report exists; a crude search
+   over a placement points at long carry chains (the lanes' block-window check
+   and the engine's 48-bit block-number compare). The next steps are to move
+   the gain shadow and channel tables into LUT RAM, break those carry chains
+   into registered halves, and route with both fixes before reading the
+   routed paths. The out-of-context unit figures are in `runs/ooc-*.md`.
+2. **No routed figures exist for the main path either.** Run 3 met every
+   clock on four seeds, but its dsp_clk was routed on fabric wires, so its
+   figures do not hold for hardware (`runs/pnr-runA.md`).
+3. **Clock crossings not checked on a routed complete image**, because none
+   exists. The faults the check found on the routed main path are fixed, and
+   the transmit FIFO and capture read-side resets, which had the same shape,
+   now start at a local flop. Gray counts are recognized by register name, not
+   proved.
+4. **No primary bitstream, so `make flash-image` cannot build the complete
+   flash image from committed files.** `flow/pnr.sh` packs a bitstream only
+   after routing. The script was run with the golden bitstream and a primary
+   bitstream of an earlier main-path run, and every offset read back.
+5. **Corrected ripple at the channel centres, 0.073 dB against 0.01 dB.** The
    stated coarse filter (20 taps per branch, half power at the coarse channel
    edge, after "LFAA signal processing structure", section 2.1) bends inside
    fine channels -13, -12, 12 and 13, and one real gain per channel cannot
@@ -87,55 +137,42 @@ testbench scenario stays in the run and is listed in
    -29.7 dB between fine channels) and a coarse filter flat through the kept
    band (0.0046 dB, but 34 taps per branch, 1.7 times the background
    design). The default gains equalize white-noise power.
-2. **Full-size timing of the complete image is not met.** Once the control
-   port writes registers, synthesis keeps the delay-model engine, the tables
-   and the phase arithmetic, and the image fills 75% of the logic cells.
-   Neither router converged within an hour on any seed (run 4), and the
-   placement estimates of dsp_clk (61 to 73 MHz) and sys_clk (76 to 87 MHz)
-   are far from 100 and 125 MHz. No routed timing, hold figure or bitstream
-   of the complete image exists yet. The main path alone met every clock on
-   four seeds with the row-plan floorplan (run 3), which is the one set of
-   full-size figures, with the caveat above. What follows is in
-   `runs/pnr-run4.md`.
-3. **Clock crossings not checked on a routed complete image.** The check
-   (`make cdc`) ran on routed designs of the main path and on a routed part of
-   the control port. The two real faults it found (receive FIFO reset 7.23 ns
-   against 6.67 ns, a status synchronizer fed by logic) are fixed in RTL but
-   not yet re-checked on a full route. The capture read reset and the transmit
-   FIFO reset have the same shape as the fixed receive reset, and a dsp_clk to
-   sys_clk path was estimated at 9.1 ns against 8.0 ns before routing. Gray
-   counts are recognized by register name, not proved.
-4. **Flash programmer, reload and golden image not built.** Flash and reload
-   requests are answered 'not supported' (status 8). Findings S1, S6, M4, M5
-   and R12 stay open, the testbench scenarios `murphi_reload_reply_lost` and
-   `murphi_reload_retransmit` fail as listed misses, and the boot epoch is a
-   parameter of the bitstream, so every boot of one image reports the same
-   epoch until the boot-record reader exists.
-5. **Capture depth 0.78 s against about 0.9 s.** Two beams of 128-byte
-   records need 342.9 MB/s, so 256 MB hold 0.78 s. The requirement's figure is
-   the payload alone (300 MB/s). Finding M6.
-6. **Logic use above the estimate.** With the control port writing registers,
-   synthesis keeps the engine and the tables, and the image packs to 62,946 of
-   83,640 logic cells (75%) against the requirements' estimate of 45,400 LUTs.
-   Nothing was padded or cut. The largest excess is the delay-model engine
-   (about 5,000 LUT4 against 2,500) and the register tables of the lanes.
-7. **Tests not yet written at the top level:** loss of the station reference
-   during register accesses (S3, covered only by the crossing's unit
-   testbench), a network outage longer than the supervisor timeout (S4), a
-   backward timebase load (S5, covered by the engine unit testbench and the
-   Murphi model), capture readback over Ethernet and the trigger pin.
-8. **Interface margins rest on assumed figures.** The RGMII receive margins
-   are 0.145 ns setup and 0.25 ns hold with an assumed clock insertion delay,
-   and the DELAYF step (25 ps) is assumed (`doc/timing_budgets.rst`).
-9. **Block RAM output registers are not used.** Yosys maps inferred block RAMs
-   without the DP16KD output register, so reads cost 4.26 ns of clock to out;
-   the transmit and control-port clocks have the least margin because of it.
-10. **A register write that times out while dsp_clk stands still without a
+6. **Capture depth 0.874 s against about 0.9 s.** The 688-word records share
+   one header among 48 frames; the samples alone would fill 256 MB in 0.895 s,
+   so 0.9 s cannot be reached with any header.
+7. **Logic use above the estimate.** The image takes about 53,200 LUTs against
+   the requirements' 45,400 (1.17 times). The control port with the flash
+   programmer (1.80 times its estimate), the engine (1.37, half of it in
+   thirteen 32-bit counters) and the FFT (1.33, the W8 stage in logic) are the
+   units more than a fifth above theirs (`runs/utilization.md`). Nothing was
+   padded or cut.
+8. **Eight planted faults are not caught** (rows 5, 15, 16, 19, 21, 22, 25 and
+   29 of `tests/mutants.csv`). Both rows of the requantizer and both of the
+   capture and SDRAM controller are misses. `runs/mutants.md` names the test
+   that should catch each, mostly a reset in mid-traffic or an edge value
+   that the unit testbenches do not place.
+9. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
+   ns setup, 0.25 ns hold) use an assumed clock insertion delay, the DELAYF
+   step (25 ps) is assumed (`doc/timing_budgets.rst`), and the flash program
+   and erase times are from memory of the part's data sheet and marked
+   assumed (`doc/golden_image.rst`).
+10. **Image switching is simulated, not tried.** The system testbench models
+    configuration by reading a header and a short record instead of
+    configuration frames, and models a hang by stopping the primary control
+    path's oscillator; the supervisor's figures are board assumptions. A block
+    erase at the data sheet's maximum (2 s) could reach the supervisor's
+    timeout, because the heartbeat waits for the flash engine; this is not
+    tested.
+11. **A register write that times out while dsp_clk stands still without a
     reset is still carried out when the clock returns**, and its answer is
     discarded. The host must read back after status 5.
-11. **Smaller gaps.** MDIO is held idle. The UDP checksum of requests is not
-    checked and replies carry zero. The receive link does not track its taps
-    while locked, so a drift out of the eye shows as a lock loss and a retry.
-    Gain and requantizer-shift writes act from the next sample, so the block
-    in which they land mixes old and new values. The Murphi models cover one
-    beam with two streams and a one-word shadow set (`doc/protocol_models.rst`).
+12. **Smaller gaps.** MDIO is held idle. The board identity sector is written
+    by the flash image script but not read; the MAC and IP addresses are
+    parameters. The UDP checksum of requests is not checked and replies carry
+    zero. The receive link does not track its taps while locked, so a drift out
+    of the eye shows as a lock loss and a retry. In a block that a timebase
+    load cuts short, the last frames can be rotated with the next block's
+    gains. Frames compared by header only are not checked for their clamp,
+    no-set and expired flags. BOOT_STATUS bit 3 cannot be read by a host
+    without cancelling the waiting reload. The Murphi models cover one beam
+    with two streams and a one-word shadow set (`doc/protocol_models.rst`).
