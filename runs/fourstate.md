@@ -108,3 +108,11 @@ traffic runs. In 40 µs the heartbeat and the SDRAM start-up are not reached, an
 never selected. The
 bidirectional `sdram_dq` and `mdio` are not checked, and delays are zero. The rewritten netlist
 is checked against the cell models by the sample above only, not by a proof of the whole design.
+
+## Repeated after the registered multipliers
+
+`make fourstate` was run again on commit 23754da, whose multipliers use their own input and
+output registers (the netlist model of MULT18X18D starts them cleared, as the device's global
+reset leaves them). The rewritten cells passed their check against the yosys models (4,000
+steps, 1,024 outputs), the run showed no X or Z on 61 output bits in 28,000 samples, and the
+run with X fed into `led[0]`'s register failed as it must (28,000 X or Z samples).
