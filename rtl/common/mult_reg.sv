@@ -30,6 +30,9 @@ module mult_reg #(
   assign operand_b = 18'(b);
   assign p         = product[P_WIDTH-1:0];
 
+  // Leave the cascade inputs and the unused clock, enable and reset lines open. nextpnr routes
+  // a tied multiplier control or cascade pin from its constant driver, and the cascade inputs
+  // cannot be reached from the fabric, so the route never completes.
   /* verilator lint_off PINCONNECTEMPTY */
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
@@ -68,17 +71,7 @@ module mult_reg #(
     .C11 (1'b0), .C10 (1'b0), .C9 (1'b0), .C8 (1'b0), .C7 (1'b0), .C6 (1'b0),
     .C5 (1'b0), .C4 (1'b0), .C3 (1'b0), .C2 (1'b0), .C1 (1'b0), .C0 (1'b0),
     .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
-    .CLK3 (1'b0), .CLK2 (1'b0), .CLK1 (1'b0), .CLK0 (clk),
-    .CE3 (1'b0), .CE2 (1'b0), .CE1 (1'b0), .CE0 (1'b1),
-    .RST3 (1'b0), .RST2 (1'b0), .RST1 (1'b0), .RST0 (1'b0),
-    .SRIA17 (1'b0), .SRIA16 (1'b0), .SRIA15 (1'b0), .SRIA14 (1'b0), .SRIA13 (1'b0),
-    .SRIA12 (1'b0), .SRIA11 (1'b0), .SRIA10 (1'b0), .SRIA9 (1'b0), .SRIA8 (1'b0),
-    .SRIA7 (1'b0), .SRIA6 (1'b0), .SRIA5 (1'b0), .SRIA4 (1'b0), .SRIA3 (1'b0),
-    .SRIA2 (1'b0), .SRIA1 (1'b0), .SRIA0 (1'b0),
-    .SRIB17 (1'b0), .SRIB16 (1'b0), .SRIB15 (1'b0), .SRIB14 (1'b0), .SRIB13 (1'b0),
-    .SRIB12 (1'b0), .SRIB11 (1'b0), .SRIB10 (1'b0), .SRIB9 (1'b0), .SRIB8 (1'b0),
-    .SRIB7 (1'b0), .SRIB6 (1'b0), .SRIB5 (1'b0), .SRIB4 (1'b0), .SRIB3 (1'b0),
-    .SRIB2 (1'b0), .SRIB1 (1'b0), .SRIB0 (1'b0),
+    .CLK0 (clk), .CE0 (1'b1), .RST0 (1'b0),
     .P35 (product[35]), .P34 (product[34]), .P33 (product[33]), .P32 (product[32]),
     .P31 (product[31]), .P30 (product[30]), .P29 (product[29]), .P28 (product[28]),
     .P27 (product[27]), .P26 (product[26]), .P25 (product[25]), .P24 (product[24]),
