@@ -68,6 +68,15 @@ accepting at a block boundary and counts one rejoin after each reset. Until
 the first load or rejoin after reset, valid-from is unknown and every block
 is flagged.
 
+Valid-from, the lost slot of the next section and their known flags are read
+only by the block check. They are loaded one cycle after the event, from
+registered enables and a registered copy of ``tb_bsn``, and the check takes
+them one cycle later to match. An event in cycle 32 is the one
+the check cannot see yet. It gives the same flag anyway, because a valid-from
+set in that cycle equals the BSN that the window start was taken from, so the
+block is flagged, and a slot lost in that cycle is the current slot, which
+lies past the window.
+
 Frame lost while read
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -81,7 +90,7 @@ invalid), and does not pop the frame.
 
 The invalid bits already written are not rewritten. Instead the writer keeps
 the BSN of the lost slot, and every block whose window holds that BSN is
-flagged at its setup in cycle 33. This gives the same flags as an invalid bit
+flagged at its setup in cycles 33 and 34. This gives the same flags as an invalid bit
 on every word of the slot, because all streams of a lane share one window.
 The kept BSN is dropped at every timebase load, and a newer loss replaces it,
 because the rejoin that must come first moves valid-from past the older slot.
@@ -97,9 +106,10 @@ Cycle of epoch e           Step
 =========================  =================================================
 32                         ``blk_param.d``, the read bank base, the window
                            start ``tb_bsn - 256 - d`` and ``v_block`` are taken
-33                         the window start is compared with valid-from
+33 and 34                  the window start is compared with valid-from and
+                           the lost slot, differences first
 37 to 3108                 one history address per cycle, stream-major
-49 to 3120                 ``v_valid``, stream s point j in cycle 49 + 32 s + j
+51 to 3122                 ``v_valid``, stream s point j in cycle 51 + 32 s + j
 =========================  =================================================
 
 ``blk_param`` must therefore hold from cycle 1 to cycle 32. ``v_block`` is
@@ -116,8 +126,10 @@ Filter
 
 Each tap is multiplied by its 18-bit coefficient in a MULT18X18D, 16 in all.
 The eight products are summed exactly in a three-level adder tree, then
-rounded by 10 bits and saturated to 16 bits. The filter takes eight cycles
-from the rotator to its output register.
+rounded by 10 bits and saturated to 16 bits. The rotator output is
+registered, and so are the coefficient lookup and a copy of the taps beside
+it, in the fabric ahead of the multipliers' own input registers. The filter
+therefore takes ten cycles from the rotator to its output register.
 
 Flagging
 ~~~~~~~~

@@ -17,9 +17,10 @@ module front_filter #(
 
   `include "pfb_prototype.svh"
 
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 9;
 
   logic signed [17:0] coefficient [8];
+  logic signed [7:0]  operand_re [8], operand_im [8];
   logic signed [25:0] product_re [8], product_im [8];
   logic signed [25:0] product_re_q [8], product_im_q [8];
   logic signed [26:0] pair_re [4], pair_im [4];
@@ -37,9 +38,15 @@ module front_filter #(
     else                            return rounded[15:0];
   endfunction
 
-  // Look up coefficients
-  always_comb begin
-    for (int q = 0; q < 8; q++) coefficient[q] = PFB_PROTOTYPE[32 * q + int'(in_point)];
+  // Look up coefficients beside a copy of the samples
+  // The table and both operands are registered in the fabric, so that only a route is left in
+  // front of the multipliers' input registers.
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 8; q++) begin
+      coefficient[q] <= PFB_PROTOTYPE[32 * q + int'(in_point)];
+      operand_re[q]  <= tap_re[q];
+      operand_im[q]  <= tap_im[q];
+    end
   end
 
   // Multiply in the multiplier blocks' own operand and product registers
@@ -47,14 +54,14 @@ module front_filter #(
     mult_reg #(.A_WIDTH(18), .B_WIDTH(8), .P_WIDTH(26)) multiply_re (
       .clk (clk),
       .a   (coefficient[q]),
-      .b   (tap_re[q]),
+      .b   (operand_re[q]),
       .p   (product_re[q])
     );
 
     mult_reg #(.A_WIDTH(18), .B_WIDTH(8), .P_WIDTH(26)) multiply_im (
       .clk (clk),
       .a   (coefficient[q]),
-      .b   (tap_im[q]),
+      .b   (operand_im[q]),
       .p   (product_im[q])
     );
   end

@@ -95,29 +95,35 @@ module lane_front import bv_pkg::*; #(
   end
 
   // Valid-from index and rejoin
-  logic [47:0] valid_from;
-  logic        valid_from_known;
+  // Valid-from, the lost slot and their known flags are only read by the block check, so
+  // they follow one cycle behind, loaded from registered enables and a registered BSN. The
+  // check reads them one cycle later to match.
+  logic [47:0] valid_from, bsn_behind;
+  logic        valid_from_known, valid_from_set, load_seen;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       rejoin_wait      <= 1'b1;
       rejoin_inc       <= 1'b0;
+      valid_from_set   <= 1'b0;
       valid_from_known <= 1'b0;
     end else begin
-      rejoin_inc <= 1'b0;
+      rejoin_inc     <= 1'b0;
+      valid_from_set <= (link_up && block_start && rejoin_wait) || (strobe && tb_load);
       if (!link_up) begin
         rejoin_wait <= 1'b1;
       end else if (block_start && rejoin_wait) begin
-        rejoin_wait      <= 1'b0;
-        rejoin_inc       <= 1'b1;
-        valid_from_known <= 1'b1;
+        rejoin_wait <= 1'b0;
+        rejoin_inc  <= 1'b1;
       end
-      if (strobe && tb_load) valid_from_known <= 1'b1;
+      if (valid_from_set) valid_from_known <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((link_up && block_start && rejoin_wait) || (strobe && tb_load)) valid_from <= tb_bsn;
+    bsn_behind <= tb_bsn;
+    load_seen  <= strobe && tb_load;
+    if (valid_from_set) valid_from <= bsn_behind;
   end
 
   // Head of the alignment FIFO against the slot BSN
@@ -147,7 +153,7 @@ module lane_front import bv_pkg::*; #(
   logic [6:0]    issue_stream;
   logic [1:0]    issue_kind;
   logic          accepting, may_look;
-  logic          lose_now, lost_seen, read_lost, lost_known;
+  logic          frame_open, lose_now, lost_seen, read_lost, lost_known;
   logic [47:0]   lost_bsn;
 
   logic          stage0_valid, stage1_valid, stage2_valid, stage3_valid;
@@ -164,11 +170,14 @@ module lane_front import bv_pkg::*; #(
 
   assign accepting = link_up && lane_enable && !rejoin_wait;
   assign may_look  = settle == 3'd0;
-  assign lose_now  = writer_state == WRITER_READ && !strobe && !head_valid && !lost_seen;
+  // frame_open is writer_state == WRITER_READ && !lost_seen, kept as one register so that
+  // head_valid, which comes from the receive side, passes through a single LUT.
+  assign lose_now  = frame_open && !strobe && !head_valid;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       writer_state     <= WRITER_IDLE;
+      frame_open       <= 1'b0;
       settle           <= '0;
       issuing          <= 1'b0;
       issue_stream     <= '0;
@@ -194,9 +203,11 @@ module lane_front import bv_pkg::*; #(
 
       // Count a slot whose frame was lost while it was read, once
       if (read_lost && issue_kind == KIND_GOOD) slot_missing_inc <= 1'b1;
+      if (lose_now) frame_open <= 1'b0;
 
       if (strobe) begin
         writer_state <= WRITER_LOOK;
+        frame_open   <= 1'b0;
         settle       <= 3'd1;
         issuing      <= 1'b0;
       end else begin
@@ -215,6 +226,7 @@ module lane_front import bv_pkg::*; #(
                 settle          <= 3'(POP_SETTLE + 2);
               end else if (head_present && head_match && accepting) begin
                 writer_state     <= WRITER_READ;
+                frame_open       <= 1'b1;
                 slot_missing_inc <= head_source_invalid;
                 issuing          <= 1'b1;
                 issue_stream     <= '0;
@@ -244,7 +256,10 @@ module lane_front import bv_pkg::*; #(
           end
 
           WRITER_READ: begin
-            if (stage2_valid && stage2_last) writer_state <= WRITER_IDLE;
+            if (stage2_valid && stage2_last) begin
+              writer_state <= WRITER_IDLE;
+              frame_open   <= 1'b0;
+            end
           end
 
           default: ;
@@ -319,16 +334,14 @@ module lane_front import bv_pkg::*; #(
     end else begin
       read_lost <= lose_now;
       if (strobe) lost_seen <= 1'b0;
-      if (lose_now) begin
-        lost_seen  <= 1'b1;
-        lost_known <= 1'b1;
-      end
-      if (strobe && tb_load) lost_known <= 1'b0;
+      if (lose_now) lost_seen <= 1'b1;
+      if (read_lost) lost_known <= 1'b1;
+      if (load_seen) lost_known <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lose_now) lost_bsn <= tb_bsn;
+    if (read_lost) lost_bsn <= bsn_behind;
   end
 
   // Block setup
@@ -338,7 +351,8 @@ module lane_front import bv_pkg::*; #(
   logic [3:0]  read_base;
   logic [47:0] window_start;
   logic [31:0] block_number;
-  logic        block_ok;
+  logic        block_ok, check_pending, check_known, check_early, check_lost;
+  logic [39:0] check_lost_offset;
   // Only the sign of the lead and the high bits of the lost slot's offset are needed
   /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] window_lead;
@@ -350,9 +364,10 @@ module lane_front import bv_pkg::*; #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      setup_active <= 1'b0;
-      setup_cycle  <= '0;
-      block_ok     <= 1'b0;
+      setup_active  <= 1'b0;
+      setup_cycle   <= '0;
+      block_ok      <= 1'b0;
+      check_pending <= 1'b0;
     end else begin
       if (setup_active) begin
         setup_cycle <= setup_cycle + 6'd1;
@@ -363,12 +378,29 @@ module lane_front import bv_pkg::*; #(
         setup_cycle  <= '0;
       end
 
-      // Flag the block if its window starts before valid-from
+      // Flag the block if its window starts before valid-from or holds the lost slot
       if (strobe && tb_load || block_start) begin
-        block_ok <= 1'b0;
+        block_ok      <= 1'b0;
+        check_pending <= 1'b0;
       end else if (setup_active && setup_cycle == 6'(READ_START - 1)) begin
-        block_ok <= valid_from_known && !window_lead[47] && !(lost_known && lost_offset[47:8] == '0);
+        check_pending <= 1'b1;
+      end else if (setup_active && setup_cycle == 6'(READ_START)) begin
+        block_ok <= check_pending && check_known && !check_early &&
+                    !(check_lost && check_lost_offset == '0);
       end
+    end
+  end
+
+  // Take both differences a cycle before the flag
+  // The copies of valid-from and the lost slot are one cycle behind here. A set in the cycle
+  // just missed always flags the block, because valid-from then equals the BSN that the window
+  // start was taken from. A loss in that cycle is of the current slot, which lies past the window.
+  always_ff @(posedge clk) begin
+    if (setup_active && setup_cycle == 6'(READ_START - 1)) begin
+      check_known       <= valid_from_known && !valid_from_set;
+      check_early       <= window_lead[47];
+      check_lost        <= lost_known && !read_lost && !load_seen;
+      check_lost_offset <= lost_offset[47:8];
     end
   end
 
@@ -429,16 +461,13 @@ module lane_front import bv_pkg::*; #(
     logic       block_first;
   } read_tag_t;
 
-  logic        address_valid, issue_valid;
+  logic        address_valid, issue_valid, tap_valid;
   logic [11:0] address, issue_address;
   read_tag_t   address_tag, issue_tag;
   logic [BANK_LATENCY-1:0] bank_valid;
   read_tag_t   bank_tag [BANK_LATENCY];
   logic        data_valid;
-  // The first bank is taken one stage earlier, into tap_bank
-  /* verilator lint_off UNUSEDSIGNAL */
   read_tag_t   data_tag;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [17:0] bank_data [HISTORY_BANKS];
 
   always_ff @(posedge clk or posedge rst) begin
@@ -446,10 +475,12 @@ module lane_front import bv_pkg::*; #(
       address_valid <= 1'b0;
       issue_valid   <= 1'b0;
       bank_valid    <= '0;
+      tap_valid     <= 1'b0;
     end else begin
       address_valid <= reading;
       issue_valid   <= address_valid;
-      bank_valid  <= {bank_valid[BANK_LATENCY-2:0], issue_valid};
+      bank_valid    <= {bank_valid[BANK_LATENCY-2:0], issue_valid};
+      tap_valid     <= data_valid;
     end
   end
 
@@ -492,21 +523,30 @@ module lane_front import bv_pkg::*; #(
   end
 
   // Rotate the eight taps into order
+  // The rotator ends in a register, because the banks and the multiplier rows are far apart
+  // on the die and the multipliers' own input registers leave the mux on a long route.
   logic signed [7:0] tap_re [8], tap_im [8];
   logic              tap_invalid;
+  // The first bank is not needed past the rotator
+  /* verilator lint_off UNUSEDSIGNAL */
+  read_tag_t         tap_tag;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  always_comb begin
-    tap_invalid = 1'b0;
+  always_ff @(posedge clk) begin
+    logic invalid;
+    invalid = 1'b0;
     for (int q = 0; q < 8; q++) begin
       // Bit 17 of a history word is spare
       /* verilator lint_off UNUSEDSIGNAL */
       logic [17:0] word;
       /* verilator lint_on UNUSEDSIGNAL */
       word = bank_data[tap_bank[q]];
-      tap_re[q]   = word[15:8];
-      tap_im[q]   = word[7:0];
-      tap_invalid = tap_invalid | word[16];
+      tap_re[q] <= word[15:8];
+      tap_im[q] <= word[7:0];
+      invalid   = invalid | word[16];
     end
+    tap_invalid <= invalid;
+    tap_tag     <= data_tag;
   end
 
   // Filter
@@ -521,10 +561,10 @@ module lane_front import bv_pkg::*; #(
 
   front_filter #(.TAG_WIDTH(TAG_WIDTH)) filter (
     .clk, .rst,
-    .in_valid  (data_valid),
-    .in_point  (data_tag.point),
-    .in_tag    ({data_tag.point == 5'd0, data_tag.point == 5'd31, data_tag.ok, tap_invalid,
-                 data_tag.block_first, data_tag.stream}),
+    .in_valid  (tap_valid),
+    .in_point  (tap_tag.point),
+    .in_tag    ({tap_tag.point == 5'd0, tap_tag.point == 5'd31, tap_tag.ok, tap_invalid,
+                 tap_tag.block_first, tap_tag.stream}),
     .tap_re, .tap_im,
     .out_valid (filter_valid),
     .out_tag   (filter_tag),
