@@ -57,11 +57,21 @@ module fft32 (
   end
 
   // Count the points inside the butterflies
+  // The count is kept at the input, where delay_start reads it, and follows a copy of out_valid
+  // that is made there. A count beside the output would put logic at both ends of the long
+  // route back to the input. Both copies carry keep, or synthesis merges them.
+  logic leaving, f_valid;
+
   assign pipeline_busy = in_flight != 7'd0;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) leaving <= 1'b0;
+    else     leaving <= f_valid;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) in_flight <= '0;
-    else     in_flight <= in_flight + 7'(entry_valid) - 7'(out_valid);
+    else     in_flight <= in_flight + 7'(entry_valid) - 7'(leaving);
   end
 
   // Label every cycle, restarting at each frame
@@ -101,17 +111,19 @@ module fft32 (
   end
 
   // Form the pre-sums and fetch the coefficient
+  // All six operands are registered in the fabric, ahead of the multipliers' own input
+  // registers, because the multipliers sit in a DSP row away from this logic. Only a route
+  // then lies between the two.
   logic signed [16:0] x_re, x_im, c_re;
   logic signed [17:0] x_sum, c_sum, c_diff;
 
-  // The operands are registered inside the multipliers.
-  always_comb begin
-    x_re   = h_re;
-    x_im   = h_im;
-    x_sum  = 18'(h_re) + 18'(h_im);
-    c_re   = FFT_TWIDDLE_RE[h_exponent];
-    c_sum  = 18'(FFT_TWIDDLE_RE[h_exponent]) + 18'(FFT_TWIDDLE_IM[h_exponent]);
-    c_diff = 18'(FFT_TWIDDLE_IM[h_exponent]) - 18'(FFT_TWIDDLE_RE[h_exponent]);
+  always_ff @(posedge clk) begin
+    x_re   <= h_re;
+    x_im   <= h_im;
+    x_sum  <= 18'(h_re) + 18'(h_im);
+    c_re   <= FFT_TWIDDLE_RE[h_exponent];
+    c_sum  <= 18'(FFT_TWIDDLE_RE[h_exponent]) + 18'(FFT_TWIDDLE_IM[h_exponent]);
+    c_diff <= 18'(FFT_TWIDDLE_IM[h_exponent]) - 18'(FFT_TWIDDLE_RE[h_exponent]);
   end
 
   // Multiply in three-multiplier form
@@ -124,9 +136,18 @@ module fft32 (
   mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_2 (.clk(clk), .a(x_im), .b(c_sum), .p(product_2));
   mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_3 (.clk(clk), .a(x_re), .b(c_diff), .p(product_3));
 
+  // Take the products into the fabric before adding them
+  logic signed [35:0] held_1, held_2, held_3;
+
   always_ff @(posedge clk) begin
-    twiddled_re <= 37'(product_1) - 37'(product_2);
-    twiddled_im <= 37'(product_1) + 37'(product_3);
+    held_1 <= product_1;
+    held_2 <= product_2;
+    held_3 <= product_3;
+  end
+
+  always_ff @(posedge clk) begin
+    twiddled_re <= 37'(held_1) - 37'(held_2);
+    twiddled_im <= 37'(held_1) + 37'(held_3);
   end
 
   assign t_round_re = twiddled_re + 37'sd32768;
@@ -138,7 +159,7 @@ module fft32 (
   end
 
   // Carry valid and label past the twiddle
-  localparam int TWIDDLE_DEPTH = 5;
+  localparam int TWIDDLE_DEPTH = 7;
   logic [TWIDDLE_DEPTH-1:0] twiddle_valid;
   logic [4:0]               twiddle_label [TWIDDLE_DEPTH];
 
@@ -251,7 +272,6 @@ module fft32 (
   end
 
   // Run butterfly stage 5
-  logic               f_valid;
   logic [4:0]         f_label;
   logic signed [20:0] f_re, f_im;
 
@@ -269,7 +289,7 @@ module fft32 (
     else                            return 17'(rounded);
   endfunction
 
-  always_ff @(posedge clk or posedge rst) begin
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
     if (rst) out_valid <= 1'b0;
     else     out_valid <= f_valid;
   end

@@ -48,4 +48,24 @@ module tb_fft32;
     if (out_valid) $fdisplay(results, "%0d %0d %0d", out_bin, out_re, out_im);
   end
 
+  // check each frame's latency from its first point to its first bin
+  // A frame of a block that was moved onto the 32-cycle grid takes 16 cycles more.
+  localparam int LATENCY = 49;
+  int edges = 0, latency, direct_frames = 0, delayed_frames = 0;
+  int frame_starts [$];
+
+  always @(posedge clk) begin
+    edges++;
+    if (!rst && in_valid && in_sop) frame_starts.push_back(edges);
+    if (out_valid && out_label == 5'd0) begin
+      latency = frame_starts.size() > 0 ? edges - frame_starts.pop_front() : -1;
+      if (latency == LATENCY) direct_frames++;
+      else if (latency == LATENCY + 16) delayed_frames++;
+      else $error("tb_fft32: frame latency %0d cycles, expected %0d or %0d", latency, LATENCY, LATENCY + 16);
+    end
+  end
+
+  final $display("tb_fft32: %0d frames after %0d cycles, %0d after %0d cycles", direct_frames, LATENCY,
+                 delayed_frames, LATENCY + 16);
+
 endmodule
