@@ -36,7 +36,9 @@ pre-sum ``H're + H'im`` is formed in logic and its coefficient pre-sums come
 from the 32-entry table, so every product is at most 18 by 18 bits. The W8
 rotation multiplies ``a + b`` and ``b - a`` by 46341 with seven shifted terms
 in two adder levels. ``m(-a - b)`` is rounded from the negated product, so it
-is exact where it differs from ``-m(a + b)``.
+is exact where it differs from ``-m(a + b)``. The six multiplier operands and
+the three products are registered in the fabric, because the multipliers sit in
+a DSP row away from the rest of the FFT.
 
 The FFT emits bins in bit-reversed order. They are written into one block RAM
 at ``{half, f}``, two halves of 32 words, and a frame is read out in fine
@@ -46,7 +48,7 @@ is written.
 =======================  ========================================================
 Step                     Latency
 =======================  ========================================================
-FFT                      47 cycles from a frame's first point to its first bin,
+FFT                      49 cycles from a frame's first point to its first bin,
                          16 more in a block that was moved onto the grid
 reorder                  32 cycles (the whole frame) plus 2
 rotator                  11 cycles
@@ -54,23 +56,29 @@ requantizer              3 cycles
 output reorder           1 cycle to the word, 1 more to ``txf_commit``
 =======================  ========================================================
 
-The testbench measures 93 cycles from the last point of a Y stream to the
+The testbench measures 95 cycles from the last point of a Y stream to the
 commit of its frame, so a block's last frame is committed well inside the idle
 end of the epoch.
 
 Fringe phase
 ------------
 
-``back_phase`` starts on every frame's first point and is done 13 cycles
+``back_phase`` starts on every frame's first point and is done 15 cycles
 later, well before the frame's last point. It reads ``ram[s]`` in the first
 cycle through the block RAM output register, which gives the value two cycles
-later and holds it until it is used at step 11, forms ``P(tau35)`` and ``P(delta35)`` by a 9-step shift and add over the
-bits of c followed by ``8x - x``, picks ``phi``, and writes back
-``phi + P(delta35)`` through the single write port. No multiplier is used. The
-phase of each frame is queued with its header when its last point arrives and
-is picked up by the rotator when the frame leaves the reorder buffer.
+later and holds it until it is used at step 13. The channel number c comes
+from the channel table's read register at step 1. ``P(tau35)`` and
+``P(delta35)`` are formed by a 9-step shift and add over the bits of c, in
+which each bit selects a registered addend that is added one step later, and
+are then scaled by ``8x - x``. The phase step picks ``phi`` and writes back
+``phi + P(delta35)`` through the single write port at step 15. No multiplier is
+used. Every step enable is a bit of a one-hot step register. The phase of each
+frame is queued with its header when its last point arrives and is picked up by
+the rotator when the frame leaves the reorder buffer.
 
-A block is recognized by the first point of stream 0. The back end latches the
+A block is recognized by the first point of stream 0, which ``lane`` flags as
+``v_first`` in its stage registers, in two copies that share the block-start
+enables. The back end latches the
 block's ``tau35``, ``delta35`` and load decision from ``blk_param`` there. The
 residual and the three block flags go into one of two banks, and every queued
 frame carries the number of its bank. The frames of a block that a timebase
@@ -78,9 +86,23 @@ load cut short therefore keep their own residual and flags while the next
 block enters, and a third block may not start before the first has left.
 
 Channel table writes (``chan_we``) go to a shadow table. At every block start
-of the timebase (``tb_strobe`` with ``tb_bsn[4:0]`` zero) the shadow is copied
-to the table that ``back_phase`` reads. The front end starts its block read 49
-cycles after that strobe, so every stream of the block uses one table.
+of the timebase the shadow is copied to the table that ``back_phase`` reads.
+``lane`` decodes the block start (``tb_strobe`` with ``tb_bsn[4:0]`` zero) from
+its entry registers into the register ``table_start``, two cycles after the
+timebase's strobe. The front end starts its block read 51 cycles after that
+strobe, so every stream of the block uses one table.
+
+The shadow and the active table are two pages of one LUT RAM of 96 words of 9
+bits, at address ``{c, page}``. Each of the 48 entries has three flag
+registers: its active page, a pending flag (written since the last copy) and a
+seeded flag (copied since reset). A write goes to the page that is not active
+after the edge, so it goes to the active page only when the copy in the same
+cycle makes that page the shadow. The copy flips the page of every pending
+entry and sets its seeded flag. An entry that is not seeded reads as zero.
+This gives the values of a copy of the whole shadow in every cycle, and a
+reset drops the writes not yet copied. The table is read every cycle at the
+entering stream's ``v_stream[6:1]`` into a register, which ``back_phase``
+takes at step 1.
 
 ========================================  ==========================================
 Event                                     Effect
@@ -106,24 +128,31 @@ takes ``theta - 2^22`` to the 12-bit index, and reads the quarter-wave table at
 ``i`` and ``1023 - i`` on the two ports of one block RAM. The table outputs are
 registered once more before the quadrant is unfolded, because the block RAM
 clock-to-output delay alone is 4.1 ns. Two multipliers form ``g * cos`` and
-``g * sin``, and three form ``X * K``. The gain table is 28 registers that
-reset to ``GAIN_DEFAULT``. Writes to addresses 28 to 31 are ignored, as are
-channel table writes to slots 48 to 63.
+``g * sin``, and three form ``X * K``. Writes to gain addresses 28 to 31 are
+ignored, as are channel table writes to slots 48 to 63.
 
 Gain writes go to a shadow table, and each entry written since the last copy
-is copied into the gain table one cycle after the block start of the timebase,
-from a register, because the copy enables more than 500 registers. A reset
-drops writes that were not yet copied. The requantizer shift is taken at the
-strobe into one of two banks, and every frame carries its bank number, as for
-the residual. In ``lane`` the gain writes and the shift reach the back end one
-cycle later than the channel writes, so all three follow one rule at the
-register bus (:doc:`interface`, Requests that meet).
+is copied into the gain table one cycle after ``table_start``. The two tables
+are pages of one LUT RAM of 56 words of 17 bits, kept as the channel table is,
+and an entry that is not seeded reads as its ``GAIN_DEFAULT`` value. The gain
+of a fine channel is read into a register one cycle before the multipliers take
+it, so the rotator uses a new table from the second cycle after the copy. A
+reset drops writes that were not yet copied. The requantizer shift is taken at
+``table_start`` into one of two banks, and every frame carries its bank number,
+as for the residual. The shift and the bank enables are registered at
+``table_start`` and written one cycle later, because ``block_bank`` changes
+only at a block's first point.
+
+``lane`` delays the channel writes by two cycles and the gain writes and the
+shift by three, one of which is the entry register, to match ``table_start``.
+All three then follow one rule at the register bus (:doc:`interface`, Requests
+that meet).
 
 =========================================  =====================================
 Input at the lane back end                 First block that uses it
 =========================================  =====================================
 ``gain_we`` in cycle s or earlier, where   the block read after the strobe in
-s is the strobe cycle                      cycle s
+s is the ``table_start`` cycle             cycle s
 ``gain_we`` in cycle s + 1                 the block after that
 ``requant_shift`` value in cycle s         the block read after the strobe in
                                            cycle s
@@ -153,6 +182,10 @@ Signal             Behaviour
                    frame is then dropped
 ``tx_frame_inc``   with ``txf_commit``
 =================  ============================================================
+
+``lane`` registers ``saturation_inc``, ``tx_frame_inc`` and ``overflow_inc``
+once on their way to the lane registers, because the back end and the counters
+are placed far apart.
 
 The X stream's samples wait in a 28-word buffer until the Y stream of the same
 slot arrives. ``txf_block`` is the ``v_block`` that arrived with the last
@@ -189,18 +222,22 @@ Run the unit tests from the repository root::
 
    tests/unit/back/run.sh [work folder]
 
-The default work folder is ``build/unit_back``. The script builds both
-testbenches with Verilator, compares them with ``bivalve_model`` (``fft32``,
-``rotation_coefficient``, ``rotate`` and ``requantize``) and ends with
-``N passed, M failed``. It exits non-zero on any failure, on a simulation
-error and on a missing result.
+The default work folder is ``build/unit_back``. The script builds the
+testbenches with Verilator, compares the FFT and the back end with
+``bivalve_model`` (``fft32``, ``rotation_coefficient``, ``rotate`` and
+``requantize``) and ends with ``N passed, M failed``. It exits non-zero on any
+failure, on a simulation error and on a missing result. The back end testbench
+decodes ``table_start`` and ``v_first`` from its stimulus in the cycle of the
+strobe and of the first point, so the strobe of a case below is the
+``table_start`` cycle.
 
 ========================  ======================================================
 Case                      Contents
 ========================  ======================================================
 FFT                       64 frames (full-scale, zero, impulse, tone, random) in
                           groups on the 32-cycle grid, after drained gaps and
-                          after 16 idle cycles with the pipeline full
+                          after 16 idle cycles with the pipeline full; each
+                          frame's latency is checked against the table above
 block 0                   first block after reset, load forced
 blocks 1, 2               no load, two invalid streams, gains rewritten before
                           block 2, ``txf_ready`` low for 300 cycles in block 2
@@ -224,6 +261,17 @@ block 10                  ``blk_param.load``, clamp flag, shift 2, cut short
                           after slot 30 while shift 4 is taken for block 11,
                           next block on the grid
 block 11                  ``blk_param.load``, no-set flag
+tables                    ``tb_back_tables``: 200,000 cycles of random channel
+                          and gain writes (a third of all cycles, often to
+                          the same few entries and to the ignored addresses),
+                          copies (one cycle in 20, so thousands of writes fall
+                          in a copy cycle) and resets of 1 to 3 cycles,
+                          compared in every cycle with the flip-flop tables
+                          that the pages replace, entry by entry and at both
+                          read registers
+tables, planted           the same run with the copy-cycle write page of the
+                          channel table, and then of the gain table, replaced
+                          by the plain shadow page, each of which must fail
 misuse                    off-grid frame start with points in flight, a block
                           start inside a frame, a block start over two queued
                           blocks, a stream repeated in one block, each of which

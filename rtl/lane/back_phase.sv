@@ -11,63 +11,80 @@ module back_phase (
   output logic [34:0] phase
 );
 
-  localparam int DONE_STEP = 13;
+  localparam int DONE_STEP = 15;
 
-  logic [3:0]  step;
-  logic [6:0]  stream_held;
-  logic [8:0]  channel_bits;
-  logic [34:0] tau_product, delta_product;
-  logic [34:0] tau_phase, delta_phase;
-  logic [34:0] stored_phase, write_phase;
-  logic        write_enable;
+  // One bit per step after the start, so that every step enable is a register
+  logic [DONE_STEP:1] step;
+  logic [6:0]         stream_held;
+  logic [34:0]        tau_addend, delta_addend;
+  logic [34:0]        tau_product, delta_product;
+  logic [34:0]        tau_phase, delta_phase;
+  logic [34:0]        stored_phase, write_phase;
+  logic               write_enable;
 
+  // Keep one copy of the channel bits and of the load step for each product, because every
+  // bit selects 35 addend bits.
+  (* keep *) logic [8:0] tau_bits, delta_bits;
+  (* keep *) logic [1:0] load_step, scale_step;
+
+  assign write_enable = step[DONE_STEP];
 
   // Step through one stream
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      step         <= 4'd0;
-      busy         <= 1'b0;
-      write_enable <= 1'b0;
+      step       <= '0;
+      busy       <= 1'b0;
+      load_step  <= '0;
+      scale_step <= '0;
     end else begin
-      write_enable <= busy && step == 4'(DONE_STEP - 1);
-      if (start) begin
-        busy <= 1'b1;
-        step <= 4'd1;
-      end else if (busy) begin
-        busy <= step != 4'(DONE_STEP);
-        step <= step + 4'd1;
-      end
+      step       <= {step[DONE_STEP-1:1], start};
+      busy       <= start || (busy && !step[DONE_STEP]);
+      load_step  <= {2{start}};
+      scale_step <= {2{step[11]}};
     end
   end
 
-  // Multiply by the channel number, most significant bit first
   always_ff @(posedge clk) begin
-    if (start) begin
-      stream_held   <= stream;
-      channel_bits  <= channel;
-      tau_product   <= '0;
+    if (start) stream_held <= stream;
+  end
+
+  // Multiply by the channel number, most significant bit first
+  // The channel comes from the table's read register at step 1. The bits select a registered
+  // addend at steps 2 to 10, which is added at steps 3 to 11, and the products are complete
+  // at step 12. Later updates shift them on unused.
+  always_ff @(posedge clk) begin
+    if (load_step[0]) begin
+      tau_bits    <= channel;
+      tau_addend  <= '0;
+      tau_product <= '0;
+    end else begin
+      tau_bits    <= tau_bits << 1;
+      tau_addend  <= tau_bits[8] ? tau35 : 35'd0;
+      tau_product <= (tau_product << 1) + tau_addend;
+    end
+    if (load_step[1]) begin
+      delta_bits    <= channel;
+      delta_addend  <= '0;
       delta_product <= '0;
-    end else if (busy && step <= 4'd9) begin
-      channel_bits  <= channel_bits << 1;
-      tau_product   <= (tau_product << 1) + (channel_bits[8] ? tau35 : 35'd0);
-      delta_product <= (delta_product << 1) + (channel_bits[8] ? delta35 : 35'd0);
+    end else begin
+      delta_bits    <= delta_bits << 1;
+      delta_addend  <= delta_bits[8] ? delta35 : 35'd0;
+      delta_product <= (delta_product << 1) + delta_addend;
     end
   end
 
   // Scale by 7 and pick the absolute or the stored phase
   always_ff @(posedge clk) begin
-    if (step == 4'd10) begin
-      tau_phase   <= (tau_product << 3) - tau_product;
-      delta_phase <= (delta_product << 3) - delta_product;
-    end
-    if (step == 4'd11) phase <= load ? tau_phase : stored_phase;
-    if (step == 4'd12) write_phase <= phase + delta_phase;
+    if (scale_step[0]) tau_phase   <= (tau_product << 3) - tau_product;
+    if (scale_step[1]) delta_phase <= (delta_product << 3) - delta_product;
+    if (step[13])      phase       <= load ? tau_phase : stored_phase;
+    write_phase <= phase + delta_phase;
   end
 
   // Read at the start and write back once per stream
   // The read data leaves the block RAM output register two cycles after the start and is
-  // used at step 11. The array is read only at the start, so the output holds until then,
-  // and the write of the same stream comes at step 13, after the use.
+  // used at step 13. The array is read only at the start, so the output holds until then,
+  // and the write of the same stream comes at step 15, after the use.
   bram_sdp #(.WIDTH(18), .DEPTH(128), .OUTPUT_REG(1'b1)) phase_low (
     .write_clk (clk), .write_enable, .write_addr(stream_held), .write_data(write_phase[17:0]),
     .read_clk  (clk), .read_enable(start), .read_addr(stream), .read_data(stored_phase[17:0])

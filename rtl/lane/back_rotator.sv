@@ -23,30 +23,36 @@ module back_rotator #(
 
   localparam int DEPTH = 11;
 
-  // Collect gain writes in a shadow table
-  // The shadow is a packed array so that synthesis keeps it as registers. As a memory with
-  // 28 read ports it sends the yosys memory mapper out of memory.
-  logic [27:0][16:0] gain_shadow;
-  logic [27:0]       gain_written;
-  logic [16:0]       gain [28];
+  // Keep the shadow and active gain tables as two pages of one LUT RAM
+  // A write goes to the page that is not active after this edge, and the copy flips the page
+  // of every entry written since the last copy. A write in the copy cycle waits for the next
+  // copy. An entry reads as its default until its first copy after a reset, so a reset drops
+  // the writes not yet copied.
+  logic [16:0] gain_ram [56];
+  logic [27:0] gain_page, gain_pending, gain_seeded;
+  logic        gain_write, gain_flip;
+
+  assign gain_write = gain_we && gain_addr < 5'd28;
+  assign gain_flip  = gain_copy && gain_pending[gain_addr];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 28; k++) begin
-      if (gain_we && gain_addr == 5'(k)) gain_shadow[k] <= gain_wdata;
-    end
+    if (gain_write)
+      gain_ram[{gain_addr, gain_flip ? gain_page[gain_addr] : !gain_page[gain_addr]}] <= gain_wdata;
   end
 
-  // Copy the written entries at the block start
-  // A write in the copy cycle stays marked and waits for the next copy.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      gain_written <= '0;
-      for (int k = 0; k < 28; k++) gain[k] <= GAIN_DEFAULT[k];
+      gain_page    <= '0;
+      gain_pending <= '0;
+      gain_seeded  <= '0;
     end else begin
       for (int k = 0; k < 28; k++) begin
-        if (gain_copy && gain_written[k]) gain[k] <= gain_shadow[k];
-        if (gain_we && gain_addr == 5'(k))  gain_written[k] <= 1'b1;
-        else if (gain_copy)                 gain_written[k] <= 1'b0;
+        if (gain_copy && gain_pending[k]) begin
+          gain_page[k]   <= !gain_page[k];
+          gain_seeded[k] <= 1'b1;
+        end
+        if (gain_write && gain_addr == 5'(k)) gain_pending[k] <= 1'b1;
+        else if (gain_copy)                   gain_pending[k] <= 1'b0;
       end
     end
   end
@@ -54,7 +60,7 @@ module back_rotator #(
   // Carry valid, tag and fine channel along the pipeline
   logic [DEPTH:1]        valid_line;
   logic [TAG_WIDTH-1:0]  tag_line [DEPTH:1];
-  logic [4:0]            channel_line [4:1];
+  logic [4:0]            channel_line [3:1];
   logic signed [16:0]    re_line [7:1];
   logic signed [16:0]    im_line [7:1];
 
@@ -69,7 +75,7 @@ module back_rotator #(
     re_line[1]      <= in_re;
     im_line[1]      <= in_im;
     for (int i = 2; i <= DEPTH; i++) tag_line[i] <= tag_line[i-1];
-    for (int i = 2; i <= 4; i++) channel_line[i] <= channel_line[i-1];
+    for (int i = 2; i <= 3; i++) channel_line[i] <= channel_line[i-1];
     for (int i = 2; i <= 7; i++) begin
       re_line[i] <= re_line[i-1];
       im_line[i] <= im_line[i-1];
@@ -124,9 +130,16 @@ module back_rotator #(
     quadrant_held <= quadrant;
   end
 
+  // Read the gain of the fine channel one cycle ahead of the multipliers
+  logic [16:0] gain_held;
+
+  always_ff @(posedge clk) begin
+    gain_held <= gain_seeded[channel_line[3]] ? gain_ram[{channel_line[3], gain_page[channel_line[3]]}]
+                                              : GAIN_DEFAULT[channel_line[3]];
+  end
+
   // Unfold cos and sin by quadrant
   logic signed [17:0] cosine, sine;
-  logic [16:0]        gain_held;
 
   // The operands are registered inside the multipliers.
   always_comb begin
@@ -136,7 +149,6 @@ module back_rotator #(
       2'd2:    begin cosine = -18'(falling_held); sine = -18'(rising_held);  end
       default: begin cosine =  18'(rising_held);  sine = -18'(falling_held); end
     endcase
-    gain_held = gain[channel_line[4]];
   end
 
   // Scale by the gain to form K

@@ -68,9 +68,7 @@ module lane import bv_pkg::*; #(
 
   // Register the timebase, parameters and gain writes at the lane's edge
   // They fan out from the engine and the gain registers to all four lanes across the die.
-  // The front end runs one cycle behind the timebase. The back end copies its channel table
-  // at the timebase's own strobe and its gains and shift one cycle later, from the delayed
-  // gain writes and shift, so every table keeps its block-start rule.
+  // The front end runs one cycle behind the timebase.
   logic        run, strobe, load;
   logic [47:0] bsn;
   logic [6:0]  cycle;
@@ -104,6 +102,46 @@ module lane import bv_pkg::*; #(
     param_edge    <= param;
     gain_index    <= gain_addr;
     gain_value    <= gain_wdata;
+  end
+
+  // Decode the block start of the timebase for the back end from the entry registers
+  // The back end copies its tables at table_start, two cycles after the timebase's strobe.
+  // The channel writes are delayed by two cycles and the gain writes and the shift by two
+  // more, so every table keeps the block-start rule that the register bus sees.
+  logic        table_start;
+  logic [1:0]  channel_write;
+  logic [5:0]  channel_index [2];
+  logic [8:0]  channel_value [2];
+  logic [1:0]  gain_write_late;
+  logic [4:0]  gain_index_late [2];
+  logic [16:0] gain_value_late [2];
+  logic [3:0]  shift_late [2];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      table_start     <= 1'b0;
+      channel_write   <= '0;
+      gain_write_late <= '0;
+      shift_late[0]   <= 4'd4;
+      shift_late[1]   <= 4'd4;
+    end else begin
+      table_start     <= strobe && bsn[4:0] == 5'd0;
+      channel_write   <= {channel_write[0], chan_we};
+      gain_write_late <= {gain_write_late[0], gain_write};
+      shift_late[0]   <= shift;
+      shift_late[1]   <= shift_late[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    channel_index[0]   <= chan_addr;
+    channel_index[1]   <= channel_index[0];
+    channel_value[0]   <= chan_wdata;
+    channel_value[1]   <= channel_value[0];
+    gain_index_late[0] <= gain_index;
+    gain_index_late[1] <= gain_index_late[0];
+    gain_value_late[0] <= gain_value;
+    gain_value_late[1] <= gain_value_late[0];
   end
 
   // Latch the engine's parameters at each block start
@@ -140,6 +178,15 @@ module lane import bv_pkg::*; #(
     end
   end
 
+  // Flag the first point of stream 0 beside the stage registers
+  // Two copies share the block-start enables of the back end, about 90 loads.
+  logic [1:0] v_first;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) v_first <= '0;
+    else     v_first <= {2{filtered_valid && filtered_sop && filtered_stream == 7'd0}};
+  end
+
   always_ff @(posedge clk) begin
     v_stream     <= filtered_stream;
     v_re         <= filtered_re;
@@ -148,17 +195,35 @@ module lane import bv_pkg::*; #(
     v_block      <= filtered_block;
   end
 
+  logic back_saturation_inc, back_tx_frame_inc, back_overflow_inc;
+
   lane_back #(.LANE(LANE)) back (
     .clk, .rst,
-    .tb_strobe, .tb_bsn,
+    .table_start,
     .blk_param,
-    .v_valid, .v_sop, .v_eop, .v_stream, .v_re, .v_im, .v_data_valid, .v_block,
-    .requant_shift(shift),
-    .chan_we, .chan_addr, .chan_wdata,
-    .gain_we(gain_write), .gain_addr(gain_index), .gain_wdata(gain_value),
+    .v_valid, .v_sop, .v_eop, .v_first, .v_stream, .v_re, .v_im, .v_data_valid, .v_block,
+    .requant_shift(shift_late[1]),
+    .chan_we(channel_write[1]), .chan_addr(channel_index[1]), .chan_wdata(channel_value[1]),
+    .gain_we(gain_write_late[1]), .gain_addr(gain_index_late[1]), .gain_wdata(gain_value_late[1]),
     .txf_valid, .txf_data, .txf_commit, .txf_block, .txf_slot, .txf_flags, .txf_ready,
-    .saturation_inc, .tx_frame_inc, .overflow_inc
+    .saturation_inc(back_saturation_inc), .tx_frame_inc(back_tx_frame_inc),
+    .overflow_inc(back_overflow_inc)
   );
+
+  // Register the back end's event pulses on their way to the counters
+  // The back end sits beside its multipliers and the counters beside the register bus, and
+  // each pulse enables a 32-bit counter, so the route and the enable get a cycle each.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      saturation_inc <= 1'b0;
+      tx_frame_inc   <= 1'b0;
+      overflow_inc   <= 1'b0;
+    end else begin
+      saturation_inc <= back_saturation_inc;
+      tx_frame_inc   <= back_tx_frame_inc;
+      overflow_inc   <= back_overflow_inc;
+    end
+  end
 
   lane_regs #(.LANE(LANE)) regs (
     .clk, .rst,

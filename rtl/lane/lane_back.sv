@@ -1,18 +1,18 @@
 // Lane back end
 module lane_back import bv_pkg::*; #(
-  // The lane number, the upper BSN bits and the block and delay fields of the parameters go
-  // unused, because blocks are delimited by stream 0 and frames take their block number from v_block.
+  // The lane number and the block and delay fields of the parameters go unused, because
+  // blocks are delimited by stream 0 and frames take their block number from v_block.
   // verilator lint_off UNUSEDPARAM
   parameter int LANE = 0
   // verilator lint_on UNUSEDPARAM
 ) (
   input  logic               clk, rst,
-  input  logic               tb_strobe,
+  input  logic               table_start,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [47:0]        tb_bsn,
   input  beam_param_t        blk_param,
   // verilator lint_on UNUSEDSIGNAL
   input  logic               v_valid, v_sop, v_eop,
+  input  logic [1:0]         v_first,
   input  logic [6:0]         v_stream,
   input  logic signed [15:0] v_re, v_im,
   input  logic               v_data_valid,
@@ -34,23 +34,63 @@ module lane_back import bv_pkg::*; #(
   output logic               saturation_inc, tx_frame_inc, overflow_inc
 );
 
-  // Write the channel table into a shadow copy
-  logic [8:0] channel_shadow [48];
-  logic [8:0] channel [48];
-  logic       table_start, table_written, load_pending;
+  // Keep the shadow and active channel tables as two pages of one LUT RAM
+  // A write goes to the page that is not active after this edge, and the copy at table_start
+  // flips the page of every entry written since the last copy, which gives the values of a
+  // copy of the whole shadow. A write in the copy cycle waits for the next copy. An entry
+  // reads as zero until its first copy after a reset.
+  logic [8:0]  channel_ram [96];
+  logic [47:0] channel_page, channel_pending, channel_seeded;
+  logic        channel_write, channel_flip;
+  logic [8:0]  channel_read;
+  logic        table_written, load_pending;
 
-  assign table_start = tb_strobe && tb_bsn[4:0] == 5'd0;
+  assign channel_write = chan_we && chan_addr < 6'd48;
+  assign channel_flip  = table_start && channel_pending[chan_addr];
+
+  always_ff @(posedge clk) begin
+    if (channel_write)
+      channel_ram[{chan_addr, channel_flip ? channel_page[chan_addr] : !channel_page[chan_addr]}] <= chan_wdata;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      for (int ch = 0; ch < 48; ch++) channel_shadow[ch] <= 9'd0;
-    end else if (chan_we && chan_addr < 6'd48) begin
-      channel_shadow[chan_addr] <= chan_wdata;
+      channel_page    <= '0;
+      channel_pending <= '0;
+      channel_seeded  <= '0;
+    end else begin
+      for (int ch = 0; ch < 48; ch++) begin
+        if (table_start && channel_pending[ch]) begin
+          channel_page[ch]   <= !channel_page[ch];
+          channel_seeded[ch] <= 1'b1;
+        end
+        if (channel_write && chan_addr == 6'(ch)) channel_pending[ch] <= 1'b1;
+        else if (table_start)                     channel_pending[ch] <= 1'b0;
+      end
     end
   end
 
-  // Copy the gains one cycle after the block start, from a register, because the copy
-  // enables 504 registers. A gain write in the copy cycle waits for the next copy.
+`ifndef SYNTHESIS
+  // Show the shadow and active tables as flip-flop tables would hold them, for testbenches
+  // verilator lint_off UNUSEDSIGNAL
+  logic [8:0] channel_shadow [48];
+  logic [8:0] channel [48];
+  // verilator lint_on UNUSEDSIGNAL
+
+  always_comb begin
+    for (int ch = 0; ch < 48; ch++) begin
+      channel[ch]        = channel_seeded[ch] ? channel_ram[{6'(ch), channel_page[ch]}] : 9'd0;
+      channel_shadow[ch] = channel_pending[ch] ? channel_ram[{6'(ch), !channel_page[ch]}] : channel[ch];
+    end
+  end
+`endif
+
+  // Read the channel of the entering stream, one cycle after its first point
+  always_ff @(posedge clk) begin
+    channel_read <= channel_seeded[v_stream[6:1]] ? channel_ram[{v_stream[6:1], channel_page[v_stream[6:1]]}] : 9'd0;
+  end
+
+  // Copy the gains one cycle after the block start
   logic copy_start;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -58,21 +98,10 @@ module lane_back import bv_pkg::*; #(
     else     copy_start <= table_start;
   end
 
-  // Copy the shadow to the active table at every block start of the timebase
-  // The block that the front end reads in this epoch then sees one channel number per
-  // stream, and a write in the strobe cycle itself waits for the next copy.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int ch = 0; ch < 48; ch++) channel[ch] <= 9'd0;
-    end else if (table_start) begin
-      for (int ch = 0; ch < 48; ch++) channel[ch] <= channel_shadow[ch];
-    end
-  end
-
   // Latch the block parameters at the first frame of each block
   // Two banks hold the residual and flags, so the frames of a block cut short by a
   // timebase load still leave with their own values while the next block enters.
-  logic               frame_start, block_start;
+  logic               frame_start;
   logic               block_load;
   logic               block_bank;
   logic signed [32:0] bank_residual [2];
@@ -80,7 +109,6 @@ module lane_back import bv_pkg::*; #(
   logic [34:0]        block_tau, block_delta;
 
   assign frame_start = v_valid && v_sop;
-  assign block_start = frame_start && v_stream == 7'd0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -89,7 +117,7 @@ module lane_back import bv_pkg::*; #(
       table_written <= 1'b0;
       load_pending  <= 1'b1;
     end else begin
-      if (block_start) begin
+      if (v_first[0]) begin
         block_load <= blk_param.load || load_pending;
         block_bank <= !block_bank;
       end
@@ -98,16 +126,18 @@ module lane_back import bv_pkg::*; #(
       if (table_start)  table_written <= chan_we;
       else if (chan_we) table_written <= 1'b1;
       if (table_start && table_written) load_pending <= 1'b1;
-      else if (block_start)             load_pending <= 1'b0;
+      else if (v_first[0])              load_pending <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (block_start) begin
+    if (v_first[0]) begin
       bank_residual[!block_bank] <= blk_param.r;
       bank_flags[!block_bank]    <= {blk_param.clamp, blk_param.noset, blk_param.expired};
-      block_tau                  <= blk_param.tau35;
-      block_delta                <= blk_param.delta35;
+    end
+    if (v_first[1]) begin
+      block_tau   <= blk_param.tau35;
+      block_delta <= blk_param.delta35;
     end
   end
 
@@ -117,10 +147,10 @@ module lane_back import bv_pkg::*; #(
 
   back_phase phase_state (
     .clk, .rst,
-    .block_start,
+    .block_start(v_first[0]),
     .start(frame_start),
     .stream(v_stream),
-    .channel(channel[v_stream[6:1]]),
+    .channel(channel_read),
     .load(block_load),
     .tau35(block_tau),
     .delta35(block_delta),
@@ -256,18 +286,36 @@ module lane_back import bv_pkg::*; #(
 
   // Take the shift at the block start of the timebase into the bank of the next block
   // The bank keeps the frames of a block cut short by a timebase load on their own shift.
+  // The shift and the bank enables are registered at table_start and written a cycle later,
+  // because block_bank changes only at the first point of a block, long after table_start.
   logic [3:0]  shift_bank [2];
   logic [19:0] half_bank [2];
+  logic [3:0]  shift_held;
+  logic [19:0] half_held;
+  logic [1:0]  bank_take;
+
+  always_ff @(posedge clk) begin
+    shift_held <= requant_shift;
+    half_held  <= requant_shift == 4'd0 ? 20'd0 : 20'd1 << (requant_shift - 4'd1);
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      bank_take <= '0;
       for (int b = 0; b < 2; b++) begin
         shift_bank[b] <= 4'd4;
         half_bank[b]  <= 20'd8;
       end
-    end else if (table_start) begin
-      shift_bank[!block_bank] <= requant_shift;
-      half_bank[!block_bank]  <= requant_shift == 4'd0 ? 20'd0 : 20'd1 << (requant_shift - 4'd1);
+    end else begin
+      bank_take <= {table_start && !block_bank, table_start && block_bank};
+      if (bank_take[0]) begin
+        shift_bank[0] <= shift_held;
+        half_bank[0]  <= half_held;
+      end
+      if (bank_take[1]) begin
+        shift_bank[1] <= shift_held;
+        half_bank[1]  <= half_held;
+      end
     end
   end
 
@@ -426,9 +474,9 @@ module lane_back import bv_pkg::*; #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (!rst) begin
-      if (block_start && (frame_open || phase_busy))
+      if (v_first[0] && (frame_open || phase_busy))
         $error("lane_back: block starts inside a frame or while its phase is computed");
-      if (block_start && bank_busy)
+      if (v_first[0] && bank_busy)
         $error("lane_back: block starts while frames of two earlier blocks are queued");
       if (frame_start && frame_open)
         $error("lane_back: frame starts before the previous frame ended");

@@ -388,6 +388,7 @@ module tb_top;
         release dut.lane_slice[n].lane.chan_we;
         release dut.lane_slice[n].lane.chan_addr;
         release dut.lane_slice[n].lane.chan_wdata;
+        repeat (2) @(negedge dut.dsp_clk);
         if (dut.lane_slice[n].lane.back.channel_shadow[strobe_channel] !== strobe_value ||
             dut.lane_slice[n].lane.back.channel[strobe_channel] === strobe_value) begin
           $display("ERROR: lane %0d channel %0d write at the strobe of BSN %0h was not kept for the next copy",

@@ -57,6 +57,36 @@ else
 fi
 tally "$work/back_tally.txt" lane_back
 
+# paged LUT RAM tables against the flip-flop tables they replace, then with a fault planted in
+# each table's copy-cycle write, which the comparison must catch
+tables_case() {
+  local name=$1 expect=$2
+  local result=1
+  simulate tb_back_tables +cycles=200000 +seed=7 && result=0
+  cp "$work/tb_back_tables.log" "$work/tables_${name// /_}.log"
+  if [ $result -eq 0 ] && grep -q "tb_back_tables: $expect" "$work/tb_back_tables.log"; then
+    echo "run: tables $name: pass"; passed=$((passed + 1))
+  else
+    echo "run: tables $name: FAIL"; failed=$((failed + 1))
+  fi
+}
+
+tables_case "against the flip-flop model" PASS
+rtl_clean=$rtl
+mkdir -p "$work/planted"
+sed 's/channel_flip ? channel_page\[chan_addr\] : !channel_page\[chan_addr\]/!channel_page[chan_addr]/' \
+  "$root/rtl/lane/lane_back.sv" > "$work/planted/lane_back.sv"
+sed 's/gain_flip ? gain_page\[gain_addr\] : !gain_page\[gain_addr\]/!gain_page[gain_addr]/' \
+  "$root/rtl/lane/back_rotator.sv" > "$work/planted/back_rotator.sv"
+for planted in lane_back back_rotator; do
+  if cmp -s "$work/planted/$planted.sv" "$root/rtl/lane/$planted.sv"; then
+    echo "run: tables fault in $planted not planted: FAIL"; failed=$((failed + 1)); continue
+  fi
+  rtl=${rtl_clean//$root\/rtl\/lane\/$planted.sv/$work\/planted\/$planted.sv}
+  tables_case "with a fault in $planted" FAIL
+done
+rtl=$rtl_clean
+
 # misuse that the simulation checks must report
 expect_error() {
   local top=$1 stimulus=$2 message=$3

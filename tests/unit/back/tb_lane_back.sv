@@ -22,6 +22,13 @@ module tb_lane_back;
   logic [7:0] txf_flags;
   logic saturation_inc, tx_frame_inc, overflow_inc;
 
+  // Decode the block starts as lane does in its stage registers
+  logic table_start;
+  logic [1:0] v_first;
+
+  assign table_start = tb_strobe && tb_bsn[4:0] == 5'd0;
+  assign v_first     = {2{v_valid && v_sop && v_stream == 7'd0}};
+
   lane_back dut (.*);
 
   always #5 clk = ~clk;
