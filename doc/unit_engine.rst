@@ -22,12 +22,17 @@ rtl/control/gain_regs.sv     passband gain table, one instance for the board
 Timebase
 --------
 
-The timebase idles after reset. With auto-start set it starts in the cycle
+The timebase idles after reset. With auto-start set it starts two cycles
 after the first link shows link_up and head_valid together, at
 ``head_bsn - ALIGN_LATENCY`` with the upper 16 BSN bits zero. When several
-links qualify in the same cycle the lowest-numbered one is used. A write of 1
-to TB_CONTROL bit 1 loads LOAD_HI:LOAD_LO at the next slot start, or in the
-next cycle when the timebase is idle, so you can start it without a link.
+links qualify in the same cycle the lowest-numbered one is used. The second
+cycle comes from the entry registers of link_up, head_valid and head_bsn,
+which hold the lanes' FIFO status before any decode because the four lanes
+sit across the die. The three are registered together, so the start BSN is
+the one shown with head_valid. STATUS reads link_up from the same register,
+one cycle late. A write of 1 to TB_CONTROL bit 1 loads LOAD_HI:LOAD_LO at the
+next slot start, or in the next cycle when the timebase is idle, so you can
+start it without a link.
 Every load, automatic or by the host, raises tb_load with the strobe of the
 loaded slot and increments LOAD_COUNT.
 
@@ -125,15 +130,16 @@ Cycle     Step
 2 to 28   elapsed blocks t for e and e + 1, expiry test, u24 shifted into
           place by one bit per cycle
 34 to 65  32 Horner steps issued, one per cycle
-70        last product added to its coefficient
+71        last product added to its coefficient
 74 to 79  d, r, clamp, tau35 and delta35 of beams 0 to 3
+2046      load strobe registered, eight copies
 2047      output register loads, so the value is seen from cycle 2048
 ========  ===============================================================
 
 Eight evaluations run interleaved: tau(e) and tau(e + 1) of each beam. Step
 i (0 to 31) belongs to evaluation ``i mod 8`` and Horner step ``i div 8``, so
 each evaluation issues every eight cycles, and its previous step is finished
-six cycles after issue. Horner step 0 multiplies zero and adds a3, so that a3
+seven cycles after issue. Horner step 0 multiplies zero and adds a3, so that a3
 reaches the accumulator through the same adder as a2, a1 and a0 and the active
 set needs only one read port. Evaluating tau(e + 1) directly makes delta35 exact
 without any carried state, which the testbench checks by accumulating delta35
@@ -141,9 +147,17 @@ over every block and comparing it with tau35.
 
 The 40-bit by 24-bit product uses six MULT18X18D. The multiplicand splits into
 s[39:34] (signed), s[33:17] and s[16:0], and u24 into u[23:17] and u[16:0].
-The partial products are added with weights 2**0, 2**17, 2**34 and 2**51 over
-three register stages. Only product bits 63:24 are kept, because the Horner
+Each multiplier uses its own input and output registers (``mult_reg``)
+behind the fabric operand registers, so the product comes two cycles after
+them. The partial products are added with weights 2**0, 2**17, 2**34 and 2**51
+over three register stages. Only product bits 63:24 are kept, because the Horner
 step takes ``floor_shr(s * u24, 24)`` modulo 2**40.
+
+The output register loads when a strobe registered in cycle 2046 (slot 18,
+cycle 30) is high. It is decoded from the timebase and from the next value of
+prepared, because cycle 30 of slot 18 is always followed by cycle 31 of the
+same slot. Each beam has two copies of the strobe, one for block, d and r and
+one for the other fields, which keeps every enable net near 72 flip-flops.
 
 A timebase load that is not on a block boundary abandons the block in
 preparation. The output keeps its last value until cycle 2048 of the first
@@ -153,9 +167,12 @@ Register fabric
 ---------------
 
 The crossing holds each sys_clk request in registers, toggles a request bit
-and waits for the acknowledge toggle from dsp_clk. On dsp_clk it issues one
-rb_valid pulse once the bus is idle and rb_busy is low, and decides mapped or
-unmapped from the address. Every slave sits behind a register slice
+and waits for the acknowledge toggle from dsp_clk. On dsp_clk it sets rb_addr,
+rb_write and rb_wdata once the bus is idle and rb_busy is low, raises one
+rb_valid pulse in the next cycle, and decides mapped or unmapped from the
+address. The address, write flag and data therefore lead rb_valid by one cycle
+and hold until the next request, so a slave can decode them into registers
+before rb_valid arrives. Every slave sits behind a register slice
 (rtl/control/reg_slice.sv) in both directions, and the ORed read data is
 registered once more, so the crossing collects it four cycles after rb_valid.
 A slave still answers one cycle after it sees rb_valid. Addresses outside
@@ -199,8 +216,15 @@ The copies kept for reads are LUT RAM (48 x 9 per lane, 28 x 17 for the gains)
 with one written flag per entry in flip-flops. An entry whose flag is clear
 reads its reset value, which is 0 for CHANNEL and the generated default for
 the gains, so a reset still restores both tables as seen from the bus. The
-counters stay in flip-flops, and their read multiplexer fits in the cycle
-between rb_valid and rb_rdata without a further stage.
+counters stay in flip-flops.
+
+lane_regs and gain_regs decode the address and register their read data in
+the cycle before rb_valid, so only rb_valid meets the registered decode in the
+request cycle. A read therefore returns the counters and status inputs of the
+cycle before the request. The nine increment pulses of a lane are registered
+on entry to lane_regs, because they come from all over the lane, so a count
+shows an event one cycle after its pulse. The rule for a clear that meets an
+increment applies to the registered increment.
 
 Reset
 -----
@@ -211,11 +235,16 @@ every register that the host can read. Registers that only carry data have
 none. These are the registered strobe BSN and its comparisons, the held bus
 write, the command arguments copied for a commit, the epoch, the checksum
 state, the evaluation pipeline, the active validity, identifier and M0, the
-coefficient and table RAM, and the chan_addr, chan_wdata, gain_addr and
-gain_wdata outputs. Each of them is either loaded before its first use after a
-reset or read only behind a flag that the reset clears, so the behaviour at the
-ports and registers is unchanged. The timebase keeps every reset, because all
-its registers are counters, control state or host-readable.
+coefficient and table RAM, the chan_addr, chan_wdata, gain_addr and
+gain_wdata outputs, the address decode and read data registers of lane_regs
+and gain_regs, and rb_rdata of lane_regs. Each of them is either loaded before
+its first use after a reset or read only behind a flag that the reset clears,
+so the behaviour at the ports and registers is unchanged. rb_rdata of lane_regs
+is zero after the first clock edge of a reset, because rb_valid is low in
+every cycle of a reset, and the bus slice in front of the block clears its own
+copy in the meantime. The timebase keeps every reset, because its registers
+are counters, control state or host-readable. The one exception is the entry
+register of head_bsn, which is only used together with head_valid.
 
 Choices where the specification is silent
 -----------------------------------------
@@ -255,16 +284,23 @@ accesses each side in its first cycle after reset, makes an access during a
 dsp_clk reset that must run after it, holds the dsp side in reset past the
 timeout, and holds rb_busy for 1 to 186 cycles with a request waiting. With the
 rb_busy term removed from the crossing, the engine_busy test fails.
-tb_lane_regs covers decode, counters, a clear that meets an increment, the
-channel and gain tables and a reset in mid-traffic, after which every entry
-must read its reset value except those written since.
+address_ahead counts the requests whose address, write flag or data changed
+with rb_valid, and fails when rb_valid is driven from the take cycle.
+
+The unit testbenches drive rb_addr, rb_write and rb_wdata one cycle ahead of
+rb_valid, as the crossing does. tb_lane_regs covers decode, counters, a clear
+that meets an increment, the channel and gain tables and a reset in
+mid-traffic, after which every entry must read its reset value except those
+written since.
 
 The last step is a four-state run in Icarus (``tb_fourstate.sv``). Icarus
 cannot read the array parameters of the RTL, so the script first writes the
 timebase, engine, lane and gain blocks as a generic Yosys netlist
 (``fourstate_wrap.sv`` joins them), with the RAM kept as arrays that start
-unknown. The run reads every register of the four blocks after a reset, commits
-a set, resets again in mid-traffic and reads again. It fails if rb_rdata,
+unknown. SYNTHESIS is undefined for this netlist, so the engine's multipliers
+appear as generic registers and a product in place of the MULT18X18D
+primitive. The run reads every register of the four blocks after a reset,
+commits a set, resets again in mid-traffic and reads again. It fails if rb_rdata,
 rb_busy, the timebase outputs, the beam parameters or the lane and gain
 controls are ever unknown out of reset, or chan_addr, chan_wdata, gain_addr or
 gain_wdata while their write strobe is high. With the sweep's read gating

@@ -21,15 +21,29 @@ module gain_regs (
 
   localparam int BINS = 28;
 
-  logic            selected;
-  logic            gain_write;
+  logic            in_range;
   logic [4:0]      index;
   logic [16:0]     gain [BINS];
   logic [BINS-1:0] gain_written;
 
-  assign selected   = rb_valid && rb_addr >= 16'h0200 && rb_addr < 16'h0200 + 16'(BINS);
-  assign index      = rb_addr[4:0];
-  assign gain_write = selected && rb_write;
+  assign in_range = rb_addr >= 16'h0200 && rb_addr < 16'h0200 + 16'(BINS);
+  assign index    = rb_addr[4:0];
+
+  // decode the request one cycle ahead
+  // The crossing sets rb_addr and rb_write one cycle before rb_valid, so only rb_valid meets
+  // the registered decode in the request cycle.
+  logic       read_request;
+  logic       write_request;
+  logic [4:0] write_index;
+  logic       gain_write;
+
+  always_ff @(posedge clk) begin
+    read_request  <= in_range && !rb_write;
+    write_request <= in_range && rb_write;
+    write_index   <= index;
+  end
+
+  assign gain_write = rb_valid && write_request;
 
   // pass writes to the lanes
   always_ff @(posedge clk or posedge rst) begin
@@ -40,26 +54,27 @@ module gain_regs (
   // keep a copy for reads in LUT RAM
   // The RAM has no reset, so an entry reads its default until it is written after reset.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)             gain_written        <= '0;
-    else if (gain_write) gain_written[index] <= 1'b1;
+    if (rst)             gain_written              <= '0;
+    else if (gain_write) gain_written[write_index] <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (gain_write) begin
-      gain[index] <= rb_wdata[16:0];
-      gain_addr   <= index;
-      gain_wdata  <= rb_wdata[16:0];
+      gain[write_index] <= rb_wdata[16:0];
+      gain_addr         <= write_index;
+      gain_wdata        <= rb_wdata[16:0];
     end
   end
 
+  // select read data from the address
   logic [16:0] gain_read;
 
-  assign gain_read = gain_written[index] ? gain[index] : GAIN_DEFAULT[index];
+  always_ff @(posedge clk) gain_read <= gain_written[index] ? gain[index] : GAIN_DEFAULT[index];
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                        rb_rdata <= '0;
-    else if (selected && !rb_write) rb_rdata <= {15'h0, gain_read};
-    else                            rb_rdata <= '0;
+    if (rst)                           rb_rdata <= '0;
+    else if (rb_valid && read_request) rb_rdata <= {15'h0, gain_read};
+    else                               rb_rdata <= '0;
   end
 
 endmodule

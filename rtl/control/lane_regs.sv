@@ -47,29 +47,54 @@ module lane_regs #(
   localparam int         COUNTERS           = 9;
   localparam int         CHANNELS           = 48;
 
-  logic       selected;
-  logic       write_strobe;
+  // decode the request one cycle ahead
+  // The crossing sets rb_addr, rb_write and rb_wdata one cycle before rb_valid and holds them
+  // through it, so the decode and the read multiplexers are registered from the address alone
+  // and only rb_valid meets them in the request cycle.
   logic [7:0] offset;
+  logic       block_hit;
   logic       counter_hit;
   logic [3:0] counter_index;
   logic       channel_hit;
   logic [5:0] channel_index;
 
-  assign selected      = rb_valid && rb_addr[15:8] == BLOCK;
-  assign write_strobe  = selected && rb_write;
   assign offset        = rb_addr[7:0];
+  assign block_hit     = rb_addr[15:8] == BLOCK;
   assign counter_index = 4'(offset - ADDR_COUNTERS);
   assign counter_hit   = offset >= ADDR_COUNTERS && offset < ADDR_COUNTERS + 8'(COUNTERS);
   assign channel_index = 6'(offset - ADDR_CHANNEL);
   assign channel_hit   = offset >= ADDR_CHANNEL && offset < ADDR_CHANNEL + 8'(CHANNELS);
 
-  // counters in register order from offset 0x10
+  logic                read_request;
+  logic                control_request;
+  logic                shift_request;
+  logic                channel_request;
+  logic [COUNTERS-1:0] clear_request;
+  logic [5:0]          write_index;
+
+  always_ff @(posedge clk) begin
+    read_request    <= block_hit && !rb_write;
+    control_request <= block_hit && rb_write && offset == ADDR_LANE_CONTROL;
+    shift_request   <= block_hit && rb_write && offset == ADDR_REQUANT_SHIFT;
+    channel_request <= block_hit && rb_write && channel_hit;
+    for (int n = 0; n < COUNTERS; n++)
+      clear_request[n] <= block_hit && rb_write && counter_hit && counter_index == 4'(n);
+    write_index     <= channel_index;
+  end
+
+  // register the increments on entry
+  // The event pulses come from all over the lane, so each is registered here before it meets
+  // the counter's enable. A count therefore shows an event one cycle after its pulse.
   logic [COUNTERS-1:0] increment;
   logic [31:0]         count [COUNTERS];
 
-  assign increment = {overflow_inc, tx_frame_inc, rejoin_inc, lock_loss_inc, saturation_inc,
-                      frame_stale_inc, slot_missing_inc, crc_error_inc, frame_good_inc};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) increment <= '0;
+    else     increment <= {overflow_inc, tx_frame_inc, rejoin_inc, lock_loss_inc, saturation_inc,
+                           frame_stale_inc, slot_missing_inc, crc_error_inc, frame_good_inc};
+  end
 
+  // counters in register order from offset 0x10
   // The carry out of count + 1 is set only at the maximum, and ORing it into the sum holds the
   // count there without a separate all-ones compare.
   logic [32:0] count_next [COUNTERS];
@@ -78,13 +103,13 @@ module lane_regs #(
     for (int n = 0; n < COUNTERS; n++) count_next[n] = {1'b0, count[n]} + 33'd1;
   end
 
-  // A clear in the same cycle as an increment leaves the count at 1.
+  // A clear in the same cycle as a registered increment leaves the count at 1.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int n = 0; n < COUNTERS; n++) count[n] <= '0;
     end else begin
       for (int n = 0; n < COUNTERS; n++) begin
-        if (write_strobe && counter_hit && counter_index == 4'(n))
+        if (rb_valid && clear_request[n])
           count[n] <= 32'(increment[n]);
         else if (increment[n])
           count[n] <= count_next[n][31:0] | {32{count_next[n][32]}};
@@ -95,7 +120,7 @@ module lane_regs #(
   // control registers
   logic channel_write;
 
-  assign channel_write = write_strobe && channel_hit;
+  assign channel_write = rb_valid && channel_request;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -104,8 +129,8 @@ module lane_regs #(
       chan_we       <= 1'b0;
     end else begin
       chan_we <= channel_write;
-      if (write_strobe && offset == ADDR_LANE_CONTROL)  lane_enable   <= rb_wdata[0];
-      if (write_strobe && offset == ADDR_REQUANT_SHIFT) requant_shift <= rb_wdata[3:0];
+      if (rb_valid && control_request) lane_enable   <= rb_wdata[0];
+      if (rb_valid && shift_request)   requant_shift <= rb_wdata[3:0];
     end
   end
 
@@ -115,20 +140,21 @@ module lane_regs #(
   logic [CHANNELS-1:0] channel_written;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                channel_written                <= '0;
-    else if (channel_write) channel_written[channel_index] <= 1'b1;
+    if (rst)                channel_written              <= '0;
+    else if (channel_write) channel_written[write_index] <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
     if (channel_write) begin
-      channel[channel_index] <= rb_wdata[8:0];
-      chan_addr              <= channel_index;
-      chan_wdata             <= rb_wdata[8:0];
+      channel[write_index] <= rb_wdata[8:0];
+      chan_addr            <= write_index;
+      chan_wdata           <= rb_wdata[8:0];
     end
   end
 
-  // register reads
+  // select read data from the address
   logic [31:0] count_read;
+  logic [31:0] read_value;
 
   always_comb begin
     count_read = '0;
@@ -136,24 +162,23 @@ module lane_regs #(
       if (counter_index == 4'(n)) count_read = count[n];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      rb_rdata <= '0;
-    end else begin
-      rb_rdata <= '0;
-      if (selected && !rb_write) begin
-        if (counter_hit)
-          rb_rdata <= count_read;
-        else if (channel_hit && channel_written[channel_index])
-          rb_rdata <= {23'h0, channel[channel_index]};
-        else if (offset == ADDR_LANE_STATUS)
-          rb_rdata <= {27'h0, rejoin_wait, training, frame_lock, clock_present, link_up};
-        else if (offset == ADDR_LANE_CONTROL)
-          rb_rdata <= {31'h0, lane_enable};
-        else if (offset == ADDR_REQUANT_SHIFT)
-          rb_rdata <= {28'h0, requant_shift};
-      end
-    end
+  always_ff @(posedge clk) begin
+    read_value <= '0;
+    if (counter_hit)
+      read_value <= count_read;
+    else if (channel_hit && channel_written[channel_index])
+      read_value <= {23'h0, channel[channel_index]};
+    else if (offset == ADDR_LANE_STATUS)
+      read_value <= {27'h0, rejoin_wait, training, frame_lock, clock_present, link_up};
+    else if (offset == ADDR_LANE_CONTROL)
+      read_value <= {31'h0, lane_enable};
+    else if (offset == ADDR_REQUANT_SHIFT)
+      read_value <= {28'h0, requant_shift};
   end
+
+  // return read data for one cycle
+  // rb_rdata needs no reset, because rb_valid is low in every cycle of a reset and the bus
+  // slice in front of the block clears its own copy.
+  always_ff @(posedge clk) rb_rdata <= (rb_valid && read_request) ? read_value : '0;
 
 endmodule

@@ -126,6 +126,7 @@ module reg_crossing #(
   // reaches this side two cycles after its own response cycle. The OR of all slaves is
   // registered once more, and the response is collected RESPONSE_DELAY cycles after rb_valid.
   logic                      take;
+  logic                      issuing;
   logic                      collect;
   logic [RESPONSE_DELAY-1:0] in_flight;
   logic [31:0]               rdata_any;
@@ -139,7 +140,8 @@ module reg_crossing #(
   end
 
   // take a new request once the bus and the engine are free
-  assign take    = dsp_ready && req_meta[1] != req_seen && !rb_busy && !rb_valid && in_flight == '0;
+  assign take    = dsp_ready && req_meta[1] != req_seen && !rb_busy && !issuing && !rb_valid &&
+                   in_flight == '0;
   assign collect = in_flight[RESPONSE_DELAY-1];
 
   // While dsp_ready is low the side tracks the request toggle and answers any open request with
@@ -161,12 +163,16 @@ module reg_crossing #(
     end
   end
 
+  // The address, write flag and data lead rb_valid by one cycle, so that every slave can
+  // register its decode and read multiplexer from the address before the request arrives.
   always_ff @(posedge dsp_clk or posedge dsp_rst) begin
     if (dsp_rst) begin
+      issuing   <= 1'b0;
       rb_valid  <= 1'b0;
       in_flight <= '0;
     end else begin
-      rb_valid  <= take;
+      issuing   <= take;
+      rb_valid  <= issuing;
       in_flight <= {in_flight[RESPONSE_DELAY-2:0], rb_valid};
     end
   end

@@ -464,10 +464,30 @@ module delay_engine
   logic [23:0] eval_u [2];
   logic        eval_expired;
 
-  logic        present;
+  logic        prepared_next;
+  logic        present_next;
+  logic [7:0]  present;
+
   // Cycle 2048 of the epoch is slot 18, cycle 32. The output register loads at the end of the
   // cycle before, so the new value is seen from cycle 2048 on.
-  assign present = tb_run && tb_bsn[4:0] == 5'd18 && tb_cycle == 7'd31 && prepared;
+  // The load strobe is decoded from cycle 30 and the next value of prepared, one cycle ahead,
+  // because slot 18 cycle 30 is always followed by cycle 31 of the same slot. Two copies per
+  // beam, one for block, d and r and one for the rest, keep every clock enable net near 72
+  // flip-flops.
+  assign prepared_next = !block_start && !load_event &&
+                         (prepared || (running && step == STEP_LAST));
+  assign present_next  = tb_run && tb_bsn[4:0] == 5'd18 && tb_cycle == 7'd30 && prepared_next;
+
+  for (genvar b = 0; b < 8; b++) begin : g_present
+    (* keep *) logic copy;
+
+    (* keep *) always_ff @(posedge clk or posedge rst) begin
+      if (rst) copy <= 1'b0;
+      else     copy <= present_next;
+    end
+
+    assign present[b] = copy;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -545,9 +565,9 @@ module delay_engine
 
   logic [39:0] mul_s;
   logic [23:0] mul_u;
-  logic [2:0]  tag_eval  [5];
-  logic [1:0]  tag_step  [5];
-  logic [4:0]  tag_valid;
+  logic [2:0]  tag_eval  [6];
+  logic [1:0]  tag_step  [6];
+  logic [5:0]  tag_valid;
 
   always_ff @(posedge clk) begin
     mul_s <= (issue_step == 2'd0) ? '0 : sum_reg[issue_eval];
@@ -556,13 +576,13 @@ module delay_engine
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) tag_valid <= '0;
-    else     tag_valid <= {tag_valid[3:0], issue};
+    else     tag_valid <= {tag_valid[4:0], issue};
   end
 
   always_ff @(posedge clk) begin
     tag_eval[0] <= issue_eval;
     tag_step[0] <= issue_step;
-    for (int n = 1; n < 5; n++) begin
+    for (int n = 1; n < 6; n++) begin
       tag_eval[n] <= tag_eval[n - 1];
       tag_step[n] <= tag_step[n - 1];
     end
@@ -582,14 +602,15 @@ module delay_engine
   assign piece_ul = {1'b0, mul_u[16:0]};
   assign piece_uh = {11'h0, mul_u[23:17]};
 
-  always_ff @(posedge clk) begin
-    prod_ll <= piece_sl * piece_ul;
-    prod_lh <= piece_sl * piece_uh;
-    prod_ml <= piece_sm * piece_ul;
-    prod_mh <= piece_sm * piece_uh;
-    prod_hl <= piece_sh * piece_ul;
-    prod_hh <= piece_sh * piece_uh;
-  end
+  // Each piece multiplies in a MULT18X18D with its own operand and product registers, behind
+  // the fabric operand registers, so no route to the multiplier row carries logic. This costs
+  // one cycle, which the tags and the schedule absorb.
+  mult_reg multiply_ll (.clk, .a(piece_sl), .b(piece_ul), .p(prod_ll));
+  mult_reg multiply_lh (.clk, .a(piece_sl), .b(piece_uh), .p(prod_lh));
+  mult_reg multiply_ml (.clk, .a(piece_sm), .b(piece_ul), .p(prod_ml));
+  mult_reg multiply_mh (.clk, .a(piece_sm), .b(piece_uh), .p(prod_mh));
+  mult_reg multiply_hl (.clk, .a(piece_sh), .b(piece_ul), .p(prod_hl));
+  mult_reg multiply_hh (.clk, .a(piece_sh), .b(piece_uh), .p(prod_hh));
 
   // add the pieces
   // Only product bits 63:24 are kept, so the weight 2**34 terms are summed modulo 2**30.
@@ -617,11 +638,11 @@ module delay_engine
   logic [4:0]  active_address;
   logic [39:0] addend;
 
-  assign active_address = {active_bank, tag_eval[3][2:1], 2'd3 - tag_step[3]};
+  assign active_address = {active_bank, tag_eval[4][2:1], 2'd3 - tag_step[4]};
 
   always_ff @(posedge clk) begin
     addend <= {active_high[active_address], active_low[active_address]};
-    if (tag_valid[4]) sum_reg[tag_eval[4]] <= addend + product;
+    if (tag_valid[5]) sum_reg[tag_eval[5]] <= addend + product;
   end
 
   // derive d, r and the flags
@@ -688,8 +709,22 @@ module delay_engine
         param[b]       <= '0;
         param[b].noset <= 1'b1;
       end
-    end else if (present) begin
-      param <= staged;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (present[2 * b]) begin
+          param[b].block <= staged[b].block;
+          param[b].d     <= staged[b].d;
+          param[b].r     <= staged[b].r;
+        end
+        if (present[2 * b + 1]) begin
+          param[b].tau35   <= staged[b].tau35;
+          param[b].delta35 <= staged[b].delta35;
+          param[b].load    <= staged[b].load;
+          param[b].clamp   <= staged[b].clamp;
+          param[b].noset   <= staged[b].noset;
+          param[b].expired <= staged[b].expired;
+        end
+      end
     end
   end
 

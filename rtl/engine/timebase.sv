@@ -51,6 +51,26 @@ module timebase (
   assign selected     = rb_valid && rb_addr[15:8] == 8'h00;
   assign write_strobe = selected && rb_write;
 
+  // register the lane heads on entry
+  // The head status comes from the four lanes' alignment FIFOs across the die, so it is
+  // registered here before any decode. The automatic start therefore acts one cycle later, and
+  // STATUS shows link_up one cycle late.
+  logic [3:0]  lane_up;
+  logic [3:0]  lane_head_valid;
+  logic [31:0] lane_head_bsn [4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lane_up         <= '0;
+      lane_head_valid <= '0;
+    end else begin
+      lane_up         <= link_up;
+      lane_head_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) lane_head_bsn <= head_bsn;
+
   // pick the lowest locked link with a frame at its head
   logic        link_ready;
   logic [31:0] start_bsn;
@@ -59,9 +79,9 @@ module timebase (
     link_ready = 1'b0;
     start_bsn  = '0;
     for (int n = 3; n >= 0; n--) begin
-      if (link_up[n] && head_valid[n]) begin
+      if (lane_up[n] && lane_head_valid[n]) begin
         link_ready = 1'b1;
-        start_bsn  = head_bsn[n] - 32'(align_latency);
+        start_bsn  = lane_head_bsn[n] - 32'(align_latency);
       end
     end
   end
@@ -177,7 +197,7 @@ module timebase (
         case (rb_addr[7:0])
           ADDR_ID:            rb_rdata <= ID_VALUE;
           ADDR_VERSION:       rb_rdata <= VERSION_VALUE;
-          ADDR_STATUS:        rb_rdata <= {24'h0, link_up, 3'b000, tb_run};
+          ADDR_STATUS:        rb_rdata <= {24'h0, lane_up, 3'b000, tb_run};
           ADDR_BSN_LO: begin
             rb_rdata       <= tb_bsn[31:0];
             bsn_hi_capture <= tb_bsn[47:32];

@@ -46,18 +46,21 @@ if ! python3 "$here/engine_vectors.py" "$build/engine_vectors.hex"; then
 fi
 
 ARGS="+vectors=$build/engine_vectors.hex" \
-run_bench tb_engine "$rtl/common/bv_pkg.sv" "$rtl/engine/timebase.sv" "$rtl/engine/delay_engine.sv"
+run_bench tb_engine "$rtl/common/bv_pkg.sv" "$rtl/common/mult_reg.sv" "$rtl/engine/timebase.sv" \
+  "$rtl/engine/delay_engine.sv"
 run_bench tb_crossing "$rtl/common/reset_sync.sv" "$rtl/common/sync_bit.sv" "$rtl/control/reg_slice.sv" \
   "$rtl/control/reg_crossing.sv"
 run_bench tb_lane_regs "$rtl/control/lane_regs.sv" "$rtl/control/gain_regs.sv"
 
 # four-state run of the register blocks, on a generic netlist because Icarus cannot read the
-# array parameters of the RTL
+# array parameters of the RTL. SYNTHESIS is undefined so that mult_reg keeps its registers and
+# product in generic cells in place of the MULT18X18D primitive.
 echo "unit_engine: four-state run with Icarus"
 fourstate=$build/fourstate
 mkdir -p "$fourstate"
-if TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$fourstate/yosys.log" -p "read_slang -I $rtl/generated -I $rtl/common \
-      --top fourstate_wrap $rtl/common/bv_pkg.sv $rtl/engine/timebase.sv $rtl/engine/delay_engine.sv \
+if TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$fourstate/yosys.log" -p "read_slang -U SYNTHESIS -I $rtl/generated -I $rtl/common \
+      --top fourstate_wrap $rtl/common/bv_pkg.sv $rtl/common/mult_reg.sv $rtl/engine/timebase.sv \
+      $rtl/engine/delay_engine.sv \
       $rtl/control/lane_regs.sv $rtl/control/gain_regs.sv $here/fourstate_wrap.sv; \
       proc; flatten; bwmuxmap; opt -purge; memory -nomap; opt_clean; \
       write_verilog -noattr $fourstate/netlist.v" >/dev/null 2>&1 &&

@@ -38,6 +38,12 @@ module tb_crossing;
   // no request may start while the engine reports itself busy
   always @(posedge dsp_clk) if (rb_valid && $past(rb_busy)) valid_while_busy++;
 
+  // count requests whose address, write flag or data did not lead rb_valid by a cycle
+  int address_late = 0;
+  always @(posedge dsp_clk)
+    if (rb_valid && {rb_write, rb_addr, rb_wdata} !== $past({rb_write, rb_addr, rb_wdata}))
+      address_late++;
+
   // put a register slice in front of each slave, as the top level does
   logic        slave_valid [2];
   logic        slave_write [2];
@@ -367,6 +373,11 @@ module tb_crossing;
       join
     end
     expect_eq("no request while busy", 64'(valid_while_busy), 64'd0);
+    end_test();
+
+    // every slave may decode the address in the cycle before rb_valid
+    begin_test("address_ahead");
+    expect_eq("requests without the address a cycle ahead", 64'(address_late), 64'd0);
     end_test();
 
     $display("crossing: %0d checks, %0d failures", checks, failures);

@@ -65,13 +65,15 @@ module tb_fourstate;
   end
 
   // register bus, one access at a time, each after the engine is idle
+  // The address leads rb_valid by one cycle, as from the crossing.
   task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
     @(negedge clk);
     while (engine_busy) @(negedge clk);
-    rb_valid = 1'b1;
     rb_write = 1'b1;
     rb_addr  = address;
     rb_wdata = data;
+    @(negedge clk);
+    rb_valid = 1'b1;
     @(negedge clk);
     rb_valid = 1'b0;
     rb_write = 1'b0;
@@ -80,9 +82,10 @@ module tb_fourstate;
   task automatic bus_read(input logic [15:0] address);
     @(negedge clk);
     while (engine_busy) @(negedge clk);
-    rb_valid = 1'b1;
     rb_write = 1'b0;
     rb_addr  = address;
+    @(negedge clk);
+    rb_valid = 1'b1;
     @(negedge clk);
     rb_valid = 1'b0;
   endtask
@@ -152,10 +155,11 @@ module tb_fourstate;
     // reset in mid-traffic, then read again at once
     $display("fourstate: running a reset during traffic");
     @(negedge clk);
-    rb_valid = 1'b1;
     rb_write = 1'b1;
     rb_addr  = 16'h0104;
     rb_wdata = 32'h1234_5678;
+    @(negedge clk);
+    rb_valid = 1'b1;
     rst      = 1'b1;
     @(negedge clk);
     rb_valid = 1'b0;

@@ -68,12 +68,14 @@ module tb_lane_regs;
     end
   endtask
 
+  // The address leads rb_valid by one cycle, as from the crossing.
   task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
     @(negedge clk);
-    rb_valid = 1'b1;
     rb_write = 1'b1;
     rb_addr  = address;
     rb_wdata = data;
+    @(negedge clk);
+    rb_valid = 1'b1;
     @(negedge clk);
     rb_valid = 1'b0;
     rb_write = 1'b0;
@@ -81,9 +83,10 @@ module tb_lane_regs;
 
   task automatic bus_read(input logic [15:0] address, output logic [31:0] data);
     @(negedge clk);
-    rb_valid = 1'b1;
     rb_write = 1'b0;
     rb_addr  = address;
+    @(negedge clk);
+    rb_valid = 1'b1;
     @(negedge clk);
     rb_valid = 1'b0;
     data = lane_rdata | gain_rdata;
@@ -166,11 +169,12 @@ module tb_lane_regs;
     for (int n = 0; n < 9; n++) expect_reg(BASE + 16'h10 + 16'(n), 32'(n + 3));
     // a clear in the same cycle as an increment leaves the count at 1
     @(negedge clk);
-    increment = 9'h1FF;
-    rb_valid = 1'b1;
     rb_write = 1'b1;
     rb_addr  = BASE + 16'h14;
     rb_wdata = 32'h0;
+    @(negedge clk);
+    increment = 9'h1FF;
+    rb_valid = 1'b1;
     @(negedge clk);
     rb_valid = 1'b0;
     increment = '0;
@@ -203,12 +207,13 @@ module tb_lane_regs;
 
     begin_test("reset_mid_traffic");
     @(negedge clk);
-    increment = 9'h1FF;
-    rst = 1'b1;
-    rb_valid = 1'b1;
     rb_write = 1'b1;
     rb_addr  = BASE + 16'h40;
     rb_wdata = 32'h1FF;
+    @(negedge clk);
+    increment = 9'h1FF;
+    rst = 1'b1;
+    rb_valid = 1'b1;
     @(negedge clk);
     expect_eq("no channel write in reset", 64'(chan_we), 64'd0);
     rst = 1'b0;
