@@ -26,8 +26,8 @@ txf_flags[n]
 trigger_async          in   async     trigger_in pin
 reg_valid, reg_write,  in   sys_clk   register request, one cycle
 reg_addr, reg_wdata
-reg_rdata, reg_ack     out  sys_clk   answer one cycle after the request, for 0x8010 to
-                                      0x801F only
+reg_rdata, reg_ack     out  sys_clk   answer three cycles after the request, for 0x8010
+                                      to 0x801F only
 rd_req, rd_addr        in   sys_clk   readback request of one 64-bit word, one cycle
 rd_valid, rd_data      out  sys_clk   readback answer, one cycle
 sdram_ready            out  sys_clk   initialization done
@@ -135,18 +135,18 @@ rd_valid. A request made while one is
 outstanding is ignored.
 
 - While the buffer is frozen, the word is read from the SDRAM and rd_valid
-  follows 14 sys_clk cycles after rd_req when the row is open, and up to 28
+  follows 16 sys_clk cycles after rd_req when the row is open, and up to 30
   cycles when a row must be opened or a refresh comes first. CAPTURE_STATUS
   bit 5 is cleared.
-- Otherwise the request is refused. rd_valid follows one cycle after rd_req
+- Otherwise the request is refused. rd_valid follows three cycles after rd_req
   with zero data, and CAPTURE_STATUS bit 5 is set. The control port checks
   bit 2 before a readback and answers status 6 when the buffer is not frozen,
   and bit 5 shows afterwards whether a read was refused.
 
 Reads use a burst of eight, of which one word is kept, and the next command
 waits for the end of the burst. The testbench, which makes each request within
-two cycles of the last answer, reads one word per 15.2 cycles (66 MB/s). This is
-below the gigabit port's rate, so a whole record takes about 84 us.
+two cycles of the last answer, reads one word per 17.2 cycles (58 MB/s). This is
+below the gigabit port's rate, so a whole record takes about 95 us.
 
 Registers
 ---------
@@ -173,6 +173,17 @@ CAPTURE_CONTROL with bits 0 and 1 both set arms and triggers at once, so the
 trigger index is 0. The trigger pin counts only while CAPTURE_CONTROL bit 2 is
 set. It is synchronized by two flops, and a rising edge that stays high for at
 least three sys_clk cycles is seen once.
+
+The register request is taken into flops as it arrives and decoded into
+registered strobes in the next cycle, and the answer is registered in the cycle
+after that, so reg_ack and reg_rdata follow three cycles after the request. A
+write takes effect at the clock edge that raises its reg_ack. The master makes
+one access at a time, so a read returns the value after every earlier write.
+The readback request is registered in the same way and acts beside the decoded
+register strobes, which adds two cycles to its answer. A register access and a
+readback made in the same cycle therefore still act in the same cycle. At full
+size the register master sits across the die from the unit, and these registers
+leave only a plain route between two flops on that crossing.
 
 SDRAM
 -----
@@ -272,7 +283,8 @@ their own clocks.
 
 Only control registers take a reset: modes, flags, counters, indices, FIFO
 counts and the SDRAM pins. The held block numbers, the record entries, the
-record and payload addresses, the readback address and data, the controller's
+record and payload addresses, the register request fields and read data, the
+readback address and data, the controller's
 request address and open row, and the RAM read data have none, because each is
 read only behind a flag or count that a reset clears.
 
@@ -358,11 +370,15 @@ CAPTURE_LANES from 0x3 to 0xC mid-capture         every frame whole and correct,
 dsp_clk reset mid-capture                         every frame whole and correct
 Gray counts                                       one bit per writer cycle, never
                                                   backwards at the reader
+every frame taken                                 registered block compare equal
+                                                  to the direct one
+register accesses                                 no reg_ack before the third
+                                                  cycle, then reg_ack
 SDRAM model with a 30 ns tRCD                     must fail, and does
 ================================================  =============================
 
-The last run gave 79 passed and 0 failed, with 36 and 5 records (1,466 and 228
-frames) matching the model and a measured 29.1 sys_clk cycles per frame at
+The last run gave 81 passed and 0 failed, with 35 and 5 records (1,457 and 229
+frames) matching the model and a measured 30.1 sys_clk cycles per frame at
 saturation. The full-size buffer is run through the first capture only. The
 top-level testbench's capture scenarios compare the records written through the top
 level with the model, and read the trigger record back over Ethernet.
@@ -393,4 +409,4 @@ Limitations
   of each channel, so one capture can hold records of both selections.
 - The buffer holds 0.874 s of two beams, 3% short of the specification's
   "about 0.9 s", which no format reaches (see Capture depth).
-- A readback delivers about 66 MB/s, below the rate of the gigabit port.
+- A readback delivers about 58 MB/s, below the rate of the gigabit port.

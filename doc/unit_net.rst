@@ -178,7 +178,9 @@ without a bus access. Every other address, including the capture registers
 0x8010 to 0x801F, goes out on the register master. The top level
 (``rtl/top/sys_reg_access.sv``) sends addresses below 0x8000 through the
 register crossing to dsp_clk and 0x8010 to 0x801F to the capture unit, and ends
-any other address from 0x8000 up with an error.
+any other address from 0x8000 up with an error. The capture unit answers three
+cycles after its request, and ``sys_reg_access`` registers that answer once
+more before it uses it, so a capture register access spends five cycles there.
 
 Capture reads move lines of 128 bytes (16 words of 64 bits), and each 64-bit
 word is returned as two payload words, high half first. A line therefore fills
@@ -285,6 +287,12 @@ flash request fields, and the buffer address and FCS of ``mac_tx``. Each is
 written before the flag or state that uses it, so a reset changes nothing
 that the ports show. Valid flags, states, counters and the pins keep the
 reset.
+
+The event counters take their reset from a local copy of sys_rst, which is
+asserted with it and released one cycle after it. No counted event can come
+sooner, because each comes from a register that the same reset clears. TX_FRAMES
+counts a registered copy of the transmitter's done pulse, one cycle after the
+frame ends, so the long route from the transmitter ends at a flop.
 
 The port contains a net ``reconfigure`` that is tied low. A testbench forces it
 high together with a sys_clk reset to model a new configuration of the

@@ -158,18 +158,94 @@ module capture import bv_pkg::*; #(
 
   assign pin_edge = trigger_seen && !trigger_last && trigger_enable;
 
-  // decode register writes
-  logic       write_control, write_lanes, write_post, write_drops, arm, trigger;
-  logic [2:0] lane_count;
+  // Register the request where it arrives
+  // The register bus comes from the far side of the die, so the request is taken into flops
+  // with no logic in front of them, and decoded into registered strobes in the next cycle.
+  logic        request_valid, request_write;
+  logic [15:0] request_addr;
+  logic [31:0] request_wdata;
 
-  always_comb begin
-    lane_count    = 3'(reg_wdata[0]) + 3'(reg_wdata[1]) + 3'(reg_wdata[2]) + 3'(reg_wdata[3]);
-    write_control = reg_valid && reg_write && reg_addr == 16'h8010;
-    write_lanes   = reg_valid && reg_write && reg_addr == 16'h8011 && lane_count <= 3'd2;
-    write_post    = reg_valid && reg_write && reg_addr == 16'h8012;
-    write_drops   = reg_valid && reg_write && reg_addr == 16'h8016;
-    arm           = write_control && reg_wdata[0] && sdram_ready;
-    trigger       = (write_control && reg_wdata[1]) || pin_edge;
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) request_valid <= 1'b0;
+    else         request_valid <= reg_valid;
+  end
+
+  always_ff @(posedge sys_clk) begin
+    request_write <= reg_write;
+    request_addr  <= reg_addr;
+    request_wdata <= reg_wdata;
+  end
+
+  // decode register accesses
+  logic        write_control, write_lanes, write_post, write_drops, arm, trigger, trigger_write;
+  logic        answer, read_select;
+  logic [3:0]  read_addr_low;
+  logic [31:0] write_value;
+  logic [2:0]  lane_count;
+  logic        request_put;
+
+  assign lane_count  = 3'(request_wdata[0]) + 3'(request_wdata[1]) + 3'(request_wdata[2]) +
+                       3'(request_wdata[3]);
+  assign request_put = request_valid && request_write;
+
+  (* keep *) always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) begin
+      write_control <= 1'b0;
+      write_lanes   <= 1'b0;
+      write_post    <= 1'b0;
+      write_drops   <= 1'b0;
+      arm           <= 1'b0;
+      trigger_write <= 1'b0;
+      answer        <= 1'b0;
+      read_select   <= 1'b0;
+    end else begin
+      write_control <= request_put && request_addr == 16'h8010;
+      write_lanes   <= request_put && request_addr == 16'h8011 && lane_count <= 3'd2;
+      write_post    <= request_put && request_addr == 16'h8012;
+      write_drops   <= request_put && request_addr == 16'h8016;
+      arm           <= request_put && request_addr == 16'h8010 && request_wdata[0] && sdram_ready;
+      trigger_write <= request_put && request_addr == 16'h8010 && request_wdata[1];
+      answer        <= request_valid && request_addr[15:4] == 12'h801;
+      read_select   <= request_valid && !request_write && request_addr[15:4] == 12'h801;
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    write_value   <= request_wdata;
+    read_addr_low <= request_addr[3:0];
+  end
+
+  // Keep a second arm strobe for the frame write and the record addresses
+  // Between them they load over a hundred flops, which the copy takes off the control strobe.
+  // Both blocks carry keep, because synthesis would otherwise merge the two flops.
+  logic arm_write;
+
+  (* keep *) always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) arm_write <= 1'b0;
+    else         arm_write <= request_put && request_addr == 16'h8010 && request_wdata[0] && sdram_ready;
+  end
+
+  assign trigger = trigger_write || pin_edge;
+
+  // Register the readback request where it arrives
+  // It waits a second cycle beside the register decode, so a register access and a readback
+  // made in the same cycle still act in the same cycle.
+  logic        readback_arrived, readback_req;
+  logic [24:0] readback_arrived_addr, readback_addr;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) begin
+      readback_arrived <= 1'b0;
+      readback_req     <= 1'b0;
+    end else begin
+      readback_arrived <= rd_req;
+      readback_req     <= readback_arrived;
+    end
+  end
+
+  always_ff @(posedge sys_clk) begin
+    readback_arrived_addr <= rd_addr;
+    readback_addr         <= readback_arrived_addr;
   end
 
   // Frame writer
@@ -187,7 +263,7 @@ module capture import bv_pkg::*; #(
   logic [5:0]  frame_count;
   logic [31:0] record_block, look_block;
   logic [15:0] look_entry;
-  logic        look_slot_zero, new_record, take_frame, pass_frame, close_now;
+  logic        look_slot_zero, new_record, take_frame, pass_frame, close_now, block_new;
   logic [63:0] entry_word [12];
   logic [6:0]  drop_delta;
   logic [32:0] drop_sum;
@@ -199,7 +275,7 @@ module capture import bv_pkg::*; #(
   assign drop_sum   = {1'b0, write_drops ? 32'd0 : drop_total} + 33'(drop_delta);
   assign new_record = frame_count != 0 && (look_block != record_block || frame_count == 6'(RECORD_FRAMES));
   assign close_now  = mode == TRIGGERED && post_done && writer == W_WAIT && frame_count != 0;
-  assign take_frame = writer == W_FRAME && wr_done && frame_valid && !cancel && !arm;
+  assign take_frame = writer == W_FRAME && wr_done && frame_valid && !cancel && !arm_write;
   assign pass_frame = (writer == W_WAIT && head_ready && !writing && !close_now) ||
                       (writer == W_LOOK && look_wait == 0 && frame_valid && !started && !look_slot_zero);
 
@@ -255,16 +331,21 @@ module capture import bv_pkg::*; #(
       frame_addr <= frame_addr + 25'(FRAME_WORDS);
       if (frame_count == 0) record_block <= look_block;
     end
-    if (writer == W_HEADER && wr_done && !cancel && !arm) begin
+    if (writer == W_HEADER && wr_done && !cancel && !arm_write) begin
       record_base <= next_base;
       frame_addr  <= next_frame_addr;
     end
-    if (arm) begin
+    if (arm_write) begin
       record_base <= '0;
       frame_addr  <= 25'(HEADER_WORDS);
     end
-    if (take_frame && look_slot_zero && (!block_seen || look_block != block_number)) block_number <= look_block;
+    if (take_frame && block_new) block_number <= look_block;
   end
+
+  // Compare the frame's block with the newest block number while the frame is written
+  // A frame is taken no sooner than two cycles after its word 0 is looked at, an earlier frame
+  // is taken or an arm, so the registered result is always up to date.
+  always_ff @(posedge sys_clk) block_new <= look_slot_zero && (!block_seen || look_block != block_number);
 
   always_ff @(posedge sys_clk or posedge sys_rst) begin
     if (sys_rst) begin
@@ -291,14 +372,13 @@ module capture import bv_pkg::*; #(
       rd_go          <= 1'b0;
       rd_valid       <= 1'b0;
       reg_ack        <= 1'b0;
-      reg_rdata      <= '0;
     end else begin
       rd_go    <= 1'b0;
       rd_valid <= 1'b0;
 
-      if (write_control) trigger_enable <= reg_wdata[2];
-      if (write_lanes)   lanes_reg      <= reg_wdata[3:0];
-      if (write_post)    post_length    <= reg_wdata;
+      if (write_control) trigger_enable <= write_value[2];
+      if (write_lanes)   lanes_reg      <= write_value[3:0];
+      if (write_post)    post_length    <= write_value;
 
       // count dropped frames while a capture runs
       if (write_drops || drop_delta != 0)
@@ -346,7 +426,7 @@ module capture import bv_pkg::*; #(
       if (take_frame) begin
         started     <= 1'b1;
         frame_count <= frame_count + 1'b1;
-        if (look_slot_zero && (!block_seen || look_block != block_number)) begin
+        if (block_new) begin
           block_seen  <= 1'b1;
           block_index <= record_index;
         end
@@ -381,7 +461,7 @@ module capture import bv_pkg::*; #(
       end
 
       // answer a readback, with no data unless frozen
-      if (rd_req && !reading) begin
+      if (readback_req && !reading) begin
         if (mode == FROZEN) begin
           reading      <= 1'b1;
           rd_go        <= 1'b1;
@@ -396,22 +476,26 @@ module capture import bv_pkg::*; #(
         rd_valid <= 1'b1;
       end
 
-      // answer register accesses in the next cycle
-      reg_ack   <= reg_valid && reg_addr[15:4] == 12'h801;
-      reg_rdata <= '0;
-      if (reg_valid && !reg_write)
-        case (reg_addr)
-          16'h8010: reg_rdata <= {29'd0, trigger_enable, 2'b00};
-          16'h8011: reg_rdata <= {28'd0, lanes_reg};
-          16'h8012: reg_rdata <= post_length;
-          16'h8013: reg_rdata <= {26'd0, read_refused, sdram_ready, wrapped, mode == FROZEN,
-                                  mode == TRIGGERED || mode == FROZEN, mode == ARMED || mode == TRIGGERED};
-          16'h8014: reg_rdata <= 32'(trigger_index);
-          16'h8015: reg_rdata <= 32'(record_index);
-          16'h8016: reg_rdata <= drop_total;
-          default:  reg_rdata <= '0;
-        endcase
+      // acknowledge in the cycle after the decode
+      reg_ack <= answer;
     end
+  end
+
+  // answer a register read from the state after every earlier write
+  always_ff @(posedge sys_clk) begin
+    reg_rdata <= '0;
+    if (read_select)
+      case (read_addr_low)
+        4'h0:    reg_rdata <= {29'd0, trigger_enable, 2'b00};
+        4'h1:    reg_rdata <= {28'd0, lanes_reg};
+        4'h2:    reg_rdata <= post_length;
+        4'h3:    reg_rdata <= {26'd0, read_refused, sdram_ready, wrapped, mode == FROZEN,
+                               mode == TRIGGERED || mode == FROZEN, mode == ARMED || mode == TRIGGERED};
+        4'h4:    reg_rdata <= 32'(trigger_index);
+        4'h5:    reg_rdata <= 32'(record_index);
+        4'h6:    reg_rdata <= drop_total;
+        default: reg_rdata <= '0;
+      endcase
   end
 
   // Make the header words two cycles after ram_word, as the RAM does
@@ -438,8 +522,8 @@ module capture import bv_pkg::*; #(
 
   // hold the readback address and answer, which count only with rd_go and rd_valid
   always_ff @(posedge sys_clk) begin
-    if (rd_req && !reading) begin
-      read_addr <= rd_addr;
+    if (readback_req && !reading) begin
+      read_addr <= readback_addr;
       rd_data   <= '0;
     end
     if (rd_done) rd_data <= read_data;

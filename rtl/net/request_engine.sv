@@ -636,6 +636,24 @@ module request_engine import net_pkg::*; #(
 
   logic [9:0] clear;
 
+  // Copy the reset next to the counters
+  // The sys_clk reset net arrives from the far side of the die. The copy is asserted with it and
+  // released one cycle after it, which is before any counted event can reach a counter.
+  logic counter_rst;
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) counter_rst <= 1'b1;
+    else     counter_rst <= 1'b0;
+  end
+
+  // count sent frames from a local copy of the transmitter's done pulse
+  logic tx_done_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) tx_done_seen <= 1'b0;
+    else     tx_done_seen <= tx_done;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       clear <= '0;
@@ -644,26 +662,26 @@ module request_engine import net_pkg::*; #(
     end
   end
 
-  net_counter timeout_counter (.clk, .rst, .clear(clear[0]),
+  net_counter timeout_counter (.clk, .rst(counter_rst), .clear(clear[0]),
     .increment(count_timeout), .value(rb_timeouts));
-  net_counter request_counter (.clk, .rst, .clear(clear[1]),
+  net_counter request_counter (.clk, .rst(counter_rst), .clear(clear[1]),
     .increment(count_request), .value(requests));
-  net_counter replay_counter (.clk, .rst, .clear(clear[2]),
+  net_counter replay_counter (.clk, .rst(counter_rst), .clear(clear[2]),
     .increment(count_replay), .value(replays));
-  net_counter refused_counter (.clk, .rst, .clear(clear[3]),
+  net_counter refused_counter (.clk, .rst(counter_rst), .clear(clear[3]),
     .increment(count_refused), .value(epoch_refused));
-  net_counter stale_counter (.clk, .rst, .clear(clear[4]),
+  net_counter stale_counter (.clk, .rst(counter_rst), .clear(clear[4]),
     .increment(count_stale), .value(stale_dropped));
-  net_counter malformed_counter (.clk, .rst, .clear(clear[5]),
+  net_counter malformed_counter (.clk, .rst(counter_rst), .clear(clear[5]),
     .increment(count_malformed), .value(malformed));
-  net_counter heartbeat_counter (.clk, .rst, .clear(clear[6]),
+  net_counter heartbeat_counter (.clk, .rst(counter_rst), .clear(clear[6]),
     .increment(heartbeat_answered), .value(heartbeats));
-  net_counter rx_frame_counter (.clk, .rst, .clear(clear[7]),
+  net_counter rx_frame_counter (.clk, .rst(counter_rst), .clear(clear[7]),
     .increment(rx_good), .value(rx_frames));
-  net_counter rx_error_counter (.clk, .rst, .clear(clear[8]),
+  net_counter rx_error_counter (.clk, .rst(counter_rst), .clear(clear[8]),
     .increment(rx_bad), .value(rx_errors));
-  net_counter tx_frame_counter (.clk, .rst, .clear(clear[9]),
-    .increment(tx_done), .value(tx_frames));
+  net_counter tx_frame_counter (.clk, .rst(counter_rst), .clear(clear[9]),
+    .increment(tx_done_seen), .value(tx_frames));
 
   // Form the reply IP header checksum
   always_comb begin
@@ -1294,6 +1312,21 @@ module request_engine import net_pkg::*; #(
     end
   end
 
+  // Store the header bytes through enables decoded a cycle ahead
+  // A byte read in LOAD arrives in LOAD, because LOAD ends only with its last byte and starts with
+  // an empty read pipeline.
+  logic [HEADER_BYTES-1:0] request_enable;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HEADER_BYTES; i++)
+      request_enable[i] <= state == LOAD && read_valid[2] && read_offset[2][6:0] == 7'(i);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < HEADER_BYTES; i++)
+      if (request_enable[i]) request[i] <= source_q;
+  end
+
   // Keep the request data, which takes no reset
   always_ff @(posedge clk) begin
     // advance the read pipeline
@@ -1315,7 +1348,6 @@ module request_engine import net_pkg::*; #(
           read_addr      <= load_next;
           read_offset[0] <= load_next;
         end
-        if (read_valid[3]) request[read_offset[3][6:0]] <= source_q;
         sum_addend <= '0;
         if (read_valid[3] && read_offset[3] >= 11'd14 && read_offset[3] < 11'd34) begin
           sum_addend <= read_offset[3][0] ? {8'd0, source_q} : {source_q, 8'd0};
@@ -1522,7 +1554,7 @@ module request_engine import net_pkg::*; #(
           reply_word[index[1:0]] <= access_rdata;
           if (op_engine && !op_shadow && index == 9'd0) result <= {4'd0, access_rdata[11:8]};
           put_offset <= PAYLOAD + {index, 2'b00};
-          put_value  <= {access_rdata, 32'd0};
+          put_value[63:32] <= access_rdata;
         end
 
         // refuse the whole set while a commit is pending
@@ -1561,18 +1593,20 @@ module request_engine import net_pkg::*; #(
         end
       end
 
-      // write bytes of the response payload
+      // Write bytes of the response payload
+      // A four-byte value fills only the upper word and the shift rotates, because the bytes below
+      // are never sent and a constant load would use the flops' local set and reset.
       PUT: begin
         tx_addr    <= put_offset;
         tx_data    <= put_value[63:56];
-        put_value  <= {put_value[55:0], 8'd0};
+        put_value  <= {put_value[55:0], put_value[63:56]};
         put_offset <= put_offset + 11'd1;
       end
 
       PUT_WORDS: begin
         if (!words_done) begin
           put_offset <= PAYLOAD + {index, 2'b00};
-          put_value  <= {reply_word[index[1:0]], 32'd0};
+          put_value[63:32] <= reply_word[index[1:0]];
         end
       end
 

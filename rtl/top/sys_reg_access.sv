@@ -41,7 +41,11 @@ module sys_reg_access #(
 
   localparam logic [15:0] CAPTURE_STATUS = 16'h8013;
 
-  typedef enum logic [2:0] {IDLE, WAIT_ACK, WAIT_RELEASE, LOCAL_ISSUE, LOCAL_ANSWER, HOLD} state_t;
+  // The capture registers answer three cycles after the request, and the answer is registered
+  // once more here, so it is taken at the latest in the fifth cycle of LOCAL_ISSUE.
+  localparam logic [2:0]  LOCAL_LAST     = 3'd4;
+
+  typedef enum logic [2:0] {IDLE, WAIT_ACK, WAIT_RELEASE, LOCAL_ISSUE, HOLD} state_t;
   typedef enum logic [1:0] {OWNER_POLL, OWNER_PORT, OWNER_HOST} owner_t;
 
   state_t             state;
@@ -57,6 +61,9 @@ module sys_reg_access #(
   logic [31:0]        next_wdata;
   logic               answer_ack, answer_err;
   logic [31:0]        answer_rdata;
+  logic [2:0]         local_wait;
+  logic               local_ack;
+  logic [31:0]        local_rdata;
 
   // Synchronize the simulation port request
   sync_bit host_req_synchronizer (
@@ -72,6 +79,14 @@ module sys_reg_access #(
     else     interval <= interval + 1'b1;
   end
 
+  // Register the capture answer where it arrives
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) local_ack <= 1'b0;
+    else     local_ack <= reg_ack;
+  end
+
+  always_ff @(posedge clk) local_rdata <= reg_rdata;
+
   // Alternate between the two requesters when both wait
   assign pick_port  = port_req && (!host_req_sync || !port_last);
   assign pick_host  = host_req_sync && !pick_port;
@@ -80,8 +95,8 @@ module sys_reg_access #(
   assign next_wdata = pick_port ? port_wdata : host_wdata;
 
   // Serve one access at a time. Addresses below 0x8000 cross to dsp_clk, 0x8010 to 0x801F go
-  // to the capture registers, which answer in the cycle after the request, and the rest of
-  // the 0x8000 block ends with an error without an access.
+  // to the capture registers, and the rest of the 0x8000 block ends with an error without an
+  // access.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state        <= IDLE;
@@ -89,13 +104,8 @@ module sys_reg_access #(
       port_last    <= 1'b0;
       poll_due     <= 1'b0;
       req          <= 1'b0;
-      write        <= 1'b0;
-      addr         <= '0;
-      wdata        <= '0;
       reg_valid    <= 1'b0;
-      reg_write    <= 1'b0;
-      reg_addr     <= '0;
-      reg_wdata    <= '0;
+      local_wait   <= '0;
       answer_ack   <= 1'b0;
       answer_err   <= 1'b0;
       answer_rdata <= '0;
@@ -111,17 +121,12 @@ module sys_reg_access #(
             if (pick_port) owner <= OWNER_PORT;
             else           owner <= OWNER_HOST;
             if (!next_addr[15]) begin
-              write <= next_write;
-              addr  <= next_addr;
-              wdata <= next_wdata;
               req   <= 1'b1;
               state <= WAIT_ACK;
             end else if (next_addr[14:4] == 11'h001) begin
-              reg_valid <= 1'b1;
-              reg_write <= next_write;
-              reg_addr  <= next_addr;
-              reg_wdata <= next_wdata;
-              state     <= LOCAL_ISSUE;
+              reg_valid  <= 1'b1;
+              local_wait <= '0;
+              state      <= LOCAL_ISSUE;
             end else begin
               answer_ack   <= 1'b1;
               answer_err   <= 1'b1;
@@ -129,27 +134,27 @@ module sys_reg_access #(
               state        <= HOLD;
             end
           end else if (poll_due) begin
-            poll_due  <= 1'b0;
-            owner     <= OWNER_POLL;
-            reg_valid <= 1'b1;
-            reg_write <= 1'b0;
-            reg_addr  <= CAPTURE_STATUS;
-            reg_wdata <= '0;
-            state     <= LOCAL_ISSUE;
+            poll_due   <= 1'b0;
+            owner      <= OWNER_POLL;
+            reg_valid  <= 1'b1;
+            local_wait <= '0;
+            state      <= LOCAL_ISSUE;
           end
         end
 
-        LOCAL_ISSUE: state <= LOCAL_ANSWER;
-
-        LOCAL_ANSWER: begin
-          if (owner == OWNER_POLL) begin
-            if (reg_ack) frozen <= reg_rdata[2];
-            state <= IDLE;
-          end else begin
-            answer_ack   <= 1'b1;
-            answer_err   <= !reg_ack;
-            answer_rdata <= reg_ack ? reg_rdata : '0;
-            state        <= HOLD;
+        // take the capture answer, or end without one
+        LOCAL_ISSUE: begin
+          local_wait <= local_wait + 1'b1;
+          if (local_ack || local_wait == LOCAL_LAST) begin
+            if (owner == OWNER_POLL) begin
+              if (local_ack) frozen <= local_rdata[2];
+              state <= IDLE;
+            end else begin
+              answer_ack   <= 1'b1;
+              answer_err   <= !local_ack;
+              answer_rdata <= local_ack ? local_rdata : '0;
+              state        <= HOLD;
+            end
           end
         end
 
@@ -174,6 +179,25 @@ module sys_reg_access #(
           end
         end
       endcase
+    end
+  end
+
+  // Hold the access address and data, which take no reset
+  always_ff @(posedge clk) begin
+    if (state == IDLE && (pick_port || pick_host)) begin
+      if (!next_addr[15]) begin
+        write <= next_write;
+        addr  <= next_addr;
+        wdata <= next_wdata;
+      end else begin
+        reg_write <= next_write;
+        reg_addr  <= next_addr;
+        reg_wdata <= next_wdata;
+      end
+    end else if (state == IDLE && poll_due) begin
+      reg_write <= 1'b0;
+      reg_addr  <= CAPTURE_STATUS;
+      reg_wdata <= '0;
     end
   end
 

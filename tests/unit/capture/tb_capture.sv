@@ -154,6 +154,19 @@ module tb_capture #(
     end
   end
 
+  // Wait for the register answer, ANSWER_CYCLES after the request, with no acknowledge before it
+  localparam int ANSWER_CYCLES = 3;
+
+  task automatic answer_wait();
+    repeat (ANSWER_CYCLES - 1) begin
+      if (reg_ack) begin
+        failed++;
+        $display("%t FAIL acknowledge ahead of its cycle", $time);
+      end
+      @(negedge sys_clk);
+    end
+  endtask
+
   // register and readback access from sys_clk
   task automatic reg_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata);
@@ -164,6 +177,7 @@ module tb_capture #(
     reg_wdata = wdata;
     @(negedge sys_clk);
     reg_valid = 0;
+    answer_wait();
     if (!reg_ack) begin
       failed++;
       $display("%t FAIL no acknowledge for 0x%h", $time, addr);
@@ -445,6 +459,15 @@ module tb_capture #(
       if (dut.take_frame) measured_frames++;
     end
 
+  // check the registered block compare against the direct one at every frame taken
+  int block_compares = 0, block_compare_errors = 0;
+  always @(posedge sys_clk)
+    if (dut.take_frame) begin
+      block_compares++;
+      if (dut.block_new != (dut.look_slot_zero && (!dut.block_seen || dut.look_block != dut.block_number)))
+        block_compare_errors++;
+    end
+
   // the dsp side takes nothing while the sys side is in reset
   bit watch_hold = 0;
   int hold_violations = 0;
@@ -473,6 +496,7 @@ module tb_capture #(
     reg_addr  = 16'h8013;
     @(negedge sys_clk);
     reg_valid = 0;
+    answer_wait();
     check(reg_ack && reg_rdata == 0, $sformatf("status read in the first cycle after reset: 0x%h", reg_rdata));
     reg_read(16'h8011, value);
     check(value == 32'h3, "CAPTURE_LANES resets to 0x3");
@@ -577,6 +601,7 @@ module tb_capture #(
       @(negedge sys_clk);
       reg_valid = 0;
       rd_req    = 0;
+      answer_wait();
       check(reg_ack && reg_rdata == 0, $sformatf("status after the sys reset, first cycle: 0x%h", reg_rdata));
       check(rd_valid && rd_data == 0, "readback in the first cycle after the sys reset is refused");
       wait (sdram_ready);
@@ -632,6 +657,8 @@ module tb_capture #(
 
     check(memory.errors == 0, $sformatf("SDRAM model timing checks (%0d violations)", memory.errors));
     check(memory.refreshes > 0, "refreshes issued");
+    check(block_compares > 0 && block_compare_errors == 0,
+          $sformatf("registered block compare at %0d frames taken (%0d wrong)", block_compares, block_compare_errors));
     $fclose(dump_file);
     $display("capture: %0d records with %0d frames dumped, %0d frames sent per lane", records_dumped, frames_read,
              frames_sent);
