@@ -96,7 +96,7 @@ cycles, and every 168 cycles after that.
 While locked, four consecutive bad or missing frames drop ``frame_lock``. The
 trainer then loads the taps that held the last lock and confirms them in the
 same way. Only if that fails does it scan again. The saved taps survive a lost
-forwarded clock and are cleared by ``rx_arst``.
+forwarded clock and are invalidated by ``rx_arst``.
 
 No tap tracking runs while the link is locked, because the forwarded clock and
 the data move together. A slow drift out of the eye shows up as bad frames,
@@ -125,7 +125,12 @@ Resets
 ~~~~~~
 
 The receive domain reset is asserted asynchronously by ``rx_arst`` or by a lost
-clock and is released on the third rx_clk edge after both are gone. The clock
+clock and is released on the third rx_clk edge after both are gone. Its
+synchronizer (``rx_reset``) ends in two copies of the last stage, one for the
+deframer and one for the trainer and the status register. Each copy is set by
+the same asynchronous request and drives only its own block, so it can be
+placed beside its loads and the long route from the dsp_clk side is the
+untimed request. The clock
 divider and the saved taps use a separate reset from ``rx_arst`` alone, so a
 clock loss keeps the saved taps. ``rx_arst`` must therefore be asserted at
 power-up as well as for a soft reset. Without it the divider never starts in a
@@ -141,13 +146,16 @@ register and not at the long dsp_clk reset net.
 
 Only control registers take a reset: the FSM states, counters, slot counts,
 pointers, valid flags and the tap settings. The data registers (the frame BSN
-and flags held after the verdict, the regrouped sample, the RAM read data) have
-none, because every consumer waits for the flag that marks them valid.
+and flags held after the verdict, the header write register, the regrouped
+sample, the sync phase, the event pair list, the saved taps and the RAM read
+data) have none, because every consumer waits for the flag that marks them
+valid. The saved taps are therefore invalidated by ``rx_arst`` rather than
+cleared.
 
 =====================  =====================================================
 Reset                  Effect
 =====================  =====================================================
-``rx_arst``            Clears the saved taps, empties the buffer and drops
+``rx_arst``            Invalidates the saved taps, empties the buffer and drops
                        lock. Training then runs a full scan.
 Lost forwarded clock   Resets the receive domain and empties the buffer.
                        When the clock is back the saved taps are tried first.
@@ -165,7 +173,9 @@ RAM. The samples are read in dsp_clk through the output register of the
 DP16KD, so ``rd_sample`` comes from that register with a short clock-to-out. A frame claims a slot at its start when
 ``frame_lock`` is set and a slot is free, and writes its samples as they
 arrive. A good frame then publishes its slot by stepping a Gray-coded frame
-count by one. A bad frame leaves the count alone and its slot is reused. A good
+count by one. The header is written to its LUT RAM from registers in the cycle
+after the verdict, and the count steps on the same edge, so the frame becomes
+visible one rx_clk cycle after its ``frame_good_inc`` toggle. A bad frame leaves the count alone and its slot is reused. A good
 frame that finds no free slot is dropped. The dsp_clk side reads the count
 through a two-flop synchronizer, and a simulation check reports any step of the
 synchronized count by more than one, or backwards, outside reset.

@@ -49,14 +49,11 @@ module rx_deframer import bv_pkg::*; #(
   end
 
   always_ff @(posedge rx_clk or posedge rst) begin
-    if (rst) begin
-      seen       <= '0;
-      seen_phase <= '0;
-    end else begin
-      seen       <= found;
-      seen_phase <= found_phase;
-    end
+    if (rst) seen <= '0;
+    else     seen <= found;
   end
+
+  always_ff @(posedge rx_clk) seen_phase <= found_phase;
 
   // track the age of each pair's latest sync in bits
   // recent[p] is kept equal to lag[p] <= LAG_LIMIT and recent_enough to three or more recent pairs,

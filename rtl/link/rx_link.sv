@@ -34,7 +34,8 @@ module rx_link import bv_pkg::*; #(
   // generate the receive domain resets
   // keep_rst follows the soft reset alone, so the clock divider and the saved taps outlive a lost clock.
   logic clock_lost, fifo_clear;
-  logic keep_rst, rx_rst, rx_fifo_rst, fifo_rst;
+  logic link_arst;
+  logic keep_rst, deframer_rst, rx_rst, rx_fifo_rst, fifo_rst;
 
   // Merge the dsp reset with the lost-clock flag in a local flop, because the dsp reset net
   // itself arrives too late for one rx_clk period.
@@ -44,7 +45,37 @@ module rx_link import bv_pkg::*; #(
   end
 
   reset_sync keep_reset (.clk(rx_clk), .arst(rx_arst), .rst(keep_rst));
-  reset_sync rx_reset (.clk(rx_clk), .arst(rx_arst | clock_lost), .rst(rx_rst));
+
+  // Give the deframer and the trainer their own last stage of the domain reset, so each can be
+  // placed beside its loads. Only the asynchronous request then runs from the dsp_clk side.
+  assign link_arst = rx_arst | clock_lost;
+
+  if (1) begin : rx_reset
+    /* verilator lint_off PROCASSINIT */
+    (* async_reg = "true" *) logic [1:0] stages = '1;
+    logic deframer = 1'b1;
+    logic trainer  = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge rx_clk or posedge link_arst) begin
+      if (link_arst) stages <= '1;
+      else           stages <= {stages[0], 1'b0};
+    end
+
+    (* keep *) always_ff @(posedge rx_clk or posedge link_arst) begin
+      if (link_arst) begin
+        deframer <= 1'b1;
+        trainer  <= 1'b1;
+      end else begin
+        deframer <= stages[1];
+        trainer  <= stages[1];
+      end
+    end
+
+    assign deframer_rst = deframer;
+    assign rx_rst       = trainer;
+  end
+
   reset_sync rx_fifo_reset (.clk(rx_clk), .arst(rx_arst | fifo_clear), .rst(rx_fifo_rst));
   reset_sync fifo_reset (.clk(clk), .arst(rst | rx_fifo_rst), .rst(fifo_rst));
 
@@ -102,7 +133,7 @@ module rx_link import bv_pkg::*; #(
   logic        rx_lock, rx_training;
 
   rx_deframer #(.LANE(LANE)) deframer (
-    .rx_clk, .rst(rx_rst), .rx_bits,
+    .rx_clk, .rst(deframer_rst), .rx_bits,
     .sync_event, .sync_pairs,
     .frame_start, .frame_done, .frame_good, .frame_crc_bad, .frame_bsn, .frame_flags,
     .sample_valid, .sample_index, .sample
@@ -123,7 +154,9 @@ module rx_link import bv_pkg::*; #(
   logic [6:0] read_count, read_gray;
   logic [6:0] write_count, write_gray;
   logic [6:0] read_gray_seen, read_seen;
-  logic       writing, publish, published;
+  logic       writing, publish, published, header_write;
+  logic [3:0] header_slot;
+  logic [39:0] header_data;
   logic [6:0] used;
   logic       good_toggle, crc_toggle;
 
@@ -154,14 +187,15 @@ module rx_link import bv_pkg::*; #(
       writing     <= 1'b0;
       good_toggle <= 1'b0;
       crc_toggle  <= 1'b0;
+      header_write <= 1'b0;
     end else begin
-      // publish a good frame by one step of the count
+      // count a good frame, and publish it a cycle later with its header
+      header_write <= publish;
+      if (header_write) write_gray <= write_count ^ (write_count >> 1);
+
       if (frame_done) begin
         writing <= 1'b0;
-        if (publish) begin
-          write_count <= write_count + 1'b1;
-          write_gray  <= (write_count + 1'b1) ^ ((write_count + 1'b1) >> 1);
-        end
+        if (publish) write_count <= write_count + 1'b1;
         if (rx_lock && frame_good)    good_toggle <= !good_toggle;
         if (rx_lock && frame_crc_bad) crc_toggle  <= !crc_toggle;
       end
@@ -172,9 +206,11 @@ module rx_link import bv_pkg::*; #(
     end
   end
 
+  // register the header write, so the LUT RAM write port starts from flops
   always_ff @(posedge rx_clk) begin
-    if (writing && frame_done && frame_good)
-      header_ram[write_count[3:0]] <= {frame_bsn, frame_flags};
+    header_slot <= write_count[3:0];
+    header_data <= {frame_bsn, frame_flags};
+    if (header_write) header_ram[header_slot] <= header_data;
   end
 
   // read frames in the dsp domain

@@ -48,13 +48,13 @@ module rx_training (
   logic       save;
 
   always_ff @(posedge rx_clk or posedge keep_rst) begin
-    if (keep_rst) begin
-      saved_valid <= 1'b0;
-      for (int p = 0; p < PAIRS; p++) saved_tap[p] <= '0;
-    end else if (save) begin
-      saved_valid <= 1'b1;
+    if (keep_rst)  saved_valid <= 1'b0;
+    else if (save) saved_valid <= 1'b1;
+  end
+
+  always_ff @(posedge rx_clk) begin
+    if (save)
       for (int p = 0; p < PAIRS; p++) saved_tap[p] <= tap[p];
-    end
   end
 
   // register the deframer results one cycle ahead of the decisions
@@ -66,19 +66,20 @@ module rx_training (
   always_ff @(posedge rx_clk or posedge rst) begin
     if (rst) begin
       event_seen  <= 1'b0;
-      event_pairs <= '0;
-      cflag       <= '0;
       frame_began <= 1'b0;
       frame_pass  <= 1'b0;
       frame_fail  <= 1'b0;
     end else begin
       event_seen  <= sync_event;
-      event_pairs <= sync_pairs;
-      cflag       <= dly_cflag;
       frame_began <= frame_start;
       frame_pass  <= frame_done && frame_good;
       frame_fail  <= frame_done && !frame_good;
     end
+  end
+
+  always_ff @(posedge rx_clk) begin
+    event_pairs <= sync_pairs;
+    cflag       <= dly_cflag;
   end
 
   // track the scan
