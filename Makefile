@@ -49,8 +49,8 @@ pack: synth
 # full-size place and route, every seed side by side
 pnr: synth
 	@pids=; for s in $(SEEDS); do \
-	  flow/stage.sh $(BUILD)/pnr/seed$$s "$(BUILD)/synth/bivalve_top.json constraints/bivalve.lpf flow/pnr.sh flow/floorplan.py" \
-	    flow/pnr.sh --seed $$s $(BUILD)/synth/bivalve_top.json $(BUILD)/pnr/seed$$s & pids="$$pids $$!"; done; \
+	  flow/stage.sh $(BUILD)/pnr/seed$$s "$(BUILD)/synth/bivalve_top.json constraints/bivalve.lpf flow/pnr.sh flow/floorplan_blocks.py flow/placement_dump.py" \
+	    flow/pnr.sh --seed $$s --dump $(BUILD)/synth/bivalve_top.json $(BUILD)/pnr/seed$$s & pids="$$pids $$!"; done; \
 	  rc=0; for p in $$pids; do wait $$p || rc=1; done; \
 	  $(PYTHON) flow/pnr_summary.py $(BUILD)/pnr $(SEEDS) --committed $(SEED) || rc=1; exit $$rc
 

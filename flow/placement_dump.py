@@ -1,7 +1,8 @@
 # Placement dump, run by nextpnr-ecp5 --pre-route
 # Writes every cell's type and tile and every net's driver and users to the file named by
-# PLACE_DUMP, then stops nextpnr before routing. nextpnr writes critical paths only after
-# routing, so this is the way to look at a placement that does not route.
+# PLACE_DUMP, then stops nextpnr before routing unless PLACE_DUMP_ROUTE is 1. nextpnr writes
+# critical paths only after routing, so this is the way to look at a placement that does not
+# route.
 import json
 import os
 
@@ -30,4 +31,7 @@ for name, net in ctx.nets:
     nets.append([name, net.driver.cell.name, net.driver.port, users])
 json.dump({"cells": cells, "nets": nets}, open(out, "w"))
 print("dump: wrote", out, len(cells), "cells", len(nets), "nets")
-raise SystemExit("dump: stop after placement")
+
+# Stop before routing unless asked to go on
+if os.environ.get("PLACE_DUMP_ROUTE") != "1":
+    raise SystemExit("dump: stop after placement")

@@ -1,15 +1,16 @@
 #!/usr/bin/env bash
 # Place, route and pack the board image
 # usage: flow/pnr.sh [--pack-only] [--seed N] [--placer heap|static] [--router router1|router2]
-#                    [--floorplan FILE|none] NETLIST OUTDIR
+#                    [--floorplan FILE|none] [--dump] NETLIST OUTDIR
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 seed=1
 mode=full
-placer=heap
-router=router1
-floorplan=$root/flow/floorplan.py
+placer=static
+router=router2
+floorplan=$root/flow/floorplan_blocks.py
+dump=
 args=()
 while [ $# -gt 0 ]; do
   case $1 in
@@ -18,11 +19,12 @@ while [ $# -gt 0 ]; do
     --placer) placer=$2; shift 2 ;;
     --router) router=$2; shift 2 ;;
     --floorplan) floorplan=$2; shift 2 ;;
+    --dump) dump=1; shift ;;
     *) args+=("$1"); shift ;;
   esac
 done
 if [ ${#args[@]} -ne 2 ]; then
-  echo "usage: flow/pnr.sh [--pack-only] [--seed N] [--placer P] [--router R] [--floorplan F|none] NETLIST OUTDIR" >&2
+  echo "usage: flow/pnr.sh [--pack-only] [--seed N] [--placer P] [--router R] [--floorplan F|none] [--dump] NETLIST OUTDIR" >&2
   exit 2
 fi
 netlist=${args[0]}
@@ -45,17 +47,22 @@ if [ $mode = pack ]; then
   exit 0
 fi
 
-# Place and route with the row-plan floorplan
-# The analytic placer is the default because the static placer did not finish legalising with
-# region constraints. The floorplan script prints to standard output, kept beside the log.
+# Place and route with the block RAMs and multipliers at planned sites
+# The floorplan script prints to standard output, kept beside the log. With --dump the
+# placement is also written for flow/placement_sta.py before routing starts.
 pre_place=()
 if [ "$floorplan" != none ]; then
   [ -f "$floorplan" ] || { echo "pnr: missing $floorplan" >&2; exit 1; }
   pre_place=(--pre-place "$floorplan")
 fi
+pre_route=()
+if [ -n "$dump" ]; then
+  export PLACE_DUMP=$out/placement.json PLACE_DUMP_ROUTE=1
+  pre_route=(--pre-route "$root/flow/placement_dump.py")
+fi
 echo "pnr: placing and routing $netlist, seed $seed, $placer placer, $router, floorplan $floorplan"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf "$lpf" --json "$netlist" \
-  --placer "$placer" --router "$router" "${pre_place[@]}" --seed "$seed" \
+  --placer "$placer" --router "$router" "${pre_place[@]}" "${pre_route[@]}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --log "$out/nextpnr.log" --textcfg "$out/bivalve_top.config" > "$out/floorplan.txt" 2>&1 || {
   grep -E "ERROR|Error|FAIL" "$out/nextpnr.log" | tail -n 20 >&2 || true
