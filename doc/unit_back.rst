@@ -63,15 +63,15 @@ end of the epoch.
 Fringe phase
 ------------
 
-``back_phase`` starts on every frame's first point and is done 15 cycles
+``back_phase`` starts on every frame's first point and is done 16 cycles
 later, well before the frame's last point. It reads ``ram[s]`` in the first
 cycle through the block RAM output register, which gives the value two cycles
-later and holds it until it is used at step 13. The channel number c comes
-from the channel table's read register at step 1. ``P(tau35)`` and
+later and holds it until it is used at step 14. The channel number c comes
+from the channel table's read register at step 2. ``P(tau35)`` and
 ``P(delta35)`` are formed by a 9-step shift and add over the bits of c, in
 which each bit selects a registered addend that is added one step later, and
 are then scaled by ``8x - x``. The phase step picks ``phi`` and writes back
-``phi + P(delta35)`` through the single write port at step 15. No multiplier is
+``phi + P(delta35)`` through the single write port at step 16. No multiplier is
 used. Every step enable is a bit of a one-hot step register. The phase of each
 frame is queued with its header when its last point arrives and is picked up by
 the rotator when the frame leaves the reorder buffer.
@@ -92,17 +92,20 @@ its entry registers into the register ``table_start``, two cycles after the
 timebase's strobe. The front end starts its block read 51 cycles after that
 strobe, so every stream of the block uses one table.
 
-The shadow and the active table are two pages of one LUT RAM of 96 words of 9
-bits, at address ``{c, page}``. Each of the 48 entries has three flag
+The shadow and the active table are two pages of 48 words of 9 bits, each in
+its own LUT RAM, so both are read without the page in the address. Each of
+the 48 entries has three flag
 registers: its active page, a pending flag (written since the last copy) and a
 seeded flag (copied since reset). A write goes to the page that is not active
 after the edge, so it goes to the active page only when the copy in the same
 cycle makes that page the shadow. The copy flips the page of every pending
 entry and sets its seeded flag. An entry that is not seeded reads as zero.
 This gives the values of a copy of the whole shadow in every cycle, and a
-reset drops the writes not yet copied. The table is read every cycle at the
-entering stream's ``v_stream[6:1]`` into a register, which ``back_phase``
-takes at step 1.
+reset drops the writes not yet copied. Every cycle both pages and the entry's
+flags are read at the entering stream's ``v_stream[6:1]`` into registers, and
+the active page is picked into a second register a cycle later, which
+``back_phase`` takes at step 2. The value is that of the table in the cycle of
+the frame's first point.
 
 ========================================  ==========================================
 Event                                     Effect
@@ -133,7 +136,7 @@ ignored, as are channel table writes to slots 48 to 63.
 
 Gain writes go to a shadow table, and each entry written since the last copy
 is copied into the gain table one cycle after ``table_start``. The two tables
-are pages of one LUT RAM of 56 words of 17 bits, kept as the channel table is,
+are two LUT RAM pages of 28 words of 17 bits, kept as the channel table is,
 and an entry that is not seeded reads as its ``GAIN_DEFAULT`` value. The gain
 of a fine channel is read into a register one cycle before the multipliers take
 it, so the rotator uses a new table from the second cycle after the copy. A

@@ -172,9 +172,10 @@ rb_write and rb_wdata once the bus is idle and rb_busy is low, raises one
 rb_valid pulse in the next cycle, and decides mapped or unmapped from the
 address. The address, write flag and data therefore lead rb_valid by one cycle
 and hold until the next request, so a slave can decode them into registers
-before rb_valid arrives. Every slave sits behind a register slice
-(rtl/control/reg_slice.sv) in both directions, and the ORed read data is
-registered once more, so the crossing collects it four cycles after rb_valid.
+before rb_valid arrives. Every slave sits behind two register slices
+(rtl/control/reg_slice.sv) in both directions, because a lane's registers lie
+up to half the die from the crossing, and the ORed read data is registered once
+more, so the crossing collects it six cycles after rb_valid.
 A slave still answers one cycle after it sees rb_valid. Addresses outside
 0x0000 to 0x021B and 0x1000 to 0x13FF end with err.
 

@@ -125,12 +125,13 @@ Resets
 ~~~~~~
 
 The receive domain reset is asserted asynchronously by ``rx_arst`` or by a lost
-clock and is released on the third rx_clk edge after both are gone. Its
-synchronizer (``rx_reset``) ends in two copies of the last stage, one for the
-deframer and one for the trainer and the status register. Each copy is set by
-the same asynchronous request and drives only its own block, so it can be
-placed beside its loads and the long route from the dsp_clk side is the
-untimed request. The clock
+clock and is released on the fourth rx_clk edge after both are gone. Its
+synchronizer (``rx_reset``) is followed by a relay stage and ends in two
+copies, one for the deframer and one for the trainer and the status register.
+The request comes from the clock monitor beside the lane, so the relay lets
+the placer spread the way to the receive pins over two register stages. Each
+stage is set asynchronously by the stage before it, so the reset still asserts
+while rx_clk is stopped, and each copy drives only its own block. The clock
 divider and the saved taps use a separate reset from ``rx_arst`` alone, so a
 clock loss keeps the saved taps. ``rx_arst`` must therefore be asserted at
 power-up as well as for a soft reset. Without it the divider never starts in a

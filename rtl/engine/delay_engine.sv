@@ -647,21 +647,21 @@ module delay_engine
 
   // derive d, r and the flags
   logic        post_read;
-  logic [1:0]  post_beam [2];
-  logic [1:0]  post_valid;
+  logic [1:0]  post_beam [3];
+  logic [2:0]  post_valid;
   logic [39:0] tau_now;
   logic [39:0] tau_next;
   logic [40:0] rounded;
   logic [34:0] tau35;
   logic [34:0] delta35;
-  beam_param_t post_param;
+  beam_param_t post_param, post_held;
   beam_param_t staged [4];
 
   assign post_read = running && step[6:2] == 5'b10010;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) post_valid <= '0;
-    else     post_valid <= {post_valid[0], post_read};
+    else     post_valid <= {post_valid[1:0], post_read};
   end
 
   always_ff @(posedge clk) begin
@@ -674,7 +674,11 @@ module delay_engine
     tau35        <= tau_now[34:0];
     delta35      <= 35'(tau_next - tau_now);
 
-    if (post_valid[1]) staged[post_beam[1]] <= post_param;
+    // Register the derived parameters before the beam's set takes them, which is done by step
+    // 78, before the block is marked prepared at step 81
+    post_beam[2] <= post_beam[1];
+    post_held    <= post_param;
+    if (post_valid[2]) staged[post_beam[2]] <= post_held;
   end
 
   always_comb begin

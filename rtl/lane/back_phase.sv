@@ -11,7 +11,7 @@ module back_phase (
   output logic [34:0] phase
 );
 
-  localparam int DONE_STEP = 15;
+  localparam int DONE_STEP = 16;
 
   // One bit per step after the start, so that every step enable is a register
   logic [DONE_STEP:1] step;
@@ -39,8 +39,8 @@ module back_phase (
     end else begin
       step       <= {step[DONE_STEP-1:1], start};
       busy       <= start || (busy && !step[DONE_STEP]);
-      load_step  <= {2{start}};
-      scale_step <= {2{step[11]}};
+      load_step  <= {2{step[1]}};
+      scale_step <= {2{step[12]}};
     end
   end
 
@@ -49,9 +49,9 @@ module back_phase (
   end
 
   // Multiply by the channel number, most significant bit first
-  // The channel comes from the table's read register at step 1. The bits select a registered
-  // addend at steps 2 to 10, which is added at steps 3 to 11, and the products are complete
-  // at step 12. Later updates shift them on unused.
+  // The channel comes from the table's read register at step 2. The bits select a registered
+  // addend at steps 3 to 11, which is added at steps 4 to 12, and the products are complete
+  // at step 13. Later updates shift them on unused.
   always_ff @(posedge clk) begin
     if (load_step[0]) begin
       tau_bits    <= channel;
@@ -77,14 +77,14 @@ module back_phase (
   always_ff @(posedge clk) begin
     if (scale_step[0]) tau_phase   <= (tau_product << 3) - tau_product;
     if (scale_step[1]) delta_phase <= (delta_product << 3) - delta_product;
-    if (step[13])      phase       <= load ? tau_phase : stored_phase;
+    if (step[14])      phase       <= load ? tau_phase : stored_phase;
     write_phase <= phase + delta_phase;
   end
 
   // Read at the start and write back once per stream
   // The read data leaves the block RAM output register two cycles after the start and is
-  // used at step 13. The array is read only at the start, so the output holds until then,
-  // and the write of the same stream comes at step 15, after the use.
+  // used at step 14. The array is read only at the start, so the output holds until then,
+  // and the write of the same stream comes at step 16, after the use.
   bram_sdp #(.WIDTH(18), .DEPTH(128), .OUTPUT_REG(1'b1)) phase_low (
     .write_clk (clk), .write_enable, .write_addr(stream_held), .write_data(write_phase[17:0]),
     .read_clk  (clk), .read_enable(start), .read_addr(stream), .read_data(stored_phase[17:0])

@@ -28,16 +28,18 @@ module back_rotator #(
   // of every entry written since the last copy. A write in the copy cycle waits for the next
   // copy. An entry reads as its default until its first copy after a reset, so a reset drops
   // the writes not yet copied.
-  logic [16:0] gain_ram [56];
+  logic [16:0] gain_ram_0 [28], gain_ram_1 [28];
   logic [27:0] gain_page, gain_pending, gain_seeded;
-  logic        gain_write, gain_flip;
+  logic        gain_write, gain_flip, gain_target;
 
-  assign gain_write = gain_we && gain_addr < 5'd28;
-  assign gain_flip  = gain_copy && gain_pending[gain_addr];
+  assign gain_write  = gain_we && gain_addr < 5'd28;
+  assign gain_flip   = gain_copy && gain_pending[gain_addr];
+  assign gain_target = gain_flip ? gain_page[gain_addr] : !gain_page[gain_addr];
 
+  // Keep each page in its own LUT RAM, so both are read without the page bit in the address
   always_ff @(posedge clk) begin
-    if (gain_write)
-      gain_ram[{gain_addr, gain_flip ? gain_page[gain_addr] : !gain_page[gain_addr]}] <= gain_wdata;
+    if (gain_write && !gain_target) gain_ram_0[gain_addr] <= gain_wdata;
+    if (gain_write && gain_target)  gain_ram_1[gain_addr] <= gain_wdata;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -134,8 +136,8 @@ module back_rotator #(
   logic [16:0] gain_held;
 
   always_ff @(posedge clk) begin
-    gain_held <= gain_seeded[channel_line[3]] ? gain_ram[{channel_line[3], gain_page[channel_line[3]]}]
-                                              : GAIN_DEFAULT[channel_line[3]];
+    gain_held <= !gain_seeded[channel_line[3]] ? GAIN_DEFAULT[channel_line[3]] :
+                 gain_page[channel_line[3]] ? gain_ram_1[channel_line[3]] : gain_ram_0[channel_line[3]];
   end
 
   // Unfold cos and sin by quadrant

@@ -39,18 +39,20 @@ module lane_back import bv_pkg::*; #(
   // flips the page of every entry written since the last copy, which gives the values of a
   // copy of the whole shadow. A write in the copy cycle waits for the next copy. An entry
   // reads as zero until its first copy after a reset.
-  logic [8:0]  channel_ram [96];
+  logic [8:0]  channel_ram_0 [48], channel_ram_1 [48];
   logic [47:0] channel_page, channel_pending, channel_seeded;
-  logic        channel_write, channel_flip;
+  logic        channel_write, channel_flip, channel_target;
   logic [8:0]  channel_read;
   logic        table_written, load_pending;
 
-  assign channel_write = chan_we && chan_addr < 6'd48;
-  assign channel_flip  = table_start && channel_pending[chan_addr];
+  assign channel_write  = chan_we && chan_addr < 6'd48;
+  assign channel_flip   = table_start && channel_pending[chan_addr];
+  assign channel_target = channel_flip ? channel_page[chan_addr] : !channel_page[chan_addr];
 
+  // Keep each page in its own LUT RAM, so both can be read without the page bit in the address
   always_ff @(posedge clk) begin
-    if (channel_write)
-      channel_ram[{chan_addr, channel_flip ? channel_page[chan_addr] : !channel_page[chan_addr]}] <= chan_wdata;
+    if (channel_write && !channel_target) channel_ram_0[chan_addr] <= chan_wdata;
+    if (channel_write && channel_target)  channel_ram_1[chan_addr] <= chan_wdata;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -79,15 +81,24 @@ module lane_back import bv_pkg::*; #(
 
   always_comb begin
     for (int ch = 0; ch < 48; ch++) begin
-      channel[ch]        = channel_seeded[ch] ? channel_ram[{6'(ch), channel_page[ch]}] : 9'd0;
-      channel_shadow[ch] = channel_pending[ch] ? channel_ram[{6'(ch), !channel_page[ch]}] : channel[ch];
+      channel[ch]        = !channel_seeded[ch] ? 9'd0 : channel_page[ch] ? channel_ram_1[ch] : channel_ram_0[ch];
+      channel_shadow[ch] = !channel_pending[ch] ? channel[ch] : channel_page[ch] ? channel_ram_0[ch] : channel_ram_1[ch];
     end
   end
 `endif
 
-  // Read the channel of the entering stream, one cycle after its first point
+  // Read the channel of the entering stream, two cycles after its first point
+  // Both pages and the entry's flags are taken in the first cycle, which is the table state of
+  // a read in that cycle, and the page is picked in the second.
+  logic [8:0] channel_low, channel_high;
+  logic       channel_high_page, channel_live;
+
   always_ff @(posedge clk) begin
-    channel_read <= channel_seeded[v_stream[6:1]] ? channel_ram[{v_stream[6:1], channel_page[v_stream[6:1]]}] : 9'd0;
+    channel_low       <= channel_ram_0[v_stream[6:1]];
+    channel_high      <= channel_ram_1[v_stream[6:1]];
+    channel_high_page <= channel_page[v_stream[6:1]];
+    channel_live      <= channel_seeded[v_stream[6:1]];
+    channel_read      <= !channel_live ? 9'd0 : channel_high_page ? channel_high : channel_low;
   end
 
   // Copy the gains one cycle after the block start

@@ -48,11 +48,15 @@ module rx_link import bv_pkg::*; #(
 
   // Give the deframer and the trainer their own last stage of the domain reset, so each can be
   // placed beside its loads. Only the asynchronous request then runs from the dsp_clk side.
+  // The request comes from the clock monitor beside the lane, up to half the die from the
+  // receive pins, so the synchronized reset passes one more stage on its way. Each stage is set
+  // by the stage before it, which keeps the assertion asynchronous when rx_clk has stopped.
   assign link_arst = rx_arst | clock_lost;
 
   if (1) begin : rx_reset
     /* verilator lint_off PROCASSINIT */
     (* async_reg = "true" *) logic [1:0] stages = '1;
+    logic relay    = 1'b1;
     logic deframer = 1'b1;
     logic trainer  = 1'b1;
     /* verilator lint_on PROCASSINIT */
@@ -62,13 +66,22 @@ module rx_link import bv_pkg::*; #(
       else           stages <= {stages[0], 1'b0};
     end
 
-    (* keep *) always_ff @(posedge rx_clk or posedge link_arst) begin
-      if (link_arst) begin
+    logic synced;
+
+    assign synced = stages[1];
+
+    always_ff @(posedge rx_clk or posedge synced) begin
+      if (synced) relay <= 1'b1;
+      else        relay <= 1'b0;
+    end
+
+    (* keep *) always_ff @(posedge rx_clk or posedge relay) begin
+      if (relay) begin
         deframer <= 1'b1;
         trainer  <= 1'b1;
       end else begin
-        deframer <= stages[1];
-        trainer  <= stages[1];
+        deframer <= 1'b0;
+        trainer  <= 1'b0;
       end
     end
 
@@ -218,12 +231,23 @@ module rx_link import bv_pkg::*; #(
 
   sync_bit #(.WIDTH(7)) write_sync (.clk(clk), .rst(fifo_rst), .d(write_gray), .q(write_gray_seen));
 
+  // Register head_valid from the next values of both counts, so that it leaves a flop on its
+  // way to the lane and the timebase and equals write_seen != read_count in every cycle
+  logic [6:0] write_seen_next, read_count_next;
+
+  assign write_seen_next = gray_to_bin7(write_gray_seen);
+  assign read_count_next = read_count + 7'(head_valid && head_pop);
+
   always_ff @(posedge clk or posedge fifo_rst) begin
-    if (fifo_rst) write_seen <= '0;
-    else          write_seen <= gray_to_bin7(write_gray_seen);
+    if (fifo_rst) begin
+      write_seen <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      write_seen <= write_seen_next;
+      head_valid <= write_seen_next != read_count_next;
+    end
   end
 
-  assign head_valid = !fifo_rst && write_seen != read_count;
   assign {head_bsn, head_flags} = header_ram[read_count[3:0]];
 
   always_ff @(posedge clk or posedge fifo_rst) begin

@@ -102,17 +102,27 @@ module bivalve_top
   // Each unit takes its own synchronizer stage of the domain reset, so the reset nets that reach
   // tens of thousands of flip-flops stay inside one unit. Every copy has the same depth, so all
   // units of a domain leave reset on the same edge.
+  // A lane's receive side, datapath, transmit side and bus slices lie in different parts of the
+  // die, so each takes its own copy.
   logic dsp_rst_lane [LANES];
+  logic dsp_rst_rx [LANES];
+  logic dsp_rst_tx [LANES];
+  logic dsp_rst_slice [LANES];
   logic dsp_rst_control;
+  logic dsp_rst_engine;
   logic dsp_rst_capture;
   logic sys_rst_port;
   logic sys_rst_capture;
 
   for (genvar n = 0; n < LANES; n++) begin : lane_reset
     reset_sync copy (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_lane[n]));
+    reset_sync rx_copy (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_rx[n]));
+    reset_sync tx_copy (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_tx[n]));
+    reset_sync slice_copy (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_slice[n]));
   end
 
   reset_sync control_reset (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_control));
+  reset_sync engine_reset (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_engine));
   reset_sync capture_dsp_reset (.clk(dsp_clk), .arst(dsp_rst), .rst(dsp_rst_capture));
   reset_sync port_reset (.clk(sys_clk), .arst(sys_rst), .rst(sys_rst_port));
   reset_sync capture_sys_reset (.clk(sys_clk), .arst(sys_rst), .rst(sys_rst_capture));
@@ -147,7 +157,9 @@ module bivalve_top
   logic [31:0] head_bsn [LANES];
   logic        rb_busy;
 
-  // Register slices of the bus, one per slave: index n for lane n, then timebase, engine, gains
+  // Register slices of the bus, two per slave: index n for lane n, then timebase, engine, gains
+  // A lane's registers lie up to half the die from the crossing, so each direction takes two
+  // register stages, which the placer can spread along the way.
   localparam int SLAVES = LANES + 3;
 
   logic        slave_valid [SLAVES];
@@ -159,15 +171,43 @@ module bivalve_top
   logic        engine_busy;
 
   for (genvar n = 0; n < SLAVES; n++) begin : bus_slice
+    logic        mid_valid, mid_write, mid_busy;
+    logic [15:0] mid_addr;
+    logic [31:0] mid_wdata, mid_rdata;
+    logic        slice_rst;
+
+    if (n < LANES) begin : g_lane
+      assign slice_rst = dsp_rst_slice[n];
+    end else begin : g_control
+      assign slice_rst = dsp_rst_control;
+    end
+
     reg_slice slice (
       .clk        (dsp_clk),
-      .rst        (n < LANES ? dsp_rst_lane[n % LANES] : dsp_rst_control),
+      .rst        (slice_rst),
       .up_valid   (rb_valid),
       .up_write   (rb_write),
       .up_addr    (rb_addr),
       .up_wdata   (rb_wdata),
       .up_rdata   (slave_rdata[n]),
       .up_busy    (slave_busy[n]),
+      .down_valid (mid_valid),
+      .down_write (mid_write),
+      .down_addr  (mid_addr),
+      .down_wdata (mid_wdata),
+      .down_rdata (mid_rdata),
+      .down_busy  (mid_busy)
+    );
+
+    reg_slice near_slice (
+      .clk        (dsp_clk),
+      .rst        (slice_rst),
+      .up_valid   (mid_valid),
+      .up_write   (mid_write),
+      .up_addr    (mid_addr),
+      .up_wdata   (mid_wdata),
+      .up_rdata   (mid_rdata),
+      .up_busy    (mid_busy),
       .down_valid (slave_valid[n]),
       .down_write (slave_write[n]),
       .down_addr  (slave_addr[n]),
@@ -208,7 +248,7 @@ module bivalve_top
 
   delay_engine engine (
     .clk       (dsp_clk),
-    .rst       (dsp_rst_control),
+    .rst       (dsp_rst_engine),
     .tb_run    (tb_run),
     .tb_strobe (tb_strobe),
     .tb_load   (tb_load),
@@ -267,7 +307,7 @@ module bivalve_top
       .dly_direction  (dly_direction),
       .dly_cflag      (dly_cflag),
       .clk            (dsp_clk),
-      .rst            (dsp_rst_lane[n]),
+      .rst            (dsp_rst_rx[n]),
       .head_valid     (head_valid[n]),
       .head_bsn       (head_bsn[n]),
       .head_flags     (head_flags),
@@ -324,7 +364,7 @@ module bivalve_top
 
     tx_link #(.LANE(n)) tx (
       .clk        (dsp_clk),
-      .rst        (dsp_rst_lane[n]),
+      .rst        (dsp_rst_tx[n]),
       .txf_valid  (txf_valid[n]),
       .txf_data   (txf_data[n]),
       .txf_commit (txf_commit[n]),
@@ -362,7 +402,8 @@ module bivalve_top
   logic [63:0] capture_rd_data;
 
   reg_crossing #(
-    .SLAVES (LANES + 3)
+    .SLAVES         (LANES + 3),
+    .RESPONSE_DELAY (6)
   ) crossing (
     .sys_clk  (sys_clk),
     .sys_rst  (sys_rst_port),

@@ -90,11 +90,13 @@ module tb_back_tables;
   end
 
   // Register the expected read of each port
-  logic [8:0]  channel_expected;
+  // The channel read takes the table in its first cycle and answers in its second.
+  logic [8:0]  channel_sampled, channel_expected;
   logic [16:0] gain_expected;
 
   always_ff @(posedge clk) begin
-    channel_expected <= channel[v_stream[6:1]];
+    channel_sampled  <= channel[v_stream[6:1]];
+    channel_expected <= channel_sampled;
     gain_expected    <= gain[rotator.channel_line[3]];
   end
 
@@ -165,14 +167,14 @@ module tb_back_tables;
       if (copy_start && gain_we && gain_addr < 5'd28) copy_writes++;
     end
     for (int ch = 0; ch < 48; ch++) begin
-      channel_entry = back.channel_seeded[ch] ? back.channel_ram[{6'(ch), back.channel_page[ch]}] : 9'd0;
+      channel_entry = back.channel_seeded[ch] ? (back.channel_page[ch] ? back.channel_ram_1[ch] : back.channel_ram_0[ch]) : 9'd0;
       if (channel_entry !== channel[ch]) begin
         if (mismatches < 10) $display("tb_back_tables: channel %0d is %0d, expected %0d", ch, channel_entry, channel[ch]);
         mismatches++;
       end
     end
     for (int k = 0; k < 28; k++) begin
-      gain_entry = rotator.gain_seeded[k] ? rotator.gain_ram[{5'(k), rotator.gain_page[k]}] : GAIN_DEFAULT[k];
+      gain_entry = rotator.gain_seeded[k] ? (rotator.gain_page[k] ? rotator.gain_ram_1[k] : rotator.gain_ram_0[k]) : GAIN_DEFAULT[k];
       if (gain_entry !== gain[k]) begin
         if (mismatches < 10) $display("tb_back_tables: gain %0d is %0d, expected %0d", k, gain_entry, gain[k]);
         mismatches++;
