@@ -6,12 +6,16 @@ driver and users of every net) and searches the longest paths to every register 
 
 Net delays use the formula nextpnr-ecp5 uses for placement estimates (predictDelay):
 76 ps x (3 + max(dx-5,0) + max(dy-5,0) + 2 (min(dx,5) + min(dy,5))) for speed grade 8, and
-zero for carry chain links and a LUT feeding its own slice's flip-flop. Cell delays are round
-figures of the -8 grade, listed in CELL below, not nextpnr's timing database. The result is an
+zero for carry chain links and a LUT feeding its own slice's flip-flop. Cell delays are the
+figures of the -8 grade that nextpnr's critical path reports show, listed in CELL below; the
+script does not read nextpnr's timing database. The result is an
 estimate to rank paths by, in the same terms as nextpnr's 'Max frequency' lines after
 placement; it is not a timing sign-off. Only registers clocked by the same net are compared.
 
-usage: flow/placement_sta.py DUMP [--clock NAME] [--top N] [--period NS]
+--group REGEX prints the worst path of each group of endpoints named by the regular
+expression's first group (for example 'lane_slice\[(\d)\]' for one line per lane).
+
+usage: flow/placement_sta.py DUMP [--clock NAME] [--top N] [--period NS] [--group REGEX]
 """
 import argparse
 import collections
@@ -19,19 +23,19 @@ import json
 import re
 import sys
 
-# cell delays in ns, -8 grade, rounded
+# cell delays in ns, -8 grade, as nextpnr's critical path reports give them
 CELL = {
-    "lut": 0.25,          # LUT4 input to F
-    "carry_in": 0.40,     # CCU2C A-D to F or FCO
-    "carry_chain": 0.06,  # CCU2C FCI to FCO
-    "carry_sum": 0.25,    # CCU2C FCI to F
-    "ff_q": 0.37,         # flip-flop clock to Q
-    "setup": 0.10,        # flip-flop setup
-    "ram_q": 0.80,        # DP16KD clock to data out through its output register
+    "lut": 0.18,          # LUT4 input to F
+    "carry_in": 0.355,    # CCU2C A-D to FCO, and to F
+    "carry_chain": 0.056, # CCU2C FCI to FCO
+    "carry_sum": 0.328,   # CCU2C FCI to F
+    "ff_q": 0.395,        # flip-flop clock to Q
+    "setup": 0.0,         # flip-flop setup at DI and M
+    "setup_lsr": 0.287,   # flip-flop setup at LSR
+    "ram_q": 0.718,       # DP16KD clock to data out through its output register
     "ram_q_bare": 4.26,   # DP16KD clock to data out without the output register
     "mult_q": 0.60,       # MULT18X18D clock to P through its output register
     "mult_comb": 3.50,    # MULT18X18D A/B to P without registers
-    "lutram": 0.50,       # distributed RAM address to data
 }
 
 
@@ -54,6 +58,7 @@ def main():
     ap.add_argument("--top", type=int, default=12)
     ap.add_argument("--period", type=float, default=None)
     ap.add_argument("--pairs", action="store_true", help="count start and end families over the period")
+    ap.add_argument("--group", help="regular expression whose first group names an endpoint group")
     args = ap.parse_args()
 
     data = json.load(open(args.dump))
@@ -185,9 +190,23 @@ def main():
         src_clk = clock_of.get(trace(key)[0][0])
         if clk is None or clk != src_clk:
             continue
-        by_clock[clk].append((t + CELL["setup"], cell, port, key))
+        setup = CELL["setup_lsr"] if port == "LSR" else CELL["setup"]
+        by_clock[clk].append((t + setup, cell, port, key))
 
     clocks = args.clock or sorted(by_clock)
+    if args.group:
+        pattern = re.compile(args.group)
+        for clk in clocks:
+            worst = {}
+            for t, cell, port, key in by_clock.get(clk, []):
+                match = pattern.search(cell)
+                if match and t > worst.get(match.group(1), (0.0,))[0]:
+                    worst[match.group(1)] = (t, cell, port, trace(key)[0][0])
+            print(f"clock {clk}:")
+            for name in sorted(worst):
+                t, cell, port, start = worst[name]
+                print(f"  {name}: {t:6.2f} ns ({1000 / t:.1f} MHz) from {start} to {cell}.{port}")
+        return
     for clk in clocks:
         paths = sorted(by_clock.get(clk, []), reverse=True)
         if not paths:

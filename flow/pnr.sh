@@ -8,7 +8,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 seed=1
 mode=full
 placer=static
-router=router2
+router=router1
 floorplan=$root/flow/floorplan_blocks.py
 dump=
 args=()
@@ -60,11 +60,16 @@ if [ -n "$dump" ]; then
   export PLACE_DUMP=$out/placement.json PLACE_DUMP_ROUTE=1
   pre_route=(--pre-route "$root/flow/placement_dump.py")
 fi
+
+# Stop a seed that has not finished within the time limit, 90 minutes unless PNR_TIMEOUT is set
+limit=${PNR_TIMEOUT:-5400}
 echo "pnr: placing and routing $netlist, seed $seed, $placer placer, $router, floorplan $floorplan"
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf "$lpf" --json "$netlist" \
+timeout "$limit" nextpnr-ecp5 --85k --package CABGA756 --speed 8 --lpf "$lpf" --json "$netlist" \
   --placer "$placer" --router "$router" "${pre_place[@]}" "${pre_route[@]}" --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report --write "$out/routed.json" \
   --log "$out/nextpnr.log" --textcfg "$out/bivalve_top.config" > "$out/floorplan.txt" 2>&1 || {
+  status=$?
+  [ $status -eq 124 ] && echo "pnr: seed $seed stopped after $limit s without finishing" >&2
   grep -E "ERROR|Error|FAIL" "$out/nextpnr.log" | tail -n 20 >&2 || true
   echo "pnr: place and route failed, see $out/nextpnr.log" >&2; exit 1; }
 grep -E "Max frequency for clock" "$out/nextpnr.log" | tail -n 12

@@ -4,7 +4,8 @@
 Reads RUNDIR/seedN/nextpnr.log and report.json of every seed, prints one table of
 achieved frequency per clock and seed with the hold result and utilization, and
 exits non-zero unless the committed seed and at least one other seed meet every
-clock with no hold violation.
+clock with no hold violation. A seed whose routing did not finish is listed as such
+and counts as not met.
 """
 
 import json
@@ -51,7 +52,22 @@ def main():
         committed = int(argv[index + 1])
         del argv[index:index + 2]
     rundir, seeds = argv[0], [int(s) for s in argv[1:]]
-    results = {seed: read_seed(os.path.join(rundir, f"seed{seed}")) for seed in seeds}
+
+    # A seed whose routing did not finish, or stopped at the time limit, is listed as unrouted
+    results = {}
+    unrouted = []
+    for seed in seeds:
+        path = os.path.join(rundir, f"seed{seed}")
+        log_path = os.path.join(path, "nextpnr.log")
+        if os.path.exists(log_path) and "Program finished normally" not in open(log_path).read():
+            unrouted.append(seed)
+            continue
+        results[seed] = read_seed(path)
+    if not results:
+        raise SystemExit("pnr_summary: no seed finished")
+    for seed in unrouted:
+        print(f"seed {seed}: routing did not finish (see {os.path.join(rundir, f'seed{seed}', 'nextpnr.log')})")
+    seeds = [s for s in seeds if s in results]
 
     clocks = sorted({name for fmax, _, _ in results.values() for name in fmax})
     print("| Clock | Target MHz | " + " | ".join(f"Seed {s}" for s in seeds) + " |")
