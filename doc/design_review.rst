@@ -97,9 +97,12 @@ output alignment.
      - medium
      - FFT W8 stage by shift and add, 24 multipliers per lane, row plan.
      - Floorplanned full-size place and route with per-lane figures. The
-       row plan and a quadrant plan were placed at full size (runs B and D),
-       but no run of the complete image has finished routing.
-     - open
+       block plan (``flow/floorplan_blocks.py``) gives each lane one quarter
+       of the die and one multiplier row, lanes 2 and 3 sharing row 58 with 48
+       of its 52 sites. Run J of the complete image meets every clock on
+       seeds 1, 2 and 4, dsp_clk 124.2 MHz on seed 1; per-lane placement
+       estimates 9.4 to 10.8 ns (``runs/pnr-runGJ.md``).
+     - covered (run J)
    * - R9
      - Bins -14 to +13 reach 14 kHz past the lower coarse edge, where the
        coarse transition band aliases in, so 0.01 dB could not be shown

@@ -73,17 +73,17 @@ registers, after which the unit testbenches of the front and back end and all
 | Soak | 520 blocks, 98,112 frames compared in full, passed | `runs/soak.md` |
 | Unit testbenches | 8 units, 598 checks, all pass | `make unit` |
 | Pin plan | 13 checks pass, every port placed with its I/O standard | `runs/pin-check.md` |
-| Planted faults | 29 rows, two or more per unit: 20 caught, 8 listed misses, 1 shown equivalent; CI runs 12 | `runs/mutants.md` |
-| Golden image | every clock met on four seeds at full size (sys_clk 159.7 to 171.1 MHz), no hold violation, packed with next boot address 0x400000 | `runs/golden-pnr.md` |
+| Planted faults | 29 rows, two or more per unit: 21 caught, 7 listed misses, 1 shown equivalent; CI runs 12 | `runs/mutants.md` |
+| Golden image | every clock met on four seeds at full size (sys_clk 157.4 to 170.3 MHz at commit 1290ac5), no hold violation, packed with next boot address 0x400000 | `runs/golden-pnr.md` |
+| Flash image | 16 MB image from the golden bitstream and the primary bitstream of run J seed 1 (1,610,846 bytes), every offset, IDCODE, multi-boot bit and next boot address checked | `runs/pnr-runGJ.md` |
 | Image switching | system testbench, every fallback path of review row R12, 101 checks pass, a golden image that names address 0 caught | `runs/golden-system.md` |
 | Capture depth | 0.874 s of two beams in 256 MB (688-word records of 48 frames), samples alone would give 0.895 s | `doc/unit_capture.rst` |
-| Utilization, complete image | per unit at commit ee4dd63, 1.17 times the requirements' LUT estimate; packed at commit 23754da: 60,730 of 83,640 logic cells (72%), 41,337 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/utilization.md`, `runs/pnr-runEF.md` |
-| Full-size place and route, complete image (runs A to F, commits 502ed33 to 23754da) | **not met**: routing does not converge with either router, placement estimates dsp_clk 56 to 77 MHz, sys_clk 60 to 116 MHz over all runs | `runs/pnr-runA.md` to `runs/pnr-runEF.md` |
-| Full-size place and route, main path (run 3, commit 6977713) | figures withdrawn: dsp_clk was routed on fabric wires, not on a global network (found in run A) | `runs/pnr-run3.md`, `runs/pnr-runA.md` |
-| Clock crossings | not run on a routed complete image, because none exists; the faults found on the routed main path and the two of the same shape are fixed in RTL | `runs/cdc.md` |
+| Utilization, complete image | per unit at commit ee4dd63, 1.17 times the requirements' LUT estimate; packed at commit 1290ac5: 60,607 of 83,640 logic cells (72%), 41,001 flip-flops, 841 LUT RAM write ports, 160 DP16KD, 102 MULT18X18D | `runs/utilization.md`, `runs/pnr-runGJ.md` |
+| Full-size place and route, complete image (run J, commit 1290ac5) | every clock met with no hold violation on seeds 1, 2 and 4 of four; committed seed 1: dsp_clk 124.2, sys_clk 138.6, tx_clk 163.5, rx 190.2 to 242.3, rgmii_rxc 242.7 MHz; bitstream packed; seed 3 did not finish routing and was stopped after 90 minutes | `runs/pnr-runGJ.md` |
+| Clock crossings | `make cdc` on the routed complete image (run J seeds 1, 2 and 4): PASS, 125 crossings, all listed and synchronized, dsp_clk to sys_clk at most 1.96 ns against 8.0 ns | `runs/pnr-runGJ.md` |
 | Line coverage | 92.2% of the RTL lines (3,923 of 4,256), target 90%, commit 9e1f8d0 | `runs/coverage.md` |
 | Netlist smoke test | the shortest scenario passes on the synthesized complete image, commit 9e1f8d0; not repeated after the registered multipliers of commit 23754da | `runs/netlist.md` |
-| Four-state run | no unknown value on 61 output bits after reset on the complete image, planted unknown caught, commits 9e1f8d0 and 23754da | `runs/fourstate.md` |
+| Four-state run | no unknown value on 61 output bits after reset on the complete image, planted unknown caught, commits 9e1f8d0, 23754da and 1290ac5 | `runs/fourstate.md` |
 
 ## Known issues
 
@@ -91,43 +91,22 @@ Each entry gives the cause and the best figure reached. A failing
 testbench scenario stays in the run and is listed in
 `tests/tb/known_misses.txt`, which the testbench compares with its results.
 
-1. **Full-size timing of the complete image is not met, and no run of it has
-   finished routing.** Six runs were made in this round, each after a
-   different fix (`runs/pnr-runA.md` to `runs/pnr-runEF.md`): the register bus
-   was pipelined and the reset nets split per unit; every unit was closed out
-   of context at a third above its clock (data registers without reset, block
-   RAM output registers, engine and register tables in LUT RAM, registered
-   lane inputs); dsp_clk and sys_clk were moved onto global networks, which
-   nextpnr had left on fabric wires since run 3; router 2 was used and its
-   congestion map read; each lane's RAMs and multipliers were kept in one
-   quarter of the die; the multipliers were given their own input and output
-   registers; and registers replicated on purpose, which yosys had merged back
-   into one, were kept apart. Router 1 stalls near 80,000 overused wires and
-   router 2 near 1,400 to 4,000 before drifting up. The best placement
-   estimates are dsp_clk 76.9 MHz (run B, row-plan floorplan) and sys_clk
-   116.2 MHz (run B, static placer); the last run gives 56 to 70 MHz for both.
-   The congestion covers the whole die at 71 to 72% logic use and is led by
-   the lanes' history RAM read buses, tap rotators and filter products and by
-   the write decode of each lane's gain shadow table. Because nextpnr writes
-   critical paths only after routing, no path report exists; a crude search
-   over a placement points at long carry chains (the lanes' block-window check
-   and the engine's 48-bit block-number compare). The next steps are to move
-   the gain shadow and channel tables into LUT RAM, break those carry chains
-   into registered halves, and route with both fixes before reading the
-   routed paths. The out-of-context unit figures are in `runs/ooc-*.md`.
-2. **No routed figures exist for the main path either.** Run 3 met every
-   clock on four seeds, but its dsp_clk was routed on fabric wires, so its
-   figures do not hold for hardware (`runs/pnr-runA.md`).
-3. **Clock crossings not checked on a routed complete image**, because none
-   exists. The faults the check found on the routed main path are fixed, and
-   the transmit FIFO and capture read-side resets, which had the same shape,
-   now start at a local flop. Gray counts are recognized by register name, not
-   proved.
-4. **No primary bitstream, so `make flash-image` cannot build the complete
-   flash image from committed files.** `flow/pnr.sh` packs a bitstream only
-   after routing. The script was run with the golden bitstream and a primary
-   bitstream of an earlier main-path run, and every offset read back.
-5. **Corrected ripple at the channel centres, 0.073 dB against 0.01 dB.** The
+1. **Full-size timing holds on three of four seeds.** Run J (commit 1290ac5,
+   `runs/pnr-runGJ.md`) meets every clock on seeds 1, 2 and 4; seed 3 did not finish
+   routing, because router 1 circled between 200 and 600 unrouted arcs for 45
+   minutes and was stopped at the 90-minute limit, so not every seed routes
+   within the hour asked. A third block plan (run K) met every clock on three
+   seeds with more sys_clk margin, but one of them took 42 minutes to route and
+   another did not finish either. The
+   sys_clk margin is small on seed 2 (126.7 MHz against 125 MHz), where the
+   capture unit's SDRAM controller and record writer set the path. The per-lane
+   figures asked by review row R8 are placement estimates from
+   `flow/placement_sta.py`, because nextpnr reports routed paths per clock.
+   The fixes came from reading placements path by path after runs A to F
+   failed to route: multiplier pins tied to constants that nextpnr could not
+   route, logic on both sides of long routes in every unit, and multipliers
+   scattered along whole rows.
+2. **Corrected ripple at the channel centres, 0.073 dB against 0.01 dB.** The
    stated coarse filter (20 taps per branch, half power at the coarse channel
    edge, after "LFAA signal processing structure", section 2.1) bends inside
    fine channels -13, -12, 12 and 13, and one real gain per channel cannot
@@ -137,36 +116,36 @@ testbench scenario stays in the run and is listed in
    -29.7 dB between fine channels) and a coarse filter flat through the kept
    band (0.0046 dB, but 34 taps per branch, 1.7 times the background
    design). The default gains equalize white-noise power.
-6. **Capture depth 0.874 s against about 0.9 s.** The 688-word records share
+3. **Capture depth 0.874 s against about 0.9 s.** The 688-word records share
    one header among 48 frames; the samples alone would fill 256 MB in 0.895 s,
    so 0.9 s cannot be reached with any header.
-7. **Logic use above the estimate.** The image takes about 53,200 LUTs against
+4. **Logic use above the estimate.** The image takes about 53,200 LUTs against
    the requirements' 45,400 (1.17 times). The control port with the flash
    programmer (1.80 times its estimate), the engine (1.37, half of it in
    thirteen 32-bit counters) and the FFT (1.33, the W8 stage in logic) are the
    units more than a fifth above theirs (`runs/utilization.md`). Nothing was
    padded or cut.
-8. **Eight planted faults are not caught** (rows 5, 15, 16, 19, 21, 22, 25 and
-   29 of `tests/mutants.csv`). Both rows of the requantizer and both of the
+5. **Seven planted faults are not caught** (rows 15, 16, 19, 21, 22, 25 and 29
+   of `tests/mutants.csv`). Both rows of the requantizer and both of the
    capture and SDRAM controller are misses. `runs/mutants.md` names the test
    that should catch each, mostly a reset in mid-traffic or an edge value
    that the unit testbenches do not place.
-9. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
+6. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
    ns setup, 0.25 ns hold) use an assumed clock insertion delay, the DELAYF
    step (25 ps) is assumed (`doc/timing_budgets.rst`), and the flash program
    and erase times are from memory of the part's data sheet and marked
    assumed (`doc/golden_image.rst`).
-10. **Image switching is simulated, not tried.** The system testbench models
+7. **Image switching is simulated, not tried.** The system testbench models
     configuration by reading a header and a short record instead of
     configuration frames, and models a hang by stopping the primary control
     path's oscillator; the supervisor's figures are board assumptions. A block
     erase at the data sheet's maximum (2 s) could reach the supervisor's
     timeout, because the heartbeat waits for the flash engine; this is not
     tested.
-11. **A register write that times out while dsp_clk stands still without a
+8. **A register write that times out while dsp_clk stands still without a
     reset is still carried out when the clock returns**, and its answer is
     discarded. The host must read back after status 5.
-12. **Smaller gaps.** MDIO is held idle. The board identity sector is written
+9. **Smaller gaps.** MDIO is held idle. The board identity sector is written
     by the flash image script but not read; the MAC and IP addresses are
     parameters. The UDP checksum of requests is not checked and replies carry
     zero. The receive link does not track its taps while locked, so a drift out

@@ -116,3 +116,11 @@ output registers (the netlist model of MULT18X18D starts them cleared, as the de
 reset leaves them). The rewritten cells passed their check against the yosys models (4,000
 steps, 1,024 outputs), the run showed no X or Z on 61 output bits in 28,000 samples, and the
 run with X fed into `led[0]`'s register failed as it must (28,000 X or Z samples).
+
+## Repeated after the timing closure
+
+`make fourstate` was run again on the tree of commit 1290ac5 (the netlist of run J, with the
+lane tables in LUT RAM, the registered operands and the relayed receive resets). The rewritten
+cells passed their check against the yosys models (4,000 steps, 1,024 outputs), the run showed
+no X or Z on 61 output bits in 28,000 samples, and the run with X fed into `led[0]`'s register
+failed as it must (28,000 X or Z samples).

@@ -60,6 +60,15 @@ Seed 1 was packed with `ecppack --bootaddr 0x400000 --compress` into a
 it and the primary bitstream of an earlier full-size run (1,236,348 bytes,
 next boot address 0), and every offset read back.
 
+## Rerun with the complete image's control port
+
+`make golden` was run again on the tree of commit 1290ac5, after the control port's request
+decodes and register access were registered. Every seed met every clock with no hold
+violation (sys_clk 164.9, 170.3, 168.2 and 157.4 MHz, rgmii_rxc 217.3 to 258.1 MHz), and seed 1
+was packed into a 387,787-byte bitstream with next boot address 0x400000. The flash image was
+built from it and the primary bitstream of run J seed 1 (`runs/pnr-runGJ.md`), and every
+offset was checked.
+
 ## Not checked
 
 The nextpnr figures are the only timing check. The RGMII pad timing of the

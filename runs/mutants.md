@@ -287,9 +287,21 @@ An earlier trial of `--baseline` on the working tree, while other files were bei
 edited, found the normal scenario failing without any fault (`watchdog through the run:
 0 edges`), and every row of that trial was reported `baseline-fails` instead of caught.
 
+## Rows moved by the timing closure of run J
+
+The timing work of commits 348df3a to 1290ac5 rewrote the lines of rows 5, 13, 22 and 30,
+and the table now plants each of them in the line that took over its function (the reset
+value of `saved_valid` under `keep_rst`, the `v_first` decode in `lane.sv`, the registered
+`write_post` decode, and the write count step on `publish`). Row 13 runs in CI and was caught
+by the normal scenario in `make test`. Rows 5, 22 and 30 were run with `run --rows 5,22,30`
+on the tree of commit 1290ac5: row 22 survived as listed, row 30 was killed as listed (link
+93 passed, 26 failed), and row 5, a listed miss before, was killed (link 112 passed, 1
+failed), because the receive reset copies now reach `saved_valid` only through `keep_rst`.
+Row 5 is now marked caught. Other rows only moved their line numbers.
+
 ## Open points
 
-- Eight rows are listed misses (5, 15, 16, 19, 21, 22, 25, 29), and two units (the
+- Seven rows are listed misses (15, 16, 19, 21, 22, 25, 29), and two units (the
   requantizer, and capture and the SDRAM controller) have no caught row.
 - The `equiv` command proves a row only when the fault changes no register's behaviour.
   A wrong reset value that is never read, as in row 7, needs an argument by hand.

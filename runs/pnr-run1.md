@@ -34,7 +34,7 @@ of lane 1 at tile (40,39) to the FFT's first delay line at (73,21), 2.7 ns of
 routing in one hop. The worst rx_clk paths are ten LUT levels from the
 deframer's CRC match through frame lock into the tap trainer.
 
-The placement picture (`placement-run1.png`, lane 0 red, 1 green, 2 blue,
+The placement picture (`placement-run1.png`, removed when run J's picture replaced it, lane 0 red, 1 green, 2 blue,
 3 orange, engine purple, links cyan) shows the lanes mixed over the die. Lane
 0 used block RAMs in all four RAM rows and lane 2 took 30 RAMs in row 22,
 lane 0's own row.

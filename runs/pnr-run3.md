@@ -33,7 +33,7 @@ Without the floorplan the worst dsp_clk path (seed 4) ran from lane 3's
 filter coefficient register at (97,76) to a multiplier placed in lane 1's row
 at (114,34) and back to (108,72), 5.9 ns of routing around a 3.1 ns
 multiplier. With the hard blocks in their rows the lanes stay in their bands
-(`placement-run3.png`, lane 0 red, 1 green, 2 blue, 3 orange) and dsp_clk
+(`placement-run3.png`, removed when run J's picture replaced it, lane 0 red, 1 green, 2 blue, 3 orange) and dsp_clk
 gains 12 to 18 MHz. Routing of seed 2 took about 25 minutes against 12 for
 the unconstrained seeds.
 

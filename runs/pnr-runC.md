@@ -50,7 +50,7 @@ cross long distances. The write decode of the 504-flip-flop gain shadow in each 
 
 ## Placement of seed 4
 
-`runs/placement-runC.png` is the placement of seed 4, written by `flow/placement_dump.py`
+`runs/placement-runC.png` (removed when run J's picture replaced it, kept in the git history) is the placement of seed 4, written by `flow/placement_dump.py`
 (a `--pre-route` script that stops nextpnr before routing) and drawn by
 `flow/placement_png.py`: lane 0 red, lane 1 green, lane 2 blue, lane 3 orange, cells named
 after an engine (the delay-model engine and the control port's request engine) purple, links
