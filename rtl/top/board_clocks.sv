@@ -184,5 +184,4 @@ module board_clocks #(
     .rst  (sys_rst)
   );
 
-
 endmodule

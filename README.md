@@ -56,11 +56,8 @@ link to a folder elsewhere.
 
 Figures below name the run or check that made them, and runs are recorded in
 `runs/`. The test counts come from `.ci/run` on a clean checkout of commit
-16a60d4, which passed in 565 s with four stages side by side on a machine busy
-with place-and-route jobs. Later commits change the planted-fault stage, which
-now runs 12 rows (`runs/mutants.md`), and the multipliers and replicated
-registers, after which the unit testbenches of the front and back end and all
-30 top-level scenarios passed again (commit 23754da).
+739f1b1, which passed in 519 s on a machine busy with a netlist simulation.
+Later commits change only records and one blank line of RTL.
 
 | Item | State | Source |
 |---|---|---|
@@ -71,7 +68,7 @@ registers, after which the unit testbenches of the front and back end and all
 | Murphi models | both pass, each of 11 broken variants caught | `doc/protocol_models.rst` |
 | Top-level testbench | 30 scenarios pass bit for bit against the model, none listed as a known miss; every scenario checks the transmit alignment (largest skew 0 ns) and the watchdog | `make tb` |
 | Soak | 520 blocks, 98,112 frames compared in full, passed | `runs/soak.md` |
-| Unit testbenches | 8 units, 598 checks, all pass | `make unit` |
+| Unit testbenches | 8 units, 604 checks, all pass | `make unit` |
 | Pin plan | 13 checks pass, every port placed with its I/O standard | `runs/pin-check.md` |
 | Planted faults | 29 rows, two or more per unit: 21 caught, 7 listed misses, 1 shown equivalent; CI runs 12 | `runs/mutants.md` |
 | Golden image | every clock met on four seeds at full size (sys_clk 157.4 to 170.3 MHz at commit 1290ac5), no hold violation, packed with next boot address 0x400000 | `runs/golden-pnr.md` |
@@ -82,7 +79,7 @@ registers, after which the unit testbenches of the front and back end and all
 | Full-size place and route, complete image (run J, commit 1290ac5) | every clock met with no hold violation on seeds 1, 2 and 4 of four; committed seed 1: dsp_clk 124.2, sys_clk 138.6, tx_clk 163.5, rx 190.2 to 242.3, rgmii_rxc 242.7 MHz; bitstream packed; seed 3 did not finish routing and was stopped after 90 minutes | `runs/pnr-runGJ.md` |
 | Clock crossings | `make cdc` on the routed complete image (run J seeds 1, 2 and 4): PASS, 125 crossings, all listed and synchronized, dsp_clk to sys_clk at most 1.96 ns against 8.0 ns | `runs/pnr-runGJ.md` |
 | Line coverage | 92.2% of the RTL lines (3,923 of 4,256), target 90%, commit 9e1f8d0 | `runs/coverage.md` |
-| Netlist smoke test | the shortest scenario passes on the synthesized complete image, commit 9e1f8d0; not repeated after the registered multipliers of commit 23754da | `runs/netlist.md` |
+| Netlist smoke test | the shortest scenario passes on the synthesized complete image, commits 9e1f8d0 and 1290ac5 | `runs/netlist.md` |
 | Four-state run | no unknown value on 61 output bits after reset on the complete image, planted unknown caught, commits 9e1f8d0, 23754da and 1290ac5 | `runs/fourstate.md` |
 
 ## Known issues

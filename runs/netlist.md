@@ -58,6 +58,7 @@ netlist_smoke: PASS murphi_commit_state_snapshot: 48 frames compared in full, 16
 |---|---|---|---|
 | 69c6c76 | before the control port and the flash | 1699 s, four jobs | PASS, 141 s |
 | 9e1f8d0 | complete image | 2250 s, three jobs | PASS, 103 s |
+| 1290ac5 | complete image after the timing closure of run J | 3220 s, two jobs | PASS, 129 s |
 
 The build was made with three Verilator jobs on a shared machine, and one unit of the generated
 C++ took most of the time. In the passing run the lane frame-count step check and the watchdog
