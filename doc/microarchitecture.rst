@@ -121,9 +121,9 @@ The register bus in dsp_clk is a single-request bus with a fixed read latency.
 Signal      Width  Meaning
 ==========  =====  =========================================================
 rb_valid    1      request, one cycle
-rb_write    1      write when set
-rb_addr     16     word address
-rb_wdata    32     write data
+rb_write    1      write when set, set a cycle ahead of rb_valid
+rb_addr     16     word address, set a cycle ahead of rb_valid
+rb_wdata    32     write data, set a cycle ahead of rb_valid
 rb_rdata    32     read data from each slave, registered, one cycle after
                    rb_valid, zero when the address is not the slave's
 rb_busy     1      from the delay-model engine, high while a write waits to
@@ -132,9 +132,12 @@ rb_busy     1      from the delay-model engine, high while a write waits to
 
 Writes take effect in the request cycle or, in the engine, one or two cycles
 later. The crossing issues no request while rb_busy is high, so the effect of
-a write is visible to the next request. The central decoder ORs the slaves'
-rb_rdata and returns an acknowledge two cycles after the request, with an
-error bit for an unmapped address. The sys_clk side of the crossing is a
+a write is visible to the next request. Because the address, write flag and
+data lead rb_valid by a cycle, a slave decodes them and selects its read data
+into registers before the request arrives. Each slave sits behind two register
+slices in each direction, and the central decoder ORs the slaves' rb_rdata
+into a register and collects it six cycles after the request, with an error
+bit for an unmapped address. The sys_clk side of the crossing is a
 request and acknowledge handshake with two-flop synchronizers.
 
 Register map

@@ -92,8 +92,11 @@ testbench scenario stays in the run and is listed in
    `runs/pnr-runGJ.md`) meets every clock on seeds 1, 2 and 4; seed 3 did not finish
    routing, because router 1 circled between 200 and 600 unrouted arcs for 45
    minutes and was stopped at the 90-minute limit, so not every seed routes
-   within the hour asked. A third block plan (run K) met every clock on three
-   seeds with more sys_clk margin, but one of them took 42 minutes to route and
+   within the hour asked. Router 2 routes that placement in 4 minutes but
+   reaches only dsp_clk 100.4 and sys_clk 121.7 MHz even with its timing-driven
+   rip-up (runs L and M), and gives 20 to 25% less dsp_clk than router 1 on
+   every placement. A third block plan (run K) met every clock on three seeds
+   with more sys_clk margin, but one of them took 42 minutes to route and
    another did not finish either. The
    sys_clk margin is small on seed 2 (126.7 MHz against 125 MHz), where the
    capture unit's SDRAM controller and record writer set the path. The per-lane

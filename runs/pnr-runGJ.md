@@ -1,4 +1,4 @@
-# Full-size runs G to J: the complete image routed and closed
+# Full-size runs G to M: the complete image routed and closed
 
 Run J routes the complete primary image on four seeds side by side and meets every clock with
 no hold violation on seeds 1, 2 and 4. Seed 1 is the committed seed. The netlist is that of
@@ -61,6 +61,8 @@ in brackets the placement estimate where routing did not finish.
 | I | 1290ac5 without the last three fixes | second block plan | 1 | first synthesis mapped the two-page tables to 7,200 flip-flops (2-D arrays), stopped; second placed at 66-77 MHz (head_valid and history write paths), stopped |
 | J | 1290ac5 | second block plan (committed) | 1 | seeds 1, 2, 4 meet every clock; seed 3 did not finish routing |
 | K | 1290ac5 | third block plan (capture buffers in the top row, lane 0's and 1's back-end blocks beside their filters, engine multipliers left to the placer) | 1 | seeds 2, 3, 4 meet every clock; seed 1 did not finish routing |
+| L | 1290ac5 | second block plan | 2 | the placements of run J routed with router 2: every seed routed in 4 to 5 minutes, none met dsp_clk and sys_clk |
+| M | 1290ac5 | second block plan | 2 with `--router2-tmg-ripup` | seeds 1 and 3 of run J again: seed 1 met every clock, seed 3 missed sys_clk |
 
 Run H:
 
@@ -73,8 +75,8 @@ Run H:
 
 Router 2 (seeds 1 and 2) finished in 3.5 minutes and gave dsp_clk 94 to 98 MHz; router 1
 (seeds 3 and 4) took 8 minutes and gave 108 to 114 MHz, so router 1 became the default. The
-seeds differ in placement as well, so this is not a comparison on one placement (the message
-of commit 2bdaa65 says it was; it was not).
+seeds differ in placement as well, so run H alone was not a comparison on one placement (the
+message of commit 2bdaa65 says it was). Runs L and M below make that comparison.
 
 Run J (targets dsp_clk 100, sys_clk 125, tx_clk 125, rx 150, rgmii_rxc 125 MHz):
 
@@ -85,7 +87,22 @@ Run J (targets dsp_clk 100, sys_clk 125, tx_clk 125, rx 150, rgmii_rxc 125 MHz):
 | 3 | (95.30) | (112.10) | | | | | | | not finished | |
 | 4 | 115.19 | 129.13 | 173.55 | 223.51 | 241.66 | 220.36 | 249.69 | 219.64 | 569 | 376,474 |
 
-No seed has a hold or minimum-delay violation (`flow/pnr_summary.py`). Each seed took 25 to 40
+Runs L and M route the same placements as run J (the placement dumps of both runs are
+identical for every seed), with router 2 and with router 2 and its timing-driven rip-up:
+
+| Run, seed | dsp_clk | sys_clk | tx_clk | rx0_clk | rx1_clk | rx2_clk | rx3_clk | rgmii_rxc | Route time (s) |
+|---|---|---|---|---|---|---|---|---|---|
+| L, 1 | 101.11 | 118.72 | 144.40 | 178.76 | 208.25 | 191.42 | 195.73 | 223.96 | 268 |
+| L, 2 | 99.25 | 117.70 | 145.79 | 173.01 | 220.51 | 180.31 | 199.00 | 225.89 | 236 |
+| L, 3 | 97.52 | 121.74 | 135.01 | 161.63 | 206.70 | 206.65 | 210.57 | 203.71 | 248 |
+| L, 4 | 97.10 | 106.64 | 134.88 | 143.16 | 194.51 | 165.23 | 202.80 | 210.61 | 293 |
+| M, 1 | 101.96 | 127.62 | 133.60 | 177.81 | 208.25 | 200.52 | 214.22 | 217.53 | 234 |
+| M, 3 | 100.36 | 121.74 | 135.01 | 161.63 | 206.70 | 206.65 | 210.57 | 203.71 | 205 |
+
+Router 2 always finishes in minutes, but on the same placement it gives 20 to 25% less
+dsp_clk than router 1 (seed 1: 101.1 against 124.2 MHz), so router 1 stays the default.
+
+No routed seed of run J has a hold or minimum-delay violation (`flow/pnr_summary.py`). Each seed took 25 to 40
 minutes from netlist to bitstream with eight place-and-route jobs on the machine. The 250 MHz
 edge clock of the transmit links runs on the dedicated edge clock network to the ODDRX2F cells
 only; nextpnr derives its 250 MHz constraint and finds no fabric path on it.
@@ -126,8 +143,11 @@ capture read reset and the transmit FIFO read reset, which start at a local flop
 - Seed 3 of run J did not finish routing. Router 1 came down to a few hundred unrouted arcs
   about 25 minutes after placement and then circled between 200 and 600 for 45 minutes; it was
   stopped 90 minutes after the start, the time limit that `flow/pnr.sh` now applies. Its
-  placement estimate, dsp_clk 95.3 MHz, was the lowest of the four. Not every seed therefore
-  routes within the hour that was asked.
+  placement estimate, dsp_clk 95.3 MHz, was the lowest of the four. Router 2 routes the same
+  placement in 4 minutes, and with its timing-driven rip-up reaches dsp_clk 100.4 MHz but
+  sys_clk only 121.7 MHz. After these three attempts (router 1, router 2, router 2 with
+  timing rip-up) seed 3 stays open with that best figure, and not every seed routes within
+  the hour that was asked.
 - Run K tried a third plan on the same netlist. Seeds 2, 3 and 4 met every clock (dsp_clk
   122.8, 121.7 and 124.5 MHz, sys_clk 137.9, 154.0 and 146.8 MHz, more sys_clk margin than run
   J), but seed 2 needed 42 minutes of routing and seed 1 circled near 200 to 300 arcs like
