@@ -106,8 +106,9 @@ module lane import bv_pkg::*; #(
 
   // Decode the block start of the timebase for the back end from the entry registers
   // The back end copies its tables at table_start, two cycles after the timebase's strobe.
-  // The channel writes are delayed by two cycles and the gain writes and the shift by two
-  // more, so every table keeps the block-start rule that the register bus sees.
+  // The channel writes are delayed by two cycles, and the gain writes and the shift by two
+  // after their entry registers, three in all, so every table keeps the block-start rule that
+  // the register bus sees.
   logic        table_start;
   logic [1:0]  channel_write;
   logic [5:0]  channel_index [2];
