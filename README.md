@@ -57,7 +57,7 @@ link to a folder elsewhere.
 Figures below name the run or check that made them, and runs are recorded in
 `runs/`. The test counts come from `.ci/run` on a clean checkout of commit
 739f1b1, which passed in 519 s on a machine busy with a netlist simulation.
-Later commits change only records and one blank line of RTL.
+Later commits change only records, documents, one blank line and one comment of RTL.
 
 | Item | State | Source |
 |---|---|---|
@@ -76,7 +76,7 @@ Later commits change only records and one blank line of RTL.
 | Image switching | system testbench, every fallback path of review row R12, 101 checks pass, a golden image that names address 0 caught | `runs/golden-system.md` |
 | Capture depth | 0.874 s of two beams in 256 MB (688-word records of 48 frames), samples alone would give 0.895 s | `doc/unit_capture.rst` |
 | Utilization, complete image | per unit at commit ee4dd63, 1.17 times the requirements' LUT estimate; packed at commit 1290ac5: 60,607 of 83,640 logic cells (72%), 41,001 flip-flops, 841 LUT RAM write ports, 160 DP16KD, 102 MULT18X18D | `runs/utilization.md`, `runs/pnr-runGJ.md` |
-| Full-size place and route, complete image (run J, commit 1290ac5) | every clock met with no hold violation on seeds 1, 2 and 4 of four; committed seed 1: dsp_clk 124.2, sys_clk 138.6, tx_clk 163.5, rx 190.2 to 242.3, rgmii_rxc 242.7 MHz; bitstream packed; seed 3 did not finish routing and was stopped after 90 minutes | `runs/pnr-runGJ.md` |
+| Full-size place and route, complete image (run J, netlist of commit 1290ac5, block plan and flow of commit 2bdaa65) | every clock met with no hold violation on seeds 1, 2 and 4 of four; committed seed 1: dsp_clk 124.2, sys_clk 138.6, tx_clk 163.5, rx 190.2 to 242.3, rgmii_rxc 242.7 MHz; bitstream packed; seed 3 did not finish routing and was stopped after 90 minutes | `runs/pnr-runGJ.md` |
 | Clock crossings | `make cdc` on the routed complete image (run J seeds 1, 2 and 4): PASS, 125 crossings, all listed and synchronized, dsp_clk to sys_clk at most 1.96 ns against 8.0 ns | `runs/pnr-runGJ.md` |
 | Line coverage | 92.2% of the RTL lines (3,923 of 4,256), target 90%, commit 9e1f8d0 | `runs/coverage.md` |
 | Netlist smoke test | the shortest scenario passes on the synthesized complete image, commits 9e1f8d0 and 1290ac5 | `runs/netlist.md` |
