@@ -95,8 +95,9 @@ utilization:
 	  env SYNTH_OUT=$(BUILD)/hier yosys -q -l $(BUILD)/hier/yosys.log -c flow/synth_hier.tcl
 	$(PYTHON) flow/unit_utilization.py $(BUILD)/hier/stat.txt
 
-# everything a release needs, from a clean checkout
-release: test pnr cdc fourstate netlist-smoke coverage models golden flash-image system
+# every sign-off stage from a clean checkout, side by side where they can be, then the summary
+release:
+	bash flow/release.sh
 
 model:
 	$(MAKE) -C formal/murphi model

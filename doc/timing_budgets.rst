@@ -266,9 +266,60 @@ always sampled. watchdog_out toggles every 100 ms (see :doc:`golden_image`)
 and needs no timing. The LEDs, PHY reset and MDIO are static or far slower than
 any clock and have no budget.
 
+Configuration flash
+-------------------
+
+The flash programmer (``rtl/flash``) runs the SPI bus in mode 0 at a quarter of
+sys_clk, 31.25 MHz, with four sys_clk cycles (32 ns) a bit. SCK reaches the
+MCLK pad through USRMCLK, and CS_N, MOSI and MISO use the other configuration
+pads of bank 8. Every signal is launched or captured by a fabric register on a
+sys_clk edge, so the budget counts whole cycles. The flash figures are those
+of the part assumed in :doc:`golden_image`, written from memory of its data
+sheet.
+
+=================  ========================================================
+Time in a bit      Event at the registers
+=================  ========================================================
+0 ns               SCK falls, MOSI takes its next bit, the flash starts to
+                   drive its next bit on MISO
+16 ns              SCK rises, the flash samples MOSI
+24 ns              MISO is registered (``miso_q``)
+32 ns              SCK falls, the next bit starts
+=================  ========================================================
+
+The read capture is the tightest path, because the flash drives MISO from the
+falling edge and the whole loop through USRMCLK and the board must settle
+within 24 ns.
+
+======================================================  ===========  ==========
+Item                                                    Value (ns)   Kind
+======================================================  ===========  ==========
+SCK falling edge to MISO register                       24.0         derived
+SCK register, fabric route and USRMCLK to the MCLK pad  6.0          assumed
+Board trace, SCK out and MISO back                      1.0          assumed
+Flash clock low to output valid (tCLQV)                 7.0          assumed
+MISO input buffer, route and register setup             2.5          assumed
+Remaining setup margin                                  7.5          derived
+======================================================  ===========  ==========
+
+On hold, MISO changes no earlier than the flash's output hold (tCLQX, taken as
+0) after the next falling edge, 8 ns after the sample plus the whole SCK path.
+MOSI changes with SCK's falling edge at the registers, so the flash sees
+16 ns of setup and 16 ns of hold, less the difference between the USRMCLK path
+and the MOSI path (0 to 6 ns, assumed), against the part's 2 ns setup (tDVCH)
+and 5 ns hold (tCHDX), both assumed. CS_N falls 16 ns before the first rising
+edge of SCK and rises 32 ns after the last one, against 5 ns and 3 ns (tSLCH
+and tCHSH, assumed). Between two commands CS_N stays high for at least eight
+cycles (64 ns), against the part's 50 ns (tSHSL, assumed). The clock rate is
+below the 50 MHz that the part allows for the read command (0x03, assumed).
+
+The USRMCLK path is not timed by nextpnr and is the largest assumed figure. A
+path up to 13.5 ns still leaves the read capture positive, and if a board
+shows a smaller margin, the SPI rate can be halved by one more phase bit in
+``flash_spi.sv``.
+
 What is not covered
 -------------------
 
-The configuration flash is driven through USRMCLK by the flash programmer,
-which is not part of this budget. No board has been measured, and none of the
-assumed figures above has been confirmed against a chosen part.
+No board has been measured, and none of the assumed figures above has been
+confirmed against a chosen part.
