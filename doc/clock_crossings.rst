@@ -72,9 +72,11 @@ and a sink matches the synchronizer instance, or the register or memory that
 receives it. The bound is given in periods, and in nanoseconds for reading.
 Every crossing that the report finds must match a row, and every row must
 match at least one crossing, so this list cannot fall behind the design. The
-register handshake row covers the request toggle into dsp_clk (10.0 ns) and
-the acknowledge toggle into sys_clk (8.0 ns), and the bound is taken from the
-receiving clock of each.
+register crossing passes four tags, each through its own two-flop
+synchronizer in the ``crossing`` scope: ``req_tag`` and ``decision_tag`` into
+dsp_clk (register request) and ``claim_tag`` and ``ack_tag`` into sys_clk
+(register answer). The grant bit ``hold_go`` is held data beside
+``decision_tag`` (register bus).
 
 ====================  ==========================================  ==========================================  ==================  ===============  =====
 Crossing              Source                                      Sink                                        Mechanism           Bound            ns
@@ -109,7 +111,10 @@ capture memory        ``capture.record_ram*``                     ``capture.reco
 capture write reset   ``*``                                       ``capture.fifo_reset``                      reset synchronizer  1 period         10.0
 capture read reset    ``*``                                       ``capture.sys_fifo_reset``                  reset synchronizer  1 period         8.0
 register bus          ``crossing.hold_*``                         ``*``                                       held data           1 period         10.0
-register handshake    ``*``                                       ``crossing``                                two-flop            1 period         8.0
+register request      ``crossing.req_tag``                        ``crossing``                                two-flop            1 period         10.0
+                      ``crossing.decision_tag``
+register answer       ``crossing.claim_tag``                      ``crossing``                                two-flop            1 period         8.0
+                      ``crossing.ack_tag``
 register ready        ``*``                                       ``crossing.ready_sync``                     two-flop            1 period         8.0
 register response     ``crossing.resp_*``                         ``*``                                       held data           1 period         8.0
 board status          ``dsp_flags*``                              ``status_sync``                             two-flop            1 period         8.0

@@ -252,16 +252,39 @@ Flash program against read    The flash port runs one request to completion
 Register write against        A write clears the counter, and an increment in
 counter increment             the same cycle leaves it at 1.
 Register access against       An access made while the dsp_clk domain is in
-dsp_clk reset                 reset waits and is executed after the reset
-                              ends, so an access in the first cycle after the
-                              reset is executed with the reset values. An
-                              access whose request meets the start of the
-                              reset (within about three sys_clk cycles) ends
-                              with status 5 and is not executed. A reset
-                              longer than 2**14 sys_clk cycles ends the access
-                              with status 5, and it is not executed later. An
-                              acknowledge that arrives after a timeout is
-                              discarded.
+dsp_clk reset                 reset waits and is executed after the reset ends,
+                              so an access in the first cycle after the reset is
+                              executed with the reset values. An access already
+                              offered to dsp_clk when the sys_clk side sees a
+                              reset begin ends with status 5 at once. It is
+                              never executed after the reset, and a write that
+                              reached the bus just before the reset is undone by
+                              it. An access that waits through 2**14 sys_clk
+                              cycles of reset ends with status 5 and is never
+                              executed.
+Register access against       The dsp_clk side claims an access once its bus and
+stopped dsp_clk               the engine are free, and the sys_clk side then
+                              grants or withdraws it. Only a granted access is
+                              executed. An access that has no grant 2**14
+                              sys_clk cycles after its request ends with status
+                              5 and is withdrawn, so it is never executed, even
+                              when dsp_clk returns. A claim that reaches the
+                              sys_clk side in the last cycle of the timeout or
+                              later is withdrawn. The timeout never ends a
+                              granted access. If dsp_clk stops without a reset
+                              between the claim and the acknowledge (about 15
+                              dsp_clk cycles), the access is answered only when
+                              dsp_clk returns, as if it had not stopped, or when
+                              a dsp_clk reset ends it as above. The control port
+                              takes no other request meanwhile, so heartbeat
+                              responses wait too and watchdog_out stops
+                              toggling. The next access waits until the dsp_clk
+                              side has closed the withdrawn or granted one, and
+                              ends with status 5 if that takes 2**14 sys_clk
+                              cycles. Status 5 therefore means that the access
+                              leaves no effect on the dsp_clk registers, then or
+                              later. An acknowledge that closes a withdrawn
+                              access is discarded.
 Register access against       The access waits until the engine has acted on
 engine command                the previous write or decided the commit.
 Soft reset against traffic    The reset domain's ports drop their ready and

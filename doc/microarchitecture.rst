@@ -137,8 +137,38 @@ data lead rb_valid by a cycle, a slave decodes them and selects its read data
 into registers before the request arrives. Each slave sits behind two register
 slices in each direction, and the central decoder ORs the slaves' rb_rdata
 into a register and collects it six cycles after the request, with an error
-bit for an unmapped address. The sys_clk side of the crossing is a
-request and acknowledge handshake with two-flop synchronizers.
+bit for an unmapped address.
+
+The crossing from sys_clk (rtl/control/reg_crossing.sv) takes every access
+through four one-bit tags in turn, each passed to the other clock through a
+two-flop synchronizer. A tag steps only after the tag before it has arrived,
+so only one step is ever in flight and a stale tag cannot match the next
+access. The address, write flag, data and the grant bit are held with their
+tags, and the response is held with the acknowledge.
+
+============  =======  ===========================================================
+Tag           Clock    Steps when
+============  =======  ===========================================================
+req_tag       sys_clk  an access is offered, while the dsp_clk side is seen out of
+                       reset and the previous access is closed
+claim_tag     dsp_clk  the offer has arrived, dsp_clk is out of reset, and the bus
+                       and rb_busy are idle
+decision_tag  sys_clk  the claim has arrived. hold_go is set (grant) when the
+                       access that made the offer still waits inside its timeout
+                       and sees no dsp_clk reset, and cleared (withdraw) otherwise
+ack_tag       dsp_clk  a granted access has been collected from the bus, or a
+                       withdrawn claim, or one that a dsp_clk reset has met, is
+                       refused without a bus request
+============  =======  ===========================================================
+
+The sys_clk side answers an access with status 5 at its 2**14-cycle timeout
+unless it has granted it, and at once when it sees a dsp_clk reset after the
+offer. A grant is never taken back, which is what keeps a timed-out access from
+running later. The dsp_clk side clears its claim with the reset and refuses a
+grant that finds no live claim. The outcomes seen by the host are given in the
+interface specification. In the unit testbench (tests/unit/engine/tb_crossing.sv)
+a write completes about 150 ns after its request when nothing waits, and the
+interval in which a stopped dsp_clk holds a granted access is about 110 ns of it.
 
 Register map
 ------------

@@ -27,8 +27,12 @@ module tb_crossing;
   logic [15:0] rb_addr;
   logic [31:0] rb_wdata;
   logic [31:0] rb_rdata [2];
-  logic        rb_busy = 1'b0;
+  logic        rb_busy;
+  logic        busy_held = 1'b0;
+  logic        busy_commit = 1'b0;
   int          valid_while_busy = 0;
+
+  assign rb_busy = busy_held || busy_commit;
 
   reg_crossing #(.SLAVES(2)) u_crossing (
     .sys_clk, .sys_rst, .req, .write, .addr, .wdata, .ack, .err, .rdata,
@@ -94,6 +98,32 @@ module tb_crossing;
         slave_rdata[1] <= {16'hA5A5, slave_addr[1]};
     end
   end
+
+  // a write to 0x000C stands for an engine COMMAND and holds rb_busy while the commit is decided
+  int busy_left = 0;
+
+  always @(posedge dsp_clk or posedge dsp_rst) begin
+    if (dsp_rst) begin
+      busy_left = 0;
+      busy_commit <= 1'b0;
+    end else begin
+      if (slave_valid[0] && slave_write[0] && slave_addr[0] == 16'h000C) busy_left = 40;
+      else if (busy_left > 0)                                           busy_left--;
+      busy_commit <= busy_left > 0;
+    end
+  end
+
+  // note when each write value reached the slave
+  time executed_at [int];
+
+  always @(posedge dsp_clk)
+    if (!dsp_rst && slave_valid[0] && slave_write[0]) executed_at[int'(slave_wdata[0])] = $time;
+
+  function automatic int times_executed(input logic [31:0] value);
+    int count = 0;
+    foreach (executed_writes[i]) if (executed_writes[i] == int'(value)) count++;
+    return count;
+  endfunction
 
   int failures = 0;
   int checks   = 0;
@@ -193,6 +223,7 @@ module tb_crossing;
   initial begin
     logic error;
     logic [31:0] value;
+    logic [31:0] value_read;
     int cycles;
     int executed_before;
     logic ok;
@@ -324,6 +355,198 @@ module tb_crossing;
     end
     end_test();
 
+    // a dsp reset pulse at every point of a write: an error means the write did not run after it
+    begin_test("dsp_reset_pulse");
+    begin
+      int refused = 0;
+      for (int step = 0; step < 80; step++) begin
+        logic [31:0] value;
+        time         reset_time;
+        value = 32'hF000_0000 + 32'(step);
+        write_ok(16'h0004, 32'h4444_0000 + 32'(step));
+        fork
+          access(1'b1, 16'h0004, value, error, value_read, cycles);
+          begin
+            wait (req);
+            #(step * 3 + 1);
+            dsp_arst   = 1'b1;
+            reset_time = $time;
+            #1 dsp_arst = 1'b0;
+          end
+        join
+        wait (!dsp_rst);
+        repeat (100) @(negedge dsp_clk);
+        if (error) begin
+          refused++;
+          checks++;
+          if (executed_at.exists(int'(value)) && executed_at[int'(value)] > reset_time) begin
+            failures++;
+            $display("  FAIL step %0d: write answered with an error executed after the dsp reset", step);
+          end
+        end else begin
+          expect_eq($sformatf("step %0d: write answered without error executed once", step),
+                    64'(times_executed(value)), 64'd1);
+        end
+        read_expect(16'h0004, times_executed(value) != 0 ? value : 32'h4444_0000 + 32'(step));
+      end
+      $display("crossing: %0d of 80 writes met by the reset ended with an error", refused);
+    end
+    end_test();
+
+    // stop dsp_clk at every point of a write, from before the offer to after the acknowledge
+    begin_test("stop_during_write");
+    begin
+      int timed_out = 0;
+      int completed = 0;
+      int held = 0;
+      for (int step = 0; step < 100; step++) begin
+        logic [31:0] value;
+        logic        blocked;
+        logic        with_reset;
+        logic        answered;
+        time         reset_time;
+        value      = 32'hC000_0000 + 32'(step);
+        with_reset = step[0];
+        blocked    = 1'b0;
+        answered   = 1'b0;
+        reset_time = 0;
+        write_ok(16'h000B, 32'hB000_0000 + 32'(step));
+        fork
+          begin
+            @(negedge sys_clk);
+            req   = 1'b1;
+            write = 1'b1;
+            addr  = 16'h000B;
+            wdata = value;
+            cycles = 0;
+            while (!ack) begin
+              @(negedge sys_clk);
+              cycles++;
+            end
+            error = err;
+            answered = 1'b1;
+            req = 1'b0;
+            while (ack) @(negedge sys_clk);
+          end
+          begin
+            wait (req);
+            #(step * 3);
+            dsp_running = 1'b0;
+            for (int n = 0; n < 17000 && !answered; n++) @(negedge sys_clk);
+            blocked = !answered;
+            // end a held access with a reset of the stopped domain, or by restarting the clock
+            if (blocked && with_reset) begin
+              dsp_arst   = 1'b1;
+              reset_time = $time;
+              for (int n = 0; n < 20 && !answered; n++) @(negedge sys_clk);
+              expect_eq("held access ends at the dsp reset", 64'(answered), 64'd1);
+            end
+            #(step % 7 + 1);
+            dsp_running = 1'b1;
+            if (reset_time != 0) begin
+              repeat (5) @(negedge dsp_clk);
+              dsp_arst = 1'b0;
+            end
+          end
+        join
+        wait (!dsp_rst);
+        repeat (100) @(negedge dsp_clk);
+
+        if (blocked)    held++;
+        else if (error) timed_out++;
+        else            completed++;
+        if (error) begin
+          if (reset_time == 0) begin
+            checks++;
+            if (cycles < 16383 || cycles > 16390) begin
+              failures++;
+              $display("  FAIL step %0d: error after %0d sys_clk cycles", step, cycles);
+            end
+            expect_eq($sformatf("step %0d: write answered status 5 never executed", step),
+                      64'(times_executed(value)), 64'd0);
+          end else begin
+            checks++;
+            if (executed_at.exists(int'(value)) && executed_at[int'(value)] > reset_time) begin
+              failures++;
+              $display("  FAIL step %0d: write executed after the dsp reset", step);
+            end
+          end
+        end else begin
+          expect_eq($sformatf("step %0d: write answered without error executed once", step),
+                    64'(times_executed(value)), 64'd1);
+        end
+        read_expect(16'h000B, times_executed(value) != 0 ? value : 32'hB000_0000 + 32'(step));
+      end
+      $display("crossing: %0d answered in time, %0d timed out, %0d held until dsp_clk returned",
+               completed, timed_out, held);
+      expect_eq("some writes timed out", 64'(timed_out > 0), 64'd1);
+      expect_eq("some writes completed", 64'(completed > 0), 64'd1);
+      expect_eq("some writes held", 64'(held > 0), 64'd1);
+    end
+    end_test();
+
+    // restart dsp_clk around the moment the timeout fires
+    begin_test("restart_at_timeout");
+    begin
+      int timed_out = 0;
+      int completed = 0;
+      for (int step = 0; step < 48; step++) begin
+        logic [31:0] value;
+        value = 32'hD000_0000 + 32'(step);
+        write_ok(16'h000D, 32'hD0D0_0000 + 32'(step));
+        @(negedge dsp_clk);
+        dsp_running = 1'b0;
+        fork
+          access(1'b1, 16'h000D, value, error, value_read, cycles);
+          begin
+            wait (req);
+            #(16383 * 8 - 200 + step * 5);
+            dsp_running = 1'b1;
+          end
+        join
+        repeat (100) @(negedge dsp_clk);
+        if (error) begin
+          timed_out++;
+          expect_eq($sformatf("step %0d: timed out write never executed", step),
+                    64'(times_executed(value)), 64'd0);
+        end else begin
+          completed++;
+          expect_eq($sformatf("step %0d: completed write executed once", step),
+                    64'(times_executed(value)), 64'd1);
+        end
+        read_expect(16'h000D, error ? 32'hD0D0_0000 + 32'(step) : value);
+      end
+      $display("crossing: %0d completed, %0d timed out", completed, timed_out);
+      expect_eq("both outcomes met", 64'(timed_out > 0 && completed > 0), 64'd1);
+    end
+    end_test();
+
+    // stop dsp_clk while a commit holds the engine busy and the next commit waits
+    begin_test("stop_during_commit");
+    for (int step = 0; step < 8; step++) begin
+      logic [31:0] value;
+      value = 32'hE000_0000 + 32'(step);
+      write_ok(16'h000C, 32'hEC00_0000 + 32'(step));
+      fork
+        access(1'b1, 16'h000C, value, error, value_read, cycles);
+        begin
+          wait (req);
+          repeat (step * 3 + 1) @(negedge dsp_clk);
+          dsp_running = 1'b0;
+        end
+      join
+      expect_eq($sformatf("step %0d: timeout", step), 64'(error), 64'd1);
+      #(step + 1);
+      dsp_running = 1'b1;
+      repeat (200) @(negedge dsp_clk);
+      expect_eq($sformatf("step %0d: timed out commit never executed", step),
+                64'(times_executed(value)), 64'd0);
+      read_expect(16'h000C, 32'hEC00_0000 + 32'(step));
+      write_ok(16'h000E, 32'hEE00_0000 + 32'(step));
+      read_expect(16'h000E, 32'hEE00_0000 + 32'(step));
+    end
+    end_test();
+
     // every executed write was requested and ran at most once
     begin_test("no_phantom_or_repeat");
     begin
@@ -361,14 +584,14 @@ module tb_crossing;
     for (int hold = 1; hold < 200; hold += 37) begin
       write_ok(16'h0003, 32'h3333_0000 + 32'(hold));
       @(negedge dsp_clk);
-      rb_busy = 1'b1;
+      busy_held = 1'b1;
       executed_before = executed;
       fork
         read_expect(16'h0003, 32'h3333_0000 + 32'(hold));
         begin
           repeat (hold) @(negedge dsp_clk);
           expect_eq("nothing runs while busy", 64'(executed), 64'(executed_before));
-          rb_busy = 1'b0;
+          busy_held = 1'b0;
         end
       join
     end
@@ -385,7 +608,7 @@ module tb_crossing;
   end
 
   initial begin
-    #20ms;
+    #100ms;
     $display("RESULT timeout FAIL");
     $finish;
   end

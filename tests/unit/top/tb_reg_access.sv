@@ -50,6 +50,7 @@ module tb_reg_access;
 
   // Crossing stand-in, answers after a few cycles, or with an error while dead
   bit dsp_dead = 1'b0;
+  int answer_delay = 5;
   int reads_of_id = 0;
   int overlaps = 0;
 
@@ -60,7 +61,7 @@ module tb_reg_access;
     forever begin
       @(posedge clk);
       if (req && !ack) begin
-        repeat (5) @(posedge clk);
+        repeat (answer_delay) @(posedge clk);
         if (!req) overlaps++;
         err   <= dsp_dead;
         rdata <= dsp_dead ? 32'h0 : (addr == 16'h0000 ? 32'h4256_5046 : {addr, addr});
@@ -157,6 +158,19 @@ module tb_reg_access;
     check("host sees the error", error == 1'b1, $sformatf("err %b", error));
     dsp_dead = 1'b0;
     check("no request dropped before its acknowledge", overlaps == 0, $sformatf("%0d", overlaps));
+    // a granted access can outlast the crossing's timeout, and its answer must still arrive
+    $display("checking an answer later than the crossing timeout");
+    answer_delay = 20000;
+    fork
+      port_access(1'b1, 16'h0009, data, error);
+      begin
+        repeat (17000) @(posedge clk);
+        check("no answer of its own before the crossing's", port_ack === 1'b0 && req === 1'b1,
+              $sformatf("port_ack %b req %b", port_ack, req));
+      end
+    join
+    check("late answer passed on", !error && data == 32'h0009_0009, $sformatf("data %h err %b", data, error));
+    answer_delay = 5;
     port_access(1'b0, 16'h8001, data, error);
     check("port address 0x8001 errs without access", error && data == 32'h0, $sformatf("data %h err %b", data, error));
     port_access(1'b0, 16'h8013, data, error);
@@ -181,7 +195,7 @@ module tb_reg_access;
   end
 
   initial begin
-    #200_000_000;
+    #400_000_000;
     $display("FAIL time-out");
     $display("%0d passed, %0d failed", passed, failed + 1);
     $finish;
