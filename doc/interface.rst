@@ -175,6 +175,7 @@ Address  Name              Type  Meaning
 0x8023   RX_FRAMES         RC    Ethernet frames received with a good FCS
 0x8024   RX_ERRORS         RC    Ethernet frames with a bad FCS or a receive error
 0x8025   TX_FRAMES         RC    Ethernet frames sent
+0x8026   CHECKSUM_DROPPED  RC    UDP requests dropped for a wrong checksum
 =======  ================  ====  ===================================================
 
 Requests that meet

@@ -139,15 +139,45 @@ a load that is not on a block boundary the timebase counts slots, and the
 lanes and the engine wait for the next block start. "The first block after a
 load" is the block that starts there.
 
-A load cuts short the block being computed when the new timebase reaches a
-block start before the front end has read all 96 streams. The read then stops
-at the end of the current stream and the new block starts on its normal
-schedule, while the frames of the cut block are still in the back end. Every
-channel slot whose X and Y streams were both read is sent as usual, with the
-residual and flags of its own block, and a slot whose Y stream was not read is
-not sent. A cut block can therefore have fewer than 48 frames, and nothing of it
-reaches the frames of the next block. Its points read after the load are
-flagged, and you should not compare its frames.
+A load can cut short the block being computed. Block m is read during the
+epoch that starts with the strobe of BSN 32 (m + 1), and the front end reads
+stream s (s = 0 to 95) in the dsp_clk cycles 35 + 32 s to 66 + 32 s after that
+strobe, so the read of a whole block ends in slot 27 of the epoch. Let the
+load's strobe be the strobe of slot q of that epoch, which comes 112 q cycles
+after the block-start strobe. The following rules then hold for block m.
+
+- Every point read after the load's strobe is flagged, so a stream whose last
+  point is read after it has its valid flag cleared. Streams 0 to n - 1, with
+  n = floor((112 q - 34) / 32), are read before the load and are not changed
+  by it. A load in slot 28 or later changes nothing.
+- The read stops when the new timeline reaches a block start, at the strobe
+  of slot q after a load onto a block boundary, or 32 - (b mod 32) slots after
+  the load to BSN b. The stream being read then is read to its end, and no
+  later stream is read. The streams read are therefore 0 to
+  floor((112 p - 35) / 32), where p is the slot of that block start, and all
+  96 when p is 28 or more.
+- A channel slot is sent when its Y stream was read, and it is not sent
+  otherwise. A cut block can therefore have fewer than 48 frames, and the
+  frames of the next block follow it.
+- Every frame that is sent is the frame of block m. Its samples are rotated
+  with the gain table of block m and requantized with the shift of block m,
+  and it carries the residual, block number and flags of block m, whether its
+  streams were read before or after the load, and whether it leaves before or
+  after the next block's strobe.
+- The samples of a stream read after the load are those that block m would
+  have had without the load, unless the new timeline writes one of the 256
+  history positions of the block's window (BSN mod 320) before the read
+  stops. The samples of such a stream are then not defined.
+- When p is odd, the last stream read starts 13 cycles before the block start
+  and reaches the channel table in the cycle in which the table is copied for
+  the next block. Its samples are not defined when a channel table write is
+  copied at that block start.
+
+For example, a load in slot 11 onto a block boundary lets streams 0 to 36
+through untouched and cuts stream 37, whose valid flag is cleared. Slots 0 to
+18 are sent, slot 18 without its Y valid flag, and slots 19 to 47 are not.
+Frames, the SATURATIONS and TX_FRAMES counters and the model follow these
+rules.
 
 Valid-from and flagging
 -----------------------

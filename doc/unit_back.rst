@@ -92,20 +92,28 @@ its entry registers into the register ``table_start``, two cycles after the
 timebase's strobe. The front end starts its block read 51 cycles after that
 strobe, so every stream of the block uses one table.
 
-The shadow and the active table are two pages of 48 words of 9 bits, each in
-its own LUT RAM, so both are read without the page in the address. Each of
-the 48 entries has three flag
-registers: its active page, a pending flag (written since the last copy) and a
-seeded flag (copied since reset). A write goes to the page that is not active
-after the edge, so it goes to the active page only when the copy in the same
-cycle makes that page the shadow. The copy flips the page of every pending
-entry and sets its seeded flag. An entry that is not seeded reads as zero.
-This gives the values of a copy of the whole shadow in every cycle, and a
-reset drops the writes not yet copied. Every cycle both pages and the entry's
-flags are read at the entering stream's ``v_stream[6:1]`` into registers, and
-the active page is picked into a second register a cycle later, which
-``back_phase`` takes at step 2. The value is that of the table in the cycle of
-the frame's first point.
+Both tables are instances of ``paged_table``, which keeps the shadow and one
+active table per bank in LUT RAM pages, one page more than there are banks,
+each page in its own LUT RAM so that every page is read without the page in
+the address. The channel table has one bank and two pages of 48 words of 9
+bits. For every entry the module holds the page of its shadow value, the page
+of each bank and a seeded flag per bank (copied since reset with a written
+value). A copy points the bank at the entry's shadow page, so the bank then
+holds a copy of the whole shadow, and sets the seeded flag where that page
+differs from the bank's old one. A write goes to the lowest page that no bank
+of the entry points at after the edge, so a write in the copy cycle misses
+the copy. An entry that is not seeded reads as zero (the user's reset value),
+and a reset drops the writes not yet copied. The module takes the copy and
+the write into entry registers together, so both act one cycle after they
+arrive and keep their order. The page choice is registered with the write,
+and the page is written one cycle later. The chosen page was free, and only a
+copy in the next cycle can point a bank at it, at the edge that writes it, so
+no read sees the page before its data. The channel table is therefore copied
+at the end of the cycle after ``table_start``. Every cycle both
+pages and the entry's flags are read at the entering stream's
+``v_stream[6:1]`` into registers, and the active page is picked into a second
+register a cycle later, which ``back_phase`` takes at step 2. The value is
+that of the table in the cycle of the frame's first point.
 
 ========================================  ==========================================
 Event                                     Effect
@@ -134,17 +142,31 @@ clock-to-output delay alone is 4.1 ns. Two multipliers form ``g * cos`` and
 ``g * sin``, and three form ``X * K``. Writes to gain addresses 28 to 31 are
 ignored, as are channel table writes to slots 48 to 63.
 
-Gain writes go to a shadow table, and each entry written since the last copy
-is copied into the gain table one cycle after ``table_start``. The two tables
-are two LUT RAM pages of 28 words of 17 bits, kept as the channel table is,
-and an entry that is not seeded reads as its ``GAIN_DEFAULT`` value. The gain
-of a fine channel is read into a register one cycle before the multipliers take
-it, so the rotator uses a new table from the second cycle after the copy. A
-reset drops writes that were not yet copied. The requantizer shift is taken at
-``table_start`` into one of two banks, and every frame carries its bank number,
-as for the residual. The shift and the bank enables are registered at
-``table_start`` and written one cycle later, because ``block_bank`` changes
-only at a block's first point.
+Gain writes go to a shadow table, which is copied two cycles after
+``table_start`` (one in ``lane_back`` and one at the table's entry register)
+into the gain bank of the next block (``!block_bank``). The
+gain table is a ``paged_table`` with two banks, three LUT RAM pages of 28
+words of 17 bits, and an entry that is not seeded reads as its
+``GAIN_DEFAULT`` value. Every sample reads the bank that its frame carries,
+as for the residual, so the frames of a block that a timebase load cut short
+keep their gains while the next block's gains are copied, and a write after
+that copy cannot reach either bank. The gain of a fine channel is read into a
+register one cycle before the multipliers take it. A reset drops writes that
+were not yet copied. The requantizer shift is taken at ``table_start`` into
+one of two banks in the same way. The shift and the bank enables are
+registered at ``table_start`` and written one cycle later, because
+``block_bank`` changes only at a block's first point.
+
+The critical dsp_clk path of the image ran from ``lane``'s
+``gain_index_late[1]`` through the page flags of the addressed entry to the
+write enable of a gain page. That register now drives only the table's entry
+registers, and the flags and pages are written from registers beside them.
+The copy is delayed with the writes, so the rule below is unchanged. The
+first sample of a new block reaches the gain read at least 135 cycles after
+``table_start`` (49 to its first point, 49 in the FFT, 34 in the reorder and 3
+in the rotator), far beyond the copy two cycles after ``table_start`` and the
+page write a cycle after that. The first point of a block reaches the channel
+read 49 cycles after ``table_start``, against a copy one cycle after it.
 
 ``lane`` delays the channel writes by two cycles and the gain writes and the
 shift by three, one of which is the entry register, to match ``table_start``.
@@ -163,9 +185,9 @@ s is the ``table_start`` cycle             cycle s
                                            cycle s
 =========================================  =====================================
 
-A block that a timebase load cuts short can have its last frames rotated with
-the gains of the next block, because they are still in the back end at that
-block's strobe. Its shift is kept in its bank.
+A block that a timebase load cuts short keeps its gains and its shift, which
+sit in its banks. The frames that it sends are given in :doc:`specification`
+(Timebase and block sequence number).
 ``saturation_inc`` pulses once for every complex sample whose re or im was
 limited.
 
@@ -216,6 +238,11 @@ the frame queue (8 entries) overflows          ``lane_back``
 a reorder read is still running at the next    ``lane_back``
 frame
 a stream's phase is written twice in a block   ``back_phase``
+the gains are copied into the bank of a frame  ``lane_back``, ``back_rotator``
+that is queued or still ahead of the gain
+read
+a registered table write lands on a page that  ``paged_table``
+a bank points at
 =============================================  ====================================
 
 Unit tests
@@ -259,22 +286,26 @@ block 8                   load forced by that write, shift 9, a table write in
                           the strobe cycle, shift 2 from the cycle after it
 block 9                   load forced by the strobe-cycle write, shift 2, cut short after
                           the X stream of slot 21, next block 16 cycles off the
-                          grid
+                          grid, gains 2 and 13 written for block 10
 block 10                  ``blk_param.load``, clamp flag, shift 2, cut short
                           after slot 30 while shift 4 is taken for block 11,
-                          next block on the grid
+                          next block on the grid, gains 0 and 13 written for
+                          block 11, and gain 13 written again while the last
+                          frames drain after the strobe of block 11
 block 11                  ``blk_param.load``, no-set flag
 tables                    ``tb_back_tables``: 200,000 cycles of random channel
                           and gain writes (a third of all cycles, often to
                           the same few entries and to the ignored addresses),
-                          copies (one cycle in 20, so thousands of writes fall
-                          in a copy cycle) and resets of 1 to 3 cycles,
-                          compared in every cycle with the flip-flop tables
-                          that the pages replace, entry by entry and at both
-                          read registers
-tables, planted           the same run with the copy-cycle write page of the
-                          channel table, and then of the gain table, replaced
-                          by the plain shadow page, each of which must fail
+                          copies into a random gain bank (one cycle in 20, so
+                          thousands of writes fall in a copy cycle), gain
+                          reads of a random bank and resets of 1 to 3 cycles,
+                          compared in every cycle with flip-flop tables,
+                          entry by entry in every bank and at both read
+                          registers
+tables, planted           the same run with the copy ignored in the page
+                          choice of a write, and then with only the first
+                          bank kept off the written page, each of which the
+                          comparison must catch
 misuse                    off-grid frame start with points in flight, a block
                           start inside a frame, a block start over two queued
                           blocks, a stream repeated in one block, each of which
@@ -289,7 +320,8 @@ must equal the model's count. For the block interrupted by reset, the samples
 and frames produced before the reset must be the first ones of the block.
 A cut block drains while the next block enters, so the rotator samples and
 saturation counts of blocks 9 to 11 are compared as one sequence, and their
-frames by block number.
+frames by block number. A single gain bank would make the last frames of blocks
+9 and 10 differ from the model.
 
 The tests do not reach FFT output saturation. They run on the RTL only, not
 on the synthesized netlist, and not in Icarus, which cannot read the unpacked

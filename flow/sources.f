@@ -21,6 +21,7 @@ rtl/lane/lane_front.sv
 rtl/lane/back_sdf_stage.sv
 rtl/lane/fft32.sv
 rtl/lane/back_phase.sv
+rtl/lane/paged_table.sv
 rtl/lane/back_rotator.sv
 rtl/lane/lane_back.sv
 rtl/lane/lane.sv

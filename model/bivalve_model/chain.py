@@ -3,8 +3,8 @@
 import numpy as np
 
 from .engine import DelayEngine
-from .lane import COMPARE_NONE, Lane
-from .links import rx_frame_words
+from .lane import COMPARE_NONE, RING, STREAMS, Lane
+from .links import FLAG_X_VALID, FLAG_Y_VALID, rx_frame_words, tx_frame_words
 from .tables import gain_default
 
 LANES = 4
@@ -15,6 +15,13 @@ EVENTS = ("good", "invalid", "crc", "missing", "down")
 # receive reset and four good frames on the saved taps have passed. The first frame it
 # stores is the one that starts after that.
 RELOCK_SLOTS = 5
+
+# The front end starts reading a block 35 dsp_clk cycles after its block-start strobe, one
+# stream of 32 points after another, so the read of a whole block has ended by slot 28.
+SLOT_CYCLES = 112
+STREAM_CYCLES = 32
+READ_START = 35
+READ_END_SLOT = -(-(READ_START + STREAM_CYCLES * STREAMS) // SLOT_CYCLES)
 
 LOAD_LO = 0x0006
 LOAD_HI = 0x0007
@@ -154,10 +161,9 @@ class Board:
         for lane in self.lanes:
             lane.timebase_load(bsn)
 
-            # drop the block in flight, its history reads race the new timeline
+            # stop the read of the block in flight
             if expected is not None:
-                for frame in frames_in_flight(self.frames[lane.index], expected):
-                    frame["mask"] = COMPARE_NONE
+                self.frames[lane.index] = cut_block(lane, self.frames[lane.index], expected, bsn)
 
     def _block_start(self, epoch):
         self.engine.start_epoch(epoch)
@@ -258,12 +264,64 @@ class Board:
         return self.frames
 
 
-def frames_in_flight(frames, expected):
-    """Frames of the last block if a load at the slot that would have had BSN expected cuts it short.
+def streams_read(slots, finished=False):
+    """Streams of a block whose read has started (or finished) by the strobe of a slot
 
-    A lane finishes its block by slot 31 of the epoch, so a load from then on
-    leaves it whole.
+    slots counts from the block-start strobe of the epoch in which the block is read. The front
+    end reads stream s in the cycles 35 + 32 s to 66 + 32 s after that strobe.
     """
-    if not frames or expected - frames[-1]["epoch_bsn"] >= 31:
-        return []
-    return frames[-48:]
+    last = SLOT_CYCLES * slots - READ_START - (STREAM_CYCLES - 1 if finished else 0)
+    return min(max(last // STREAM_CYCLES + 1, 0), STREAMS)
+
+
+def cut_block(lane, frames, expected, loaded):
+    """Frames after a load at the slot that would have had BSN expected, with the new BSN loaded.
+
+    The load flags every point of the block in flight read after it. When the new timeline
+    reaches a block start first, the read stops at the end of the stream being read, and a slot
+    whose Y stream was not read is not sent. Streams read after the load read history that the
+    new timeline may have written, so their samples are defined only when it wrote none of the
+    block's window.
+    """
+    if not frames or "epoch_bsn" not in frames[-1]:
+        return frames
+    epoch_bsn = frames[-1]["epoch_bsn"]
+    block = frames[-1]["block"]
+    load_slot = expected - epoch_bsn
+    clean = streams_read(load_slot, finished=True)
+    if clean == STREAMS:
+        return frames
+    stop_slot = load_slot + (-loaded) % 32
+    read = streams_read(stop_slot)
+
+    # slots of the new timeline written until the read stops, against the window
+    last_slot = min(stop_slot, READ_END_SLOT)
+    start = frames[-1]["window_start"]
+    overwritten = any((loaded + i - start) % RING < 256 for i in range(last_slot - load_slot + 1))
+
+    # the last stream of a read stopped in an odd slot takes the channel table copied there
+    late_channel = read - 1 if stop_slot < READ_END_SLOT and stop_slot % 2 and lane.channel_written else None
+
+    kept = []
+    for frame in frames:
+        if frame["block"] != block or frame.get("epoch_bsn") != epoch_bsn:
+            kept.append(frame)
+            continue
+        x_stream, y_stream = 2 * frame["slot"], 2 * frame["slot"] + 1
+        if y_stream >= read:
+            lane.counters["tx_frames"] -= 1
+            lane.counters["saturations"] -= frame["saturations"][1]
+            if x_stream >= read:
+                lane.counters["saturations"] -= frame["saturations"][0]
+            continue
+        if y_stream >= clean:
+            flags = frame["flags"] & ~FLAG_Y_VALID
+            if x_stream >= clean:
+                flags &= ~FLAG_X_VALID
+            frame["flags"] = flags
+            frame["words"] = tx_frame_words(frame["block"], frame["beam"], frame["slot"], flags, frame["z"])
+            if overwritten or late_channel in (x_stream, y_stream):
+                frame["mask"] = COMPARE_NONE
+        kept.append(frame)
+    return kept
+

@@ -221,6 +221,8 @@ class Lane:
             if uncertain:
                 frame_mask = COMPARE_NONE if valid[x_stream] or valid[y_stream] else COMPARE_HEADER
             frames.append({"block": block & 0xFFFFFFFF, "beam": self.index, "slot": slot,
-                           "flags": flags, "z": z, "words": words, "mask": frame_mask})
+                           "flags": flags, "z": z, "words": words, "mask": frame_mask,
+                           "window_start": start,
+                           "saturations": (int(saturated[x_stream].sum()), int(saturated[y_stream].sum()))})
         self._count("tx_frames", 48)
         return frames

@@ -9,7 +9,8 @@ module back_rotator #(
   input  logic signed [16:0]   in_re, in_im,
   input  logic [34:0]          phase,
   input  logic signed [32:0]   residual,
-  input  logic                 gain_copy,
+  input  logic                 in_bank,
+  input  logic                 gain_copy, gain_copy_bank,
   input  logic                 gain_we,
   input  logic [4:0]           gain_addr,
   input  logic [16:0]          gain_wdata,
@@ -23,46 +24,11 @@ module back_rotator #(
 
   localparam int DEPTH = 11;
 
-  // Keep the shadow and active gain tables as two pages of one LUT RAM
-  // A write goes to the page that is not active after this edge, and the copy flips the page
-  // of every entry written since the last copy. A write in the copy cycle waits for the next
-  // copy. An entry reads as its default until its first copy after a reset, so a reset drops
-  // the writes not yet copied.
-  logic [16:0] gain_ram_0 [28], gain_ram_1 [28];
-  logic [27:0] gain_page, gain_pending, gain_seeded;
-  logic        gain_write, gain_flip, gain_target;
-
-  assign gain_write  = gain_we && gain_addr < 5'd28;
-  assign gain_flip   = gain_copy && gain_pending[gain_addr];
-  assign gain_target = gain_flip ? gain_page[gain_addr] : !gain_page[gain_addr];
-
-  // Keep each page in its own LUT RAM, so both are read without the page bit in the address
-  always_ff @(posedge clk) begin
-    if (gain_write && !gain_target) gain_ram_0[gain_addr] <= gain_wdata;
-    if (gain_write && gain_target)  gain_ram_1[gain_addr] <= gain_wdata;
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      gain_page    <= '0;
-      gain_pending <= '0;
-      gain_seeded  <= '0;
-    end else begin
-      for (int k = 0; k < 28; k++) begin
-        if (gain_copy && gain_pending[k]) begin
-          gain_page[k]   <= !gain_page[k];
-          gain_seeded[k] <= 1'b1;
-        end
-        if (gain_write && gain_addr == 5'(k)) gain_pending[k] <= 1'b1;
-        else if (gain_copy)                   gain_pending[k] <= 1'b0;
-      end
-    end
-  end
-
   // Carry valid, tag and fine channel along the pipeline
   logic [DEPTH:1]        valid_line;
   logic [TAG_WIDTH-1:0]  tag_line [DEPTH:1];
   logic [4:0]            channel_line [3:1];
+  logic                  bank_line [3:1];
   logic signed [16:0]    re_line [7:1];
   logic signed [16:0]    im_line [7:1];
 
@@ -74,10 +40,14 @@ module back_rotator #(
   always_ff @(posedge clk) begin
     tag_line[1]     <= in_tag;
     channel_line[1] <= in_channel;
+    bank_line[1]    <= in_bank;
     re_line[1]      <= in_re;
     im_line[1]      <= in_im;
     for (int i = 2; i <= DEPTH; i++) tag_line[i] <= tag_line[i-1];
-    for (int i = 2; i <= 3; i++) channel_line[i] <= channel_line[i-1];
+    for (int i = 2; i <= 3; i++) begin
+      channel_line[i] <= channel_line[i-1];
+      bank_line[i]    <= bank_line[i-1];
+    end
     for (int i = 2; i <= 7; i++) begin
       re_line[i] <= re_line[i-1];
       im_line[i] <= im_line[i-1];
@@ -132,12 +102,27 @@ module back_rotator #(
     quadrant_held <= quadrant;
   end
 
+  // Keep the gain shadow and one active table per block bank in three pages of LUT RAM
+  // A copy fills the bank of the next block, and every sample reads the bank of its own
+  // block. The frames of a block cut short by a timebase load, which are still here when the
+  // next block's gains are copied, therefore keep their gains.
+  logic [16:0] gain_data [3];
+  logic [1:0]  gain_page [2];
+  logic [1:0]  gain_seeded;
+
+  paged_table #(.DEPTH(28), .WIDTH(17), .BANKS(2)) gain_table (
+    .clk, .rst,
+    .copy(gain_copy), .copy_bank(gain_copy_bank),
+    .write(gain_we), .write_address(gain_addr), .write_data(gain_wdata),
+    .read_address(channel_line[3]),
+    .read_data(gain_data), .read_page(gain_page), .read_seeded(gain_seeded)
+  );
+
   // Read the gain of the fine channel one cycle ahead of the multipliers
   logic [16:0] gain_held;
 
   always_ff @(posedge clk) begin
-    gain_held <= !gain_seeded[channel_line[3]] ? GAIN_DEFAULT[channel_line[3]] :
-                 gain_page[channel_line[3]] ? gain_ram_1[channel_line[3]] : gain_ram_0[channel_line[3]];
+    gain_held <= !gain_seeded[bank_line[3]] ? GAIN_DEFAULT[channel_line[3]] : gain_data[gain_page[bank_line[3]]];
   end
 
   // Unfold cos and sin by quadrant
@@ -211,5 +196,17 @@ module back_rotator #(
 
   assign out_valid = valid_line[DEPTH];
   assign out_tag   = tag_line[DEPTH];
+
+`ifndef SYNTHESIS
+  // Check that a copy never refills a bank that samples ahead of the gain read still need
+  // The table takes the copy a cycle after gain_copy, at its entry register.
+  always_ff @(posedge clk or posedge rst) begin
+    if (!rst && gain_table.entry_copy && ((in_valid && in_bank == gain_table.entry_bank) ||
+                                          (valid_line[1] && bank_line[1] == gain_table.entry_bank) ||
+                                          (valid_line[2] && bank_line[2] == gain_table.entry_bank)))
+      $error("back_rotator: gains copied into bank %0d while its samples are ahead of the gain read",
+             gain_table.entry_bank);
+  end
+`endif
 
 endmodule

@@ -34,43 +34,20 @@ module lane_back import bv_pkg::*; #(
   output logic               saturation_inc, tx_frame_inc, overflow_inc
 );
 
-  // Keep the shadow and active channel tables as two pages of one LUT RAM
-  // A write goes to the page that is not active after this edge, and the copy at table_start
-  // flips the page of every entry written since the last copy, which gives the values of a
-  // copy of the whole shadow. A write in the copy cycle waits for the next copy. An entry
-  // reads as zero until its first copy after a reset.
-  logic [8:0]  channel_ram_0 [48], channel_ram_1 [48];
-  logic [47:0] channel_page, channel_pending, channel_seeded;
-  logic        channel_write, channel_flip, channel_target;
-  logic [8:0]  channel_read;
-  logic        table_written, load_pending;
+  // Keep the shadow and active channel tables as two pages of LUT RAM
+  logic [8:0] channel_data [2];
+  logic       channel_page [1];
+  logic       channel_seeded;
+  logic [8:0] channel_read;
+  logic       table_written, load_pending;
 
-  assign channel_write  = chan_we && chan_addr < 6'd48;
-  assign channel_flip   = table_start && channel_pending[chan_addr];
-  assign channel_target = channel_flip ? channel_page[chan_addr] : !channel_page[chan_addr];
-
-  // Keep each page in its own LUT RAM, so both can be read without the page bit in the address
-  always_ff @(posedge clk) begin
-    if (channel_write && !channel_target) channel_ram_0[chan_addr] <= chan_wdata;
-    if (channel_write && channel_target)  channel_ram_1[chan_addr] <= chan_wdata;
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      channel_page    <= '0;
-      channel_pending <= '0;
-      channel_seeded  <= '0;
-    end else begin
-      for (int ch = 0; ch < 48; ch++) begin
-        if (table_start && channel_pending[ch]) begin
-          channel_page[ch]   <= !channel_page[ch];
-          channel_seeded[ch] <= 1'b1;
-        end
-        if (channel_write && chan_addr == 6'(ch)) channel_pending[ch] <= 1'b1;
-        else if (table_start)                     channel_pending[ch] <= 1'b0;
-      end
-    end
-  end
+  paged_table #(.DEPTH(48), .WIDTH(9)) channel_table (
+    .clk, .rst,
+    .copy(table_start), .copy_bank(1'b0),
+    .write(chan_we), .write_address(chan_addr), .write_data(chan_wdata),
+    .read_address(v_stream[6:1]),
+    .read_data(channel_data), .read_page(channel_page), .read_seeded(channel_seeded)
+  );
 
 `ifndef SYNTHESIS
   // Show the shadow and active tables as flip-flop tables would hold them, for testbenches
@@ -81,8 +58,8 @@ module lane_back import bv_pkg::*; #(
 
   always_comb begin
     for (int ch = 0; ch < 48; ch++) begin
-      channel[ch]        = !channel_seeded[ch] ? 9'd0 : channel_page[ch] ? channel_ram_1[ch] : channel_ram_0[ch];
-      channel_shadow[ch] = !channel_pending[ch] ? channel[ch] : channel_page[ch] ? channel_ram_0[ch] : channel_ram_1[ch];
+      channel[ch]        = channel_table.bank_live[0][ch] ? channel_table.bank_value[0][ch] : 9'd0;
+      channel_shadow[ch] = channel_table.shadow_known[ch] ? channel_table.shadow_value[ch] : 9'd0;
     end
   end
 `endif
@@ -94,19 +71,11 @@ module lane_back import bv_pkg::*; #(
   logic       channel_high_page, channel_live;
 
   always_ff @(posedge clk) begin
-    channel_low       <= channel_ram_0[v_stream[6:1]];
-    channel_high      <= channel_ram_1[v_stream[6:1]];
-    channel_high_page <= channel_page[v_stream[6:1]];
-    channel_live      <= channel_seeded[v_stream[6:1]];
+    channel_low       <= channel_data[0];
+    channel_high      <= channel_data[1];
+    channel_high_page <= channel_page[0];
+    channel_live      <= channel_seeded;
     channel_read      <= !channel_live ? 9'd0 : channel_high_page ? channel_high : channel_low;
-  end
-
-  // Copy the gains one cycle after the block start
-  logic copy_start;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) copy_start <= 1'b0;
-    else     copy_start <= table_start;
   end
 
   // Latch the block parameters at the first frame of each block
@@ -272,6 +241,21 @@ module lane_back import bv_pkg::*; #(
     select_last    <= read_channel == 5'd27;
   end
 
+  // Copy the gains one cycle after the block start into the bank of the next block
+  // The frames of a block cut short by a timebase load read their own bank while the next
+  // block's gains are copied, as the residual and the shift do.
+  logic copy_start, copy_bank;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      copy_start <= 1'b0;
+      copy_bank  <= 1'b1;
+    end else begin
+      copy_start <= table_start;
+      copy_bank  <= !block_bank;
+    end
+  end
+
   // Rotate by the gain and the fringe phase
   logic               rotated_valid;
   logic [7:0]         rotated_tag;
@@ -287,7 +271,8 @@ module lane_back import bv_pkg::*; #(
     .in_im(signed'(select_x[16:0])),
     .phase(tag_phase[tag_rotate[2:0]]),
     .residual(bank_residual[select_bank]),
-    .gain_copy(copy_start),
+    .in_bank(select_bank),
+    .gain_copy(copy_start), .gain_copy_bank(copy_bank),
     .gain_we, .gain_addr, .gain_wdata,
     .out_valid(rotated_valid),
     .out_tag(rotated_tag),
@@ -471,15 +456,19 @@ module lane_back import bv_pkg::*; #(
   // Check the frame and block sequencing assumed above
   // A block may start while frames of the previous one are queued, as after a timebase
   // load cuts it short, but never inside a frame or over frames of the block before that.
-  logic [3:0] queued;
-  logic       bank_busy;
+  logic [3:0] queued, unrotated;
+  logic       bank_busy, copy_busy;
 
   always_comb begin
     bank_busy = 1'b0;
+    copy_busy = 1'b0;
     queued    = tag_out;
+    unrotated = tag_rotate;
     for (int n = 0; n < 8; n++) begin
       if (queued != tag_write && tag_header[queued[2:0]][40] == !block_bank) bank_busy = 1'b1;
       if (queued != tag_write) queued = queued + 4'd1;
+      if (unrotated != tag_write && tag_header[unrotated[2:0]][40] == copy_bank) copy_busy = 1'b1;
+      if (unrotated != tag_write) unrotated = unrotated + 4'd1;
     end
   end
 
@@ -489,6 +478,8 @@ module lane_back import bv_pkg::*; #(
         $error("lane_back: block starts inside a frame or while its phase is computed");
       if (v_first[0] && bank_busy)
         $error("lane_back: block starts while frames of two earlier blocks are queued");
+      if (copy_start && copy_busy)
+        $error("lane_back: gains copied into the bank of frames not yet rotated");
       if (frame_start && frame_open)
         $error("lane_back: frame starts before the previous frame ended");
       if (tag_push && (phase_busy || !frame_open))

@@ -168,3 +168,44 @@ def test_missing_frame_on_one_link(lane, bad):
     assert len(flagged[lane]) == 8
     assert board.read(0x1012 + 0x100 * lane) == 1
     assert all(board.read(0x1012 + 0x100 * other) == 0 for other in range(4) if other != lane)
+
+
+@pytest.mark.parametrize("new_slot, last_read, overwritten", [(352, 37, False), (338, 86, False),
+                                                               (384, 37, True)])
+def test_block_cut_by_load(new_slot, last_read, overwritten):
+    load_slot = 32 * 10 + 10
+    new_bsn = START + new_slot
+    print(f"check: a host load in slot 11 of the epoch (to start + {new_slot}) cuts block B+9 short; its "
+          "sent frames keep their block's gains, the streams read after the load lose their valid flags")
+    writes = setup_writes() + set_writes(5, FIRST_SET, 10, 1, FIRST_BLOCK + 2)
+    gains = [(32 * 10 + 4, 0x0200 + 5, 0x0C000), (32 * 10 + 4, 0x0200 + 20, 0x14000)]
+    load = [(load_slot, 0x0006, new_bsn & 0xFFFFFFFF), (load_slot, 0x0007, new_bsn >> 32),
+            (load_slot, 0x0008, 2)]
+    cut = Board(Scenario("cut", START, 32 * 13, seed=6, writes=writes + gains + load))
+    cut.run()
+    whole = Board(Scenario("whole", START, 32 * 13, seed=6, writes=writes + gains))
+    whole.run()
+
+    # Stream s is read in cycles 35 + 32 s to 66 + 32 s after the block start, and the load comes
+    # in cycle 112 x 11, during stream 37. The read stops at the new block start, in slot 11
+    # after a load onto a block boundary and in slot 25 after the load 7 slots forward. A load
+    # to start + 384 writes history that the window of block B+9 holds.
+    cut_block = FIRST_BLOCK + 9
+    for lane in range(4):
+        got = [f for f in cut.frames[lane] if f["block"] == cut_block]
+        want = [f for f in whole.frames[lane] if f["block"] == cut_block]
+        assert [f["slot"] for f in got] == list(range((last_read + 1) // 2))
+        for frame, reference in zip(got, want):
+            x_lost, y_lost = 2 * frame["slot"] >= 37, 2 * frame["slot"] + 1 >= 37
+            flags = reference["flags"] & ~(X_VALID if x_lost else 0) & ~(Y_VALID if y_lost else 0)
+            assert frame["z"] == reference["z"] and frame["flags"] == flags, (lane, frame["slot"])
+            mask = "X" if overwritten and y_lost else "A"
+            assert reference["mask"] == "A" and frame["mask"] == mask, (lane, frame["slot"])
+        assert cut.lanes[lane].counters["tx_frames"] == len(cut.frames[lane])
+
+    # the gains written before the load first apply to the block read after the next block start
+    following = [f for f in cut.frames[0] if f["block"] > cut_block]
+    assert following[0]["block"] == (new_bsn >> 5) - (1 if new_bsn % 32 == 0 else 0)
+    assert cut.gains[5] == 0x0C000 and cut.gains[20] == 0x14000
+    print(f"  {len(got)} frames of block B+9 sent on each lane, "
+          f"{sum(1 for f in got if f['flags'] & Y_VALID)} with both streams read before the load")

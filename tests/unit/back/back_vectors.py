@@ -19,6 +19,9 @@ FRAME_OFFSET = 64
 CONTROL_OFFSET = 3300
 RESET_BLOCK = 5
 RESET_FRAME = 41
+HELD_BLOCK = 12
+HELD_FRAME = 24
+HELD_RELEASE = 62
 MIDDLE_STREAM = 50
 STROBE_OFFSET = 60
 STROBE_LAG = 49
@@ -51,6 +54,9 @@ class Block:
         self.middle_writes = []
         self.gain_writes = []
         self.ready_low = None
+        self.reset_frame = None
+        self.reset_length = 5
+        self.held_reset = 0
         self.data_valid = [1] * 96
         self.points = []
         for stream in range(96):
@@ -109,7 +115,35 @@ def make_blocks(generator):
         following.strobe = following.first - STROBE_LAG
         following.load = 1
     blocks[10].clamp = 1
+    # gains for blocks 10 and 11 written inside the cut blocks before them, whose last frames
+    # are still in the back end at the next strobe and must keep their own gains, and entry 13
+    # written again after the strobe of block 11 while those frames drain
+    blocks[9].late_gain_writes = [(FRAME_OFFSET + 32 * 20 + 3, 2, 50000), (FRAME_OFFSET + 32 * 20 + 4, 13, 125000)]
+    blocks[10].late_gain_writes = [(blocks[10].first + 32 * 30 + 5, 13, 60000),
+                                   (blocks[10].first + 32 * 30 + 6, 0, 100000),
+                                   (blocks[10].length - 10, 13, 7000)]
     blocks[11].noset = 1
+    blocks[RESET_BLOCK].reset_frame = RESET_FRAME
+
+    # block 12 at shift 0 on full-scale data, reset in the middle of its frames, and the reset
+    # held over the strobe of block 13, which therefore runs on the reset shift, gains and table
+    # with nothing copied, then shift 15 in block 14
+    for index in range(12, 15):
+        block = Block(index, generator, tau)
+        tau = (tau + block.delta) & PHASE_MASK
+        blocks.append(block)
+    held, after = blocks[HELD_BLOCK], blocks[HELD_BLOCK + 1]
+    held.points = [([generator.choice((32767, -32767)) for _ in range(32)],
+                    [generator.choice((32767, -32767)) for _ in range(32)]) for _ in range(96)]
+    held.shift = 0
+    held.reset_frame = HELD_FRAME
+    reset_at = FRAME_OFFSET + 32 * HELD_FRAME - 20
+    held.length = reset_at + 40
+    held.reset_length = held.length - reset_at
+    held.shift_changes = [(reset_at, 4)]
+    after.shift = None
+    after.held_reset = HELD_RELEASE
+    blocks[14].shift = 15
     return blocks
 
 
@@ -129,7 +163,7 @@ def write_stimulus(path, blocks):
     for block in blocks:
         rows = [None] * block.length
         for stream in range(block.streams):
-            if block.index == RESET_BLOCK and stream >= RESET_FRAME:
+            if block.reset_frame is not None and stream >= block.reset_frame:
                 break
             re, im = block.points[stream]
             for j in range(32):
@@ -143,9 +177,10 @@ def write_stimulus(path, blocks):
             for offset, write in enumerate(writes):
                 control[8 + offset] = write
         reset_at = None
+        if block.reset_frame is not None:
+            reset_at = FRAME_OFFSET + 32 * block.reset_frame - 20
         if block.index == RESET_BLOCK:
             # reset mid-frame, and rewrite the table from the first cycle after it
-            reset_at = FRAME_OFFSET + 32 * RESET_FRAME - 20
             again = [("C", ch, c) for ch, c in blocks[0].channel_writes]
             for offset, write in enumerate(again):
                 control[reset_at + 5 + offset] = write
@@ -171,7 +206,8 @@ def write_stimulus(path, blocks):
             channel_write = (1, write[1], write[2]) if write and write[0] == "C" else (0, 0, 0)
             gain_write = (1, write[1], write[2]) if write and write[0] == "G" else (0, 0, 0)
             ready = 0 if block.ready_low and block.ready_low[0] <= cycle < block.ready_low[1] else 1
-            reset = 1 if reset_at is not None and reset_at <= cycle < reset_at + 5 else 0
+            reset = 1 if reset_at is not None and reset_at <= cycle < reset_at + block.reset_length else 0
+            reset = 1 if cycle < block.held_reset else reset
             strobe = (1, strobes[block.index][cycle]) if cycle in strobes[block.index] else (0, 0)
             fields = (reset,) + point + (block.residual, block.tau, block.delta, block.load, block.clamp,
                                          block.noset, block.expired, shift) + channel_write + gain_write + (
@@ -214,7 +250,8 @@ def block_settings(blocks):
 
     A gain write up to the strobe cycle, and the shift present in the strobe cycle, are used by
     the block read after that strobe, because the gains are copied one cycle after the strobe.
-    A reset restores the default gains and drops writes not yet copied.
+    A reset restores the default gains and drops writes not yet copied, and a strobe inside a
+    reset is not taken, so the block after it uses the default gains and the reset shift 4.
     """
     offsets, total = [], 0
     for block in blocks:
@@ -224,8 +261,12 @@ def block_settings(blocks):
     for block, offset in zip(blocks, offsets):
         # ordered by cycle, then reset, gain write or shift, strobe
         events.append((offset + block.strobe, 2, "strobe", block.index))
-        if block.index == RESET_BLOCK:
-            events.append((offset + FRAME_OFFSET + 32 * RESET_FRAME - 20, 0, "reset", None))
+        if block.reset_frame is not None:
+            start = offset + FRAME_OFFSET + 32 * block.reset_frame - 20
+            end = start + block.reset_length
+            if block.index + 1 < len(blocks) and blocks[block.index + 1].held_reset:
+                end = offset + block.length + blocks[block.index + 1].held_reset
+            events.append((start, 0, "reset", end))
         if block.shift is not None:
             events.append((offset, 1, "shift", block.shift))
         for cycle, value in block.shift_changes:
@@ -241,10 +282,14 @@ def block_settings(blocks):
     pending = {}
     shift = 4
     settings = {}
-    for _, _, kind, value in events:
+    reset_until = 0
+    for cycle, _, kind, value in events:
         if kind == "reset":
             active = [int(g) for g in gain_default()]
             pending = {}
+            reset_until = value
+        elif kind == "strobe" and cycle < reset_until:
+            settings[value] = ([int(g) for g in gain_default()], 4)
         elif kind == "strobe":
             for k, g in pending.items():
                 active[k] = g
@@ -278,8 +323,13 @@ def expected_frames(blocks):
             pending = True
 
         # copy the table at the block strobe, a write in that cycle waits for the next copy
-        channels = list(shadow)
-        pending = pending or written
+        if block.held_reset:
+            shadow = [0] * 48
+            channels = [0] * 48
+            pending = True
+        else:
+            channels = list(shadow)
+            pending = pending or written
         written = False
         for ch, c in block.strobe_writes + block.middle_writes:
             shadow[ch] = c
@@ -291,7 +341,7 @@ def expected_frames(blocks):
         samples = {}
         count = 0
         rotated[block.index] = []
-        streams = RESET_FRAME if block.index == RESET_BLOCK else block.streams
+        streams = block.reset_frame if block.reset_frame is not None else block.streams
         for stream in range(streams):
             c = channels[stream >> 1]
             phi = phase_product(c, block.tau) if load else phase_ram[stream]
@@ -323,6 +373,7 @@ def expected_frames(blocks):
 
 def read_results(path):
     commits = []
+    quiet = []
     rotated = {}
     overflows = {}
     saturations = {}
@@ -343,14 +394,16 @@ def read_results(path):
             overflows[int(values[0])] = overflows.get(int(values[0]), 0) + 1
         elif kind == "S":
             saturations[int(values[0])] = int(values[1])
+        elif kind == "Q":
+            quiet.append(int(values[0]))
         else:
             raise ValueError(f"unparsed result line: {line}")
-    return commits, overflows, saturations, rotated
+    return commits, overflows, saturations, rotated, quiet
 
 
 def check(work, blocks):
     frames, saturations, rotated = expected_frames(blocks)
-    commits, overflows, seen_saturations, seen_rotated = read_results(work / "back_results.txt")
+    commits, overflows, seen_saturations, seen_rotated, quiet = read_results(work / "back_results.txt")
     passed = failed = 0
 
     def verdict(name, good, detail=""):
@@ -376,13 +429,13 @@ def check(work, blocks):
             else f"block {block.index}"
         got_y = [y for index in members for y in seen_rotated.get(index, [])]
         want_y = [y for index in members for y in rotated[index]]
-        if RESET_BLOCK not in members:
+        if all(blocks[index].reset_frame is None for index in members):
             verdict(f"{name} saturation count",
                     sum(seen_saturations.get(index, 0) for index in members) ==
                     sum(saturations[index] for index in members),
                     f"({sum(seen_saturations.get(index, 0) for index in members)} of "
                     f"{sum(saturations[index] for index in members)})")
-        if block.index == RESET_BLOCK:
+        if block.reset_frame is not None:
             good = 0 < len(got_y) < len(want_y) and got_y == want_y[:len(got_y)]
         else:
             good = got_y == want_y
@@ -393,11 +446,32 @@ def check(work, blocks):
                 detail += f" first difference at sample {wrong}: {got_y[wrong]} / {want_y[wrong]}"
         verdict(f"{name} rotator output", good, detail)
 
+    # The stimulus must reach the edges of the requantizer: shifts 0 and 15, saturation at both
+    # ends, and exact halves of either sign, which round away from zero
+    settings = block_settings(blocks)
+    edges = set()
+    for block in blocks:
+        shift = settings[block.index][1]
+        edges.add(("shift", shift))
+        for value in (part for y in rotated[block.index] for part in y):
+            if shift and abs(value) % (1 << shift) == 1 << (shift - 1):
+                edges.add(("half", shift, value > 0))
+            if (abs(value) + (1 << shift >> 1)) >> shift > 127:
+                edges.add(("saturated", shift, value > 0))
+    wanted = {("shift", 0), ("shift", 15), ("saturated", 0, True), ("saturated", 0, False),
+              ("half", 1, True), ("half", 1, False), ("half", 4, True), ("half", 4, False)}
+    verdict("requantizer edge values reached", wanted <= edges, f"(missing {sorted(wanted - edges)})")
+
+    # Nothing may leave from a reset until the first point after it has had time to pass the FFT
+    resets = 1 + sum(block.reset_frame is not None for block in blocks)
+    verdict("outputs quiet after every reset", len(quiet) == resets and not any(quiet),
+            f"({len(quiet)} of {resets} resets, {sum(quiet)} output pulses)")
+
     for block in blocks:
         got = [frame for _, frame in commits if frame[0] == block.number]
         want = frames[block.index]
         dropped = overflows.get(block.index, 0)
-        if block.index == RESET_BLOCK:
+        if block.reset_frame is not None:
             good = len(got) > 0 and got == want[:len(got)] and dropped == 0
             verdict(f"block {block.index} prefix before reset", good, f"({len(got)} frames)")
             continue

@@ -7,7 +7,7 @@ root=$(cd "$here/../../.." && pwd)
 work=${1:-$root/build/unit_back}
 mkdir -p "$work"
 rtl="$root/rtl/common/bv_pkg.sv $root/rtl/common/bram_sdp.sv $root/rtl/common/mult_reg.sv $root/sim/ecp5/DP16KD.v $root/rtl/lane/back_sdf_stage.sv $root/rtl/lane/fft32.sv
-     $root/rtl/lane/back_phase.sv $root/rtl/lane/back_rotator.sv $root/rtl/lane/lane_back.sv"
+     $root/rtl/lane/back_phase.sv $root/rtl/lane/paged_table.sv $root/rtl/lane/back_rotator.sv $root/rtl/lane/lane_back.sv"
 passed=0
 failed=0
 
@@ -58,34 +58,42 @@ fi
 tally "$work/back_tally.txt" lane_back
 
 # paged LUT RAM tables against the flip-flop tables they replace, then with a fault planted in
-# each table's copy-cycle write, which the comparison must catch
+# the table module, which the comparison must catch (the module's own check may report it too,
+# so a planted run goes on past errors)
 tables_case() {
   local name=$1 expect=$2
-  local result=1
-  simulate tb_back_tables +cycles=200000 +seed=7 && result=0
-  cp "$work/tb_back_tables.log" "$work/tables_${name// /_}.log"
-  if [ $result -eq 0 ] && grep -q "tb_back_tables: $expect" "$work/tb_back_tables.log"; then
-    echo "run: tables $name: pass"; passed=$((passed + 1))
+  local result=1 verdict=FAIL
+  rm -f "$work/tb_back_tables.log"
+  if [ "$expect" = PASS ]; then
+    simulate tb_back_tables +cycles=200000 +seed=7 && result=0
+    grep -q "tb_back_tables: PASS" "$work/tb_back_tables.log" && [ $result -eq 0 ] && verdict=pass
   else
-    echo "run: tables $name: FAIL"; failed=$((failed + 1))
+    simulate tb_back_tables +cycles=200000 +seed=7 +verilator+error+limit+1000000
+    grep -q "tb_back_tables: FAIL" "$work/tb_back_tables.log" 2>/dev/null && verdict=pass
   fi
+  cp "$work/tb_back_tables.log" "$work/tables_${name// /_}.log" 2>/dev/null
+  echo "run: tables $name: $verdict"
+  if [ $verdict = pass ]; then passed=$((passed + 1)); else failed=$((failed + 1)); fi
 }
 
 tables_case "against the flip-flop model" PASS
 rtl_clean=$rtl
 mkdir -p "$work/planted"
-sed 's/channel_flip ? channel_page\[chan_addr\] : !channel_page\[chan_addr\]/!channel_page[chan_addr]/' \
-  "$root/rtl/lane/lane_back.sv" > "$work/planted/lane_back.sv"
-sed 's/gain_flip ? gain_page\[gain_addr\] : !gain_page\[gain_addr\]/!gain_page[gain_addr]/' \
-  "$root/rtl/lane/back_rotator.sv" > "$work/planted/back_rotator.sv"
-for planted in lane_back back_rotator; do
-  if cmp -s "$work/planted/$planted.sv" "$root/rtl/lane/$planted.sv"; then
-    echo "run: tables fault in $planted not planted: FAIL"; failed=$((failed + 1)); continue
+
+# a write in the copy cycle that ignores the copy, and a free page that ignores the second bank
+plant() {
+  local name=$1 expression=$2
+  sed "$expression" "$root/rtl/lane/paged_table.sv" > "$work/planted/paged_table.sv"
+  if cmp -s "$work/planted/paged_table.sv" "$root/rtl/lane/paged_table.sv"; then
+    echo "run: tables fault '$name' not planted, its line is gone: FAIL"; failed=$((failed + 1)); return
   fi
-  rtl=${rtl_clean//$root\/rtl\/lane\/$planted.sv/$work\/planted\/$planted.sv}
-  tables_case "with a fault in $planted" FAIL
-done
-rtl=$rtl_clean
+  rtl=${rtl_clean//$root\/rtl\/lane\/paged_table.sv/$work\/planted\/paged_table.sv}
+  tables_case "with the fault '$name'" FAIL
+  rtl=$rtl_clean
+}
+
+plant "copy-cycle write page" 's/used_page\[b\] = entry_copy && entry_bank/used_page[b] = 1'"'"'b0 \&\& entry_bank/'
+plant "one bank kept free" 's/for (int b = 0; b < BANKS; b++) used |=/for (int b = 0; b < 1; b++) used |=/'
 
 # misuse that the simulation checks must report
 expect_error() {

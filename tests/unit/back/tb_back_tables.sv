@@ -9,7 +9,7 @@ module tb_back_tables;
   always #5 clk = ~clk;
 
   // Drive both units with their data paths idle
-  logic        table_start, copy_start;
+  logic        table_start, copy_start, copy_bank, in_bank;
   logic        chan_we, gain_we;
   logic [5:0]  chan_addr;
   logic [8:0]  chan_wdata;
@@ -42,49 +42,72 @@ module tb_back_tables;
 
   back_rotator #(.TAG_WIDTH(8)) rotator (
     .clk, .rst, .in_valid(1'b0), .in_first(1'b0), .in_channel, .in_tag(8'd0),
-    .in_re(17'sd0), .in_im(17'sd0), .phase(35'd0), .residual(33'sd0),
-    .gain_copy(copy_start), .gain_we, .gain_addr, .gain_wdata,
+    .in_re(17'sd0), .in_im(17'sd0), .phase(35'd0), .residual(33'sd0), .in_bank,
+    .gain_copy(copy_start), .gain_copy_bank(copy_bank), .gain_we, .gain_addr, .gain_wdata,
     .out_valid, .out_tag, .out_re, .out_im
   );
 
+  // Take the copies and writes a cycle late, as the tables do at their entry registers
+  logic        model_table_start, model_copy_start, model_copy_bank, model_chan_we, model_gain_we;
+  logic [5:0]  model_chan_addr;
+  logic [8:0]  model_chan_wdata;
+  logic [4:0]  model_gain_addr;
+  logic [16:0] model_gain_wdata;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) {model_table_start, model_copy_start, model_chan_we, model_gain_we} <= '0;
+    else     {model_table_start, model_copy_start, model_chan_we, model_gain_we} <= {table_start, copy_start, chan_we, gain_we};
+  end
+
+  always_ff @(posedge clk) begin
+    model_copy_bank  <= copy_bank;
+    model_chan_addr  <= chan_addr;
+    model_chan_wdata <= chan_wdata;
+    model_gain_addr  <= gain_addr;
+    model_gain_wdata <= gain_wdata;
+  end
+
   // Model the flip-flop tables that the LUT RAM pages replace
+  // Every copy of the gains fills one bank with the whole shadow, in which an entry that was
+  // not written since reset holds its default.
   logic [8:0]  channel_shadow [48];
   logic [8:0]  channel [48];
   logic [16:0] gain_shadow [28];
   logic [27:0] gain_written;
-  logic [16:0] gain [28];
+  logic [16:0] gain [2][28];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int ch = 0; ch < 48; ch++) channel_shadow[ch] <= 9'd0;
-    end else if (chan_we && chan_addr < 6'd48) begin
-      channel_shadow[chan_addr] <= chan_wdata;
+    end else if (model_chan_we && model_chan_addr < 6'd48) begin
+      channel_shadow[model_chan_addr] <= model_chan_wdata;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int ch = 0; ch < 48; ch++) channel[ch] <= 9'd0;
-    end else if (table_start) begin
+    end else if (model_table_start) begin
       for (int ch = 0; ch < 48; ch++) channel[ch] <= channel_shadow[ch];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 28; k++) begin
-      if (gain_we && gain_addr == 5'(k)) gain_shadow[k] <= gain_wdata;
+      if (model_gain_we && model_gain_addr == 5'(k)) gain_shadow[k] <= model_gain_wdata;
     end
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       gain_written <= '0;
-      for (int k = 0; k < 28; k++) gain[k] <= GAIN_DEFAULT[k];
+      for (int b = 0; b < 2; b++) begin
+        for (int k = 0; k < 28; k++) gain[b][k] <= GAIN_DEFAULT[k];
+      end
     end else begin
       for (int k = 0; k < 28; k++) begin
-        if (copy_start && gain_written[k]) gain[k] <= gain_shadow[k];
-        if (gain_we && gain_addr == 5'(k))   gain_written[k] <= 1'b1;
-        else if (copy_start)                 gain_written[k] <= 1'b0;
+        if (model_copy_start) gain[model_copy_bank][k] <= gain_written[k] ? gain_shadow[k] : GAIN_DEFAULT[k];
+        if (model_gain_we && model_gain_addr == 5'(k)) gain_written[k] <= 1'b1;
       end
     end
   end
@@ -97,7 +120,7 @@ module tb_back_tables;
   always_ff @(posedge clk) begin
     channel_sampled  <= channel[v_stream[6:1]];
     channel_expected <= channel_sampled;
-    gain_expected    <= gain[rotator.channel_line[3]];
+    gain_expected    <= gain[rotator.bank_line[3]][rotator.channel_line[3]];
   end
 
   // Pick an address, often one of a few, so that writes meet copies and each other
@@ -116,7 +139,7 @@ module tb_back_tables;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    {table_start, copy_start, chan_we, gain_we} = '0;
+    {table_start, copy_start, copy_bank, in_bank, chan_we, gain_we} = '0;
     {chan_addr, chan_wdata, gain_addr, gain_wdata} = '0;
     v_stream   = '0;
     in_channel = '0;
@@ -134,6 +157,8 @@ module tb_back_tables;
       end
       table_start <= $urandom_range(0, 19) == 0;
       copy_start  <= $urandom_range(0, 19) == 0;
+      copy_bank   <= 1'($urandom);
+      in_bank     <= 1'($urandom);
       chan_we     <= $urandom_range(0, 2) == 0;
       chan_addr   <= pick(48);
       chan_wdata  <= 9'($urandom);
@@ -153,7 +178,7 @@ module tb_back_tables;
     $finish;
   end
 
-  // Compare every entry of both active tables and both read registers in every cycle
+  // Compare every entry of the active tables and both read registers in every cycle
   logic [8:0]  channel_entry;
   logic [16:0] gain_entry;
 
@@ -167,17 +192,20 @@ module tb_back_tables;
       if (copy_start && gain_we && gain_addr < 5'd28) copy_writes++;
     end
     for (int ch = 0; ch < 48; ch++) begin
-      channel_entry = back.channel_seeded[ch] ? (back.channel_page[ch] ? back.channel_ram_1[ch] : back.channel_ram_0[ch]) : 9'd0;
+      channel_entry = back.channel[ch];
       if (channel_entry !== channel[ch]) begin
         if (mismatches < 10) $display("tb_back_tables: channel %0d is %0d, expected %0d", ch, channel_entry, channel[ch]);
         mismatches++;
       end
     end
-    for (int k = 0; k < 28; k++) begin
-      gain_entry = rotator.gain_seeded[k] ? (rotator.gain_page[k] ? rotator.gain_ram_1[k] : rotator.gain_ram_0[k]) : GAIN_DEFAULT[k];
-      if (gain_entry !== gain[k]) begin
-        if (mismatches < 10) $display("tb_back_tables: gain %0d is %0d, expected %0d", k, gain_entry, gain[k]);
-        mismatches++;
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 28; k++) begin
+        gain_entry = rotator.gain_table.bank_live[b][k] ? rotator.gain_table.bank_value[b][k] : GAIN_DEFAULT[k];
+        if (gain_entry !== gain[b][k]) begin
+          if (mismatches < 10) $display("tb_back_tables: gain %0d of bank %0d is %0d, expected %0d", k, b,
+                                        gain_entry, gain[b][k]);
+          mismatches++;
+        end
       end
     end
     // The reference reads only from the first reset edge, so the read registers are compared
@@ -187,7 +215,7 @@ module tb_back_tables;
                                     rotator.gain_held, channel_expected, gain_expected);
       mismatches++;
     end
-    entries += 76;
+    entries += 104;
     if (started) reads += 2;
   end
 

@@ -38,6 +38,8 @@ module tb_fft32;
     end
     {in_valid, in_sop} <= '0;
     repeat (200) @(posedge clk);
+    if (entered == 0 || left == 0 || left < entered)
+      $error("tb_fft32: realignment entered %0d and left %0d times, expected both", entered, left);
     $fclose(results);
     $display("tb_fft32: %0d cycles replayed", cycles);
     $finish;
@@ -48,24 +50,62 @@ module tb_fft32;
     if (out_valid) $fdisplay(results, "%0d %0d %0d", out_bin, out_re, out_im);
   end
 
-  // check each frame's latency from its first point to its first bin
-  // A frame of a block that was moved onto the 32-cycle grid takes 16 cycles more.
+  // Predict each frame's latency
+  // A frame that would reach the butterflies 16 cycles off the grid while points are inside is
+  // moved onto the grid and takes 16 cycles more, as do the frames after it until the input has
+  // been idle for 16 cycles.
   localparam int LATENCY = 49;
   int edges = 0, latency, direct_frames = 0, delayed_frames = 0;
-  int frame_starts [$];
+  int points_in = 0, points_out = 0, idle_run = 1000, last_arrival = 0, arrival;
+  int entered = 0, left = 0;
+  bit realigned = 1'b0;
+  int expected [$];
 
   always @(posedge clk) begin
     edges++;
+    if (!rst && in_valid && in_sop) begin
+      arrival = realigned ? edges + 16 : edges;
+      if (!realigned && points_in != points_out && (arrival - last_arrival) % 32 == 16) begin
+        realigned = 1'b1;
+        arrival += 16;
+        entered++;
+      end
+      last_arrival = arrival;
+      expected.push_back(realigned ? LATENCY + 16 : LATENCY);
+    end
+    if (!rst && in_valid) begin
+      points_in++;
+      idle_run = 0;
+    end else if (!rst) begin
+      idle_run++;
+      if (realigned && idle_run >= 16) begin
+        realigned = 1'b0;
+        left++;
+      end
+    end
+    if (out_valid) points_out++;
+  end
+
+  // check each frame's latency from its first point to its first bin
+  int frame_starts [$];
+
+  always @(posedge clk) begin
     if (!rst && in_valid && in_sop) frame_starts.push_back(edges);
     if (out_valid && out_label == 5'd0) begin
       latency = frame_starts.size() > 0 ? edges - frame_starts.pop_front() : -1;
+      if (expected.size() == 0) $error("tb_fft32: frame out with no frame in");
+      else if (latency != expected[0])
+        $error("tb_fft32: frame latency %0d cycles, expected %0d", latency, expected[0]);
+      if (expected.size() > 0) void'(expected.pop_front());
       if (latency == LATENCY) direct_frames++;
       else if (latency == LATENCY + 16) delayed_frames++;
-      else $error("tb_fft32: frame latency %0d cycles, expected %0d or %0d", latency, LATENCY, LATENCY + 16);
     end
   end
 
-  final $display("tb_fft32: %0d frames after %0d cycles, %0d after %0d cycles", direct_frames, LATENCY,
-                 delayed_frames, LATENCY + 16);
+  final begin
+    $display("tb_fft32: %0d frames after %0d cycles, %0d after %0d cycles", direct_frames, LATENCY,
+             delayed_frames, LATENCY + 16);
+    $display("tb_fft32: realignment entered %0d times and left %0d times", entered, left);
+  end
 
 endmodule

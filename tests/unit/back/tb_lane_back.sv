@@ -129,4 +129,29 @@ module tb_lane_back;
     end
   end
 
+  // Count output pulses from each reset until its first point has had 49 cycles in the FFT
+  // Sample at the falling edge, because the asynchronous reset and the outputs settle after
+  // the rising edge at which the stimulus raises it.
+  int quiet_pulses = 0, since_point = -1;
+  bit quiet = 1'b1;
+
+  always @(negedge clk) begin
+    if (rst) begin
+      if (!quiet) quiet_pulses = 0;
+      quiet       = 1'b1;
+      since_point = -1;
+    end else if (quiet) begin
+      if (since_point >= 0) since_point++;
+      else if (v_valid) since_point = 0;
+      if (since_point == 49) begin
+        $fdisplay(results, "Q %0d", quiet_pulses);
+        quiet = 1'b0;
+      end
+    end
+    if (quiet && (txf_valid || txf_commit || saturation_inc || overflow_inc || tx_frame_inc)) begin
+      $display("tb_lane_back: output pulse %0d cycles after the first point that follows a reset", since_point);
+      quiet_pulses++;
+    end
+  end
+
 endmodule
