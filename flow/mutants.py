@@ -105,6 +105,9 @@ RTL_OPERATORS = [
 ]
 LPF_OPERATORS = ["site-shift", "iotype-lvcmos", "frequency-halve"]
 
+# Rows that have left the table, whose numbers are never given again
+RETIRED = {5, 11, 13, 22, 30}
+
 SIMPLE = {
     "eq-to-ne": (r"==(?!=)", "!="),
     "ne-to-eq": (r"!=(?!=)", "=="),
@@ -458,7 +461,10 @@ def write_table(table, rows):
 
 def draw(args):
     rows = read_table(args.table)
-    next_id = 1 + max([int(r["id"]) for r in rows] or [0])
+    next_id = 1 + max([int(r["id"]) for r in rows] + list(RETIRED))
+    back = sorted(RETIRED & {int(r["id"]) for r in rows})
+    if back:
+        raise SystemExit(f"mutants: retired rows {back} are in the table again")
     units = [name for name, _ in UNITS]
     if args.unit:
         if args.unit not in units:

@@ -475,6 +475,27 @@ module tb_capture #(
     if (watch_hold && (!dut.fifo_rst || dut.collect.alloc_count != 0 || dut.collect.publish_count != 0))
       hold_violations++;
 
+  // Watch the controller's port: every done and ready output is low during the reset, and a
+  // write completes only a request that is present
+  // The reset is checked from the second falling edge, because the testbench raises it at one.
+  int controller_violations = 0, writes_done = 0;
+  bit reset_before = 1'b0;
+  always @(negedge sys_clk) begin
+    if (sys_rst && reset_before &&
+        (dut.controller.wr_done || dut.controller.rd_done || dut.controller.ready)) begin
+      controller_violations++;
+      if (controller_violations <= 3) $display("%t FAIL SDRAM controller output high during reset", $time);
+    end
+    if (!sys_rst && dut.controller.wr_done) begin
+      writes_done++;
+      if (!dut.controller.wr_req) begin
+        controller_violations++;
+        if (controller_violations <= 3) $display("%t FAIL write completion without a request", $time);
+      end
+    end
+    reset_before = sys_rst;
+  end
+
   initial begin
     logic [31:0] value;
     logic [63:0] word;
@@ -502,6 +523,16 @@ module tb_capture #(
     check(value == 32'h3, "CAPTURE_LANES resets to 0x3");
     reg_read(16'h8012, value);
     check(value == 32'h0010_0000, "CAPTURE_POST resets to 2**20");
+
+    // read CAPTURE_POST with other data on the write bus, which must not change it
+    reg_write_value(16'h8012, 32'd777);
+    reg_access(0, 16'h8012, 32'hDEAD_BEEF, value);
+    check(value == 32'd777, $sformatf("CAPTURE_POST read with data on the write bus returns 777 (0x%h)", value));
+    reg_access(0, 16'h8012, 32'h0000_0005, value);
+    check(value == 32'd777, $sformatf("CAPTURE_POST unchanged by an earlier read (0x%h)", value));
+    reg_access(0, 16'h8011, 32'h0000_0C00, value);
+    reg_read(16'h8012, value);
+    check(value == 32'd777, $sformatf("CAPTURE_POST unchanged by a read of another register (0x%h)", value));
     reg_write_value(16'h8011, 32'h7);
     reg_read(16'h8011, value);
     check(value == 32'h3, "a lane mask with three bits is refused");
@@ -657,6 +688,8 @@ module tb_capture #(
 
     check(memory.errors == 0, $sformatf("SDRAM model timing checks (%0d violations)", memory.errors));
     check(memory.refreshes > 0, "refreshes issued");
+    check(controller_violations == 0 && writes_done > 0,
+          $sformatf("SDRAM controller port: %0d writes completed, %0d violations", writes_done, controller_violations));
     check(block_compares > 0 && block_compare_errors == 0,
           $sformatf("registered block compare at %0d frames taken (%0d wrong)", block_compares, block_compare_errors));
     $fclose(dump_file);

@@ -104,6 +104,20 @@ module tb_engine;
     end
   endtask
 
+  // Check that every beam shows no set, which is the parameter set of tau = 0 with noset
+  // The block and load fields have no stated value before the first presentation.
+  task automatic expect_no_set(input string when);
+    for (int b = 0; b < 4; b++) begin
+      expect_eq($sformatf("beam %0d noset %s", b, when), 64'(param[b].noset), 64'd1);
+      expect_eq($sformatf("beam %0d d %s", b, when), 64'(param[b].d), 64'd0);
+      expect_eq($sformatf("beam %0d r %s", b, when), 64'(param[b].r), 64'd0);
+      expect_eq($sformatf("beam %0d tau35 %s", b, when), 64'(param[b].tau35), 64'd0);
+      expect_eq($sformatf("beam %0d delta35 %s", b, when), 64'(param[b].delta35), 64'd0);
+      expect_eq($sformatf("beam %0d clamp %s", b, when), 64'(param[b].clamp), 64'd0);
+      expect_eq($sformatf("beam %0d expired %s", b, when), 64'(param[b].expired), 64'd0);
+    end
+  endtask
+
   // register bus
   task automatic bus_write(input logic [15:0] address, input logic [31:0] data);
     @(negedge clk);
@@ -834,6 +848,7 @@ module tb_engine;
     @(negedge clk);
     rst = 1'b1;
     repeat (3) @(negedge clk);
+    expect_no_set("during the reset");
     rst = 1'b0;
     ref_active  = 1'b0;
     ref_pending = 1'b0;
@@ -850,7 +865,7 @@ module tb_engine;
     bus_write(16'h011F, 32'h0);
     @(negedge clk);
     expect_eq("timebase stopped", 64'(tb_run), 64'd0);
-    expect_eq("noset after reset", 64'(param[0].noset), 64'd1);
+    expect_no_set("after the reset");
     expect_reg(ENGINE_STATUS, 32'h0);
     for (int w = 0; w < 33; w++) expect_reg(16'h0100 + 16'(w), 32'h0);
     host_load(48'h1_0000_0040);

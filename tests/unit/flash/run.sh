@@ -59,5 +59,27 @@ else
   failed=$((failed + 1))
 fi
 
+# Boot records of exactly the region size and one byte more, on two golden images
+echo "flash: building tb_boot_length with Verilator"
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_boot_length \
+     -Mdir "$out/boot_length" -o tb_boot_length "$root/rtl/net/net_pkg.sv" "$root/rtl/flash/flash_spi.sv" \
+     "$root/rtl/flash/flash_programmer.sv" "$root/sim/ecp5/USRMCLK.v" "$root/sim/flash/spi_flash_model.sv" \
+     "$root/tests/unit/flash/tb_boot_length.sv" > "$out/boot_length_build.log" 2>&1; then
+  echo "flash: tb_boot_length"
+  "$out/boot_length/tb_boot_length" | tee "$out/tb_boot_length.log"
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/tb_boot_length.log" | tail -n 1)
+  if [ -z "$line" ]; then
+    echo "flash: tb_boot_length gave no result line"
+    failed=$((failed + 1))
+  else
+    passed=$((passed + $(echo "$line" | cut -d' ' -f1)))
+    failed=$((failed + $(echo "$line" | cut -d' ' -f3)))
+  fi
+else
+  tail -n 30 "$out/boot_length_build.log"
+  echo "flash: tb_boot_length did not build"
+  failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -23,6 +23,8 @@ operator that applies to it, then one site on the line. A line is drawn again wh
   of the synthesis flow at `bivalve_top`.
 
 Declarations are left alone up to their initial value, so a width is never mutated.
+A row that leaves the table keeps its number, which no later draw gives again (`RETIRED` in
+`flow/mutants.py`). The draw stops with an error when a retired number is back in the table.
 
 | Operator | Mistake it models |
 |---|---|
@@ -230,9 +232,53 @@ what shows the row equivalent. Row 30 was drawn in its place and was caught.
 Row 11 survived, and it leaves the table because the design with it does not synthesize
 (see the draw above).
 
+## Tests for the listed misses
+
+Each test below was written from the documents (the unit chapters, the reset rules of the
+clock and reset chapter, the interface and the golden image chapter), not from the faults,
+and passes on the tree without a fault. Every row was then planted with
+`python3 flow/mutants.py run --rows N` in a copy of commit df04326 with the new tests, on a
+host with a load of about 40, so the times are long. Row 22 was run before it left the table.
+
+| Row | New test | File | Verdict |
+|---|---|---|---|
+| 15 | block 12 runs at shift 0 on full-scale data and is reset in the middle of its frames, and the reset is held over the strobe of block 13, which must then use the reset shift 4, the default gains and the reset channel table; block 14 runs at shift 15 | `tb_lane_back.sv`, `back_vectors.py` | killed: back 110 passed, 2 failed (block 13 saturation count and frames) |
+| 16 | no output of the lane back end (`txf_valid`, `txf_commit`, `saturation_inc`, `overflow_inc`, `tx_frame_inc`) may pulse from a reset until its first point has been in the FFT for 49 cycles, after each of the three resets | `tb_lane_back.sv`, `back_vectors.py` | killed: back 109 passed, 3 failed |
+| 19 | during a reset and after it, before the timebase runs, every beam shows no set: noset, and d, r, tau35, delta35, clamp and expired zero, as for tau = 0 | `tb_engine.sv` | killed: engine 35 passed, 1 failed |
+| 21 | the SDRAM controller's `wr_done`, `rd_done` and `ready` stay low during every sys_clk reset (from the second falling edge), and `wr_done` comes only with `wr_req`; at least one write must complete | `tb_capture.sv` | killed: capture 87 passed, 2 failed |
+| 22 | CAPTURE_POST is written, read twice with other data on `reg_wdata`, and read after a read of CAPTURE_LANES, and must keep its value | `tb_capture.sv` | killed: capture 85 passed, 4 failed |
+| 25 | two golden images, each with one confirmed boot record entry of length 0x400000 and 0x400001; the first must start reading the primary region to check it, the second must become ready without reading it and without offering a start | `tb_boot_length.sv` (new, run by `tests/unit/flash/run.sh`) | killed: flash 47 passed, 1 failed |
+| 29 | the FFT testbench predicts each frame's latency, 49 cycles, or 65 from a frame that would reach the butterflies 16 cycles off the grid with points inside until 16 idle input cycles; the run must enter and leave the delay path (it does so twice) | `tb_fft32.sv` | killed: back 48 passed, 2 failed |
+
+Rows 15, 16, 19, 21, 25 and 29 are now marked caught, and no row of the table is a listed
+miss. With the table in this state, `python3 flow/mutants.py run --rows
+14,15,16,19,21,25,29 --jobs 4 --baseline` on the same copy first ran each check without a
+fault (back 112 passed, engine 36 passed, capture 89 passed, flash 48 and net 118 passed,
+and the normal, capture and ethernet scenarios PASS) and ended `7 passed, 0 failed`. Row 15 runs in CI as the row of the requantizer. The capture rows stay out of CI,
+because the capture unit testbench takes about four minutes.
+
+The added tests cost little time. The three blocks added to the back end run add 0.1 s of
+simulation and about 1 s of model, the FFT and engine checks add no measurable time and
+the capture checks add three register reads to each run. The boot length testbench adds
+its Verilator build (about 25 s of CPU) and 0.2 s of simulation to the flash unit tests.
+
+The quiet check of row 16 samples at the falling edge. Sampled at the rising edge with the
+other records, it saw the outputs of the cycle in which the stimulus raises the
+asynchronous reset and failed on the design without a fault. The controller check of row 21
+skips the first falling edge of a reset for the same reason.
+
+The held reset of row 15 asks for the reset shift 4 in the block after it, because every
+dsp_clk register returns to its reset value and the shift is taken only at a block start.
+The testbench also drives REQUANT_SHIFT back to 4 at the reset, as `lane_regs` would, so
+the case holds whichever of the two the back end uses. The bank that a block uses is not
+visible at the ports. Blocks 6 and 13 use bank 1 and blocks 3 and 7 bank 0 in the present
+design, so shifts 0, 1 and 15 have each run in both banks, but the test does not check
+which bank it was. A check in the model run fails unless the stimulus reaches shifts 0 and
+15, saturation of both signs at shift 0 and exact halves of both signs at shifts 1 and 4.
+
 ## Rows in CI
 
-`make mutants` runs rows 1, 2, 3, 8, 9, 12, 13, 17, 20, 24, 26 and 28, three at a time.
+`make mutants` runs rows 1, 2, 3, 8, 9, 12, 14, 15, 17, 20, 24, 26 and 28, three at a time.
 They are the three rows of the first draw, the second constraint row, and one caught row
 of each unit whose check fails within about two minutes:
 
@@ -242,16 +288,19 @@ of each unit whose check fails within about two minutes:
 | timebase and history | 2, 8 | |
 | MAC and control port | 3 | 23, because row 3 already covers the unit |
 | front filter | 9 | 10 |
-| FFT | 12 | 29 (miss) |
-| rotator and phase | 13 | 14 |
+| FFT | 12 | 29 |
+| rotator and phase | 14 | |
+| requantizer | 15 | 16 |
 | reorder and framer | 17 | 18, because the link testbench takes about 6 minutes |
-| engine | 20 | 19 (miss) |
-| flash programmer and reload | 24 | 25 (miss) |
+| engine | 20 | 19 |
+| flash programmer and reload | 24 | 25 |
 | register bus and top level | 26 | 27 |
-| receive link and training | none | 4 and 5, because the link testbench takes 6 to 15 minutes |
-| deframer and slot FIFO | none | 6, 7 and 30, for the same reason |
-| requantizer | none | 15 and 16, both misses |
-| capture and SDRAM controller | none | 21 and 22, both misses |
+| receive link and training | none | 4, because the link testbench takes 6 to 15 minutes |
+| deframer and slot FIFO | none | 6 and 7, for the same reason |
+| capture and SDRAM controller | none | 21, because the capture testbench takes about 4 minutes |
+
+Row 14 took the place of row 13 when that row left the table, and row 15 was added once
+it was caught. `make mutants` has not been run with the new list.
 
 Listed misses are left out of CI, and `make mutants-all` runs them and fails if one of
 them is caught. CI does not run the baselines, because the unit and testbench stages of
@@ -299,10 +348,36 @@ on the tree of commit 1290ac5: row 22 survived as listed, row 30 was killed as l
 failed), because the receive reset copies now reach `saved_valid` only through `keep_rst`.
 Row 5 is now marked caught. Other rows only moved their line numbers.
 
+## Rows retired after run J
+
+The rewrite in place described above broke the table's own rule, under which a row whose
+line is gone leaves the table and a new draw adds rows. Rows 5, 13, 22 and 30 therefore
+left the table. Each had been drawn at commit 9e1f8d0 on a line that the timing work of
+commits 348df3a to 1290ac5 removed.
+
+| Row | Unit | Line as drawn | Fault as drawn | Result before it left |
+|---|---|---|---|---|
+| 5 | receive link and training | `rx_training.sv:52` `saved_valid <= 1'b0;` | zero-to-one, `saved_valid <= 1'b1;` | survived at 9e1f8d0 and was listed as a miss; planted in the rewritten line under `keep_rst`, it was killed at 1290ac5 (link 112 passed, 1 failed) and marked caught |
+| 13 | rotator and phase | `lane_back.sv:83` `assign block_start = frame_start && v_stream == 7'd0;` | eq-to-ne, `v_stream != 7'd0` | killed at 9e1f8d0 (back 66 passed, 4 failed); planted in the `v_first` decode of `lane.sv`, caught by the normal scenario |
+| 22 | capture and SDRAM controller | `capture.sv:169` `write_post = reg_valid && reg_write && reg_addr == 16'h8012;` | drop-term, `reg_valid && reg_addr == 16'h8012` | survived at 9e1f8d0 and was listed as a miss; planted in the registered `write_post` decode, it was killed by the new register test below |
+| 30 | deframer and slot FIFO | `rx_link.sv:161` `if (publish) begin` | invert-condition, `if (!(publish)) begin` | killed at 9e1f8d0 (link 89 passed, 24 failed); planted in the write count step, killed at 1290ac5 (link 93 passed, 26 failed) |
+
+The units of these rows now hold one row each that counts toward the draw: receive link
+and training (row 4), deframer and slot FIFO (row 6, with row 7 equivalent), rotator and
+phase (row 14) and capture and SDRAM controller (row 21). The next
+`python3 flow/mutants.py draw` tops up exactly these four and gives the new rows the numbers
+31 to 34. Row 13 was the CI row of the rotator and phase, so row 14, which the back unit
+testbench catches, runs in CI in its place.
+
 ## Open points
 
-- Seven rows are listed misses (15, 16, 19, 21, 22, 25, 29), and two units (the
-  requantizer, and capture and the SDRAM controller) have no caught row.
+- Four units hold one counted row each after rows 5, 13, 22 and 30 left the table. Their
+  new rows are to be drawn with `python3 flow/mutants.py draw --seed 20261222` once the
+  RTL changes in progress have landed, run with `run --rows 31,32,33,34 --baseline`, and
+  marked by their verdicts.
+- The rows were planted in a copy of commit df04326 with the new tests, and not in the
+  tree with the RTL changes in progress. Rows 21 and 25 will find their lines moved in
+  those files.
 - The `equiv` command proves a row only when the fault changes no register's behaviour.
   A wrong reset value that is never read, as in row 7, needs an argument by hand.
 - A fault that deadlocks a testbench without a time-out is stopped by the runner after
