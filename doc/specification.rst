@@ -31,9 +31,13 @@ Chapter                     Contents
 :doc:`filter_design`        prototype filter, assumed coarse filter, default
                             gain table
 :doc:`pins_and_banks`       pin and bank plan
+:doc:`floorplan`            block RAM and multiplier plan, and how to change
+                            and check it
 :doc:`protocol_models`      the Murphi models of the control messages and of
                             the engine and fringe pipeline
 :doc:`design_review`        faults found in the plan and how each is covered
+:doc:`operating_guide`      bring-up and operation from a host, image update,
+                            status codes and counters
 ==========================  ====================================================
 
 Rates and cycle budgets
