@@ -6,7 +6,7 @@ the forwarded clocks of the four receive links (locked in frequency to the
 station reference, with unknown phase) and the 25 MHz local oscillator. The
 RGMII receive clock from the PHY is a fourth, unrelated to all of them. Every
 transfer between clock groups goes through an asynchronous FIFO with
-Gray-coded counts or a request and acknowledge handshake with two-flop
+Gray-coded counts or a handshake whose one-bit tags pass through two-flop
 synchronizers, and every clock domain has its own reset.
 
 Clocks
@@ -54,8 +54,9 @@ rx_clk[n] to dsp_clk        two-flop         frame lock, training state
 dsp_clk to tx_clk           frame-slot FIFO  transmit frames of each lane, Gray frame count
 dsp_clk to sys_clk          FIFO             capture records of the selected lanes
 dsp_clk to sys_clk          two-flop         status bits for LEDs and BOOT_STATUS
-sys_clk to dsp_clk          handshake        register bus request with a one-bit tag, and
-                                             its acknowledge and read data back
+sys_clk to dsp_clk          handshake        register access through four one-bit tags
+                                             (offer, claim, grant or withdraw, close),
+                                             with the held request and the response
 rgmii_rxc to sys_clk        FIFO             received Ethernet frames
 sim_rb_clk to sys_clk       handshake        simulation register port
 every domain to its         two-flop         reset state, so that each crossing can hold
@@ -97,10 +98,11 @@ dsp_clk         The timebase stops and forgets the BSN. The engine loses the
                 alignment, transmit and capture FIFOs are emptied, so the
                 transmit links send idle words and capture writes no records.
                 A register access made during the reset waits and runs after
-                it. An access that meets its first sys_clk cycles, or waits
-                longer than 2**14 sys_clk cycles, ends with status 5 and
-                never runs. Receive training and lock
-                carry on in the rx_clk domains.
+                it. An access already offered to dsp_clk when the reset
+                begins, or one that waits through the 2**14-cycle timeout,
+                ends with status 5 and never runs (:doc:`interface`,
+                Requests that meet). Receive training and lock carry on in
+                the rx_clk domains.
 rx_clk[n]       The deframer, training and the write side of link n's FIFO
                 restart. A soft reset also clears the saved taps, so training
                 runs a full scan. A lost forwarded clock keeps them, so the
@@ -117,9 +119,11 @@ sys_clk         The MAC, the request engine, the capture unit and the SDRAM
                 kept. A response not yet sent is lost (the host's
                 retransmission gets it from the record). A register access in
                 flight ends, and its request answers status 2 when retried.
-                Capture returns to idle and the SDRAM content is kept, but a
-                frozen record is no longer marked frozen. The SDRAM is
-                initialized again before capture can be armed.
+                Capture returns to idle with its record indices at zero, so
+                a frozen buffer is no longer frozen and its readback is
+                refused, and the SDRAM contents are not kept. The controller
+                drops CKE and initializes the SDRAM again (200 us), and
+                capture can be armed once that has ended.
                 watchdog_out holds its level during the reset.
 rgmii_rxc       Frames being received are dropped. The receive FIFO is held
                 empty until both sides are out of reset.
@@ -133,11 +137,12 @@ Loss of the station reference
 
 When ref_clk stops, its PLL loses lock and the dsp_clk and tx_clk domains are
 held in reset until it returns. The control port, the flash programmer and
-the watchdog run on sys_clk and continue. Register accesses to the dsp_clk bus
-wait for the reset to end and end with status 5 after 2**14 sys_clk cycles (see
-:doc:`control_protocol`), and an acknowledge that arrives late is discarded.
-The sys_clk registers stay readable. When the reference returns, the domains
-leave reset with the effects in the table above.
+the watchdog run on sys_clk and continue. A register access to the dsp_clk bus
+ends with status 5, at once when it was already offered to dsp_clk and
+otherwise after 2**14 sys_clk cycles, and it never runs later
+(:doc:`interface`, Requests that meet). The sys_clk registers stay readable.
+When the reference returns, the domains leave reset with the effects in the
+table above.
 
 The first cycle after a reset
 -----------------------------

@@ -28,11 +28,33 @@ bit of the frame.
 CRC-32
 ~~~~~~
 
-Every CRC in the design is CRC-32 with polynomial 0x04C11DB7, initial value
-0xFFFFFFFF, no bit reflection on input or output, and a final XOR of
-0xFFFFFFFF (the CRC-32/BZIP2 parameter set). It is computed over a bit
-sequence in transmission order. The check value of the ASCII string
-``123456789`` is 0xFC891918. The CRC is sent most significant bit first.
+Two CRC-32 variants are used. Both have polynomial 0x04C11DB7, initial value
+0xFFFFFFFF and a final XOR of 0xFFFFFFFF, and they differ only in bit order.
+
+============  ============================================  ===========
+Variant       Bit order                                     Check value
+============  ============================================  ===========
+CRC-32/BZIP2  no reflection. The CRC is computed over a     0xFC891918
+              bit sequence in transmission order and sent
+              most significant bit first.
+Ethernet      input and output reflected, so each byte      0xCBF43926
+              enters least significant bit first (the CRC
+              of Ethernet and zlib)
+============  ============================================  ===========
+
+The check value is the CRC of the ASCII string ``123456789``.
+
+=====================================  ============  ====================================
+Use                                    Variant       Placement
+=====================================  ============  ====================================
+receive link frame                     CRC-32/BZIP2  frame bits 1616 to 1647
+transmit link frame                    CRC-32/BZIP2  frame bits 968 to 999
+polynomial set checksum (COMMIT_CRC)   CRC-32/BZIP2  written by the host to COMMIT_CRC
+Ethernet frame check sequence          Ethernet      the four FCS bytes
+flash image check (requests 0x0C and   Ethernet      big-endian where the flash holds
+0x0F), boot record entries, board                    it (:doc:`golden_image`)
+identity sector
+=====================================  ============  ====================================
 
 Timing
 ------
@@ -333,8 +355,8 @@ Polynomial set registers and checksum
 
 The shadow set is 33 words: for beam 0 to 3 and coefficient a0 to a3, the low
 32 bits then the high 8 bits (sign-extended to 32), followed by V. The set
-checksum is the CRC-32 of these 33 words in that order, each word sent most
-significant bit first.
+checksum is the CRC-32/BZIP2 of these 33 words in that order, each word taken
+most significant bit first.
 
 Capture record
 --------------

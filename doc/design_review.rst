@@ -174,11 +174,20 @@ output alignment.
      - Loss of the station reference hung the control port, because the
        register slave side runs on dsp_clk.
      - high
-     - The sys_clk side ends an access after 2**14 cycles or at a dsp_clk
-       reset with status 5, and discards late acknowledges.
-     - Testbench with ref_clk stopped during and between register accesses,
-       scenario ref_loss
-     - covered (ref_loss)
+     - The sys_clk side ends an access with status 5 after 2**14 cycles or
+       when it sees a dsp_clk reset. The dsp_clk side runs an access only
+       after the sys_clk side has granted it inside the timeout, so an access
+       answered with status 5 never runs later. A granted access that a
+       stopped dsp_clk holds waits for the clock or for the reset that the
+       lost PLL lock brings. The outcomes are stated in :doc:`interface`
+       (Requests that meet).
+     - Scenario ref_loss stops ref_clk during and between register accesses.
+       The crossing unit testbench (tests/unit/engine/tb_crossing.sv) stops
+       dsp_clk at 100 points of a write (stop_during_write), restarts it at
+       48 points around the timeout (restart_at_timeout), stops it while a
+       write waits for rb_busy (stop_during_commit), and pulses a dsp_clk
+       reset at 80 points of a write (dsp_reset_pulse).
+     - covered (ref_loss, tb_crossing)
    * - S4
      - The watchdog toggled only while the Ethernet port answered, so a
        network outage booted the golden image and stopped a healthy signal

@@ -163,8 +163,11 @@ Address  Name              Type  Meaning
 0x8011   CAPTURE_LANES     RW    lane mask, bits 3:0 (reset 0x3). A value with
                                  more than two bits set is refused with status 4.
 0x8012   CAPTURE_POST      RW    frames written after the trigger (reset 2**20)
-0x8013   CAPTURE_STATUS    RO    bit 0 armed, bit 1 triggered, bit 2 frozen, bit 3
-                                 buffer wrapped, bit 4 SDRAM ready
+0x8013   CAPTURE_STATUS    RO    bit 0 armed (armed or triggered), bit 1 triggered
+                                 (triggered or frozen), bit 2 frozen, bit 3 buffer
+                                 wrapped, bit 4 SDRAM ready, bit 5 the last
+                                 readback request was refused (cleared by an
+                                 accepted readback and by an arm)
 0x8014   CAPTURE_TRIGGER   RO    record index of the trigger (record r starts at
                                  SDRAM word 688 r, readback line 43 r)
 0x8015   CAPTURE_END       RO    record index after the last record written
@@ -227,10 +230,10 @@ rotation                      each block strobe, so every sample of a block
                               in cycle t. The write first applies to block m
                               when t <= s - 2, and to block m + 1 when
                               s - 1 <= t <= s' - 2, where s' is the cycle of
-                              the next such strobe. A block that a timebase
-                              load cuts short can rotate its last frames with
-                              the table of the next block, because they are
-                              still in the lane when it is taken.
+                              the next such strobe. The frames of a block that
+                              a timebase load cuts short keep the table of
+                              their own block (:doc:`specification`,
+                              Timebase and block sequence number).
 REQUANT_SHIFT write against   The same rule holds, with t the cycle in which
 a block in progress           the slice delivers the write to the lane's
                               registers (``lane_regs``). The shift is kept per

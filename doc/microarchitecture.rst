@@ -264,6 +264,8 @@ Offset         Name             Type  Meaning
 0x15           LOCK_LOSSES      RC    losses of clock or frame lock
 0x16           REJOINS          RC    rejoins at a block boundary
 0x17           TX_FRAMES        RC    frames handed to the transmit FIFO
+0x18           TX_OVERFLOWS     RC    frames dropped whole because the transmit
+                                      FIFO had no free slot
 0x40 + ch      CHANNEL[ch]      RW    sky channel number c of slot ch (reset 0)
 =============  ===============  ====  =============================================
 

@@ -160,9 +160,10 @@ Address  Name              Type  Meaning
                                  more than two bits set is ignored.
 0x8012   CAPTURE_POST      RW    frames written after the trigger (reset 2**20)
 0x8013   CAPTURE_STATUS    RO    bit 0 armed (armed or triggered), bit 1
-                                 triggered (until the next arm), bit 2 frozen,
+                                 triggered (triggered or frozen), bit 2 frozen,
                                  bit 3 wrapped, bit 4 SDRAM ready, bit 5 the last
-                                 readback request was refused
+                                 readback request was refused (cleared by an
+                                 accepted readback and by an arm)
 0x8014   CAPTURE_TRIGGER   RO    record index of the trigger
 0x8015   CAPTURE_END       RO    record index after the last record written
 0x8016   CAPTURE_DROPS     RC    frames dropped while armed or triggered
@@ -292,12 +293,13 @@ read only behind a flag or count that a reset clears.
 Reset       Effect
 ==========  ===================================================================
 sys_clk     The registers return to their reset values, the capture returns to
-            idle and a frozen buffer is no longer frozen. The controller drops
-            CKE and initializes the SDRAM again, which takes 200 us. Refresh
-            stops for that time, so the SDRAM contents are not kept. While the
-            sys_clk side is in reset or initializing, the dsp_clk side accepts
-            no frame and the FIFO is empty on both sides. reg_ack, rd_valid
-            and sdram_ready are low.
+            idle with its record indices at zero, and a frozen buffer is no
+            longer frozen, so its readback is refused and the SDRAM contents
+            are not kept. The controller drops CKE and initializes the SDRAM
+            again, which takes 200 us without refresh. While the sys_clk side
+            is in reset or initializing, the dsp_clk side accepts no frame and
+            the FIFO is empty on both sides. reg_ack, rd_valid and sdram_ready
+            are low.
 dsp_clk     The FIFO is emptied and frames in it are lost. A frame whose SDRAM
             write is in progress is finished but not counted, so the next frame
             takes its place in the record. The capture carries on with the

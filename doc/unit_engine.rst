@@ -166,10 +166,12 @@ whole epoch after the load, and the block field shows which block it is.
 Register fabric
 ---------------
 
-The crossing holds each sys_clk request in registers, toggles a request bit
-and waits for the acknowledge toggle from dsp_clk. On dsp_clk it sets rb_addr,
-rb_write and rb_wdata once the bus is idle and rb_busy is low, raises one
-rb_valid pulse in the next cycle, and decides mapped or unmapped from the
+The crossing holds each sys_clk request in registers and passes it to dsp_clk
+through four one-bit tags, in which the sys side offers the request, the dsp
+side claims it, the sys side grants or withdraws it and the dsp side closes it
+(:doc:`microarchitecture`, Register bus). Once a granted request finds the bus
+idle and rb_busy low, the dsp side sets rb_addr, rb_write and rb_wdata, raises
+one rb_valid pulse in the next cycle, and decides mapped or unmapped from the
 address. The address, write flag and data therefore lead rb_valid by one cycle
 and hold until the next request, so a slave can decode them into registers
 before rb_valid arrives. Every slave sits behind two register slices
@@ -179,33 +181,24 @@ more, so the crossing collects it six cycles after rb_valid.
 A slave still answers one cycle after it sees rb_valid. Addresses outside
 0x0000 to 0x021B and 0x1000 to 0x13FF end with err.
 
-The sys side toggles the request bit only while it sees the dsp side out of
-reset (through a two-flop synchronizer) and no acknowledge is owed. Until then
-the request waits. The 2**14-cycle timeout counts from the request, so it
-covers the wait, the dsp_clk reset and a busy engine together.
+The sys side offers a request only while it sees the dsp side out of reset
+(through a two-flop synchronizer) and the previous request has been closed.
+The dsp side claims an offer only when its bus is idle and rb_busy is low. The
+2**14-cycle timeout counts from the request, so it covers the wait for the
+previous close, a dsp_clk reset and a busy engine together. The sys side grants
+a claim only while the access that made the offer still waits inside its
+timeout and sees no dsp_clk reset, and a grant is never taken back. Every other
+claim is withdrawn, and the dsp side closes it with err and no bus request. The
+outcome at the sys_clk port in each case, a stopped dsp_clk included, is given
+in :doc:`interface` (Requests that meet).
 
-=========================================  ==================================
-Case                                       Outcome on the sys_clk port
-=========================================  ==================================
-access made while dsp_clk is in reset      waits, runs after the reset ends
-access that meets the start of a reset     err, nothing executed
-reset longer than 2**14 sys_clk cycles     err, never executed
-engine busy                                waits, runs when rb_busy falls
-no acknowledge in 2**14 sys_clk cycles     err
-access while an acknowledge is owed        waits for it or for the timeout
-late acknowledge                           discarded, the next access proceeds
-sys_clk reset during an access             access abandoned, ack low
-=========================================  ==================================
-
-The toggles, their synchronizers and the held request carry no reset, because
-a reset of one side must not look like a new request or an acknowledge to the
-other. While dsp_clk is in reset and for one cycle after, the dsp side answers
-any open request with err and does not execute it. An access meets the start
-of a reset only when its request bit toggles within the synchronizer delay of
-the reset's assertion, about three sys_clk cycles. A request that timed out
-while dsp_clk stood still executes when the clock returns, and its answer is
-discarded. Note that such a write can therefore act after the host was told it
-failed.
+The tags, their synchronizers, the held request and the response carry no
+reset, because a reset of one side must not look like a step of the other. The
+dsp side clears its claim with its reset and refuses a grant that finds no live
+claim, so a request that a dsp_clk reset meets never runs after it. A sys_clk
+reset drops ack and abandons the access at the port. An offer that it leaves
+open is withdrawn when claimed, or runs if it was already granted, and its
+answer is discarded when it closes.
 
 Each lane has its own lane_regs. The 0x18 offset holds TX_OVERFLOWS. Counters
 saturate at 2**32 - 1, and a write in the same cycle as an increment leaves the
@@ -287,6 +280,32 @@ timeout, and holds rb_busy for 1 to 186 cycles with a request waiting. With the
 rb_busy term removed from the crossing, the engine_busy test fails.
 address_ahead counts the requests whose address, write flag or data changed
 with rb_valid, and fails when rb_valid is driven from the take cycle.
+
+Four tests place the stop of the clock or a reset at every point of an access,
+and each fails if a write answered with err runs at any later time, or a write
+answered without err runs other than once.
+
+===================  ==========================================================
+Test                 Stimulus
+===================  ==========================================================
+stop_during_write    dsp_clk stopped at 100 points of a write, from before the
+                     offer to after the acknowledge. A write still held after
+                     17,000 sys_clk cycles is ended by a dsp_clk reset or by
+                     restarting the clock, in turn. Each outcome (answered,
+                     timed out, held) must occur.
+restart_at_timeout   dsp_clk stopped before a write and restarted at 48 points
+                     from 200 ns before the timeout to 35 ns after it. Both
+                     outcomes must occur.
+stop_during_commit   a write that stands for COMMAND holds rb_busy for 40
+                     cycles, and dsp_clk stops while the next write waits for
+                     it. That write must time out and never run.
+dsp_reset_pulse      a 1 ns dsp_clk reset pulse at 80 points of a write
+===================  ==========================================================
+
+In the last run tb_crossing made 1,721 checks with no failure. Of the 100
+stopped writes 52 were answered in time, 12 timed out and 36 were held until
+dsp_clk returned or was reset, 15 of the 48 writes around the timeout timed
+out, and 48 of the 80 writes met by a reset pulse ended with err.
 
 The unit testbenches drive rb_addr, rb_write and rb_wdata one cycle ahead of
 rb_valid, as the crossing does. tb_lane_regs covers decode, counters, a clear
