@@ -206,19 +206,23 @@ module sdram_ctrl #(
             state <= S_IDLE;
           end
 
-        // choose refresh, then a record write, then a read
-        S_IDLE:
+        // Choose refresh, then a record write, then a read
+        // next_word is cleared in every idle cycle rather than when a request is taken. Its flops
+        // sit by the record RAM, and a request term in their enable ran from the writer to the
+        // controller and back across the die.
+        S_IDLE: begin
+          next_word <= '0;
           if (refresh_due) begin
             op    <= OP_REFRESH;
             state <= open_valid ? S_PRE : S_REFRESH;
           end else if ((wr_req && !wr_done) || read_pending) begin
-            op        <= wr_req ? OP_WRITE : OP_READ;
-            beat      <= '0;
-            skip      <= wr_addr[2:0];
-            left      <= wr_length;
-            next_word <= '0;
-            state     <= S_DECIDE;
+            op    <= wr_req ? OP_WRITE : OP_READ;
+            beat  <= '0;
+            skip  <= wr_addr[2:0];
+            left  <= wr_length;
+            state <= S_DECIDE;
           end
+        end
 
         // keep the open row when it holds the target
         S_DECIDE:
