@@ -10,8 +10,11 @@ a second time. The rules below were checked in the control message model
 (:doc:`protocol_models`).
 
 The board answers ARP and ICMP echo, and takes control requests on UDP port
-16982 (0x4256). Its MAC and IPv4 addresses are read from the boot record at
-configuration (:doc:`golden_image`).
+16982 (0x4256). Its MAC and IPv4 addresses are read from the board identity
+sector of the flash at configuration, and the build's fallback addresses are
+used when that sector is blank or fails its CRC-32 (:doc:`golden_image`). The
+board drops every frame until the read has finished, which takes a few
+microseconds after configuration and a few cycles after a sys_clk reset.
 
 Message layout
 --------------
@@ -52,6 +55,16 @@ Bytes     Width  Field
 
 The largest payload is 256 words, so every message fits in one 1500-byte
 Ethernet frame.
+
+UDP checksum
+------------
+
+The board checks the UDP checksum of a request when the checksum field is not
+zero. A request that fails the check is dropped without a response, as the
+network might drop it, and counted in CHECKSUM_DROPPED (0x8026). A zero field
+means that the sender computed no checksum, and the request is accepted. Every
+response carries a computed checksum over the pseudo-header, the UDP header
+and the payload, and a sum of zero is sent as 0xFFFF.
 
 Opcodes
 -------
@@ -208,20 +221,54 @@ CRC-32 in the boot record, and is refused with status 7 when there is no
 confirmed image or the region no longer matches. :doc:`golden_image` gives
 the whole update sequence.
 
+Flash requests
+--------------
+
+A flash request (opcodes 0x09 to 0x0D and 0x0F) is answered when its flash
+operation has ended, so a read or check always sees a finished erase or
+program. The board takes no other request in the meantime. The times below
+follow from the part's maximum program and erase times, which are assumed
+(:doc:`golden_image`), and from the 31.25 MHz flash clock. An erase, confirm
+or reload may first write a boot record entry, which takes up to 0.4 s when
+the record sector must be erased first.
+
+=======  =====================================  ==============
+Opcode   Longest operation                      Longest time
+=======  =====================================  ==============
+0x09     boot record entry and block erase      2.41 s
+0x0A     page program                           3 ms
+0x0B     254 four-byte reads                    1 ms
+0x0C     read of 4 MB                           1.07 s
+0x0D     boot record entry                      0.41 s
+0x0F     read of 4 MB and boot record entry     1.48 s
+=======  =====================================  ==============
+
+You should therefore wait at least 3 s for the response to a flash request
+before you send it again. Copies sent sooner wait in the two frame slots, or
+are dropped when both are full. After the first response they are answered
+from the replay record, or executed again if they are reads or checks.
+
+The heartbeat does not wait for the flash. While the engine waits for a flash
+operation, it answers each heartbeat itself, without running the epoch query,
+so watchdog_out keeps toggling through an erase at the part's maximum time. It
+answers at most FLASH_HEARTBEATS heartbeats (default 50, that is 5 s) during
+one flash operation, about twice the longest operation. A flash operation that
+runs longer is taken as a hang, the watchdog stops, and the board supervisor
+reloads the device 2 s later.
+
 Register access and the station reference
 -----------------------------------------
 
-Register requests cross from sys_clk to the dsp_clk register bus through a
-request and acknowledge handshake. If the station reference stops, or the
-dsp_clk domain is held in reset, the dsp_clk side cannot answer. The sys_clk
-side therefore ends an access with status 5 when the synchronized dsp_clk
-reset is asserted or when no acknowledge has arrived 2**14 sys_clk cycles
-(131 us) after the request. Each access carries a one-bit tag, and an
-acknowledge with a stale tag is discarded. Until the dsp_clk domain is out of
-reset and the crossing has returned to idle, every new register access ends at
-once with status 5. Other requests, including capture, flash, reset and reload
-requests, do not need dsp_clk and are served normally. A write that ended with
-status 5 may or may not have been performed, so the host reads it back.
+Register requests cross from sys_clk to the dsp_clk register bus. If the
+station reference stops, or the dsp_clk domain is held in reset, the dsp_clk
+side cannot answer, and the access ends with status 5 after 2**14 sys_clk
+cycles (131 us) or at the start of the reset. What such an access leaves
+behind, and the one case in which an access waits longer than the timeout,
+are given in :doc:`interface` (register access against dsp_clk reset and
+against a stopped dsp_clk). In short, a register write answered with status 5
+has not been performed and will not be, so the host may send it again as a
+new request. Other requests, including capture, flash, reset and reload
+requests, do not need dsp_clk and are served normally.
 
 Watchdog
 --------
@@ -232,7 +279,10 @@ query passes the frame parser, the UDP check and the request engine like a
 host request. Its response is taken out of the transmit path before the MAC
 sends it, and each response toggles watchdog_out. The watchdog therefore keeps
 toggling while the image's control path works, whether or not the network is
-connected, and stops when the control path hangs.
+connected, and stops when the control path hangs. During a flash request the
+heartbeat is answered without the query, as described under Flash requests.
+The first heartbeat after a configuration waits until the boot record has been
+read and updated.
 
 The image also holds watchdog_out still on purpose in two cases: after
 answering a reload request, and when a newly loaded primary image has not been
@@ -247,8 +297,8 @@ A host that follows these rules keeps a correct view of the board.
 
 - Query the epoch first, and put the returned epoch in every other request.
 - Keep one request outstanding and resend it unchanged after a timeout
-  (100 ms is suitable). Ignore responses whose sequence number is not that of
-  the outstanding request.
+  (100 ms is suitable, 3 s for a flash request). Ignore responses whose
+  sequence number is not that of the outstanding request.
 - After status 1, take the new epoch, read the board's state, and send the
   interrupted step again as a new request.
 - After status 2, send the request again as a new request.

@@ -155,6 +155,40 @@ answers no request and does not toggle the watchdog, so the supervisor
 configures the device again, and the next configuration writes the following
 slot.
 
+Board identity
+--------------
+
+Each image reads the board identity sector at configuration, before the boot
+record, so one bitstream serves every board. The sector starts with this
+block, which ``flow/flash_image.py`` writes when the board is built.
+
+=======  ======  ==============================================================
+Bytes    Width   Field
+=======  ======  ==============================================================
+0-5      48      MAC address
+6-9      32      IPv4 address
+10-11    16      zero
+12-15    32      CRC-32 of bytes 0 to 11
+=======  ======  ==============================================================
+
+When the CRC-32 matches, the image answers on these addresses and BOOT_STATUS
+bit 4 reads 1. When the sector is blank or its CRC-32 does not match, the
+image falls back to the control port's MAC_ADDRESS and IP_ADDRESS parameters
+(02:42:56:00:00:01 and 192.168.10.2 unless the build sets others), and
+BOOT_STATUS bit 4 reads 0. A blank sector always fails the check, because the
+CRC-32 of twelve bytes of 0xFF is 0xBB99FF8A. A station whose sector was never
+written or has been lost therefore stays reachable, and its golden image
+answers on a known address. MAC_ADDR_HI, MAC_ADDR_LO and IP_ADDR show the
+addresses in use.
+
+The read is a status poll and one 16-byte read, about 7 us at the flash clock,
+and the control port drops every frame until it has finished. The programmer
+keeps the addresses through a sys_clk reset, like the boot state, so the
+sector is read once per configuration and ``identity_ready`` rises again one
+cycle after each sys_clk reset ends. No request is taken before the read has
+finished, so it never meets a program, an erase or a reload. The sector lies
+outside the primary region and cannot be written over Ethernet.
+
 Updating the primary image
 --------------------------
 
@@ -194,12 +228,15 @@ When the golden image configures and the boot record holds a confirmed primary
 image, it checks the region's CRC-32 over the recorded length. If it matches,
 the golden image reloads into the primary image after a hold-off of 30 s, by
 holding watchdog_out still and dropping every request as after request 0x0F.
-Any
-request other than an epoch query during the hold-off cancels the automatic
-reload, so that you can keep a station in the golden image for maintenance.
-BOOT_STATUS bit 3 shows the waiting reload. A confirmed primary image that
-keeps hanging therefore alternates with the golden image, and each visit to
-the golden image offers 30 s in which the host can stop it.
+BOOT_STATUS bit 3 shows the waiting reload. Epoch queries and read-only
+requests (register read 0x01, capture read 0x08, flash read 0x0B and flash
+check 0x0C) leave it waiting, so you can read BOOT_STATUS without stopping the
+reload. Every other request during the hold-off cancels the automatic reload,
+so that you can keep a station in the golden image for maintenance. A write to
+a counter such as RB_TIMEOUTS (0x8008) is a harmless way to do this. A
+confirmed primary image that keeps hanging therefore alternates with the
+golden image, and each visit to the golden image offers 30 s in which the host
+can stop it.
 
 Watchdog and board supervisor
 -----------------------------
@@ -223,13 +260,16 @@ first timeout after a pulse            long enough to      assumed
                                        configuration
 =====================================  ==================  =========
 
-A check or a reload reads up to 4 MB, which takes 1.07 s. The heartbeat waits
-for the engine during that time, so the watchdog shows a gap of up to 1.2 s,
-within the supervisor's 2 s. A configuration reads the boot record (at most
-8 KB, 2.1 ms) and writes one entry before the first heartbeat, which takes
-about 3 ms with the typical program time, and about 50 ms in the one
-configuration in 128 that erases a sector first. The golden image also checks
-a confirmed primary image before its first heartbeat.
+A check or a reload reads up to 4 MB, which takes 1.07 s, and a block erase
+with its boot record entry takes up to 2.41 s at the part's maximum times.
+While a flash request runs, the control port answers the heartbeat without the
+epoch query (:doc:`control_protocol`, Flash requests), so the watchdog keeps
+toggling through the longest of them. A configuration reads the board identity
+(about 7 us) and the boot record (at most 8 KB, 2.1 ms) and writes one entry
+before the first heartbeat, which takes about 3 ms with the typical program
+time, and about 50 ms in the one configuration in 128 that erases a sector
+first. The golden image also checks a confirmed primary image before its first
+heartbeat.
 
 A reload therefore takes up to 2 s plus the configuration time. The build must
 check the bitstream options that set the next boot addresses, and the
@@ -272,11 +312,14 @@ ref_clk, rx*, tx*,         not connected, so the device leaves them as unused I/
 trigger_in, other SDRAM
 =========================  ==========================================================
 
-The golden image has no station reference, links, lanes, capture unit or
-SDRAM controller. Its control port answers requests for its own registers
-(0x8000 to 0x800F and 0x8020 to 0x802F) as the primary image does. A register
-access outside these two blocks, and requests 0x03 to 0x08, are refused with
-status 4 (unmapped), and request 0x0E acts on the sys_clk domain only.
+The oscillator PLL and the sys_clk reset are the module of the primary image
+(``rtl/top/sys_clocks.sv``), built without the SDRAM clock output, so both
+images set the PLL alike. The golden image has no station reference, links,
+lanes, capture unit or SDRAM controller. Its control port answers requests for
+its own registers (0x8000 to 0x800F and 0x8020 to 0x802F) as the primary image
+does. A register access outside these two blocks, and requests 0x03 to 0x08,
+are refused with status 4 (unmapped), and request 0x0E acts on the sys_clk
+domain only.
 
 The flash image is built with ``make flash-image`` from the golden bitstream
 and the primary bitstream of ``make pnr`` (seed 1). ``flow/flash_image.py``
@@ -288,19 +331,11 @@ written file back and checks every region, including that each one is erased
 beyond its content. You can check one bitstream alone with ``--check-boot
 FILE ADDRESS``.
 
-The board identity sector starts with the block below. Give the board's
-addresses with ``--mac`` and ``--ip``, which default to those of the control
-port's parameters (02:42:56:00:00:01 and 192.168.10.2). Note that the control
-port takes its addresses from those parameters and does not read this block.
-
-=======  ======  ==============================================================
-Bytes    Width   Field
-=======  ======  ==============================================================
-0-5      48      MAC address
-6-9      32      IPv4 address
-10-11    16      zero
-12-15    32      CRC-32 of bytes 0 to 11
-=======  ======  ==============================================================
+Give the board's addresses for the identity sector with ``--mac`` and
+``--ip``, which default to those of the control port's parameters
+(02:42:56:00:00:01 and 192.168.10.2). The script refuses a group MAC address,
+on which the board could not be reached. With ``--blank-identity`` the sector
+stays erased, and the board answers on the addresses of its build.
 
 The boot record gets one entry with epoch 0 and entry number 0. By default it
 marks the primary image confirmed with its length and CRC-32, so the first
@@ -331,18 +366,28 @@ Time                               Board            Testbench
 =================================  ===============  ===============
 heartbeat                          100 ms           10 us
 supervisor timeout                 2 s              200 us
-first timeout after a pulse        assumed          400 us
+first timeout after a pulse        assumed          1 ms
 PROGRAMN pulse                     at least 1 us    1 us
 configuration                      assumed          50 us
 automatic start hold-off           30 s             3 ms
 confirmation window                30 min           1 ms (10 s)
+page program, maximum              3 ms             0.3 us
+sector erase 4 KB, maximum         400 ms           40 us
+block erase 64 KB, maximum         2 s              200 us
 =================================  ===============  ===============
 
 The confirmation window is cut to 10 board seconds to keep the run short.
-The flash clock is not scaled, so the test images are kept under 330 bytes. A
-check of one then takes about 85 us, which keeps the proportion of a check of
-the whole region (1.07 s) to the supervisor's 2 s. A larger image starves the
-heartbeat during a check and lets the supervisor reload the device.
+The first timeout after a pulse is 1 ms, because the boot record is read at
+the unscaled flash clock. With a few tens of entries in the record, a golden
+image that checks a confirmed primary image needs more than 300 us before its
+first heartbeat.
+The flash model uses the maximum program and erase times only in the erase
+cases, and its shorter default times elsewhere.
+The flash clock is not scaled, so the test images are kept under 330 bytes,
+and a check of one takes about 85 us. The erase cases read back only the first
+and last words of each block through request 0x0B, and compare the rest in the
+flash model, because a read of the whole region at this clock would take a
+second of simulated time.
 
 The testbench runs these cases in one simulation, twice: once with the
 device's fallback to address 0, and once without it, where the device stays
@@ -352,13 +397,15 @@ unconfigured until the supervisor's next pulse loads address 0.
 Case                                           What is checked
 =============================================  ==================================================
 power-up                                       golden image from address 0, confirmed primary
-                                               offered (BOOT_STATUS bits 3 and 0)
+                                               offered (BOOT_STATUS bits 4, 3 and 0), a read
+                                               of BOOT_STATUS leaves the reload waiting
 golden image, network idle                     no PROGRAMN pulse for 20 supervisor periods
 automatic start                                watchdog held after the hold-off, one pulse, the
                                                primary loads from 0x400000 with a new epoch
 primary image, network idle                    no pulse for 5 supervisor periods
 primary image hangs (its sys_clk stops)        one pulse, the golden image loads from address 0
-request during the hold-off                    BOOT_STATUS bit 3 cleared, no reload
+read, then write during the hold-off           bit 3 still set after the read, cleared by the
+                                               write, no reload
 signal path register in the golden image       status 4
 reload request in the golden image             the confirmed primary loads, and the same request
                                                sent again afterwards gets status 1 and no reload
@@ -370,7 +417,22 @@ update from the golden image                   status 7 for a wrong CRC-32, then
 reload request in the primary image            golden image, then the automatic start
 trial that is never confirmed                  golden image, primary in its window, watchdog held
                                                when the window ends, back to the golden image
+board identities (boards A and B, then a       each image answers on its own address, shows it
+blank and a corrupt identity sector), each     in MAC_ADDR_HI, MAC_ADDR_LO and IP_ADDR and in
+in the primary and then the golden image       BOOT_STATUS bit 4, and ignores the address it
+                                               had before. Blank and corrupt sectors fall back
+                                               to the parameters.
+64 KB block erase at the maximum time, golden  block reads back blank, no PROGRAMN pulse, no
+image                                          watchdog gap of 50 us (0.5 s) or more
+erase of the whole primary region, 64 blocks   every block reads back blank, no PROGRAMN
+at the maximum time                            pulse, no watchdog gap of 50 us or more
 =============================================  ==================================================
+
+The flash holds the parameter addresses in a valid identity sector until the
+board identity cases. The erase cases run only in the run with the device
+fallback, because they take most of its time. Before each erase every block of
+the region gets a cleared byte at its start and its end, so an erase that did
+not happen cannot read back blank.
 
 The run with a golden image that names address 0 as its next boot address
 must fail, and ``run.sh`` counts it as passed only when it does.

@@ -147,10 +147,15 @@ Address  Name              Type  Meaning
 0x8001   BOOT_EPOCH        RO    current boot epoch
 0x8002   BOOT_STATUS       RO    bit 0 primary confirmed, bit 1 trial boot, bit 2
                                  confirmation window running, bit 3 automatic
-                                 reload of the primary waiting (golden only)
+                                 reload of the primary waiting (golden only),
+                                 bit 4 MAC and IPv4 address read from the
+                                 board identity sector (0 when the build's own
+                                 addresses are used)
 0x8003   CONFIRM_SECONDS   RO    seconds left in the confirmation window
 0x8008   RB_TIMEOUTS       RC    register accesses ended with status 5
-0x8009   RB_LATE_ACKS      RC    acknowledges discarded after a timeout
+0x8009   RB_LATE_ACKS      RC    reads zero, because the register crossing
+                                 discards the acknowledge of a withdrawn access
+                                 without counting it
 0x800A   REQUESTS          RC    requests executed
 0x800B   REPLAYS           RC    requests answered from the replay record
 0x800C   EPOCH_REFUSED     RC    requests refused with status 1

@@ -70,8 +70,10 @@ Parameters
 =================  ==================  ==============================================
 Parameter          Default             Meaning
 =================  ==================  ==============================================
-MAC_ADDRESS        02:42:56:00:00:01   board MAC address (locally administered)
-IP_ADDRESS         192.168.10.2        board IPv4 address
+MAC_ADDRESS        02:42:56:00:00:01   MAC address used when the identity sector
+                                       is blank or fails its CRC-32 (locally
+                                       administered)
+IP_ADDRESS         192.168.10.2        IPv4 address used in the same case
 IMAGE_PRIMARY      1                   1 for the primary image, 0 for the golden
                                        image. IMAGE_ID bit 0 and the epoch query's
                                        image word
@@ -86,10 +88,18 @@ CONFIRM_SECONDS    1800                confirmation window of an unconfirmed
                                        primary image
 AUTOSTART_SECONDS  30                  golden image's hold-off before it starts a
                                        confirmed primary image
+FLASH_HEARTBEATS   50                  heartbeats answered during one flash
+                                       operation before it is taken as hung
 =================  ==================  ==============================================
 
-The boot epoch and the confirmed flag come from the boot record. MAC_ADDRESS
-and IP_ADDRESS stay parameters, because the board identity sector is not read.
+The boot epoch and the confirmed flag come from the boot record. The board
+MAC and IPv4 addresses come from the identity sector, which the programmer
+reads before the boot record (``board_mac``, ``board_ip`` and
+``identity_ready``). The engine drops every frame and holds the heartbeat
+until four cycles after ``identity_ready`` rises, because it forms the
+heartbeat's IP header checksum from the address in three registered steps.
+The addresses are compared with the stored header a stage ahead of the
+header flags, like the other wide comparisons.
 
 Receive path
 ------------
@@ -109,15 +119,28 @@ counted, which happens only when the host sends faster than the engine answers.
 The engine accepts these frames and drops every other one silently:
 
 - an ARP request (Ethernet type 0x0806, hardware type 1, protocol 0x0800) to the
-  board's MAC address or broadcast whose target address is IP_ADDRESS,
-- an IPv4 datagram to MAC_ADDRESS and IP_ADDRESS with a 20-byte header, a
-  correct header checksum, no fragmentation, and a total length that fits the
-  frame, carrying either an ICMP echo request or UDP to port 16982.
+  board's MAC address or broadcast whose target address is the board's IPv4
+  address,
+- an IPv4 datagram to the board's MAC and IPv4 addresses with a 20-byte
+  header, a correct header checksum, no fragmentation, and a total length that
+  fits the frame, carrying either an ICMP echo request or UDP to port 16982.
 
-The UDP checksum of a request is not checked, because the FCS covers the frame,
-and responses carry a UDP checksum of zero. An ICMP echo reply returns the
-identifier, sequence number and data of the request, with its checksum
-adjusted incrementally for the changed type.
+When the UDP checksum field of a request is not zero, the header load goes on
+over the whole datagram, one byte per cycle, and sums it. The UDP length is
+known from offset 40, long before the load passes the 74 stored bytes, and
+only those bytes are stored. The sum is added to the pseudo-header and folded
+while the header flags settle, and a request whose sum is not 0xFFFF is
+dropped in DECIDE, before the replay rules, and counted in CHECKSUM_DROPPED.
+The largest request takes about 1,010 cycles (8.1 us) more to load than one
+without a checksum. The response checksum is
+summed while the response is built. Every byte written to the transmit buffer
+after the CONTROL state is added to a payload sum, from the registered buffer
+write, and the header fields and the folded payload sum are then added beside
+the IP header checksum in 16 steps. A response without payload words leaves
+the payload sum out, because a request that fails may have written words
+before it failed. An ICMP echo reply returns the identifier, sequence number
+and data of the request, with its checksum adjusted incrementally for the
+changed type.
 
 Control requests
 ----------------
@@ -193,7 +216,8 @@ and record r starts at line 43 r (:doc:`data_formats`).
 Flash requests pass to the programmer one operation at a time, and the engine
 waits for each to finish, including the device's busy time, so a read or a
 check always sees a finished program. Every operation polls the busy bit
-first, so one cut by a sys_clk reset cannot meet the next.
+first, so one cut by a sys_clk reset cannot meet the next. While it waits, the
+engine answers the heartbeat itself (see Heartbeat and watchdog).
 
 Replay record
 -------------
@@ -243,11 +267,20 @@ the transmit buffer. The engine then counts it in HEARTBEATS and toggles
 ``watchdog_toggle`` instead of starting the MAC. The heartbeat enters after the
 FCS check, so the receive FIFO and the FCS check are not covered by it.
 
+While the engine waits for a flash operation, it takes each heartbeat in the
+wait state and raises ``heartbeat_taken`` and ``heartbeat_answered`` together,
+without loading the query, because the query would overwrite the registers of
+the flash request. The heartbeat then shows that the engine runs but not that
+the frame path does. The count of these heartbeats restarts with every flash
+operation, and after FLASH_HEARTBEATS of them the engine stops answering until
+the operation ends, so a flash that stays busy stops the watchdog. The longest
+flash operation, an erase with its boot record entry at the part's assumed
+maximum times, takes 2.41 s, and the default of 50 heartbeats (5 s) is about
+twice that. HEARTBEATS counts both kinds.
+
 The watchdog flop has no reset input, so it holds its level through a sys_clk
 reset. It also holds after a reload, during the golden image's reload for a
-trial, and once the confirmation window has run out. The heartbeat waits while
-the engine runs a long flash operation, so a 4 MB check leaves a gap of about
-1.1 s in the watchdog edges.
+trial, and once the confirmation window has run out.
 
 Resets
 ------
@@ -303,7 +336,8 @@ Synthesis removes it as a constant.
 Registers
 ---------
 
-IMAGE_ID, MAC_ADDR_HI, MAC_ADDR_LO and IP_ADDR come from the parameters.
+IMAGE_ID comes from the parameters, and MAC_ADDR_HI, MAC_ADDR_LO and IP_ADDR
+from the identity read.
 BOOT_EPOCH, BOOT_STATUS and CONFIRM_SECONDS come from the programmer.
 BOOT_STATUS bit 1 shows a trial flag found at configuration. RB_LATE_ACKS reads zero,
 because the discarded acknowledges are visible only inside the register
@@ -315,8 +349,6 @@ reads.
 Not built
 ---------
 
-- The board identity sector is not read, so every board answers on the
-  parameter addresses.
 - MDIO transactions. The PHY runs from its strap settings.
 
 Verification
@@ -327,8 +359,12 @@ Verification
 RGMII pins through the RGMII host model (``sim/rgmii/rgmii_host.sv``), the
 IDDRX1F and ODDRX1F models, a register-bus stub with a small engine model, a
 capture stub, and the flash model with a boot record entry of epoch 6, so the
-port boots with epoch 7. The host model's receive clock runs 250 ppm slower than sys_clk,
-and it checks the preamble, FCS and gap of every frame it receives. The
+port boots with epoch 7. The flash also holds a board identity that differs
+from the MAC_ADDRESS and IP_ADDRESS parameters, and every frame of the run
+uses the identity addresses. A block erase in the flash model lasts 200 us,
+about six heartbeats, and FLASH_HEARTBEATS is 10. The host model's receive
+clock runs 250 ppm slower than sys_clk, and it checks the preamble, FCS and
+gap of every frame it receives. The
 receive domain is reset the way the board does it, by stopping rgmii_rxc in the
 middle of a frame.
 
@@ -356,6 +392,17 @@ capture read and arm                       status 6, record data, status 4
 write of three capture lanes               status 4, register unchanged
 soft reset of dsp and rx, of sys with the  pulse after the response, exactly once
 response cut
+frame sent while the identity is read      dropped, no heartbeat before the
+                                           identity
+request with a correct UDP checksum, the   executed, dropped and counted in
+same with a payload byte flipped, the      CHECKSUM_DROPPED, executed, executed
+same sent correctly, a zero checksum
+read whose second word times out          status 5, no words, correct checksum
+every response                             UDP checksum not zero and correct
+block erase                                answered at its end, no watchdog gap
+                                           longer than 1.5 heartbeats
+block erase with the flash held busy       exactly FLASH_HEARTBEATS edges, then
+(MISO forced high)                         none, answered once released
 heartbeat                                  watchdog toggles, nothing on the wire,
                                            level held in reset
 =========================================  =====================================

@@ -2,14 +2,16 @@
 """Configuration flash image of the board
 
     python3 flow/flash_image.py --golden GOLDEN.bit --primary PRIMARY.bit --out FLASH.bin
-                                [--mac 02:42:56:00:00:01] [--ip 192.168.10.2] [--unconfirmed]
+                                [--mac 02:42:56:00:00:01 --ip 192.168.10.2 | --blank-identity]
+                                [--unconfirmed]
     python3 flow/flash_image.py --check-boot IMAGE.bit ADDRESS
 
 Lays out the golden image, the primary image, the board identity and the first
 boot record entry at the offsets of the flash layout, then reads every region
 back from the written file and checks it. Each bitstream must be packed for the
 LFE5U-85F with multi-boot enabled and must name the other image as its next boot
-address.
+address. The board answers on the MAC and IPv4 address of its identity sector,
+or on the control port's build parameters when the sector is left blank.
 """
 
 import argparse
@@ -29,6 +31,10 @@ IDENTITY_BASE = 0xFFD000
 RECORD_BASE = 0xFFE000
 RECORD_SIZE = 8 << 10
 SECTOR = 4 << 10
+
+# The control port's MAC_ADDRESS and IP_ADDRESS, on which a board with a blank identity answers
+DEFAULT_MAC = "02:42:56:00:00:01"
+DEFAULT_IP = "192.168.10.2"
 
 IDCODE_85F = 0x41113043
 PREAMBLE = b"\xff\xff\xbd\xb3"
@@ -118,13 +124,23 @@ def record_entry(epoch, flags, length, image_crc, number):
 
 def parse_mac(text):
     parts = text.split(":")
-    if len(parts) != 6:
+    try:
+        octets = [int(p, 16) for p in parts]
+    except ValueError:
         raise Failure(f"bad MAC address {text}")
-    return [int(p, 16) for p in parts]
+    if len(parts) != 6 or any(len(p) != 2 or not 0 <= o <= 255 for p, o in zip(parts, octets)):
+        raise Failure(f"bad MAC address {text}")
+    # The board drops frames to a group address, so it could never be reached on one.
+    if octets[0] & 1:
+        raise Failure(f"MAC address {text} is a group address")
+    return octets
 
 
 def parse_ip(text):
-    parts = [int(p) for p in text.split(".")]
+    try:
+        parts = [int(p) for p in text.split(".")]
+    except ValueError:
+        raise Failure(f"bad IPv4 address {text}")
     if len(parts) != 4 or any(not 0 <= p <= 255 for p in parts):
         raise Failure(f"bad IPv4 address {text}")
     return parts
@@ -143,7 +159,11 @@ def expect(flash, base, content, size, name):
 def build(args):
     golden = check_bitstream(args.golden, PRIMARY_BASE)
     primary = check_bitstream(args.primary, GOLDEN_BASE)
-    identity = identity_block(parse_mac(args.mac), parse_ip(args.ip))
+    if args.blank_identity and (args.mac or args.ip):
+        raise Failure("--blank-identity takes no --mac or --ip")
+    mac = args.mac or DEFAULT_MAC
+    ip = args.ip or DEFAULT_IP
+    identity = b"" if args.blank_identity else identity_block(parse_mac(mac), parse_ip(ip))
     flags = 0 if args.unconfirmed else 1
     entry = record_entry(0, flags, 0 if args.unconfirmed else len(primary),
                          0 if args.unconfirmed else zlib.crc32(primary), 0)
@@ -168,8 +188,13 @@ def build(args):
     expect(flash, PRIMARY_BASE + REGION_SIZE, b"", IDENTITY_BASE - PRIMARY_BASE - REGION_SIZE, "unused space")
     expect(flash, IDENTITY_BASE, identity, SECTOR, "board identity")
     expect(flash, RECORD_BASE, entry, RECORD_SIZE, "boot record")
-    if zlib.crc32(flash[IDENTITY_BASE:IDENTITY_BASE + 12]) != struct.unpack(">I", flash[IDENTITY_BASE + 12:IDENTITY_BASE + 16])[0]:
+    if identity and zlib.crc32(flash[IDENTITY_BASE:IDENTITY_BASE + 12]) != \
+            struct.unpack(">I", flash[IDENTITY_BASE + 12:IDENTITY_BASE + 16])[0]:
         raise Failure("board identity CRC-32 does not match")
+    if identity:
+        step(f"board identity: MAC {mac}, IPv4 {ip}")
+    else:
+        step("board identity left blank, so the board uses its build parameters")
     epoch, flags, length, image_crc, number = struct.unpack(">IIIII", flash[RECORD_BASE:RECORD_BASE + 20])
     if zlib.crc32(flash[RECORD_BASE:RECORD_BASE + 28]) != struct.unpack(">I", flash[RECORD_BASE + 28:RECORD_BASE + 32])[0]:
         raise Failure("boot record entry CRC-32 does not match")
@@ -188,8 +213,10 @@ def main():
     parser.add_argument("--golden")
     parser.add_argument("--primary")
     parser.add_argument("--out")
-    parser.add_argument("--mac", default="02:42:56:00:00:01")
-    parser.add_argument("--ip", default="192.168.10.2")
+    parser.add_argument("--mac", help=f"board MAC address ({DEFAULT_MAC})")
+    parser.add_argument("--ip", help=f"board IPv4 address ({DEFAULT_IP})")
+    parser.add_argument("--blank-identity", action="store_true",
+                        help="leave the identity sector erased, so the board answers on its build parameters")
     parser.add_argument("--unconfirmed", action="store_true",
                         help="leave the primary image unconfirmed, so the golden image does not start it")
     parser.add_argument("--check-boot", nargs=2, metavar=("IMAGE", "ADDRESS"))

@@ -14,5 +14,5 @@ rtl/flash/flash_programmer.sv
 rtl/net/control_port.sv
 rtl/top/clock_out.sv
 rtl/top/rgmii_pins.sv
-rtl/golden/golden_clocks.sv
+rtl/top/sys_clocks.sv
 rtl/golden/golden_top.sv

@@ -38,6 +38,7 @@ rtl/net/request_engine.sv
 rtl/flash/flash_spi.sv
 rtl/flash/flash_programmer.sv
 rtl/net/control_port.sv
+rtl/top/sys_clocks.sv
 rtl/top/board_clocks.sv
 rtl/top/rx_pins.sv
 rtl/top/tx_pins.sv

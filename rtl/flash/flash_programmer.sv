@@ -3,7 +3,9 @@ module flash_programmer import net_pkg::*; #(
   parameter logic IMAGE_PRIMARY     = 1'b1,
   parameter int   SECOND_CYCLES     = 125_000_000,
   parameter int   CONFIRM_SECONDS   = 1800,
-  parameter int   AUTOSTART_SECONDS = 30
+  parameter int   AUTOSTART_SECONDS = 30,
+  parameter logic [47:0] FALLBACK_MAC = 48'h02_42_56_00_00_01,
+  parameter logic [31:0] FALLBACK_IP  = 32'hC0A8_0A02
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -22,12 +24,16 @@ module flash_programmer import net_pkg::*; #(
 
   output logic        ready,
   output logic [31:0] epoch,
-  output logic [3:0]  boot_status,
+  output logic [4:0]  boot_status,
   output logic [10:0] confirm_seconds,
   input  logic        reload_start,
   input  logic        request_seen,
   output logic        reload_hold,
   output logic        watchdog_hold,
+
+  output logic [47:0] board_mac,
+  output logic [31:0] board_ip,
+  output logic        identity_ready,
 
   output logic        flash_cs_n,
   output logic        flash_mosi,
@@ -51,8 +57,9 @@ module flash_programmer import net_pkg::*; #(
   localparam logic [7:0] CMD_WRITE_ENABLE = 8'h06;
   localparam logic [7:0] CMD_READ_STATUS  = 8'h05;
 
-  localparam logic [23:0] PRIMARY_BASE = 24'h40_0000;
-  localparam logic [23:0] RECORD_BASE  = 24'hFF_E000;
+  localparam logic [23:0] PRIMARY_BASE  = 24'h40_0000;
+  localparam logic [23:0] IDENTITY_BASE = 24'hFF_D000;
+  localparam logic [23:0] RECORD_BASE   = 24'hFF_E000;
 
   // SPI shifter
   logic       spi_select;
@@ -322,11 +329,15 @@ module flash_programmer import net_pkg::*; #(
   logic [10:0] seconds_left   = '0;
   logic [26:0] second_timer   = '0;
   logic        second_tick    = 1'b0;
+  logic        identity_read  = 1'b0;
+  logic        identity_found = 1'b0;
+  logic [79:0] identity       = {FALLBACK_MAC, FALLBACK_IP};
   /* verilator lint_on PROCASSINIT */
 
   // Job sequencer
   typedef enum logic [4:0] {
-    JOB_START, JOB_SCAN, JOB_SCAN_WAIT, JOB_DECIDE, JOB_ENTRY_SUM, JOB_ENTRY_PLACE, JOB_SECTOR_WAIT,
+    JOB_START, JOB_IDENTITY, JOB_IDENTITY_WAIT, JOB_IDENTITY_JUDGE, JOB_SCAN, JOB_SCAN_WAIT, JOB_DECIDE,
+    JOB_ENTRY_SUM, JOB_ENTRY_PLACE, JOB_SECTOR_WAIT,
     JOB_ENTRY_PROGRAM, JOB_ENTRY_WRITTEN, JOB_ENTRY_VERIFY, JOB_ENTRY_DONE, JOB_BOOT_CHECK,
     JOB_BOOT_JUDGE, JOB_FAILED, JOB_IDLE, JOB_READ, JOB_CHECK, JOB_WAIT_RUN, JOB_CHECK_SETTLE,
     JOB_CHECK_DONE, JOB_BLOCK_ERASE, JOB_PROGRAM, JOB_RELOAD, JOB_FINISH
@@ -378,6 +389,7 @@ module flash_programmer import net_pkg::*; #(
   logic [7:0]  verify_byte;
   logic        verify_pending;
   logic        scan_ends_free;
+  logic        identity_valid;
 
   assign scan_last      = run_byte_valid && run_byte_index[4:0] == 5'd31;
   assign scan_ends_free = scan_free && run_byte == 8'hFF;
@@ -415,6 +427,7 @@ module flash_programmer import net_pkg::*; #(
 
       // Feed the CRC-32 one registered byte at a time, an entry byte two cycles after it is chosen
       crc_step <= job == JOB_ENTRY_SUM && sum_index != 5'd0 && sum_index < 5'd29 ||
+                  job == JOB_IDENTITY_WAIT && run_byte_valid && run_byte_index < 5'd12 ||
                   job == JOB_SCAN_WAIT && run_byte_valid && run_byte_index < 5'd28 ||
                   job == JOB_WAIT_RUN && run_byte_valid;
 
@@ -422,6 +435,21 @@ module flash_programmer import net_pkg::*; #(
         JOB_START: begin
           best_found  <= 1'b0;
           scan_sector <= 1'b0;
+          if (!identity_read) job <= JOB_IDENTITY;
+          else if (booted)    job <= JOB_IDLE;
+          else                job <= JOB_SCAN;
+        end
+
+        // read the board identity once per configuration, before the boot record
+        JOB_IDENTITY: begin
+          run_start <= 1'b1;
+          run_abort <= 1'b0;
+          job       <= JOB_IDENTITY_WAIT;
+        end
+
+        JOB_IDENTITY_WAIT: if (run_done) job <= JOB_IDENTITY_JUDGE;
+
+        JOB_IDENTITY_JUDGE: begin
           if (booted) job <= JOB_IDLE;
           else        job <= JOB_SCAN;
         end
@@ -645,6 +673,15 @@ module flash_programmer import net_pkg::*; #(
     end
 
     case (job)
+      JOB_IDENTITY: begin
+        run_code       <= CMD_READ;
+        run_address    <= IDENTITY_BASE;
+        run_bytes      <= 24'd16;
+        run_write      <= 1'b0;
+        run_from_entry <= 1'b0;
+        sum            <= '1;
+      end
+
       JOB_SCAN: begin
         run_code       <= CMD_READ;
         run_address    <= RECORD_BASE + {11'd0, scan_sector, 12'd0};
@@ -803,6 +840,16 @@ module flash_programmer import net_pkg::*; #(
     if (autostart && request_seen) autostart <= 1'b0;
     if (reload_start) hold <= 1'b1;
 
+    // Take the MAC and IPv4 address from the identity sector, or the build's own when the
+    // sector is blank or fails its CRC-32, so an unprogrammed board is still reachable
+    if (job == JOB_IDENTITY_WAIT && run_byte_valid && run_byte_index < 5'd10)
+      identity <= {identity[71:0], run_byte};
+    if (job == JOB_IDENTITY_JUDGE) begin
+      identity_read  <= 1'b1;
+      identity_found <= identity_valid;
+      if (!identity_valid) identity <= {FALLBACK_MAC, FALLBACK_IP};
+    end
+
     // move to the other sector before its first entry
     if (job == JOB_ENTRY_PLACE && sector_full) begin
       slot_sector <= !slot_sector;
@@ -842,6 +889,7 @@ module flash_programmer import net_pkg::*; #(
 
     // return to the configuration values
     if (reconfigure) begin
+      identity_read  <= 1'b0;
       booted         <= 1'b0;
       window_running <= 1'b0;
       window_expired <= 1'b0;
@@ -852,7 +900,19 @@ module flash_programmer import net_pkg::*; #(
 
   assign ready           = booted && job == JOB_IDLE;
   assign epoch           = current_epoch;
-  assign boot_status     = {autostart, window_running, trial_found, confirmed};
+
+  // The check bytes are the last four read, so the entry field register holds them
+  assign identity_valid = scan_check == ~sum;
+
+  // Mark the identity ready a cycle after it is taken, and again after every sys_clk reset
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) identity_ready <= 1'b0;
+    else     identity_ready <= identity_read;
+  end
+
+  assign board_mac       = identity[79:32];
+  assign board_ip        = identity[31:0];
+  assign boot_status     = {identity_found, autostart, window_running, trial_found, confirmed};
   assign confirm_seconds = window_running ? seconds_left : 11'd0;
   assign reload_hold     = hold;
   assign watchdog_hold   = hold || window_expired;

@@ -37,15 +37,19 @@ module golden_top #(
   logic rgmii_txc_int;
 
   // Clock and reset
-  golden_clocks #(
+  /* verilator lint_off PINCONNECTEMPTY */
+  sys_clocks #(
+    .SDRAM_CLOCK     (1'b0),
     .RGMII_TXC_SHIFT (RGMII_TXC_SHIFT)
   ) clocks (
     .osc_clk      (osc_clk),
     .sys_clk      (sys_clk),
     .sys_soft_rst (sys_soft_rst),
     .sys_rst      (sys_rst),
+    .sdram_clk    (),
     .rgmii_txc    (rgmii_txc_int)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Keep the SDRAM deselected and in power-down with its clock low
   assign sdram_cs_n = 1'b1;

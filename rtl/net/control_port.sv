@@ -9,7 +9,8 @@ module control_port #(
   parameter int          CLOCK_LOSS_CYCLES = 64,
   parameter int          SECOND_CYCLES     = 125_000_000,
   parameter int          CONFIRM_SECONDS   = 1800,
-  parameter int          AUTOSTART_SECONDS = 30
+  parameter int          AUTOSTART_SECONDS = 30,
+  parameter int          FLASH_HEARTBEATS  = 50
 ) (
   input  logic        sys_clk,
   input  logic        sys_rst,
@@ -200,7 +201,7 @@ module control_port #(
   // request engine and transmitter
   logic        boot_ready;
   logic [31:0] boot_epoch;
-  logic [3:0]  boot_status;
+  logic [4:0]  boot_status;
   logic [10:0] confirm_seconds;
   logic        reload_hold;
   logic        reload_start;
@@ -214,6 +215,9 @@ module control_port #(
   logic        flash_done;
   logic [31:0] flash_rdata;
   logic        flash_refused;
+  logic [47:0] board_mac;
+  logic [31:0] board_ip;
+  logic        identity_ready;
   logic        tx_write;
   logic [10:0] tx_addr;
   logic [7:0]  tx_data;
@@ -222,10 +226,9 @@ module control_port #(
   logic        tx_done;
 
   request_engine #(
-    .MAC_ADDRESS     (MAC_ADDRESS),
-    .IP_ADDRESS      (IP_ADDRESS),
-    .IMAGE_PRIMARY   (IMAGE_PRIMARY),
-    .IMAGE_VERSION   (IMAGE_VERSION)
+    .IMAGE_PRIMARY    (IMAGE_PRIMARY),
+    .IMAGE_VERSION    (IMAGE_VERSION),
+    .FLASH_HEARTBEATS (FLASH_HEARTBEATS)
   ) engine (
     .clk                (sys_clk),
     .rst                (sys_rst),
@@ -273,7 +276,10 @@ module control_port #(
     .flash_crc          (flash_crc),
     .flash_done         (flash_done),
     .flash_rdata        (flash_rdata),
-    .flash_refused      (flash_refused)
+    .flash_refused      (flash_refused),
+    .board_mac          (board_mac),
+    .board_ip           (board_ip),
+    .identity_ready     (identity_ready)
   );
 
   // flash programmer and boot record
@@ -281,7 +287,9 @@ module control_port #(
     .IMAGE_PRIMARY     (IMAGE_PRIMARY),
     .SECOND_CYCLES     (SECOND_CYCLES),
     .CONFIRM_SECONDS   (CONFIRM_SECONDS),
-    .AUTOSTART_SECONDS (AUTOSTART_SECONDS)
+    .AUTOSTART_SECONDS (AUTOSTART_SECONDS),
+    .FALLBACK_MAC      (MAC_ADDRESS),
+    .FALLBACK_IP       (IP_ADDRESS)
   ) flash (
     .clk             (sys_clk),
     .rst             (sys_rst),
@@ -303,6 +311,9 @@ module control_port #(
     .request_seen    (request_seen),
     .reload_hold     (reload_hold),
     .watchdog_hold   (watchdog_hold),
+    .board_mac       (board_mac),
+    .board_ip        (board_ip),
+    .identity_ready  (identity_ready),
     .flash_cs_n      (flash_cs_n),
     .flash_mosi      (flash_mosi),
     .flash_miso      (flash_miso)

@@ -1,10 +1,9 @@
 // Control request engine
 module request_engine import net_pkg::*; #(
-  parameter logic [47:0] MAC_ADDRESS     = 48'h02_42_56_00_00_01,
-  parameter logic [31:0] IP_ADDRESS      = 32'hC0A8_0A02,
-  parameter logic        IMAGE_PRIMARY   = 1'b1,
-  parameter logic [15:0] IMAGE_VERSION   = 16'h0001,
-  parameter int          CAPTURE_TIMEOUT = 1023
+  parameter logic        IMAGE_PRIMARY    = 1'b1,
+  parameter logic [15:0] IMAGE_VERSION    = 16'h0001,
+  parameter int          CAPTURE_TIMEOUT  = 1023,
+  parameter int          FLASH_HEARTBEATS = 50
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -47,7 +46,7 @@ module request_engine import net_pkg::*; #(
   input  logic        reconfigure,
   input  logic        boot_ready,
   input  logic [31:0] boot_epoch,
-  input  logic [3:0]  boot_status,
+  input  logic [4:0]  boot_status,
   input  logic [10:0] confirm_seconds,
   input  logic        reload_hold,
   output logic        reload_start,
@@ -61,7 +60,11 @@ module request_engine import net_pkg::*; #(
   output logic [31:0] flash_crc,
   input  logic        flash_done,
   input  logic [31:0] flash_rdata,
-  input  logic        flash_refused
+  input  logic        flash_refused,
+
+  input  logic [47:0] board_mac,
+  input  logic [31:0] board_ip,
+  input  logic        identity_ready
 );
 
   // opcodes and status codes
@@ -132,43 +135,60 @@ module request_engine import net_pkg::*; #(
   } action_t;
 
   // Build the heartbeat request, an epoch query addressed to the board itself
-  function automatic logic [15:0] heartbeat_ip_sum();
-    logic [15:0] total;
-    total = ones_add(16'h4500, 16'h002C);
-    total = ones_add(total, 16'h4011);
-    total = ones_add(total, IP_ADDRESS[31:16]);
-    total = ones_add(total, IP_ADDRESS[15:0]);
-    total = ones_add(total, IP_ADDRESS[31:16]);
-    total = ones_add(total, IP_ADDRESS[15:0]);
-    return ~total;
+  localparam logic [15:0] HEARTBEAT_FIXED = ones_add(ones_add(16'h4500, 16'h002C), 16'h4011);
+
+  // The address fields are picked by a code registered a cycle ahead, which keeps the wide
+  // byte select off the read address.
+  function automatic logic [3:0] heartbeat_field(input logic [10:0] offset);
+    case (offset)
+      11'd0, 11'd6:   return 4'd1;
+      11'd1, 11'd7:   return 4'd2;
+      11'd2, 11'd8:   return 4'd3;
+      11'd3, 11'd9:   return 4'd4;
+      11'd4, 11'd10:  return 4'd5;
+      11'd5, 11'd11:  return 4'd6;
+      11'd24:         return 4'd7;
+      11'd25:         return 4'd8;
+      11'd26, 11'd30: return 4'd9;
+      11'd27, 11'd31: return 4'd10;
+      11'd28, 11'd32: return 4'd11;
+      11'd29, 11'd33: return 4'd12;
+      default:        return 4'd0;
+    endcase
   endfunction
 
-  localparam logic [15:0] HEARTBEAT_SUM = heartbeat_ip_sum();
-
-  function automatic logic [7:0] heartbeat_byte(input logic [10:0] offset);
+  function automatic logic [7:0] heartbeat_constant(input logic [10:0] offset);
     case (offset)
-      11'd0, 11'd6:   return MAC_ADDRESS[47:40];
-      11'd1, 11'd7:   return MAC_ADDRESS[39:32];
-      11'd2, 11'd8:   return MAC_ADDRESS[31:24];
-      11'd3, 11'd9:   return MAC_ADDRESS[23:16];
-      11'd4, 11'd10:  return MAC_ADDRESS[15:8];
-      11'd5, 11'd11:  return MAC_ADDRESS[7:0];
       11'd12:         return 8'h08;
       11'd14:         return 8'h45;
       11'd17:         return 8'h2C;
       11'd22:         return 8'h40;
       11'd23:         return 8'h11;
-      11'd24:         return HEARTBEAT_SUM[15:8];
-      11'd25:         return HEARTBEAT_SUM[7:0];
-      11'd26, 11'd30: return IP_ADDRESS[31:24];
-      11'd27, 11'd31: return IP_ADDRESS[23:16];
-      11'd28, 11'd32: return IP_ADDRESS[15:8];
-      11'd29, 11'd33: return IP_ADDRESS[7:0];
       11'd34, 11'd36, 11'd42: return 8'h42;
       11'd35, 11'd37, 11'd43: return 8'h56;
       11'd39:         return 8'h18;
       11'd44:         return 8'h01;
       default:        return 8'h00;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] heartbeat_byte(input logic [3:0] field, input logic [7:0] constant,
+                                                input logic [47:0] mac, input logic [31:0] ip,
+                                                input logic [15:0] checksum);
+    case (field)
+      4'd1:    return mac[47:40];
+      4'd2:    return mac[39:32];
+      4'd3:    return mac[31:24];
+      4'd4:    return mac[23:16];
+      4'd5:    return mac[15:8];
+      4'd6:    return mac[7:0];
+      4'd7:    return checksum[15:8];
+      4'd8:    return checksum[7:0];
+      4'd9:    return ip[31:24];
+      4'd10:   return ip[23:16];
+      4'd11:   return ip[15:8];
+      4'd12:   return ip[7:0];
+      default: return constant;
     endcase
   endfunction
 
@@ -200,6 +220,7 @@ module request_engine import net_pkg::*; #(
   logic [3:0]  read_valid;
   logic [10:0] read_offset [4];
   logic [7:0]  source_q;
+  logic [3:0]  heartbeat_q1_field;
   logic [7:0]  heartbeat_q1;
   logic [7:0]  heartbeat_q2;
   logic [7:0]  source_byte;
@@ -280,7 +301,7 @@ module request_engine import net_pkg::*; #(
   logic        after_count;
   logic        lanes_refused;
   logic        words_done;
-  logic [16:0] local_select;
+  logic [17:0] local_select;
   logic [1:0]  step;
   logic [8:0]  index;
   logic [7:0]  status;
@@ -306,9 +327,12 @@ module request_engine import net_pkg::*; #(
   logic [63:0] put_value;
   logic [3:0]  put_left;
   logic [9:0]  capture_timer;
+  logic [$clog2(FLASH_HEARTBEATS + 1)-1:0] flash_heartbeats;
+  logic [25:0] udp_total;
+  logic [15:0] udp_addend;
 
   // reply
-  logic [3:0]  sum_index;
+  logic [4:0]  sum_index;
   logic [19:0] sum;
   logic [15:0] reply_half;
   logic [15:0] sum_addend;
@@ -346,6 +370,7 @@ module request_engine import net_pkg::*; #(
   logic        count_refused;
   logic        count_stale;
   logic        count_malformed;
+  logic        count_checksum;
   logic [31:0] rb_timeouts;
   logic [31:0] requests;
   logic [31:0] replays;
@@ -356,6 +381,7 @@ module request_engine import net_pkg::*; #(
   logic [31:0] rx_frames;
   logic [31:0] rx_errors;
   logic [31:0] tx_frames;
+  logic [31:0] checksum_dropped;
 
   // request fields
   logic [47:0] destination_mac;
@@ -392,10 +418,33 @@ module request_engine import net_pkg::*; #(
                           request[61 + 4 * w]};
   end
 
+  // Sum the heartbeat's IP header from the board address
+  // The address holds still while identity_ready is high, so the sum is pipelined and the
+  // engine waits for a delayed copy of identity_ready before it takes a frame or a heartbeat.
+  logic [15:0] address_sum;
+  logic [15:0] address_double;
+  logic [15:0] heartbeat_sum;
+  logic [3:0]  identity_delay;
+  logic        identity_valid;
+
+  always_ff @(posedge clk) begin
+    address_sum    <= ones_add(board_ip[31:16], board_ip[15:0]);
+    address_double <= ones_add(address_sum, address_sum);
+    heartbeat_sum  <= ~ones_add(address_double, HEARTBEAT_FIXED);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) identity_delay <= '0;
+    else     identity_delay <= {identity_delay[2:0], identity_ready};
+  end
+
+  assign identity_valid = identity_delay[3];
+
   // Select the byte source, the slot buffer or the heartbeat request
   always_ff @(posedge clk) begin
-    heartbeat_q1 <= heartbeat_byte(read_addr);
-    heartbeat_q2 <= heartbeat_q1;
+    heartbeat_q1_field <= heartbeat_field(read_addr);
+    heartbeat_q1       <= heartbeat_constant(read_addr);
+    heartbeat_q2       <= heartbeat_byte(heartbeat_q1_field, heartbeat_q1, board_mac, board_ip, heartbeat_sum);
   end
 
   assign frame_addr  = read_addr;
@@ -445,6 +494,15 @@ module request_engine import net_pkg::*; #(
   logic [7:0]  decoded_opcode;
   logic        sequence_same;
   logic        sequence_old;
+  logic [1:0]  mac_is_board;
+  logic [1:0]  ip_is_board;
+  logic [1:0]  arp_for_board;
+  logic [18:0] pseudo_sum;
+  logic        udp_sum_present;
+  logic [10:0] udp_end;
+  logic [10:0] udp_last;
+  logic [10:0] load_end;
+  logic [10:0] load_last;
 
   // The flags read bytes below offset 42, which arrive long before LOAD ends, so the arithmetic
   // can take a stage of its own.
@@ -477,17 +535,63 @@ module request_engine import net_pkg::*; #(
     udp_expected   <= ip_length - 16'd20;
     words_expected <= 16'd24 + {words[13:0], 2'b00};
     long_enough    <= length >= 11'd42;
+
+    // compare the addresses in halves, a stage ahead of the flags
+    mac_is_board   <= {destination_mac[47:24] == board_mac[47:24], destination_mac[23:0] == board_mac[23:0]};
+    ip_is_board    <= {destination_ip[31:16] == board_ip[31:16], destination_ip[15:0] == board_ip[15:0]};
+    arp_for_board  <= {{request[38], request[39]} == board_ip[31:16],
+                       {request[40], request[41]} == board_ip[15:0]};
+  end
+
+  // Sum the UDP pseudo-header in two steps
+  logic [16:0] pseudo_source;
+  logic [16:0] pseudo_destination;
+  logic [16:0] pseudo_length;
+
+  always_ff @(posedge clk) begin
+    pseudo_source      <= {1'b0, source_ip[31:16]} + {1'b0, source_ip[15:0]};
+    pseudo_destination <= {1'b0, destination_ip[31:16]} + {1'b0, destination_ip[15:0]};
+    pseudo_length      <= {1'b0, udp_length} + 17'd17;
+    pseudo_sum         <= {2'd0, pseudo_source} + {2'd0, pseudo_destination} + {2'd0, pseudo_length};
+    udp_sum_present    <= {request[40], request[41]} != 16'd0;
+    udp_end            <= 11'(udp_length + 16'd34);
+    udp_last           <= 11'(udp_length + 16'd33);
+  end
+
+  // Load the whole datagram when its UDP checksum is to be checked
+  // The bytes that decide the length arrive by offset 42, long before the load passes offset 73.
+  // The load compares with HEADER_BYTES too, because these registers start from the stored
+  // header, which is unknown before the first frame.
+  logic load_datagram;
+
+  always_ff @(posedge clk) begin
+    load_datagram <= ether_type == 16'h0800 && request[23] == 8'd17 && udp_sum_present &&
+                     udp_end > 11'(HEADER_BYTES) && udp_end <= length;
+    load_end      <= load_datagram ? udp_end : 11'(HEADER_BYTES);
+    load_last     <= load_datagram ? udp_last : 11'(HEADER_BYTES - 1);
+  end
+
+  // Fold the UDP sum of the request while the header flags settle
+  logic [26:0] udp_check;
+  logic [16:0] udp_fold;
+  logic [15:0] udp_folded;
+  logic        udp_bad;
+
+  always_ff @(posedge clk) begin
+    udp_check  <= {1'b0, udp_total} + {8'd0, pseudo_sum};
+    udp_fold   <= {1'b0, udp_check[15:0]} + {6'd0, udp_check[26:16]};
+    udp_folded <= udp_fold[15:0] + {15'd0, udp_fold[16]};
+    udp_bad    <= udp_sum_present && !(&udp_folded);
   end
 
   always_ff @(posedge clk) begin
-    arp_match      <= ether_type == 16'h0806 && long_enough &&
-                      (destination_mac == MAC_ADDRESS || &destination_mac) &&
+    arp_match      <= ether_type == 16'h0806 && long_enough && (&mac_is_board || &destination_mac) &&
                       {request[14], request[15], request[16], request[17]} == 32'h0001_0800 &&
                       {request[18], request[19], request[20], request[21]} == 32'h0604_0001 &&
-                      {request[38], request[39], request[40], request[41]} == IP_ADDRESS;
-    ip_match       <= ether_type == 16'h0800 && destination_mac == MAC_ADDRESS &&
+                      &arp_for_board;
+    ip_match       <= ether_type == 16'h0800 && &mac_is_board &&
                       request[14] == 8'h45 && {request[20][5:0], request[21]} == 14'd0 &&
-                      destination_ip == IP_ADDRESS && ip_length >= 16'd28 && ip_length <= ip_room;
+                      &ip_is_board && ip_length >= 16'd28 && ip_length <= ip_room;
     icmp_echo      <= request[23] == 8'd1 && request[34] == 8'd8 && request[35] == 8'd0;
     udp_control    <= request[23] == 8'd17 && destination_port == CONTROL_PORT &&
                       udp_length >= 16'd24 && udp_length == udp_expected;
@@ -590,15 +694,16 @@ module request_engine import net_pkg::*; #(
       14:      return 6'h24;
       15:      return 6'h25;
       16:      return 6'h03;
+      17:      return 6'h26;
       default: return 6'(6 + number);
     endcase
   endfunction
 
-  logic [31:0] local_value [17];
+  logic [31:0] local_value [18];
 
   assign local_value[0]  = {IMAGE_VERSION, 15'd0, IMAGE_PRIMARY};
   assign local_value[1]  = boot_epoch;
-  assign local_value[2]  = {28'd0, boot_status};
+  assign local_value[2]  = {27'd0, boot_status};
   assign local_value[3]  = rb_timeouts;
   assign local_value[4]  = requests;
   assign local_value[5]  = replays;
@@ -606,17 +711,18 @@ module request_engine import net_pkg::*; #(
   assign local_value[7]  = stale_dropped;
   assign local_value[8]  = malformed;
   assign local_value[9]  = heartbeats;
-  assign local_value[10] = {16'd0, MAC_ADDRESS[47:32]};
-  assign local_value[11] = MAC_ADDRESS[31:0];
-  assign local_value[12] = IP_ADDRESS;
+  assign local_value[10] = {16'd0, board_mac[47:32]};
+  assign local_value[11] = board_mac[31:0];
+  assign local_value[12] = board_ip;
   assign local_value[13] = rx_frames;
   assign local_value[14] = rx_errors;
   assign local_value[15] = tx_frames;
   assign local_value[16] = {21'd0, confirm_seconds};
+  assign local_value[17] = checksum_dropped;
 
   always_comb begin
     local_rdata = '0;
-    for (int i = 0; i < 17; i++) local_rdata |= local_select[i] ? local_value[i] : 32'd0;
+    for (int i = 0; i < 18; i++) local_rdata |= local_select[i] ? local_value[i] : 32'd0;
   end
 
   always_ff @(posedge clk) local_rdata_q <= local_rdata;
@@ -630,11 +736,12 @@ module request_engine import net_pkg::*; #(
       7:       return 6'h23;
       8:       return 6'h24;
       9:       return 6'h25;
+      10:      return 6'h26;
       default: return 6'(9 + number);
     endcase
   endfunction
 
-  logic [9:0] clear;
+  logic [10:0] clear;
 
   // Copy the reset next to the counters
   // The sys_clk reset net arrives from the far side of the die. The copy is asserted with it and
@@ -658,7 +765,7 @@ module request_engine import net_pkg::*; #(
     if (rst) begin
       clear <= '0;
     end else begin
-      for (int i = 0; i < 10; i++) clear[i] <= local_write && access_addr[5:0] == counter_address(i);
+      for (int i = 0; i < 11; i++) clear[i] <= local_write && access_addr[5:0] == counter_address(i);
     end
   end
 
@@ -682,34 +789,87 @@ module request_engine import net_pkg::*; #(
     .increment(rx_bad), .value(rx_errors));
   net_counter tx_frame_counter (.clk, .rst(counter_rst), .clear(clear[9]),
     .increment(tx_done_seen), .value(tx_frames));
+  net_counter checksum_counter (.clk, .rst(counter_rst), .clear(clear[10]),
+    .increment(count_checksum), .value(checksum_dropped));
 
   // Form the reply IP header checksum
   always_comb begin
     case (sum_index)
-      4'd0:    reply_half = 16'h4500;
-      4'd1:    reply_half = reply_ip_length;
-      4'd4:    reply_half = {8'd64, kind == KIND_ICMP ? 8'd1 : 8'd17};
-      4'd6:    reply_half = IP_ADDRESS[31:16];
-      4'd7:    reply_half = IP_ADDRESS[15:0];
-      4'd8:    reply_half = source_ip[31:16];
-      4'd9:    reply_half = source_ip[15:0];
+      5'd0:    reply_half = 16'h4500;
+      5'd1:    reply_half = reply_ip_length;
+      5'd4:    reply_half = {8'd64, kind == KIND_ICMP ? 8'd1 : 8'd17};
+      5'd6:    reply_half = board_ip[31:16];
+      5'd7:    reply_half = board_ip[15:0];
+      5'd8:    reply_half = source_ip[31:16];
+      5'd9:    reply_half = source_ip[15:0];
       default: reply_half = 16'h0000;
     endcase
   end
 
-  // Lay out every reply header byte in parallel
+  // Form the reply UDP checksum in the same steps
+  // Every byte written to the transmit buffer after the request's CONTROL state is payload,
+  // and its sum is folded while the reply header is laid out. The payload part is dropped when
+  // the reply carries no words, because a request that fails leaves its earlier words behind.
+  localparam logic [15:0] UDP_FIXED = ones_add(ones_add(16'h0011, CONTROL_PORT), CONTROL_MAGIC);
+
   logic [15:0] udp_reply_length;
+  logic [15:0] udp_half;
+  logic        payload_clear;
+  logic [15:0] payload_addend;
+  logic [25:0] payload_sum;
+  logic [16:0] payload_low;
+  logic [15:0] payload_fold;
+  logic        reply_has_words;
+  logic [15:0] reply_udp_addend;
+  logic [19:0] reply_udp_total;
+  logic [15:0] reply_udp_sum;
+
+  assign udp_reply_length = reply_ip_length - 16'd20;
+
+  always_comb begin
+    case (sum_index)
+      5'd0:    udp_half = board_ip[31:16];
+      5'd1:    udp_half = board_ip[15:0];
+      5'd2:    udp_half = source_ip[31:16];
+      5'd3:    udp_half = source_ip[15:0];
+      5'd4:    udp_half = UDP_FIXED;
+      5'd5:    udp_half = udp_reply_length;
+      5'd6:    udp_half = udp_reply_length;
+      5'd7:    udp_half = source_port;
+      5'd8:    udp_half = {8'h01, opcode | 8'h80};
+      5'd9:    udp_half = sequence_number[31:16];
+      5'd10:   udp_half = sequence_number[15:0];
+      5'd11:   udp_half = boot_epoch[31:16];
+      5'd12:   udp_half = boot_epoch[15:0];
+      5'd13:   udp_half = {status, result};
+      5'd14:   udp_half = {7'd0, reply_words};
+      5'd15:   udp_half = reply_has_words ? payload_fold : 16'h0000;
+      default: udp_half = 16'h0000;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    payload_clear  <= state == CONTROL;
+    payload_addend <= !tx_write ? 16'd0 : tx_addr[0] ? {8'd0, tx_data} : {tx_data, 8'd0};
+    payload_sum    <= payload_clear ? 26'd0 : payload_sum + {10'd0, payload_addend};
+    payload_low    <= {1'b0, payload_sum[15:0]} + {7'd0, payload_sum[25:16]};
+    payload_fold   <= payload_low[15:0] + {15'd0, payload_low[16]};
+  end
+
+  // Send an all-ones checksum for a zero result, because zero means none was computed
+  assign reply_udp_sum = &reply_udp_total[15:0] ? 16'hFFFF : ~reply_udp_total[15:0];
+
+  // Lay out every reply header byte in parallel
   logic [15:0] reply_sum;
   logic [7:0]  reply_protocol;
   logic [7:0]  header_value [REPLY_HEADER];
 
-  assign udp_reply_length = reply_ip_length - 16'd20;
-  assign reply_sum        = ~sum[15:0];
-  assign reply_protocol   = kind == KIND_ICMP ? 8'd1 : 8'd17;
+  assign reply_sum      = ~sum[15:0];
+  assign reply_protocol = kind == KIND_ICMP ? 8'd1 : 8'd17;
 
   function automatic logic [7:0] ip_header_byte(input int position, input logic [15:0] total_length,
                                                input logic [7:0] protocol, input logic [15:0] checksum,
-                                               input logic [31:0] destination);
+                                               input logic [31:0] source, input logic [31:0] destination);
     case (position)
       0:       return 8'h45;
       2:       return total_length[15:8];
@@ -718,10 +878,10 @@ module request_engine import net_pkg::*; #(
       9:       return protocol;
       10:      return checksum[15:8];
       11:      return checksum[7:0];
-      12:      return IP_ADDRESS[31:24];
-      13:      return IP_ADDRESS[23:16];
-      14:      return IP_ADDRESS[15:8];
-      15:      return IP_ADDRESS[7:0];
+      12:      return source[31:24];
+      13:      return source[23:16];
+      14:      return source[15:8];
+      15:      return source[7:0];
       16:      return destination[31:24];
       17:      return destination[23:16];
       18:      return destination[15:8];
@@ -736,7 +896,7 @@ module request_engine import net_pkg::*; #(
       if (i < 6) begin
         header_value[i] = kind == KIND_ARP ? request[(22 + i) % HEADER_BYTES] : request[(6 + i) % HEADER_BYTES];
       end else if (i < 12) begin
-        header_value[i] = MAC_ADDRESS[8 * ((71 - i) % 6) +: 8];
+        header_value[i] = board_mac[8 * ((71 - i) % 6) +: 8];
       end else if (i == 12) begin
         header_value[i] = 8'h08;
       end else if (i == 13) begin
@@ -748,11 +908,12 @@ module request_engine import net_pkg::*; #(
         if (i == 18)                       header_value[i] = 8'h06;
         if (i == 19)                       header_value[i] = 8'h04;
         if (i == 21)                       header_value[i] = 8'h02;
-        if (i >= 22 && i < 28)             header_value[i] = MAC_ADDRESS[8 * ((87 - i) % 6) +: 8];
-        if (i >= 28 && i < 32)             header_value[i] = IP_ADDRESS[8 * ((91 - i) % 4) +: 8];
+        if (i >= 22 && i < 28)             header_value[i] = board_mac[8 * ((87 - i) % 6) +: 8];
+        if (i >= 28 && i < 32)             header_value[i] = board_ip[8 * ((91 - i) % 4) +: 8];
         if (i >= 32 && i < 42)             header_value[i] = request[(i + 64) % HEADER_BYTES];
       end else if (i < 34) begin
-        header_value[i] = ip_header_byte(i - 14, reply_ip_length, reply_protocol, reply_sum, source_ip);
+        header_value[i] = ip_header_byte(i - 14, reply_ip_length, reply_protocol, reply_sum, board_ip,
+                                         source_ip);
       end else if (kind == KIND_ICMP) begin
         if (i == 36) header_value[i] = icmp_sum[15:8];
         if (i == 37) header_value[i] = icmp_sum[7:0];
@@ -764,6 +925,8 @@ module request_engine import net_pkg::*; #(
           37:      header_value[i] = source_port[7:0];
           38:      header_value[i] = udp_reply_length[15:8];
           39:      header_value[i] = udp_reply_length[7:0];
+          40:      header_value[i] = reply_udp_sum[15:8];
+          41:      header_value[i] = reply_udp_sum[7:0];
           42:      header_value[i] = CONTROL_MAGIC[15:8];
           43:      header_value[i] = CONTROL_MAGIC[7:0];
           44:      header_value[i] = 8'h01;
@@ -856,6 +1019,8 @@ module request_engine import net_pkg::*; #(
       count_refused      <= 1'b0;
       count_stale        <= 1'b0;
       count_malformed    <= 1'b0;
+      count_checksum     <= 1'b0;
+      flash_heartbeats   <= '0;
     end else begin
       heartbeat_taken    <= 1'b0;
       heartbeat_answered <= 1'b0;
@@ -869,6 +1034,7 @@ module request_engine import net_pkg::*; #(
       count_refused      <= 1'b0;
       count_stale        <= 1'b0;
       count_malformed    <= 1'b0;
+      count_checksum     <= 1'b0;
       reload_start       <= 1'b0;
       request_seen       <= 1'b0;
       flash_request      <= 1'b0;
@@ -880,7 +1046,11 @@ module request_engine import net_pkg::*; #(
         // take the heartbeat first, then the oldest frame
         IDLE: begin
           load_next  <= '0;
-          if (!boot_ready) begin
+          if (!identity_valid) begin
+            // drop every frame until the board addresses are known
+            internal <= 1'b0;
+            if (frame_ready) state <= DONE;
+          end else if (!boot_ready) begin
             internal <= 1'b0;
           end else if (reload_hold) begin
             // drop every frame until the device configures again
@@ -898,11 +1068,11 @@ module request_engine import net_pkg::*; #(
 
         // copy the first bytes of the frame into registers
         LOAD: begin
-          if (load_next < 11'(HEADER_BYTES)) begin
+          if (load_next < 11'(HEADER_BYTES) || load_next < load_end) begin
             read_valid[0]  <= 1'b1;
             load_next      <= load_next + 11'd1;
           end
-          if (read_valid[3] && read_offset[3] == 11'(HEADER_BYTES - 1)) state <= CLASSIFY;
+          if (read_valid[3] && read_offset[3] == load_last) state <= CLASSIFY;
         end
 
         // let the header flags settle
@@ -981,15 +1151,19 @@ module request_engine import net_pkg::*; #(
           state <= DECIDE;
         end
 
+        // drop a request whose UDP checksum fails, as the network would
         DECIDE: begin
-          action_taken  <= action;
-          same_sequence <= record_valid && sequence_same;
-          state         <= CONTROL;
+          action_taken   <= action;
+          same_sequence  <= record_valid && sequence_same;
+          count_checksum <= udp_bad;
+          if (udp_bad) state <= DONE;
+          else         state <= CONTROL;
         end
 
         // apply the replay rules
         CONTROL: begin
-          request_seen   <= !internal && action_taken != DO_EPOCH_QUERY;
+          // A read-only request leaves the golden image's automatic reload waiting
+          request_seen   <= !internal && action_taken != DO_EPOCH_QUERY && !request_is_read;
           action_reload  <= op_reload;
           step           <= '0;
           index          <= '0;
@@ -1125,9 +1299,10 @@ module request_engine import net_pkg::*; #(
           if (lanes_refused) begin
             state  <= FINISH;
           end else if (access_flash) begin
-            flash_request   <= 1'b1;
-            access_err      <= 1'b0;
-            state           <= FLASH_WAIT;
+            flash_request    <= 1'b1;
+            flash_heartbeats <= '0;
+            access_err       <= 1'b0;
+            state            <= FLASH_WAIT;
           end else if (access_local) begin
             access_err <= 1'b0;
             state      <= LOCAL;
@@ -1195,12 +1370,19 @@ module request_engine import net_pkg::*; #(
           end
         end
 
-        // A refused reload or confirmation ends the request.
+        // A refused reload or confirmation ends the request. The heartbeat is answered here while
+        // the flash runs, because loading the query would overwrite the request. The count of
+        // these answers is limited, so a flash that never finishes still stops the watchdog.
         FLASH_WAIT: begin
           if (flash_done && flash_refused) begin
             state  <= FINISH;
           end else if (flash_done) begin
             state <= AFTER;
+          end else if (heartbeat_due && !heartbeat_taken && !reload_hold &&
+                       flash_heartbeats != FLASH_HEARTBEATS[$bits(flash_heartbeats)-1:0]) begin
+            heartbeat_taken    <= 1'b1;
+            heartbeat_answered <= 1'b1;
+            flash_heartbeats   <= flash_heartbeats + 1'b1;
           end
         end
 
@@ -1251,10 +1433,10 @@ module request_engine import net_pkg::*; #(
 
         // add the header halves one cycle after they are selected
         HEADER_SUM: begin
-          sum_index     <= sum_index + 4'd1;
+          sum_index     <= sum_index + 5'd1;
           fold_count    <= '0;
           fold_to_route <= 1'b0;
-          if (sum_index == 4'd10) state <= FOLD;
+          if (sum_index == 5'd16) state <= FOLD;
         end
 
         HEADER_LOAD: begin
@@ -1319,7 +1501,8 @@ module request_engine import net_pkg::*; #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < HEADER_BYTES; i++)
-      request_enable[i] <= state == LOAD && read_valid[2] && read_offset[2][6:0] == 7'(i);
+      request_enable[i] <= state == LOAD && read_valid[2] && read_offset[2][10:7] == 4'd0 &&
+                           read_offset[2][6:0] == 7'(i);
   end
 
   always_ff @(posedge clk) begin
@@ -1339,12 +1522,14 @@ module request_engine import net_pkg::*; #(
       IDLE: begin
         sum        <= '0;
         sum_addend <= '0;
+        udp_total  <= '0;
+        udp_addend <= '0;
         length     <= heartbeat_due ? 11'd60 : frame_length;
       end
 
       // copy the first bytes of the frame into registers
       LOAD: begin
-        if (load_next < 11'(HEADER_BYTES)) begin
+        if (load_next < 11'(HEADER_BYTES) || load_next < load_end) begin
           read_addr      <= load_next;
           read_offset[0] <= load_next;
         end
@@ -1353,6 +1538,18 @@ module request_engine import net_pkg::*; #(
           sum_addend <= read_offset[3][0] ? {8'd0, source_q} : {source_q, 8'd0};
         end
         sum <= sum + {4'd0, sum_addend};
+
+        // sum the UDP datagram, whose end is known from offset 42
+        udp_addend <= '0;
+        if (read_valid[3] && read_offset[3] >= 11'd34 &&
+            (read_offset[3] < 11'd58 || read_offset[3] < udp_end)) begin
+          udp_addend <= read_offset[3][0] ? {8'd0, source_q} : {source_q, 8'd0};
+        end
+        udp_total <= udp_total + {10'd0, udp_addend};
+      end
+
+      CLASSIFY: begin
+        udp_total <= udp_total + {10'd0, udp_addend};
       end
 
       // answer ARP, or check an IPv4 header addressed to the board
@@ -1366,7 +1563,8 @@ module request_engine import net_pkg::*; #(
 
       // fold the carries of the 20-bit header sum
       FOLD: begin
-        sum        <= {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+        sum             <= {4'd0, sum[15:0]} + {16'd0, sum[19:16]};
+        reply_udp_total <= {4'd0, reply_udp_total[15:0]} + {16'd0, reply_udp_total[19:16]};
       end
 
       ROUTE: begin
@@ -1502,7 +1700,7 @@ module request_engine import net_pkg::*; #(
       end
 
       ISSUE: begin
-        for (int i = 0; i < 17; i++) local_select[i] <= plan_sum[5:0] == local_address(i);
+        for (int i = 0; i < 18; i++) local_select[i] <= plan_sum[5:0] == local_address(i);
         access_addr  <= fixed_address(plan_fixed, plan_sum);
         access_flash_operation <= plan_flash_operation;
         access_flash_address   <= plan_flash_address;
@@ -1616,17 +1814,22 @@ module request_engine import net_pkg::*; #(
       end
 
       REPLY: begin
-        reply_ip_length <= 16'd44 + {5'd0, reply_words, 2'b00};
-        tx_length       <= PAYLOAD + {reply_words, 2'b00};
-        header_last     <= PAYLOAD - 11'd1;
-        sum             <= '0;
-        sum_addend      <= '0;
+        reply_ip_length  <= 16'd44 + {5'd0, reply_words, 2'b00};
+        tx_length        <= PAYLOAD + {reply_words, 2'b00};
+        header_last      <= PAYLOAD - 11'd1;
+        sum              <= '0;
+        sum_addend       <= '0;
+        reply_udp_total  <= '0;
+        reply_udp_addend <= '0;
+        reply_has_words  <= reply_words != 9'd0;
       end
 
       // add the header halves one cycle after they are selected
       HEADER_SUM: begin
-        sum_addend    <= reply_half;
-        sum           <= sum + {4'd0, sum_addend};
+        sum_addend       <= reply_half;
+        sum              <= sum + {4'd0, sum_addend};
+        reply_udp_addend <= udp_half;
+        reply_udp_total  <= reply_udp_total + {4'd0, reply_udp_addend};
       end
 
       HEADER_LOAD: begin

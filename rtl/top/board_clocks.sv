@@ -22,7 +22,7 @@ module board_clocks #(
   output logic rgmii_txc
 );
 
-  logic dsp_locked, sys_locked;
+  logic dsp_locked;
   logic sdram_clk_pll, rgmii_txc_pll;
   logic dsp_pll_eclk;
   logic eclk_stop;
@@ -111,50 +111,18 @@ module board_clocks #(
     end
   end
 
-  // Oscillator PLL: 625 MHz VCO, sys_clk, SDRAM clock and RGMII TXC all 125 MHz
-  /* verilator lint_off PINCONNECTEMPTY */
-  (* FREQUENCY_PIN_CLKI = "25" *)
-  EHXPLLL #(
-    .CLKI_DIV      (1),
-    .CLKFB_DIV     (5),
-    .FEEDBK_PATH   ("CLKOP"),
-    .CLKOP_ENABLE  ("ENABLED"),
-    .CLKOP_DIV     (5),
-    .CLKOP_CPHASE  (4),
-    .CLKOP_FPHASE  (0),
-    .CLKOS_ENABLE  ("ENABLED"),
-    .CLKOS_DIV     (5),
-    .CLKOS_CPHASE  (4 + SDRAM_CLK_SHIFT / 8),
-    .CLKOS_FPHASE  (SDRAM_CLK_SHIFT % 8),
-    .CLKOS2_ENABLE ("ENABLED"),
-    .CLKOS2_DIV    (5),
-    .CLKOS2_CPHASE (4 + RGMII_TXC_SHIFT / 8),
-    .CLKOS2_FPHASE (RGMII_TXC_SHIFT % 8)
-  ) sys_pll (
-    .CLKI         (osc_clk),
-    .CLKFB        (sys_clk),
-    .PHASESEL1    (1'b0),
-    .PHASESEL0    (1'b0),
-    .PHASEDIR     (1'b0),
-    .PHASESTEP    (1'b0),
-    .PHASELOADREG (1'b0),
-    .STDBY        (1'b0),
-    .PLLWAKESYNC  (1'b0),
-    .RST          (1'b0),
-    .ENCLKOP      (1'b0),
-    .ENCLKOS      (1'b0),
-    .ENCLKOS2     (1'b0),
-    .ENCLKOS3     (1'b0),
-    .CLKOP        (sys_clk),
-    .CLKOS        (sdram_clk_pll),
-    .CLKOS2       (rgmii_txc_pll),
-    .CLKOS3       (),
-    .LOCK         (sys_locked),
-    .INTLOCK      (),
-    .REFCLK       (),
-    .CLKINTFB     ()
+  // Oscillator PLL and sys_clk reset
+  sys_clocks #(
+    .SDRAM_CLK_SHIFT (SDRAM_CLK_SHIFT),
+    .RGMII_TXC_SHIFT (RGMII_TXC_SHIFT)
+  ) oscillator (
+    .osc_clk      (osc_clk),
+    .sys_clk      (sys_clk),
+    .sys_soft_rst (sys_soft_rst),
+    .sys_rst      (sys_rst),
+    .sdram_clk    (sdram_clk_pll),
+    .rgmii_txc    (rgmii_txc_pll)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Buffer the two forwarded clocks explicitly
   // nextpnr gives the first eight global networks, the only ones that also reach logic and block
@@ -176,12 +144,6 @@ module board_clocks #(
     .clk  (tx_clk),
     .arst (tx_gear_rst | tx_soft_rst),
     .rst  (tx_rst)
-  );
-
-  reset_sync sys_reset (
-    .clk  (sys_clk),
-    .arst (!sys_locked | sys_soft_rst),
-    .rst  (sys_rst)
   );
 
 endmodule

@@ -1,9 +1,12 @@
 // SPI NOR flash model (W25Q128JV command subset)
 `timescale 1ps/1ps
 module spi_flash_model #(
-  parameter longint PROGRAM_PS      = 2_000_000,
-  parameter longint SECTOR_ERASE_PS = 20_000_000,
-  parameter longint BLOCK_ERASE_PS  = 40_000_000
+  parameter longint PROGRAM_PS          = 2_000_000,
+  parameter longint SECTOR_ERASE_PS     = 20_000_000,
+  parameter longint BLOCK_ERASE_PS      = 40_000_000,
+  parameter longint PROGRAM_MAX_PS      = PROGRAM_PS,
+  parameter longint SECTOR_ERASE_MAX_PS = SECTOR_ERASE_PS,
+  parameter longint BLOCK_ERASE_MAX_PS  = BLOCK_ERASE_PS
 ) (
   input  wire sck,
   input  wire cs_n,
@@ -16,6 +19,9 @@ module spi_flash_model #(
   bit [7:0]  memory [SIZE];
   bit        busy = 1'b0;
   bit        write_enable = 1'b0;
+
+  // A testbench sets this to run every program and erase for the part's maximum time
+  bit        maximum_times = 1'b0;
 
   // Count what a real part would ignore or misread, for the testbench to check
   int        protocol_errors = 0;
@@ -143,17 +149,17 @@ module spi_flash_model #(
         for (int i = 0; i < 256; i++)
           if (page_written[i]) memory[{address[23:8], 8'(i)}] &= page[i];
         programs++;
-        duration = PROGRAM_PS;
+        duration = maximum_times ? PROGRAM_MAX_PS : PROGRAM_PS;
       end
       8'h20: begin
         for (int i = 0; i < 4096; i++) memory[{address[23:12], 12'(i)}] = 8'hFF;
         sector_erases++;
-        duration = SECTOR_ERASE_PS;
+        duration = maximum_times ? SECTOR_ERASE_MAX_PS : SECTOR_ERASE_PS;
       end
       default: begin
         for (int i = 0; i < 65536; i++) memory[{address[23:16], 16'(i)}] = 8'hFF;
         block_erases++;
-        duration = BLOCK_ERASE_PS;
+        duration = maximum_times ? BLOCK_ERASE_MAX_PS : BLOCK_ERASE_PS;
       end
     endcase
     if ($test$plusargs("flash_trace")) $display("flash model: command %02h at %06h, %0t", command, address, $time);

@@ -35,11 +35,12 @@ module primary_path #(
   logic [24:0] cap_rd_addr;
 
   // Stop the oscillator input to hang the image
-  golden_clocks clocks (
+  sys_clocks #(.SDRAM_CLOCK(1'b0)) clocks (
     .osc_clk      (osc_clk & !hang),
     .sys_clk      (sys_clk),
     .sys_soft_rst (soft_reset_request[0]),
     .sys_rst      (sys_rst),
+    .sdram_clk    (),
     .rgmii_txc    (rgmii_txc_int)
   );
 

@@ -11,7 +11,7 @@ rtl=("$root/rtl/common/sync_bit.sv" "$root/rtl/common/reset_sync.sv" "$root/rtl/
      "$root/rtl/net/mac_rx.sv" "$root/rtl/net/mac_tx.sv" "$root/rtl/net/request_engine.sv"
      "$root/rtl/flash/flash_spi.sv" "$root/rtl/flash/flash_programmer.sv" "$root/rtl/net/control_port.sv"
      "$root/rtl/top/clock_out.sv" "$root/rtl/top/rgmii_pins.sv"
-     "$root/rtl/golden/golden_clocks.sv" "$root/rtl/golden/golden_top.sv")
+     "$root/rtl/top/sys_clocks.sv" "$root/rtl/golden/golden_top.sv")
 sim=("$root/sim/ecp5/EHXPLLL.v" "$root/sim/ecp5/DP16KD.v" "$root/sim/ecp5/IDDRX1F.v" "$root/sim/ecp5/ODDRX1F.v" "$root/sim/ecp5/USRMCLK.v"
      "$root/sim/rgmii/rgmii_host.sv" "$root/sim/flash/spi_flash_model.sv"
      "$root/tests/system/primary_path.sv" "$root/tests/system/board_supervisor.sv"
@@ -31,7 +31,7 @@ if ! verilator --lint-only -Wall --timescale 1ps/1ps --top-module golden_top "$r
 fi
 
 echo "system: building tb_system with Verilator"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_system \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_system -I"$root" \
      -Mdir "$out/verilator" -o tb_system "${rtl[@]}" "${sim[@]}" > "$out/build.log" 2>&1; then
   tail -n 30 "$out/build.log"
   echo "system: tb_system did not build"

@@ -2,8 +2,12 @@
 `timescale 1ps/1ps
 module tb_system;
 
-  localparam logic [47:0] BOARD_MAC = 48'h02_42_56_00_00_01;
-  localparam logic [31:0] BOARD_IP  = 32'hC0A8_0A02;
+  localparam logic [47:0] FALLBACK_MAC = 48'h02_42_56_00_00_01;
+  localparam logic [31:0] FALLBACK_IP  = 32'hC0A8_0A02;
+  localparam logic [47:0] MAC_A        = 48'h02_42_56_00_10_0A;
+  localparam logic [31:0] IP_A         = 32'hC0A8_0A0B;
+  localparam logic [47:0] MAC_B        = 48'h02_42_56_00_10_0B;
+  localparam logic [31:0] IP_B         = 32'h0A01_0203;
   localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_AA;
   localparam logic [31:0] HOST_IP   = 32'hC0A8_0A01;
 
@@ -18,8 +22,8 @@ module tb_system;
   localparam longint SUPERVISOR_PS    = 2 * SECOND_PS;
   localparam longint CONFIG_PS        = 50_000_000;
 
-  localparam int GOLDEN_COUNT  = 8;
-  localparam int PRIMARY_COUNT = 6;
+  localparam int GOLDEN_COUNT  = 12;
+  localparam int PRIMARY_COUNT = 10;
 
   int passed = 0;
   int failed = 0;
@@ -34,6 +38,13 @@ module tb_system;
       failed++;
       $display("  FAIL  %s", name);
       $fflush();
+
+      // End a run with a planted fault at its first failure, because the rest only drifts
+      if ($test$plusargs("plant_golden_boot_zero")) begin
+        $display("%0d passed, %0d failed", passed, failed);
+        $fflush();
+        $finish;
+      end
     end
   endtask
 
@@ -56,7 +67,12 @@ module tb_system;
     .txc (board_txc), .tx_ctl (board_tx_ctl), .txd (board_txd)
   );
 
-  spi_flash_model flash (
+  // The maximum program and erase times of the part, scaled as the heartbeat is
+  spi_flash_model #(
+    .PROGRAM_MAX_PS      (3 * SECOND_PS / 1000),
+    .SECTOR_ERASE_MAX_PS (4 * SECOND_PS / 10),
+    .BLOCK_ERASE_MAX_PS  (2 * SECOND_PS)
+  ) flash (
     .sck  (flash_sck),
     .cs_n (flash_cs_n),
     .mosi (flash_mosi),
@@ -65,7 +81,7 @@ module tb_system;
 
   board_supervisor #(
     .TIMEOUT_PS       (SUPERVISOR_PS),
-    .FIRST_TIMEOUT_PS (2 * SUPERVISOR_PS),
+    .FIRST_TIMEOUT_PS (5 * SUPERVISOR_PS),
     .PULSE_PS         (1_000_000)
   ) supervisor (
     .watchdog (watchdog_out),
@@ -116,8 +132,8 @@ module tb_system;
     wire [3:0] led;
 
     golden_top #(
-      .MAC_ADDRESS       (BOARD_MAC),
-      .IP_ADDRESS        (BOARD_IP),
+      .MAC_ADDRESS       (FALLBACK_MAC),
+      .IP_ADDRESS        (FALLBACK_IP),
       .HEARTBEAT_CYCLES  (HEARTBEAT_CYCLES),
       .PHY_RESET_CYCLES  (100),
       .SECOND_CYCLES     (SECOND_CYCLES),
@@ -157,8 +173,8 @@ module tb_system;
     wire on = active_primary == i;
 
     primary_path #(
-      .MAC_ADDRESS       (BOARD_MAC),
-      .IP_ADDRESS        (BOARD_IP),
+      .MAC_ADDRESS       (FALLBACK_MAC),
+      .IP_ADDRESS        (FALLBACK_IP),
       .HEARTBEAT_CYCLES  (HEARTBEAT_CYCLES),
       .PHY_RESET_CYCLES  (100),
       .SECOND_CYCLES     (SECOND_CYCLES),
@@ -211,41 +227,43 @@ module tb_system;
     end
   end
 
-  // Count watchdog edges
-  int watchdog_edges = 0;
-  always @(watchdog_out) watchdog_edges++;
+  // Count watchdog edges and keep the longest time between two of them
+  int     watchdog_edges = 0;
+  longint last_edge_ps   = 0;
+  longint longest_gap_ps = 0;
+
+  always @(watchdog_out) begin
+    watchdog_edges++;
+    if ($time - last_edge_ps > longest_gap_ps) longest_gap_ps = $time - last_edge_ps;
+    last_edge_ps = $time;
+  end
 
   // Peek at the boot state of the running image
-  function automatic logic [3:0] boot_status();
-    logic [3:0] value;
+  function automatic logic [4:0] boot_status();
+    logic [4:0] value;
     value = 'x;
     for (int i = 0; i < GOLDEN_COUNT; i++) if (active_golden == i) value = golden_status(i);
     for (int i = 0; i < PRIMARY_COUNT; i++) if (active_primary == i) value = primary_status(i);
     return value;
   endfunction
 
-  function automatic logic [3:0] golden_status(input int i);
-    case (i)
-      0: return g_golden[0].top.port.boot_status;
-      1: return g_golden[1].top.port.boot_status;
-      2: return g_golden[2].top.port.boot_status;
-      3: return g_golden[3].top.port.boot_status;
-      4: return g_golden[4].top.port.boot_status;
-      5: return g_golden[5].top.port.boot_status;
-      6: return g_golden[6].top.port.boot_status;
-      default: return g_golden[7].top.port.boot_status;
-    endcase
+  logic [4:0] golden_boot_status [GOLDEN_COUNT];
+  logic [4:0] primary_boot_status [PRIMARY_COUNT];
+
+  for (genvar i = 0; i < GOLDEN_COUNT; i++) begin : g_golden_status
+    assign golden_boot_status[i] = g_golden[i].top.port.boot_status;
+  end
+
+  for (genvar i = 0; i < PRIMARY_COUNT; i++) begin : g_primary_status
+    assign primary_boot_status[i] = g_primary[i].top.port.boot_status;
+  end
+
+  function automatic logic [4:0] golden_status(input int i);
+    return golden_boot_status[i];
   endfunction
 
-  function automatic logic [3:0] primary_status(input int i);
-    case (i)
-      0: return g_primary[0].top.port.boot_status;
-      1: return g_primary[1].top.port.boot_status;
-      2: return g_primary[2].top.port.boot_status;
-      3: return g_primary[3].top.port.boot_status;
-      4: return g_primary[4].top.port.boot_status;
-      default: return g_primary[5].top.port.boot_status;
-    endcase
+  function automatic logic [4:0] primary_status(input int i);
+    return primary_boot_status[i];
   endfunction
 
   // Test images
@@ -327,67 +345,36 @@ module tb_system;
     for (int i = 0; i < 32; i++) flash.memory[24'hFF_E000 + 24'(i)] = entry[i];
   endtask
 
-  // Frame building
+  // Write the board identity sector as the flash image script does, or leave it blank or corrupt
+  task automatic preload_identity(input logic [47:0] mac, input logic [31:0] ip, input bit blank,
+                                  input bit corrupt);
+    logic [7:0]  block [16];
+    logic [31:0] sum;
+    for (int i = 0; i < 6; i++) block[i] = mac[8 * (5 - i) +: 8];
+    for (int i = 0; i < 4; i++) block[6 + i] = ip[8 * (3 - i) +: 8];
+    block[10] = 8'h00;
+    block[11] = 8'h00;
+    sum = '1;
+    for (int i = 0; i < 12; i++) sum = crc32_byte(sum, block[i]);
+    sum = ~sum;
+    if (corrupt) sum ^= 32'h0001_0000;
+    {block[12], block[13], block[14], block[15]} = sum;
+    for (int i = 0; i < 4096; i++) flash.memory[24'hFF_D000 + 24'(i)] = 8'hFF;
+    if (!blank) for (int i = 0; i < 16; i++) flash.memory[24'hFF_D000 + 24'(i)] = block[i];
+  endtask
+
+  // Frame building, to the address that the host expects the board to answer on
   logic [31:0] payload [0:255];
+  logic [47:0] board_mac = FALLBACK_MAC;
+  logic [31:0] board_ip  = FALLBACK_IP;
 
-  task automatic put16(input int offset, input logic [15:0] value);
-    host.send_frame[offset]     = value[15:8];
-    host.send_frame[offset + 1] = value[7:0];
-  endtask
-
-  task automatic put32(input int offset, input logic [31:0] value);
-    put16(offset, value[31:16]);
-    put16(offset + 2, value[15:0]);
-  endtask
-
-  task automatic put_mac(input int offset, input logic [47:0] value);
-    for (int i = 0; i < 6; i++) host.send_frame[offset + i] = value[8 * (5 - i) +: 8];
-  endtask
-
-  function automatic logic [15:0] sum16(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] s;
-    s = {1'b0, a} + {1'b0, b};
-    return s[15:0] + {15'd0, s[16]};
-  endfunction
+  `include "sim/rgmii/udp_request.svh"
 
   task automatic build_request(input logic [7:0] opcode, input logic [31:0] sequence_number,
                                input logic [31:0] expected, input int words);
-    int          ip_length;
-    logic [15:0] s;
-    ip_length = 20 + 8 + 16 + 4 * words;
-    put_mac(0, BOARD_MAC);
-    put_mac(6, HOST_MAC);
-    put16(12, 16'h0800);
-    put16(14, 16'h4500);
-    put16(16, 16'(ip_length));
-    put32(18, 32'h1234_0000);
-    put16(22, {8'd64, 8'd17});
-    put16(24, 16'h0000);
-    put32(26, HOST_IP);
-    put32(30, BOARD_IP);
-    s = 16'h0000;
-    for (int i = 0; i < 20; i += 2) s = sum16(s, {host.send_frame[14 + i], host.send_frame[15 + i]});
-    put16(24, ~s);
-    put16(34, 16'd5000);
-    put16(36, 16'h4256);
-    put16(38, 16'(8 + 16 + 4 * words));
-    put16(40, 16'h0000);
-    put16(42, 16'h4256);
-    host.send_frame[44] = 8'd1;
-    host.send_frame[45] = opcode;
-    put32(46, sequence_number);
-    put32(50, expected);
-    put16(54, 16'(words));
-    put16(56, 16'h0000);
+    build_udp_header(board_mac, board_ip, opcode, sequence_number, expected, words);
     for (int i = 0; i < words; i++) put32(58 + 4 * i, payload[i]);
-    host.send_length = 14 + ip_length < 60 ? 60 : 14 + ip_length;
-    for (int i = 14 + ip_length; i < host.send_length; i++) host.send_frame[i] = 8'h00;
   endtask
-
-  function automatic logic [31:0] got32(input int offset);
-    return {host.receive_frame[offset], host.receive_frame[offset + 1], host.receive_frame[offset + 2],
-            host.receive_frame[offset + 3]};
-  endfunction
 
   function automatic logic [31:0] reply_word(input int i);
     return got32(58 + 4 * i);
@@ -480,6 +467,70 @@ module tb_system;
     ok &= result == 8'd0 && reply_word(0) == image_crc();
   endtask
 
+  // Send a reload, follow the board to its next configuration and address it there
+  task automatic reload_and_follow(input logic [31:0] length, input logic [31:0] crc, input logic [47:0] mac,
+                                   input logic [31:0] ip, output bit answered);
+    logic [31:0] old_epoch;
+    bit          changed;
+    old_epoch  = epoch;
+    payload[0] = length;
+    payload[1] = crc;
+    request(8'h0F, 2, status);
+    answered = status == 8'd0;
+    if (answered) begin
+      wait (configured === 1'b0);
+      wait (configured === 1'b1);
+    end
+    board_mac = mac;
+    board_ip  = ip;
+    await_epoch(old_epoch, 2_000_000_000, changed);
+    answered &= changed;
+  endtask
+
+  // Check that the board answers on its own address with the identity source in BOOT_STATUS bit 4,
+  // and that the address it had before stays silent
+  task automatic check_identity(input bit primary, input bit from_flash, input logic [47:0] old_mac,
+                                input logic [31:0] old_ip, input string name);
+    logic [47:0] mac;
+    logic [31:0] ip;
+    bit          answered;
+    payload[0] = 32'h0000_8002;
+    payload[1] = 32'd1;
+    request(8'h01, 2, status);
+    check(status == 8'd0 && configured_primary == primary && board_image == 32'(primary) &&
+          reply_word(0)[4] == from_flash && boot_status()[4] == from_flash,
+          $sformatf("%s answers on %012h %08h, BOOT_STATUS %02h", name, board_mac, board_ip, reply_word(0)));
+    payload[0] = 32'h0000_8020;
+    payload[1] = 32'd3;
+    request(8'h01, 2, status);
+    check(status == 8'd0 && {reply_word(0)[15:0], reply_word(1)} == board_mac && reply_word(2) == board_ip,
+          $sformatf("%s shows its addresses in MAC_ADDR_HI, MAC_ADDR_LO and IP_ADDR", name));
+    if (old_mac != board_mac) begin
+      mac       = board_mac;
+      ip        = board_ip;
+      board_mac = old_mac;
+      board_ip  = old_ip;
+      query_epoch(answered);
+      board_mac = mac;
+      board_ip  = ip;
+      check(!answered, $sformatf("%s ignores the previous address %012h", name, old_mac));
+    end
+  endtask
+
+  // Read words of the flash through request 0x0B and check that they are erased
+  task automatic check_erased(input logic [31:0] offset, input int count, output bit blank);
+    payload[0] = offset;
+    payload[1] = 32'(count);
+    request(8'h0B, 2, status);
+    blank = status == 8'd0;
+    for (int i = 0; i < count; i++) blank &= reply_word(i) == 32'hFFFF_FFFF;
+  endtask
+
+  // Longest time without a watchdog edge since the gap was last cleared, up to now
+  function automatic longint watchdog_gap();
+    return $time - last_edge_ps > longest_gap_ps ? $time - last_edge_ps : longest_gap_ps;
+  endfunction
+
   // Let time pass with the network idle
   task automatic quiet_for(input longint duration_ps);
     #(duration_ps);
@@ -495,6 +546,8 @@ module tb_system;
   logic [31:0] primary_length;
   logic [31:0] primary_crc;
   logic [31:0] old_sequence;
+  int          erases_before;
+  bit          blank;
   bit          planted;
 
   initial begin
@@ -514,6 +567,7 @@ module tb_system;
     primary_length = 32'(image_length);
     primary_crc    = image_crc();
     preload_record(primary_length, primary_crc);
+    preload_identity(FALLBACK_MAC, FALLBACK_IP, 1'b0, 1'b0);
 
     // Power-up loads the golden image, which offers to start the confirmed primary image
     $display("system: power-up");
@@ -522,7 +576,12 @@ module tb_system;
     check(!configured_primary && loaded_address == 24'h0, "power-up loads the golden image from address 0");
     await_epoch(32'd0, 2_000_000_000, changed);
     check(changed && board_image == 0 && board_confirmed == 1, "golden image answers: image 0, primary confirmed");
-    check(boot_status() == 4'b1001, "golden image waits to start the confirmed primary (BOOT_STATUS bits 3 and 0)");
+    check(boot_status() == 5'b11001, "golden image waits to start the confirmed primary (BOOT_STATUS bits 4, 3 and 0)");
+    payload[0] = 32'h0000_8002;
+    payload[1] = 32'd1;
+    request(8'h01, 2, status);
+    check(status == 8'd0 && reply_word(0) == 32'h19 && boot_status()[3],
+          "BOOT_STATUS read in the hold-off shows bit 3 and leaves the reload waiting");
 
     // The heartbeat holds the supervisor off while the network is idle
     $display("system: golden image idle for 20 supervisor periods");
@@ -570,15 +629,21 @@ module tb_system;
     await_epoch(epoch_before, 2_000_000_000, changed);
     check(changed && board_image == 0, "golden image answers after the hang");
 
-    // A request in the hold-off keeps the station in the golden image
-    $display("system: request cancels the automatic start");
+    // A read in the hold-off leaves the reload waiting, and a write keeps the station in the golden image
+    $display("system: a write cancels the automatic start");
     $fflush();
-    check(boot_status() == 4'b1001, "golden image waits to start the primary again");
+    check(boot_status() == 5'b11001, "golden image waits to start the primary again");
     payload[0] = 32'h0000_8000;
     payload[1] = 32'd1;
     request(8'h01, 2, status);
-    check(status == 8'd0 && reply_word(0)[0] == 1'b0, "IMAGE_ID reads 0 in the golden image");
-    check(boot_status() == 4'b0001, "the request clears the waiting reload (BOOT_STATUS bit 3)");
+    check(status == 8'd0 && reply_word(0)[0] == 1'b0 && boot_status()[3],
+          "IMAGE_ID reads 0 in the golden image, and the reload still waits");
+    payload[0] = 32'h0000_8008;
+    payload[1] = 32'd1;
+    payload[2] = 32'd0;
+    request(8'h02, 3, status);
+    check(status == 8'd0 && boot_status() == 5'b10001,
+          "a register write clears the waiting reload (BOOT_STATUS bit 3)");
     pulses_before = supervisor.pulses;
     quiet_for((AUTOSTART + 5) * SECOND_PS);
     check(supervisor.pulses == pulses_before && configured && !configured_primary,
@@ -654,7 +719,7 @@ module tb_system;
                "without the device fallback a third pulse loads address 0");
     await_epoch(epoch_before, 4_000_000_000, changed);
     check(changed && board_image == 0 && board_confirmed == 0, "golden image answers, primary no longer confirmed");
-    check(boot_status() == 4'b0000, "no trial and no waiting reload after the failed update");
+    check(boot_status() == 5'b10000, "no trial and no waiting reload after the failed update");
     pulses_before = supervisor.pulses;
     quiet_for((AUTOSTART + 5) * SECOND_PS);
     check(supervisor.pulses == pulses_before && configured && !configured_primary,
@@ -679,7 +744,7 @@ module tb_system;
     check(configured_primary && loaded_address == 24'h40_0000, "trial reload from the golden image loads the new primary");
     await_epoch(epoch_before, 2_000_000_000, changed);
     check(changed && board_image == 1 && board_confirmed == 0, "new primary image answers, not yet confirmed");
-    check((boot_status() & 4'b1101) == 4'b0100, "confirmation window running (BOOT_STATUS bit 2)");
+    check((boot_status() & 5'b01101) == 5'b00100, "confirmation window running (BOOT_STATUS bit 2)");
     payload[0] = 32'h434F_4E46;
     request(8'h0D, 1, status);
     query_epoch(arrived);
@@ -717,15 +782,110 @@ module tb_system;
     wait (configured === 1'b1);
     check(configured_primary && loaded_address == 24'h40_0000, "golden image passes the trial on to the primary");
     await_epoch(epoch, 2_000_000_000, changed);
-    check(changed && board_image == 1 && (boot_status() & 4'b1101) == 4'b0100,
+    check(changed && board_image == 1 && (boot_status() & 5'b01101) == 5'b00100,
           "trial image answers and runs its confirmation window");
     wait (configured === 1'b0);
     check(supervisor.pulses == pulses_before + 3, "unconfirmed image holds the watchdog when its window ends");
     wait (configured === 1'b1);
     check(!configured_primary && loaded_address == 24'h0, "unconfirmed image returns to the golden image");
     await_epoch(epoch_before, 2_000_000_000, changed);
-    check(changed && board_image == 0 && board_confirmed == 0 && boot_status() == 4'b0000,
+    check(changed && board_image == 0 && board_confirmed == 0 && boot_status() == 5'b10000,
           "golden image stays with the unconfirmed primary");
+
+    // Two boards with their own identities, then a blank and a corrupt identity sector, each in
+    // the primary and the golden image. The sector is rewritten before each reload.
+    $display("system: board identities");
+    $fflush();
+    preload_identity(MAC_A, IP_A, 1'b0, 1'b0);
+    reload_and_follow(32'(image_length), image_crc(), MAC_A, IP_A, ok);
+    check(ok, "trial reload from the golden image reaches the primary image of board A");
+    check_identity(1'b1, 1'b1, FALLBACK_MAC, FALLBACK_IP, "primary image of board A");
+    payload[0] = 32'h434F_4E46;
+    request(8'h0D, 1, status);
+    check(status == 8'd0, "primary image of board A confirmed");
+    reload_and_follow(32'd0, 32'd0, MAC_A, IP_A, ok);
+    check(ok, "reload from the primary image reaches the golden image of board A");
+    check_identity(1'b0, 1'b1, MAC_A, IP_A, "golden image of board A");
+
+    preload_identity(MAC_B, IP_B, 1'b0, 1'b0);
+    reload_and_follow(32'd0, 32'd0, MAC_B, IP_B, ok);
+    check(ok, "reload from the golden image reaches the primary image of board B");
+    check_identity(1'b1, 1'b1, MAC_A, IP_A, "primary image of board B");
+    reload_and_follow(32'd0, 32'd0, MAC_B, IP_B, ok);
+    check(ok, "reload from the primary image reaches the golden image of board B");
+    check_identity(1'b0, 1'b1, MAC_B, IP_B, "golden image of board B");
+
+    preload_identity(MAC_A, IP_A, 1'b1, 1'b0);
+    reload_and_follow(32'd0, 32'd0, FALLBACK_MAC, FALLBACK_IP, ok);
+    check(ok, "reload from the golden image reaches the primary image with a blank identity");
+    check_identity(1'b1, 1'b0, MAC_B, IP_B, "primary image with a blank identity");
+    reload_and_follow(32'd0, 32'd0, FALLBACK_MAC, FALLBACK_IP, ok);
+    check(ok, "reload from the primary image reaches the golden image with a blank identity");
+    check_identity(1'b0, 1'b0, FALLBACK_MAC, FALLBACK_IP, "golden image with a blank identity");
+
+    preload_identity(MAC_B, IP_B, 1'b0, 1'b1);
+    reload_and_follow(32'd0, 32'd0, FALLBACK_MAC, FALLBACK_IP, ok);
+    check(ok, "reload from the golden image reaches the primary image with a corrupt identity");
+    check_identity(1'b1, 1'b0, FALLBACK_MAC, FALLBACK_IP, "primary image with a corrupt identity");
+    reload_and_follow(32'd0, 32'd0, FALLBACK_MAC, FALLBACK_IP, ok);
+    check(ok, "reload from the primary image reaches the golden image with a corrupt identity");
+    check_identity(1'b0, 1'b0, FALLBACK_MAC, FALLBACK_IP, "golden image with a corrupt identity");
+
+    // Erases at the part's maximum times must not starve the watchdog. The region gets a mark
+    // in every block first, so that an erase that did not happen cannot read back blank.
+    // They run once, in the run with the device fallback, because they take most of the run time.
+    if (device.fallback) begin
+      $display("system: 64 KB block erase at the maximum time");
+      $fflush();
+      flash.maximum_times = 1'b1;
+      for (int block = 0; block < 64; block++) begin
+        flash.memory[24'h40_0000 + 24'(block * 65536)]         = 8'h00;
+        flash.memory[24'h40_0000 + 24'(block * 65536 + 65535)] = 8'h00;
+      end
+      pulses_before  = supervisor.pulses;
+      erases_before  = flash.block_erases;
+      longest_gap_ps = 0;
+      last_edge_ps   = $time;
+      payload[0] = 32'h003F_0000;
+      request(8'h09, 1, status);
+      check_erased(32'h003F_0000, 16, blank);
+      ok = status == 8'd0 && blank;
+      check_erased(32'h003F_FFC0, 16, blank);
+      ok &= blank && flash.block_erases == erases_before + 1;
+      for (int i = 0; i < 65536; i++) ok &= flash.memory[24'h7F_0000 + 24'(i)] == 8'hFF;
+      check(ok, "block erase completes and the block reads back blank");
+      check(supervisor.pulses == pulses_before && configured && !configured_primary &&
+            watchdog_gap() < SUPERVISOR_PS / 4,
+            $sformatf("watchdog toggles through the block erase (longest gap %0d us, supervisor %0d us)",
+                      watchdog_gap() / 1_000_000, SUPERVISOR_PS / 1_000_000));
+
+      $display("system: erase of the whole primary region at the maximum time");
+      $fflush();
+      pulses_before  = supervisor.pulses;
+      erases_before  = flash.block_erases;
+      longest_gap_ps = 0;
+      last_edge_ps   = $time;
+      ok = 1'b1;
+      for (int block = 0; block < 64; block++) begin
+        payload[0] = 32'(block * 65536);
+        request(8'h09, 1, status);
+        ok &= status == 8'd0;
+      end
+      for (int block = 0; block < 64; block++) begin
+        check_erased(32'(block * 65536), 4, blank);
+        ok &= blank;
+        check_erased(32'(block * 65536 + 65520), 4, blank);
+        ok &= blank;
+      end
+      ok &= flash.block_erases == erases_before + 64;
+      for (int i = 0; i < 4 << 20; i++) ok &= flash.memory[24'h40_0000 + 24'(i)] == 8'hFF;
+      check(ok, "64 block erases complete and the region reads back blank");
+      check(supervisor.pulses == pulses_before && configured && !configured_primary &&
+            watchdog_gap() < SUPERVISOR_PS / 4,
+            $sformatf("watchdog toggles through the region erase (longest gap %0d us, supervisor %0d us)",
+                      watchdog_gap() / 1_000_000, SUPERVISOR_PS / 1_000_000));
+      flash.maximum_times = 1'b0;
+    end
 
     // Summary
     check(!pool_empty, "testbench had an instance for every configuration");
@@ -739,7 +899,7 @@ module tb_system;
 
   // Stop a run that hangs
   initial begin
-    #35_000_000_000;
+    #70_000_000_000;
     $display("  FAIL  system testbench timed out at %0t", $time);
     $fflush();
     $display("%0d passed, %0d failed", passed, failed + 1);

@@ -23,7 +23,7 @@ if ! verilator --lint-only -Wall --timescale 1ps/1ps --top-module control_port "
 fi
 
 echo "flash: building tb_flash with Verilator"
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_flash \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_flash -I"$root" \
      -Mdir "$out/verilator" -o tb_flash "${rtl[@]}" "${sim[@]}" > "$out/verilator_build.log" 2>&1; then
   tail -n 30 "$out/verilator_build.log"
   echo "flash: tb_flash did not build"

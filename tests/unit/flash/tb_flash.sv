@@ -10,13 +10,18 @@ module tb_flash;
   localparam int          HEARTBEAT = 4000;
   localparam int          SECOND    = 2500;
   localparam int          WINDOW    = 10;
-  localparam int          IMAGES    = 7;
+  localparam int          IMAGES    = 8;
   localparam int          PRELOAD   = 126;
   localparam logic [23:0] RECORD    = 24'hFF_E000;
+  localparam logic [23:0] IDENTITY  = 24'hFF_D000;
+  localparam logic [47:0] MAC_A     = 48'h02_42_56_12_34_56;
+  localparam logic [31:0] IP_A      = 32'h0A00_0117;
+  localparam logic [47:0] MAC_B     = 48'h02_42_56_AB_CD_EF;
+  localparam logic [31:0] IP_B      = 32'hAC10_2003;
 
   // Each configuration is a fresh instance, so every configuration-only flop starts from its
   // initial value. Instances 1, 5 and 6 are golden images, the others primary images.
-  localparam bit PRIMARY [IMAGES] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0};
+  localparam bit PRIMARY [IMAGES] = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0, 1'b1};
 
   int passed = 0;
   int failed = 0;
@@ -74,13 +79,17 @@ module tb_flash;
   logic        image_watchdog [IMAGES];
   logic        image_ready [IMAGES];
   logic        image_hold [IMAGES];
+  logic        image_identity_ready [IMAGES];
+  logic [79:0] image_identity [IMAGES];
+  logic [4:0]  image_status [IMAGES];
+  logic        sys_reset_pulse = 1'b0;
 
   for (genvar i = 0; i < IMAGES; i++) begin : g_image
     logic arst;
     logic rst;
     logic unused;
 
-    assign arst = active != i;
+    assign arst = active != i || sys_reset_pulse;
 
     reset_sync sys_reset (.clk(sys_clk), .arst(arst), .rst(rst));
 
@@ -105,6 +114,9 @@ module tb_flash;
     assign image_sck[i]   = port.flash.shifter.clock_pin.MCLK;
     assign image_ready[i] = port.boot_ready;
     assign image_hold[i]  = port.watchdog_hold;
+    assign image_identity_ready[i] = port.flash.identity_ready;
+    assign image_identity[i]       = {port.flash.board_mac, port.flash.board_ip};
+    assign image_status[i]         = port.flash.boot_status;
   end
 
   assign rgmii_txd_ddr    = active >= 0 ? image_txd[active] : 8'd0;
@@ -168,6 +180,34 @@ module tb_flash;
     for (int i = 0; i < 32; i++) flash.memory[at + 24'(i)] = bytes[i];
   endtask
 
+  // Write the board identity sector, blank or with a corrupt CRC-32 if asked
+  task automatic put_identity(input logic [47:0] mac, input logic [31:0] ip, input bit blank, input bit corrupt);
+    logic [7:0]  bytes [16];
+    logic [31:0] c;
+    for (int i = 0; i < 6; i++) bytes[i] = mac[8 * (5 - i) +: 8];
+    for (int i = 0; i < 4; i++) bytes[6 + i] = ip[8 * (3 - i) +: 8];
+    bytes[10] = 8'h00;
+    bytes[11] = 8'h00;
+    c = '1;
+    for (int i = 0; i < 12; i++) c = crc_step(c, bytes[i]);
+    c = ~c;
+    if (corrupt) c ^= 32'h0000_0001;
+    for (int i = 0; i < 4; i++) bytes[12 + i] = c[8 * (3 - i) +: 8];
+    for (int i = 0; i < 4096; i++) flash.memory[IDENTITY + 24'(i)] = 8'hFF;
+    if (!blank) for (int i = 0; i < 16; i++) flash.memory[IDENTITY + 24'(i)] = bytes[i];
+  endtask
+
+  // Wait for the identity of an image after its reset ends and check the addresses it took
+  // The identity must be ready within 20 us of the reset, long before the boot record is written.
+  task automatic check_identity(input int image, input logic [47:0] mac, input logic [31:0] ip,
+                                input bit from_flash, input string name);
+    check(image_identity_ready[image] && identity_delay >= 0 && identity_delay < 20_000_000,
+          $sformatf("%s: identity ready %0d ns after the reset", name, identity_delay / 1000));
+    check(image_identity[image] == {mac, ip} && image_status[image][4] == from_flash,
+          $sformatf("%s: MAC %012h, IP %08h, BOOT_STATUS bit 4 %0d", name, image_identity[image][79:32],
+                    image_identity[image][31:0], image_status[image][4]));
+  endtask
+
   // Read a field of a boot record entry from the flash array
   function automatic logic [31:0] entry_field(input int slot, input int field);
     logic [23:0] at;
@@ -186,69 +226,14 @@ module tb_flash;
   logic [31:0] payload [0:255];
   logic [31:0] epoch = '0;
 
-  task automatic put16(input int offset, input logic [15:0] value);
-    host.send_frame[offset]     = value[15:8];
-    host.send_frame[offset + 1] = value[7:0];
-  endtask
-
-  task automatic put32(input int offset, input logic [31:0] value);
-    put16(offset, value[31:16]);
-    put16(offset + 2, value[15:0]);
-  endtask
-
-  task automatic put_mac(input int offset, input logic [47:0] value);
-    for (int i = 0; i < 6; i++) host.send_frame[offset + i] = value[8 * (5 - i) +: 8];
-  endtask
-
-  function automatic logic [15:0] sum16(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] s;
-    s = {1'b0, a} + {1'b0, b};
-    return s[15:0] + {15'd0, s[16]};
-  endfunction
-
-  function automatic logic [15:0] header_sum();
-    logic [15:0] s;
-    s = 16'h0000;
-    for (int i = 14; i < 34; i += 2) s = sum16(s, {host.send_frame[i], host.send_frame[i + 1]});
-    return s;
-  endfunction
+  `include "sim/rgmii/udp_request.svh"
 
   task automatic build_request(input logic [7:0] opcode, input logic [31:0] sequence_number, input int words);
-    int ip_length;
-    ip_length = 20 + 8 + 16 + 4 * words;
-    put_mac(0, BOARD_MAC);
-    put_mac(6, HOST_MAC);
-    put16(12, 16'h0800);
-    put16(14, 16'h4500);
-    put16(16, 16'(ip_length));
-    put32(18, 32'h1234_0000);
-    put16(22, 16'h4011);
-    put16(24, 16'h0000);
-    put32(26, HOST_IP);
-    put32(30, BOARD_IP);
-    put16(24, ~header_sum());
-    put16(34, 16'd5000);
-    put16(36, 16'h4256);
-    put16(38, 16'(8 + 16 + 4 * words));
-    put16(40, 16'h0000);
-    put16(42, 16'h4256);
-    host.send_frame[44] = 8'd1;
-    host.send_frame[45] = opcode;
-    put32(46, sequence_number);
-    put32(50, epoch);
-    put16(54, 16'(words));
-    put16(56, 16'h0000);
+    build_udp_header(BOARD_MAC, BOARD_IP, opcode, sequence_number, epoch, words);
     for (int i = 0; i < words; i++) put32(58 + 4 * i, payload[i]);
-    host.send_length = 14 + ip_length < 60 ? 60 : 14 + ip_length;
-    for (int i = 14 + ip_length; i < host.send_length; i++) host.send_frame[i] = 8'h00;
   endtask
 
   int seen = 0;
-
-  function automatic logic [31:0] got32(input int offset);
-    return {host.receive_frame[offset], host.receive_frame[offset + 1], host.receive_frame[offset + 2],
-            host.receive_frame[offset + 3]};
-  endfunction
 
   function automatic logic [7:0]  reply_status();          return host.receive_frame[54]; endfunction
   function automatic logic [15:0] reply_words();           return {host.receive_frame[56], host.receive_frame[57]}; endfunction
@@ -299,9 +284,17 @@ module tb_flash;
   endtask
 
   // Start the next configuration, wait for its boot record update and query its epoch
+  longint identity_delay;
+
   task automatic start(input int image);
-    active = image;
-    for (int i = 0; i < 400_000 && !image_ready[image]; i++) @(posedge sys_clk);
+    longint begin_time;
+    active         = image;
+    begin_time     = $time;
+    identity_delay = -1;
+    for (int i = 0; i < 400_000 && !image_ready[image]; i++) begin
+      @(posedge sys_clk);
+      if (identity_delay < 0 && image_identity_ready[image]) identity_delay = $time - begin_time;
+    end
   endtask
 
   logic [31:0] boot_words [3];
@@ -342,8 +335,10 @@ module tb_flash;
       flash.memory[RECORD + 24'(32 * (PRELOAD - 1) + 2)] ^= 8'h10;
     end
 
-    // first configuration, primary image
+    // first configuration, primary image, with the build's addresses in the identity sector
+    put_identity(BOARD_MAC, BOARD_IP, 1'b0, 1'b0);
     configure(0);
+    check_identity(0, BOARD_MAC, BOARD_IP, 1'b1, "identity sector read");
     check(epoch == 32'(PRELOAD + 1), "boot epoch advanced from the newest entry of the record");
     if ($test$plusargs("verbose"))
       for (int n = PRELOAD - 1; n < PRELOAD + 2; n++)
@@ -432,9 +427,11 @@ module tb_flash;
     watch(4, edges);
     check(edges == 0, "watchdog held after the reload");
 
-    // golden image sees the trial flag
+    // golden image sees the trial flag, and a corrupt identity sector
+    put_identity(MAC_A, IP_A, 1'b0, 1'b1);
     start(1);
     $display("flash: configuration 1 (golden image) after a trial");
+    check_identity(1, BOARD_MAC, BOARD_IP, 1'b0, "identity with a bad CRC-32 falls back");
     check(image_ready[1] && image_hold[1], "golden image configured and holding for the trial");
     check(entry_valid(129) && entry_field(129, 0) == 32'(PRELOAD + 2) && entry_field(129, 1) == 0,
           "golden image clears the trial flag under a new epoch");
@@ -444,8 +441,10 @@ module tb_flash;
     watch(3, edges);
     check(edges == 0, "golden image holds the watchdog for the trial");
 
-    // new primary image that is never confirmed
+    // new primary image that is never confirmed, on a blank identity sector
+    put_identity(MAC_A, IP_A, 1'b1, 1'b0);
     configure(2);
+    check_identity(2, BOARD_MAC, BOARD_IP, 1'b0, "blank identity sector falls back");
     check(epoch == 32'(PRELOAD + 3) && boot_words[2] == 0, "primary image starts unconfirmed under the next epoch");
     payload[0] = 32'h0000_8002;
     payload[1] = 32'd2;
@@ -477,6 +476,7 @@ module tb_flash;
     check(edges >= 2, "watchdog keeps toggling past the window after the confirm");
 
     // confirmed image needs no window
+    put_identity(BOARD_MAC, BOARD_IP, 1'b0, 1'b0);
     configure(4);
     check(epoch == 32'(PRELOAD + 5) && boot_words[2] == 1, "confirmed flag survives the next configuration");
 
@@ -484,22 +484,50 @@ module tb_flash;
     configure(5);
     check(epoch == 32'(PRELOAD + 6), "golden image configured under the next epoch");
     epoch_query(words, arrived);
-    check(arrived && words[2] == 1 && g_image[5].port.flash.boot_status == 4'b1001,
-          "golden image answers during the automatic start hold-off, BOOT_STATUS bit 3 set");
+    check(arrived && words[2] == 1 && image_status[5] == 5'b11001,
+          "golden image answers during the automatic start hold-off, BOOT_STATUS bits 4, 3 and 0 set");
     repeat (WINDOW * SECOND) @(posedge sys_clk);
     epoch_query(words, arrived);
     check(!arrived, "golden image reloads into the confirmed primary image after the hold-off");
 
-    // a request during the hold-off keeps the golden image
+    // a read during the hold-off leaves the reload waiting, and a write keeps the golden image
     configure(6);
     payload[0] = 32'h0000_8002;
     payload[1] = 32'd1;
     request(8'h01, 2);
-    check(status == 0 && reply_word(0) == 32'h1, "register read cancels the automatic start");
+    check(status == 0 && reply_word(0) == 32'h19 && image_status[6][3],
+          "BOOT_STATUS read during the hold-off shows bit 3 and leaves the reload waiting");
+    payload[0] = 32'h0000_8008;
+    payload[1] = 32'd1;
+    payload[2] = 32'd0;
+    request(8'h02, 3);
+    check(status == 0 && !image_status[6][3], "register write cancels the automatic start");
     repeat (WINDOW * SECOND) @(posedge sys_clk);
     epoch_query(boot_words, arrived);
     watch(2, edges);
     check(arrived && edges >= 1, "golden image stays after the cancelled automatic start");
+
+    // another board's identity, kept through a sys_clk reset without a second read
+    put_identity(MAC_B, IP_B, 1'b0, 1'b0);
+    start(7);
+    check_identity(7, MAC_B, IP_B, 1'b1, "second board identity read");
+    sys_reset_pulse = 1'b1;
+    repeat (4) @(posedge sys_clk);
+    check(!image_identity_ready[7], "identity ready drops in a sys_clk reset");
+    sys_reset_pulse = 1'b0;
+    put_identity(MAC_A, IP_A, 1'b0, 1'b0);
+    repeat (8) @(posedge sys_clk);
+    check(image_identity_ready[7] && image_identity[7] == {MAC_B, IP_B},
+          "identity kept and ready within 8 cycles of a sys_clk reset");
+    begin
+      logic steady;
+      steady = 1'b1;
+      repeat (2000) begin
+        @(posedge sys_clk);
+        steady &= image_identity_ready[7] && image_identity[7] == {MAC_B, IP_B};
+      end
+      check(steady, "identity not read again after a sys_clk reset, and stable while ready");
+    end
 
     check(flash.protocol_errors == 0, "no command reached the flash while it was busy or unprepared");
     $display("%0d passed, %0d failed", passed, failed);

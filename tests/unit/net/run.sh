@@ -40,7 +40,7 @@ tally() {
 }
 
 echo "net: tb_control_port under Icarus"
-if iverilog -g2012 -o "$out/tb_control_port.vvp" -s tb_control_port "${rtl[@]}" "${sim[@]}" \
+if iverilog -g2012 -I"$root" -o "$out/tb_control_port.vvp" -s tb_control_port "${rtl[@]}" "${sim[@]}" \
      > "$out/icarus_build.log" 2>&1; then
   vvp -n "$out/tb_control_port.vvp" | tee "$out/icarus.log"
   tally "$out/icarus.log" Icarus
@@ -51,7 +51,7 @@ else
 fi
 
 echo "net: tb_control_port under Verilator"
-if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_control_port \
+if verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_control_port -I"$root" \
      -Mdir "$out/verilator" -o tb_control_port "${rtl[@]}" "${sim[@]}" > "$out/verilator_build.log" 2>&1; then
   "$out/verilator/tb_control_port" | tee "$out/verilator.log"
   tally "$out/verilator.log" Verilator

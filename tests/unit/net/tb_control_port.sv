@@ -2,8 +2,12 @@
 `timescale 1ps/1ps
 module tb_control_port;
 
-  localparam logic [47:0] BOARD_MAC = 48'h02_42_56_00_00_01;
-  localparam logic [31:0] BOARD_IP  = 32'hC0A8_0A02;
+  localparam logic [47:0] FALLBACK_MAC = 48'h02_42_56_00_00_01;
+  localparam logic [31:0] FALLBACK_IP  = 32'hC0A8_0A02;
+  localparam logic [47:0] BOARD_MAC = 48'h02_42_56_00_01_17;
+  localparam logic [31:0] BOARD_IP  = 32'hC0A8_0A17;
+  localparam int          HEARTBEAT = 4000;
+  localparam int          FLASH_HEARTBEATS = 10;
   localparam logic [47:0] HOST_MAC  = 48'h02_00_00_00_00_AA;
   localparam logic [31:0] HOST_IP   = 32'hC0A8_0A01;
   localparam logic [31:0] EPOCH     = 32'h0000_0007;
@@ -69,10 +73,11 @@ module tb_control_port;
   wire         flash_miso;
 
   control_port #(
-    .MAC_ADDRESS      (BOARD_MAC),
-    .IP_ADDRESS       (BOARD_IP),
-    .HEARTBEAT_CYCLES (4000),
-    .PHY_RESET_CYCLES (100)
+    .MAC_ADDRESS      (FALLBACK_MAC),
+    .IP_ADDRESS       (FALLBACK_IP),
+    .HEARTBEAT_CYCLES (HEARTBEAT),
+    .PHY_RESET_CYCLES (100),
+    .FLASH_HEARTBEATS (FLASH_HEARTBEATS)
   ) dut (
     .sys_clk, .sys_rst, .rgmii_rx_clk(rxc), .rgmii_rxd_ddr, .rgmii_rx_ctl_ddr, .rgmii_txd_ddr,
     .rgmii_tx_ctl_ddr, .phy_reset_n, .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1),
@@ -82,10 +87,11 @@ module tb_control_port;
   );
 
   // Configuration flash whose boot record holds a confirmed image of epoch 6
+  // A block erase lasts about six heartbeats, so the heartbeat must run beside it.
   spi_flash_model #(
     .PROGRAM_PS      (5_000_000),
     .SECTOR_ERASE_PS (20_000_000),
-    .BLOCK_ERASE_PS  (40_000_000)
+    .BLOCK_ERASE_PS  (200_000_000)
   ) flash (
     .sck  (dut.flash.shifter.clock_pin.MCLK),
     .cs_n (flash_cs_n),
@@ -106,6 +112,18 @@ module tb_control_port;
     crc = ~crc;
     for (int i = 0; i < 4; i++) entry[28 + i] = crc[8 * (3 - i) +: 8];
     for (int i = 0; i < 32; i++) flash.memory[24'hFF_E000 + 24'(i)] = entry[i];
+
+    // write a board identity that differs from the parameters
+    for (int i = 0; i < 6; i++) entry[i] = BOARD_MAC[8 * (5 - i) +: 8];
+    for (int i = 0; i < 4; i++) entry[6 + i] = BOARD_IP[8 * (3 - i) +: 8];
+    entry[10] = 8'h00;
+    entry[11] = 8'h00;
+    crc = '1;
+    for (int i = 0; i < 12; i++)
+      for (int b = 0; b < 8; b++) crc = (crc[0] ^ entry[i][b]) ? {1'b0, crc[31:1]} ^ 32'hEDB8_8320 : {1'b0, crc[31:1]};
+    crc = ~crc;
+    for (int i = 0; i < 4; i++) entry[12 + i] = crc[8 * (3 - i) +: 8];
+    for (int i = 0; i < 16; i++) flash.memory[24'hFF_D000 + 24'(i)] = entry[i];
   end
 
   // register bus stub with a small engine model
@@ -220,6 +238,26 @@ module tb_control_port;
   int overflow_errors = 0;
   always @(posedge rxc) if (dut.fifo_write_valid && dut.fifo_full) overflow_errors++;
 
+  // no heartbeat is taken before the board identity is known
+  int identity_errors = 0;
+  int early_drops = 0;
+  always @(posedge sys_clk) begin
+    if (dut.heartbeat_taken && !dut.engine.identity_valid) identity_errors++;
+    if (dut.frame_release && !dut.engine.identity_valid) early_drops++;
+  end
+
+  // measure the longest time between two watchdog edges while a flash request runs
+  logic watch_gap = 1'b0;
+  int   gap = 0;
+  int   longest_gap = 0;
+  logic gap_watchdog = 1'b0;
+  always @(posedge sys_clk) begin
+    if (watchdog_toggle !== gap_watchdog || !watch_gap) gap = 0;
+    else                                                 gap++;
+    gap_watchdog = watchdog_toggle;
+    if (watch_gap && gap > longest_gap) longest_gap = gap;
+  end
+
   // checks
   task automatic check(input logic condition, input string name);
     if (condition) begin
@@ -234,76 +272,23 @@ module tb_control_port;
   // frame building
   logic [31:0] payload [0:255];
 
-  task automatic put16(input int offset, input logic [15:0] value);
-    host.send_frame[offset]     = value[15:8];
-    host.send_frame[offset + 1] = value[7:0];
-  endtask
-
-  task automatic put32(input int offset, input logic [31:0] value);
-    put16(offset, value[31:16]);
-    put16(offset + 2, value[15:0]);
-  endtask
-
-  task automatic put_mac(input int offset, input logic [47:0] value);
-    for (int i = 0; i < 6; i++) host.send_frame[offset + i] = value[8 * (5 - i) +: 8];
-  endtask
-
-  function automatic logic [15:0] sum16(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] s;
-    s = {1'b0, a} + {1'b0, b};
-    return s[15:0] + {15'd0, s[16]};
-  endfunction
-
-  function automatic logic [15:0] frame_sum(input int first, input int bytes, input logic sent);
-    logic [15:0] s;
-    s = 16'h0000;
-    for (int i = 0; i < bytes; i += 2) begin
-      if (sent) s = sum16(s, {host.send_frame[first + i], host.send_frame[first + i + 1]});
-      else      s = sum16(s, {host.receive_frame[first + i], host.receive_frame[first + i + 1]});
-    end
-    return s;
-  endfunction
+  `include "sim/rgmii/udp_request.svh"
 
   task automatic build_ip(input int ip_length, input logic [7:0] protocol);
-    put_mac(0, BOARD_MAC);
-    put_mac(6, HOST_MAC);
-    put16(12, 16'h0800);
-    put16(14, 16'h4500);
-    put16(16, 16'(ip_length));
-    put32(18, 32'h1234_0000);
-    put16(22, {8'd64, protocol});
-    put16(24, 16'h0000);
-    put32(26, HOST_IP);
-    put32(30, BOARD_IP);
-    put16(24, ~frame_sum(14, 20, 1'b1));
-    host.send_length = 14 + ip_length < 60 ? 60 : 14 + ip_length;
-    for (int i = 14 + ip_length; i < host.send_length; i++) host.send_frame[i] = 8'h00;
+    build_ipv4(BOARD_MAC, BOARD_IP, ip_length, protocol);
   endtask
+
+  logic add_udp_sum = 1'b0;
 
   task automatic build_request(input logic [7:0] opcode, input logic [31:0] sequence_number,
                                input logic [31:0] expected, input int words);
-    build_ip(20 + 8 + 16 + 4 * words, 8'd17);
-    put16(34, 16'd5000);
-    put16(36, 16'h4256);
-    put16(38, 16'(8 + 16 + 4 * words));
-    put16(40, 16'h0000);
-    put16(42, 16'h4256);
-    host.send_frame[44] = 8'd1;
-    host.send_frame[45] = opcode;
-    put32(46, sequence_number);
-    put32(50, expected);
-    put16(54, 16'(words));
-    put16(56, 16'h0000);
+    build_udp_header(BOARD_MAC, BOARD_IP, opcode, sequence_number, expected, words);
     for (int i = 0; i < words; i++) put32(58 + 4 * i, payload[i]);
+    if (add_udp_sum) put_udp_sum();
   endtask
 
   // reception
   int seen = 0;
-
-  function automatic logic [31:0] got32(input int offset);
-    return {host.receive_frame[offset], host.receive_frame[offset + 1], host.receive_frame[offset + 2],
-            host.receive_frame[offset + 3]};
-  endfunction
 
   function automatic logic [7:0]  reply_status();  return host.receive_frame[54]; endfunction
   function automatic logic [7:0]  reply_result();  return host.receive_frame[55]; endfunction
@@ -328,12 +313,15 @@ module tb_control_port;
   endtask
 
   // Send a request and check the generic response fields
+  int reply_timeout = 20000;
+  int reply_sum_errors = 0;
+
   task automatic transact(input logic [7:0] opcode, input logic [31:0] sequence_number,
                           input logic [31:0] expected, input int words, output logic arrived);
     logic ok;
     build_request(opcode, sequence_number, expected, words);
     host.send(1'b0, -1);
-    wait_frame(arrived, 20000);
+    wait_frame(arrived, reply_timeout);
     if (arrived) begin
       ok = host.receive_length == 58 + 4 * reply_words() || (host.receive_length == 60 && reply_words() == 0);
       ok &= {host.receive_frame[0], host.receive_frame[1], host.receive_frame[2], host.receive_frame[3],
@@ -347,6 +335,10 @@ module tb_control_port;
       ok &= {host.receive_frame[42], host.receive_frame[43], host.receive_frame[44]} == 24'h425601;
       ok &= host.receive_frame[45] == (opcode | 8'h80);
       ok &= got32(46) == sequence_number && got32(50) == EPOCH;
+      if ({host.receive_frame[40], host.receive_frame[41]} == 16'h0000 || udp_sum(1'b0) != 16'hFFFF) begin
+        reply_sum_errors++;
+        $display("  FAIL  UDP checksum of the response to opcode %0h sequence %0d", opcode, sequence_number);
+      end
       if (!ok) begin
         failed++;
         $display("  FAIL  response header of opcode %0h sequence %0d", opcode, sequence_number);
@@ -382,8 +374,14 @@ module tb_control_port;
     $display("control_port: starting");
     repeat (20) @(posedge sys_clk);
     sys_arst = 1'b0;
-    repeat (200) @(posedge sys_clk);
+
+    // send an epoch query while the identity sector is being read
+    repeat (50) @(posedge sys_clk);
+    build_request(8'h00, 32'd4, 32'd0, 0);
+    host.send(1'b0, -1);
     wait (dut.boot_ready === 1'b1);
+    wait_frame(arrived, 2000);
+    check(!arrived && early_drops == 1, "frame before the board identity dropped quietly");
 
     $display("control_port: PHY reset and management");
     check(phy_reset_n === 1'b1 && mdio_oe === 1'b0, "phy_reset_n released, mdio released");
@@ -541,6 +539,20 @@ module tb_control_port;
     check(value == BOARD_IP, "board registers answer during the timeout");
     read_register(16'h8008, value);
     check(value == 32'd2, "RB_TIMEOUTS counts both");
+
+    // fail the second word, after the first has been written to the response
+    payload[0] = 32'h0006;
+    payload[1] = 32'd2;
+    sequence_number++;
+    fork
+      transact(8'h01, sequence_number, EPOCH, 2, arrived);
+      begin
+        wait (rb_ack === 1'b1);
+        stub_fail = 1'b1;
+      end
+    join
+    stub_fail = 1'b0;
+    check(arrived && reply_status() == 5 && reply_words() == 0, "read failing at its second word gives status 5 and no words");
 
     $display("control_port: bad FCS and receive error");
     read_register(16'h8024, value);
@@ -761,6 +773,81 @@ module tb_control_port;
     repeat (40) @(posedge sys_clk);
     check(arrived && reply_status() == 0 && soft_pulses == count_before + 1, "third copy answered, reset not repeated");
 
+    $display("control_port: UDP checksum of requests");
+    add_udp_sum = 1'b1;
+    payload[0] = 32'h0009;
+    payload[1] = 32'd1;
+    payload[2] = 32'h0000_0A5A;
+    sequence_number++;
+    transact(8'h02, sequence_number, EPOCH, 3, arrived);
+    check(arrived && reply_status() == 0 && registers[16'h0009] == 32'h0A5A && write_count[16'h0009] == 1,
+          "request with a correct UDP checksum executed");
+    payload[2] = 32'h0000_0BAD;
+    sequence_number++;
+    build_request(8'h02, sequence_number, EPOCH, 3);
+    host.send_frame[69] = host.send_frame[69] ^ 8'h10;
+    host.send(1'b0, -1);
+    wait_frame(arrived, 5000);
+    check(!arrived && registers[16'h0009] == 32'h0A5A && write_count[16'h0009] == 1,
+          "request with one payload byte flipped dropped");
+    transact(8'h02, sequence_number, EPOCH, 3, arrived);
+    check(arrived && reply_status() == 0 && registers[16'h0009] == 32'h0BAD && write_count[16'h0009] == 2,
+          "next good request executed");
+    payload[0] = 32'h1000;
+    payload[1] = 32'd40;
+    for (int i = 0; i < 40; i++) payload[2 + i] = 32'h3C00_0000 + i;
+    sequence_number++;
+    transact(8'h02, sequence_number, EPOCH, 42, arrived);
+    check(arrived && reply_status() == 0 && registers[16'h1000] == 32'h3C00_0000 &&
+          registers[16'h1027] == 32'h3C00_0027, "226-byte request with a UDP checksum executed");
+    read_register(16'h8026, value);
+    check(value == 32'd1, "CHECKSUM_DROPPED counts the dropped request");
+    add_udp_sum = 1'b0;
+    payload[0] = 32'h0009;
+    payload[1] = 32'd1;
+    payload[2] = 32'h0000_0C0C;
+    sequence_number++;
+    transact(8'h02, sequence_number, EPOCH, 3, arrived);
+    check(arrived && reply_status() == 0 && registers[16'h0009] == 32'h0C0C &&
+          {host.send_frame[40], host.send_frame[41]} == 16'h0000, "request with a zero UDP checksum executed");
+
+    $display("control_port: heartbeat during a block erase");
+    payload[0] = 32'h0001_0000;
+    sequence_number++;
+    count_before = flash.block_erases;
+    heartbeats_before = toggles;
+    longest_gap = 0;
+    watch_gap = 1'b1;
+    reply_timeout = 60000;
+    transact(8'h09, sequence_number, EPOCH, 1, arrived);
+    reply_timeout = 20000;
+    watch_gap = 1'b0;
+    check(arrived && reply_status() == 0 && flash.block_erases == count_before + 1, "block erase answered when it ends");
+    check(toggles >= heartbeats_before + 5 && longest_gap < HEARTBEAT + HEARTBEAT / 2,
+          $sformatf("watchdog toggles through the erase, %0d edges, longest gap %0d cycles", toggles - heartbeats_before,
+                    longest_gap));
+
+    $display("control_port: heartbeat limit while the flash hangs");
+    payload[0] = 32'h0002_0000;
+    sequence_number++;
+    count_before = flash.block_erases;
+    build_request(8'h09, sequence_number, EPOCH, 1);
+    force flash_miso = 1'b1;
+    host.send(1'b0, -1);
+    wait (dut.flash_request === 1'b1);
+    heartbeats_before = toggles;
+    wait_frame(arrived, (FLASH_HEARTBEATS + 5) * HEARTBEAT);
+    check(!arrived && toggles == heartbeats_before + FLASH_HEARTBEATS,
+          $sformatf("%0d heartbeats answered while the flash stays busy, then the watchdog stops",
+                    toggles - heartbeats_before));
+    release flash_miso;
+    wait_frame(arrived, 60000);
+    check(arrived && reply_status() == 0 && flash.block_erases == count_before + 1,
+          "erase answered once the flash is no longer busy");
+    count_before = toggles;
+    repeat (3 * HEARTBEAT) @(posedge sys_clk);
+    check(toggles >= count_before + 2, "heartbeat resumes after the erase");
+
     $display("control_port: heartbeat");
     read_register(16'h800F, value);
     heartbeats_before = value;
@@ -783,6 +870,9 @@ module tb_control_port;
     $display("control_port: port and wire checks");
     check(quiet_errors == 0, "rb_req, cap_rd_req, tx_ctl and soft resets quiet in reset");
     check(overflow_errors == 0, "receive FIFO never full");
+    check(identity_errors == 0, "no heartbeat before the board identity is known");
+    check(reply_sum_errors == 0, "every response carries a valid UDP checksum");
+    check(flash.protocol_errors == 0, "flash model saw no protocol error");
     check(host.receive_errors == 0 && host.gap_errors == 0, "every transmitted frame has a good FCS and gap");
 
     $display("%0d passed, %0d failed", passed, failed);

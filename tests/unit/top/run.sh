@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 cd "$root"
 out=${BUILD_DIR:-$root/build/top/unit}
 mkdir -p "$out"
-cells=("$root/rtl/common/reset_sync.sv" "$root/rtl/top/board_clocks.sv" "$root/rtl/top/rx_pins.sv"
+cells=("$root/rtl/common/reset_sync.sv" "$root/rtl/top/sys_clocks.sv" "$root/rtl/top/board_clocks.sv" "$root/rtl/top/rx_pins.sv"
        "$root/rtl/top/tx_pins.sv" "$root/sim/ecp5/"*.v "$root/tests/unit/top/tb_top_cells.sv")
 access=("$root/rtl/common/sync_bit.sv" "$root/rtl/top/sys_reg_access.sv" "$root/tests/unit/top/tb_reg_access.sv")
 soft=("$root/rtl/common/sync_bit.sv" "$root/rtl/top/soft_resets.sv" "$root/tests/unit/top/tb_soft_resets.sv")

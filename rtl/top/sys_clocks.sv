@@ -1,18 +1,23 @@
-// Golden image clocks and reset
-module golden_clocks #(
-  // Output phase in eighths of a 1.6 ns VCO period
+// Oscillator PLL and sys_clk reset
+module sys_clocks #(
+  // Output phases in eighths of a 1.6 ns VCO period
+  parameter bit SDRAM_CLOCK     = 1'b1,
+  parameter int SDRAM_CLK_SHIFT = 16,
   parameter int RGMII_TXC_SHIFT = 10
 ) (
   input  logic osc_clk,
   output logic sys_clk,
   input  logic sys_soft_rst,
   output logic sys_rst,
+  output logic sdram_clk,
   output logic rgmii_txc
 );
 
   logic sys_locked;
 
-  // Oscillator PLL: 625 MHz VCO, sys_clk and RGMII TXC 125 MHz, as in the primary image
+  // Oscillator PLL: 625 MHz VCO, sys_clk, SDRAM clock and RGMII TXC all 125 MHz
+  // The golden image has no SDRAM clock. Its CLKOS keeps the primitive's default settings, so
+  // the golden netlist stays as it was closed.
   /* verilator lint_off PINCONNECTEMPTY */
   (* FREQUENCY_PIN_CLKI = "25" *)
   EHXPLLL #(
@@ -23,6 +28,10 @@ module golden_clocks #(
     .CLKOP_DIV     (5),
     .CLKOP_CPHASE  (4),
     .CLKOP_FPHASE  (0),
+    .CLKOS_ENABLE  (SDRAM_CLOCK ? "ENABLED" : "DISABLED"),
+    .CLKOS_DIV     (SDRAM_CLOCK ? 5 : 8),
+    .CLKOS_CPHASE  (SDRAM_CLOCK ? 4 + SDRAM_CLK_SHIFT / 8 : 0),
+    .CLKOS_FPHASE  (SDRAM_CLOCK ? SDRAM_CLK_SHIFT % 8 : 0),
     .CLKOS2_ENABLE ("ENABLED"),
     .CLKOS2_DIV    (5),
     .CLKOS2_CPHASE (4 + RGMII_TXC_SHIFT / 8),
@@ -43,7 +52,7 @@ module golden_clocks #(
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (sys_clk),
-    .CLKOS        (),
+    .CLKOS        (sdram_clk),
     .CLKOS2       (rgmii_txc),
     .CLKOS3       (),
     .LOCK         (sys_locked),
