@@ -153,9 +153,9 @@ Address  Name              Type  Meaning
                                  addresses are used)
 0x8003   CONFIRM_SECONDS   RO    seconds left in the confirmation window
 0x8008   RB_TIMEOUTS       RC    register accesses ended with status 5
-0x8009   RB_LATE_ACKS      RC    reads zero, because the register crossing
-                                 discards the acknowledge of a withdrawn access
-                                 without counting it
+0x8009   RB_LATE_ACKS      RC    register accesses closed by the dsp_clk side
+                                 after they had ended with status 5, whose
+                                 answers were discarded
 0x800A   REQUESTS          RC    requests executed
 0x800B   REPLAYS           RC    requests answered from the replay record
 0x800C   EPOCH_REFUSED     RC    requests refused with status 1
@@ -293,7 +293,8 @@ stopped dsp_clk               the engine are free, and the sys_clk side then
                               cycles. Status 5 therefore means that the access
                               leaves no effect on the dsp_clk registers, then or
                               later. An acknowledge that closes a withdrawn
-                              access is discarded.
+                              access is discarded and counted in
+                              RB_LATE_ACKS.
 Register access against       The access waits until the engine has acted on
 engine command                the previous write or decided the commit.
 Soft reset against traffic    The reset domain's ports drop their ready and

@@ -492,7 +492,7 @@ CLAMP_COUNT[b]      0x0138   blocks of beam b whose delay lies       correct the
 EXPIRED_COUNT[b]    0x013C   blocks of beam b past the validity of   commit sets sooner, or use a larger V
                     + b      its set
 RB_TIMEOUTS         0x8008   register accesses ended with status 5   check the station reference
-RB_LATE_ACKS        0x8009   reads zero in this design               nothing
+RB_LATE_ACKS        0x8009   accesses closed after their status 5    nothing, the access left no effect
 REQUESTS            0x800A   requests executed                       nothing
 REPLAYS             0x800B   requests answered from the replay       if it rises fast, lengthen your
                              record                                  timeout (3 s for flash requests)

@@ -339,9 +339,9 @@ Registers
 IMAGE_ID comes from the parameters, and MAC_ADDR_HI, MAC_ADDR_LO and IP_ADDR
 from the identity read.
 BOOT_EPOCH, BOOT_STATUS and CONFIRM_SECONDS come from the programmer.
-BOOT_STATUS bit 1 shows a trial flag found at configuration. RB_LATE_ACKS reads zero,
-because the discarded acknowledges are visible only inside the register
-crossing. The counters follow the rules of :doc:`interface`. REQUESTS counts
+BOOT_STATUS bit 1 shows a trial flag found at configuration. RB_LATE_ACKS counts
+the register crossing's ``late_ack`` pulses, one for each access that the
+dsp_clk side closed after the sys_clk side had ended it. The counters follow the rules of :doc:`interface`. REQUESTS counts
 executed requests other than re-executed reads, and REPLAYS counts every
 request that matched the record, including status 2 answers and re-executed
 reads.

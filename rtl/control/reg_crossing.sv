@@ -12,6 +12,7 @@ module reg_crossing #(
   output logic        ack,
   output logic        err,
   output logic [31:0] rdata,
+  output logic        late_ack,
 
   input  logic        dsp_clk,
   input  logic        dsp_rst,
@@ -150,6 +151,19 @@ module reg_crossing #(
           end
         end
       endcase
+    end
+  end
+
+  // Flag each access that the dsp side closes after its answer, so its response is discarded
+  logic open_seen;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) begin
+      open_seen <= 1'b0;
+      late_ack  <= 1'b0;
+    end else begin
+      open_seen <= open_request;
+      late_ack  <= open_seen && !open_request && !(sys_state == SYS_WAIT && issued);
     end
   end
 

@@ -901,8 +901,9 @@ module flash_programmer import net_pkg::*; #(
   assign ready           = booted && job == JOB_IDLE;
   assign epoch           = current_epoch;
 
-  // The check bytes are the last four read, so the entry field register holds them
-  assign identity_valid = scan_check == ~sum;
+  // Compare the check bytes in a register stage of their own, to keep the wide compare off the
+  // identity registers. The sector's last byte arrives at least nine cycles before its judgement.
+  always_ff @(posedge clk) identity_valid <= scan_check == ~sum;
 
   // Mark the identity ready a cycle after it is taken, and again after every sys_clk reset
   always_ff @(posedge clk or posedge rst) begin

@@ -109,6 +109,7 @@ module golden_top #(
     .rb_ack             (rb_ack),
     .rb_err             (1'b1),
     .rb_rdata           (32'd0),
+    .rb_late_ack        (1'b0),
     .cap_rd_req         (cap_rd_req),
     .cap_rd_addr        (cap_rd_addr),
     .cap_rd_valid       (1'b0),

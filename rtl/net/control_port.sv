@@ -34,6 +34,7 @@ module control_port #(
   input  logic        rb_ack,
   input  logic        rb_err,
   input  logic [31:0] rb_rdata,
+  input  logic        rb_late_ack,
 
   output logic        cap_rd_req,
   output logic [24:0] cap_rd_addr,
@@ -255,6 +256,7 @@ module control_port #(
     .rb_ack             (rb_ack),
     .rb_err             (rb_err),
     .rb_rdata           (rb_rdata),
+    .rb_late_ack        (rb_late_ack),
     .cap_rd_req         (cap_rd_req),
     .cap_rd_addr        (cap_rd_addr),
     .cap_rd_valid       (cap_rd_valid),

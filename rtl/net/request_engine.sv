@@ -35,6 +35,7 @@ module request_engine import net_pkg::*; #(
   input  logic        rb_ack,
   input  logic        rb_err,
   input  logic [31:0] rb_rdata,
+  input  logic        rb_late_ack,
 
   output logic        cap_rd_req,
   output logic [24:0] cap_rd_addr,
@@ -301,7 +302,7 @@ module request_engine import net_pkg::*; #(
   logic        after_count;
   logic        lanes_refused;
   logic        words_done;
-  logic [17:0] local_select;
+  logic [18:0] local_select;
   logic [1:0]  step;
   logic [8:0]  index;
   logic [7:0]  status;
@@ -382,6 +383,7 @@ module request_engine import net_pkg::*; #(
   logic [31:0] rx_errors;
   logic [31:0] tx_frames;
   logic [31:0] checksum_dropped;
+  logic [31:0] late_acks;
 
   // request fields
   logic [47:0] destination_mac;
@@ -695,11 +697,12 @@ module request_engine import net_pkg::*; #(
       15:      return 6'h25;
       16:      return 6'h03;
       17:      return 6'h26;
+      18:      return 6'h09;
       default: return 6'(6 + number);
     endcase
   endfunction
 
-  logic [31:0] local_value [18];
+  logic [31:0] local_value [19];
 
   assign local_value[0]  = {IMAGE_VERSION, 15'd0, IMAGE_PRIMARY};
   assign local_value[1]  = boot_epoch;
@@ -719,10 +722,11 @@ module request_engine import net_pkg::*; #(
   assign local_value[15] = tx_frames;
   assign local_value[16] = {21'd0, confirm_seconds};
   assign local_value[17] = checksum_dropped;
+  assign local_value[18] = late_acks;
 
   always_comb begin
     local_rdata = '0;
-    for (int i = 0; i < 18; i++) local_rdata |= local_select[i] ? local_value[i] : 32'd0;
+    for (int i = 0; i < 19; i++) local_rdata |= local_select[i] ? local_value[i] : 32'd0;
   end
 
   always_ff @(posedge clk) local_rdata_q <= local_rdata;
@@ -737,11 +741,12 @@ module request_engine import net_pkg::*; #(
       8:       return 6'h24;
       9:       return 6'h25;
       10:      return 6'h26;
+      11:      return 6'h09;
       default: return 6'(9 + number);
     endcase
   endfunction
 
-  logic [10:0] clear;
+  logic [11:0] clear;
 
   // Copy the reset next to the counters
   // The sys_clk reset net arrives from the far side of the die. The copy is asserted with it and
@@ -765,7 +770,7 @@ module request_engine import net_pkg::*; #(
     if (rst) begin
       clear <= '0;
     end else begin
-      for (int i = 0; i < 11; i++) clear[i] <= local_write && access_addr[5:0] == counter_address(i);
+      for (int i = 0; i < 12; i++) clear[i] <= local_write && access_addr[5:0] == counter_address(i);
     end
   end
 
@@ -791,6 +796,17 @@ module request_engine import net_pkg::*; #(
     .increment(tx_done_seen), .value(tx_frames));
   net_counter checksum_counter (.clk, .rst(counter_rst), .clear(clear[10]),
     .increment(count_checksum), .value(checksum_dropped));
+
+  // count the register answers that the crossing discarded, from a local copy of its pulse
+  logic late_ack_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) late_ack_seen <= 1'b0;
+    else     late_ack_seen <= rb_late_ack;
+  end
+
+  net_counter late_ack_counter (.clk, .rst(counter_rst), .clear(clear[11]),
+    .increment(late_ack_seen), .value(late_acks));
 
   // Form the reply IP header checksum
   always_comb begin
@@ -1700,7 +1716,7 @@ module request_engine import net_pkg::*; #(
       end
 
       ISSUE: begin
-        for (int i = 0; i < 18; i++) local_select[i] <= plan_sum[5:0] == local_address(i);
+        for (int i = 0; i < 19; i++) local_select[i] <= plan_sum[5:0] == local_address(i);
         access_addr  <= fixed_address(plan_fixed, plan_sum);
         access_flash_operation <= plan_flash_operation;
         access_flash_address   <= plan_flash_address;

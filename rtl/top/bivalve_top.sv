@@ -400,6 +400,7 @@ module bivalve_top
   logic        capture_frozen;
   logic        capture_rd_valid, sdram_ready;
   logic [63:0] capture_rd_data;
+  logic        port_late_ack;
 
   reg_crossing #(
     .SLAVES         (LANES + 3),
@@ -414,6 +415,7 @@ module bivalve_top
     .ack      (sys_ack),
     .err      (sys_err),
     .rdata    (sys_rdata),
+    .late_ack (port_late_ack),
     .dsp_clk  (dsp_clk),
     .dsp_rst  (dsp_rst_control),
     .rb_valid (rb_valid),
@@ -471,6 +473,7 @@ module bivalve_top
     .rb_ack             (port_ack),
     .rb_err             (port_err),
     .rb_rdata           (port_rdata),
+    .rb_late_ack        (port_late_ack),
     .cap_rd_req         (cap_rd_req),
     .cap_rd_addr        (cap_rd_addr),
     .cap_rd_valid       (capture_rd_valid),

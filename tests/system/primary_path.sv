@@ -69,7 +69,7 @@ module primary_path #(
   ) port (
     .sys_clk, .sys_rst, .rgmii_rx_clk(rgmii_rxc), .rgmii_rxd_ddr, .rgmii_rx_ctl_ddr,
     .rgmii_txd_ddr, .rgmii_tx_ctl_ddr, .phy_reset_n, .mdc, .mdio_out, .mdio_oe, .mdio_in(1'b1),
-    .rb_req, .rb_write, .rb_addr, .rb_wdata, .rb_ack, .rb_err(1'b0), .rb_rdata,
+    .rb_req, .rb_write, .rb_addr, .rb_wdata, .rb_ack, .rb_err(1'b0), .rb_rdata, .rb_late_ack(1'b0),
     .cap_rd_req, .cap_rd_addr, .cap_rd_valid(1'b0), .cap_rd_data(64'd0),
     .watchdog_toggle(watchdog_out), .soft_reset_request, .flash_cs_n, .flash_mosi, .flash_miso
   );

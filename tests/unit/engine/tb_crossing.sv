@@ -34,10 +34,16 @@ module tb_crossing;
 
   assign rb_busy = busy_held || busy_commit;
 
+  logic late_ack;
+  int   late_acks = 0;
+
   reg_crossing #(.SLAVES(2)) u_crossing (
-    .sys_clk, .sys_rst, .req, .write, .addr, .wdata, .ack, .err, .rdata,
+    .sys_clk, .sys_rst, .req, .write, .addr, .wdata, .ack, .err, .rdata, .late_ack,
     .dsp_clk, .dsp_rst, .rb_valid, .rb_write, .rb_addr, .rb_wdata, .rb_rdata, .rb_busy
   );
+
+  // count the answers that the crossing discards
+  always @(posedge sys_clk) if (late_ack) late_acks++;
 
   // no request may start while the engine reports itself busy
   always @(posedge dsp_clk) if (rb_valid && $past(rb_busy)) valid_while_busy++;
@@ -492,8 +498,10 @@ module tb_crossing;
       int completed = 0;
       for (int step = 0; step < 48; step++) begin
         logic [31:0] value;
+        int          late_before;
         value = 32'hD000_0000 + 32'(step);
         write_ok(16'h000D, 32'hD0D0_0000 + 32'(step));
+        late_before = late_acks;
         @(negedge dsp_clk);
         dsp_running = 1'b0;
         fork
@@ -505,6 +513,8 @@ module tb_crossing;
           end
         join
         repeat (100) @(negedge dsp_clk);
+        expect_eq($sformatf("step %0d: discarded answers counted", step), 64'(late_acks - late_before),
+                  64'(error));
         if (error) begin
           timed_out++;
           expect_eq($sformatf("step %0d: timed out write never executed", step),

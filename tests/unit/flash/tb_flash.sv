@@ -106,7 +106,7 @@ module tb_flash;
       .sys_clk, .sys_rst(rst), .rgmii_rx_clk(rxc), .rgmii_rxd_ddr, .rgmii_rx_ctl_ddr,
       .rgmii_txd_ddr(image_txd[i]), .rgmii_tx_ctl_ddr(image_tx_ctl[i]), .phy_reset_n(), .mdc(),
       .mdio_out(), .mdio_oe(), .mdio_in(1'b1), .rb_req(), .rb_write(), .rb_addr(), .rb_wdata(),
-      .rb_ack(1'b0), .rb_err(1'b0), .rb_rdata(32'd0), .cap_rd_req(), .cap_rd_addr(), .cap_rd_valid(1'b0),
+      .rb_ack(1'b0), .rb_err(1'b0), .rb_rdata(32'd0), .rb_late_ack(1'b0), .cap_rd_req(), .cap_rd_addr(), .cap_rd_valid(1'b0),
       .cap_rd_data(64'd0), .watchdog_toggle(image_watchdog[i]), .soft_reset_request(),
       .flash_cs_n(image_cs_n[i]), .flash_mosi(image_mosi[i]), .flash_miso(flash_miso)
     );
