@@ -10,7 +10,7 @@ SEED       := 1
 LINT_FLAGS := --lint-only -Wall --timescale 1ps/1ps --top-module bivalve_top
 
 .PHONY: test lint model-test unit tb pins synth pack pnr cdc fourstate netlist-smoke coverage models \
-        ooc model mutants mutants-all release clean utilization soak
+        ooc model mutants mutants-all release clean utilization soak rates
 
 # CI entry point
 test: lint model-test pins unit tb pack mutants
@@ -34,6 +34,10 @@ tb:
 # soak scenario of 520 blocks, outside CI, with the testbench's long memories
 soak:
 	TB_BUILD=$(BUILD)/soak TB_DEFINES=-DTB_LONG bash tests/tb/run_all.sh soak
+
+# link, lane, capture and SDRAM rates over a 400-block run with capture armed, outside CI
+rates:
+	TB_BUILD=$(BUILD)/rates TB_DEFINES="-DTB_LONG -DTB_RATES" bash tests/tb/run_all.sh rates
 
 pins:
 	$(PYTHON) flow/check_pins.py --lpf constraints/bivalve.lpf

@@ -40,11 +40,14 @@ OP_RESET_RX, OP_SOFT_RESET, OP_STROBE_WRITE = 8, 9, 10
 OP_CAPTURE_ARM, OP_CAPTURE_TRIGGER, OP_CAPTURE_CHECK = 11, 12, 13
 OP_NET_BASICS = 14
 OP_REF_LOSS, OP_NET_OUTAGE, OP_TRIGGER_PIN, OP_NET_CAPTURE, OP_CAPTURE_REARM = 15, 16, 17, 18, 19
-OP_RELOAD_REPLY_LOST, OP_RELOAD_RETRANSMIT = 20, 21
+OP_RELOAD_REPLY_LOST, OP_RELOAD_RETRANSMIT, OP_REG_TIMEOUT = 20, 21, 22
 
 # Link entry kinds
 KINDS = {"good": 0, "invalid": 1, "crc": 2, "missing": 3, "down": 4}
 MASKS = {"A": 0, "H": 1, "X": 2}
+
+# Clamp, no-set and expired flags in word 5 of a transmit frame
+BLOCK_FLAGS = 0x38
 
 
 def lane_register(lane, offset):
@@ -56,7 +59,7 @@ class Case:
 
     def __init__(self, scenario, doc, ppm=(0, 0, 0, 0), wander_ps=0, wander_ns=40000,
                  reads=(), actions=(), compare_until=None, loose=0, optional_blocks=(),
-                 strobe_writes=(), capture_lanes=0, plusargs=(), after_reset=None):
+                 strobe_writes=(), capture_lanes=0, plusargs=(), after_reset=None, cut_blocks=()):
         self.scenario = scenario
         self.doc = doc
         self.ppm = ppm
@@ -71,6 +74,7 @@ class Case:
         self.capture_lanes = capture_lanes
         self.plusargs = list(plusargs)
         self.after_reset = after_reset
+        self.cut_blocks = list(cut_blocks)
 
 
 class Restart:
@@ -103,6 +107,16 @@ class RecordingBoard(Board):
             return super().run()
         finally:
             scenario.writes = original
+
+    def _block_start(self, epoch):
+        # The first block after a load has no prepared parameters, so the model's flags for it are
+        # its own defaults and not the board's.
+        prepared = self.engine.params(epoch - 1) is not None
+        counts = [len(frames) for frames in self.frames]
+        super()._block_start(epoch)
+        for lane, frames in enumerate(self.frames):
+            for frame in frames[counts[lane]:]:
+                frame["prepared"] = prepared
 
     def write(self, address, data):
         if address == 0x10000:
@@ -498,6 +512,30 @@ def case_ref_loss():
                 compare_until=loss_slot, capture_lanes=lanes, after_reset=restart)
 
 
+def case_reg_timeout():
+    # Every stop of dsp_clk comes from the station reference through its PLL, whose loss of lock
+    # resets the domain, so the timeout is reached with the reference stopped and dsp_clk in reset.
+    loss_slot = 32 * 4 + 6
+    outage_ns = 300_000
+    resume = 32 * 15
+    after_slots = 32 * 11
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("reg_timeout", START_BSN, resume + after_slots, seed=43, writes=writes,
+                        lead=TRAINING_SLOTS)
+
+    # neither the gain write nor the commit made during the stop reaches the second run
+    restart_bsn = START_BSN + resume
+    restart_writes = base_writes() + commit_writes(5, SECOND_SET, 10, 2, (restart_bsn >> 5) + 2)
+    second = Scenario("reg_timeout_restart", restart_bsn, after_slots, seed=43, writes=restart_writes,
+                      lead=TRAINING_SLOTS)
+    reads = [GAIN_BASE + 5] + engine_reads() + lane_reads() + [LOAD_COUNT]
+    restart = Restart(resume, second, reads=[(32 * 2 + 22, reads), (32 * 10 + 22, reads)])
+    return Case(scenario, "a gain write and a commit wait past the register timeout while the station "
+                          "reference is stopped, and never take effect",
+                actions=[(loss_slot, OP_REG_TIMEOUT, outage_ns)],
+                compare_until=loss_slot, after_reset=restart)
+
+
 def case_network_outage():
     slots = 32 * 18
     writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
@@ -558,6 +596,25 @@ def case_gain_shift():
                 reads=[(middle, readback), (last, readback), (32 * 13 + 22, readback)])
 
 
+def case_cut_gain():
+    slots = 32 * 21
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+
+    # New gains wait for the next block start while a forward load of 7 slots brings that start
+    # to slot 25 of the epoch, before the front end has read every stream of block B+9.
+    writes += [(32 * 10 + 4, GAIN_BASE + 5, 0x0C000), (32 * 10 + 4, GAIN_BASE + 20, 0x14000)]
+    load_slot = 32 * 10 + 10
+    new_bsn = START_BSN + load_slot + 1 + 7
+    writes += [(load_slot, LOAD_LO, new_bsn & 0xFFFFFFFF), (load_slot, LOAD_HI, new_bsn >> 32),
+               (load_slot, TB_CONTROL, 2)]
+    scenario = Scenario("cut_gain", START_BSN, slots, seed=39, writes=writes, lead=TRAINING_SLOTS)
+    readback = [GAIN_BASE + 5, GAIN_BASE + 20]
+    return Case(scenario, "gain entries pending while a forward load cuts block B+9 short, whose frames "
+                          "keep their own gains",
+                reads=[(32 * 10 + 6, readback), (32 * 20 + 22, readback + engine_reads() + [LOAD_COUNT])],
+                cut_blocks=[FIRST + 9])
+
+
 SOAK_FIRST = [
     [vectors.fixed_delay(1.3), vectors.fixed_delay(29.0), vectors.fixed_delay(-0.4), vectors.fixed_delay(0.05)],
     [vectors.fixed_delay(30.5), vectors.fixed_delay(-29.8), 0, 0],
@@ -582,6 +639,23 @@ def case_soak():
              (32 * (blocks - 1) + 22, engine_reads() + lane_reads() + [LOAD_COUNT])]
     return Case(scenario, "520 blocks, delays sweeping about 30 samples, a set switch at block B+262",
                 reads=reads)
+
+
+def case_rates(blocks=400):
+    slots = 32 * blocks
+    lanes = 0x5
+    switch = blocks // 2
+    writes = base_writes() + commit_writes(5, SOAK_FIRST, 9, 1, FIRST + 2)
+    writes += commit_writes(32 * (switch - 7) + 3, SOAK_SECOND, 9, 2, FIRST + switch + 2)
+    scenario = Scenario("rates", START_BSN, slots, seed=39, writes=writes, lead=TRAINING_SLOTS)
+    reads = [(32 * (blocks - 1) + 22, engine_reads() + lane_reads() + [LOAD_COUNT])]
+
+    # Capture stays armed with no trigger, and rates are taken over whole blocks from block 8
+    # until two blocks before the end.
+    rate_window = [f"+rate_from={32 * 8}", f"+rate_to={slots - 64}", f"+rate_lanes={lanes}", "+rates=1"]
+    return Case(scenario, f"{blocks} blocks with lanes 0 and 2 captured throughout, link, lane, capture "
+                          "and SDRAM rates measured",
+                actions=[(32 * 4 + 5, OP_CAPTURE_ARM, lanes)], reads=reads, plusargs=rate_window)
 
 
 CASES = {
@@ -615,11 +689,14 @@ CASES = {
     "network_outage": case_network_outage,
     "backward_load": case_backward_load,
     "gain_shift": case_gain_shift,
+    "cut_gain": case_cut_gain,
+    "reg_timeout": case_reg_timeout,
 }
 
 # Long scenarios, run only by name and outside CI
 LONG_CASES = {
     "soak": case_soak,
+    "rates": case_rates,
 }
 
 
@@ -673,7 +750,14 @@ def build(name, out):
             words += frame if frame is not None else [0x2AA] * 165
         write_mem(os.path.join(out, f"link{lane}.mem"), words, f"link {lane} frames of {name}")
 
-    # Expected transmit frames: mask, block, slot, spare, 84 words
+    # A block that a load cuts short must be cut, and the model must define every frame sent of it
+    for block in case.cut_blocks:
+        cut = [frame for lane in range(4) for frame in frames[lane] if frame["block"] == block]
+        if not 4 <= len(cut) < 4 * 48 or any(frame["mask"] != "A" for frame in cut):
+            raise ValueError(f"{name}: block {block:x} has {len(cut)} frames on the four lanes, masks "
+                             f"{sorted(set(frame['mask'] for frame in cut))}, not a cut block compared in full")
+
+    # Expected transmit frames: mask, block, slot, flags to compare in word 5, 84 words
     last_block = None
     if case.compare_until is not None:
         last_block = ((START_BSN + case.compare_until) >> 5) - 2
@@ -684,17 +768,21 @@ def build(name, out):
         words = [len(kept)]
         for frame in kept:
             mask = "X" if frame["block"] in case.optional_blocks else frame["mask"]
-            words += [MASKS[mask], frame["block"], frame["slot"], 0] + list(frame["words"])
+            flags = BLOCK_FLAGS if frame["prepared"] else 0
+            words += [MASKS[mask], frame["block"], frame["slot"], flags] + list(frame["words"])
         write_mem(os.path.join(out, f"expect{lane}.mem"), words, f"lane {lane} expected frames of {name}")
 
     # Captured frames of the selected lanes: count and payload length in 64-bit words, then per
-    # frame lane, block, slot, mask, record entry and the payload words as high and low halves
+    # frame lane, block, slot, mask with the flags to compare in bits 15:8, record entry and the
+    # payload words as high and low halves
     if case.capture_lanes:
         entries = [(lane, frame) for lane in range(4) if case.capture_lanes >> lane & 1
                    for frame in frames[lane]]
         words = [len(entries), FRAME_WORDS]
         for lane, frame in entries:
-            words += [lane, frame["block"], frame["slot"], MASKS[frame["mask"]], frame_entry(frame["words"])]
+            flags = BLOCK_FLAGS if frame["prepared"] else 0
+            words += [lane, frame["block"], frame["slot"], MASKS[frame["mask"]] | flags << 8,
+                      frame_entry(frame["words"])]
             for word in frame_payload(frame["words"]):
                 words += [word >> 32, word & 0xFFFFFFFF]
         write_mem(os.path.join(out, "capture.mem"), words, f"captured frames of {name}")

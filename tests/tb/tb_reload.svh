@@ -30,7 +30,8 @@
     wait_frame(arrived, 4000);
     status = 8'd255;
     if (arrived && (host.receive_frame[45] != (opcode | 8'h80) || got32(46) != sequence_number ||
-                    got32(50) != board_epoch || frame_sum(14, 20, 1'b0) != 16'hFFFF)) begin
+                    got32(50) != board_epoch || frame_sum(14, 20, 1'b0) != 16'hFFFF ||
+                    !reply_checksum_ok())) begin
       $display("ERROR: response to request %02h sequence %0d carries opcode %02h sequence %0d epoch %0d",
                opcode, sequence_number, host.receive_frame[45], got32(46), got32(50));
       errors++;
@@ -99,8 +100,10 @@
     release dut.port.reconfigure;
     release dut.sys_soft_rst;
 `endif
-    // the query waits in its frame slot while the boot record is updated
-    query_epoch(new_epoch, arrived, 20000);
+    // poll, because the board drops frames until it has read its identity after the reset
+    // A query that arrives after that waits in its frame slot while the boot record is updated.
+    arrived = 1'b0;
+    for (int attempt = 0; attempt < 20 && !arrived; attempt++) query_epoch(new_epoch, arrived, 20000);
     $display("tb: epoch %0d after the configuration, %0d before", new_epoch, old_epoch);
     reg_checks++;
     if (!arrived || new_epoch != old_epoch + 32'd1) begin

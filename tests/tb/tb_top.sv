@@ -34,7 +34,7 @@ module tb_top;
                  OP_CAPTURE_ARM = 11, OP_CAPTURE_TRIGGER = 12, OP_CAPTURE_CHECK = 13,
                  OP_NET_BASICS = 14, OP_REF_LOSS = 15, OP_NET_OUTAGE = 16, OP_TRIGGER_PIN = 17,
                  OP_NET_CAPTURE = 18, OP_CAPTURE_REARM = 19, OP_RELOAD_REPLY_LOST = 20,
-                 OP_RELOAD_RETRANSMIT = 21;
+                 OP_RELOAD_RETRANSMIT = 21, OP_REG_TIMEOUT = 22;
   localparam int CAPTURE_WORDS = 2 + 2000 * (4 + 2 * 64);
 
   // Scenario options
@@ -82,6 +82,7 @@ module tb_top;
   int frames_full [4];
   int frames_header [4];
   int frames_optional [4];
+  int flags_compared [4];
   int frames_partial [4];
   int frames_after_reset [4];
   int frames_missing [4];
@@ -595,9 +596,10 @@ module tb_top;
         return;
       end
 
-      // A frame cut short by a timebase load is checked by its header only
+      // A frame that may be missing or cut short is checked by its header and block flags only
       if (mask == 2) begin
         if (crc_ok) begin
+          if (!flags_match(words[5], next)) frames_bad[n]++;
           frames_optional[n]++;
           repeat (336) void'(bits.pop_front());
         end else begin
@@ -633,6 +635,8 @@ module tb_top;
           $display("ERROR: lane %0d block %0h slot %0d header-only frame crc %0d beam %0d flags %02h",
                    n, block, slot, crc_ok, beam, words[5][7:0]);
           frames_bad[n]++;
+        end else if (!flags_match(words[5], next)) begin
+          frames_bad[n]++;
         end else begin
           frames_header[n]++;
         end
@@ -649,6 +653,19 @@ module tb_top;
       count = 0;
       for (int e = next; e < expected; e++) if (expect_word(e, 0) != 2) count++;
       return count;
+    endfunction
+
+    // Compare the clamp, no-set and expired flags where the model defines them
+    function automatic bit flags_match(logic [11:0] word, int entry);
+      logic [11:0] compared;
+      compared = 12'(expect_word(entry, 3));
+      if (compared == '0) return 1'b1;
+      flags_compared[n]++;
+      if (((word ^ 12'(expect_word(entry, 4 + 5))) & compared) == '0) return 1'b1;
+      $display("ERROR: lane %0d block %0h slot %0d flags %02h, expected %02h in mask %02h", n,
+               expect_word(entry, 1), expect_word(entry, 2), word[7:0], 8'(expect_word(entry, 4 + 5)),
+               compared[7:0]);
+      return 1'b0;
     endfunction
   end
 
@@ -752,72 +769,21 @@ module tb_top;
   int          net_seen = 0;
   int          net_requests = 0;
 
-  task automatic put16(input int offset, input logic [15:0] value);
-    host.send_frame[offset]     = value[15:8];
-    host.send_frame[offset + 1] = value[7:0];
-  endtask
+  `include "sim/rgmii/udp_request.svh"
 
-  task automatic put32(input int offset, input logic [31:0] value);
-    put16(offset, value[31:16]);
-    put16(offset + 2, value[15:0]);
-  endtask
-
-  task automatic put_mac(input int offset, input logic [47:0] value);
-    for (int i = 0; i < 6; i++) host.send_frame[offset + i] = value[8 * (5 - i) +: 8];
-  endtask
-
-  function automatic logic [15:0] sum16(input logic [15:0] a, input logic [15:0] b);
-    logic [16:0] total;
-    total = {1'b0, a} + {1'b0, b};
-    return total[15:0] + {15'd0, total[16]};
-  endfunction
-
-  function automatic logic [15:0] frame_sum(input int first, input int bytes, input bit sent);
-    logic [15:0] total;
-    total = 16'h0000;
-    for (int i = 0; i < bytes; i += 2) begin
-      if (sent) total = sum16(total, {host.send_frame[first + i], host.send_frame[first + i + 1]});
-      else      total = sum16(total, {host.receive_frame[first + i], host.receive_frame[first + i + 1]});
-    end
-    return total;
-  endfunction
-
-  function automatic logic [31:0] got32(input int offset);
-    return {host.receive_frame[offset], host.receive_frame[offset + 1], host.receive_frame[offset + 2],
-            host.receive_frame[offset + 3]};
-  endfunction
-
-  task automatic build_ip(input int ip_length, input logic [7:0] protocol);
-    put_mac(0, BOARD_MAC);
-    put_mac(6, HOST_MAC);
-    put16(12, 16'h0800);
-    put16(14, 16'h4500);
-    put16(16, 16'(ip_length));
-    put32(18, 32'h1234_0000);
-    put16(22, {8'd64, protocol});
-    put16(24, 16'h0000);
-    put32(26, HOST_IP);
-    put32(30, BOARD_IP);
-    put16(24, ~frame_sum(14, 20, 1'b1));
-    host.send_length = 14 + ip_length < 60 ? 60 : 14 + ip_length;
-    for (int i = 14 + ip_length; i < host.send_length; i++) host.send_frame[i] = 8'h00;
-  endtask
+  // Requests carry a UDP checksum while this is set, else zero
+  bit net_checksums = 1'b0;
 
   task automatic build_request(input logic [7:0] opcode, input logic [31:0] sequence_number, input int words);
-    build_ip(20 + 8 + 16 + 4 * words, 8'd17);
-    put16(34, 16'd5000);
-    put16(36, 16'h4256);
-    put16(38, 16'(8 + 16 + 4 * words));
-    put16(40, 16'h0000);
-    put16(42, 16'h4256);
-    host.send_frame[44] = 8'd1;
-    host.send_frame[45] = opcode;
-    put32(46, sequence_number);
-    put32(50, EPOCH);
-    put16(54, 16'(words));
-    put16(56, 16'h0000);
+    build_udp_header(BOARD_MAC, BOARD_IP, opcode, sequence_number, EPOCH, words);
     for (int i = 0; i < words; i++) put32(58 + 4 * i, net_payload[i]);
+    if (net_checksums) put_udp_sum();
   endtask
+
+  // Every response carries a computed UDP checksum, never zero
+  function automatic bit reply_checksum_ok();
+    return {host.receive_frame[40], host.receive_frame[41]} != 16'h0000 && udp_sum(1'b0) == 16'hFFFF;
+  endfunction
 
   // Wait for the next frame from the board, in steps of one sys_clk period
   task automatic wait_frame(output bit arrived, input int steps);
@@ -847,6 +813,10 @@ module tb_top;
     end else if (host.receive_frame[45] != (opcode | 8'h80) || got32(46) != sequence_number ||
                  got32(50) != EPOCH || frame_sum(14, 20, 1'b0) != 16'hFFFF) begin
       $display("ERROR: response header of request %02h sequence %0d is wrong", opcode, sequence_number);
+      errors++;
+    end else if (!reply_checksum_ok()) begin
+      $display("ERROR: response to request %02h sequence %0d has UDP checksum %04h, sum %04h", opcode,
+               sequence_number, {host.receive_frame[40], host.receive_frame[41]}, udp_sum(1'b0));
       errors++;
     end else begin
       status = host.receive_frame[54];
@@ -960,7 +930,7 @@ module tb_top;
   // Answer ARP and ICMP echo, then write and read a register and a sys_clk register
   task automatic net_basics();
     bit          arrived, same, err;
-    logic [31:0] value;
+    logic [31:0] value, drops;
     $display("tb: ARP request through the control port");
     put_mac(0, 48'hFFFF_FFFF_FFFF);
     put_mac(6, HOST_MAC);
@@ -985,7 +955,7 @@ module tb_top;
     end
 
     $display("tb: ICMP echo through the control port");
-    build_ip(20 + 8 + 40, 8'd1);
+    build_ipv4(BOARD_MAC, BOARD_IP, 20 + 8 + 40, 8'd1);
     put16(34, 16'h0800);
     put16(36, 16'h0000);
     put32(38, 32'hBEEF_0001);
@@ -1026,6 +996,53 @@ module tb_top;
       $display("ERROR: CAPTURE_STATUS read through the port gave %08h err %0d", value, err);
       reg_fails++;
     end
+
+    // a request with one byte changed under its UDP checksum is dropped and counted
+    $display("tb: request with a byte changed after its UDP checksum was computed");
+    net_read(16'h8026, 1, err);
+    drops = net_payload[0];
+    net_payload[0] = 32'h0000_8022;
+    net_payload[1] = 32'd1;
+    net_sequence++;
+    net_checksums = 1'b1;
+    build_request(8'h01, net_sequence, 2);
+    net_checksums = 1'b0;
+    host.send_frame[61] ^= 8'h01;
+    host.send(1'b0, -1);
+    net_requests++;
+    wait_frame(arrived, 5000);
+    reg_checks++;
+    if (arrived) begin
+      $display("ERROR: the request with a wrong UDP checksum was answered, opcode %02h sequence %0d",
+               host.receive_frame[45], got32(46));
+      reg_fails++;
+    end
+
+    // the next request is answered and the drop counted once
+    net_read(16'h8026, 1, err);
+    reg_checks++;
+    if (err || net_payload[0] != drops + 32'd1) begin
+      $display("ERROR: CHECKSUM_DROPPED went from %0d to %0d, err %0d", drops, net_payload[0], err);
+      reg_fails++;
+    end
+
+    // requests with a right checksum and with none are both answered
+    net_checksums = 1'b1;
+    net_read(16'h8022, 1, err);
+    net_checksums = 1'b0;
+    reg_checks++;
+    if (err || net_payload[0] != BOARD_IP) begin
+      $display("ERROR: IP_ADDR read with a UDP checksum gave %08h err %0d", net_payload[0], err);
+      reg_fails++;
+    end
+    net_read(16'h8026, 1, err);
+    reg_checks++;
+    if (err || net_payload[0] != drops + 32'd1) begin
+      $display("ERROR: CHECKSUM_DROPPED %0d after requests with a right and a zero checksum, expected %0d, err %0d",
+               net_payload[0], drops + 32'd1, err);
+      reg_fails++;
+    end
+    $display("tb: CHECKSUM_DROPPED went from %0d to %0d", drops, net_payload[0]);
     if (host.receive_errors != 0 || host.gap_errors != 0) begin
       $display("ERROR: %0d bad frames and %0d short gaps from the board", host.receive_errors, host.gap_errors);
       errors++;
@@ -1071,7 +1088,7 @@ module tb_top;
     logic [15:0] got;
     base = capture_base(entry);
     got  = record[1 + n / 4][16 * (3 - n % 4) +: 16];
-    if (capture_mem[base + 3] == 0) begin
+    if (capture_mem[base + 3][7:0] == 0) begin
       differ = got == capture_mem[base + 4][15:0] ? 0 : 1;
       for (int w = 0; w < frame_words; w++)
         if (record[HEADER_WORDS + frame_words * n + w] !== {capture_mem[base + 5 + 2 * w], capture_mem[base + 6 + 2 * w]})
@@ -1084,7 +1101,8 @@ module tb_top;
     end
 
     // entry only, as for the transmit frame
-    if (got[15:8] !== capture_mem[base + 4][15:8] || got[7:6] !== 2'b00) begin
+    if (got[15:8] !== capture_mem[base + 4][15:8] || got[7:6] !== 2'b00 ||
+        ((got[7:0] ^ capture_mem[base + 4][7:0]) & capture_mem[base + 3][15:8]) !== 8'h00) begin
       $display("ERROR: %s entry %04h", what, got);
       return -1;
     end
@@ -1439,6 +1457,82 @@ module tb_top;
     end
   endtask
 
+  // Stop the station reference past the register timeout while a gain write and a commit wait
+  // Neither may run when dsp_clk returns. The commit's checksum is wrong on purpose, so a late
+  // execution would show in CRC_REFUSED even against the emptied shadow set.
+  // RB_TIMEOUTS counts the control port's requests, so the simulation port's access is not in it.
+  localparam int TIMEOUTS_EXPECTED = 1, LATE_ACKS_EXPECTED = 0;
+  localparam longint TIMEOUT_PS = 64'd131_072_000;
+
+  task automatic register_timeout(input longint duration);
+    logic [31:0] rdata, timeouts, late_acks, timeouts_before, late_acks_before;
+    logic [7:0]  status, result;
+    bit          err, timed_out, reached;
+    longint      start, began;
+
+    // take the counts before the stop
+    net_read(16'h8008, 2, err);
+    timeouts_before = net_payload[0];
+    late_acks_before = net_payload[1];
+    start = longint'($time);
+    $display("tb: stopping the station reference for %0d us at %0t ns", duration / 1_000_000, $time / 1000);
+    ref_run = 1'b0;
+    dsp_reset_done = 1'b1;
+    wait_reset(0, 1'b1, reached);
+    if (reached) begin
+      // write gain entry 5 on the simulation port
+      began = longint'($time);
+      reg_access(1'b1, 16'h0205, 32'h0000_C000, rdata, err, timed_out, 30000);
+      reg_checks++;
+      if (!err || timed_out || longint'($time) - began < TIMEOUT_PS) begin
+        $display("ERROR: gain write with the reference stopped gave err %0d timeout %0d after %0d ns", err,
+                 timed_out, (longint'($time) - began) / 1000);
+        reg_fails++;
+      end
+      $display("tb: gain write on the simulation port ended with err %0d after %0d ns", err,
+               (longint'($time) - began) / 1000);
+
+      // commit set 7 over Ethernet
+      began = longint'($time);
+      net_payload[0] = 32'd7;
+      net_payload[1] = 32'h0000_1000;
+      net_payload[2] = 32'h0000_0000;
+      net_sequence++;
+      net_request(8'h04, net_sequence, 3, status, result);
+      reg_checks++;
+      if (status != 8'd5 || longint'($time) - began < TIMEOUT_PS) begin
+        $display("ERROR: commit with the reference stopped gave status %0d after %0d ns, expected 5 after the timeout",
+                 status, (longint'($time) - began) / 1000);
+        reg_fails++;
+      end
+      $display("tb: commit over Ethernet ended with status %0d after %0d ns", status,
+               (longint'($time) - began) / 1000);
+      if (longint'($time) >= start + duration) begin
+        $display("ERROR: the accesses outlasted the %0d us stop of the reference", duration / 1_000_000);
+        errors++;
+      end
+    end
+    wait_until(start + duration);
+    ref_run = 1'b1;
+    wait_reset(0, 1'b0, reached);
+    if (reached) begin
+      $display("tb: dsp_clk reset ended at %0t ns", $time / 1000);
+      access_after_reset("dsp_clk");
+
+      // count the timeouts and late acknowledges once the crossing is idle again
+      net_read(16'h8008, 2, err);
+      timeouts = net_payload[0] - timeouts_before;
+      late_acks = net_payload[1] - late_acks_before;
+      reg_checks++;
+      $display("tb: RB_TIMEOUTS rose by %0d and RB_LATE_ACKS by %0d over the stop", timeouts, late_acks);
+      if (err || timeouts != TIMEOUTS_EXPECTED || late_acks != LATE_ACKS_EXPECTED) begin
+        $display("ERROR: RB_TIMEOUTS rose by %0d and RB_LATE_ACKS by %0d, expected %0d and %0d, err %0d",
+                 timeouts, late_acks, TIMEOUTS_EXPECTED, LATE_ACKS_EXPECTED, err);
+        reg_fails++;
+      end
+    end
+  endtask
+
   // Compare the times at which the four links begin the frames of each block
   task automatic check_alignment();
     longint worst, best, delta;
@@ -1489,6 +1583,10 @@ module tb_top;
 
 `include "tests/tb/tb_reload.svh"
 
+`ifdef TB_RATES
+`include "tests/tb/rate_monitor.svh"
+`endif
+
   // Run the register script
   logic [31:0] regs [REG_WORDS];
 
@@ -1515,7 +1613,9 @@ module tb_top;
       case (op)
         OP_WRITE: begin
           wait_until(slot_time(slot));
-          if (ethernet != 0) begin
+          // The start BSN goes through the simulation port, because a control request can take
+          // more than the slot left before the timebase start.
+          if (ethernet != 0 && !(slot < 0 && (address == 16'h0006 || address == 16'h0007))) begin
             int count;
             count = batch_length(i, steps);
             for (int k = 0; k < count; k++) net_payload[k] = regs[4 + 8 * (i + k)];
@@ -1762,6 +1862,11 @@ module tb_top;
           reference_loss(longint'(data) * 1000);
         end
 
+        OP_REG_TIMEOUT: begin
+          wait_until(slot_time(slot));
+          register_timeout(longint'(data) * 1000);
+        end
+
         OP_CAPTURE_CHECK: begin
           wait_until(slot_time(slot));
           check_capture(data[3:0]);
@@ -1806,7 +1911,8 @@ module tb_top;
 
   // Report and stop
   task automatic finish_run();
-    int total_bad, total_missing, total_full, total_header;
+    int total_bad, total_missing, total_full, total_header, total_flags;
+    total_flags = 0;
     total_bad = 0;
     total_missing = 0;
     total_full = 0;
@@ -1816,9 +1922,10 @@ module tb_top;
     if (!loose[2]) frames_missing[2] += capture[2].unmatched();
     if (!loose[3]) frames_missing[3] += capture[3].unmatched();
     for (int n = 0; n < 4; n++) begin
-      $display("tb: lane %0d: %0d frames seen, %0d full, %0d header, %0d optional, %0d partial, %0d after reset, %0d bad, %0d missing, %0d count steps",
+      $display("tb: lane %0d: %0d frames seen, %0d full, %0d header, %0d optional, %0d partial, %0d after reset, %0d bad, %0d missing, %0d count steps, %0d header-only flag checks",
                n, frames_seen[n], frames_full[n], frames_header[n], frames_optional[n], frames_partial[n],
-               frames_after_reset[n], frames_bad[n], frames_missing[n], count_steps[n]);
+               frames_after_reset[n], frames_bad[n], frames_missing[n], count_steps[n], flags_compared[n]);
+      total_flags += flags_compared[n];
       total_bad += frames_bad[n];
       total_missing += frames_missing[n];
       total_full += frames_full[n];
@@ -1840,7 +1947,19 @@ module tb_top;
       $display("ERROR: no frame was compared in full");
       errors++;
     end
+    if (total_flags == 0) begin
+      $display("ERROR: no header-only frame had its flags compared, the flag check did not run");
+      errors++;
+    end
     check_alignment();
+`ifdef TB_RATES
+    check_rates();
+`else
+    if ($test$plusargs("rates")) begin
+      $display("ERROR: the rates were not measured, the testbench was built without TB_RATES");
+      errors++;
+    end
+`endif
 `ifdef TB_NETLIST
     $display("tb: watchdog check not run, a netlist keeps the full 100 ms heartbeat");
 `else

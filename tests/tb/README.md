@@ -53,11 +53,28 @@ channel slot. The compare mask of the model decides what is compared.
 | Mask | Check |
 |---|---|
 | A | all 84 words |
-| H | block, beam, slot, a correct CRC and both valid flags clear, because the window reaches before the start or a load |
-| X | header only, and the frame may be missing or cut short (a timebase load or a tx_clk reset cuts its block) |
+| H | block, beam, slot, a correct CRC, both valid flags clear (the window reaches before the start or a load) and the block flags |
+| X | block, beam, slot and the block flags of a frame with a correct CRC. The frame may be missing or cut short (a tx_clk reset cuts its block), or its samples are not defined |
+
+The block flags are the clamp, no-set and expired flags (frame bits 66 to 68).
+The model defines them for every block except the first one computed after a
+timebase load, for which its engine has prepared no parameters. `scenarios.py`
+marks those frames, and the testbench skips their block flags. The valid flags
+of an X frame and the saturation flag of H and X frames depend on samples that
+the model does not follow, so they are not compared. Every scenario must
+compare the block flags of at least one H or X frame. Frames captured in the
+SDRAM are checked the same way in their record entries.
 
 Frames of blocks before the first expected block and after the last are not
 compared. An expected A or H frame that never arrives counts as missing.
+
+A block that a timebase load cuts short follows the rules of the
+specification (Timebase and block sequence number), which the model applies:
+only the channel slots whose Y stream was read are in the expected list, the
+valid flags of streams read after the load are cleared, and every frame keeps
+the gains, shift and flags of its own block. Its frames are therefore compared
+in full, and only a frame whose window the new timeline overwrote is an X
+frame.
 
 ## Checks in every scenario
 
@@ -109,6 +126,8 @@ cannot see a released bus at the pins.
 | network_outage | the RGMII receive clock and data stop for 500 us, longer than the scaled supervisor time; `watchdog_out` must toggle at the heartbeat rate throughout and every frame is compared; the control port must answer afterwards |
 | backward_load | set 1 active, set 2 pending for block B+1000; a host load 60 blocks back, off a block boundary, cancels it (result 6, `CANCEL_COUNT` 1) and invalidates set 1, so frames carry the no-set flag until set 3, committed on the reloaded timeline for block B-51, takes effect. The links keep their BSNs, so every slot on the reloaded timeline is missing and its samples are zero; blocks B-52 (no set) and B-51 (set 3) are compared in full. The alignment FIFOs keep the 16 frames after the load until the timebase reaches their BSNs, which the model does not follow, so the load goes back far enough that they never fall due. A forward load then puts the timebase back onto the links and valid frames are compared again |
 | gain_shift | gain entries 5 and 20 and the shift of lanes 2 and 0 are written in mid-block and in the last slot of an epoch; each must read back at once and take effect at the next block start, as the model does, so every frame is compared in full |
+| cut_gain | gain entries 5 and 20 are written in slot 4 of the epoch that computes block B+9, then a host load in slot 10 goes 7 slots forward, so the new timeline reaches a block start while block B+9 is still being read. The 43 frames of B+9 that the specification lets through on each lane are compared in full, with the gains of their own block, and `scenarios.py` refuses to write the vectors unless the model cuts the block and compares all its frames in full. The new gains are compared from block B+18, the first whole window after the load |
+| reg_timeout | the station reference stops for 300 us. A write of gain entry 5 on the simulation port and a commit of set 7 over Ethernet each wait out the 2**14-cycle timeout (see below). After the reset the board is programmed again, and its output and registers are compared with a second model run that never saw either access |
 | start_realign | blocks flagged until the window is full, then a host load 5 slots forward that passes a pending M0 |
 | switch | a second set re-points every beam at one block |
 | clamp | delays past both clamp limits, fixed and ramping |
@@ -142,6 +161,22 @@ with the second run. As in the first run, `LOAD_COUNT` is expected one higher
 than the second run's value, because the timebase auto-starts after the reset
 before it is loaded.
 
+### Register timeout
+
+Every stop of dsp_clk on this board comes from the station reference, through
+its PLL, whose loss of lock resets the dsp_clk domain. A register access can
+therefore reach the 2**14-cycle timeout only while dsp_clk is stopped and in
+reset, and `reg_timeout` places it there. The gain write must end with
+`sim_rb_err` and the commit with status 5, each after at least 131.072 us.
+Once the reset has ended, `RB_TIMEOUTS` must have risen by exactly 1 over the
+stop and `RB_LATE_ACKS` not at all. The specification does not say whether an
+access of the simulation port counts in `RB_TIMEOUTS`. The testbench expects
+only the control port's request to count, which is what the board does. Gain
+entry 5 and the engine counters are then read twice with the model's values
+(the commit carries a wrong checksum, so a late execution would show in
+`CRC_REFUSED`), and every frame from the restart is compared with the second
+run. The run prints how long each access waited.
+
 ### Capture records
 
 `capture.mem` gives every captured frame of the model with its record entry
@@ -171,7 +206,8 @@ writes the model's frames to `capture.mem`.
 
 With `+ethernet=1` the testbench makes the register writes and reads of the
 script as UDP control requests through the RGMII host model, and only the link
-check and the timebase start use the simulation port. Writes and reads of
+check and the timebase start (`LOAD_LO`, `LOAD_HI` and `TB_CONTROL`) use the
+simulation port. Writes and reads of
 consecutive addresses in one slot go out as one request (0x02 or 0x01). A
 polynomial set followed by its commit registers goes out as a shadow write
 (0x03) and a commit (0x04), whose status must be 0. The `ethernet` scenario
@@ -180,6 +216,21 @@ and reads `IP_ADDR` and `CAPTURE_STATUS` at slot 256, with the FCS and gap of
 every frame from the board checked. Each request takes about 2 us, so reads of
 a slot are made up to a few slots later than the model's, which the registers
 compared here tolerate.
+
+Requests are sent with a UDP checksum of zero unless a check asks for one.
+The `ethernet` scenario then sends a read of `IP_ADDR` with a correct checksum
+and one address byte changed afterwards. It must get no response within 40 us,
+and `CHECKSUM_DROPPED` must have risen by exactly one when it is read next.
+Reads with a correct checksum and with a zero checksum must both be answered
+without a further drop. Every response to a control request, in every
+scenario, must carry a nonzero UDP checksum that sums correctly with its
+pseudo-header.
+
+The request-building tasks (`build_ipv4`, `build_udp_header`, `put16`,
+`put32`, `put_mac`, `put_udp_sum`, the sums and `got32`) come from
+`sim/rgmii/udp_request.svh`, which the unit and system testbenches of the
+control port and the flash programmer include as well. Each testbench keeps
+its own short `build_request`, which adds its payload words.
 
 ## Soak run
 
@@ -212,23 +263,23 @@ where the register port and the links can drive them.
 | murphi_timebase_load_phase | the load goes 7 samples forward instead of 1000 blocks and 7 samples, for the same reason |
 | murphi_commit_state_snapshot | the engine state is read after each command through the register port, the control-port responses are not checked |
 | murphi_sysclk_reset_replay | set 1 is committed through the control port, then set 2 for a block 1000 blocks ahead. Once its COMMAND write has reached the engine and the response has started on the wire, `dut.sys_soft_rst` is forced for 128 ns. The retransmission must return status 0 with result 1 or status 2, a second retransmission the same, and COMMAND must reach the engine once. The engine counters and `PENDING_ID` are compared with the model afterwards |
-
-These cases are not run and `run_all.sh` counts each of them as failed:
-murphi_reload_reply_lost and murphi_reload_retransmit. They need the reload
-and flash requests, which the control port answers with status 8.
+| murphi_reload_reply_lost | a reload whose response is cut by a forced sys_clk reset must not act. Its retransmission gets the kept response and starts the reload, after which `watchdog_out` holds and no request is answered. A configuration, modelled by forcing the control port's reconfigure net with a sys_clk reset, must give the next epoch. A sys_clk soft reset whose response is cut must then happen exactly once over two retransmissions |
+| murphi_reload_retransmit | a `LANE_CONTROL` write and a reload are sent before the configuration and sent again after it. Both must be refused with status 1, the register must have been written once and the epoch must stay |
 
 ## Known weaknesses
 
 - Soft resets requested over Ethernet are not driven at the top level. The
   capture is checked once per run, without a wrap and without a reset during
   the capture.
-- The heartbeat is checked only at its scaled period. The holds of
-  `watchdog_out` after a reload request and after an unconfirmed primary image
-  are not checked by these scenarios. The supervisor is not simulated.
-- A frame compared by header (mask H) is not checked for its clamp, no-set and
-  expired flags, because the model does not know the parameters of the block
-  after a load. The no-set flag of `backward_load` is therefore checked only in
-  the blocks that it compares in full.
+- The heartbeat is checked only at its scaled period. The hold of
+  `watchdog_out` after a reload request is checked for three heartbeat periods
+  in the two reload cases, and the hold after an unconfirmed primary image is
+  not checked by these scenarios. The supervisor is not simulated.
+- The block flags of the first block after each timebase load are not
+  compared, because the model prepares no parameters for it.
+- A dsp_clk that stops without a reset cannot be placed at the pins, because
+  the PLL drops lock whenever the reference stops. The register crossing's
+  behaviour in that case is not tested here.
 - The output link alignment is measured where the testbench parses each frame,
   one bit time after the last bit, which is the same offset on every link.
 - The gain and shift writes of `gain_shift` land far from a block strobe. The
