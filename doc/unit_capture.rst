@@ -93,6 +93,30 @@ words go to word 16 + 14 k of the record, k being the frame's place in it, and
 the entry is kept in a register until the record closes. A record starts at
 word 688 r, and the index r counts modulo ``RECORDS``.
 
+The words of a record are written as one stream in whole aligned bursts of
+eight. A payload's request starts with the words kept from the payload before
+it, on an aligned word, and ends at its own last whole burst. The words that it
+leaves over (its tail, never more than six because every payload starts on an
+even word) are read from the frame slot into a small LUT RAM after the request,
+and the next payload's request writes them first. The frame counts as written
+once its tail is kept. Four payloads in turn need requests of 8, 16, 16 and 16
+words and keep tails of 6, 4, 2 and 0 words, so a record of 48 frames closes
+with no tail. A record that closes with a tail (at a block change or at the
+freeze) writes it as a request of its own before the header, and the burst's
+remaining beats are masked. These are the only masked beats in normal
+operation.
+
+==========  ==========================================================================
+Writer      Action
+==========  ==========================================================================
+W_WAIT      wait for a frame at the head of the FIFO, or close the record at the freeze
+W_LOOK      read word 0 of the frame and decide to pass it, write it or close the record
+W_TAIL      write the tail of a record that closes early
+W_HEADER    write the header of the record being closed
+W_FRAME     write the kept tail and the payload's whole bursts
+W_KEEP      read the payload's new tail into the LUT RAM, then count the frame
+==========  ==========================================================================
+
 Capture sequence
 ----------------
 
@@ -231,10 +255,34 @@ then the frame FIFO is held in reset on both sides.
 
 The controller keeps one row open. A write request names a start address and 1
 to 16 words. The controller covers it with aligned bursts of eight, back to
-back, and masks the beats outside the request with DQM, so a 14-word payload
-takes two or three bursts and a header two. A write uses the open row when it
+back, and masks the beats outside the request with DQM. The record writer
+sends aligned requests of whole bursts, so only a closing tail or a payload
+after an unfinished frame has masked beats. A write uses the open row when it
 matches and otherwise precharges and activates, also between two bursts of one
 request when the second starts a new row. Auto precharge is never used.
+
+The controller's request port (``sdram_ctrl``, all in sys_clk) is:
+
+==============  ===  ===================================================================
+Port            Dir  Use
+==============  ===  ===================================================================
+ready           out  initialization done, stays high until the next reset
+wr_req          in   write request, held until wr_done. A request is taken only in a
+                     cycle without wr_done
+wr_addr         in   word address of the first word, held with wr_req
+wr_length       in   1 to 16 words, held with wr_req
+wr_done         out  one cycle, once the request's last burst is issued
+ram_word        out  index (0 to wr_length - 1) of the word whose beat is being issued.
+                     The word must be on ram_data exactly two cycles later
+ram_data        in   write data, as above
+rd_go           in   one-cycle read request
+rd_addr         in   word address of the read, held until rd_done
+rd_done         out  one cycle, with the word on rd_data
+rd_data         out  read data, held until the next read
+==============  ===  ===================================================================
+
+A refresh that falls due goes first, then a waiting write, then a read. The
+controller holds ram_word between beats and during masked beats.
 
 A refresh is due 900 cycles after the previous one and is issued before the
 next write or read. The largest delay is one payload write with a row change
@@ -255,14 +303,19 @@ Bandwidth
 Two lanes deliver 2 x 48 frames per 35.84 us block, which is 2.679 million
 frames or 342.9 MB/s of frames (300 MB/s of payload).
 
-A payload write starts on each of the four offsets 0, 6, 4 and 2 modulo 8 in
-turn and takes two, three, three and two bursts, 20 data cycles on average. The
-look at word 0, the request and the return to idle add about 8 cycles, the
-header 18 cycles per 48 frames, a row change about 10 cycles per 73 frames and
-refresh 1.7%. A frame therefore costs about 29 cycles (232 ns), so the
-controller can write about 4.3 million frames per second, 1.6 times what two
-lanes need. The unit testbench measured 29.1 cycles per frame while the SDRAM
-was the bottleneck.
+Four payloads take 56 data beats in four requests, and each request adds two
+cycles in which the controller sees the request and compares the open row. The
+SDRAM is therefore busy for 64 cycles per 56 beats (0.875). The header adds 16
+beats in 18 cycles per record, a row change about 8 cycles per 1,024 words, and
+a refresh with the activate after it about 15 cycles per 900. The efficiency
+with refresh (data beats over the cycles in which the controller is busy or a
+write request waits) is therefore about 0.85, against the 0.70 that the
+specification assumes.
+
+Reading a tail and looking at word 0 cost the writer about 5 and 6 cycles per
+frame more, with the SDRAM idle. The unit testbench measured 29.1 cycles per
+frame while the writer was the bottleneck, so the unit can write about 4.3
+million frames per second, 1.6 times what two lanes need.
 
 The 30 waiting frames cover about 11 us of SDRAM stall at the two-lane rate,
 far more than a refresh or a row change takes.
@@ -302,8 +355,10 @@ sys_clk     The registers return to their reset values, the capture returns to
             are low.
 dsp_clk     The FIFO is emptied and frames in it are lost. A frame whose SDRAM
             write is in progress is finished but not counted, so the next frame
-            takes its place in the record. The capture carries on with the
-            frames that follow.
+            takes its place in the record. This includes a frame whose tail is
+            being read. No tail is then kept, and the next payload's request
+            starts at the payload with the beats before it masked. The capture
+            carries on with the frames that follow.
 ==========  ===================================================================
 
 In the first sys_clk cycle after a reset ends, a register access is answered
@@ -322,7 +377,8 @@ Arm against readback          A read accepted before the arm returns its data.
                               Every later read is refused.
 Arm against frame write       The write in progress finishes but is not
                               counted, and its frame stays in the FIFO for the
-                              new capture. An open record is dropped.
+                              new capture. An open record is dropped with its
+                              kept tail.
 Trigger against arm           A trigger counts from the cycle of the arm. In the
                               same cycle it gives trigger index 0.
 Trigger pin against register  One trigger.
@@ -358,7 +414,8 @@ lane mask with three bits, arm before ready       refused, ignored
 readback before any capture                       refused, bit 5, zero data
 lanes 0 and 1, register trigger, 8 and 48,770     start at a block, order, full
 records                                           records, trigger index, post
-                                                  length
+                                                  length, SDRAM efficiency at
+                                                  least 0.70 while writing
 lanes 1 and 2, pin trigger, wrapped buffer        wrap, order from CAPTURE_END
 trigger while frozen                              ignored
 re-arm, then readback                             refused
@@ -369,7 +426,15 @@ sys_clk reset mid-capture                         ports idle, dsp side held
                                                   the first cycle, new capture
 CAPTURE_LANES from 0x3 to 0xC mid-capture         every frame whole and correct,
                                                   all four lanes present
-dsp_clk reset mid-capture                         every frame whole and correct
+dsp_clk reset while a tail is read (W_KEEP)       every frame whole and correct,
+                                                  the frame not counted and the
+                                                  next payload restarted with
+                                                  no tail kept
+whole sequence                                    at least one tail written
+                                                  ahead of a header
+kept tail at every cycle                          ends at the next payload and
+                                                  fits its memory (an assertion
+                                                  in ``capture.sv``)
 Gray counts                                       one bit per writer cycle, never
                                                   backwards at the reader
 every frame taken                                 registered block compare equal
@@ -379,11 +444,13 @@ register accesses                                 no reg_ack before the third
 SDRAM model with a 30 ns tRCD                     must fail, and does
 ================================================  =============================
 
-The last run gave 81 passed and 0 failed, with 35 and 5 records (1,457 and 229
-frames) matching the model and a measured 30.1 sys_clk cycles per frame at
-saturation. The full-size buffer is run through the first capture only. The
-top-level testbench's capture scenarios compare the records written through the top
-level with the model, and read the trigger record back over Ethernet.
+The last run gave 92 passed and 0 failed, with 37 and 5 records (1,560 and 229
+frames) matching the model, an SDRAM efficiency of 0.846 in the first capture
+(3,284 data beats in 3,883 busy cycles, and 2 masked beats at a closing tail)
+and a measured 29.1 sys_clk cycles per frame at saturation. The full-size
+buffer is run through the first capture only. The top-level testbench's capture
+scenarios compare the records written through the top level with the model, and
+read the trigger record back over Ethernet.
 
 Capture depth
 -------------

@@ -117,8 +117,11 @@ module capture import bv_pkg::*; #(
     );
   end
 
-  // address the frame's word 0 while waiting, its payload words 1 to 14 while writing
-  assign ram_raddr = {frame_tag, streaming ? ram_word + 4'd1 : 4'd0};
+  // address the frame's word 0 while waiting, its payload words while writing and keeping
+  logic [3:0] word_offset, keep_word;
+  logic       keeping, flushing;
+
+  assign ram_raddr = {frame_tag, keeping ? keep_word : streaming ? ram_word + word_offset : 4'd0};
 
   // read the published counts in sys_clk
   logic [6:0] publish_gray_seen, write_seen, drop_gray_seen, drop_seen, drop_taken;
@@ -252,14 +255,20 @@ module capture import bv_pkg::*; #(
   // Each frame at the head of the FIFO is looked at through its word 0, then written into the open
   // record or passed over. A record is closed by writing its header when it holds 48 frames, when
   // a frame of another block arrives and when the capture freezes.
-  typedef enum logic [2:0] {W_WAIT, W_LOOK, W_HEADER, W_FRAME, W_DRAIN} writer_t;
+  // Only whole aligned bursts of a payload are written with it. The words left over (the tail) are
+  // kept and lead the next payload's request, and a record that closes with a tail writes it alone
+  // in W_TAIL first. This avoids masked beats inside a record.
+  typedef enum logic [2:0] {W_WAIT, W_LOOK, W_HEADER, W_FRAME, W_KEEP, W_TAIL} writer_t;
 
   writer_t     writer;
   logic [1:0]  look_wait;
   logic        writing, counting, frame_valid, cancel, closing, head_ready;
   logic        wr_req, wr_done, rd_go, rd_done, reading;
   logic [24:0] wr_addr, record_base, frame_addr, next_base, next_frame_addr;
-  logic [4:0]  wr_length;
+  logic [4:0]  wr_length, frame_length;
+  logic [2:0]  tail_count, keep_count;
+  logic [3:0]  keep_step;
+  logic        keep_end, tail_source;
   logic [5:0]  frame_count;
   logic [31:0] record_block, look_block;
   logic [15:0] look_entry;
@@ -275,14 +284,22 @@ module capture import bv_pkg::*; #(
   assign drop_sum   = {1'b0, write_drops ? 32'd0 : drop_total} + 33'(drop_delta);
   assign new_record = frame_count != 0 && (look_block != record_block || frame_count == 6'(RECORD_FRAMES));
   assign close_now  = mode == TRIGGERED && post_done && writer == W_WAIT && frame_count != 0;
-  assign take_frame = writer == W_FRAME && wr_done && frame_valid && !cancel && !arm_write;
+  assign take_frame = keeping && keep_end && frame_valid && !arm_write;
   assign pass_frame = (writer == W_WAIT && head_ready && !writing && !close_now) ||
                       (writer == W_LOOK && look_wait == 0 && frame_valid && !started && !look_slot_zero);
 
-  assign wr_req    = writer == W_HEADER || writer == W_FRAME;
-  assign wr_addr   = writer == W_HEADER ? record_base : frame_addr;
-  assign wr_length = writer == W_HEADER ? 5'(HEADER_WORDS) : 5'(FRAME_WORDS);
+  // Start a payload's request at its tail when one is kept, and end it at its last whole burst
+  // With no tail kept after an unfinished frame, the request starts at the payload and the
+  // controller masks the words before it, which that frame's request has already written.
+  assign frame_length = 5'(tail_count) + 5'(FRAME_WORDS) - 5'(keep_count);
+  assign tail_source  = flushing || tail_count != 0;
+
+  assign wr_req    = writer == W_HEADER || writer == W_FRAME || writer == W_TAIL;
+  assign wr_addr   = writer == W_HEADER ? record_base : {frame_addr[24:3], tail_source ? 3'd0 : frame_addr[2:0]};
+  assign wr_length = writer == W_HEADER ? 5'(HEADER_WORDS) : flushing ? 5'(tail_count) : frame_length;
   assign streaming = writer == W_FRAME;
+  assign keeping   = writer == W_KEEP;
+  assign flushing  = writer == W_TAIL;
 
   // Move the FIFO read count, which the FIFO reset clears
   // head_ready is registered and stays low for the cycle after a frame is taken, so it never
@@ -326,20 +343,50 @@ module capture import bv_pkg::*; #(
       look_entry     <= ram_q[31:16];
       look_slot_zero <= ram_q[29:24] == 6'd0;
     end
+    // keep_count follows frame_addr, as the number of words past the payload's last whole burst
     if (take_frame) begin
       entry_word[frame_count[5:2]][16 * (3 - int'(frame_count[1:0])) +: 16] <= look_entry;
       frame_addr <= frame_addr + 25'(FRAME_WORDS);
+      keep_count <= keep_count + 3'(FRAME_WORDS);
       if (frame_count == 0) record_block <= look_block;
     end
     if (writer == W_HEADER && wr_done && !cancel && !arm_write) begin
       record_base <= next_base;
       frame_addr  <= next_frame_addr;
+      keep_count  <= 3'(next_frame_addr[2:0] + 3'(FRAME_WORDS));
     end
     if (arm_write) begin
       record_base <= '0;
       frame_addr  <= 25'(HEADER_WORDS);
+      keep_count  <= 3'(HEADER_WORDS + FRAME_WORDS);
     end
     if (take_frame && block_new) block_number <= look_block;
+  end
+
+  // Keep a payload's tail words, slot words 15 - keep_count to 14, after its whole bursts are written
+  // Records and payloads start on even words, so a tail never holds more than six words. The words
+  // are written and read as a memory, so that it maps to LUT RAM with ram_word on its read address.
+  localparam int TAIL_WORDS = 6;
+
+  logic [63:0] tail_word [8];
+
+  always_ff @(posedge sys_clk) begin
+    // The offset lags tail_count by a cycle. tail_count moves several cycles ahead of a request,
+    // or at an arm, which leaves the request in progress uncounted.
+    word_offset <= 4'd1 - 4'(tail_count);
+
+    if (keeping) begin
+      keep_word <= keep_word + 1'b1;
+      keep_step <= keep_step + 1'b1;
+      keep_end  <= keep_step == 4'(keep_count);
+    end else begin
+      keep_word <= 4'(15 - 4'(keep_count));
+      keep_step <= '0;
+      keep_end  <= 1'b0;
+    end
+
+    // take each word two cycles after its address, through the RAM output register
+    if (keeping && keep_step >= 4'd2) tail_word[3'(keep_step - 4'd2)] <= ram_q;
   end
 
   // Compare the frame's block with the newest block number while the frame is written
@@ -355,6 +402,7 @@ module capture import bv_pkg::*; #(
       cancel         <= 1'b0;
       closing        <= 1'b0;
       frame_count    <= '0;
+      tail_count     <= '0;
       trigger_enable <= 1'b0;
       lanes_reg      <= 4'h3;
       post_length    <= 32'h0010_0000;
@@ -389,7 +437,7 @@ module capture import bv_pkg::*; #(
         W_WAIT:
           if (close_now) begin
             closing <= 1'b1;
-            writer  <= W_HEADER;
+            writer  <= tail_count != 0 ? W_TAIL : W_HEADER;
           end else if (head_ready && writing) begin
             look_wait <= 2'd3;
             writer    <= W_LOOK;
@@ -399,7 +447,8 @@ module capture import bv_pkg::*; #(
         W_LOOK:
           if (look_wait != 0) look_wait <= look_wait - 1'b1;
           else if (!frame_valid || pass_frame) writer <= W_WAIT;
-          else writer <= new_record ? W_HEADER : W_FRAME;
+          else if (!new_record) writer <= W_FRAME;
+          else writer <= tail_count != 0 ? W_TAIL : W_HEADER;
 
         W_HEADER:
           if (wr_done) begin
@@ -413,10 +462,23 @@ module capture import bv_pkg::*; #(
             writer  <= closing || cancel || arm ? W_WAIT : W_FRAME;
           end
 
+        // the request has written any kept tail, so keep the new one or none
         W_FRAME:
           if (wr_done) begin
-            cancel <= 1'b0;
-            writer <= W_WAIT;
+            cancel     <= 1'b0;
+            tail_count <= '0;
+            writer     <= cancel || arm || !frame_valid ? W_WAIT : W_KEEP;
+          end
+
+        W_KEEP:
+          if (keep_end) writer <= W_WAIT;
+
+        // write the tail of a record that closes early, ahead of its header
+        W_TAIL:
+          if (wr_done) begin
+            tail_count <= '0;
+            cancel     <= 1'b0;
+            writer     <= cancel || arm ? W_WAIT : W_HEADER;
           end
 
         default: writer <= W_WAIT;
@@ -426,6 +488,7 @@ module capture import bv_pkg::*; #(
       if (take_frame) begin
         started     <= 1'b1;
         frame_count <= frame_count + 1'b1;
+        tail_count  <= keep_count;
         if (block_new) begin
           block_seen  <= 1'b1;
           block_index <= record_index;
@@ -450,7 +513,8 @@ module capture import bv_pkg::*; #(
         wrapped       <= 1'b0;
         read_refused  <= 1'b0;
         closing       <= 1'b0;
-        if (writer == W_LOOK) writer <= W_WAIT;
+        tail_count    <= '0;
+        if (writer == W_LOOK || writer == W_KEEP) writer <= W_WAIT;
         if (wr_req && !wr_done) cancel <= 1'b1;
       end
       if (trigger && (arm || mode == ARMED)) begin
@@ -498,10 +562,11 @@ module capture import bv_pkg::*; #(
       endcase
   end
 
-  // Make the header words two cycles after ram_word, as the RAM does
+  // Make the header and tail words two cycles after ram_word, as the RAM does
   // The source select travels with the data, so the last beat of a request keeps its source.
-  logic [63:0] header_word, header_data, header_next;
-  logic [1:0]  header_source;
+  logic [63:0] header_word, header_next, tail_next, side_data;
+  logic [1:0]  side_source;
+  logic        header_source;
 
   always_comb begin
     header_word = '0;
@@ -514,11 +579,13 @@ module capture import bv_pkg::*; #(
 
   always_ff @(posedge sys_clk) begin
     header_next   <= header_word;
-    header_data   <= header_next;
-    header_source <= {header_source[0], writer == W_HEADER};
+    tail_next     <= tail_word[ram_word[2:0]];
+    header_source <= writer == W_HEADER;
+    side_data     <= header_source ? header_next : tail_next;
+    side_source   <= {side_source[0], writer == W_HEADER || ram_word < 4'(tail_count)};
   end
 
-  assign ram_data = header_source[1] ? header_data : ram_q;
+  assign ram_data = side_source[1] ? side_data : ram_q;
 
   // hold the readback address and answer, which count only with rd_go and rd_valid
   always_ff @(posedge sys_clk) begin
@@ -538,5 +605,12 @@ module capture import bv_pkg::*; #(
     .sdram_a, .sdram_ba, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_cke,
     .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
   );
+
+`ifndef SYNTHESIS
+  // Check that a kept tail ends at the next payload and fits its memory
+  always_ff @(posedge sys_clk)
+    if (tail_count != 0 && (tail_count != frame_addr[2:0] || int'(tail_count) > TAIL_WORDS))
+      $error("capture: %0d tail words kept for a payload at word %0d", tail_count, frame_addr);
+`endif
 
 endmodule

@@ -459,6 +459,26 @@ module tb_capture #(
       if (dut.take_frame) measured_frames++;
     end
 
+  // Measure the SDRAM efficiency of the first capture while it writes
+  // Busy cycles and data beats are counted as the top-level rate monitor counts them, but at the
+  // falling edge, so that every signal is sampled between two updates.
+  localparam real EFFICIENCY_TARGET = 0.70;
+
+  bit     efficiency_run = 0;
+  longint busy_cycles = 0, data_beats = 0, masked_beats = 0;
+  int     tail_writes = 0, restarts = 0;
+
+  always @(negedge sys_clk) begin
+    if (efficiency_run && (dut.mode == 2'd1 || dut.mode == 2'd2)) begin
+      if (dut.controller.state != dut.controller.S_IDLE || (dut.wr_req && !dut.wr_done)) busy_cycles++;
+      if (sdram_dq_oe && sdram_dqm != 8'hFF) data_beats++;
+      if (sdram_dq_oe && sdram_dqm == 8'hFF) masked_beats++;
+    end
+    if (dut.flushing && dut.wr_done) tail_writes++;
+    if (dut.streaming && dut.wr_done && dut.tail_count == 0 && dut.frame_addr[2:0] != 0)
+      restarts++;
+  end
+
   // check the registered block compare against the direct one at every frame taken
   int block_compares = 0, block_compare_errors = 0;
   always @(posedge sys_clk)
@@ -551,7 +571,17 @@ module tb_capture #(
     reg_read(16'h8013, value);
     check(ok && word == 0 && value[5], "readback while not frozen answers zero and sets status bit 5");
 
+    efficiency_run = 1;
     capture_run("lanes 0 and 1, register trigger", 4'b0011, 150, 40, 0, 0, 0);
+    efficiency_run = 0;
+    begin
+      real efficiency;
+      efficiency = busy_cycles > 0 ? real'(data_beats) / real'(busy_cycles) : 0.0;
+      $display("%t capture: SDRAM efficiency %0.3f (%0d data beats in %0d busy cycles, %0d masked beats)", $time,
+               efficiency, data_beats, busy_cycles, masked_beats);
+      check(data_beats > 0 && efficiency >= EFFICIENCY_TARGET,
+            $sformatf("SDRAM efficiency %0.3f while writing, at least %0.2f", efficiency, EFFICIENCY_TARGET));
+    end
     read_word(25'd0, word, ok);
     reg_read(16'h8013, value);
     check(ok && !value[5], "readback while frozen clears status bit 5");
@@ -669,7 +699,10 @@ module tb_capture #(
       reg_write_value(16'h8012, 32'd150);
       reg_write_value(16'h8010, 32'h1);
       #40us;
-      @(negedge clk) rst = 1;
+
+      // reset while the writer keeps a payload's tail, which must then not count the frame
+      wait (dut.keeping && dut.keep_count != 3'd0 && dut.frame_addr[2:0] != 3'd0);
+      rst = 1;
       repeat (16) @(negedge clk);
       @(negedge clk) rst = 0;
       #20us;
@@ -692,6 +725,11 @@ module tb_capture #(
           $sformatf("SDRAM controller port: %0d writes completed, %0d violations", writes_done, controller_violations));
     check(block_compares > 0 && block_compare_errors == 0,
           $sformatf("registered block compare at %0d frames taken (%0d wrong)", block_compares, block_compare_errors));
+    $display("capture: %0d tails written ahead of a header, %0d payloads restarted with no tail kept", tail_writes,
+             restarts);
+    if (!quick)
+      check(tail_writes > 0 && restarts > 0,
+            $sformatf("closing tails (%0d) and restarts after an unfinished frame (%0d) seen", tail_writes, restarts));
     $fclose(dump_file);
     $display("capture: %0d records with %0d frames dumped, %0d frames sent per lane", records_dumped, frames_read,
              frames_sent);

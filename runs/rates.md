@@ -104,6 +104,66 @@ capture unit was not changed for this run. The payloads of a record are
 contiguous in the SDRAM, so longer write requests would avoid most of the
 masked beats. This was not tried.
 
+## Rerun with whole-burst writes
+
+The record writer (`rtl/capture/capture.sv`) now writes a record as one stream
+of whole aligned bursts. A payload's request starts with the words kept from
+the payload before it and ends at its own last whole burst. The words past that
+burst (6, 4, 2 or 0 in turn) are read from the frame slot into a small LUT RAM
+after the request, and the frame counts as written only then, so a dsp_clk
+reset during that read leaves it uncounted as before. A record of 48 frames
+ends on a burst boundary. A record that closes early writes its tail as a
+request of its own before the header, and only there are beats masked. The
+SDRAM controller, the record layout and the words at each address are
+unchanged. The design is described in `doc/unit_capture.rst`.
+
+The rerun was made with `make rates BUILD=<folder>` on commit 4d3e573 with the
+working tree as it stood, which held uncommitted RTL changes of other engineers
+in `rtl/common/mult_reg.sv`, `rtl/engine/delay_engine.sv` and four lane files.
+It took 139 s to build and 1,030 s to simulate, and passed.
+
+| Figure | Before (f59503f) | After | Target |
+|---|---|---|---|
+| SDRAM efficiency with refresh | 0.620 (536,640 beats in 865,221 busy cycles) | 0.845 (536,640 beats in 635,160 busy cycles) | 0.70 |
+| Masked write beats in the window | not recorded (0.880 when counted as data) | 0 | |
+| Refreshes in the window | 1,926 | 1,927 | |
+| Capture payload write rate | 2.40000 Gb/s | 2.40000 Gb/s | 2.4 Gb/s |
+| Records lost, SDRAM record walk | none, 792 records, no fault | none, 792 records, no fault | none |
+| Receive, transmit, lane cycles | met | met, same figures | |
+| Frames compared with the model | 75,072 in full, 1,728 by header | the same | all |
+
+```
+tb: rates: capture wrote 37440 frames, 536640 data beats (2.45714 Gb/s with the headers) and 0 masked beats
+tb: rates: SDRAM efficiency 0.8449 (536640 data beats in 635160 busy cycles of 1747200, 1927 refreshes), target 0.70
+tb: rates: capture of 389 blocks, 37344 of 37344 frames and 778 of 778 records written, 0 short records, drops 0, 0 cycles not armed
+tb: rates: 792 records in the SDRAM model from block 91e, 0 faults
+PASS rates: 75072 frames compared in full, 1728 by header, 37 register checks
+```
+
+The remaining overhead is two cycles per request (the request is seen, then the
+open row is compared), which limits payload writes to 56 beats in 64 cycles
+(0.875), and the refreshes with the activate after each. The data beats are the
+same as before, so the bus carries data in 30.7% of all cycles as it did.
+
+The unit testbench measures the same figure in its first capture and fails
+below 0.70. It gave 0.846 there, and 0.622 with the old writer planted back in a
+scratch copy. Out-of-context runs of the capture unit at 167 MHz
+(`flow/ooc.sh capture 167`) gave these sys_clk figures after routing:
+
+| Seed | Before | After |
+|---|---|---|
+| 1 | 169.4 MHz | 170.3 MHz |
+| 2 | 154.4 MHz | 157.2 MHz |
+| 3 | 159.2 MHz | 156.2 MHz |
+
+Seeds 2 and 3 miss 167 MHz both before and after, on the existing path from
+frame_count through the writer's decisions to the FIFO read count. The unit
+grew from 2,718 to 2,926 LUTs and from 2,078 to 2,163 flip-flops. Earlier
+versions that kept the tail in flip-flops reached 135 to 162 MHz on seed 1,
+because ram_word then drove wide multiplexers across the unit, and in some of
+them the header entries no longer mapped to LUT RAM. Full-size place and route
+was not rerun.
+
 ## Faults planted
 
 Two faults were planted in a scratch copy of the tree and run on a 14-block
