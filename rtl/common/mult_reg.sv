@@ -7,6 +7,8 @@ module mult_reg #(
   input  logic                      clk,
   input  logic signed [A_WIDTH-1:0] a,
   input  logic signed [B_WIDTH-1:0] b,
+  input  logic                      tie_low  = 1'b0,
+  input  logic                      tie_high = 1'b1,
   output logic signed [P_WIDTH-1:0] p
 );
 
@@ -32,7 +34,9 @@ module mult_reg #(
 
   // Leave the cascade inputs and the unused clock, enable and reset lines open. nextpnr routes
   // a tied multiplier control or cascade pin from its constant driver, and the cascade inputs
-  // cannot be reached from the fabric, so the route never completes.
+  // cannot be reached from the fabric, so the route never completes. The sign, source, enable
+  // and reset pins that are used take tie_low and tie_high, which a unit drives from its own
+  // tie flip-flops to keep these pins off the global constant nets.
   /* verilator lint_off PINCONNECTEMPTY */
   MULT18X18D #(
     .REG_INPUTA_CLK   ("CLK0"),
@@ -70,8 +74,8 @@ module mult_reg #(
     .C17 (1'b0), .C16 (1'b0), .C15 (1'b0), .C14 (1'b0), .C13 (1'b0), .C12 (1'b0),
     .C11 (1'b0), .C10 (1'b0), .C9 (1'b0), .C8 (1'b0), .C7 (1'b0), .C6 (1'b0),
     .C5 (1'b0), .C4 (1'b0), .C3 (1'b0), .C2 (1'b0), .C1 (1'b0), .C0 (1'b0),
-    .SIGNEDA (1'b1), .SIGNEDB (1'b1), .SOURCEA (1'b0), .SOURCEB (1'b0),
-    .CLK0 (clk), .CE0 (1'b1), .RST0 (1'b0),
+    .SIGNEDA (tie_high), .SIGNEDB (tie_high), .SOURCEA (tie_low), .SOURCEB (tie_low),
+    .CLK0 (clk), .CE0 (tie_high), .RST0 (tie_low),
     .P35 (product[35]), .P34 (product[34]), .P33 (product[33]), .P32 (product[32]),
     .P31 (product[31]), .P30 (product[30]), .P29 (product[29]), .P28 (product[28]),
     .P27 (product[27]), .P26 (product[26]), .P25 (product[25]), .P24 (product[24]),
@@ -109,10 +113,17 @@ module mult_reg #(
 
   assign full = 36'(held_a) * 36'(held_b);
 
+  // Clear on tie_low and load on tie_high, as RST0 and CE0 do
   always_ff @(posedge clk) begin
-    held_a <= a;
-    held_b <= b;
-    p      <= full[P_WIDTH-1:0];
+    if (tie_low) begin
+      held_a <= '0;
+      held_b <= '0;
+      p      <= '0;
+    end else if (tie_high) begin
+      held_a <= a;
+      held_b <= b;
+      p      <= full[P_WIDTH-1:0];
+    end
   end
 `endif
 

@@ -553,11 +553,32 @@ module delay_engine
 
   assign eval_expired = beyond[0];
 
+  // tie flip-flops
+  // The multiplier controls and the spare address bits of sum_reg take these two flip-flops
+  // instead of the global constant nets, whose single drivers at the die edge leave router 1
+  // circling over thousands of late constant arcs. Each holds its configuration value and is
+  // set again by reset. Each loads a function of both, because synthesis folds a flip-flop that
+  // loads only a constant or its own output into a constant, even with keep.
+  /* verilator lint_off PROCASSINIT */
+  logic tie_low  = 1'b0;
+  logic tie_high = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tie_low  <= 1'b0;
+      tie_high <= 1'b1;
+    end else begin
+      tie_low  <= tie_low && tie_high;
+      tie_high <= tie_high || tie_low;
+    end
+  end
+
   // issue operands
   logic        issue;
   logic [2:0]  issue_eval;
   logic [1:0]  issue_step;
-  logic [39:0] sum_reg [8];
+  logic [39:0] sum_reg [16];
 
   assign issue      = running && step[6:5] == 2'b01;
   assign issue_eval = step[2:0];
@@ -570,7 +591,7 @@ module delay_engine
   logic [5:0]  tag_valid;
 
   always_ff @(posedge clk) begin
-    mul_s <= (issue_step == 2'd0) ? '0 : sum_reg[issue_eval];
+    mul_s <= (issue_step == 2'd0) ? '0 : sum_reg[{tie_low, issue_eval}];
     mul_u <= eval_u[issue_eval[0]];
   end
 
@@ -605,12 +626,12 @@ module delay_engine
   // Each piece multiplies in a MULT18X18D with its own operand and product registers, behind
   // the fabric operand registers, so no route to the multiplier row carries logic. This costs
   // one cycle, which the tags and the schedule absorb.
-  mult_reg multiply_ll (.clk, .a(piece_sl), .b(piece_ul), .p(prod_ll));
-  mult_reg multiply_lh (.clk, .a(piece_sl), .b(piece_uh), .p(prod_lh));
-  mult_reg multiply_ml (.clk, .a(piece_sm), .b(piece_ul), .p(prod_ml));
-  mult_reg multiply_mh (.clk, .a(piece_sm), .b(piece_uh), .p(prod_mh));
-  mult_reg multiply_hl (.clk, .a(piece_sh), .b(piece_ul), .p(prod_hl));
-  mult_reg multiply_hh (.clk, .a(piece_sh), .b(piece_uh), .p(prod_hh));
+  mult_reg multiply_ll (.clk, .a(piece_sl), .b(piece_ul), .tie_low, .tie_high, .p(prod_ll));
+  mult_reg multiply_lh (.clk, .a(piece_sl), .b(piece_uh), .tie_low, .tie_high, .p(prod_lh));
+  mult_reg multiply_ml (.clk, .a(piece_sm), .b(piece_ul), .tie_low, .tie_high, .p(prod_ml));
+  mult_reg multiply_mh (.clk, .a(piece_sm), .b(piece_uh), .tie_low, .tie_high, .p(prod_mh));
+  mult_reg multiply_hl (.clk, .a(piece_sh), .b(piece_ul), .tie_low, .tie_high, .p(prod_hl));
+  mult_reg multiply_hh (.clk, .a(piece_sh), .b(piece_uh), .tie_low, .tie_high, .p(prod_hh));
 
   // add the pieces
   // Only product bits 63:24 are kept, so the weight 2**34 terms are summed modulo 2**30.
@@ -642,7 +663,7 @@ module delay_engine
 
   always_ff @(posedge clk) begin
     addend <= {active_high[active_address], active_low[active_address]};
-    if (tag_valid[5]) sum_reg[tag_eval[5]] <= addend + product;
+    if (tag_valid[5]) sum_reg[{tie_low, tag_eval[5]}] <= addend + product;
   end
 
   // derive d, r and the flags
@@ -666,8 +687,8 @@ module delay_engine
 
   always_ff @(posedge clk) begin
     post_beam[0] <= step[1:0];
-    tau_now      <= sum_reg[{step[1:0], 1'b0}];
-    tau_next     <= sum_reg[{step[1:0], 1'b1}];
+    tau_now      <= sum_reg[{tie_low, step[1:0], tie_low}];
+    tau_next     <= sum_reg[{tie_low, step[1:0], tie_high}];
 
     post_beam[1] <= post_beam[0];
     rounded      <= {tau_now[39], tau_now} + 41'h0_8000_0000;

@@ -138,15 +138,38 @@ module back_rotator #(
     endcase
   end
 
+  // Drive the multiplier controls from tie flip-flops
+  // The sign, source, enable and reset pins of the five multipliers take these two flip-flops
+  // instead of the global constant nets, whose single drivers at the die edge leave router 1
+  // circling over thousands of late constant arcs. Each holds its configuration value and is
+  // set again by reset. Each loads a function of both, because synthesis folds a flip-flop
+  // that loads only a constant or its own output into a constant, even with keep.
+  /* verilator lint_off PROCASSINIT */
+  logic tie_low  = 1'b0;
+  logic tie_high = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tie_low  <= 1'b0;
+      tie_high <= 1'b1;
+    end else begin
+      tie_low  <= tie_low && tie_high;
+      tie_high <= tie_high || tie_low;
+    end
+  end
+
   // Scale by the gain to form K
   logic signed [35:0] gain_cosine, gain_sine;
   logic signed [35:0] round_cosine, round_sine;
   logic signed [16:0] k_re, k_im;
 
   mult_reg #(.A_WIDTH(18), .B_WIDTH(18), .P_WIDTH(36)) multiply_cosine (
-    .clk (clk), .a (signed'({1'b0, gain_held})), .b (cosine), .p (gain_cosine));
+    .clk (clk), .a (signed'({1'b0, gain_held})), .b (cosine),
+    .tie_low (tie_low), .tie_high (tie_high), .p (gain_cosine));
   mult_reg #(.A_WIDTH(18), .B_WIDTH(18), .P_WIDTH(36)) multiply_sine (
-    .clk (clk), .a (signed'({1'b0, gain_held})), .b (sine), .p (gain_sine));
+    .clk (clk), .a (signed'({1'b0, gain_held})), .b (sine),
+    .tie_low (tie_low), .tie_high (tie_high), .p (gain_sine));
 
   assign round_cosine = gain_cosine + 36'sd131072;
   assign round_sine   = 36'sd131072 - gain_sine;
@@ -175,11 +198,14 @@ module back_rotator #(
   logic signed [36:0] round_re, round_im;
 
   mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_1 (
-    .clk (clk), .a (coefficient_re), .b (x_sum), .p (product_1));
+    .clk (clk), .a (coefficient_re), .b (x_sum),
+    .tie_low (tie_low), .tie_high (tie_high), .p (product_1));
   mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_2 (
-    .clk (clk), .a (x_im), .b (coefficient_sum), .p (product_2));
+    .clk (clk), .a (x_im), .b (coefficient_sum),
+    .tie_low (tie_low), .tie_high (tie_high), .p (product_2));
   mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_3 (
-    .clk (clk), .a (x_re), .b (coefficient_diff), .p (product_3));
+    .clk (clk), .a (x_re), .b (coefficient_diff),
+    .tie_low (tie_low), .tie_high (tie_high), .p (product_3));
 
   always_ff @(posedge clk) begin
     rotated_re <= 37'(product_1) - 37'(product_2);

@@ -11,6 +11,27 @@ module fft32 (
 
   `include "fft_twiddle.svh"
 
+  // Drive the constant pins of the FFT from two tie flip-flops
+  // The multiplier controls, LUT RAM write enables and spare LUT RAM address bits take these
+  // flip-flops instead of the global constant nets, whose single drivers at the die edge leave
+  // router 1 circling over thousands of late constant arcs. Each holds its configuration value
+  // and is set again by reset. Each loads a function of both, because synthesis folds a
+  // flip-flop that loads only a constant or its own output into a constant, even with keep.
+  /* verilator lint_off PROCASSINIT */
+  logic tie_low  = 1'b0;
+  logic tie_high = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tie_low  <= 1'b0;
+      tie_high <= 1'b1;
+    end else begin
+      tie_low  <= tie_low && tie_high;
+      tie_high <= tie_high || tie_low;
+    end
+  end
+
   // Delay the input by 16 cycles when a frame starts half a period off the grid
   // A timebase load that cuts a block short can start the next block 16 cycles off the
   // 32-cycle grid while the last frames are still in the butterflies. Their kept values
@@ -35,7 +56,7 @@ module fft32 (
   assign delay_end   = delay_on && !in_valid && idle_cycles >= 5'd15;
 
   always_ff @(posedge clk) begin
-    delay_line[delay_index] <= {in_valid, in_valid && in_sop, in_re, in_im};
+    if (tie_high) delay_line[delay_index] <= {in_valid, in_valid && in_sop, in_re, in_im};
     {entry_re, entry_im}    <= delay_use ? delayed[31:0] : {in_re, in_im};
   end
 
@@ -89,11 +110,13 @@ module fft32 (
   logic signed [17:0] b_re, b_im;
 
   back_sdf_stage #(.SPAN(16), .WIDTH(16)) stage1 (
-    .clk, .rst, .in_valid(entry_valid), .in_label(label_in), .in_re(entry_re), .in_im(entry_im),
+    .clk, .rst, .tie_low, .tie_high,
+    .in_valid(entry_valid), .in_label(label_in), .in_re(entry_re), .in_im(entry_im),
     .out_valid(a_valid), .out_label(a_label), .out_re(a_re), .out_im(a_im));
 
   back_sdf_stage #(.SPAN(8), .WIDTH(17), .TURN(1'b1), .TURN_BIT(4)) stage2 (
-    .clk, .rst, .in_valid(a_valid), .in_label(a_label), .in_re(a_re), .in_im(a_im),
+    .clk, .rst, .tie_low, .tie_high,
+    .in_valid(a_valid), .in_label(a_label), .in_re(a_re), .in_im(a_im),
     .out_valid(b_valid), .out_label(b_label), .out_re(b_re), .out_im(b_im));
 
   // Scale by 4 and find the twiddle exponent
@@ -132,9 +155,12 @@ module fft32 (
   logic signed [16:0] t_re, t_im;
   logic signed [36:0] t_round_re, t_round_im;
 
-  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_1 (.clk(clk), .a(c_re), .b(x_sum), .p(product_1));
-  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_2 (.clk(clk), .a(x_im), .b(c_sum), .p(product_2));
-  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_3 (.clk(clk), .a(x_re), .b(c_diff), .p(product_3));
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_1 (
+    .clk, .a(c_re), .b(x_sum), .tie_low, .tie_high, .p(product_1));
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_2 (
+    .clk, .a(x_im), .b(c_sum), .tie_low, .tie_high, .p(product_2));
+  mult_reg #(.A_WIDTH(17), .B_WIDTH(18), .P_WIDTH(36)) multiply_3 (
+    .clk, .a(x_re), .b(c_diff), .tie_low, .tie_high, .p(product_3));
 
   // Take the products into the fabric before adding them
   logic signed [35:0] held_1, held_2, held_3;
@@ -180,12 +206,14 @@ module fft32 (
   logic signed [18:0] g_re, g_im;
 
   back_sdf_stage #(.SPAN(4), .WIDTH(17)) stage3 (
-    .clk, .rst, .in_valid(twiddle_valid[TWIDDLE_DEPTH-1]), .in_label(twiddle_label[TWIDDLE_DEPTH-1]),
+    .clk, .rst, .tie_low, .tie_high,
+    .in_valid(twiddle_valid[TWIDDLE_DEPTH-1]), .in_label(twiddle_label[TWIDDLE_DEPTH-1]),
     .in_re(t_re), .in_im(t_im),
     .out_valid(d_valid), .out_label(d_label), .out_re(d_re), .out_im(d_im));
 
   back_sdf_stage #(.SPAN(2), .WIDTH(18), .TURN(1'b1), .TURN_BIT(2)) stage4 (
-    .clk, .rst, .in_valid(d_valid), .in_label(d_label), .in_re(d_re), .in_im(d_im),
+    .clk, .rst, .tie_low, .tie_high,
+    .in_valid(d_valid), .in_label(d_label), .in_re(d_re), .in_im(d_im),
     .out_valid(g_valid), .out_label(g_label), .out_re(g_re), .out_im(g_im));
 
   // Form a + b and b - a for the W8 rotation
@@ -276,7 +304,8 @@ module fft32 (
   logic signed [20:0] f_re, f_im;
 
   back_sdf_stage #(.SPAN(1), .WIDTH(20)) stage5 (
-    .clk, .rst, .in_valid(rotate_valid[ROTATE_DEPTH-1]), .in_label(rotate_label[ROTATE_DEPTH-1]),
+    .clk, .rst, .tie_low, .tie_high,
+    .in_valid(rotate_valid[ROTATE_DEPTH-1]), .in_label(rotate_label[ROTATE_DEPTH-1]),
     .in_re(r_re), .in_im(r_im),
     .out_valid(f_valid), .out_label(f_label), .out_re(f_re), .out_im(f_im));
 

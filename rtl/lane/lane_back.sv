@@ -34,6 +34,27 @@ module lane_back import bv_pkg::*; #(
   output logic               saturation_inc, tx_frame_inc, overflow_inc
 );
 
+  // Drive the spare address bits of the residual RAM from tie flip-flops
+  // These pins take tie_low instead of the global ground net, whose single driver at the die
+  // edge leaves router 1 circling over thousands of late constant arcs. Each flip-flop holds its
+  // configuration value and is set again by reset. Each loads a function of both, because
+  // synthesis folds a flip-flop that loads only a constant or its own output into a constant,
+  // even with keep.
+  /* verilator lint_off PROCASSINIT */
+  logic tie_low  = 1'b0;
+  logic tie_high = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      tie_low  <= 1'b0;
+      tie_high <= 1'b1;
+    end else begin
+      tie_low  <= tie_low && tie_high;
+      tie_high <= tie_high || tie_low;
+    end
+  end
+
   // Keep the shadow and active channel tables as two pages of LUT RAM
   logic [8:0] channel_data [2];
   logic       channel_page [1];
@@ -84,7 +105,7 @@ module lane_back import bv_pkg::*; #(
   logic               frame_start;
   logic               block_load;
   logic               block_bank;
-  logic signed [32:0] bank_residual [2];
+  logic signed [32:0] bank_residual [16];
   logic [2:0]         bank_flags [2];
   logic [34:0]        block_tau, block_delta;
 
@@ -112,8 +133,8 @@ module lane_back import bv_pkg::*; #(
 
   always_ff @(posedge clk) begin
     if (v_first[0]) begin
-      bank_residual[!block_bank] <= blk_param.r;
-      bank_flags[!block_bank]    <= {blk_param.clamp, blk_param.noset, blk_param.expired};
+      bank_residual[{{3{tie_low}}, !block_bank}] <= blk_param.r;
+      bank_flags[!block_bank] <= {blk_param.clamp, blk_param.noset, blk_param.expired};
     end
     if (v_first[1]) begin
       block_tau   <= blk_param.tau35;
@@ -139,11 +160,13 @@ module lane_back import bv_pkg::*; #(
   );
 
   // Queue each frame's header and phase at its last point
+  // The tag RAMs are addressed by the whole 4-bit queue pointers, so they fill a 16-word LUT
+  // RAM with no address pin tied to ground. The queue never holds more than 8 frames.
   logic [6:0]  frame_stream;
   logic        frame_open;
   logic [3:0]  tag_write, tag_rotate, tag_out;
-  logic [34:0] tag_phase [8];
-  logic [40:0] tag_header [8];
+  logic [34:0] tag_phase [16];
+  logic [40:0] tag_header [16];
   logic        tag_push, rotate_done, out_done;
 
   assign tag_push = v_valid && v_eop;
@@ -162,8 +185,8 @@ module lane_back import bv_pkg::*; #(
   always_ff @(posedge clk) begin
     if (frame_start) frame_stream <= v_stream;
     if (tag_push) begin
-      tag_phase[tag_write[2:0]]  <= phase;
-      tag_header[tag_write[2:0]] <= {block_bank, frame_stream, v_data_valid, v_block};
+      tag_phase[tag_write]  <= phase;
+      tag_header[tag_write] <= {block_bank, frame_stream, v_data_valid, v_block};
     end
   end
 
@@ -201,14 +224,14 @@ module lane_back import bv_pkg::*; #(
 
   // Read the kept bins f = 18..31, 0..13 of a completed frame
   logic       reading, read_half, read_bank, select_bank;
-  logic [2:0] tag_next;
+  logic [3:0] tag_next;
   logic [4:0] read_channel;
   logic       select_valid, select_first, select_last;
   logic [4:0] select_channel;
   logic [33:0] select_x;
 
   assign rotate_done = reading && read_channel == 5'd27;
-  assign tag_next    = rotate_done ? tag_rotate[2:0] + 3'd1 : tag_rotate[2:0];
+  assign tag_next    = rotate_done ? tag_rotate + 4'd1 : tag_rotate;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -269,8 +292,8 @@ module lane_back import bv_pkg::*; #(
     .in_tag({select_bank, select_first, select_last, select_channel}),
     .in_re(signed'(select_x[33:17])),
     .in_im(signed'(select_x[16:0])),
-    .phase(tag_phase[tag_rotate[2:0]]),
-    .residual(bank_residual[select_bank]),
+    .phase(tag_phase[tag_rotate]),
+    .residual(bank_residual[{{3{tie_low}}, select_bank}]),
     .in_bank(select_bank),
     .gain_copy(copy_start), .gain_copy_bank(copy_bank),
     .gain_we, .gain_addr, .gain_wdata,
@@ -396,7 +419,7 @@ module lane_back import bv_pkg::*; #(
   logic        flag_any;
 
   assign {z_first, z_last, z_channel} = z_tag;
-  assign out_header          = tag_header[tag_out[2:0]];
+  assign out_header          = tag_header[tag_out];
   assign z_pol               = out_header[33];
   assign out_done            = z_valid && z_last;
   assign frame_saturated_now = (frame_saturated && !(z_first && !z_pol)) || z_saturated;
@@ -465,9 +488,9 @@ module lane_back import bv_pkg::*; #(
     queued    = tag_out;
     unrotated = tag_rotate;
     for (int n = 0; n < 8; n++) begin
-      if (queued != tag_write && tag_header[queued[2:0]][40] == !block_bank) bank_busy = 1'b1;
+      if (queued != tag_write && tag_header[queued][40] == !block_bank) bank_busy = 1'b1;
       if (queued != tag_write) queued = queued + 4'd1;
-      if (unrotated != tag_write && tag_header[unrotated[2:0]][40] == copy_bank) copy_busy = 1'b1;
+      if (unrotated != tag_write && tag_header[unrotated][40] == copy_bank) copy_busy = 1'b1;
       if (unrotated != tag_write) unrotated = unrotated + 4'd1;
     end
   end

@@ -111,3 +111,108 @@ stopped were not listed, only the arcs that router 1 routed again in the last ph
 repeated runs. The first was stopped by its 70-minute limit at arc 321,414 and the second by hand
 at arc 320,179, so neither reached the state in which run J was stopped. Router 1 was not tried
 with `--tmg-ripup`. Neither proposed fix has been implemented or routed.
+
+## Constant pins moved onto tie flip-flops
+
+The second fix above is now in the design. Each FFT, lane back end, rotator and the engine makes
+its own pair of tie flip-flops (`tie_low`, `tie_high`), and the constant pins of its multipliers
+and LUT RAMs are driven from that pair:
+
+| Pins | Driven by | Units |
+|---|---|---|
+| MULT18X18D RST0, SOURCEA, SOURCEB | `tie_low`, through new ports of `mult_reg` | FFT, rotator, engine |
+| MULT18X18D SIGNEDA, SIGNEDB, CE0 | `tie_high`, through the same ports | FFT, rotator, engine |
+| LUT RAM write enables of the delay stages and the delay line | `tie_high` | FFT |
+| unused LUT RAM address bits (spans 2 to 8, `bank_residual`, `sum_reg`) | `tie_low` | FFT, lane back end, engine |
+
+The stages of spans 2 to 8, `bank_residual` and `sum_reg` are declared 16 words deep and
+addressed with `tie_low` in the upper bits, so read and write use the same words as before.
+The two reads of `sum_reg` at a fixed even or odd word take `tie_low` or `tie_high` as their
+lowest address bit. `tag_phase` and `tag_header` need no tie, because they are now addressed
+with the whole 4-bit queue pointers. The queue holds at most 8 frames, so a 16-word RAM indexed
+by the pointers returns the same entries. The front filter's 64 multipliers keep their pins on the constant
+nets, because `mult_reg`'s tie ports default to constants there.
+
+A flip-flop that loads only a constant, or only its own output, was removed by yosys (`opt_dff`
+folds it into its initial value, with or without `keep`). Each pair therefore loads a function of
+both flip-flops (`tie_low && tie_high`, `tie_high || tie_low`), is set by the unit's reset, and
+starts at its configuration value. In simulation the pair holds 0 and 1 from the start.
+
+### Constant sinks before and after
+
+Counted on the packed netlist (`nextpnr-ecp5 --pack-only --write`) of one tree, synthesized with
+and without the change, by input pins on `$PACKER_GND_NET` and `$PACKER_VCC_NET`:
+
+| Source of constant pins | GND before | GND after | VCC before | VCC after |
+|---|---|---|---|---|
+| the FFT's delay stages and delay line (write enables, address bits) | 1,200 | 0 | 784 | 0 |
+| `bank_residual`, `tag_phase`, `tag_header` | 960 | 0 | 0 | 0 |
+| the engine's `sum_reg` (address bits) | 390 | 0 | 0 | 0 |
+| 102 MULT18X18D | 306 | 192 | 306 | 192 |
+| other logic and LUT RAMs (carry feed cells, transmit queues, flip-flops loaded through M, paged tables) | 1,076 | 1,076 | 540 | 536 |
+| I/O, PLL and clock cells | 91 | 91 | 12 | 12 |
+| total | 4,023 | 1,359 | 1,642 | 740 |
+
+The 390 GND pins counted above as the engine's adders are the address pins of the LUT RAM
+copies of `sum_reg`. The remaining 192 + 192 multiplier pins are those of the front filter. The
+packed design has TRELLIS_FF 42,873 before and 42,911 after, TRELLIS_COMB 63,706 and 63,519, and
+TRELLIS_RAMW 881 and 871 (`sum_reg` takes 29 LUT RAMs instead of 39).
+
+The tie nets are local to their units. In the packed design the FFT's `tie_low` has 311 sinks
+and its `tie_high` 207, the engine's 205 and 56, the lane back end's `tie_low` 137 and each
+rotator's pair 17. Paths from them are timed as ordinary dsp_clk paths, and no false path is
+declared for them.
+
+### Seed 3 placed and routed again
+
+Seed 3 was placed and routed twice with `flow/pnr.sh --seed 3 --dump` (static placer, router 1,
+`flow/floorplan_blocks.py`), on the working tree synthesized with `flow/synth.tcl`. The tree also
+held uncommitted changes to the capture unit and the control port. In the first run the lane
+back end's pair also drove the rotator's multipliers, and the tag RAMs took `tie_low` in their
+fourth address bit. Its placement estimate (`flow/placement_sta.py --period 10 --pairs`) had 401
+dsp_clk endpoints over 10 ns, nearly all starting at that `tie_low`, which the placer had put
+between the multiplier row and the tag RAMs (lane 1: the flip-flop at X87/Y17, a `tag_header`
+read at X21/Y44, 11.35 ns estimated). The rotator then got its own pair and the tag RAMs the
+4-bit pointers, as described above. The second run's estimate has 6 endpoints over 10 ns, and
+none of them starts at a tie flip-flop.
+
+| Run | Router 1 | Routing time | dsp_clk | sys_clk | tx_clk | rx0 to rx3 | rgmii_rxc | Hold |
+|---|---|---|---|---|---|---|---|---|
+| run J seed 3, before the change | circled, stopped at the 90-minute limit | - | - | - | - | - | - | - |
+| first run | finished after 342,276 routes | 476 s | 123.3 | 107.9 (fail) | 172.3 | 236.1 to 250.8 | 245.8 | no violation |
+| second run, the design as it stands | finished after 350,653 routes | 715 s | 115.7 | 110.4 (fail) | 176.0 | 220.7 to 256.3 | 243.1 | no violation |
+
+Figures are MHz from `flow/pnr_summary.py <dir> 3 --committed 3`. Netlist to routed design
+took 20 minutes in the first run and 26 in the second. The end of the first run:
+
+```
+Info:     341000 |    49598     281329 |   69   778 |      1028|       2.10     463.88|
+Info:     342000 |    49718     282082 |  120   753 |       251|      10.84     474.72|
+Info:     342276 |    49736     282307 |   18   225 |         0|       1.48     476.20|
+```
+
+The second run slowed near 22,000 unrouted arcs, up to 66 seconds per thousand routes, and then
+went on to finish:
+
+```
+Info:     316000 |    45733     262430 |  416   584 |     21759|      10.62     465.53|
+Info:     317000 |    46159     263004 |  426   574 |     22069|      66.45     531.98|
+Info:     321000 |    47899     265264 |  499   501 |     21806|      63.09     632.38|
+Info:     322000 |    48364     265799 |  465   535 |     21662|      26.22     658.60|
+Info:     350653 |    52951     287478 |   33   527 |         0|       1.87     715.37|
+```
+
+Both runs miss sys_clk on the same path inside the capture unit, from `capture.frame_addr` to
+the enable of `capture.keep_end` (9.27 ns and 9.06 ns). It holds no tie flip-flop and no cell
+that this change touched. `flow/pnr.sh` stops before ecppack when a clock fails, so no
+bitstream was packed.
+
+### Not checked
+
+Only seed 3 was run, and seeds 1, 2 and 4 were not placed with the change. Neither run used
+`--debug-router`, so the share of constant arcs in the late routes is not measured, and the
+slow stretch of the second run was not traced to nets. Which part of the gain comes from the
+change and which from the different placement is not separated, because the tree without the
+change was not routed again. The 1,076 GND and 536 VCC pins of other logic and the front
+filter's multipliers remain on the constant nets, and the first fix (one constant driver per
+region, in the flow) has not been tried.
