@@ -45,6 +45,7 @@ UNITS = [
     ("rotator and phase", [
         ("rtl/lane/back_phase.sv", None, None),
         ("rtl/lane/back_rotator.sv", None, None),
+        ("rtl/lane/paged_table.sv", None, None),
         ("rtl/lane/lane_back.sv", r"Latch the block parameters", r"Transform each frame"),
         ("rtl/lane/lane_back.sv", r"Rotate by the gain", r"Take the shift|Requantize")]),
     ("requantizer", [
@@ -82,6 +83,7 @@ UNITS = [
         ("rtl/control/gain_regs.sv", None, None),
         ("rtl/control/lane_regs.sv", None, None),
         ("rtl/lane/lane.sv", None, None),
+        ("rtl/top/sys_clocks.sv", None, None),
         ("rtl/top/board_clocks.sv", None, None),
         ("rtl/top/rx_pins.sv", None, None),
         ("rtl/top/tx_pins.sv", None, None),
