@@ -596,10 +596,28 @@ module capture import bv_pkg::*; #(
     if (rd_done) rd_data <= read_data;
   end
 
+  // Register the write request next to the writer
+  // The controller sits across the die from the writer's address and length logic, so the request
+  // reaches it a cycle later. It is dropped with wr_done, and the address and length do not move
+  // while the writer waits in a request state, so the registered copy never asks twice.
+  logic        write_valid;
+  logic [24:0] write_address;
+  logic [4:0]  write_length;
+
+  always_ff @(posedge sys_clk or posedge sys_rst) begin
+    if (sys_rst) write_valid <= 1'b0;
+    else         write_valid <= wr_req && !wr_done;
+  end
+
+  always_ff @(posedge sys_clk) begin
+    write_address <= wr_addr;
+    write_length  <= wr_length;
+  end
+
   // SDRAM controller
   sdram_ctrl #(.INIT_WAIT(INIT_WAIT), .REFRESH_INTERVAL(REFRESH_INTERVAL)) controller (
     .clk(sys_clk), .rst(sys_rst), .ready(sdram_ready),
-    .wr_req, .wr_addr, .wr_length, .wr_done,
+    .wr_req(write_valid), .wr_addr(write_address), .wr_length(write_length), .wr_done,
     .ram_word, .ram_data,
     .rd_go, .rd_addr(read_addr), .rd_done, .rd_data(read_data),
     .sdram_a, .sdram_ba, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n, .sdram_cke,
