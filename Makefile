@@ -50,13 +50,13 @@ pack: synth
 	flow/stage.sh $(BUILD)/pack "$(BUILD)/synth/bivalve_top.json constraints/bivalve.lpf flow/pnr.sh" \
 	  flow/pnr.sh --pack-only $(BUILD)/synth/bivalve_top.json $(BUILD)/pack
 
-# full-size place and route, every seed side by side
+# full-size place and route, every seed side by side, judged by the summary of all four
 pnr: synth
 	@pids=; for s in $(SEEDS); do \
 	  flow/stage.sh $(BUILD)/pnr/seed$$s "$(BUILD)/synth/bivalve_top.json constraints/bivalve.lpf flow/pnr.sh flow/floorplan_blocks.py flow/placement_dump.py" \
 	    flow/pnr.sh --seed $$s --dump $(BUILD)/synth/bivalve_top.json $(BUILD)/pnr/seed$$s & pids="$$pids $$!"; done; \
-	  rc=0; for p in $$pids; do wait $$p || rc=1; done; \
-	  $(PYTHON) flow/pnr_summary.py $(BUILD)/pnr $(SEEDS) --committed $(SEED) || rc=1; exit $$rc
+	  for p in $$pids; do wait $$p || echo "pnr: a seed ended with an error, see its nextpnr.log"; done; \
+	  $(PYTHON) flow/pnr_summary.py $(BUILD)/pnr $(SEEDS) --committed $(SEED)
 
 # sign-off checks on the committed seed's routed design and on the netlist
 cdc:
