@@ -369,12 +369,31 @@ phase (row 14) and capture and SDRAM controller (row 21). The next
 31 to 34. Row 13 was the CI row of the rotator and phase, so row 14, which the back unit
 testbench catches, runs in CI in its place.
 
+## Rows 31 to 35
+
+Once the RTL of this round had landed (commit 8fd3ea7 and the capture writer change after
+it), `python3 flow/mutants.py draw --seed 20261222` added rows 31 to 34, one for each unit
+left short, and the table was committed before they ran (commit acc9dc0). `paged_table.sv`
+joined the rotator and phase unit and `sys_clocks.sv` the register bus unit before the draw.
+`run --rows 31,32,33,34 --jobs 4 --baseline` passed the three baselines (back and normal
+308 s, capture and capture 314 s, link and normal 587 s, on a machine with a load of about
+40) and gave:
+
+| Row | Fault | Verdict | Caught by | Time |
+|---|---|---|---|---|
+| 31 | `rx_training.sv:137` reset-value: `cflag_seen <= '0;` to `'1` | survived | none: link 113 passed, 0 failed, normal PASS | 603 s |
+| 32 | `rx_deframer.sv:354` invert-condition: `if (frame_begin)` to `if (!(frame_begin))` | killed | link (101 passed, 12 failed) | 395 s |
+| 33 | `lane_back.sv:121` invert-condition: `if (v_first[0])` to `if (!(v_first[0]))` | killed | back (71 passed, 2 failed) | 151 s |
+| 34 | `sdram_ctrl.sv:154` drop-not: `ready && !refresh_due` to `ready && refresh_due` | killed | capture (90 passed, 2 failed) | 129 s |
+
+Row 31 is equivalent. `cflag_seen` is read only in the SCAN state, SCAN is entered only from
+ARRIVE, and ARRIVE clears `cflag_seen` in the same cycle, so the reset value is never read.
+As with row 7, the argument is by hand. The row stays listed as equivalent, and
+`draw --seed 20261222 --unit 'receive link and training'` added row 35
+(`rx_training.sv:182`, one-to-zero: `load_count + 1'b1` to `load_count + 1'b0`). `run --rows 35` killed it in the link unit testbench (60 passed, 53 failed).
+
 ## Open points
 
-- Four units hold one counted row each after rows 5, 13, 22 and 30 left the table. Their
-  new rows are to be drawn with `python3 flow/mutants.py draw --seed 20261222` once the
-  RTL changes in progress have landed, run with `run --rows 31,32,33,34 --baseline`, and
-  marked by their verdicts.
 - The rows were planted in a copy of commit df04326 with the new tests, and not in the
   tree with the RTL changes in progress. Rows 21 and 25 will find their lines moved in
   those files.
