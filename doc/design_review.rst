@@ -141,9 +141,12 @@ output alignment.
        primary image that fails to configure (with and without the device
        fallback), one that hangs, and one never confirmed, with a supervisor
        model and the primary's control path in place of the whole primary
-       image.
+       image. It also erases a 64 KB block and a 64-block region at the
+       part's maximum times (scaled) with the watchdog check running, and
+       reads BOOT_STATUS during the golden image's hold-off without cancelling
+       the reload.
      - covered (system testbench: hang, failed configuration, unconfirmed
-       trial)
+       trial, erases at maximum time)
    * - R13
      - The SDRAM pin list added to 93, not 94.
      - low
@@ -186,8 +189,10 @@ output alignment.
        dsp_clk at 100 points of a write (stop_during_write), restarts it at
        48 points around the timeout (restart_at_timeout), stops it while a
        write waits for rb_busy (stop_during_commit), and pulses a dsp_clk
-       reset at 80 points of a write (dsp_reset_pulse).
-     - covered (ref_loss, tb_crossing)
+       reset at 80 points of a write (dsp_reset_pulse). Scenario reg_timeout
+       stops the reference for 300 us while a gain write and a commit wait,
+       and checks that neither takes effect when it returns.
+     - covered (ref_loss, reg_timeout, tb_crossing)
    * - S4
      - The watchdog toggled only while the Ethernet port answered, so a
        network outage booted the golden image and stopped a healthy signal
