@@ -3,12 +3,42 @@
 `make utilization` synthesizes the complete image with its hierarchy kept
 (`flow/synth_hier.tcl`, yosys with `read_slang --keep-hierarchy` and
 `synth_ecp5 -nowidelut -noflatten`) and sums each unit's cells with
-`flow/unit_utilization.py`. The table below is from commit ee4dd63 (the complete
-primary image with the flash programmer). LUT4 + 2 CCU2C counts each carry cell
+`flow/unit_utilization.py`. The first table below is from commit fcea954, the release candidate, and the
+second from commit ee4dd63 (the complete primary image with the flash
+programmer). LUT4 + 2 CCU2C counts each carry cell
 as the two LUTs it holds, and a LUT RAM as four. The estimate is the
 requirements' figure for the unit; the front-end row adds the delay buffer and
 polyphase rows, and the back-end row takes the requantizer and reorder share of
 the last lane row (the transmit framer is listed apart with 700).
+
+| Unit | Count | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT4 + 2 CCU2C per unit | estimate LUTs per unit | ratio |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Receive link, frame check, alignment FIFO | 4 | 3896 | 612 | 3952 | 40 | 8 | 0 | 1320 | 1300 | 1.02 |
+| Whole-sample delay, history write, polyphase front end | 4 | 7693 | 1592 | 10636 | 0 | 120 | 64 | 2719 | 3100 | 0.88 |
+| 32-point FFT | 4 | 4232 | 2272 | 4476 | 196 | 0 | 12 | 2390 | 1800 | 1.33 |
+| Passband correction, fringe rotation, requantizer, reorder | 4 | 6339 | 1276 | 7516 | 344 | 16 | 20 | 2567 | 2200 | 1.17 |
+| Transmit FIFO and framer | 4 | 2258 | 132 | 1240 | 128 | 8 | 0 | 758 | 700 | 1.08 |
+| Lane registers and lane glue | 4 | 2829 | 628 | 3952 | 36 | 0 | 0 | 1057 | - | - |
+| Delay-model engine | 1 | 2110 | 489 | 2950 | 59 | 0 | 6 | 3324 | 2500 | 1.33 |
+| Timebase, gain table, register crossing and slices | 1 | 700 | 180 | 1276 | 10 | 0 | 0 | 1100 | - | - |
+| Capture and 64-bit SDRAM controller | 1 | 2021 | 159 | 2195 | 80 | 4 | 0 | 2659 | 3000 | 0.89 |
+| Gigabit MAC, register bus, capture readback | 1 | 5829 | 938 | 5117 | 6 | 4 | 0 | 7729 | 3500 | 2.21 |
+| Clocks, resets, I/O cells | 1 | 118 | 42 | 160 | 0 | 0 | 0 | 202 | - | - |
+| Whole image | | 37974 | 8299 | 44053 | 899 | 160 | 102 | | 45,400 | |
+
+At commit fcea954 the unit rows overlap by 51 LUT4 and 21 CCU2C, and 583
+flip-flops lie outside them (the script's residual). The whole image is 37,974
+LUT4 plus 8,299 carry cells, about 54,600 LUTs against the requirements'
+estimate of 45,400, or 1.20 times, and 899 LUT RAM cells. Since ee4dd63 the
+control port grew by about 1,400 LUTs (identity read, UDP checksums of requests
+and responses, the heartbeat during flash requests, the discarded-answer
+counter), the back end by 160 per lane (the third gain page and the write
+entry registers), and the capture unit by 165 (the kept tail and the
+registered request). After flat synthesis and packing, run R of the same RTL
+takes 63,351 of 83,640 logic cells (76%) and 42,625 flip-flops
+(`runs/pnr-runR.md`).
+
+## Commit ee4dd63
 
 | Unit | Count | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT4 + 2 CCU2C per unit | estimate LUTs per unit | ratio |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -33,13 +63,15 @@ tree takes 59,627 of 83,640 logic cells (71%) and 42,266 flip-flops.
 
 ## Units more than a fifth above their estimate
 
-- **Gigabit MAC and control port, 1.80.** The flash programmer with its page
+- **Gigabit MAC and control port, 2.21 at fcea954 (1.80 at ee4dd63).** The identity
+  read, the UDP checksums and the heartbeat during flash requests added about
+  1,400 LUTs at fcea954. At ee4dd63 the flash programmer with its page
   buffer, boot-record reader and writer and CRC takes about 1,400 LUT4. The
   replay record, ten 32-bit network counters and the request decode, which
   planned every address and flash access from decoded values to meet 166 MHz,
   make up most of the rest. The architecture's row lists the flash programmer
   in this unit; the requirements' estimate of 3,500 does not grow with it.
-- **Delay-model engine, 1.37.** Thirteen saturating 32-bit counters with their
+- **Delay-model engine, 1.33 at fcea954 (1.37 at ee4dd63).** Thirteen saturating 32-bit counters with their
   clear and read logic take about 1,100 LUT4 and 416 flip-flops, half the
   unit. The coefficient sets, which took 1,280 flip-flops and four 40-bit
   16-to-1 multiplexers before, are in LUT RAM now (`runs/ooc-engine.md`).
