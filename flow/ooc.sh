@@ -22,10 +22,21 @@ yosys -q -l "$out/yosys.log" -p "read_slang -I $root/rtl/generated -I $root/rtl/
 
 # place and route without I/O
 echo "ooc: placing and routing $top at $mhz MHz, seed $seed"
+# A routed unit that misses the frequency ends nextpnr with an error after its report, so it
+# exits with status 3 and its figures, and any other failure with status 1.
+status=0
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --freq "$mhz" --seed "$seed" \
-  --json "$out/$top.json" --report "$out/report.json" --log "$out/nextpnr.log" --placer heap >/dev/null 2>&1 || {
-  echo "ooc: nextpnr failed, see $out/nextpnr.log"; exit 1; }
+  --json "$out/$top.json" --report "$out/report.json" --log "$out/nextpnr.log" --placer heap >/dev/null 2>&1 || status=$?
+if [ $status -ne 0 ]; then
+  if grep -q "Info: Routing complete" "$out/nextpnr.log" && grep -q "^ERROR: Max frequency for clock" "$out/nextpnr.log"; then
+    echo "ooc: $top routed but misses $mhz MHz"
+    status=3
+  else
+    echo "ooc: nextpnr failed, see $out/nextpnr.log"; exit 1
+  fi
+fi
 
 # summarize
 grep -E "Max frequency for clock|Info: (Device utilisation|\s+TRELLIS_COMB|\s+MULT18X18D|\s+DP16KD|\s+TRELLIS_FF)" "$out/nextpnr.log" | tail -n 12 | tee "$out/summary.txt"
 grep -q "Max frequency for clock" "$out/summary.txt" || { echo "ooc: no timing figure in the report"; exit 1; }
+exit $status

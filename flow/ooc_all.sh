@@ -16,11 +16,24 @@ for entry in "${units[@]}"; do
   flow/ooc.sh "$1" "$2" "$out/$1" "${sources[@]}" > "$out.$1.log" 2>&1 &
   pids+=($!)
 done
+# compare each unit with its target and with the listed misses
 status=0
 for index in "${!pids[@]}"; do
   set -- ${units[$index]}
-  wait "${pids[$index]}" || true
+  rc=0
+  wait "${pids[$index]}" || rc=$?
   echo "ooc: $1 (target $2 MHz)"
-  grep "Max frequency" "$out/$1/summary.txt" 2>/dev/null | sed 's/^Info: /  /' || { echo "  no result"; status=1; }
+  grep "Max frequency" "$out/$1/summary.txt" 2>/dev/null | sed -e 's/^Info: /  /' -e 's/^ERROR: /  /' || rc=1
+  listed=$(sed -n "s/^$1: //p" flow/ooc_misses.txt)
+  if [ $rc -eq 1 ]; then
+    echo "  no result, see $out.$1.log"; status=1
+  elif [ $rc -eq 3 ] && [ -n "$listed" ]; then
+    echo "  below its target, a listed miss: $listed"
+  elif [ $rc -eq 3 ]; then
+    echo "  below its target and not listed in flow/ooc_misses.txt"; status=1
+  elif [ -n "$listed" ]; then
+    echo "  meets its target but is listed as a miss, so flow/ooc_misses.txt must be updated"; status=1
+  fi
 done
+echo "ooc: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
 exit $status

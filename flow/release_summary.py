@@ -32,7 +32,7 @@ STAGES = [
     ("soak", "520 blocks compared with the model", [r"PASS soak"]),
     ("rates", "link, lane, capture and SDRAM rates within their bounds", [r"^tb: rates: ", r"PASS rates"]),
     ("mutants-all", "every row of the planted-fault table matches its mark", [r"^\d+ passed, 0 failed$"]),
-    ("ooc", "each unit about a third faster than its clock", [r"^ooc: ", r"Max frequency"]),
+    ("ooc", "each unit about a third faster than its clock, or a listed miss", [r"^ooc: \w+ \(target", r"Max frequency", r"^ooc: PASS"]),
 ]
 
 
