@@ -99,10 +99,11 @@ output alignment.
      - Floorplanned full-size place and route with per-lane figures. The
        block plan (``flow/floorplan_blocks.py``) gives each lane one quarter
        of the die and one multiplier row, lanes 2 and 3 sharing row 58 with 48
-       of its 52 sites. Run J of the complete image meets every clock on
-       seeds 1, 2 and 4, dsp_clk 124.2 MHz on seed 1; per-lane placement
-       estimates 9.4 to 10.8 ns (``runs/pnr-runGJ.md``).
-     - covered (run J)
+       of its 52 sites. The release run meets every clock on all four seeds,
+       dsp_clk 116.3 to 122.9 MHz (``runs/release-1.0.md``); per-lane
+       placement estimates of run J were 9.4 to 10.8 ns
+       (``runs/pnr-runGJ.md``).
+     - covered (release run, run J)
    * - R9
      - Bins -14 to +13 reach 14 kHz past the lower coarse edge, where the
        coarse transition band aliases in, so 0.01 dB could not be shown
