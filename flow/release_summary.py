@@ -10,7 +10,8 @@ import re
 import sys
 from pathlib import Path
 
-# stage, target, patterns of the result lines (each must match at least once)
+# stage, target, patterns of the result lines (each must match at least once), and any
+# further logs under the build folder that hold the stage's figures
 STAGES = [
     ("synth", "netlist written", [r"stage build/synth: (running|inputs unchanged, kept)"]),
     ("test", "lint, model tests, pin check, unit testbenches, top-level testbench, pack and CI planted faults pass",
@@ -30,7 +31,8 @@ STAGES = [
     ("model", "Murphi models pass", [r"^model: all models passed"]),
     ("system", "image switching, every fallback path", [r"^\d+ passed, 0 failed$"]),
     ("soak", "520 blocks compared with the model", [r"PASS soak"]),
-    ("rates", "link, lane, capture and SDRAM rates within their bounds", [r"^tb: rates: ", r"PASS rates"]),
+    ("rates", "link, lane, capture and SDRAM rates within their bounds", [r"^tb: rates: ", r"PASS rates"],
+     ["rates/rates/sim.log"]),
     ("mutants-all", "every row of the planted-fault table matches its mark", [r"^\d+ passed, 0 failed$"]),
     ("ooc", "each unit about a third faster than its clock, or a listed miss", [r"^ooc: \w+ \(target", r"Max frequency", r"^ooc: PASS"]),
 ]
@@ -58,7 +60,7 @@ def main():
              "| Stage | Time | Target | Result |", "|---|---|---|---|"]
     details = []
     problems = []
-    for stage, target, patterns in STAGES:
+    for stage, target, patterns, *extra in STAGES:
         if stage not in times:
             problems.append(f"{stage}: did not run")
             lines.append(f"| {stage} | not run | {target} | **not run** |")
@@ -66,6 +68,11 @@ def main():
         rc, seconds = times[stage]
         log = args.folder / f"{stage}.log"
         text = log.read_text(errors="replace").splitlines() if log.exists() else []
+        # a stage whose figures stay in its scenario's log names that log as well
+        for name in (extra[0] if extra else []):
+            path = args.folder.parent / name
+            if path.exists():
+                text += path.read_text(errors="replace").splitlines()
         found = []
         for pattern in patterns:
             matches = [line for line in text if re.search(pattern, line)]
