@@ -187,3 +187,14 @@ the walk of the SDRAM records. Neither fault was kept.
   and `capture_net` scenarios do that.
 - Readback over Ethernet and the control traffic are not measured.
 - The run is of the RTL, not of the synthesized netlist.
+
+## Release run
+
+The release run of commit ef45d60 (`runs/release-1.0.md`) ran `make rates` from a
+clean clone and passed: 75,072 frames compared in full, every receive link at
+1.37143 Gb/s, every transmit link at 1.20000 Gb/s, 96 of 112 dsp_clk cycles per
+coarse sample in every lane, capture at 2.40000 Gb/s with 778 of 778 records and
+no drop. The SDRAM efficiency fell from 0.845 to 0.797 (536,640 data beats in
+673,494 busy cycles, 1,927 refreshes), still above 0.70. The capture writer's
+request now reaches the controller from a register (commit ad917e7), which adds
+one idle cycle to every request of the controller's busy time.
