@@ -10,10 +10,21 @@ links. A capture unit records up to two beams in 64-bit SDR SDRAM, and a
 gigabit Ethernet port carries control requests, polynomial sets and readback.
 The DSP clock is 100 MHz.
 
-The specification starts at `doc/specification.rst`. Formats and arithmetic
-are in `doc/data_formats.rst`, ports and registers in `doc/interface.rst`, and
-the review of the plan with the coverage of every finding in
-`doc/design_review.rst`.
+The specification starts at `doc/specification.rst`. The hand-off documents are:
+
+| Document | Content |
+|---|---|
+| `doc/interface.rst` | ports, registers, and the outcome wherever requests meet |
+| `doc/data_formats.rst` | link frames, sample widths, polynomial format, CRCs |
+| `doc/pins_and_banks.rst` | pin and bank plan |
+| `doc/clocks_and_resets.rst` | clock and reset plan |
+| `doc/clock_crossings.rst` | every clock crossing with its synchronizer and bound |
+| `doc/floorplan.rst` | block RAM and multiplier plan of the full-size runs |
+| `doc/timing_budgets.rst` | timing budget of each external interface, assumed figures marked |
+| `doc/operating_guide.rst` | bring-up and operation from a host |
+| `doc/golden_image.rst` | golden image, flash layout, board identity and remote update |
+| `doc/control_protocol.rst` | control messages over UDP, statuses, flash requests and watchdog |
+| `doc/design_review.rst` | faults found in the plan and the test that covers each |
 
 ## Building and testing
 
@@ -29,12 +40,12 @@ which `.ci/run` calls after installing Debian's `python3-numpy`,
 `python3-pytest` and `make`. It lints the RTL, runs the model tests, the pin
 check, the unit testbenches, the top-level testbench, synthesizes the whole
 design and packs it with `nextpnr-ecp5 --pack-only`, and plants the faults of
-`tests/mutants.csv` in copies of the design, each of which its check must
-catch.
+`tests/mutants.csv` marked for CI in copies of the design, each of which its
+check must catch.
 
 | Target | What it does |
 |---|---|
-| `make pnr` | full-size place and route, seeds 1 to 4 side by side, then ecppack and the seed summary |
+| `make pnr` | full-size place and route, seeds 1 to 4 side by side, then ecppack and the seed summary, which passes when the committed seed and another meet every clock |
 | `make cdc` | clock-crossing check of the committed seed's routed design |
 | `make fourstate` | four-state run of the netlist in Icarus, and the same run with an unknown value planted, which must fail |
 | `make netlist-smoke` | a testbench scenario on the synthesized netlist |
@@ -43,44 +54,54 @@ catch.
 | `make flash-image` | the 16 MB flash image from the golden and primary bitstreams, with each offset checked |
 | `make system` | the system testbench of the image switching (golden image, flash, board supervisor) |
 | `make soak` | a 520-block top-level scenario compared with the model throughout |
+| `make rates` | a 400-block top-level scenario with two beams captured, checking every stated rate |
 | `make mutants-all` | every planted fault of `tests/mutants.csv`, after a baseline run of each check |
-| `make utilization` | per-unit utilization from a synthesis that keeps the hierarchy |
-| `make release` | all of the above from a clean checkout |
-| `make model` | the two Murphi protocol models (needs Debian's `rumur`, not run in CI) |
+| `make models` | the netlist cell models against the ECP5 primitives |
+| `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
 | `make ooc` | out-of-context timing of the main units |
+| `make utilization` | per-unit utilization from a synthesis that keeps the hierarchy |
+| `make release` | every stage above from a clean checkout (`flow/release.sh`), side by side where it can, stopping at the first failing stage, then the summary of every figure (`flow/release_summary.py`) |
 
 Stages are redone when the content of their inputs changes. `build/` can be a
-link to a folder elsewhere.
+link to a folder elsewhere, and `make release` refuses a build folder that
+holds earlier results or a checkout with changes.
 
 ## Status
 
-Figures below name the run or check that made them, and runs are recorded in
-`runs/`. The test counts come from `.ci/run` on a clean checkout of commit
-739f1b1, which passed in 519 s on a machine busy with a netlist simulation.
-Later commits change only records, documents, one blank line and one comment of RTL.
+**Release 1.0** is signed off on commit ef45d60. The figures below come from
+its release run from a clean clone (`runs/release-1.0.md`), unless a row names
+another source. Every stage passed; the summary script of that commit missed
+the rate lines in the rates scenario's own log, and its correction (commit
+2618b72) read the same logs and found every figure. Later commits change only
+records, documents and that summary script.
 
-| Item | State | Source |
-|---|---|---|
-| Bit-exact model, filter stopband | -76.6 dB beyond 1.5 fine channels through the model's arithmetic, target -60 dB, met | `runs/filter-figures.md` |
-| Corrected ripple, white-noise power per channel | 0.00013 dB peak to peak, target 0.01 dB, met | `runs/filter-figures.md` |
-| Corrected ripple, channel centres | 0.073 dB peak to peak, target 0.01 dB, **not met** (see known issues) | `runs/filter-figures.md` |
-| Model tests | 85 passed, 1 expected failure (the centre ripple) | `make model-test` |
-| Murphi models | both pass, each of 11 broken variants caught | `doc/protocol_models.rst` |
-| Top-level testbench | 30 scenarios pass bit for bit against the model, none listed as a known miss; every scenario checks the transmit alignment (largest skew 0 ns) and the watchdog | `make tb` |
-| Soak | 520 blocks, 98,112 frames compared in full, passed | `runs/soak.md` |
-| Unit testbenches | 8 units, 604 checks, all pass | `make unit` |
-| Pin plan | 13 checks pass, every port placed with its I/O standard | `runs/pin-check.md` |
-| Planted faults | 29 rows, two or more per unit: 21 caught, 7 listed misses, 1 shown equivalent; CI runs 12 | `runs/mutants.md` |
-| Golden image | every clock met on four seeds at full size (sys_clk 157.4 to 170.3 MHz at commit 1290ac5), no hold violation, packed with next boot address 0x400000 | `runs/golden-pnr.md` |
-| Flash image | 16 MB image from the golden bitstream and the primary bitstream of run J seed 1 (1,610,846 bytes), every offset, IDCODE, multi-boot bit and next boot address checked | `runs/pnr-runGJ.md` |
-| Image switching | system testbench, every fallback path of review row R12, 101 checks pass, a golden image that names address 0 caught | `runs/golden-system.md` |
-| Capture depth | 0.874 s of two beams in 256 MB (688-word records of 48 frames), samples alone would give 0.895 s | `doc/unit_capture.rst` |
-| Utilization, complete image | per unit at commit ee4dd63, 1.17 times the requirements' LUT estimate; packed at commit 1290ac5: 60,607 of 83,640 logic cells (72%), 41,001 flip-flops, 841 LUT RAM write ports, 160 DP16KD, 102 MULT18X18D | `runs/utilization.md`, `runs/pnr-runGJ.md` |
-| Full-size place and route, complete image (run J, netlist of commit 1290ac5, block plan and flow of commit 2bdaa65) | every clock met with no hold violation on seeds 1, 2 and 4 of four; committed seed 1: dsp_clk 124.2, sys_clk 138.6, tx_clk 163.5, rx 190.2 to 242.3, rgmii_rxc 242.7 MHz; bitstream packed; seed 3 did not finish routing and was stopped after 90 minutes | `runs/pnr-runGJ.md` |
-| Clock crossings | `make cdc` on the routed complete image (run J seeds 1, 2 and 4): PASS, 125 crossings, all listed and synchronized, dsp_clk to sys_clk at most 1.96 ns against 8.0 ns | `runs/pnr-runGJ.md` |
-| Line coverage | 92.2% of the RTL lines (3,923 of 4,256), target 90%, commit 9e1f8d0 | `runs/coverage.md` |
-| Netlist smoke test | the shortest scenario passes on the synthesized complete image, commits 9e1f8d0 and 1290ac5 | `runs/netlist.md` |
-| Four-state run | no unknown value on 61 output bits after reset on the complete image, planted unknown caught, commits 9e1f8d0, 23754da and 1290ac5 | `runs/fourstate.md` |
+| Item | Target | State | Source |
+|---|---|---|---|
+| Full-size place and route, complete image | every clock, hold too, on the committed seed and one other | **met on all four seeds**, no hold violation; committed seed 1: dsp_clk 122.9, sys_clk 144.7, tx_clk 169.3, rx0 to rx3 220.1 to 241.9, rgmii_rxc 244.9 MHz; other seeds dsp_clk 116.3 to 121.6, sys_clk 146.3 to 147.1 MHz; bitstreams packed | `runs/release-1.0.md` |
+| Utilization after packing | fits the device | 63,351 of 83,640 logic cells (76%), 42,625 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/release-1.0.md` |
+| Clock crossings | every crossing listed, synchronized and bounded | `make cdc` PASS, 132 crossings | `runs/release-1.0.md` |
+| Golden image | its clocks on the committed seed and one other, next boot address | met on four seeds (sys_clk 151.4 to 173.3 MHz), packed with next boot address 0x400000 | `runs/release-1.0.md` |
+| Flash image | builds from both bitstreams | 16 MB, every offset, IDCODE, multi-boot bit and next boot address checked | `runs/release-1.0.md` |
+| Line coverage by the top-level testbench | 90% | 92.5% (4,382 of 4,738 lines) | `runs/release-1.0.md` |
+| Netlist smoke test | passes on the synthesized netlist | the scenario murphi_commit_state_snapshot passes on the synthesized netlist (48 frames compared in full, 17 register checks) | `runs/release-1.0.md` |
+| Four-state run | no unknown control output after reset | no unknown value on 61 output bits in 28,000 samples after reset; the run with an unknown planted on `led[0]` fails as it must | `runs/release-1.0.md` |
+| Pin plan | every port with its pin and I/O standard | 13 checks pass, 159 ports | `runs/release-1.0.md` |
+| Timing budgets | every external interface, assumed figures marked | receive and transmit links, RGMII, SDRAM, configuration flash, station reference and oscillator, slow pins | `doc/timing_budgets.rst` |
+| Rates at full length | link 1.37 and 1.2 of 1.5 Gb/s, 112 lane cycles, capture 2.4 Gb/s, SDRAM 70% | met: each receive link 1.37143 Gb/s, each transmit link 1.20000 Gb/s, 96 of 112 dsp_clk cycles per coarse sample in every lane, capture 2.40000 Gb/s with no record lost (778 of 778), SDRAM efficiency 0.797 with refresh | `runs/release-1.0.md`, `runs/rates.md` |
+| Soak | 520 blocks compared with the model | passed, 98,112 frames compared in full | `runs/release-1.0.md` |
+| Planted faults | every row matches its mark | 30 rows, two or more per unit that count: `make mutants-all` 28 passed, 0 failed (every row caught as marked), rows 7 and 31 shown equivalent, no listed miss; CI runs 13 | `runs/release-1.0.md`, `runs/mutants.md` |
+| CI (`make test`) | within 20 minutes | passed in 11 min 5 s within the release run (679 unit checks, 32 scenarios, 88 model tests, 13 planted faults), on a machine running place and route beside it | `runs/release-1.0.md` |
+| Top-level testbench | bit-exact against the model | 32 scenarios pass, none listed as a known miss; every scenario checks the output alignment, the watchdog and the flags of header-only frames | `runs/release-1.0.md` |
+| Unit testbenches | | 8 units, 679 checks pass | `runs/release-1.0.md` |
+| Image switching | every fallback path | 163 checks pass: hang, failed configuration, unconfirmed trial, boards with their own, blank and corrupt identity sectors, erases at the scaled maximum times with the watchdog running, BOOT_STATUS read in the hold-off; a golden image that names address 0 caught | `runs/release-1.0.md` |
+| Murphi models | pass | both pass; each of the 11 broken variants was caught at an earlier commit (`make -C formal/murphi model-broken`, not part of the release) | `doc/protocol_models.rst` |
+| Out-of-context timing | each unit about a third above its clock | seven of nine units met; the capture unit (sys_clk 144.2 MHz) and the control port (152.8 MHz) miss 167 MHz and are listed misses (known issue 4) | `runs/ooc-release.md` |
+| Model tests | | 88 passed, 1 expected failure (the centre ripple) | `runs/release-1.0.md` |
+| Filter stopband | -60 dB beyond 1.5 fine channels | -76.6 dB through the model's arithmetic, met | `runs/filter-figures.md` |
+| Corrected ripple, white-noise power per channel | 0.01 dB | 0.00013 dB peak to peak, met | `runs/filter-figures.md` |
+| Corrected ripple, channel centres | 0.01 dB | 0.073 dB peak to peak, **not met** (known issue 1) | `runs/filter-figures.md` |
+| Capture depth | about 0.9 s | 0.874 s of two beams in 256 MB, **not met** (known issue 2) | `doc/unit_capture.rst` |
+| Logic use | the requirements' estimate of 45,400 LUTs | about 54,600 LUTs, 1.20 times (known issue 3) | `runs/utilization.md` (commit fcea954, the same RTL) |
 
 ## Known issues
 
@@ -88,25 +109,7 @@ Each entry gives the cause and the best figure reached. A failing
 testbench scenario stays in the run and is listed in
 `tests/tb/known_misses.txt`, which the testbench compares with its results.
 
-1. **Full-size timing holds on three of four seeds.** Run J (commit 1290ac5,
-   `runs/pnr-runGJ.md`) meets every clock on seeds 1, 2 and 4; seed 3 did not finish
-   routing, because router 1 circled between 200 and 600 unrouted arcs for 45
-   minutes and was stopped at the 90-minute limit, so not every seed routes
-   within the hour asked. Router 2 routes that placement in 4 minutes but
-   reaches only dsp_clk 100.4 and sys_clk 121.7 MHz even with its timing-driven
-   rip-up (runs L and M), and gives 20 to 25% less dsp_clk than router 1 on
-   every placement. A third block plan (run K) met every clock on three seeds
-   with more sys_clk margin, but one of them took 42 minutes to route and
-   another did not finish either. The
-   sys_clk margin is small on seed 2 (126.7 MHz against 125 MHz), where the
-   capture unit's SDRAM controller and record writer set the path. The per-lane
-   figures asked by review row R8 are placement estimates from
-   `flow/placement_sta.py`, because nextpnr reports routed paths per clock.
-   The fixes came from reading placements path by path after runs A to F
-   failed to route: multiplier pins tied to constants that nextpnr could not
-   route, logic on both sides of long routes in every unit, and multipliers
-   scattered along whole rows.
-2. **Corrected ripple at the channel centres, 0.073 dB against 0.01 dB.** The
+1. **Corrected ripple at the channel centres, 0.073 dB against 0.01 dB.** The
    stated coarse filter (20 taps per branch, half power at the coarse channel
    edge, after "LFAA signal processing structure", section 2.1) bends inside
    fine channels -13, -12, 12 and 13, and one real gain per channel cannot
@@ -116,42 +119,53 @@ testbench scenario stays in the run and is listed in
    -29.7 dB between fine channels) and a coarse filter flat through the kept
    band (0.0046 dB, but 34 taps per branch, 1.7 times the background
    design). The default gains equalize white-noise power.
-3. **Capture depth 0.874 s against about 0.9 s.** The 688-word records share
+2. **Capture depth 0.874 s against about 0.9 s.** The 688-word records share
    one header among 48 frames; the samples alone would fill 256 MB in 0.895 s,
    so 0.9 s cannot be reached with any header.
-4. **Logic use above the estimate.** The image takes about 53,200 LUTs against
-   the requirements' 45,400 (1.17 times). The control port with the flash
-   programmer (1.80 times its estimate), the engine (1.37, half of it in
-   thirteen 32-bit counters) and the FFT (1.33, the W8 stage in logic) are the
-   units more than a fifth above theirs (`runs/utilization.md`). Nothing was
-   padded or cut.
-5. **Seven planted faults are not caught** (rows 15, 16, 19, 21, 22, 25 and 29
-   of `tests/mutants.csv`). Both rows of the requantizer and both of the
-   capture and SDRAM controller are misses. `runs/mutants.md` names the test
-   that should catch each, mostly a reset in mid-traffic or an edge value
-   that the unit testbenches do not place.
-6. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
+3. **Logic use above the estimate.** The image takes about 54,600 LUTs (LUT4
+   plus two per carry cell) against the requirements' 45,400, 1.20 times, at
+   commit fcea954. The control port with the flash programmer (2.21 times its
+   estimate, after the identity read, the UDP checksums and the heartbeat
+   during flash requests), the engine (1.33, half of it in thirteen 32-bit
+   counters) and the FFT (1.33, the W8 stage in logic) are the units more than
+   a fifth above theirs (`runs/utilization.md`). Nothing was padded or cut.
+4. **Two units miss their out-of-context margin.** Out of context the capture
+   unit reaches sys_clk 144.2 MHz and the control port 152.8 MHz against the
+   167 MHz target, a third above their clock (`flow/ooc_misses.txt`,
+   `runs/ooc-release.md`). The capture writer's frame count, kept tail and
+   registered request, and the request engine's checksum, identity and
+   heartbeat logic, set the paths. At full size sys_clk meets on every seed
+   with 19 MHz or more to spare, so no further attempt was made.
+5. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
    ns setup, 0.25 ns hold) use an assumed clock insertion delay, the DELAYF
-   step (25 ps) is assumed (`doc/timing_budgets.rst`), and the flash program
-   and erase times are from memory of the part's data sheet and marked
-   assumed (`doc/golden_image.rst`).
-7. **Image switching is simulated, not tried.** The system testbench models
-    configuration by reading a header and a short record instead of
-    configuration frames, and models a hang by stopping the primary control
-    path's oscillator; the supervisor's figures are board assumptions. A block
-    erase at the data sheet's maximum (2 s) could reach the supervisor's
-    timeout, because the heartbeat waits for the flash engine; this is not
-    tested.
-8. **A register write that times out while dsp_clk stands still without a
-    reset is still carried out when the clock returns**, and its answer is
-    discarded. The host must read back after status 5.
-9. **Smaller gaps.** MDIO is held idle. The board identity sector is written
-    by the flash image script but not read; the MAC and IP addresses are
-    parameters. The UDP checksum of requests is not checked and replies carry
-    zero. The receive link does not track its taps while locked, so a drift out
-    of the eye shows as a lock loss and a retry. In a block that a timebase
-    load cuts short, the last frames can be rotated with the next block's
-    gains. Frames compared by header only are not checked for their clamp,
-    no-set and expired flags. BOOT_STATUS bit 3 cannot be read by a host
-    without cancelling the waiting reload. The Murphi models cover one beam
-    with two streams and a one-word shadow set (`doc/protocol_models.rst`).
+   step (25 ps) is assumed, the configuration flash budget assumes 6 ns for
+   the path through USRMCLK and the part's data-sheet figures
+   (`doc/timing_budgets.rst`), and the flash program and erase times are from
+   memory of the part's data sheet and marked assumed (`doc/golden_image.rst`).
+6. **Image switching is simulated, not tried.** The system testbench models
+   configuration by reading a header and a short record instead of
+   configuration frames, and models a hang by stopping the primary control
+   path's oscillator; the supervisor's figures are board assumptions. Erases
+   at the part's maximum times are simulated with the heartbeat scaled.
+7. **A granted register access waits for a stopped dsp_clk.** If dsp_clk
+   stopped without a reset in the 15 dsp_clk cycles between the claim and the
+   acknowledge of an access, the access would be answered only when the clock
+   or a dsp_clk reset returned, and the control port and the watchdog would
+   wait with it (`doc/interface.rst`). On this board dsp_clk stops only with
+   the station reference, whose loss of PLL lock resets the domain, so the
+   wait ends with that reset. The top-level testbench cannot reach the case at
+   the pins; `tests/unit/engine/tb_crossing.sv` covers it.
+8. **Smaller gaps.** MDIO is held idle. The receive link does not track its
+   taps while locked, so a drift out of the eye shows as a lock loss and a
+   retry. The Murphi models cover one beam with two streams and a one-word
+   shadow set, and do not model the register crossing's timeout
+   (`doc/protocol_models.rst`). The testbench does not compare the flags of
+   the first block after a timebase load (the model prepares no parameters for
+   it), the valid flags of frames that may be cut short, or the saturation
+   flag of frames compared by header. RB_TIMEOUTS counts the control port's
+   accesses and not those of the simulation register port. The front filter's
+   64 multipliers still take their control pins from the constant nets. The
+   per-lane timing figures of review row R8 are placement estimates
+   (`flow/placement_sta.py`), because nextpnr reports routed paths per clock.
+   Planted-fault rows 7 and 31 are equivalent by a written argument, which
+   yosys `equiv` cannot prove for a reset value that is never read.
