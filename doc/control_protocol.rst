@@ -78,7 +78,7 @@ Opcode   Request                Request payload             Response payload
 0x01     register read          address, count (1 to 254)   count words
 0x02     register write         address, count, then count  none
                                 words
-0x03     shadow set write       33 words in checksum order  engine state
+0x03     shadow set write       49 words in checksum order  engine state
 0x04     commit                 set identifier, block M0,   engine state
                                 checksum
 0x05     cancel                 none                        engine state
@@ -101,16 +101,20 @@ each word as two payload words with the high half first. Capture record r is
 lines 43 r to 43 r + 42 (:doc:`data_formats`).
 
 The engine state is three words: ENGINE_STATUS, PENDING_ID and ACTIVE_ID, read
-after the command. For a shadow set write the result byte is 3 when the write
-was refused because a commit is pending, else 0. Register addresses are those of :doc:`microarchitecture`
-and :doc:`interface`. Flash offsets are relative to the start of the primary
+after the command. A shadow set write carries exactly the 49 words of the set
+in checksum order (:doc:`data_formats`, Polynomial set registers and
+checksum). One with any other payload length is malformed. It is answered with
+status 3, counted in MALFORMED, and changes nothing. For a shadow set write
+the result byte is 3 when the write was refused because a commit is pending,
+else 0. Register addresses are those of :doc:`microarchitecture` and
+:doc:`interface`. Flash offsets are relative to the start of the primary
 region, and an erase or program outside it is refused with status 4. An erase
 offset must be a multiple of 64 KB and a program offset a multiple of 256,
 else the request is refused with status 4 too. Reads and checks may address
 the whole flash, the address wrapping at 16 MB (the boot record is at offset
 0xBFE000), but an offset of 16 MB or more is refused with status 4. A check or
-a reload longer than 4 MB is refused with status 4. The program payload is
-the 256 bytes of the page in flash order, the first byte in bits 31:24 of the
+a reload longer than 4 MB is refused with status 4. The program payload is the
+256 bytes of the page in flash order, the first byte in bits 31:24 of the
 first data word. A confirm whose word is not 0x434F4E46 is malformed. The
 domain mask of a soft reset uses the bit order of SOFT_RESET in
 :doc:`interface`.

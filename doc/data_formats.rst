@@ -250,10 +250,10 @@ that order, which is fine channel k = -14 to 13.
 Delay model
 -----------
 
-A polynomial set holds, for each of the four beams, four coefficients
-a0 to a3 of
+A polynomial set holds, for each of the four beams, six coefficients
+a0 to a5 of
 
-``tau(u) = a0 + a1 u + a2 u**2 + a3 u**3``
+``tau(u) = a0 + a1 u + a2 u**2 + a3 u**3 + a4 u**4 + a5 u**5``
 
 in coarse samples, and one validity exponent V (0 to 24) for the whole set.
 Each coefficient is 40 bits signed with 32 fractional bits (range -128 to
@@ -262,14 +262,19 @@ Each coefficient is 40 bits signed with 32 fractional bits (range -128 to
 unsigned 24-bit fraction). When t >= 2**V the set has expired, u24 is held at
 ``(2**V - 1) << (24 - V)`` and the beam's frames carry the expired flag.
 
-tau is evaluated by Horner's rule, each step wrapping to 40 bits:
+tau is evaluated by Horner's rule in six steps, each wrapping to 40 bits:
 
 ::
 
-   s3  = a3
+   s5  = a5
+   s4  = a4 + floor_shr(s5 * u24, 24)
+   s3  = a3 + floor_shr(s4 * u24, 24)
    s2  = a2 + floor_shr(s3 * u24, 24)
    s1  = a1 + floor_shr(s2 * u24, 24)
    tau = a0 + floor_shr(s1 * u24, 24)
+
+The range of coefficients in which these steps follow the polynomial is
+stated in :doc:`specification` (Range and accuracy).
 
 The engine derives, for each beam and block m:
 
@@ -353,10 +358,21 @@ flag 66, 67 or 68 is set.
 Polynomial set registers and checksum
 -------------------------------------
 
-The shadow set is 33 words: for beam 0 to 3 and coefficient a0 to a3, the low
-32 bits then the high 8 bits (sign-extended to 32), followed by V. The set
-checksum is the CRC-32/BZIP2 of these 33 words in that order, each word taken
-most significant bit first.
+The shadow set is 49 words. For beam b = 0 to 3 and coefficient a0 to a5 in
+turn come the low 32 bits and then the high 8 bits sign-extended to 32, and V
+comes last.
+
+===================  =========================================================
+Word                 Content
+===================  =========================================================
+12 b + 2 i           bits 31:0 of coefficient a_i of beam b (i = 0 to 5)
+12 b + 2 i + 1       bits 39:32 of a_i, sign-extended to 32 bits
+48                   V
+===================  =========================================================
+
+The set checksum is the CRC-32/BZIP2 of these 49 words in word order, each
+word taken most significant bit first. The register address of each word is
+given in :doc:`microarchitecture` (Registers on the dsp_clk bus).
 
 Capture record
 --------------

@@ -18,6 +18,22 @@ the seamless tiling of the kept bins, the resource sums and device totals, the
 bank and pair counts, the clock and PLL pins, the SDRAM bandwidth, and the
 output alignment.
 
+Rows Q1 to Q3 come from the review of the quintic delay model of release 1.1,
+made the same way from the requirements, the plan of the change and the
+release 1.0 documents and engine source. It found no high or medium fault.
+Checked and found sound were the outputs with zero upper coefficients, which
+equal those of release 1.0 for every u24 including the held u after expiry,
+and the error bound when nothing wraps. The fringe phase path is unchanged
+because the lane uses all 35 bits of delta35. The 48 Horner steps issue in
+cycles 34 to 81 and leave about 1,950 cycles before the output register
+loads. The range 0x0140 to 0x014F was free and lies inside the engine's decode
+and the crossing's mapped range. The checksum, about 0.8 us with the reset
+sweep, stays far inside the 131 us crossing timeout. The engine's growth with
+the 24-word layout was estimated at 210 to 290 LUTs, against a tenth of its
+release 1.0 size of about 3,426 LUT equivalents (about 343). Multipliers (6 of
+8) and block RAM (0 of 4) do not grow, and neither Murphi model depends on the
+polynomial order.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 38 8 27 17 5
@@ -280,6 +296,42 @@ output alignment.
        pending".
      - low
      - SET_ID, COMMIT_BLOCK and COMMIT_CRC are commit arguments, writable at
-       any time. Only the 33 shadow words are refused.
+       any time. Only the shadow words are refused.
      - Testbench commit of another set while one is pending (result 3)
      - covered (pending)
+   * - Q1
+     - The 49-word checksum decides a commit 53 cycles after COMMAND instead
+       of 37. A cubic set with zero upper coefficients whose COMMAND reaches
+       the engine in cycles 3532 to 3547 of epoch e, for M0 = e + 1, was
+       accepted by release 1.0 and is late in release 1.1, so the claim that
+       a host keeping cubic models sees no change was false. The statement
+       that such a commit is accepted during all of epoch e was already
+       inexact in release 1.0, because a COMMAND in the last cycles of the
+       epoch was decided after its end.
+     - low
+     - The no-change claim covers the outputs of an accepted set only. The
+       specification gives the decision latency once, as the late boundary
+       (Commit results), and states the change for release 1.0 hosts.
+     - Engine unit testbench (tests/unit/engine/tb_engine.sv), a commit for
+       the next block one cycle inside and one cycle outside the latency.
+       Scenario reg_timeout, with the stop of the reference during its
+       commit moved to the new latency.
+     - open
+   * - Q2
+     - The plan refused a set write of the old length "with the length
+       status", which the control protocol does not have, so the status that
+       the test expects was undefined.
+     - low
+     - Status 3 (malformed), counted in MALFORMED, nothing written.
+     - Scenario quintic (tests/tb/scenarios.py), a 33-word set write refused
+       with status 3 and MALFORMED counted. Control-port unit testbench
+       (tb_control_port).
+     - open
+   * - Q3
+     - The incompatibility with release 1.0 hosts was to be stated in two
+       documents.
+     - low
+     - Stated once in the specification (Hosts written for release 1.0), and
+       referred to from the operating guide.
+     - Reading of the documents at the release
+     - open

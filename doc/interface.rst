@@ -75,8 +75,10 @@ what a testbench needs.
   value before that cycle. The control port sends its response after the
   acknowledge, so the effect of a write is visible to the next request.
 - The engine acts on its writes one or two cycles after the request and decides
-  a commit about 40 cycles after COMMAND. The crossing starts no request while
-  the engine is busy with either, so the next request after a COMMAND write
+  a commit in the cycle given in :doc:`specification` (Commit results). It
+  holds rb_busy high from the cycle after a write reaches it until the write
+  has acted, and after a COMMAND write until the decision. The crossing starts
+  no request while rb_busy is high, so the next request after a COMMAND write
   (an ENGINE_STATUS read, for example) already sees result 1 to 4, 7 or 8. The
   wait counts toward the 2**14-cycle timeout.
 - Writes to read-only registers and to unlisted addresses in a block are
@@ -91,8 +93,16 @@ what a testbench needs.
 - ENGINE_STATUS bits 11:8 hold the result of the last command or engine event.
   A swap sets 5, a late refusal at a timebase load sets 2 and a cancel at a
   backward load sets 6.
-- COEF_LO, COEF_HI and VALIDITY read back the shadow buffer. A value of V above
-  24 is stored as 24.
+- COEF_LO, COEF_HI and VALIDITY read back the shadow buffer. COEF_HI keeps
+  bits 7:0 of a write and reads back sign-extended. A value of V above 24 is
+  stored as 24. A shadow half not written since a dsp_clk reset reads zero.
+- The coefficients a4 and a5 of beam b have their own range. COEF_LO[b][i] is
+  at 0x0140 + 4 b + 2 (i - 4) and COEF_HI[b][i] at the address after it, for
+  i = 4 and 5. a0 to a3, VALIDITY and every other register keep the addresses
+  of release 1.0. The new registers behave like the other coefficient
+  registers in every rule of this chapter.
+- POLY_ORDER (0x0129) reads 5, the order of the delay polynomial, and ignores
+  writes.
 - REQUANT_SHIFT, gain table and CHANNEL entries take effect at a block start
   of the timebase, with the outcomes given below. Each reads back the value
   last written.
@@ -152,7 +162,9 @@ Address  Name              Type  Meaning
                                  board identity sector (0 when the build's own
                                  addresses are used)
 0x8003   CONFIRM_SECONDS   RO    seconds left in the confirmation window
-0x8008   RB_TIMEOUTS       RC    register accesses ended with status 5
+0x8008   RB_TIMEOUTS       RC    register accesses of the control port ended
+                                 with status 5. Accesses of the simulation
+                                 register port are not counted.
 0x8009   RB_LATE_ACKS      RC    register accesses closed by the dsp_clk side
                                  after they had ended with status 5, whose
                                  answers were discarded
@@ -204,6 +216,20 @@ read                          the swap is the only transfer between the two. A
                               counted, because the set is still pending in that
                               cycle. Writes are accepted from the cycle after
                               ENGINE_STATUS bit 0 falls.
+Shadow write against commit   A write to any shadow word, a4 and a5 included,
+check                         is refused and counted in WRITE_REFUSED from the
+                              cycle in which the engine takes a COMMAND until
+                              the decision, and after an accepted commit until
+                              the swap or a cancel. The crossing holds requests
+                              while the commit is checked, so a host write
+                              meets only the pending set.
+Commit decision against       A decision never falls in the two cycles after a
+epoch start                   strobe, so it never meets the advance of the
+                              epoch number at the first slot of an epoch.
+                              Whether a commit for the next block is late
+                              follows from the cycle in which its COMMAND
+                              reaches the engine, by the late boundary in
+                              :doc:`specification` (Commit results).
 Commit against swap           The swap of the block start comes first. A commit
                               or cancel in the same cycle is judged against the
                               state after the swap, so a cancel then returns 0

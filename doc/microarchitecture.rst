@@ -183,7 +183,8 @@ Word address       Block
 0x8000 to 0xFFFF   sys_clk registers (capture, flash, MAC), not on this bus
 =================  =======================================================
 
-The registers inside each block are listed in the interface specification.
+The registers inside each block are listed below, and :doc:`interface` adds
+their behaviour.
 
 Registers on the dsp_clk bus
 ----------------------------
@@ -197,7 +198,7 @@ Global block (owned by the timebase and register file):
 Address  Name             Type  Meaning
 =======  ===============  ====  ================================================
 0x0000   ID               RO    0x42565046
-0x0001   VERSION          RO    0x00010000
+0x0001   VERSION          RO    0x00010001
 0x0002   STATUS           RO    bit 0 timebase running, bits 7:4 link_up of
                                 lanes 3 to 0
 0x0004   BSN_LO           RO    timebase BSN bits 31:0, reading it captures
@@ -215,31 +216,37 @@ Address  Name             Type  Meaning
 
 Engine block:
 
-================  ================  ====  ===========================================
-Address           Name              Type  Meaning
-================  ================  ====  ===========================================
-0x0100 + 8b + 2i  COEF_LO[b][i]     RW    coefficient a_i of beam b, bits 31:0
-0x0101 + 8b + 2i  COEF_HI[b][i]     RW    bits 39:32, sign-extended on read
-0x0120            VALIDITY          RW    V, 0 to 24
-0x0121            SET_ID            RW    identifier of the shadow set
-0x0122            COMMIT_BLOCK      RW    block M0 where the set takes effect
-0x0123            COMMIT_CRC        RW    checksum of the shadow set
-0x0124            COMMAND           WO    1 commit, 2 cancel the pending commit
-0x0125            ENGINE_STATUS     RO    bit 0 pending, bit 1 a set is active,
-                                          bits 11:8 result of the last command
-0x0126            ACTIVE_ID         RO    identifier of the active set
-0x0127            PENDING_ID        RO    identifier of the pending set
-0x0128            ACTIVE_BLOCK      RO    M0 of the active set
-0x0130            LATE_COUNT        RC    commits refused as late, at the command
-                                          or at a timebase load
-0x0131            WRITE_REFUSED     RC    shadow writes refused while pending
-0x0132            COMMIT_REFUSED    RC    commits refused while pending
-0x0133            CRC_REFUSED       RC    commits refused for a wrong checksum
-0x0134            CANCEL_COUNT      RC    pending commits cancelled by command or
-                                          by a backward timebase load
-0x0138 + b        CLAMP_COUNT[b]    RC    blocks of beam b with d or r clamped
-0x013C + b        EXPIRED_COUNT[b]  RC    blocks of beam b past the set's validity
-================  ================  ====  ===========================================
+======================  ================  ====  ==========================================
+Address                 Name              Type  Meaning
+======================  ================  ====  ==========================================
+0x0100 + 8b + 2i        COEF_LO[b][i]     RW    coefficient a_i of beam b, bits 31:0,
+                                                for i = 0 to 3
+0x0101 + 8b + 2i        COEF_HI[b][i]     RW    bits 39:32, sign-extended on read
+0x0120                  VALIDITY          RW    V, 0 to 24
+0x0121                  SET_ID            RW    identifier of the shadow set
+0x0122                  COMMIT_BLOCK      RW    block M0 where the set takes effect
+0x0123                  COMMIT_CRC        RW    checksum of the shadow set
+0x0124                  COMMAND           WO    1 commit, 2 cancel the pending commit
+0x0125                  ENGINE_STATUS     RO    bit 0 pending, bit 1 a set is active,
+                                                bits 11:8 result of the last command
+0x0126                  ACTIVE_ID         RO    identifier of the active set
+0x0127                  PENDING_ID        RO    identifier of the pending set
+0x0128                  ACTIVE_BLOCK      RO    M0 of the active set
+0x0129                  POLY_ORDER        RO    order of the delay polynomial, 5
+0x0130                  LATE_COUNT        RC    commits refused as late, at the command
+                                                or at a timebase load
+0x0131                  WRITE_REFUSED     RC    shadow writes refused while a commit is
+                                                checked or pending
+0x0132                  COMMIT_REFUSED    RC    commits refused while pending
+0x0133                  CRC_REFUSED       RC    commits refused for a wrong checksum
+0x0134                  CANCEL_COUNT      RC    pending commits cancelled by command or
+                                                by a backward timebase load
+0x0138 + b              CLAMP_COUNT[b]    RC    blocks of beam b with d or r clamped
+0x013C + b              EXPIRED_COUNT[b]  RC    blocks of beam b past the set's validity
+0x0140 + 4b + 2(i - 4)  COEF_LO[b][i]     RW    coefficient a_i of beam b, bits 31:0,
+                                                for i = 4 and 5
+0x0141 + 4b + 2(i - 4)  COEF_HI[b][i]     RW    bits 39:32, sign-extended on read
+======================  ================  ====  ==========================================
 
 Command results: 0 none, 1 accepted and pending, 2 late, 3 refused while
 pending, 4 wrong checksum, 5 took effect, 6 cancelled, 7 the same set

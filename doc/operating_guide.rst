@@ -128,7 +128,7 @@ address of lane n, 0x1000 + 0x100 n for n = 0 to 3.
 ====  =====================  ===================================================
 Step  Request                The answer must show
 ====  =====================  ===================================================
-1     read 0x0000, 3         ID 0x42565046, VERSION 0x00010000, STATUS bit 0
+1     read 0x0000, 3         ID 0x42565046, VERSION 0x00010001, STATUS bit 0
                              set (timebase running) and bits 7:4 set for each
                              lane whose link is up (lane 3 in bit 7)
 2     read L, 3              LANE_STATUS bits 0 to 2 set (link up, clock
@@ -181,15 +181,21 @@ timebase loads).
 Polynomial sets
 ---------------
 
-A set holds a cubic delay polynomial for each of the four beams and one
-validity exponent V. Each coefficient is 40 bits signed, with 32 fractional
-bits, in coarse samples. The polynomial variable u runs from 0 at block M0
-towards 1 at block M0 + 2**V, so the coefficients describe the delay over the
-whole validity of the set (:doc:`data_formats`, Delay model). The set is sent
-as 33 words. For beam 0 to 3 and coefficient a0 to a3 in turn come the low 32
-bits and then the high 8 bits sign-extended, and V comes last. The set
-checksum is the CRC-32/BZIP2 of these 33 words in that order
-(:doc:`data_formats`, Polynomial set registers and checksum).
+A set holds a quintic delay polynomial (a0 to a5) for each of the four beams
+and one validity exponent V. Each coefficient is 40 bits signed, with 32
+fractional bits, in coarse samples. The polynomial variable u runs from 0 at
+block M0 towards 1 at block M0 + 2**V, so the coefficients describe the delay
+over the whole validity of the set (:doc:`data_formats`, Delay model). Keep
+every partial sum of the evaluation within the range that
+:doc:`specification` (Range and accuracy) gives. The set is sent as 49 words.
+For beam 0 to 3 and coefficient a0 to a5 in turn come the low 32 bits and then
+the high 8 bits sign-extended, and V comes last. The set checksum is the
+CRC-32/BZIP2 of these 49 words in that order (:doc:`data_formats`, Polynomial
+set registers and checksum).
+
+POLY_ORDER (read 0x0129, 1) reads 5 on a board that takes these sets. If your
+host software was written for release 1.0, see :doc:`specification` (Hosts
+written for release 1.0) before you use it with this board.
 
 Writing and committing a set
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -203,8 +209,9 @@ Step  Request                The answer must show
 1     read 0x0004, 2         the BSN. The block being prepared is
                              e = BSN >> 5, modulo 2**32.
 2     shadow set write       result byte 0 and the engine state (ENGINE_STATUS,
-      (0x03), the 33 words   PENDING_ID, ACTIVE_ID). Result byte 3 means that a
-                             commit is pending and nothing was written.
+      (0x03), the 49 words   PENDING_ID, ACTIVE_ID). Result byte 3 means that a
+                             commit is pending and nothing was written. Status
+                             3 means that the payload was not exactly 49 words.
 3     commit (0x04), set     result byte 1, ENGINE_STATUS bit 0 set and
       identifier, M0,        PENDING_ID equal to the identifier
       checksum
@@ -215,23 +222,44 @@ Step  Request                The answer must show
 ====  =====================  ===================================================
 
 The set takes effect at block M0 for all 384 streams at once, and block M0
-takes the absolute fringe phase. After the swap the shadow buffer
-holds the previous set, so you must send all 33 words before the next commit.
-Take your view of the pending and active sets from the engine state in each
-answer, because a pending set takes effect without any message.
+takes the absolute fringe phase. After the swap the shadow buffer holds the
+previous set, so you must send all 49 words before the next commit. Take your
+view of the pending and active sets from the engine state in each answer,
+because a pending set takes effect without any message.
+
+You can also write the shadow buffer with register writes in place of step 2.
+The coefficients a0 to a3 of every beam lie together from 0x0100, and a4 and
+a5 from 0x0140, so three writes carry the set.
+
+====  =====================  ===================================================
+Step  Request                The answer must show
+====  =====================  ===================================================
+1     read 0x0125, 1         ENGINE_STATUS bit 0 clear, so no commit is
+                             pending and the writes will be taken
+2     write 0x0100, 32,      status 0. The words are words 12 b to 12 b + 7 of
+      words                  the set for b = 0 to 3 (a0 to a3 of each beam).
+3     write 0x0140, 16,      status 0. The words are words 12 b + 8 to
+      words                  12 b + 11 of the set for b = 0 to 3 (a4 and a5 of
+                             each beam).
+4     write 0x0120, 1, V     status 0
+====  =====================  ===================================================
+
+The checksum of the commit is still taken over the 49 words in set order, not
+in address order.
 
 The late-set rule
 ~~~~~~~~~~~~~~~~~
 
 M0 must be later than the block being prepared when the engine decides the
-commit. A commit for block e + 1 is accepted during the whole of epoch e, but
-your request also needs its round trip, so leave a margin. One block lasts
-35.84 us. A commit made before the timebase has ever run is late too. A
-commit that is too late gets result 2 and is counted in LATE_COUNT. Nothing
-changes, and you send the commit again with a later M0. A forward timebase
-load refuses a pending commit in the same way when its M0 is not later than
-the block that the load reaches (:doc:`specification`,
-Commit results).
+commit. A commit for block e + 1 must therefore reach the engine slightly
+before epoch e + 1 starts, by the late boundary in :doc:`specification`
+(Commit results), and your request also needs its round trip, so leave a
+margin. One block lasts 35.84 us. A commit made before the timebase has ever
+run is late too. A commit that is too late gets result 2 and is counted in
+LATE_COUNT. Nothing changes, and you send the commit again with a later M0. A
+forward timebase load refuses a pending commit in the same way when its M0 is
+not later than the block that the load reaches (:doc:`specification`, Commit
+results).
 
 To replace a pending set, send a cancel (0x05). The answer shows result 6,
 and the shadow buffer can be written again. Commit the next set well before
@@ -252,7 +280,7 @@ Result  Meaning                                      What you do
 2       commit late, refused                         commit again with a later M0
 3       refused, another set is pending              wait for the swap, or cancel
 4       wrong checksum, refused                      recompute the checksum, send
-                                                     all 33 words again
+                                                     all 49 words again
 5       the pending set took effect                  nothing
 6       pending commit cancelled                     write and commit the next set
 7       this identifier is already pending           nothing, the earlier commit
@@ -484,7 +512,7 @@ WRITE_REFUSED       0x0131   shadow writes refused while a set is    wait for th
                              pending
 COMMIT_REFUSED      0x0132   commits refused while a set is pending  wait for the swap, or cancel
 CRC_REFUSED         0x0133   commits refused for a wrong checksum    recompute the checksum and send all
-                                                                     33 words again
+                                                                     49 words again
 CANCEL_COUNT        0x0134   pending commits cancelled, by request   after a backward load, commit a new
                              or by a backward timebase load          set
 CLAMP_COUNT[b]      0x0138   blocks of beam b whose delay lies       correct the polynomial. The frames

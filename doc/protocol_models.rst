@@ -108,7 +108,7 @@ a flash program is a write like any other), the heartbeat, the timebase, the
 register crossing timeout, sequence numbers beyond 31 and their wrap (serial
 comparison is reduced to integer comparison), and the counters. A set is one
 shadow word, which is enough to show a mixed commit but not a partly written
-set of 33 words.
+set of 49 words.
 
 Engine and pipeline model
 -------------------------
@@ -155,10 +155,29 @@ no deadlock                     deadlock detection ``stuck``
 
 The block right after a timebase load is excluded from the phase check. It
 was numbered before the load, valid-from flags it, and the next block takes
-the absolute phase. The model leaves out the cubic 40-bit arithmetic (phase
+the absolute phase. The model leaves out the 40-bit Horner arithmetic (phase
 linearity is what the check relies on), the residual, slope and clamps, the
 sample data and its flags, more than one beam, and loads that are not on a
 block boundary.
+
+Polynomial order
+----------------
+
+Neither model depends on the order of the delay polynomial, so release 1.1,
+which moved the engine from cubic to quintic sets, changes neither of them.
+The engine and pipeline model holds a one-word shadow set and replaces the
+arithmetic by a linear delay modulo 8, because its properties concern which
+set and which phase each block uses, not how tau is computed. The control
+message model carries set identifiers, and its checksum test compares the
+shadow word with the committed set, so it never sees a coefficient. The set
+length enters the protocol only through the payload length check of the
+shadow set write, and the model sends no malformed request.
+
+Both models judge a commit in the step that makes it, so they also leave out
+the decision latency of the engine and anything that lands between a COMMAND
+and its decision. The late_on_arrival test of the engine unit testbench places
+a backward timebase load in that interval. Both models are run again,
+unchanged, for the release.
 
 Decisions made to write the models
 ----------------------------------
@@ -178,7 +197,8 @@ The plan did not fix these points, and each is now part of the specification.
   command, and the host takes its view from it.
 - A commit is judged in the order same identifier pending, same identifier
   active, another set pending, checksum, late.
-- "The block being prepared" is the current epoch number for the whole epoch.
+- "The block being prepared" is the epoch number that the engine holds when
+  it decides the commit.
 - A timebase load is backward when the block holding the loaded BSN is
   earlier than the last block prepared. A forward load refuses a pending
   commit whose block is not later than the loaded block, so a set never takes

@@ -246,19 +246,19 @@ saved taps, the trainer scans all taps again, which takes about 290 us.
 Polynomial sets
 ---------------
 
-A set holds a cubic delay polynomial for each beam and one validity exponent V
-(:doc:`data_formats`, Delay model). The host writes the set into the engine's
-shadow buffer (COEF_LO, COEF_HI and VALIDITY), then writes SET_ID,
-COMMIT_BLOCK (M0) and COMMIT_CRC and writes COMMAND = 1. The engine swaps the
-shadow and active buffers exactly when it prepares block M0, at the start of
-epoch M0. The whole-sample delay, the residual, the phase slope and the fringe
-phase of all 384 streams switch at that block, and block M0 takes the
-absolute phase. ENGINE_STATUS bit 0 falls and ACTIVE_ID and ACTIVE_BLOCK show
-the new set.
+A set holds a quintic delay polynomial (coefficients a0 to a5) for each beam
+and one validity exponent V (:doc:`data_formats`, Delay model). The host
+writes the set into the engine's shadow buffer (COEF_LO, COEF_HI and
+VALIDITY), then writes SET_ID, COMMIT_BLOCK (M0) and COMMIT_CRC and writes
+COMMAND = 1. The engine swaps the shadow and active buffers exactly when it
+prepares block M0, at the start of epoch M0. The whole-sample delay, the
+residual, the phase slope and the fringe phase of all 384 streams switch at
+that block, and block M0 takes the absolute phase. ENGINE_STATUS bit 0 falls
+and ACTIVE_ID and ACTIVE_BLOCK show the new set.
 
 SET_ID, COMMIT_BLOCK and COMMIT_CRC are arguments of the next commit and can
 be written at any time. After a swap the shadow buffer holds the set that was
-active before, so you must write all 33 shadow words before the next commit,
+active before, so you must write all 49 shadow words before the next commit,
 and the checksum refuses a commit of a partly written set.
 
 Commit results
@@ -278,11 +278,27 @@ M0 is not later than the block being prepared         2       LATE_COUNT
 otherwise, accepted and pending                       1       nothing
 ====================================================  ======  ==================
 
-"The block being prepared" is the current epoch number, from the start of the
-epoch until its end, so a commit for block e + 1 is accepted during all of
-epoch e. While a set is pending, writes to the shadow buffer are refused and
-counted in WRITE_REFUSED. When the pending set takes effect, the result
-becomes 5.
+"The block being prepared" is the epoch number held by the engine, which
+advances at the strobe of each epoch's first slot. The late row applies when
+M0 is not later than that number either when the engine takes the COMMAND or
+at the decision.
+
+The first three rows are judged as soon as the engine takes the COMMAND, and
+the others wait for the checksum. Let COMMAND = 1 reach the engine
+(``rb_valid`` at its bus port) in dsp_clk cycle t with ``tb_strobe`` low. The
+commit is then decided in cycle t + 53. A decision never falls in the two
+cycles that follow a cycle with ``tb_strobe`` high, and moves to the first
+cycle after them. This gives the late boundary. Let S be the cycle in which
+``tb_strobe`` is high with ``tb_bsn`` equal to 32 (e + 1), the first slot of
+epoch e + 1. A commit with M0 = e + 1 whose COMMAND reaches the engine in
+cycle S - 53 or earlier is not late, and one whose COMMAND reaches it in
+cycle S - 52 or later is late (result 2). A checksum that starts while the
+shadow buffer is still being cleared after a dsp_clk reset waits for the
+clearing to end, and its decision comes later by that wait.
+
+While a commit is being checked or a set is pending, writes to the shadow
+buffer are refused and counted in WRITE_REFUSED. When the pending set takes
+effect, the result becomes 5.
 
 Cancel and timebase loads
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -324,6 +340,45 @@ Delay and phase limits
 
 The whole-sample delay d is clamped to 0 to 31 samples and the residual r with
 it, and the block is flagged (flag 66) and counted in CLAMP_COUNT of the beam.
+
+Range and accuracy
+~~~~~~~~~~~~~~~~~~
+
+Each Horner step wraps to 40 bits (:doc:`data_formats`, Delay model). A set
+gives a meaningful tau only when every partial sum s5, s4, s3, s2, s1 and tau
+stays within -128 to +128 samples (-2**39 <= x < 2**39 in units of 2**-32
+sample) for every u24 of the set's validity. The engine does not detect a
+wrap, and the outputs of a set outside this range follow the wrapped Horner
+steps.
+
+When nothing wraps, the tau of the Horner steps differs from the exact value
+of the polynomial at u = u24 / 2**24 by an error in (-5, 0] units of 2**-32
+sample. Each of the five shifts rounds down by less than one unit, and
+because 0 <= u < 1 an earlier error is not enlarged by the later steps.
+
+Hosts written for release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 replaces the cubic sets of release 1.0 (33 words, a0 to a3) by the
+quintic sets above. A host written for release 1.0 has its sets refused rather
+than installed wrongly, and it sees these differences.
+
+- A shadow set write (opcode 0x03) of 33 words is malformed. It is answered
+  with status 3, counted in MALFORMED, and writes nothing.
+- A set written over registers and committed with the checksum of its 33
+  words does not match the checksum of the 49 shadow words and is refused
+  with result 4 (CRC_REFUSED). As with any wrong checksum, a chance match of
+  the two checksums (about one in 2**32) is not excluded.
+- A host that keeps cubic models and writes them as 49-word sets with
+  a4 = a5 = 0 gets the outputs of release 1.0 bit for bit for every accepted
+  set.
+- Release 1.0 decided a commit sooner, and its late boundary (Commit
+  results) lay at S - 37 in place of S - 53. A commit for the next block whose
+  COMMAND reaches the engine in cycles S - 52 to S - 37 was accepted by
+  release 1.0 and is late in release 1.1.
+
+A host can tell the two releases apart by POLY_ORDER, whose address is
+unlisted in release 1.0 and reads 0 there.
 
 Fringe phase
 ------------

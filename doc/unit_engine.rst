@@ -60,17 +60,20 @@ Delay engine
 Set handling
 ~~~~~~~~~~~~
 
-You write the 33 shadow words, then SET_ID, COMMIT_BLOCK and COMMIT_CRC in any
+You write the 49 shadow words, then SET_ID, COMMIT_BLOCK and COMMIT_CRC in any
 order, and write 1 to COMMAND. The engine checks an identical pending or
-active identifier and a commit while pending at once, then computes the
-checksum of the shadow words, which ends about 40 cycles after the command.
-The commit is then refused for a wrong checksum or judged late, and otherwise
-becomes pending with result 1. The engine reports itself busy on rb_busy from
-the cycle after a write reaches it until the write has acted, and during the
-checksum of a commit. The crossing starts no request while rb_busy is high, so
-the next access, a read of ENGINE_STATUS included, already sees the decision. A commit is late
-when M0 is not later than the epoch at the command or at the decision, or when
-the timebase has never run.
+active identifier and a commit while pending at once, then fetches the 49
+shadow words for the checksum, one per cycle. The commit is decided when the
+checksum is known, at the latency that :doc:`specification` (Commit results)
+gives. It is then refused for a wrong checksum or judged late, and otherwise
+becomes pending with result 1. The decision waits out the cycle of a
+registered strobe and the cycle after it, which keeps it apart from the
+timebase events and gives the late test a settled epoch. The engine reports
+itself busy on rb_busy from the cycle after a write reaches it until the write
+has acted, and during the checksum of a commit. The crossing starts no request
+while rb_busy is high, so the next access, a read of ENGINE_STATUS included,
+already sees the decision. A commit is late when M0 is not later than the
+epoch at the command or at the decision, or when the timebase has never run.
 
 A pending set swaps in at the start of epoch M0, together with its
 identifier and M0, and that block carries load. The shadow words keep their
@@ -87,10 +90,13 @@ LATE_COUNT). The first block prepared after any load carries load.
 Set storage
 ~~~~~~~~~~~
 
-The shadow coefficients are held in LUT RAM, 16 words split into a 32-bit and
-an 8-bit half because COEF_LO and COEF_HI are written separately. The active
-coefficients are held in two LUT RAM banks of the same shape. While the
-checksum of a commit runs, every shadow half that it fetches is also written
+The shadow coefficients are held in LUT RAM, 24 words split into a 32-bit and
+an 8-bit half because COEF_LO and COEF_HI are written separately. Coefficient
+a_i of beam b is word 6 b + i. The active coefficients are held in two LUT RAM
+banks of the same shape. This dense layout, rather than 32 words indexed by
+address bits, keeps the pair of active banks at 48 words per half instead of
+64, for which the engine's LUT budget has little room. While the checksum of a
+commit runs, each of the 48 coefficient halves that it fetches is also written
 into the bank that is not active. The swap then only flips active_bank, so no
 coefficient data moves at the block start. Shadow writes are refused from the
 command until the swap or a cancel, so the copy equals the shadow at the swap.
@@ -99,21 +105,22 @@ bank, which is harmless because only a completed check can lead to a swap.
 
 The RAM has no reset. After a reset a sweep writes zero into every shadow half
 that the host has not written since, one word per cycle, and stalls in a cycle
-with a shadow write from the bus. It ends 16 cycles after the reset at the
-earliest. Until then a register read of a half not yet written returns zero,
-and a checksum waits for the sweep to end. A written flag per half, cleared by
-the reset, tells the sweep and the reads which halves the host has written.
-Bus writes act as at any other time. The active banks need no clearing,
-because nothing is taken from them before the first swap. VALIDITY and the
-command arguments stay in flip-flops.
+with a shadow write from the bus. It covers the 24 words of each half and ends
+24 cycles after the reset at the earliest. Until then a register read of a
+half not yet written returns zero, and a checksum waits for the sweep to end.
+A written flag per half, cleared by the reset, tells the sweep and the reads
+which halves the host has written. Bus writes act as at any other time. The
+active banks need no clearing, because nothing is taken from them before the
+first swap. VALIDITY and the command arguments stay in flip-flops.
 
 ========================  ===================================================
 Read port                 Use
 ========================  ===================================================
-shadow                    register reads of offsets 0x00 to 0x1F, and the
-                          checksum fetch with its copy to the inactive bank.
-                          The port follows the checksum while it runs,
-                          because no request arrives while rb_busy is high.
+shadow                    register reads of offsets 0x00 to 0x1F and 0x40 to
+                          0x4F, and the checksum fetch with its copy to the
+                          inactive bank. The port follows the checksum while
+                          it runs, because no request arrives while rb_busy
+                          is high.
 active, both banks        the coefficient added in each Horner step
 ========================  ===================================================
 
@@ -129,21 +136,21 @@ Cycle     Step
 1         swap or load rules, evaluation starts
 2 to 28   elapsed blocks t for e and e + 1, expiry test, u24 shifted into
           place by one bit per cycle
-34 to 65  32 Horner steps issued, one per cycle
-71        last product added to its coefficient
-74 to 79  d, r, clamp, tau35 and delta35 of beams 0 to 3
+34 to 81  48 Horner steps issued, one per cycle
+87        last product added to its coefficient
+90 to 95  d, r, clamp, tau35 and delta35 of beams 0 to 3
 2046      load strobe registered, eight copies
 2047      output register loads, so the value is seen from cycle 2048
 ========  ===============================================================
 
-Eight evaluations run interleaved: tau(e) and tau(e + 1) of each beam. Step
-i (0 to 31) belongs to evaluation ``i mod 8`` and Horner step ``i div 8``, so
-each evaluation issues every eight cycles, and its previous step is finished
-seven cycles after issue. Horner step 0 multiplies zero and adds a3, so that a3
-reaches the accumulator through the same adder as a2, a1 and a0 and the active
-set needs only one read port. Evaluating tau(e + 1) directly makes delta35 exact
-without any carried state, which the testbench checks by accumulating delta35
-over every block and comparing it with tau35.
+Eight evaluations run interleaved: tau(e) and tau(e + 1) of each beam. Step i
+(0 to 47) belongs to evaluation ``i mod 8`` and Horner step ``i div 8``, so
+each evaluation issues every eight cycles, six times, and its previous step is
+finished seven cycles after issue. Horner step 0 multiplies zero and adds a5,
+so that a5 reaches the accumulator through the same adder as a4 to a0 and the
+active set needs only one read port. Evaluating tau(e + 1) directly makes
+delta35 exact without any carried state, which the testbench checks by
+accumulating delta35 over every block and comparing it with tau35.
 
 The 40-bit by 24-bit product uses six MULT18X18D. The multiplicand splits into
 s[39:34] (signed), s[33:17] and s[16:0], and u24 into u[23:17] and u[16:0].

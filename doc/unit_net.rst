@@ -150,7 +150,9 @@ check (status 3), epoch query, epoch check (status 1), replay record, old
 duplicate, execution. Before the rules, a request is
 malformed when its magic or version is wrong, its opcode is above 0x0F, the UDP
 length differs from 24 plus four times the payload length, or the payload
-length or count does not fit the opcode.
+length or count does not fit the opcode. A shadow set write fits only with
+exactly 49 words, and any other length is answered with status 3, counted in
+MALFORMED and writes nothing.
 
 Each executed opcode is a fixed sequence of register accesses:
 
@@ -164,8 +166,11 @@ Opcode   Accesses
          write to CAPTURE_LANES with more than two lane bits set ends the
          request with status 4 before that word is written.
 0x03     read of ENGINE_STATUS. If bit 0 is set, no word is written and the
-         result byte is 3. Otherwise the 33 words are written to 0x0100 to
-         0x011F and 0x0120. The engine state follows.
+         result byte is 3. Otherwise the 49 words are written in order. Word
+         12 b + 2 i + h (beam b, coefficient a_i, half h) goes to
+         0x0100 + 8 b + 2 i + h for i = 0 to 3 and to
+         0x0140 + 4 b + 2 (i - 4) + h for i = 4 and 5, and word 48 to
+         VALIDITY (0x0120). The engine state follows.
 0x04     writes of SET_ID, COMMIT_BLOCK, COMMIT_CRC and COMMAND = 1, then the
          engine state. The result byte is ENGINE_STATUS bits 11:8.
 0x05     write of COMMAND = 2, then the engine state and result byte.
@@ -397,7 +402,7 @@ frame sent while the identity is read      dropped, no heartbeat before the
 request with a correct UDP checksum, the   executed, dropped and counted in
 same with a payload byte flipped, the      CHECKSUM_DROPPED, executed, executed
 same sent correctly, a zero checksum
-read whose second word times out          status 5, no words, correct checksum
+read whose second word times out           status 5, no words, correct checksum
 every response                             UDP checksum not zero and correct
 block erase                                answered at its end, no watchdog gap
                                            longer than 1.5 heartbeats
