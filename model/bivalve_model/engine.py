@@ -18,6 +18,7 @@ ENGINE_STATUS = 0x0125
 ACTIVE_ID = 0x0126
 PENDING_ID = 0x0127
 ACTIVE_BLOCK = 0x0128
+POLY_ORDER = 0x0129
 LATE_COUNT = 0x0130
 WRITE_REFUSED = 0x0131
 COMMIT_REFUSED = 0x0132
@@ -25,6 +26,12 @@ CRC_REFUSED = 0x0133
 CANCEL_COUNT = 0x0134
 CLAMP_COUNT = 0x0138
 EXPIRED_COUNT = 0x013C
+UPPER_BASE = 0x0140
+
+POLYNOMIAL_ORDER = 5
+COEFFICIENTS = POLYNOMIAL_ORDER + 1
+LOWER_COEFFICIENTS = 4
+SET_WORDS = 2 * COEFFICIENTS * BEAMS + 1
 
 RESULT_NONE = 0
 RESULT_PENDING = 1
@@ -45,31 +52,72 @@ def later(a, b):
 
 
 def coefficient_address(beam, index):
-    return BASE + 8 * beam + 2 * index
+    """Register of the low half of a coefficient; the high half is at the next address."""
+    if not 0 <= beam < BEAMS or not 0 <= index < COEFFICIENTS:
+        raise ValueError(f"no coefficient a{index} of beam {beam}")
+    if index < LOWER_COEFFICIENTS:
+        return BASE + 8 * beam + 2 * index
+    return UPPER_BASE + 4 * beam + 2 * (index - LOWER_COEFFICIENTS)
+
+
+def coefficient_register(address):
+    """(beam, index, high) of a coefficient register, or None for any other address."""
+    if BASE <= address < BASE + 8 * BEAMS:
+        beam, rest = divmod(address - BASE, 8)
+        index, high = divmod(rest, 2)
+        return beam, index, high
+    if UPPER_BASE <= address < UPPER_BASE + 4 * BEAMS:
+        beam, rest = divmod(address - UPPER_BASE, 4)
+        index, high = divmod(rest, 2)
+        return beam, index + LOWER_COEFFICIENTS, high
+    return None
+
+
+def set_word_address(word):
+    """Register that takes word w of a set, in checksum order."""
+    if word == SET_WORDS - 1:
+        return VALIDITY
+    if not 0 <= word < SET_WORDS - 1:
+        raise ValueError(f"a polynomial set has no word {word}")
+    beam, rest = divmod(word, 2 * COEFFICIENTS)
+    index, high = divmod(rest, 2)
+    return coefficient_address(beam, index) + high
+
+
+def padded(coefficients):
+    """a0 to a5 of one beam, a cubic taken as having a4 = a5 = 0."""
+    coefficients = list(coefficients)
+    if not LOWER_COEFFICIENTS <= len(coefficients) <= COEFFICIENTS:
+        raise ValueError(f"a beam has {LOWER_COEFFICIENTS} to {COEFFICIENTS} coefficients, "
+                         f"not {len(coefficients)}")
+    return coefficients + [0] * (COEFFICIENTS - len(coefficients))
 
 
 def set_words(coefficients, validity):
-    """The 33 words of a set: per beam and coefficient low 32 bits, high 8 bits sign-extended, then V."""
+    """The 49 words of a set: per beam and coefficient low 32 bits, high 8 bits sign-extended, then V."""
     words = []
     for beam in range(BEAMS):
-        for index in range(4):
-            value = coefficients[beam][index] & ((1 << TAU_BITS) - 1)
+        for value in padded(coefficients[beam]):
+            value = wrap(value, TAU_BITS)
             words.append(value & 0xFFFFFFFF)
-            words.append(wrap(value >> 32, 8) & 0xFFFFFFFF)
+            words.append((value >> 32) & 0xFFFFFFFF)
     words.append(validity & 0xFFFFFFFF)
     return words
 
 
-def set_checksum(words33):
-    if len(words33) != 33:
-        raise ValueError("a polynomial set is 33 words")
-    return crc32_words(words33, 32)
+def set_checksum(words):
+    if len(words) != SET_WORDS:
+        raise ValueError(f"a polynomial set is {SET_WORDS} words, not {len(words)}")
+    return crc32_words(words, 32)
 
 
 def evaluate(coefficients, u24):
-    """tau by Horner's rule, every step wrapped to 40 bits."""
-    a0, a1, a2, a3 = coefficients
-    s2 = wrap(a2 + floor_shr(a3 * u24, 24), TAU_BITS)
+    """tau by Horner's rule from a5 down, every step wrapped to 40 bits."""
+    a0, a1, a2, a3, a4, a5 = padded(coefficients)
+    s5 = wrap(a5, TAU_BITS)
+    s4 = wrap(a4 + floor_shr(s5 * u24, 24), TAU_BITS)
+    s3 = wrap(a3 + floor_shr(s4 * u24, 24), TAU_BITS)
+    s2 = wrap(a2 + floor_shr(s3 * u24, 24), TAU_BITS)
     s1 = wrap(a1 + floor_shr(s2 * u24, 24), TAU_BITS)
     return wrap(a0 + floor_shr(s1 * u24, 24), TAU_BITS)
 
@@ -83,7 +131,7 @@ def position(t, validity):
 
 class PolynomialSet:
     def __init__(self, coefficients, validity, identifier, block):
-        self.coefficients = [list(beam) for beam in coefficients]
+        self.coefficients = [padded(beam) for beam in coefficients]
         self.validity = validity
         self.identifier = identifier
         self.block = block & BLOCK_MASK
@@ -101,10 +149,15 @@ class DelayEngine:
     start_epoch(e) at every block start, and write() or read() for register
     accesses made during a slot. A commit is judged in this order: the same
     identifier pending or active, refused while pending, checksum, late.
+
+    The model decides a commit when COMMAND is written, while the engine
+    decides it 53 dsp_clk cycles later. A commit for the next block therefore
+    agrees with the RTL only when its COMMAND reaches the engine at least 53
+    cycles before that block's first strobe.
     """
 
     def __init__(self):
-        self.coefficients = [[0] * 4 for _ in range(BEAMS)]
+        self.coefficients = [[0] * COEFFICIENTS for _ in range(BEAMS)]
         self.validity = 0
         self.set_id = 0
         self.commit_block = 0
@@ -130,12 +183,12 @@ class DelayEngine:
     # register access
     def write(self, address, data):
         data &= 0xFFFFFFFF
-        if BASE <= address < BASE + 0x20:
+        register = coefficient_register(address)
+        if register is not None:
             if self.pending is not None:
                 self._count("write_refused")
                 return
-            beam, rest = divmod(address - BASE, 8)
-            index, high = divmod(rest, 2)
+            beam, index, high = register
             value = self.coefficients[beam][index] & ((1 << TAU_BITS) - 1)
             if high:
                 value = (value & 0xFFFFFFFF) | ((data & 0xFF) << 32)
@@ -174,9 +227,9 @@ class DelayEngine:
             self.expired_count[address - EXPIRED_COUNT] = 0
 
     def read(self, address):
-        if BASE <= address < BASE + 0x20:
-            beam, rest = divmod(address - BASE, 8)
-            index, high = divmod(rest, 2)
+        register = coefficient_register(address)
+        if register is not None:
+            beam, index, high = register
             value = self.coefficients[beam][index]
             return (value >> 32) & 0xFFFFFFFF if high else value & 0xFFFFFFFF
         table = {
@@ -189,6 +242,7 @@ class DelayEngine:
             ACTIVE_ID: self.active.identifier if self.active else 0,
             PENDING_ID: self.pending.identifier if self.pending else 0,
             ACTIVE_BLOCK: self.active.block if self.active else 0,
+            POLY_ORDER: POLYNOMIAL_ORDER,
             LATE_COUNT: self.counters["late"],
             WRITE_REFUSED: self.counters["write_refused"],
             COMMIT_REFUSED: self.counters["commit_refused"],

@@ -44,8 +44,7 @@ import os
 import sys
 
 from .chain import Board, Scenario
-from .engine import (COMMAND, COMMIT_BLOCK, COMMIT_CRC, SET_ID, VALIDITY, coefficient_address,
-                     set_checksum, set_words)
+from .engine import COMMAND, COMMIT_BLOCK, COMMIT_CRC, SET_ID, set_checksum, set_word_address, set_words
 from .lane import CHANNEL, REQUANT_SHIFT
 from .chain import LANE_BASE, LOAD_HI, LOAD_LO, TB_CONTROL
 
@@ -56,17 +55,12 @@ def fixed_delay(samples):
 
 
 def set_writes(slot, coefficients, validity, identifier, block):
-    """Register writes that load a polynomial set into the shadow buffer and commit it."""
-    writes = []
-    for beam in range(4):
-        for index in range(4):
-            value = coefficients[beam][index] & ((1 << 40) - 1)
-            writes.append((slot, coefficient_address(beam, index), value & 0xFFFFFFFF))
-            writes.append((slot, coefficient_address(beam, index) + 1, value >> 32))
-    writes.append((slot, VALIDITY, validity))
+    """Register writes that load all 49 words of a set in checksum order and commit it."""
+    words = set_words(coefficients, validity)
+    writes = [(slot, set_word_address(word), data) for word, data in enumerate(words)]
     writes.append((slot, SET_ID, identifier))
     writes.append((slot, COMMIT_BLOCK, block & 0xFFFFFFFF))
-    writes.append((slot, COMMIT_CRC, set_checksum(set_words(coefficients, validity))))
+    writes.append((slot, COMMIT_CRC, set_checksum(words)))
     writes.append((slot, COMMAND, 1))
     return writes
 
