@@ -207,9 +207,31 @@ def requantize(y, shift):
 
 
 # Delay polynomial
+def quintic(coefficients):
+    """a0 to a5, a cubic taken as having a4 = a5 = 0"""
+    assert len(coefficients) in (4, 6), coefficients
+    return list(coefficients) + [0] * (6 - len(coefficients))
+
+
+def horner_sums(coefficients, u24):
+    """Partial sums s5, s4, s3, s2, s1 and tau, each step floored but not wrapped"""
+    sums = []
+    s = 0
+    for a in reversed(quintic(coefficients)):
+        s = a + ((s * u24) >> 24)
+        sums.append(s)
+    return sums
+
+
+def in_range(coefficients, u24):
+    return all(-(1 << 39) <= s < (1 << 39) for s in horner_sums(coefficients, u24))
+
+
 def horner_tau(coefficients, u24):
-    a0, a1, a2, a3 = coefficients
-    s = wrap(a3, 40)
+    a0, a1, a2, a3, a4, a5 = quintic(coefficients)
+    s = wrap(a5, 40)
+    s = wrap(a4 + ((s * u24) >> 24), 40)
+    s = wrap(a3 + ((s * u24) >> 24), 40)
     s = wrap(a2 + ((s * u24) >> 24), 40)
     s = wrap(a1 + ((s * u24) >> 24), 40)
     return wrap(a0 + ((s * u24) >> 24), 40)
@@ -238,10 +260,18 @@ def fringe_phase(channel, x):
     return (7 * channel * x) % (1 << 35)
 
 
+def coefficient_address(beam, index):
+    """Low half of coefficient a<index> of a beam, the high half at the next address"""
+    if index < 4:
+        return 0x0100 + 8 * beam + 2 * index
+    return 0x0140 + 4 * beam + 2 * (index - 4)
+
+
 def set_words(coefficients, validity):
+    """The 49 set words in checksum order, w = 12 b + 2 i + h, then V"""
     words = []
     for beam in range(4):
-        for value in coefficients[beam]:
+        for value in quintic(coefficients[beam]):
             value = wrap(value, 40)
             words.append(value & 0xFFFFFFFF)
             words.append((value >> 32) & 0xFFFFFFFF)

@@ -15,11 +15,12 @@ FIRST_BLOCK = START // 32
 SHIFT = 5
 X_VALID, Y_VALID, CLAMP, NOSET = 0x80, 0x40, 0x20, 0x10
 
-FIRST_SET = [[ref.fixed(10.3), ref.fixed(0.8), ref.fixed(-0.2), ref.fixed(0.05)],
+FIRST_SET = [[ref.fixed(10.3), ref.fixed(0.8), ref.fixed(-0.2), ref.fixed(0.05), ref.fixed(0.3),
+              ref.fixed(-0.15)],
              [ref.fixed(12.4992), ref.fixed(0.9), 0, 0],
-             [ref.fixed(3.75), ref.fixed(-0.35), ref.fixed(0.1), 0],
+             [ref.fixed(3.75), ref.fixed(-0.35), ref.fixed(0.1), 0, 0, ref.fixed(0.4)],
              [ref.fixed(0.2), ref.fixed(-0.9), 0, ref.fixed(0.01)]]
-SECOND_SET = [[ref.fixed(21.6), ref.fixed(-0.5), 0, 0],
+SECOND_SET = [[ref.fixed(21.6), ref.fixed(-0.5), 0, 0, ref.fixed(-20.0), ref.fixed(64.0)],
               [ref.fixed(12.6), ref.fixed(0.9), 0, 0],
               [ref.fixed(31.8), 0, 0, 0],
               [ref.fixed(-0.7), 0, 0, 0]]
@@ -41,10 +42,10 @@ def setup_writes():
 def set_writes(slot, coefficients, validity, identifier, block):
     writes = []
     for beam in range(4):
-        for index in range(4):
-            value = coefficients[beam][index] & ((1 << 40) - 1)
-            writes.append((slot, 0x0100 + 8 * beam + 2 * index, value & 0xFFFFFFFF))
-            writes.append((slot, 0x0101 + 8 * beam + 2 * index, value >> 32))
+        for index, value in enumerate(ref.quintic(coefficients[beam])):
+            value &= (1 << 40) - 1
+            writes.append((slot, ref.coefficient_address(beam, index), value & 0xFFFFFFFF))
+            writes.append((slot, ref.coefficient_address(beam, index) + 1, value >> 32))
     writes += [(slot, 0x0120, validity), (slot, 0x0121, identifier), (slot, 0x0122, block),
                (slot, 0x0123, ref.set_checksum(coefficients, validity)), (slot, 0x0124, 1)]
     return writes

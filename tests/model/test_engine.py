@@ -41,10 +41,10 @@ def flat_set(a0_per_beam, slope=0):
 
 def write_shadow(engine, coefficients, validity):
     for beam in range(4):
-        for index in range(4):
-            value = coefficients[beam][index] & ((1 << 40) - 1)
-            engine.write(COEF + 8 * beam + 2 * index, value & 0xFFFFFFFF)
-            engine.write(COEF + 8 * beam + 2 * index + 1, value >> 32)
+        for index, value in enumerate(ref.quintic(coefficients[beam])):
+            value &= (1 << 40) - 1
+            engine.write(ref.coefficient_address(beam, index), value & 0xFFFFFFFF)
+            engine.write(ref.coefficient_address(beam, index) + 1, value >> 32)
     engine.write(VALIDITY, validity)
 
 
@@ -74,11 +74,13 @@ def status(engine):
 
 
 def test_checksum_of_shadow_words():
-    print("check: set checksum is CRC-32 of the 33 shadow words, high words sign-extended")
-    coefficients = [[samples(1.5), -samples(0.25), samples(-100.0), 7] for _ in range(4)]
+    print("check: set checksum is CRC-32 of the 49 shadow words, high words sign-extended")
+    coefficients = [[samples(1.5), -samples(0.25), samples(-100.0), 7, samples(-3.5), samples(2.0)]
+                    for _ in range(4)]
     words = ref.set_words(coefficients, 9)
     assert words[1] == 1 and words[3] == 0xFFFFFFFF and words[5] == 0xFFFFFF9C
-    assert words[7] == 0 and words[32] == 9 and len(words) == 33
+    assert words[7] == 0 and words[9] == 0xFFFFFFFC and words[11] == 2
+    assert words[13] == 1 and words[48] == 9 and len(words) == 49
     assert engine_module.set_checksum(engine_module.set_words(coefficients, 9)) \
         == ref.crc32_bits(ref.words_to_bits(words, 32))
 
@@ -86,6 +88,7 @@ def test_checksum_of_shadow_words():
     engine = started(3)
     write_shadow(engine, coefficients, 9)
     assert engine.read(COEF + 5) == 0xFFFFFF9C and engine.read(COEF + 1) == 1
+    assert engine.read(0x0141) == 0xFFFFFFFC and engine.read(0x0143) == 2
     assert commit(engine, 1, 4, ref.crc32_bits(ref.words_to_bits(words, 32))) == 1
 
 
@@ -233,7 +236,8 @@ def test_delay_split_and_clamp(tau, d, r, clamp):
 def test_expiry_holds_u():
     print("check: after 2**V blocks u is held, delta is 0, the expired flag and counter rise")
     engine = started(20)
-    coefficients = [[samples(3.0), samples(4.0), samples(-1.0), samples(0.5)]] * 4
+    coefficients = [[samples(3.0), samples(4.0), samples(-1.0), samples(0.5), samples(-2.25),
+                     samples(1.75)]] * 4
     assert load_and_commit(engine, coefficients, 2, 1, 21) == 1
     history = [engine.start_epoch(epoch)[1] for epoch in range(21, 28)]
     held = ref.horner_tau(coefficients[1], 3 << 22)
@@ -253,7 +257,7 @@ def test_parameters_against_horner():
         validity = generator.randint(0, 24)
         m0 = generator.randint(0, 2**32 - 1)
         coefficients = [[generator.randint(-(2**38), 2**38) if i == 0 else generator.randint(-(2**36), 2**36) >> (3 * i)
-                         for i in range(4)] for _ in range(4)]
+                         for i in range(6)] for _ in range(4)]
         engine = started((m0 - 1) % 2**32)
         assert load_and_commit(engine, coefficients, validity, trial + 1, m0) == 1
         for step in range(40):
