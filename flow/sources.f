@@ -5,6 +5,7 @@ rtl/common/sync_bit.sv
 rtl/common/reset_sync.sv
 rtl/common/bram_sdp.sv
 rtl/common/mult_reg.sv
+rtl/common/tie_pair.sv
 rtl/control/reg_slice.sv
 rtl/control/reg_crossing.sv
 rtl/control/gain_regs.sv

@@ -30,7 +30,11 @@ module delay_engine
   localparam logic [7:0] ADDR_ACTIVE_ID      = 8'h26;
   localparam logic [7:0] ADDR_PENDING_ID     = 8'h27;
   localparam logic [7:0] ADDR_ACTIVE_BLOCK   = 8'h28;
+  localparam logic [7:0] ADDR_POLY_ORDER     = 8'h29;
   localparam logic [7:0] ADDR_COUNTERS       = 8'h30;
+  localparam logic [7:0] ADDR_UPPER_COEFS    = 8'h40;
+
+  localparam logic [31:0] POLY_ORDER = 32'd5;
 
   localparam logic [3:0] RESULT_NONE       = 4'd0;
   localparam logic [3:0] RESULT_PENDING    = 4'd1;
@@ -66,6 +70,29 @@ module delay_engine
 
   localparam logic [31:0][63:0] CRC_MASKS = crc_masks();
 
+  // shadow word of a coefficient register, from offset bits 6 and 4:1
+  function automatic logic [4:0] register_word(input logic upper, input logic [3:0] pair);
+    return upper ? {2'b10, pair[2:0]} : {1'b0, pair};
+  endfunction
+
+  // shadow word of coefficient a_index of a beam
+  function automatic logic [4:0] coefficient_word(input logic [1:0] beam, input logic [2:0] index);
+    return index[2] ? {2'b10, beam, index[0]} : {1'b0, beam, index[1:0]};
+  endfunction
+
+  // shadow word of each pair of checksum words, beam by beam from a0 to a5
+  function automatic logic [31:0][4:0] checksum_order();
+    logic [31:0][4:0] order;
+    order = '0;
+    for (int beam = 0; beam < 4; beam++) begin
+      for (int index = 0; index < 6; index++)
+        order[6 * beam + index] = coefficient_word(2'(beam), 3'(index));
+    end
+    return order;
+  endfunction
+
+  localparam logic [31:0][4:0] CHECKSUM_ORDER = checksum_order();
+
   // saturating count
   // The carry out of count + 1 is set only at the maximum, and ORing it into the sum holds the
   // count there without a separate all-ones compare.
@@ -79,15 +106,18 @@ module delay_engine
   // The shadow coefficients sit in LUT RAM written by the host, the active ones in two LUT RAM
   // banks. The checksum fetch of a commit copies every shadow word into the bank that is not
   // active, so the swap only flips active_bank and no data moves at the block start.
-  logic [31:0] shadow_low  [16];
-  logic [7:0]  shadow_high [16];
-  logic [31:0] active_low  [32];
-  logic [7:0]  active_high [32];
+  // Word 4b + i holds a0 to a3 of beam b and word 16 + 2b + i - 4 holds a4 and a5, so that a
+  // register offset selects its word with bit fields alone. The banks interleave by word
+  // ({word, bank}), which keeps the pair at 48 words, three LUT RAM deep.
+  logic [31:0] shadow_low  [24];
+  logic [7:0]  shadow_high [24];
+  logic [31:0] active_low  [48];
+  logic [7:0]  active_high [48];
   logic        active_bank;
   logic        sweeping;
-  logic [3:0]  sweep_index;
-  logic [15:0] low_written;
-  logic [15:0] high_written;
+  logic [4:0]  sweep_index;
+  logic [23:0] low_written;
+  logic [23:0] high_written;
   logic        coef_write;
   logic [4:0]  shadow_validity;
   logic [31:0] set_id;
@@ -171,6 +201,7 @@ module delay_engine
   logic [7:0]  offset;
   logic        write_waiting;
   logic [7:0]  exec_offset;
+  logic [4:0]  exec_word;
   logic [31:0] exec_data;
   logic        exec_shadow;
   logic        exec_command_1;
@@ -194,8 +225,9 @@ module delay_engine
   always_ff @(posedge clk) begin
     if (write_strobe) begin
       exec_offset    <= offset;
+      exec_word      <= register_word(offset[6], offset[4:1]);
       exec_data      <= rb_wdata;
-      exec_shadow    <= offset <= ADDR_VALIDITY;
+      exec_shadow    <= offset <= ADDR_VALIDITY || offset[7:4] == ADDR_UPPER_COEFS[7:4];
       exec_command_1 <= offset == ADDR_COMMAND && rb_wdata == 32'd1;
       exec_command_2 <= offset == ADDR_COMMAND && rb_wdata == 32'd2;
     end
@@ -236,8 +268,11 @@ module delay_engine
 
   logic        read_shadow;
   logic        read_zero;
-  logic [5:0]  shadow_index;
-  logic [3:0]  shadow_address;
+  logic [4:0]  read_word;
+  logic [4:0]  fetch_word;
+  logic [4:0]  shadow_address;
+  logic        shadow_is_high;
+  logic        shadow_is_validity;
   logic [39:0] shadow_coef;
   logic [31:0] shadow_value;
   logic [5:0]  crc_index;
@@ -247,19 +282,22 @@ module delay_engine
   logic [31:0] crc_next;
   logic        crc_done;
 
-  assign read_shadow = selected && !rb_write && offset <= ADDR_VALIDITY;
+  assign read_shadow = selected && !rb_write &&
+                       (offset <= ADDR_VALIDITY || offset[7:4] == ADDR_UPPER_COEFS[7:4]);
+  assign read_word   = register_word(offset[6], offset[4:1]);
   assign read_zero   = sweeping && !offset[5] &&
-                       !(offset[0] ? high_written[offset[4:1]] : low_written[offset[4:1]]);
-  assign crc_done    = crc_index == 6'd35;
+                       !(offset[0] ? high_written[read_word] : low_written[read_word]);
+  assign crc_done    = crc_index == 6'd51;
 
   // Register reads and the checksum share one read port. The port follows the checksum while
   // it runs, because the crossing starts no request while rb_busy is high.
-  assign shadow_index   = checking ? crc_index : offset[5:0];
-  assign shadow_address = shadow_index[4:1];
+  assign shadow_address     = checking ? fetch_word : read_word;
+  assign shadow_is_high     = checking ? crc_index[0] : offset[0];
+  assign shadow_is_validity = checking ? crc_index[5] && crc_index[4] : offset[5];
 
-  assign shadow_coef    = {shadow_high[shadow_address], shadow_low[shadow_address]};
-  assign shadow_value   = shadow_word(shadow_index[5], shadow_index[0], shadow_coef,
-                                       shadow_validity);
+  assign shadow_coef  = {shadow_high[shadow_address], shadow_low[shadow_address]};
+  assign shadow_value = shadow_word(shadow_is_validity, shadow_is_high, shadow_coef,
+                                     shadow_validity);
 
   always_comb begin
     for (int k = 0; k < 32; k++) crc_next[k] = ^({crc_state, crc_word} & CRC_MASKS[k]);
@@ -302,24 +340,24 @@ module delay_engine
       high_written <= '0;
     end else begin
       if (sweeping && !coef_write) begin
-        sweep_index <= sweep_index + 4'd1;
-        if (sweep_index == 4'd15) sweeping <= 1'b0;
+        sweep_index <= sweep_index + 5'd1;
+        if (sweep_index == 5'd23) sweeping <= 1'b0;
       end
-      if (coef_write && !exec_offset[0]) low_written[exec_offset[4:1]]  <= 1'b1;
-      if (coef_write && exec_offset[0])  high_written[exec_offset[4:1]] <= 1'b1;
+      if (coef_write && !exec_offset[0]) low_written[exec_word]  <= 1'b1;
+      if (coef_write && exec_offset[0])  high_written[exec_word] <= 1'b1;
     end
   end
 
   // write the shadow words
   logic        low_write;
   logic        high_write;
-  logic [3:0]  write_address;
+  logic [4:0]  write_address;
   logic [31:0] write_data;
 
   assign coef_write    = shadow_write && !busy && !exec_offset[5];
   assign low_write     = coef_write ? !exec_offset[0] : sweeping && !low_written[sweep_index];
   assign high_write    = coef_write ? exec_offset[0] : sweeping && !high_written[sweep_index];
-  assign write_address = coef_write ? exec_offset[4:1] : sweep_index;
+  assign write_address = coef_write ? exec_word : sweep_index;
   assign write_data    = coef_write ? exec_data : '0;
 
   always_ff @(posedge clk) begin
@@ -329,10 +367,10 @@ module delay_engine
 
   // copy each fetched shadow half into the bank that is not active
   logic       copy_write;
-  logic [4:0] copy_address;
+  logic [5:0] copy_address;
 
-  assign copy_write   = checking && !sweeping && crc_index < 6'd32;
-  assign copy_address = {!active_bank, crc_index[4:1]};
+  assign copy_write   = checking && !sweeping && crc_index < 6'd48;
+  assign copy_address = {fetch_word, !active_bank};
 
   always_ff @(posedge clk) begin
     if (copy_write && !crc_index[0]) active_low[copy_address]  <= shadow_coef[31:0];
@@ -394,14 +432,14 @@ module delay_engine
       if (cancel_pending) pending  <= 1'b0;
 
       // run the checksum, then decide
-      // Words 0 to 32 are fetched at indices 0 to 32 and folded in a cycle later, and the match
-      // is ready at index 35.
+      // Words 0 to 48 are fetched at indices 0 to 48 and folded in a cycle later, and the match
+      // is ready at index 51.
       crc_word_valid <= 1'b0;
       if (!checking) crc_index <= '0;
-      if (checking && !sweeping && crc_index < 6'd33) begin
+      if (checking && !sweeping && crc_index < 6'd49) begin
         crc_word_valid <= 1'b1;
         crc_index      <= crc_index + 6'd1;
-      end else if (checking && crc_index >= 6'd33 && !crc_done) begin
+      end else if (checking && crc_index >= 6'd49 && !crc_done) begin
         crc_index <= crc_index + 6'd1;
       end
       if (check_finish) begin
@@ -435,8 +473,14 @@ module delay_engine
     end
 
     if (!checking)                     crc_state <= '1;
-    if (checking && !sweeping && crc_index < 6'd33) crc_word <= shadow_value;
+    if (checking && !sweeping && crc_index < 6'd49) crc_word <= shadow_value;
     if (crc_word_valid)                crc_state <= crc_next;
+
+    // The shadow word of the next fetch is looked up a cycle ahead, which keeps the table off
+    // the read port.
+    if (!checking) fetch_word <= CHECKSUM_ORDER[0];
+    if (checking && !sweeping && crc_index < 6'd49)
+      fetch_word <= CHECKSUM_ORDER[5'(crc_index[5:1] + 5'(crc_index[0]))];
   end
 
   // hold off the next bus request until a write has acted and a commit is decided
@@ -448,11 +492,12 @@ module delay_engine
   end
 
   // evaluation schedule
-  // Steps 0 to 26 derive u. Steps 32 to 63 issue the Horner steps of eight evaluations (tau(e)
-  // and tau(e+1) of four beams) round robin, one per cycle, and steps 72 to 75 read the results
-  // of each beam into a three-stage pipeline that derives its parameters. The first eight steps
-  // multiply zero and so load a3, which leaves the active set with a single read port.
-  localparam logic [6:0] STEP_LAST = 7'd80;
+  // Steps 0 to 26 derive u. Steps 32 to 79 issue the six Horner steps of eight evaluations
+  // (tau(e) and tau(e+1) of four beams) round robin, one per cycle, and steps 88 to 91 read the
+  // results of each beam into a three-stage pipeline that derives its parameters. The first
+  // eight steps multiply zero and so load a5, which leaves the active set with a single read
+  // port.
+  localparam logic [6:0] STEP_LAST = 7'd96;
 
   logic        running;
   logic [6:0]  step;
@@ -554,44 +599,31 @@ module delay_engine
   assign eval_expired = beyond[0];
 
   // tie flip-flops
-  // The multiplier controls and the spare address bits of sum_reg take these two flip-flops
-  // instead of the global constant nets, whose single drivers at the die edge leave router 1
-  // circling over thousands of late constant arcs. Each holds its configuration value and is
-  // set again by reset. Each loads a function of both, because synthesis folds a flip-flop that
-  // loads only a constant or its own output into a constant, even with keep.
-  /* verilator lint_off PROCASSINIT */
-  logic tie_low  = 1'b0;
-  logic tie_high = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  // The multiplier controls and the spare address bits of sum_reg take these in place of the
+  // global constant nets.
+  logic tie_low;
+  logic tie_high;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      tie_low  <= 1'b0;
-      tie_high <= 1'b1;
-    end else begin
-      tie_low  <= tie_low && tie_high;
-      tie_high <= tie_high || tie_low;
-    end
-  end
+  tie_pair ties (.clk, .rst, .tie_low, .tie_high);
 
   // issue operands
   logic        issue;
   logic [2:0]  issue_eval;
-  logic [1:0]  issue_step;
+  logic [2:0]  issue_step;
   logic [39:0] sum_reg [16];
 
-  assign issue      = running && step[6:5] == 2'b01;
+  assign issue      = running && step >= 7'd32 && step < 7'd80;
   assign issue_eval = step[2:0];
-  assign issue_step = step[4:3];
+  assign issue_step = 3'(step[6:3] - 4'd4);
 
   logic [39:0] mul_s;
   logic [23:0] mul_u;
   logic [2:0]  tag_eval  [6];
-  logic [1:0]  tag_step  [6];
+  logic [2:0]  tag_step  [4];
   logic [5:0]  tag_valid;
 
   always_ff @(posedge clk) begin
-    mul_s <= (issue_step == 2'd0) ? '0 : sum_reg[{tie_low, issue_eval}];
+    mul_s <= (issue_step == 3'd0) ? '0 : sum_reg[{tie_low, issue_eval}];
     mul_u <= eval_u[issue_eval[0]];
   end
 
@@ -603,10 +635,8 @@ module delay_engine
   always_ff @(posedge clk) begin
     tag_eval[0] <= issue_eval;
     tag_step[0] <= issue_step;
-    for (int n = 1; n < 6; n++) begin
-      tag_eval[n] <= tag_eval[n - 1];
-      tag_step[n] <= tag_step[n - 1];
-    end
+    for (int n = 1; n < 6; n++) tag_eval[n] <= tag_eval[n - 1];
+    for (int n = 1; n < 4; n++) tag_step[n] <= tag_step[n - 1];
   end
 
   // multiply in 17-bit pieces
@@ -656,13 +686,13 @@ module delay_engine
   end
 
   // add the coefficient
-  logic [4:0]  active_address;
+  // The bank address is registered a stage ahead of the read, so no logic sits before the RAM.
+  logic [5:0]  active_address;
   logic [39:0] addend;
 
-  assign active_address = {active_bank, tag_eval[4][2:1], 2'd3 - tag_step[4]};
-
   always_ff @(posedge clk) begin
-    addend <= {active_high[active_address], active_low[active_address]};
+    active_address <= {coefficient_word(tag_eval[3][2:1], 3'd5 - tag_step[3]), active_bank};
+    addend         <= {active_high[active_address], active_low[active_address]};
     if (tag_valid[5]) sum_reg[{tie_low, tag_eval[5]}] <= addend + product;
   end
 
@@ -678,7 +708,7 @@ module delay_engine
   beam_param_t post_param, post_held;
   beam_param_t staged [4];
 
-  assign post_read = running && step[6:2] == 5'b10010;
+  assign post_read = running && step[6:2] == 5'b10110;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) post_valid <= '0;
@@ -696,7 +726,7 @@ module delay_engine
     delta35      <= 35'(tau_next - tau_now);
 
     // Register the derived parameters before the beam's set takes them, which is done by step
-    // 78, before the block is marked prepared at step 81
+    // 94, before the block is marked prepared at step 97
     post_beam[2] <= post_beam[1];
     post_held    <= post_param;
     if (post_valid[2]) staged[post_beam[2]] <= post_held;
@@ -821,6 +851,7 @@ module delay_engine
             ADDR_ACTIVE_ID:     rb_rdata <= active_valid ? active_id : '0;
             ADDR_PENDING_ID:    rb_rdata <= pending ? pending_id : '0;
             ADDR_ACTIVE_BLOCK:  rb_rdata <= active_valid ? active_block : '0;
+            ADDR_POLY_ORDER:    rb_rdata <= POLY_ORDER;
             default:            rb_rdata <= '0;
           endcase
         end

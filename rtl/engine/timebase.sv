@@ -24,7 +24,7 @@ module timebase (
 );
 
   localparam logic [31:0] ID_VALUE      = 32'h4256_5046;
-  localparam logic [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam logic [31:0] VERSION_VALUE = 32'h0001_0001;
 
   localparam logic [7:0] ADDR_ID            = 8'h00;
   localparam logic [7:0] ADDR_VERSION       = 8'h01;

@@ -114,6 +114,7 @@ module request_engine import net_pkg::*; #(
   localparam logic [15:0] SET_ID         = 16'h0121;
   localparam logic [15:0] VALIDITY       = 16'h0120;
   localparam logic [15:0] COEF_BASE      = 16'h0100;
+  localparam logic [15:0] COEF_UPPER     = 16'h0140;
   localparam logic [15:0] CAPTURE_CONTROL = 16'h8010;
   localparam logic [15:0] CAPTURE_LANES  = 16'h8011;
   localparam logic [15:0] CAPTURE_STATUS = 16'h8013;
@@ -467,7 +468,7 @@ module request_engine import net_pkg::*; #(
       OP_EPOCH, OP_CANCEL, OP_ARM, OP_TRIGGER: shape_ok = words == 16'd0;
       OP_READ:    shape_ok = words == 16'd2 && count_in_range;
       OP_WRITE:   shape_ok = count_in_range && {16'd0, words} == write_words;
-      OP_SHADOW:  shape_ok = words == 16'd33;
+      OP_SHADOW:  shape_ok = words == 16'd49;
       OP_COMMIT:  shape_ok = words == 16'd3;
       OP_CAPTURE: shape_ok = words == 16'd2 && !count_low && !capture_count_high;
       OP_RESET:   shape_ok = words == 16'd1;
@@ -669,6 +670,22 @@ module request_engine import net_pkg::*; #(
       record_owed  <= 1'b0;
     end
   end
+
+  // Place the words of a shadow set write
+  // Word 12b + 2i + h goes to COEF_LO or COEF_HI of a_i of beam b, a0 to a3 from 0x0100 + 8b and
+  // a4 and a5 from 0x0140 + 4b. VALIDITY, word 48, is a fixed register.
+  function automatic logic [15:0] set_word_address(input logic [5:0] word);
+    logic [15:0] address;
+    address = COEF_BASE;
+    for (int beam = 0; beam < 4; beam++) begin
+      for (int rest = 0; rest < 12; rest++) begin
+        if (int'(word) == 12 * beam + rest)
+          address = rest < 8 ? COEF_BASE + 16'(8 * beam + rest)
+                             : COEF_UPPER + 16'(4 * beam + rest - 8);
+      end
+    end
+    return address;
+  endfunction
 
   // Name the fixed registers that a request's planning can pick
   function automatic logic [15:0] fixed_address(input logic [2:0] code, input logic [15:0] base_sum);
@@ -1250,7 +1267,7 @@ module request_engine import net_pkg::*; #(
             plan_finish <= index == 9'd3;
           end else if (op_shadow && step == 2'd0) begin
           end else if (op_shadow) begin
-            plan_step  <= index == 9'd33;
+            plan_step  <= index == 9'd49;
             plan_write <= 1'b1;
             plan_fetch <= 1'b1;
           end else if (op_commit && index != 9'd3) begin
@@ -1607,8 +1624,7 @@ module request_engine import net_pkg::*; #(
         sequence_number   <= {request[46], request[47], request[48], request[49]};
         count             <= argument[1][8:0];
         record_index      <= argument[0][20:0];
-        access_base       <= decoded_opcode == OP_SHADOW ? COEF_BASE :
-                             decoded_opcode == OP_COMMIT ? SET_ID : argument[0][15:0];
+        access_base       <= decoded_opcode == OP_COMMIT ? SET_ID : argument[0][15:0];
         case (decoded_opcode)
           OP_FLASH: begin
             flash_code  <= FLASH_READ;
@@ -1687,16 +1703,17 @@ module request_engine import net_pkg::*; #(
           plan_words   <= {count[3:0], 5'd0};
         end
 
-        // Plan the register address as the request's base plus the index, or one fixed register.
-        // The base is chosen when the request is decoded, and the fixed register is applied in
-        // ISSUE, which keeps both the adder and the address select off the decode.
-        plan_sum   <= access_base + {7'd0, index};
+        // Plan the register address as the request's base plus the index, the index's place in a
+        // shadow set, or one fixed register. The base is chosen when the request is decoded, and
+        // the fixed register is applied in ISSUE, which keeps both the adder and the address
+        // select off the decode.
+        plan_sum   <= op_shadow ? set_word_address(index[5:0]) : access_base + {7'd0, index};
         plan_fixed <= 3'd0;
         if (op_engine && step == 2'd2) begin
           plan_fixed <= index == 9'd0 ? 3'd1 : index == 9'd1 ? 3'd2 : 3'd3;
         end else if (op_shadow && step == 2'd0) begin
           plan_fixed <= 3'd1;
-        end else if (op_shadow && index == 9'd32) begin
+        end else if (op_shadow && index == 9'd48) begin
           plan_fixed <= 3'd4;
         end else if (op_engine && !op_shadow && !(op_commit && index != 9'd3)) begin
           plan_fixed <= 3'd5;
