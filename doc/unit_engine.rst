@@ -91,13 +91,17 @@ Set storage
 ~~~~~~~~~~~
 
 The shadow coefficients are held in LUT RAM, 24 words split into a 32-bit and
-an 8-bit half because COEF_LO and COEF_HI are written separately. Coefficient
-a_i of beam b is word 6 b + i. The active coefficients are held in two LUT RAM
-banks of the same shape. This dense layout, rather than 32 words indexed by
-address bits, keeps the pair of active banks at 48 words per half instead of
-64, for which the engine's LUT budget has little room. While the checksum of a
-commit runs, each of the 48 coefficient halves that it fetches is also written
-into the bank that is not active. The swap then only flips active_bank, so no
+an 8-bit half because COEF_LO and COEF_HI are written separately. Word
+4 b + i holds a0 to a3 of beam b, and word 16 + 2 b + i - 4 holds a4 and a5,
+so a register offset selects its word with bit fields alone (offset bits 4:1,
+and bit 6 for the upper coefficients). The active coefficients are held in two
+banks of the same 24 words, interleaved as one 48-word LUT RAM per half
+addressed by {word, bank}. This dense layout, rather than 32 words per bank,
+keeps the pair of active banks at 48 words per half instead of 64, for which
+the engine's LUT budget has little room. The checksum walks the words in
+checksum order through a 24-entry table, looked up a cycle ahead of each
+fetch. While it runs, each of the 48 coefficient halves that it fetches is
+also written into the bank that is not active. The swap then only flips active_bank, so no
 coefficient data moves at the block start. Shadow writes are refused from the
 command until the swap or a cancel, so the copy equals the shadow at the swap.
 A commit that is refused or cancelled leaves a partial copy in the inactive
@@ -138,7 +142,8 @@ Cycle     Step
           place by one bit per cycle
 34 to 81  48 Horner steps issued, one per cycle
 87        last product added to its coefficient
-90 to 95  d, r, clamp, tau35 and delta35 of beams 0 to 3
+90 to 96  d, r, clamp, tau35 and delta35 of beams 0 to 3, staged by 96
+99        block marked prepared
 2046      load strobe registered, eight copies
 2047      output register loads, so the value is seen from cycle 2048
 ========  ===============================================================
@@ -272,11 +277,40 @@ writes vectors with the bit-exact model (``engine_vectors.py``), which
 tb_engine replays block by block. tb_engine also compares every presented
 block with its own Horner reference and checks commit, late, refusal,
 checksum, cancel, swap at M0, forward and backward loads, both clamp limits,
-expiry and the ordering of writes around a strobe. partial_rewrite changes a
-few halves after a swap, twice, so that each new set differs from the active
-one only in part, and reads the shadow back each time. The reset test reads and
-writes the shadow during the sweep, reads every shadow word as zero afterwards
-and commits a set of which only four halves were written since the reset.
+expiry and the ordering of writes around a strobe. Its vectors hold seven
+quintic sets and one cubic set given with four coefficients, and every block
+of a set with a4 = a5 = 0 is also compared with the four-step evaluation of
+release 1.0. partial_rewrite changes a few halves after a swap, twice, a4 and
+a5 included, so that each new set differs from the active one only in part,
+and reads the shadow back each time. The reset test reads and writes the
+shadow during the sweep (0x014E and 0x014F included), reads all 49 words as
+zero afterwards and commits a set of which only four halves were written since
+the reset.
+
+===================== =======================================================
+Test                  Stimulus and check
+===================== =======================================================
+single_coefficient    each of a0 to a5 of each beam nonzero alone (24 sets),
+                      every block compared, so that a swapped address or a
+                      dropped coefficient fails
+largest_coefficients  largest coefficients, and a set whose s4 wraps first at
+                      u = 2**23 + 1
+quintic_runs          random quintic sets over many blocks
+expiry                a quintic set past its validity, tau held and delta35
+                      zero
+checksum_layout       a checksum over the address order, an a5 half changed
+                      after the checksum, and the 33-word checksum of a
+                      release 1.0 host, each refused with result 4 and counted
+upper_registers       0x0140 to 0x014F read back with the high half
+                      sign-extended, 16 writes refused while pending and one
+                      during a checksum
+late_boundary         COMMAND for M0 = e + 1 with rb_valid in cycle S - 53
+                      (accepted) and S - 52 (late, LATE_COUNT + 1), and 53
+                      busy cycles for a commit in mid-epoch
+reset_during_checksum a reset while the checksum runs
+version, poly_order,  VERSION 0x00010001, POLY_ORDER 5 with writes ignored,
+unlisted_offsets      every unlisted engine offset reads zero
+===================== =======================================================
 busy_register compares rb_busy in every cycle with the state it stands for.
 
 tb_crossing puts a register slice in front of each of its two slave models, as

@@ -17,7 +17,7 @@ run_bench() {
   local args=${ARGS:-}
   local log=$build/$top.log
   echo "unit_engine: building $top"
-  if ! verilator --binary --timing -j 8 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing -j 4 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style \
       -I"$rtl/common" -I"$rtl/generated" --top-module "$top" -Mdir "$build/$top" \
       "$@" "$here/$top.sv" >"$build/$top.build.log" 2>&1; then
     echo "unit_engine: $top did not build, see $build/$top.build.log"
@@ -40,14 +40,15 @@ run_bench() {
 
 # vectors from the bit-exact model
 echo "unit_engine: writing model vectors"
+rm -f "$build/engine_vectors.hex"
 if ! python3 "$here/engine_vectors.py" "$build/engine_vectors.hex"; then
   echo "unit_engine: model vectors failed"
   failed=$((failed + 1))
 fi
 
 ARGS="+vectors=$build/engine_vectors.hex" \
-run_bench tb_engine "$rtl/common/bv_pkg.sv" "$rtl/common/mult_reg.sv" "$rtl/engine/timebase.sv" \
-  "$rtl/engine/delay_engine.sv"
+run_bench tb_engine "$rtl/common/bv_pkg.sv" "$rtl/common/mult_reg.sv" "$rtl/common/tie_pair.sv" \
+  "$rtl/engine/timebase.sv" "$rtl/engine/delay_engine.sv"
 run_bench tb_crossing "$rtl/common/reset_sync.sv" "$rtl/common/sync_bit.sv" "$rtl/control/reg_slice.sv" \
   "$rtl/control/reg_crossing.sv"
 run_bench tb_lane_regs "$rtl/control/lane_regs.sv" "$rtl/control/gain_regs.sv"
@@ -59,8 +60,8 @@ echo "unit_engine: four-state run with Icarus"
 fourstate=$build/fourstate
 mkdir -p "$fourstate"
 if TMPDIR=${TMPDIR:-/tmp} yosys -q -l "$fourstate/yosys.log" -p "read_slang -U SYNTHESIS -I $rtl/generated -I $rtl/common \
-      --top fourstate_wrap $rtl/common/bv_pkg.sv $rtl/common/mult_reg.sv $rtl/engine/timebase.sv \
-      $rtl/engine/delay_engine.sv \
+      --top fourstate_wrap $rtl/common/bv_pkg.sv $rtl/common/mult_reg.sv $rtl/common/tie_pair.sv \
+      $rtl/engine/timebase.sv $rtl/engine/delay_engine.sv \
       $rtl/control/lane_regs.sv $rtl/control/gain_regs.sv $here/fourstate_wrap.sv; \
       proc; flatten; bwmuxmap; opt -purge; memory -nomap; opt_clean; \
       write_verilog -noattr $fourstate/netlist.v" >/dev/null 2>&1 &&

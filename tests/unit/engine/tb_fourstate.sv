@@ -105,9 +105,19 @@ module tb_fourstate;
     return c;
   endfunction
 
+  // register of set word w in checksum order
+  function automatic logic [15:0] word_address(input int w);
+    int beam, index;
+    if (w == 48) return 16'h0120;
+    beam  = w / 12;
+    index = (w % 12) / 2;
+    if (index < 4) return 16'h0100 + 16'(8 * beam + 2 * index + w % 2);
+    return 16'h0140 + 16'(4 * beam + 2 * (index - 4) + w % 2);
+  endfunction
+
   task automatic sweep_registers();
-    for (int a = 0; a < 16'h0029; a++) bus_read(16'h0100 + 16'(a));
-    for (int a = 16'h0030; a < 16'h0040; a++) bus_read(16'h0100 + 16'(a));
+    for (int a = 0; a < 16'h002A; a++) bus_read(16'h0100 + 16'(a));
+    for (int a = 16'h0030; a < 16'h0050; a++) bus_read(16'h0100 + 16'(a));
     for (int a = 0; a < 12; a++) bus_read(16'h0000 + 16'(a));
     for (int a = 0; a < 16'h0070; a++) bus_read(16'h1100 + 16'(a));
     for (int a = 0; a < 28; a++) bus_read(16'h0200 + 16'(a));
@@ -123,6 +133,7 @@ module tb_fourstate;
     // read every register in the first cycles after reset
     $display("fourstate: running reads after reset");
     bus_read(16'h011E);
+    bus_read(16'h014E);
     sweep_registers();
 
     // start the timebase, commit a partly written set and let it take effect
@@ -131,11 +142,11 @@ module tb_fourstate;
     bus_write(16'h0007, 32'd0);
     bus_write(16'h0008, 32'h2);
     crc = '1;
-    for (int w = 0; w < 33; w++) begin
+    for (int w = 0; w < 49; w++) begin
       word = 32'h0;
-      if (w % 5 == 0 && w < 32) word = (w % 2 == 1) ? 32'(w + 1) : 32'h0100_0000 * 32'(w + 1);
-      if (w == 32) word = 32'd20;
-      if (word != 32'h0) bus_write(16'h0100 + 16'(w), word);
+      if (w % 5 == 0 && w < 48) word = (w % 2 == 1) ? 32'(w + 1) : 32'h0100_0000 * 32'(w + 1);
+      if (w == 48) word = 32'd20;
+      if (word != 32'h0) bus_write(word_address(w), word);
       crc = crc_word(crc, word);
     end
     bus_write(16'h0121, 32'h51);
@@ -167,6 +178,7 @@ module tb_fourstate;
     repeat (2) @(negedge clk);
     rst = 1'b0;
     bus_read(16'h011E);
+    bus_read(16'h014E);
     sweep_registers();
     for (int b = 0; b < 2; b++) begin
       bus_write(16'h0008, 32'h2);

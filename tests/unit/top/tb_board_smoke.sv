@@ -115,7 +115,7 @@ module tb_board_smoke;
     access(1'b0, 16'h0000, 32'h0, data, error);
     check("ID register", data == 32'h4256_5046 && !error, $sformatf("%h err %b", data, error));
     access(1'b0, 16'h0001, 32'h0, data, error);
-    check("VERSION register", data == 32'h0001_0000 && !error, $sformatf("%h err %b", data, error));
+    check("VERSION register", data == 32'h0001_0001 && !error, $sformatf("%h err %b", data, error));
     access(1'b1, 16'h1102, 32'h7, data, error);
     access(1'b0, 16'h1102, 32'h0, data, error);
     check("lane 1 REQUANT_SHIFT write and read", data == 32'h7 && !error, $sformatf("%h err %b", data, error));
