@@ -461,6 +461,18 @@ def write_table(table, rows):
         writer.writerows(rows)
 
 
+def changed_lines(path, base):
+    """Return the line numbers of path that differ from commit base, as in the working tree"""
+    result = subprocess.run(["git", "diff", "-U0", base, "--", path], cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"mutants: git diff against {base} failed: {result.stderr.strip()}")
+    numbers = set()
+    for match in re.finditer(r"^@@ -\S+ \+(\d+)(?:,(\d+))? @@", result.stdout, re.M):
+        first, count = int(match.group(1)), int(match.group(2) or 1)
+        numbers.update(range(first, first + count))
+    return numbers
+
+
 def draw(args):
     rows = read_table(args.table)
     next_id = 1 + max([int(r["id"]) for r in rows] + list(RETIRED))
@@ -476,13 +488,16 @@ def draw(args):
     # draw each unit from its own generator, so one unit's redraws leave the others alone
     for unit in units:
         have = [r for r in rows if r["unit"] == unit and r["expect"] != "equivalent"]
-        need = args.per_unit - len(have)
+        need = args.add if args.changed_since else args.per_unit - len(have)
         print(f"draw: {unit}: {len(have)} rows, drawing {max(need, 0)}")
         if need <= 0:
             continue
         rng = random.Random(f"{args.seed}/{unit}")
         taken = {(r["file"], r["original"]) for r in rows}
         pool = candidates(unit)
+        if args.changed_since:
+            changed = {path: changed_lines(path, args.changed_since) for path in {p for p, _, _ in pool}}
+            pool = [site for site in pool if site[1] in changed[site[0]]]
         print(f"draw: {unit}: {len(pool)} candidate sites")
         while need > 0:
             if not pool:
@@ -884,6 +899,9 @@ def main():
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("--per-unit", type=int, default=2)
     draw_parser.add_argument("--unit")
+    draw_parser.add_argument("--changed-since", metavar="REV",
+                             help="draw only in lines changed since commit REV, --add rows per unit")
+    draw_parser.add_argument("--add", type=int, default=2)
     draw_parser.add_argument("--table", default=TABLE)
     run_parser = commands.add_parser("run", help="plant each row in a copy of the tree and expect its check to fail")
     run_parser.add_argument("--ci", action="store_true", help="only the rows marked for CI")
