@@ -138,26 +138,10 @@ module back_rotator #(
     endcase
   end
 
-  // Drive the multiplier controls from tie flip-flops
-  // The sign, source, enable and reset pins of the five multipliers take these two flip-flops
-  // instead of the global constant nets, whose single drivers at the die edge leave router 1
-  // circling over thousands of late constant arcs. Each holds its configuration value and is
-  // set again by reset. Each loads a function of both, because synthesis folds a flip-flop
-  // that loads only a constant or its own output into a constant, even with keep.
-  /* verilator lint_off PROCASSINIT */
-  logic tie_low  = 1'b0;
-  logic tie_high = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  // Drive the multiplier controls from a local tie pair
+  logic tie_low, tie_high;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      tie_low  <= 1'b0;
-      tie_high <= 1'b1;
-    end else begin
-      tie_low  <= tie_low && tie_high;
-      tie_high <= tie_high || tie_low;
-    end
-  end
+  tie_pair ties (.clk, .rst, .tie_low, .tie_high);
 
   // Scale by the gain to form K
   logic signed [35:0] gain_cosine, gain_sine;

@@ -11,26 +11,10 @@ module fft32 (
 
   `include "fft_twiddle.svh"
 
-  // Drive the constant pins of the FFT from two tie flip-flops
-  // The multiplier controls, LUT RAM write enables and spare LUT RAM address bits take these
-  // flip-flops instead of the global constant nets, whose single drivers at the die edge leave
-  // router 1 circling over thousands of late constant arcs. Each holds its configuration value
-  // and is set again by reset. Each loads a function of both, because synthesis folds a
-  // flip-flop that loads only a constant or its own output into a constant, even with keep.
-  /* verilator lint_off PROCASSINIT */
-  logic tie_low  = 1'b0;
-  logic tie_high = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  // Drive the constant pins from a local tie pair
+  logic tie_low, tie_high;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      tie_low  <= 1'b0;
-      tie_high <= 1'b1;
-    end else begin
-      tie_low  <= tie_low && tie_high;
-      tie_high <= tie_high || tie_low;
-    end
-  end
+  tie_pair ties (.clk, .rst, .tie_low, .tie_high);
 
   // Delay the input by 16 cycles when a frame starts half a period off the grid
   // A timebase load that cuts a block short can start the next block 16 cycles off the

@@ -49,20 +49,29 @@ module front_filter #(
     end
   end
 
+  // Drive the multiplier controls from a local tie pair
+  logic tie_low, tie_high;
+
+  tie_pair ties (.clk, .rst, .tie_low, .tie_high);
+
   // Multiply in the multiplier blocks' own operand and product registers
   for (genvar q = 0; q < 8; q++) begin : g_tap
     mult_reg #(.A_WIDTH(18), .B_WIDTH(8), .P_WIDTH(26)) multiply_re (
-      .clk (clk),
-      .a   (coefficient[q]),
-      .b   (operand_re[q]),
-      .p   (product_re[q])
+      .clk      (clk),
+      .a        (coefficient[q]),
+      .b        (operand_re[q]),
+      .tie_low  (tie_low),
+      .tie_high (tie_high),
+      .p        (product_re[q])
     );
 
     mult_reg #(.A_WIDTH(18), .B_WIDTH(8), .P_WIDTH(26)) multiply_im (
-      .clk (clk),
-      .a   (coefficient[q]),
-      .b   (operand_im[q]),
-      .p   (product_im[q])
+      .clk      (clk),
+      .a        (coefficient[q]),
+      .b        (operand_im[q]),
+      .tie_low  (tie_low),
+      .tie_high (tie_high),
+      .p        (product_im[q])
     );
   end
 

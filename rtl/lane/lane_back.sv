@@ -34,26 +34,12 @@ module lane_back import bv_pkg::*; #(
   output logic               saturation_inc, tx_frame_inc, overflow_inc
 );
 
-  // Drive the spare address bits of the residual RAM from tie flip-flops
-  // These pins take tie_low instead of the global ground net, whose single driver at the die
-  // edge leaves router 1 circling over thousands of late constant arcs. Each flip-flop holds its
-  // configuration value and is set again by reset. Each loads a function of both, because
-  // synthesis folds a flip-flop that loads only a constant or its own output into a constant,
-  // even with keep.
-  /* verilator lint_off PROCASSINIT */
-  logic tie_low  = 1'b0;
-  logic tie_high = 1'b1;
-  /* verilator lint_on PROCASSINIT */
+  // Drive the spare residual RAM address bits from a local tie pair
+  logic tie_low;
 
-  (* keep *) always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      tie_low  <= 1'b0;
-      tie_high <= 1'b1;
-    end else begin
-      tie_low  <= tie_low && tie_high;
-      tie_high <= tie_high || tie_low;
-    end
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  tie_pair ties (.clk, .rst, .tie_low, .tie_high ());
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Keep the shadow and active channel tables as two pages of LUT RAM
   logic [8:0] channel_data [2];

@@ -6,7 +6,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=${1:-$root/build/unit_back}
 mkdir -p "$work"
-rtl="$root/rtl/common/bv_pkg.sv $root/rtl/common/bram_sdp.sv $root/rtl/common/mult_reg.sv $root/sim/ecp5/DP16KD.v $root/rtl/lane/back_sdf_stage.sv $root/rtl/lane/fft32.sv
+rtl="$root/rtl/common/bv_pkg.sv $root/rtl/common/bram_sdp.sv $root/rtl/common/mult_reg.sv $root/rtl/common/tie_pair.sv $root/sim/ecp5/DP16KD.v $root/rtl/lane/back_sdf_stage.sv $root/rtl/lane/fft32.sv
      $root/rtl/lane/back_phase.sv $root/rtl/lane/paged_table.sv $root/rtl/lane/back_rotator.sv $root/rtl/lane/lane_back.sv"
 passed=0
 failed=0

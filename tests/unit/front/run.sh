@@ -12,7 +12,7 @@ mkdir -p "$out"
 echo "front: building the testbench with verilator"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module tb_front \
     -I"$root/rtl/generated" -I"$root/rtl/common" -Mdir "$out/obj" -o tb_front \
-    "$root/rtl/common/bv_pkg.sv" "$root/rtl/common/bram_sdp.sv" "$root/rtl/common/mult_reg.sv" "$root/sim/ecp5/DP16KD.v" \
+    "$root/rtl/common/bv_pkg.sv" "$root/rtl/common/bram_sdp.sv" "$root/rtl/common/mult_reg.sv" "$root/rtl/common/tie_pair.sv" "$root/sim/ecp5/DP16KD.v" \
     "$rtl/history_bank.sv" "$rtl/front_filter.sv" \
     "$rtl/lane_front.sv" "$here/tb_front.sv" > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"

@@ -216,3 +216,6 @@ change and which from the different placement is not separated, because the tree
 change was not routed again. The 1,076 GND and 536 VCC pins of other logic and the front
 filter's multipliers remain on the constant nets, and the first fix (one constant driver per
 region, in the flow) has not been tried.
+
+The front filter multipliers that this record leaves on the constant nets were moved onto local
+tie flip-flops for release 1.1 (`runs/constant-sinks.md`).
