@@ -9,11 +9,11 @@ SEEDS      := 1 2 3 4
 SEED       := 1
 LINT_FLAGS := --lint-only -Wall --timescale 1ps/1ps --top-module bivalve_top
 
-.PHONY: test lint model-test unit tb pins synth pack pnr cdc fourstate netlist-smoke coverage models \
+.PHONY: test lint model-test unit tb flow-test pins synth pack pnr cdc fourstate netlist-smoke coverage models \
         ooc model mutants mutants-all release clean utilization soak rates
 
 # CI entry point
-test: lint model-test pins unit tb pack mutants
+test: lint model-test pins unit tb pack mutants flow-test
 
 lint:
 	@mkdir -p $(BUILD)
@@ -30,6 +30,10 @@ unit:
 
 tb:
 	bash tests/tb/run_all.sh
+
+# stop of the release script with a stand-in make, a few seconds
+flow-test:
+	bash tests/flow/release_stop.sh $(BUILD)/flow_test
 
 # soak scenario of 520 blocks, outside CI, with the testbench's long memories
 soak:

@@ -30,7 +30,8 @@ loads. The range 0x0140 to 0x014F was free and lies inside the engine's decode
 and the crossing's mapped range. The checksum, about 0.8 us with the reset
 sweep, stays far inside the 131 us crossing timeout. The engine's growth with
 the 24-word layout was estimated at 210 to 290 LUTs, against a tenth of its
-release 1.0 size of about 3,426 LUT equivalents (about 343). Multipliers (6 of
+release 1.0 size. That size is 3,324 LUT equivalents by ``make utilization``
+at commit ef45d60, so the engine must stay below 3,656. Multipliers (6 of
 8) and block RAM (0 of 4) do not grow, and neither Murphi model depends on the
 polynomial order.
 

@@ -265,8 +265,12 @@ The unit tests are in ``tests/unit/link``. Run them from the repository root:
    tests/unit/link/run.sh
 
 The script lints both links with Verilator, writes the model frames with
-``make_cases.py``, builds both testbenches with Icarus Verilog and runs five
-simulations side by side (about three minutes). It ends with the line
+``make_cases.py``, builds both testbenches with Icarus Verilog and runs six
+simulations side by side (about seven minutes on an idle machine, set by the
+0 ppm faults half). Each simulation has a time-out of 1,500 s
+(``LINK_TIMEOUT``), because Icarus covers only about 2.5 us of link time per
+second in this testbench, most of it in the deframer's CRC masks, and a
+release run loads the machine with place and route at the same time. It ends with the line
 ``N passed, M failed``. Any ``ERROR`` line from a simulation check counts as a
 failure, and so does a run that ends without its result line.
 
@@ -286,8 +290,9 @@ Run                    Content
                        in the first cycle after each
 ``rx_0ppm``            Encoder compared with the model, training from reset, 300
                        frames, three CRC errors, a frame for another beam, four bad
-                       frames in a row, a 5 us clock loss mid-frame, soft reset,
-                       dsp reset mid-traffic
+                       frames in a row, a 5 us clock loss mid-frame (``+part=faults``)
+``rx_0ppm_resets``     Training from reset, steady traffic, soft reset and dsp reset
+                       mid-traffic (``+part=resets``)
 ``rx_plus200``         Clock 200 ppm fast with 3 ns of phase wander, training,
                        150 frames, clock loss and return, 100 frames
 ``rx_minus200``        The same with the clock 200 ppm slow

@@ -35,6 +35,19 @@ for file in "$netlist" "$lpf"; do
 done
 mkdir -p "$out"
 
+# Take the folder's lock, refusing a second run in the same folder
+# The lock is inherited by nextpnr and ecppack, so it is held until they end even if this script
+# is killed first.
+exec 9> "$out/.lock"
+if ! flock -n 9; then
+  echo "pnr: $out is in use by another place-and-route run, refused" >&2
+  exit 1
+fi
+
+# Clear the results of an earlier run
+rm -f "$out"/{nextpnr.log,nextpnr-pack.log,report.json,routed.json,floorplan.txt,placement.json} \
+      "$out"/{bivalve_top.config,bivalve_top.bit,cdc.md}
+
 # Pack only, which checks every pin constraint and the clock network
 if [ $mode = pack ]; then
   echo "pnr: packing $netlist"

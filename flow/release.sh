@@ -20,15 +20,46 @@ command -v rumur >/dev/null || { echo "release: rumur not found (apt-get install
 git rev-parse HEAD > "$out/commit.txt"
 echo "release: commit $(cat "$out/commit.txt")"
 
-declare -A pid_of stage_of start_of
+declare -A pid_of stage_of start_of done_rc
 running=0
+
+# Tag every process of a stage through its environment, and stop a stage by its tag
+# timeout, mutants.py and orphaned children leave the stage's process group, so a group kill misses
+# them. The variable is named after this run, so a release run inside a stage (the stop test of
+# make test) adds its own tag and keeps the outer one.
+tag=BIVALVE_RELEASE_$$_$(date +%s)
+
+tagged() {
+  grep -lz "^$tag=$1" /proc/[0-9]*/environ 2>/dev/null | cut -d/ -f3
+}
+
+# stop every process of every stage, with SIGKILL for any left after five seconds
+stop_all() {
+  local pids attempt
+  for attempt in $(seq 1 20); do
+    pids=$(tagged "")
+    [ -z "$pids" ] && return 0
+    if [ "$attempt" -le 10 ]; then
+      kill -TERM $pids 2>/dev/null
+    else
+      kill -KILL $pids 2>/dev/null
+    fi
+    sleep 0.5
+  done
+  pids=$(tagged "")
+  [ -z "$pids" ] && return 0
+  echo "release: processes still running after SIGKILL: $(echo $pids)"
+  return 1
+}
+
+trap 'echo "release: interrupted, stopping every stage"; stop_all; exit 1' INT TERM HUP
 
 # start one make target in the background, its output in build/release/STAGE.log
 start() {
   local stage=$1; shift
   echo "release: $(date -u +%H:%M:%S) start $stage"
   start_of[$stage]=$(date +%s)
-  ( "$@" > "$out/$stage.log" 2>&1 ) &
+  ( export "$tag=$stage"; exec "$@" > "$out/$stage.log" 2>&1 ) &
   pid_of[$stage]=$!
   stage_of[$!]=$stage
   running=$((running + 1))
@@ -42,26 +73,31 @@ wait_for() {
       pid=
       wait -n -p pid; rc=$?
       if [ -z "$pid" ]; then
-        echo "release: stage $stage was never started"; exit 1
+        echo "release: stage $stage was never started"; stop_all; exit 1
       fi
       finish "${stage_of[$pid]}" "$rc"
     done
   done
 }
 
-declare -A done_rc
 finish() {
-  local stage=$1 rc=$2 seconds
+  local stage=$1 rc=$2 seconds left
   seconds=$(( $(date +%s) - ${start_of[$stage]} ))
   done_rc[$stage]=$rc
   running=$((running - 1))
+
+  # fail a stage that passed but left processes behind, because they could still write its results
+  left=$(tagged "$stage\$")
+  if [ "$rc" -eq 0 ] && [ -n "$left" ]; then
+    echo "release: stage $stage left processes running: $(echo $left)"
+    rc=1
+  fi
   printf '%s\t%s\t%s\n' "$stage" "$rc" "$seconds" >> "$out/stages.tsv"
   if [ "$rc" -ne 0 ]; then
     echo "release: stage $stage FAILED (exit $rc after $seconds s), see $out/$stage.log"
     tail -n 15 "$out/$stage.log"
-    for other in "${!pid_of[@]}"; do
-      [ -z "${done_rc[$other]:-}" ] && kill -- -"${pid_of[$other]}" 2>/dev/null; kill "${pid_of[$other]}" 2>/dev/null
-    done
+    echo "release: stopping every stage"
+    stop_all
     echo "release: stopped at stage $stage"
     exit 1
   fi
@@ -69,7 +105,6 @@ finish() {
 }
 
 # synthesis first, because most stages read its netlist
-set -m
 start synth $make synth
 wait_for synth
 
@@ -85,11 +120,12 @@ wait_for test
 start coverage $make coverage
 start mutants-all $make mutants-all
 
-# checks on the routed image
+# checks on the routed image, and the engine size from the per-unit utilization
 wait_for pnr golden
 start cdc $make cdc
 start flash-image $make flash-image
 start ooc $make ooc
+start utilization $make utilization
 wait_for cdc flash-image
 
 wait_for soak
@@ -99,7 +135,7 @@ start system $make system
 start models $make models
 start model $make model
 
-wait_for netlist-smoke coverage mutants-all ooc rates fourstate system models model
+wait_for netlist-smoke coverage mutants-all ooc utilization rates fourstate system models model
 
 # figures of every stage
 python3 flow/release_summary.py "$out" || { echo "release: summary FAILED"; exit 1; }

@@ -35,7 +35,46 @@ STAGES = [
      ["rates/rates/sim.log"]),
     ("mutants-all", "every row of the planted-fault table matches its mark", [r"^\d+ passed, 0 failed$"]),
     ("ooc", "each unit about a third faster than its clock, or a listed miss", [r"^ooc: \w+ \(target", r"Max frequency", r"^ooc: PASS"]),
+    ("utilization", "delay-model engine within its size, block RAM and multiplier bounds",
+     [r"^\| Delay-model engine \|", r"^\| Whole image \|"]),
 ]
+
+# The engine may grow by under a tenth for the quintic polynomials, from the 3,324 LUT equivalents
+# of release 1.0. Block RAM and multipliers stay within the requirements' engine row.
+ENGINE_LUTS = 3656
+ENGINE_LUTS_RELEASE_1_0 = 3324
+ENGINE_DP16KD = 4
+ENGINE_MULT18X18D = 8
+ENGINE_ROW = re.compile(r"^\| Delay-model engine \| 1 \| (\d+) \| (\d+) \| (\d+) \| (\d+) \| (\d+) \| (\d+) \| (\d+) \|")
+
+
+def engine_size(log):
+    """Judge the engine row of the utilization log; return (table lines, problems)"""
+    text = log.read_text(errors="replace").splitlines() if log.exists() else []
+    rows = [line for line in text if line.startswith("| Delay-model engine |")]
+    if len(rows) != 1:
+        return [], [f"utilization: {len(rows)} engine rows in {log}, expected exactly one"]
+    match = ENGINE_ROW.match(rows[0])
+    if not match:
+        return [], [f"utilization: unparsed engine row {rows[0]!r}"]
+    lut4, ccu2c, _, lut_ram, dp16kd, mult, printed = (int(value) for value in match.groups())
+    luts = lut4 + 2 * ccu2c + 4 * lut_ram
+    if luts != printed:
+        return [], [f"utilization: the engine row gives {printed} LUT equivalents, its cells add up to {luts}"]
+    figures = [
+        ("LUT equivalents (LUT4 + 2 CCU2C + 4 LUT RAM)",
+         f"at most {ENGINE_LUTS:,} (release 1.0: {ENGINE_LUTS_RELEASE_1_0:,})", luts, ENGINE_LUTS),
+        ("DP16KD", f"at most {ENGINE_DP16KD}", dp16kd, ENGINE_DP16KD),
+        ("MULT18X18D", f"at most {ENGINE_MULT18X18D}", mult, ENGINE_MULT18X18D),
+    ]
+    lines = ["", "## Delay-model engine", "", "| Figure | Target | Release run | Result |", "|---|---|---|---|"]
+    problems = []
+    for name, target, value, bound in figures:
+        met = value <= bound
+        lines.append(f"| {name} | {target} | {value:,} | {'met' if met else '**not met**'} |")
+        if not met:
+            problems.append(f"utilization: engine {name} {value:,}, target {target}")
+    return lines, problems
 
 
 def main():
@@ -84,6 +123,11 @@ def main():
             problems.append(f"{stage}: exit {rc}")
         lines.append(f"| {stage} | {seconds // 60} min {seconds % 60} s | {target} | {state} |")
         details += ["", f"## {stage}", "", "```"] + found[-40:] + ["```"]
+
+    if "utilization" in times:
+        engine_lines, engine_problems = engine_size(args.folder / "utilization.log")
+        lines += engine_lines
+        problems += engine_problems
 
     summary = "\n".join(lines + details) + "\n"
     (args.folder / "summary.md").write_text(summary)

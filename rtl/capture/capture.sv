@@ -598,8 +598,10 @@ module capture import bv_pkg::*; #(
 
   // Register the write request next to the writer
   // The controller sits across the die from the writer's address and length logic, so the request
-  // reaches it a cycle later. It is dropped with wr_done, and the address and length do not move
-  // while the writer waits in a request state, so the registered copy never asks twice.
+  // reaches it a cycle later. It is dropped with wr_done, so the registered copy never asks twice.
+  // An arm in W_FRAME clears tail_count, which can move the address and length while the request
+  // waits. The controller still takes both from one cycle, a cycle later than it would have taken
+  // them unregistered, and the write is cancelled by the arm.
   logic        write_valid;
   logic [24:0] write_address;
   logic [4:0]  write_length;

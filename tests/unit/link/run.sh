@@ -48,18 +48,35 @@ if ! iverilog -g2012 -o "$out/rx.vvp" "${common[@]}" "$rtl/rx_deframer.sv" "$rtl
   exit 1
 fi
 
-# Run the transmit test and three receive clock cases side by side
-echo "link: running tx, rx at 0 ppm (full), rx at +200 ppm, -200 ppm (3 ns wander) and -1% (short)"
-cases=+cases=$root/tests/cases
-timeout 900 vvp -n "$out/tx.vvp" "$cases" > "$out/tx.log" 2>&1 &
-timeout 900 vvp -n "$out/rx.vvp" "$cases" > "$out/rx_0ppm.log" 2>&1 &
-timeout 900 vvp -n "$out/rx.vvp" "$cases" +short=1 +ppm=200 +wander=3000 > "$out/rx_plus200.log" 2>&1 &
-timeout 900 vvp -n "$out/rx.vvp" "$cases" +short=1 +ppm=-200 +wander=3000 > "$out/rx_minus200.log" 2>&1 &
-timeout 900 vvp -n "$out/rx.vvp" "$cases" +short=1 +ppm=-10000 > "$out/rx_slow1pct.log" 2>&1 &
+# Run the transmit test and the receive cases side by side
+# Icarus covers only about 2.5 us of link time per second here, most of it in the deframer's CRC
+# masks, so the 0 ppm sequence runs as two halves of 1.06 ms (faults) and 0.92 ms (resets). The
+# faults half takes about 430 s alone, and about 860 s on half a core at the release's load of 30
+# on 15 cores. The 1,500 s limit leaves 75% above that.
+limit=${LINK_TIMEOUT:-1500}
+simulate() {
+  local run=$1 image=$2 start=$SECONDS status
+  shift 2
+  timeout "$limit" vvp -n "$out/$image.vvp" +cases="$root/tests/cases" "$@" > "$out/$run.log" 2>&1
+  status=$?
+  if [ $status -eq 124 ]; then
+    echo "ERROR: stopped by the time-out of $limit s" >> "$out/$run.log"
+  fi
+  echo "link: $run finished in $((SECONDS - start)) s, exit $status"
+}
+
+echo "link: running tx, rx at 0 ppm (faults, resets), rx at +200 ppm, -200 ppm (3 ns wander) and -1% (short)"
+runs=(tx rx_0ppm rx_0ppm_resets rx_plus200 rx_minus200 rx_slow1pct)
+simulate tx tx &
+simulate rx_0ppm rx +part=faults &
+simulate rx_0ppm_resets rx +part=resets &
+simulate rx_plus200 rx +part=short +ppm=200 +wander=3000 &
+simulate rx_minus200 rx +part=short +ppm=-200 +wander=3000 &
+simulate rx_slow1pct rx +part=short +ppm=-10000 &
 wait
 
 # Collect the results; a run without its result line or with an RTL error fails
-for run in tx rx_0ppm rx_plus200 rx_minus200 rx_slow1pct; do
+for run in "${runs[@]}"; do
   log=$out/$run.log
   grep -E "pass:|FAIL:|ERROR" "$log" | sed "s/^/$run: /"
   result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)

@@ -12,9 +12,9 @@ module tb_rx_link;
   localparam int  HISTORY_BITS = 64;
 
   // read settings from the command line
-  real ppm       = 0.0;
-  real wander_ps = 0.0;
-  int  short_run = 0;
+  real   ppm       = 0.0;
+  real   wander_ps = 0.0;
+  string part      = "faults";
 
   // set each pair's arrival offset in bit periods, up to a cycle of skew and half-cycle offsets
   real pair_offset [PAIRS] = '{0.30, 2.10, -1.55, 0.95, -2.25};
@@ -306,8 +306,12 @@ module tb_rx_link;
     int took;
     if ($value$plusargs("ppm=%f", ppm)) ;
     if ($value$plusargs("wander=%f", wander_ps)) ;
-    if ($value$plusargs("short=%d", short_run)) ;
-    $display("rx_link test: lane %0d, clock offset %0.1f ppm, wander %0.0f ps", LANE, ppm, wander_ps);
+    if ($value$plusargs("part=%s", part)) ;
+    if (part != "faults" && part != "resets" && part != "short") begin
+      $display("ERROR: unknown part %s, expected faults, resets or short", part);
+      $finish;
+    end
+    $display("rx_link test: lane %0d, clock offset %0.1f ppm, wander %0.0f ps, part %s", LANE, ppm, wander_ps, part);
 
     // check the CRC function against the catalogue value
     begin
@@ -348,9 +352,9 @@ module tb_rx_link;
     wait_lock(1500, took);
     check(link_up, $sformatf("first lock after %0d us", took));
     for (int p = 0; p < PAIRS; p++) $display("  pair %0d tap %0d", p, tap[p]);
-    run_steady(short_run ? 150 : 300, "steady traffic");
+    run_steady(part == "faults" ? 300 : part == "resets" ? 100 : 150, "steady traffic");
 
-    if (!short_run) begin
+    if (part == "faults") begin
       // send isolated CRC errors, which keep lock and are never published
       $display("[%0t ns] isolated CRC errors", $time / 1000);
       corrupt_first = last_sent_bsn + 4;
@@ -379,22 +383,24 @@ module tb_rx_link;
       run_steady(100, "after relock");
     end
 
-    // stop the forwarded clock mid-frame and bring it back
-    $display("[%0t ns] forwarded clock lost for 5 us", $time / 1000);
-    clear_counts();
-    #(FRAME_PS / 3);
-    rx_clock_run = 1'b0;
-    #1000000;
-    check(!clock_present && !link_up, "clock loss seen within 1 us");
-    check(!head_valid, "alignment buffer empty while the clock is lost");
-    check(loss_pulses == 1, "one lock loss counted");
-    #4000000;
-    rx_clock_run = 1'b1;
-    wait_lock(100, took);
-    check(link_up && took < 20, $sformatf("relock on saved taps %0d us after the clock returned", took));
-    run_steady(short_run ? 100 : 200, "after clock return");
+    if (part != "resets") begin
+      // stop the forwarded clock mid-frame and bring it back
+      $display("[%0t ns] forwarded clock lost for 5 us", $time / 1000);
+      clear_counts();
+      #(FRAME_PS / 3);
+      rx_clock_run = 1'b0;
+      #1000000;
+      check(!clock_present && !link_up, "clock loss seen within 1 us");
+      check(!head_valid, "alignment buffer empty while the clock is lost");
+      check(loss_pulses == 1, "one lock loss counted");
+      #4000000;
+      rx_clock_run = 1'b1;
+      wait_lock(100, took);
+      check(link_up && took < 20, $sformatf("relock on saved taps %0d us after the clock returned", took));
+      run_steady(part == "short" ? 100 : 200, "after clock return");
+    end
 
-    if (!short_run) begin
+    if (part == "resets") begin
       // reset the receive domain, which forgets the taps and trains again
       $display("[%0t ns] receive domain soft reset", $time / 1000);
       rx_arst = 1'b1;
