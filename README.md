@@ -3,7 +3,7 @@
 FPGA image of the station fine-channelizer board, for a Lattice LFE5U-85F
 (CABGA756, speed grade 8). It takes four station beams of 96 coarse-channel
 streams each on four LVDS receive links. Every stream is delayed in whole
-samples under its beam's cubic delay polynomial, split by an 8-tap 32-point
+samples under its beam's quintic delay polynomial, split by an 8-tap 32-point
 polyphase filterbank into 28 fine channels, corrected for the coarse passband,
 fringe-stopped, requantized to 8+8 bits and sent on one of four LVDS transmit
 links. A capture unit records up to two beams in 64-bit SDR SDRAM, and a
@@ -25,6 +25,25 @@ The specification starts at `doc/specification.rst`. The hand-off documents are:
 | `doc/golden_image.rst` | golden image, flash layout, board identity and remote update |
 | `doc/control_protocol.rst` | control messages over UDP, statuses, flash requests and watchdog |
 | `doc/design_review.rst` | faults found in the plan and the test that covers each |
+
+## Release 1.1 for a host
+
+Release 1.1 moves every beam's delay model from a cubic to a quintic
+polynomial. Nothing else in the data path changes. What a host sees:
+
+| Item | Release 1.0 | Release 1.1 |
+|---|---|---|
+| Coefficients per beam | a0 to a3 | a0 to a5, a4 and a5 at 0x0140 to 0x014F |
+| Shadow set and checksum | 33 words | 49 words, in the order of `doc/data_formats.rst` |
+| Set write (opcode 0x03) | 33 words | exactly 49 words, any other length status 3 |
+| POLY_ORDER (0x0129) | reads 0 (unlisted) | reads 5 |
+| VERSION (0x0001) | 0x00010000 | 0x00010001 |
+| Late boundary of a commit for the next block | COMMAND 37 cycles before the epoch's first strobe | 53 cycles before it |
+
+A host that keeps cubic models writes them as 49-word sets with zero a4 and a5
+and gets the release 1.0 outputs bit for bit. A release 1.0 host has its sets
+refused, never installed wrongly. The rule is stated once, in
+`doc/specification.rst` (Hosts written for release 1.0).
 
 ## Building and testing
 
