@@ -313,26 +313,33 @@ polynomial order.
      - The no-change claim covers the outputs of an accepted set only. The
        specification gives the decision latency once, as the late boundary
        (Commit results), and states the change for release 1.0 hosts.
-     - Engine unit testbench (tests/unit/engine/tb_engine.sv), a commit for
-       the next block one cycle inside and one cycle outside the latency.
-       Scenario reg_timeout, with the stop of the reference during its
-       commit moved to the new latency.
-     - open
+     - Engine unit testbench (tests/unit/engine/tb_engine.sv, test
+       late_boundary), COMMAND for the next block at S - 53 (accepted) and
+       S - 52 (late). Scenario reg_timeout sends commits for the next block
+       on both sides of the boundary before it stops the reference: through
+       the simulation register port at 54 and 55 cycles (accepted) and 52
+       cycles (late) before the block start, and forced onto the engine's
+       bus at 53 and 52 cycles. Its stop comes before its commit, as in
+       release 1.0, so no stop falls inside the decision.
+     - covered
    * - Q2
      - The plan refused a set write of the old length "with the length
        status", which the control protocol does not have, so the status that
        the test expects was undefined.
      - low
      - Status 3 (malformed), counted in MALFORMED, nothing written.
-     - Scenario quintic (tests/tb/scenarios.py), a 33-word set write refused
-       with status 3 and MALFORMED counted. Control-port unit testbench
-       (tb_control_port).
-     - open
+     - Scenario ethernet (tests/tb/scenarios.py), a 33-word set write
+       refused with status 3, MALFORMED counted once, the shadow unchanged,
+       and a commit with the 33-word checksum refused with result 4.
+       Control-port unit testbench (tb_control_port), 33 and 50 words
+       refused and nothing written.
+     - covered
    * - Q3
      - The incompatibility with release 1.0 hosts was to be stated in two
        documents.
      - low
      - Stated once in the specification (Hosts written for release 1.0), and
        referred to from the operating guide.
-     - Reading of the documents at the release
-     - open
+     - Reading of the specification (Hosts written for release 1.0) and the
+       operating guide (Polynomial sets) before the release run
+     - covered

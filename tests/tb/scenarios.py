@@ -12,7 +12,10 @@ sys.path.insert(0, str(ROOT / "model"))
 from bivalve_model import vectors  # noqa: E402
 from bivalve_model.capture import FRAME_WORDS, frame_entry, frame_payload  # noqa: E402
 from bivalve_model.chain import Board, Scenario  # noqa: E402
-from bivalve_model.engine import set_checksum, set_words  # noqa: E402
+from bivalve_model.crc import crc32_words  # noqa: E402
+from bivalve_model.engine import (SET_WORDS, evaluate, position, set_checksum, set_word_address,  # noqa: E402
+                                  set_words)
+from bivalve_model.fixed import floor_shr  # noqa: E402
 
 # Link frames sent ahead of the timebase start, enough for tap training and lock
 TRAINING_SLOTS = 340
@@ -26,8 +29,9 @@ STATUS = 0x0002
 TB_CONTROL = 0x0008
 LOAD_LO, LOAD_HI = 0x0006, 0x0007
 LOAD_COUNT = 0x000A
+VERSION = 0x0001
 ENGINE = {"status": 0x0125, "active_id": 0x0126, "pending_id": 0x0127, "active_block": 0x0128,
-          "late": 0x0130, "write_refused": 0x0131, "commit_refused": 0x0132,
+          "poly_order": 0x0129, "late": 0x0130, "write_refused": 0x0131, "commit_refused": 0x0132,
           "crc_refused": 0x0133, "cancel": 0x0134}
 CLAMP_COUNT = 0x0138
 EXPIRED_COUNT = 0x013C
@@ -41,6 +45,10 @@ OP_CAPTURE_ARM, OP_CAPTURE_TRIGGER, OP_CAPTURE_CHECK = 11, 12, 13
 OP_NET_BASICS = 14
 OP_REF_LOSS, OP_NET_OUTAGE, OP_TRIGGER_PIN, OP_NET_CAPTURE, OP_CAPTURE_REARM = 15, 16, 17, 18, 19
 OP_RELOAD_REPLY_LOST, OP_RELOAD_RETRANSMIT, OP_REG_TIMEOUT = 20, 21, 22
+OP_NET_OLD_SET, OP_LATE_BOUNDARY = 23, 24
+
+# VERSION of release 1.1, which the model does not hold
+VERSION_VALUE = 0x00010001
 
 # Link entry kinds
 KINDS = {"good": 0, "invalid": 1, "crc": 2, "missing": 3, "down": 4}
@@ -59,7 +67,8 @@ class Case:
 
     def __init__(self, scenario, doc, ppm=(0, 0, 0, 0), wander_ps=0, wander_ns=40000,
                  reads=(), actions=(), compare_until=None, loose=0, optional_blocks=(),
-                 strobe_writes=(), capture_lanes=0, plusargs=(), after_reset=None, cut_blocks=()):
+                 strobe_writes=(), capture_lanes=0, plusargs=(), after_reset=None, cut_blocks=(),
+                 full_blocks=()):
         self.scenario = scenario
         self.doc = doc
         self.ppm = ppm
@@ -75,6 +84,7 @@ class Case:
         self.plusargs = list(plusargs)
         self.after_reset = after_reset
         self.cut_blocks = list(cut_blocks)
+        self.full_blocks = list(full_blocks)
 
 
 class Restart:
@@ -130,6 +140,10 @@ def engine_reads():
     return list(ENGINE.values()) + [CLAMP_COUNT + b for b in range(4)] + [EXPIRED_COUNT + b for b in range(4)]
 
 
+def shadow_reads():
+    return sorted(set_word_address(word) for word in range(SET_WORDS))
+
+
 def lane_reads(lanes=range(4)):
     return [lane_register(lane, offset) for lane in lanes for offset in LANE_COUNTERS.values()]
 
@@ -153,6 +167,44 @@ def commit_writes(slot, coefficients, validity, identifier, block, crc=None):
     return writes
 
 
+def commit_only(slot, identifier, block, crc):
+    return [(slot, 0x0121, identifier), (slot, 0x0122, block & 0xFFFFFFFF), (slot, 0x0123, crc),
+            (slot, COMMAND, 1)]
+
+
+def old_checksum(coefficients, validity):
+    """Checksum of a set in the 33-word layout of release 1.0, a0 to a3 of each beam and V"""
+    words = set_words(coefficients, validity)
+    old = [word for beam in range(4) for word in words[12 * beam:12 * beam + 8]] + [words[-1]]
+    return crc32_words(old, 32)
+
+
+def delay_steps(coefficients, validity, blocks):
+    """Whole-sample delay of each beam over the first blocks of a set, and of its cubic part"""
+    steps = []
+    for beam in coefficients:
+        cubic = list(beam[:4])
+        full = []
+        truncated = []
+        for t in range(blocks):
+            u24, _ = position(t, validity)
+            full.append(floor_shr(evaluate(beam, u24) + (1 << 31), 32))
+            truncated.append(floor_shr(evaluate(cubic, u24) + (1 << 31), 32))
+        steps.append((full, truncated))
+    return steps
+
+
+def require_quintic_steps(name, coefficients, validity, blocks):
+    """Refuse a set whose a4 and a5 do not move the whole-sample delay of every beam"""
+    for beam, (full, truncated) in enumerate(delay_steps(coefficients, validity, blocks)):
+        changes = sum(1 for a, b in zip(full, full[1:]) if a != b)
+        moved = sum(1 for a, b in zip(full, truncated) if a != b)
+        print(f"{name}: beam {beam} whole-sample delay {full}, without a4 and a5 {truncated}")
+        if changes < 3 or moved < 3:
+            raise ValueError(f"{name}: beam {beam} steps {changes} times and differs from its cubic part "
+                             f"in {moved} blocks, fewer than 3")
+
+
 FIRST_SET = vectors.FIRST_SET
 SECOND_SET = vectors.SECOND_SET
 CLAMP_SET = [
@@ -169,12 +221,31 @@ POINTED_SET = [
 ]
 
 
+def quintic_set(*beams):
+    return [[vectors.fixed_delay(value) for value in beam] for beam in beams]
+
+
+# a0 to a5 of each beam in samples, with V = 3 the a4 and a5 terms move d from the fourth block on
+QUINTIC_FIRST = quintic_set(
+    (4.0, 0.0, 0.0, 0.0, 100.0, -64.0),
+    (16.0, 2.0, -3.0, 5.0, -70.0, 50.0),
+    (5.0, 0.0, 0.0, 0.0, 25.0, 0.0),
+    (28.0, 0.0, -0.3, 0.0, 0.0, -36.0),
+)
+QUINTIC_SECOND = quintic_set(
+    (25.0, 0.0, 0.0, 0.0, -80.0, 60.0),
+    (6.5, -1.0, 2.0, 0.0, 45.0, -30.0),
+    (30.0, -0.5, 0.0, 0.0, -40.0, 0.0),
+    (2.0, 0.0, 0.0, 1.5, 20.0, 0.0),
+)
+
+
 def case_normal():
     slots = 32 * 13
     writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
     scenario = Scenario("normal", START_BSN, slots, seed=11, writes=writes, lead=TRAINING_SLOTS)
     return Case(scenario, "all four links present, one set committed",
-                reads=[(32 * 12 + 22, engine_reads() + lane_reads() + [LOAD_COUNT])])
+                reads=[(32 * 12 + 22, [VERSION] + engine_reads() + lane_reads() + [LOAD_COUNT])])
 
 
 def case_stalls():
@@ -310,6 +381,44 @@ def case_pending():
                 reads=reads)
 
 
+def case_quintic():
+    # The windows are full from block B+8, so both sets take effect from there on and are compared
+    # in full over every block that they cover.
+    slots = 32 * 24
+    first = FIRST + 8
+    switch = FIRST + 15
+    require_quintic_steps("quintic set 1", QUINTIC_FIRST, 3, switch - first)
+    require_quintic_steps("quintic set 2", QUINTIC_SECOND, 3, 8)
+    writes = base_writes() + commit_writes(5, QUINTIC_FIRST, 3, 1, first)
+    writes += commit_writes(32 * 12 + 3, QUINTIC_SECOND, 3, 2, switch)
+    scenario = Scenario("quintic", START_BSN, slots, seed=44, writes=writes, lead=TRAINING_SLOTS)
+    reads = [(32 * 12 + 20, engine_reads() + shadow_reads()), (32 * 15 + 22, engine_reads()),
+             (32 * 23 + 22, engine_reads() + lane_reads())]
+    return Case(scenario, "quintic sets whose a4 and a5 step the whole-sample delay from block B+8, "
+                          "switched at block B+15",
+                reads=reads, full_blocks=list(range(first, switch + 8)))
+
+
+def case_quintic_load():
+    # The load leaves a gap in every window, so the frames are compared in full again from the
+    # ninth block after it, and set 2 takes effect there.
+    slots = 32 * 22
+    load_slot = 32 * 3 + 10
+    new_bsn = START_BSN + load_slot + 1 + 7
+    switch = FIRST + 13
+    require_quintic_steps("quintic set 2", QUINTIC_SECOND, 3, 8)
+    writes = base_writes() + commit_writes(5, QUINTIC_FIRST, 4, 1, FIRST + 2)
+    writes += commit_writes(32 * 2 + 3, QUINTIC_SECOND, 3, 2, switch)
+    writes += [(load_slot, LOAD_LO, new_bsn & 0xFFFFFFFF), (load_slot, LOAD_HI, new_bsn >> 32),
+               (load_slot, TB_CONTROL, 2)]
+    scenario = Scenario("quintic_load", START_BSN, slots, seed=45, writes=writes, lead=TRAINING_SLOTS)
+    reads = [(32 * 3 + 4, engine_reads()), (32 * 3 + 20, engine_reads() + [LOAD_COUNT]),
+             (32 * 13 + 10, engine_reads()), (32 * 21 + 10, engine_reads() + [LOAD_COUNT])]
+    return Case(scenario, "a forward load of 7 slots while a quintic set is pending for block B+13, which "
+                          "then takes effect on the new timeline",
+                reads=reads, full_blocks=[switch - 1, switch])
+
+
 def case_murphi_switch_bypass():
     slots = 32 * 12
     writes = counter_clears(0)
@@ -423,13 +532,22 @@ def case_murphi_commit_state_snapshot():
 
 
 def case_ethernet():
-    slots = 32 * 13
+    slots = 32 * 17
     writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+
+    # After the refused 33-word write, a commit with the 33-word checksum of the shadow set is
+    # refused, and one with the right checksum takes effect as if the write had never been sent.
+    # The steps lie a few slots apart, because the checks of OP_NET_BASICS run late into block B+9.
+    writes += commit_only(32 * 10 + 20, 2, FIRST + 14, old_checksum(FIRST_SET, 10))
+    writes += commit_only(32 * 11 + 12, 3, FIRST + 14, set_checksum(set_words(FIRST_SET, 10)))
     scenario = Scenario("ethernet", START_BSN, slots, seed=31, writes=writes, lead=TRAINING_SLOTS)
-    return Case(scenario, "every register access and the commit made through the Ethernet control port",
-                actions=[(32 * 8, OP_NET_BASICS, 0)],
-                reads=[(32 * 12 + 22, engine_reads() + lane_reads() + [LOAD_COUNT])],
-                plusargs=["+ethernet=1"])
+    reads = [(32 * 10 + 8, shadow_reads() + engine_reads()), (32 * 11 + 4, engine_reads()),
+             (32 * 12 + 4, engine_reads()),
+             (32 * 16 + 22, [VERSION] + engine_reads() + lane_reads() + [LOAD_COUNT])]
+    return Case(scenario, "every register access and the commit made through the Ethernet control port, "
+                          "a shadow write of the release 1.0 length refused",
+                actions=[(32 * 8, OP_NET_BASICS, 0), (32 * 10 + 2, OP_NET_OLD_SET, 0)],
+                reads=reads, plusargs=["+ethernet=1"], full_blocks=[FIRST + 14])
 
 
 def case_murphi_sysclk_reset_replay():
@@ -515,9 +633,14 @@ def case_ref_loss():
 def case_reg_timeout():
     # Every stop of dsp_clk comes from the station reference through its PLL, whose loss of lock
     # resets the domain, so the timeout is reached with the reference stopped and dsp_clk in reset.
-    loss_slot = 32 * 4 + 6
+    # Before the stop, commits for the next block are placed on both sides of the late boundary.
+    # They need no model, because the blocks after B+2 are not compared and the stop resets the engine.
+    boundary_slot = 32 * 3 + 1
+    boundary_attempts = 6
+    compare_until = 32 * 4 + 6
+    loss_slot = 32 * 13 + 6
     outage_ns = 300_000
-    resume = 32 * 15
+    resume = 32 * 24
     after_slots = 32 * 11
     writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
     scenario = Scenario("reg_timeout", START_BSN, resume + after_slots, seed=43, writes=writes,
@@ -532,8 +655,9 @@ def case_reg_timeout():
     restart = Restart(resume, second, reads=[(32 * 2 + 22, reads), (32 * 10 + 22, reads)])
     return Case(scenario, "a gain write and a commit wait past the register timeout while the station "
                           "reference is stopped, and never take effect",
-                actions=[(loss_slot, OP_REG_TIMEOUT, outage_ns)],
-                compare_until=loss_slot, after_reset=restart)
+                actions=[(boundary_slot, OP_LATE_BOUNDARY, boundary_attempts),
+                         (loss_slot, OP_REG_TIMEOUT, outage_ns)],
+                compare_until=compare_until, after_reset=restart)
 
 
 def case_network_outage():
@@ -672,6 +796,8 @@ CASES = {
     "switch": case_switch,
     "clamp": case_clamp,
     "pending": case_pending,
+    "quintic": case_quintic,
+    "quintic_load": case_quintic_load,
     "murphi_switch_bypass": case_murphi_switch_bypass,
     "murphi_engine_latch": case_murphi_engine_latch,
     "murphi_shadow_write_pending": case_murphi_shadow_write_pending,
@@ -712,6 +838,8 @@ def expected_read(board, slot, address, value):
     # The timebase auto-starts at frame lock before the testbench loads the start BSN
     if address == LOAD_COUNT:
         return value + 1, 0xFFFFFFFF
+    if address == VERSION:
+        return VERSION_VALUE, 0xFFFFFFFF
 
     # PENDING_ID is compared only while a set is pending
     if address == ENGINE["pending_id"]:
@@ -756,6 +884,15 @@ def build(name, out):
         if not 4 <= len(cut) < 4 * 48 or any(frame["mask"] != "A" for frame in cut):
             raise ValueError(f"{name}: block {block:x} has {len(cut)} frames on the four lanes, masks "
                              f"{sorted(set(frame['mask'] for frame in cut))}, not a cut block compared in full")
+
+    # A block named for a full comparison must have all 48 frames of every lane compared in full
+    for block in case.full_blocks:
+        for lane in range(4):
+            kept = [frame for frame in frames[lane] if frame["block"] == block]
+            masks = sorted(set(frame["mask"] for frame in kept))
+            if len(kept) != 48 or masks != ["A"]:
+                raise ValueError(f"{name}: block {block:x} has {len(kept)} frames on lane {lane}, masks {masks}, "
+                                 f"not 48 compared in full")
 
     # Expected transmit frames: mask, block, slot, flags to compare in word 5, 84 words
     last_block = None

@@ -34,7 +34,7 @@ module tb_top;
                  OP_CAPTURE_ARM = 11, OP_CAPTURE_TRIGGER = 12, OP_CAPTURE_CHECK = 13,
                  OP_NET_BASICS = 14, OP_REF_LOSS = 15, OP_NET_OUTAGE = 16, OP_TRIGGER_PIN = 17,
                  OP_NET_CAPTURE = 18, OP_CAPTURE_REARM = 19, OP_RELOAD_REPLY_LOST = 20,
-                 OP_RELOAD_RETRANSMIT = 21, OP_REG_TIMEOUT = 22;
+                 OP_RELOAD_RETRANSMIT = 21, OP_REG_TIMEOUT = 22, OP_NET_OLD_SET = 23, OP_LATE_BOUNDARY = 24;
   localparam int CAPTURE_WORDS = 2 + 2000 * (4 + 2 * 64);
 
   // Scenario options
@@ -719,6 +719,16 @@ module tb_top;
     end
   endtask
 
+  // Read a register whose value the caller checks
+  task automatic value_read(logic [15:0] address, output logic [31:0] value);
+    bit err, timed_out;
+    reg_access(1'b0, address, 32'h0, value, err, timed_out);
+    if (err || timed_out) begin
+      $display("ERROR: read %04h gave err %0d timeout %0d at %0t", address, err, timed_out, $time);
+      reg_fails++;
+    end
+  endtask
+
   // Wait for a domain reset to reach a level: 0 dsp_clk, 1 sys_clk, 3 tx_clk, 4 + n link n
   function automatic logic reset_level(int domain);
 `ifdef TB_NETLIST
@@ -763,6 +773,8 @@ module tb_top;
     .tx_ctl (rgmii_tx_ctl),
     .txd    (rgmii_txd)
   );
+
+  localparam int SET_WORDS = 49;
 
   logic [31:0] net_payload [256];
   logic [31:0] net_sequence = 32'd1000;
@@ -846,16 +858,19 @@ module tb_top;
   endtask
 
   // Write a polynomial set with one shadow request and commit it with another
-  task automatic net_commit(output bit err);
+  // The 49 shadow words come in checksum order and the commit words after them. Without the
+  // shadow write, net_payload holds only the three commit words.
+  task automatic net_commit(input bit shadow_write, output bit err);
     logic [7:0]  status, result;
-    logic [31:0] shadow [33];
     logic [31:0] commit [3];
-    for (int i = 0; i < 33; i++) shadow[i] = net_payload[i];
-    for (int i = 0; i < 3; i++) commit[i] = net_payload[33 + i];
-    net_sequence++;
-    net_request(8'h03, net_sequence, 33, status, result);
-    err = status != 8'd0 || result != 8'd0;
-    $display("tb: shadow write through the control port, status %0d result %0d", status, result);
+    err = 1'b0;
+    for (int i = 0; i < 3; i++) commit[i] = net_payload[(shadow_write ? SET_WORDS : 0) + i];
+    if (shadow_write) begin
+      net_sequence++;
+      net_request(8'h03, net_sequence, SET_WORDS, status, result);
+      err = status != 8'd0 || result != 8'd0;
+      $display("tb: shadow write through the control port, status %0d result %0d", status, result);
+    end
     for (int i = 0; i < 3; i++) net_payload[i] = commit[i];
     net_sequence++;
     if (replay_reset != 0 && commit[0] == replay_reset) begin
@@ -899,6 +914,29 @@ module tb_top;
     $display("tb: commit through the control port, status %0d result %0d at %0t ns", status, result,
              $time / 1000);
     err |= status != 8'd0 && !(replay_reset != 0 && commit[0] == replay_reset && status == 8'd2);
+  endtask
+
+  // Send a shadow write of the release 1.0 length, which must be refused as malformed
+  // The words differ from any set of the scenarios, so a write of any of them would show in the
+  // shadow reads and commits that the model compares afterwards.
+  task automatic old_set_write();
+    logic [7:0]  status, result;
+    logic [31:0] malformed;
+    bit          err_before, err_after;
+    net_read(16'h800E, 1, err_before);
+    malformed = net_payload[0];
+    for (int i = 0; i < 33; i++) net_payload[i] = 32'h0000_1000 * (i + 1) + 32'h0000_0077;
+    net_sequence++;
+    net_request(8'h03, net_sequence, 33, status, result);
+    net_read(16'h800E, 1, err_after);
+    reg_checks++;
+    $display("tb: shadow write of 33 words answered with status %0d, MALFORMED went from %0d to %0d",
+             status, malformed, net_payload[0]);
+    if (status != 8'd3 || err_before || err_after || net_payload[0] != malformed + 32'd1) begin
+      $display("ERROR: shadow write of 33 words gave status %0d and MALFORMED %0d to %0d, expected status 3 and one more",
+               status, malformed, net_payload[0]);
+      reg_fails++;
+    end
   endtask
 
   // Count the commands that reach the engine, and force a sys_clk reset for 16 cycles
@@ -1477,8 +1515,11 @@ module tb_top;
     start = longint'($time);
     $display("tb: stopping the station reference for %0d us at %0t ns", duration / 1_000_000, $time / 1000);
     ref_run = 1'b0;
-    dsp_reset_done = 1'b1;
+
+    // Frames that the links finish before the PLL drops lock were sent before the stop, so they are
+    // not checked as frames after the reset.
     wait_reset(0, 1'b1, reached);
+    dsp_reset_done = 1'b1;
     if (reached) begin
       // write gain entry 5 on the simulation port
       began = longint'($time);
@@ -1532,6 +1573,181 @@ module tb_top;
       end
     end
   endtask
+
+  // Commit for the next block on both sides of the late boundary
+  // A commit for block e + 1 whose COMMAND reaches the engine 53 cycles or more before the block
+  // start of e + 1 is accepted, and one that arrives later is late. Commits sent through the
+  // register port reach only some cycles of a block, so each is aimed as near the boundary as it
+  // can reach and judged by the cycle that it reached. Two more are forced onto the engine's own
+  // bus port in the two boundary cycles themselves.
+  localparam int DECISION_CYCLES = 53;
+  localparam int BLOCK_CYCLES = 32 * 112;
+  localparam int NEAR_CYCLES = 3;
+  localparam longint DSP_PS = 64'd10_000;
+  localparam longint PORT_PS = 64'd10_300;
+  localparam longint PORT_FIRST_EDGE_PS = 64'd5_150;
+
+  // dsp_clk (10 ns), sys_clk (8 ns) and the port clock (10.3 ns) return to the same phases every
+  // 4.12 us, so a write made that long before another takes the same number of cycles to the engine.
+  localparam longint PHASE_REPEAT_PS = 64'd4_120_000;
+
+`ifdef TB_NETLIST
+  task automatic late_boundary(input int attempts);
+    $display("ERROR: the late boundary check needs the engine's bus port, which a netlist does not keep");
+    errors++;
+  endtask
+`else
+  // Cycles are counted from the times of the dsp_clk edges, whose period is exact in this testbench.
+  longint      engine_write_time = 0;
+  logic [15:0] engine_write_address = '0;
+  longint      request_time = 0;
+
+  always @(posedge dut.dsp_clk) begin
+    if (dut.engine.rb_valid && dut.engine.rb_write) begin
+      engine_write_time    = longint'($time);
+      engine_write_address = dut.engine.rb_addr;
+    end
+  end
+
+  always @(posedge sim_rb_req) request_time = longint'($time);
+
+  task automatic wait_block_start(output longint at, output logic [31:0] block);
+    do @(posedge dut.dsp_clk); while (!(dut.tb_strobe && dut.tb_bsn[4:0] == 5'd0));
+    at    = longint'($time);
+    block = dut.tb_bsn[36:5];
+  endtask
+
+  // Last port clock edge at or before a time
+  function automatic longint port_edge(longint at);
+    return PORT_FIRST_EDGE_PS + (at - PORT_FIRST_EDGE_PS) / PORT_PS * PORT_PS;
+  endfunction
+
+  // Write with the request raised on a given port clock edge, and return the time it took to reach the engine
+  task automatic launched_write(input longint edge_time, input logic [15:0] address, input logic [31:0] data,
+                                output longint latency);
+    wait_until(edge_time - PORT_PS + 1);
+    checked_write(address, data);
+    latency = engine_write_address == address && request_time == edge_time ?
+              engine_write_time - request_time : -1;
+    if (latency < 0) begin
+      $display("ERROR: write %04h raised at %0t ps was not seen at the engine port from that edge", address, edge_time);
+      errors++;
+    end
+  endtask
+
+  // Put COMMAND = 1 on the engine's bus port so that the edge at a given time samples rb_valid high
+  // The address, write flag and data lead rb_valid by one cycle, as the crossing drives them.
+  task automatic forced_command(input longint at);
+    wait_until(at - DSP_PS - DSP_PS / 2);
+    force dut.engine.rb_write = 1'b1;
+    force dut.engine.rb_addr  = 16'h0124;
+    force dut.engine.rb_wdata = 32'd1;
+    wait_until(at - DSP_PS / 2);
+    force dut.engine.rb_valid = 1'b1;
+    wait_until(at + DSP_PS / 2);
+    release dut.engine.rb_valid;
+    release dut.engine.rb_write;
+    release dut.engine.rb_addr;
+    release dut.engine.rb_wdata;
+  endtask
+
+  task automatic late_boundary(input int attempts);
+    logic [31:0] block, next_block, identifier, late_before, active_before, status, active, active_block, late;
+    longint      start_time, next_time, target_time, latency, launch, best, arrival, offset, miss, best_miss;
+    bit          accepted, forced, near_early, near_late, forced_early, forced_late;
+    int          target, probes;
+    string       verdict;
+    near_early   = 1'b0;
+    near_late    = 1'b0;
+    forced_early = 1'b0;
+    forced_late  = 1'b0;
+    wait_block_start(start_time, block);
+    for (int k = 0; k < attempts + 2; k++) begin
+      forced = k >= attempts;
+      target = k % 2 == 0 ? -DECISION_CYCLES : 1 - DECISION_CYCLES;
+      target_time = start_time + longint'(BLOCK_CYCLES + target) * DSP_PS;
+      identifier = 32'h0000_0100 + 32'(k);
+      wait_until(start_time + 2 * SLOT_PS);
+
+      // take the state and write the commit arguments
+      value_read(16'h0130, late_before);
+      value_read(16'h0126, active_before);
+      checked_write(16'h0121, identifier);
+      checked_write(16'h0122, block + 32'd1);
+      probes = 0;
+
+      if (forced) begin
+        forced_command(target_time);
+      end else begin
+        // Probe the port clock edges 120 to 180 ns before the target cycle, latest first, each
+        // with a SET_ID write a whole number of phase periods earlier, and keep the edge that
+        // reaches nearest to the target on the target's own side of the boundary.
+        launch = port_edge(target_time - 64'd120_000);
+        best = -1;
+        best_miss = 0;
+        for (int j = 7; j >= 2; j--) begin
+          launched_write(launch - j * PHASE_REPEAT_PS, 16'h0121, identifier, latency);
+          if (latency < 0) return;
+          probes++;
+          miss = (launch + latency - target_time) / DSP_PS;
+          if ((target < 1 - DECISION_CYCLES ? miss <= 0 : miss >= 0) &&
+              (best < 0 || (miss < 0 ? -miss : miss) < (best_miss < 0 ? -best_miss : best_miss))) begin
+            best = launch;
+            best_miss = miss;
+          end
+          if (best >= 0 && best_miss == 0) break;
+          launch -= PORT_PS;
+        end
+        if (best < 0) best = launch + PORT_PS;
+        launched_write(best, 16'h0124, 32'd1, latency);
+        if (latency < 0) return;
+      end
+      arrival = engine_write_time;
+      if (engine_write_address != 16'h0124) begin
+        $display("ERROR: commit %0d did not reach the engine port", k);
+        errors++;
+        return;
+      end
+
+      // judge the attempt by the cycle that it reached
+      wait_block_start(next_time, next_block);
+      offset = (arrival - next_time) / DSP_PS;
+      accepted = offset <= -longint'(DECISION_CYCLES);
+      wait_until(next_time + 3 * SLOT_PS);
+      value_read(16'h0125, status);
+      value_read(16'h0126, active);
+      value_read(16'h0128, active_block);
+      value_read(16'h0130, late);
+      reg_checks++;
+      verdict = forced ? "forced on the engine port" : $sformatf("sent after %0d probes", probes);
+      $display("tb: commit %0d for block %0h %s reached the engine %0d cycles before its start, result %0d, active %0h from %0h, LATE_COUNT %0d",
+               k, block + 32'd1, verdict, -offset, status[11:8], active, active_block, late);
+      if (next_block != block + 32'd1 ||
+          (accepted && (status[11:8] != 4'd5 || status[0] || active != identifier ||
+                        active_block != block + 32'd1 || late != late_before)) ||
+          (!accepted && (status[11:8] != 4'd2 || status[0] || active != active_before || late != late_before + 32'd1))) begin
+        verdict = accepted ? "accepted and take effect" : "late";
+        $display("ERROR: commit %0d %0d cycles before the block start should be %s", k, -offset, verdict);
+        reg_fails++;
+      end else if (forced) begin
+        forced_early |= offset == -longint'(DECISION_CYCLES);
+        forced_late  |= offset == 1 - longint'(DECISION_CYCLES);
+      end else begin
+        near_early |= accepted && offset > -longint'(DECISION_CYCLES + NEAR_CYCLES);
+        near_late  |= !accepted && offset < longint'(1 - DECISION_CYCLES + NEAR_CYCLES);
+      end
+      start_time = next_time;
+      block      = next_block;
+    end
+    reg_checks++;
+    if (!near_early || !near_late || !forced_early || !forced_late) begin
+      $display("ERROR: the commits did not reach both sides of the late boundary: through the port %0d (accepted within %0d cycles) %0d (late within %0d cycles), forced %0d (%0d cycles) %0d (%0d cycles)",
+               near_early, NEAR_CYCLES, near_late, NEAR_CYCLES, forced_early, DECISION_CYCLES, forced_late,
+               DECISION_CYCLES - 1);
+      reg_fails++;
+    end
+  endtask
+`endif
 
   // Compare the times at which the four links begin the frames of each block
   task automatic check_alignment();
@@ -1618,14 +1834,18 @@ module tb_top;
           if (ethernet != 0 && !(slot < 0 && (address == 16'h0006 || address == 16'h0007))) begin
             int count;
             count = batch_length(i, steps);
-            for (int k = 0; k < count; k++) net_payload[k] = regs[4 + 8 * (i + k)];
-            if (address == 16'h0100 && count == 33 && i + 37 <= steps &&
-                regs[2 + 8 * (i + 33)] == OP_WRITE && regs[3 + 8 * (i + 33)] == 32'h0121 &&
-                batch_length(i + 33, steps) == 4 && regs[4 + 8 * (i + 36)] == 32'd1) begin
-              for (int k = 0; k < 3; k++) net_payload[33 + k] = regs[4 + 8 * (i + 33 + k)];
-              net_commit(err);
-              count = 37;
+            if (set_batch(i, steps)) begin
+              for (int k = 0; k < SET_WORDS; k++)
+                net_payload[set_word(regs[3 + 8 * (i + k)][15:0])] = regs[4 + 8 * (i + k)];
+              for (int k = 0; k < 3; k++) net_payload[SET_WORDS + k] = regs[4 + 8 * (i + SET_WORDS + k)];
+              net_commit(1'b1, err);
+              count = SET_WORDS + 4;
+            end else if (commit_batch(i, steps)) begin
+              for (int k = 0; k < 3; k++) net_payload[k] = regs[4 + 8 * (i + k)];
+              net_commit(1'b0, err);
+              count = 4;
             end else begin
+              for (int k = 0; k < count; k++) net_payload[k] = regs[4 + 8 * (i + k)];
               net_write(address, count, err);
             end
             if (err) begin
@@ -1867,6 +2087,16 @@ module tb_top;
           register_timeout(longint'(data) * 1000);
         end
 
+        OP_NET_OLD_SET: begin
+          wait_until(slot_time(slot));
+          old_set_write();
+        end
+
+        OP_LATE_BOUNDARY: begin
+          wait_until(slot_time(slot));
+          late_boundary(int'(data));
+        end
+
         OP_CAPTURE_CHECK: begin
           wait_until(slot_time(slot));
           check_capture(data[3:0]);
@@ -1898,6 +2128,39 @@ module tb_top;
            regs[3 + 8 * (i + count)] != 32'h0121)
       count++;
     return count;
+  endfunction
+
+  // Shadow word of a set that a register takes, -1 for any other register
+  function automatic int set_word(logic [15:0] address);
+    if (address >= 16'h0100 && address < 16'h0120) return 12 * int'(address[4:3]) + int'(address[2:0]);
+    if (address >= 16'h0140 && address < 16'h0150) return 12 * int'(address[3:2]) + 8 + int'(address[1:0]);
+    if (address == 16'h0120) return SET_WORDS - 1;
+    return -1;
+  endfunction
+
+  // The commit registers and a COMMAND of 1 from step i, in one slot
+  function automatic bit commit_batch(int i, int steps);
+    if (i + 4 > steps) return 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (regs[1 + 8 * (i + k)] != regs[1 + 8 * i] || regs[2 + 8 * (i + k)] != OP_WRITE ||
+          regs[3 + 8 * (i + k)] != 32'h0121 + k)
+        return 1'b0;
+    return regs[4 + 8 * (i + 3)] == 32'd1;
+  endfunction
+
+  // Every shadow word once from step i, then the commit, all in one slot
+  function automatic bit set_batch(int i, int steps);
+    bit [SET_WORDS - 1:0] seen;
+    int                   w;
+    if (i + SET_WORDS + 4 > steps) return 1'b0;
+    seen = '0;
+    for (int k = 0; k < SET_WORDS; k++) begin
+      w = set_word(regs[3 + 8 * (i + k)][15:0]);
+      if (regs[1 + 8 * (i + k)] != regs[1 + 8 * i] || regs[2 + 8 * (i + k)] != OP_WRITE || w < 0 || seen[w])
+        return 1'b0;
+      seen[w] = 1'b1;
+    end
+    return regs[1 + 8 * (i + SET_WORDS)] == regs[1 + 8 * i] && commit_batch(i + SET_WORDS, steps);
   endfunction
 
   // Give up if the script hangs

@@ -167,7 +167,7 @@ module tb_control_port;
       end else if (a == 16'h0124 && rb_wdata == 32'd2) begin
         engine_result  = engine_pending ? 4'd6 : 4'd0;
         engine_pending = 1'b0;
-      end else if (a >= 16'h0100 && a <= 16'h0120 && engine_pending) begin
+      end else if ((a >= 16'h0100 && a <= 16'h0120 || a >= 16'h0140 && a <= 16'h014F) && engine_pending) begin
         write_refused++;
       end else begin
         registers[a] = rb_wdata;
@@ -358,8 +358,35 @@ module tb_control_port;
     value = got && reply_status() == 8'd0 ? reply_word(0) : 32'hDEAD_DEAD;
   endtask
 
+  // Register address of shadow word w: a0 to a3 of each beam, then a4 and a5, V last
+  function automatic logic [15:0] shadow_address(input int w);
+    int beam, rest;
+    if (w == 48) return 16'h0120;
+    beam = w / 12;
+    rest = w % 12;
+    return rest < 8 ? 16'(16'h0100 + 8 * beam + rest) : 16'(16'h0140 + 4 * beam + rest - 8);
+  endfunction
+
+  // Compare the 49 shadow registers with base + w, each written the given number of times
+  function automatic logic shadow_holds(input logic [31:0] base, input int writes);
+    logic same;
+    same = 1'b1;
+    for (int w = 0; w < 49; w++)
+      same &= registers[shadow_address(w)] == base + 32'(w) && write_count[shadow_address(w)] == writes;
+    return same;
+  endfunction
+
+  // Count the bus writes to the engine block
+  function automatic int engine_writes();
+    int total;
+    total = 0;
+    for (int a = 16'h0100; a < 16'h0200; a++) total += write_count[a];
+    return total;
+  endfunction
+
   logic [31:0] value;
   logic [31:0] kept [0:3];
+  int          writes_before;
   int          count_before;
   int          heartbeats_before;
   int          toggles = 0;
@@ -572,12 +599,29 @@ module tb_control_port;
     check(value == count_before + 2, "RX_ERRORS counts both");
 
     $display("control_port: shadow write, commit and cancel");
-    for (int i = 0; i < 33; i++) payload[i] = 32'hA000_0000 + i;
+    writes_before = engine_writes();
+    for (int i = 0; i < 49; i++) payload[i] = 32'hA000_0000 + i;
+    sequence_number++;
+    transact(8'h03, sequence_number, EPOCH, 49, arrived);
+    check(arrived && reply_status() == 0 && reply_result() == 0 && reply_words() == 3 &&
+          shadow_holds(32'hA000_0000, 1) && engine_writes() == writes_before + 49,
+          "shadow write of 49 words, a4 and a5 at 0x0140 to 0x014F, V at 0x0120");
+
+    // any other length is malformed and writes nothing
+    read_register(16'h800E, value);
+    count_before = value;
+    writes_before = engine_writes();
+    for (int i = 0; i < 50; i++) payload[i] = 32'hD000_0000 + i;
     sequence_number++;
     transact(8'h03, sequence_number, EPOCH, 33, arrived);
-    check(arrived && reply_status() == 0 && reply_result() == 0 && reply_words() == 3 &&
-          registers[16'h0100] == 32'hA000_0000 && registers[16'h011F] == 32'hA000_001F &&
-          registers[16'h0120] == 32'hA000_0020, "shadow write of 33 words");
+    check(arrived && reply_status() == 3 && engine_writes() == writes_before && shadow_holds(32'hA000_0000, 1),
+          "shadow write of 33 words refused with status 3, nothing written");
+    sequence_number++;
+    transact(8'h03, sequence_number, EPOCH, 50, arrived);
+    check(arrived && reply_status() == 3 && engine_writes() == writes_before && shadow_holds(32'hA000_0000, 1),
+          "shadow write of 50 words refused with status 3, nothing written");
+    read_register(16'h800E, value);
+    check(value == count_before + 2, "MALFORMED counts both");
 
     payload[0] = 32'd41;
     payload[1] = 32'd1100;
@@ -587,20 +631,22 @@ module tb_control_port;
     check(arrived && reply_status() == 0 && reply_result() == 1 && reply_pending() &&
           reply_word(1) == 32'd41 && registers[16'h0122] == 32'd1100, "commit accepted and pending");
 
-    for (int i = 0; i < 33; i++) payload[i] = 32'hB000_0000 + i;
+    writes_before = engine_writes();
+    for (int i = 0; i < 49; i++) payload[i] = 32'hB000_0000 + i;
     sequence_number++;
-    transact(8'h03, sequence_number, EPOCH, 33, arrived);
-    check(arrived && reply_status() == 0 && reply_result() == 3 && registers[16'h0100] == 32'hA000_0000 &&
-          write_refused == 0, "shadow write while pending refused with result 3");
+    transact(8'h03, sequence_number, EPOCH, 49, arrived);
+    check(arrived && reply_status() == 0 && reply_result() == 3 && shadow_holds(32'hA000_0000, 1) &&
+          engine_writes() == writes_before && write_refused == 0,
+          "shadow write while pending refused with result 3");
 
     sequence_number++;
     transact(8'h05, sequence_number, EPOCH, 0, arrived);
     check(arrived && reply_status() == 0 && reply_result() == 6 && !reply_pending(), "cancel");
 
     $display("control_port: sys_clk reset between execute and respond");
-    for (int i = 0; i < 33; i++) payload[i] = 32'hC000_0000 + i;
+    for (int i = 0; i < 49; i++) payload[i] = 32'hC000_0000 + i;
     sequence_number++;
-    transact(8'h03, sequence_number, EPOCH, 33, arrived);
+    transact(8'h03, sequence_number, EPOCH, 49, arrived);
     payload[0] = 32'd77;
     payload[1] = 32'd1100;
     payload[2] = 32'h0BAD_CAFE;

@@ -406,3 +406,32 @@ As with row 7, the argument is by hand. The row stays listed as equivalent, and
   same tree.
 - No receive-link or deframer row runs in CI, because the link unit testbench is the slowest
   check (6 to 15 minutes with four rows side by side).
+
+## Rows 36 to 42 (release 1.1)
+
+The quintic engine and the 49-word set write changed `delay_engine.sv` and
+`request_engine.sv`. `flow/mutants.py draw` gained `--changed-since REV` and `--add N`, which
+draw N rows of a unit only among the lines that differ from commit REV. With seed 20261221
+against ef45d60 it drew rows 36 to 38 in the engine and rows 40 and 41 in the request engine,
+and the table was committed before any row ran (commit cd8e037).
+
+Row 36 (`issue_step = 3'(step[6:3] - 4'd4)` to `+ 4'd4`) is equivalent, because the result
+keeps three bits and 4 and -4 agree modulo 8. `flow/mutants.py equiv 36` proved it within
+`delay_engine`. Row 38 drops `!rb_write` from `read_shadow`, which is read only inside the
+branch for `selected && !rb_write`, so it is equivalent by that argument. `equiv 38` did not
+prove it (one unproven cell), and it stays listed as equivalent like rows 7 and 31. Rows 39 and
+42 were drawn in their place.
+
+`run --rows 37,39,42 --jobs 3` and `run --rows 40,41 --jobs 2`, on the working tree of the
+release candidate with the new engine and control-port tests:
+
+| Row | Fault | Verdict | Caught by | Time |
+|---|---|---|---|---|
+| 37 | `delay_engine.sv:88` compare-off-by-one: checksum order table built for five coefficients | killed | engine (28 passed, 22 failed) | 170 s |
+| 39 | `delay_engine.sv:372` and-to-or: `copy_write = checking \|\| ...` | killed | engine (32 passed, 18 failed) | 172 s |
+| 40 | `request_engine.sv:684` minus-to-plus: a4 and a5 words written 8 words too high | killed | net (148 passed, 8 failed) | 339 s |
+| 41 | `request_engine.sv:1716` invert-condition: every planned register access but word 48 of a set write goes to VALIDITY | killed | net (34 passed, 44 failed) | 404 s |
+| 42 | `delay_engine.sv:442` ge-to-gt: checksum index stops at 49 | killed | engine (23 passed, 16 failed) | 408 s |
+
+Rows 19 and 20 (engine) and 23 (request engine) keep their lines, which moved with the change
+and are found by their text.

@@ -42,10 +42,15 @@ Because of this extra load, `LOAD_COUNT` is expected one higher than the
 model's value.
 
 Register writes of the model's scenario are made from the start of their slot,
-in order. Register reads are compared with the model's register values in the
-same slot. Engine counters are read after cycle 2048 of a block, when the
-engine has prepared the block. `PENDING_ID` is compared only while a set is
-pending, because its value without a pending set is not specified.
+in order. A polynomial set is written as its 49 shadow words in checksum order,
+then `SET_ID`, `COMMIT_BLOCK`, `COMMIT_CRC` and `COMMAND`, and a cubic set is
+written with zero a4 and a5. Register reads are compared with the model's
+register values in the same slot. Engine counters are read after cycle 2048 of
+a block, when the engine has prepared the block. `PENDING_ID` is compared only
+while a set is pending, because its value without a pending set is not
+specified. The engine reads include `POLY_ORDER`, which must read 5. The model
+does not hold `VERSION`, so where a scenario reads it the testbench expects
+0x00010001, the value of release 1.1.
 
 Each received frame is matched to the model's expected list by block and
 channel slot. The compare mask of the model decides what is compared.
@@ -103,8 +108,10 @@ prints that this check was not run there.
 The testbench reads these internal signals by hierarchical name, and needs
 them to keep their names: `dut.dsp_rst`, `dut.sys_rst`, `dut.tx_rst`,
 `dut.lane_slice[n].rx.fifo_rst`, `rx_fifo_rst`, `rx_rst`, `write_seen`,
-`read_seen`, `dut.sdram_dq_oe`, `dut.sys_soft_rst` and the dsp_clk bus
-`dut.rb_valid`, `rb_write`, `rb_addr` and `rb_wdata`. The SDRAM model is told from
+`read_seen`, `dut.sdram_dq_oe`, `dut.sys_soft_rst`, the dsp_clk bus
+`dut.rb_valid`, `rb_write`, `rb_addr` and `rb_wdata`, the engine's own port
+`dut.engine.rb_valid`, `rb_write` and `rb_addr`, and `dut.tb_strobe` and
+`dut.tb_bsn`. The SDRAM model is told from
 `dut.sdram_dq_oe` when the board drives dq, because a two-state simulator
 cannot see a released bus at the pins.
 
@@ -112,7 +119,7 @@ cannot see a released bus at the pins.
 
 | Scenario | What it does |
 |---|---|
-| normal | all links present, one polynomial set committed, engine and lane registers read back |
+| normal | all links present, one polynomial set committed, engine and lane registers and `VERSION` read back |
 | stalls | missing frames, CRC errors and a source-invalid frame on several links |
 | link_drop | link 2 loses clock and data mid-block and rejoins, the other lanes run on |
 | drift | forwarded clocks at +200, -200, +120 and -170 ppm with 1.5 ns of phase wander |
@@ -127,12 +134,14 @@ cannot see a released bus at the pins.
 | backward_load | set 1 active, set 2 pending for block B+1000; a host load 60 blocks back, off a block boundary, cancels it (result 6, `CANCEL_COUNT` 1) and invalidates set 1, so frames carry the no-set flag until set 3, committed on the reloaded timeline for block B-51, takes effect. The links keep their BSNs, so every slot on the reloaded timeline is missing and its samples are zero; blocks B-52 (no set) and B-51 (set 3) are compared in full. The alignment FIFOs keep the 16 frames after the load until the timebase reaches their BSNs, which the model does not follow, so the load goes back far enough that they never fall due. A forward load then puts the timebase back onto the links and valid frames are compared again |
 | gain_shift | gain entries 5 and 20 and the shift of lanes 2 and 0 are written in mid-block and in the last slot of an epoch; each must read back at once and take effect at the next block start, as the model does, so every frame is compared in full |
 | cut_gain | gain entries 5 and 20 are written in slot 4 of the epoch that computes block B+9, then a host load in slot 10 goes 7 slots forward, so the new timeline reaches a block start while block B+9 is still being read. The 43 frames of B+9 that the specification lets through on each lane are compared in full, with the gains of their own block, and `scenarios.py` refuses to write the vectors unless the model cuts the block and compares all its frames in full. The new gains are compared from block B+18, the first whole window after the load |
-| reg_timeout | the station reference stops for 300 us. A write of gain entry 5 on the simulation port and a commit of set 7 over Ethernet each wait out the 2**14-cycle timeout (see below). After the reset the board is programmed again, and its output and registers are compared with a second model run that never saw either access |
+| reg_timeout | commits for the next block are placed on both sides of the late boundary (see below). Then the station reference stops for 300 us. A write of gain entry 5 on the simulation port and a commit of set 7 over Ethernet each wait out the 2**14-cycle timeout. After the reset the board is programmed again, and its output and registers are compared with a second model run that never saw either access |
 | start_realign | blocks flagged until the window is full, then a host load 5 slots forward that passes a pending M0 |
 | switch | a second set re-points every beam at one block |
 | clamp | delays past both clamp limits, fixed and ramping |
 | pending | writes and commits while pending, the same identifier, a wrong checksum, a late commit and a cancel |
-| ethernet | as normal, with every register step after the link check made through the control port (see below) |
+| quintic | two quintic sets with V = 3 whose a4 and a5 terms step every beam's whole-sample delay at least three times and bend its phase. The first takes effect at block B+8, where the windows are first full, and the second at B+15. Every block from B+8 to B+22, the switch block included, must be compared in full on every lane. The shadow is read back while the second set is pending |
+| quintic_load | a quintic set is pending for block B+13 when a host load moves the timebase 7 slots forward. It stays pending and takes effect at B+13 on the new timeline, and blocks B+12 and B+13 must be compared in full |
+| ethernet | as normal, with every register step after the link check made through the control port, and a shadow write of the release 1.0 length (see below) |
 
 After every reset the testbench reads `ID`, writes `ALIGN_LATENCY` and reads it
 back, starting in the first register-port cycle after the reset ends.
@@ -177,6 +186,33 @@ entry 5 and the engine counters are then read twice with the model's values
 `CRC_REFUSED`), and every frame from the restart is compared with the second
 run. The run prints how long each access waited.
 
+The scenario first places commits for the next block at the late boundary.
+A commit for block e + 1 whose `COMMAND` reaches the engine's bus port 53
+cycles or more before the block-start strobe of e + 1 must be accepted, and
+one that arrives 52 cycles or fewer before it must be late. Each attempt writes
+a new `SET_ID` and `COMMIT_BLOCK` on the simulation port. Six attempts, aimed
+alternately at the last accepted and the first late cycle, send `COMMAND`
+through the simulation port. dsp_clk, sys_clk and the port clock return to the
+same phases every 4.12 us, so a write raised a whole number of these periods
+earlier takes the same time to reach the engine. The testbench probes the port
+clock edges 120 to 180 ns before the target cycle in this way with `SET_ID`
+writes, and sends `COMMAND` on the edge that reaches nearest to the target on
+its side of the boundary. From the port the crossing reaches only some of the
+cycles of a block, and in this testbench it has not reached the cycle 53 before
+the block start. Two more attempts therefore force `COMMAND` onto the engine's
+bus port (`dut.engine.rb_valid`, `rb_write`, `rb_addr` and `rb_wdata`) in
+exactly the cycles 53 and 52 before the start.
+
+Every attempt is judged by the cycle that its `COMMAND` reached. In slot 3 of
+the next epoch an accepted commit must show result 5 with its identifier and
+block active, and a late one result 2, the active set unchanged and
+`LATE_COUNT` one higher. The scenario fails unless the port attempts reached
+an accepted and a late cycle within 3 cycles of the boundary, and the forced
+ones reached exactly 53 and 52 cycles. These blocks are not compared with the
+model, because the stop of the reference resets the engine before they matter.
+Frames that the links finish before the PLL drops lock count as frames sent
+before the stop.
+
 ### Capture records
 
 `capture.mem` gives every captured frame of the model with its record entry
@@ -216,6 +252,20 @@ and reads `IP_ADDR` and `CAPTURE_STATUS` at slot 256, with the FCS and gap of
 every frame from the board checked. Each request takes about 2 us, so reads of
 a slot are made up to a few slots later than the model's, which the registers
 compared here tolerate.
+
+The 49 shadow writes of a set and the four commit registers after them, all in
+one slot, go out as a shadow write (0x03) with the words in checksum order and a
+commit (0x04). The commit registers alone go out as a commit. The shadow write
+must answer status 0 and result 0, and every commit status 0.
+
+The `ethernet` scenario also sends a shadow write of 33 words, the length of
+release 1.0. It must be answered with status 3, and `MALFORMED` must have risen
+by exactly one. The testbench reads back the 49 shadow words and the engine
+registers, commits the shadow set with its 33-word checksum, which the model
+refuses with result 4, and commits it again with the right checksum for block
+B+14. The model never sees the refused write, so the shadow reads, both results
+and the frames of B+14, which must be compared in full, show any word that the
+write changed.
 
 Requests are sent with a UDP checksum of zero unless a check asks for one.
 The `ethernet` scenario then sends a read of `IP_ADDR` with a correct checksum
@@ -292,3 +342,9 @@ where the register port and the links can drive them.
   earlier.
 - The testbench reads counters that change at frame arrival (`CRC_ERRORS`,
   `SLOTS_MISSING`) only when no event lies within eight slots of the read.
+- Through the register port the late boundary is approached only as near as
+  the crossing reaches. The exact boundary cycles are placed by forcing the
+  engine's bus port, which bypasses the crossing. A stop of the reference
+  between a `COMMAND` and its decision is not placed at the top level.
+- A shadow write of another wrong length than 33 words is tested only in the
+  control port unit testbench (50 words).
