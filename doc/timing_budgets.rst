@@ -107,21 +107,21 @@ clock pin is driven by an ODDRX1F from a second PLL output whose delay after
 sys_clk, called phi here, is set by ``SDRAM_CLK_SHIFT`` in steps of 0.2 ns.
 The budget chooses phi.
 
-======================================================  ===========  ==========
-Item                                                    Value (ns)   Kind
-======================================================  ===========  ==========
-Access time from clock, CAS latency 3 (tAC)             5.4          assumed
-Output hold from clock (tOH)                            3.0          assumed
-Input setup (tIS)                                       1.5          assumed
-Input hold (tIH)                                        0.8          assumed
-Output register to pin: 1.018 + LVCMOS33 2.006          3.02         database
-Clock pin: ODDRX1F 0.741 + LVCMOS33 2.006               2.75         database
-Pin to input register: LVCMOS33 input                   0.945        database
-Input register setup and hold                           0.317, 0.258 database
-Board trace, clock and signals, matched                 0.6          assumed
-Spread of the write path                                0.5          assumed
-Spread of the read path                                 1.14         assumed
-======================================================  ===========  ==========
+======================================================  ============  ==========
+Item                                                    Value (ns)    Kind
+======================================================  ============  ==========
+Access time from clock, CAS latency 3 (tAC)             5.4           assumed
+Output hold from clock (tOH)                            3.0           assumed
+Input setup (tIS)                                       1.5           assumed
+Input hold (tIH)                                        0.8           assumed
+Output register to pin: 1.018 + LVCMOS33 2.006          3.02          database
+Clock pin: ODDRX1F 0.741 + LVCMOS33 2.006               2.75          database
+Pin to input register: LVCMOS33 input                   0.945         database
+Input register setup and hold                           0.317, 0.258  database
+Board trace, clock and signals, matched                 0.6           assumed
+Spread of the write path                                0.5           assumed
+Spread of the read path                                 1.14          assumed
+======================================================  ============  ==========
 
 The SDRAM figures are those of a common 133 MHz SDR part. The write spread adds
 the skew between the sys_clk and SDRAM clock networks (0.2 ns), the PLL phase
@@ -189,21 +189,21 @@ on both edges of a 125 MHz clock (a 4.0 ns half period). The timing figures
 are those of the RGMII specification, version 2.0, for a transmitter that
 delays the clock itself.
 
-======================================================  ===========  ==========
-Item                                                    Value (ns)   Kind
-======================================================  ===========  ==========
-Data setup before the clock at the transmitter          1.2 min      RGMII 2.0
-Data hold after the clock at the transmitter            1.2 min      RGMII 2.0
-Setup and hold at the receiver                          1.0 min      RGMII 2.0
-Output path: ODDRX1F 0.741 + LVCMOS25 1.751, every pin  2.49         database
-Input buffer, LVCMOS25                                  0.851        database
-IDDRX1F setup and hold                                  0.305, 0.197 database
-Skew between the sys_clk and TXC clock networks, +-0.2  0.4          assumed
-PLL phase error between outputs, +-0.1                  0.2          assumed
-Board skew between clock and data, +-0.05               0.1          assumed
-Global clock insertion from the RXC pin                 2.0 +- 0.3   assumed
-DELAYF delay spread, +-20%                              +-0.4        assumed
-======================================================  ===========  ==========
+======================================================  ============  ==========
+Item                                                    Value (ns)    Kind
+======================================================  ============  ==========
+Data setup before the clock at the transmitter          1.2 min       RGMII 2.0
+Data hold after the clock at the transmitter            1.2 min       RGMII 2.0
+Setup and hold at the receiver                          1.0 min       RGMII 2.0
+Output path: ODDRX1F 0.741 + LVCMOS25 1.751, every pin  2.49          database
+Input buffer, LVCMOS25                                  0.851         database
+IDDRX1F setup and hold                                  0.305, 0.197  database
+Skew between the sys_clk and TXC clock networks, +-0.2  0.4           assumed
+PLL phase error between outputs, +-0.1                  0.2           assumed
+Board skew between clock and data, +-0.05               0.1           assumed
+Global clock insertion from the RXC pin                 2.0 +- 0.3    assumed
+DELAYF delay spread, +-20%                              +-0.4         assumed
+======================================================  ============  ==========
 
 On transmit, TXD and TX_CTL leave from ODDRX1F cells on sys_clk, and TXC leaves
 from an ODDRX1F on a PLL output 2.0 ns (90 degrees, ``RGMII_TXC_SHIFT`` = 10)
@@ -239,17 +239,17 @@ clock up to 1.8% slow.
 The 25 MHz oscillator (LVCMOS33 on the PLL input of the upper left corner)
 feeds a PLL with a 625 MHz VCO that makes sys_clk, the SDRAM clock and TXC.
 
-======================================================  ===============  ==========
-Item                                                    Value            Kind
-======================================================  ===============  ==========
-Oscillator frequency tolerance                          +-50 ppm         assumed
-Ethernet clock tolerance                                +-100 ppm        IEEE 802.3
-SDRAM refresh interval required (8192 rows in 64 ms)    7.8125 us        assumed
-Refresh interval made (900 sys_clk cycles, 50 ppm slow) 7.2004 us        derived
-Reference and oscillator jitter at the PLL inputs       below 100 ps     assumed
-PLL output jitter, added to the link budgets            100 ps           assumed
-PLL lock time (simulation model)                        5 us             assumed
-======================================================  ===============  ==========
+========================================================  ===============  ==========
+Item                                                      Value            Kind
+========================================================  ===============  ==========
+Oscillator frequency tolerance                            +-50 ppm         assumed
+Ethernet clock tolerance                                  +-100 ppm        IEEE 802.3
+SDRAM refresh interval required (8192 rows in 64 ms)      7.8125 us        assumed
+Refresh interval made (900 sys_clk cycles, 50 ppm slow)   7.2004 us        derived
+Reference and oscillator jitter at the PLL inputs         below 100 ps     assumed
+PLL output jitter, added to the link budgets              100 ps           assumed
+PLL lock time (simulation model)                          5 us             assumed
+========================================================  ===============  ==========
 
 The oscillator leaves 50 ppm of margin against the Ethernet tolerance, and the
 refresh interval keeps 0.61 us (8%) of margin. Both VCO frequencies lie inside

@@ -311,6 +311,7 @@ reset_during_checksum a reset while the checksum runs
 version, poly_order,  VERSION 0x00010001, POLY_ORDER 5 with writes ignored,
 unlisted_offsets      every unlisted engine offset reads zero
 ===================== =======================================================
+
 busy_register compares rb_busy in every cycle with the state it stands for.
 
 tb_crossing puts a register slice in front of each of its two slave models, as
