@@ -15,22 +15,37 @@ cells=$(yosys-config --datdir)/ecp5
 mkdir -p "$out/synth"
 
 # pick the shortest scenario unless one is named
+# A case may report on stdout while it is built, so that output goes to stderr here.
 scenario=${1:-}
 if [ -z "$scenario" ]; then
   scenario=$(python3 - "$scenarios" <<'EOF'
-import importlib.util, sys
+import contextlib, importlib.util, sys
 spec = importlib.util.spec_from_file_location("scenarios", sys.argv[1])
 module = importlib.util.module_from_spec(spec)
 spec.loader.exec_module(module)
 lengths = {}
 for name, make in module.CASES.items():
-    case = make()
+    with contextlib.redirect_stdout(sys.stderr):
+        case = make()
     lengths[name] = case.scenario.lead + case.scenario.slots
 print(min(lengths, key=lambda name: (lengths[name], name)))
 EOF
   ) || { echo "netlist_smoke: FAIL, could not list the scenarios"; exit 1; }
 fi
+listed=$(python3 "$scenarios" --list) || { echo "netlist_smoke: FAIL, could not list the scenarios"; exit 1; }
+if ! tr ' ' '\n' <<< "$listed" | grep -qx -- "$scenario"; then
+  echo "netlist_smoke: FAIL, '$scenario' is not a scenario of $scenarios"
+  exit 1
+fi
 echo "netlist_smoke: scenario $scenario"
+
+# write the vectors before the long synthesis and build, so a model failure shows at once
+dir=$out/$scenario
+mkdir -p "$dir"
+if ! python3 "$scenarios" --scenario "$scenario" --out "$dir" > "$dir/vectors.log" 2>&1; then
+  echo "netlist_smoke: FAIL, the model could not write the vectors, see $dir/vectors.log"
+  exit 1
+fi
 
 # synthesize with the simulation register port
 echo "netlist_smoke: synthesizing with SIM_REGPORT"
@@ -59,13 +74,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps
 fi
 echo "netlist_smoke: built in $((SECONDS - start)) s"
 
-# write the vectors and run
-dir=$out/$scenario
-mkdir -p "$dir"
-if ! python3 "$scenarios" --scenario "$scenario" --out "$dir" > "$dir/vectors.log" 2>&1; then
-  echo "netlist_smoke: FAIL, the model could not write the vectors, see $dir/vectors.log"
-  exit 1
-fi
+# run the scenario on the netlist
 echo "netlist_smoke: running"
 start=$SECONDS
 # shellcheck disable=SC2046

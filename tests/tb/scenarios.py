@@ -199,7 +199,7 @@ def require_quintic_steps(name, coefficients, validity, blocks):
     for beam, (full, truncated) in enumerate(delay_steps(coefficients, validity, blocks)):
         changes = sum(1 for a, b in zip(full, full[1:]) if a != b)
         moved = sum(1 for a, b in zip(full, truncated) if a != b)
-        print(f"{name}: beam {beam} whole-sample delay {full}, without a4 and a5 {truncated}")
+        print(f"{name}: beam {beam} whole-sample delay {full}, without a4 and a5 {truncated}", file=sys.stderr)
         if changes < 3 or moved < 3:
             raise ValueError(f"{name}: beam {beam} steps {changes} times and differs from its cubic part "
                              f"in {moved} blocks, fewer than 3")
