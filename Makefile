@@ -37,11 +37,11 @@ flow-test:
 
 # soak scenario of 520 blocks, outside CI, with the testbench's long memories
 soak:
-	TB_BUILD=$(BUILD)/soak TB_DEFINES=-DTB_LONG bash tests/tb/run_all.sh soak
+	TB_BUILD=$(BUILD)/soak TB_DEFINES=-DTB_LONG TB_TIMEOUT=7200 bash tests/tb/run_all.sh soak
 
 # link, lane, capture and SDRAM rates over a 400-block run with capture armed, outside CI
 rates:
-	TB_BUILD=$(BUILD)/rates TB_DEFINES="-DTB_LONG -DTB_RATES" bash tests/tb/run_all.sh rates
+	TB_BUILD=$(BUILD)/rates TB_DEFINES="-DTB_LONG -DTB_RATES" TB_TIMEOUT=7200 bash tests/tb/run_all.sh rates
 
 pins:
 	$(PYTHON) flow/check_pins.py --lpf constraints/bivalve.lpf

@@ -41,6 +41,11 @@ fi
 echo "tb: built in $((SECONDS - start)) s"
 
 # Write the inputs and run every scenario, several at a time
+# Limit each simulation
+# The CI scenarios take at most a few minutes. The soak and the rates run take about 1,700 s of
+# simulation beside the other release stages, so their targets raise the limit.
+limit=${TB_TIMEOUT:-1800}
+
 run_one() {
   local name=$1
   local dir=$out/$name
@@ -51,10 +56,12 @@ run_one() {
     return
   fi
   # shellcheck disable=SC2046
-  timeout 1800 "$out/obj/tb_top" $(cat "$dir/args.txt") > "$dir/sim.log" 2>&1
-  local line
+  timeout "$limit" "$out/obj/tb_top" $(cat "$dir/args.txt") > "$dir/sim.log" 2>&1
+  local status=$? line
   line=$(grep -E '^(PASS|FAIL) ' "$dir/sim.log" | tail -n 1)
-  if [ -z "$line" ]; then
+  if [ -z "$line" ] && [ $status -eq 124 ]; then
+    line="FAIL $name: stopped by the time-out of $limit s"
+  elif [ -z "$line" ]; then
     line="FAIL $name: stopped without a result line: $(grep -m 1 -E '%Error|ERROR' "$dir/sim.log" | cut -c 1-160)"
   fi
   echo "$line ($((SECONDS - begin)) s)" > "$dir/result"
