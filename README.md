@@ -57,7 +57,8 @@ make test
 
 which `.ci/run` calls after installing Debian's `python3-numpy`,
 `python3-pytest` and `make`. It lints the RTL, runs the model tests, the pin
-check, the unit testbenches, the top-level testbench, synthesizes the whole
+check, the unit testbenches, the top-level testbench, the stop test of the
+release script (`make flow-test`), synthesizes the whole
 design and packs it with `nextpnr-ecp5 --pack-only`, and plants the faults of
 `tests/mutants.csv` marked for CI in copies of the design, each of which its
 check must catch.
@@ -79,13 +80,34 @@ check must catch.
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
 | `make ooc` | out-of-context timing of the main units |
 | `make utilization` | per-unit utilization from a synthesis that keeps the hierarchy |
-| `make release` | every stage above from a clean checkout (`flow/release.sh`), side by side where it can, stopping at the first failing stage, then the summary of every figure (`flow/release_summary.py`) |
+| `make release` | every stage above from a clean checkout (`flow/release.sh`), `make utilization` included, side by side where it can, stopping at the first failing stage together with every process that any stage started, then the summary of every figure (`flow/release_summary.py`) |
 
 Stages are redone when the content of their inputs changes. `build/` can be a
 link to a folder elsewhere, and `make release` refuses a build folder that
 holds earlier results or a checkout with changes.
 
 ## Status
+
+**Release 1.1** (the quintic delay model) is **not yet signed off**. The tree
+holds its complete design and tests. Two release runs from a clean clone
+stopped at a test-harness fault each (the netlist smoke test's choice of
+scenario, then the soak's 1,800 s simulation limit), both fixed, and the
+release must be run once more (`runs/release-1.1.md`). The figures of the
+stages that passed, from commits bfca721 (run 1) and 9d5d3e2 (run 2), whose
+design is the same:
+
+| Item | Target | Release 1.1 candidate | Source |
+|---|---|---|---|
+| Full-size place and route | every clock, hold too, on the committed seed and one other | **met on all four seeds** in both runs, no hold violation; seed 1 dsp_clk 119.3, sys_clk 137.2, tx_clk 167.0 MHz; other seeds dsp_clk 115.4 to 118.9, sys_clk 131.3 to 142.5 MHz | `runs/release-1.1.md` |
+| Utilization after packing | fits the device | 63,701 of 83,640 logic cells (76%), 42,664 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/release-1.1.md` |
+| Engine size | below 3,656 LUT equivalents (release 1.0 3,324 plus a tenth), no more RAMs or multipliers | **met**, 3,565, 0 DP16KD, 6 MULT18X18D | `runs/utilization.md` |
+| Engine out of context | 133 MHz | **met**, 141.6 MHz | `runs/release-1.1.md` |
+| Clock crossings, golden image, flash image | as release 1.0 | met: 132 crossings PASS; golden image met on four seeds; flash image checked | `runs/release-1.1.md` |
+| Coverage, four-state run, rates, soak, system, cell models, Murphi models | as release 1.0 | met in run 1: 92.5% of lines; no unknown output; every rate as in release 1.0; soak 98,112 frames; 163 system checks; both Murphi models pass | `runs/release-1.1.md` |
+| Netlist smoke test | passes on the synthesized netlist | **not reached** in either run | `runs/release-1.1.md` |
+| Planted faults | every row matches its mark | **not complete** in a release run; the new rows 37, 39 to 42 caught, 36 and 38 equivalent | `runs/mutants.md` |
+| CI (`make test`) | within 20 minutes | `.ci/run` alone 16 min 20 s; inside the release runs 20 min 28 s and 21 min 47 s (known issue 9) | `runs/release-1.1.md` |
+| Top-level testbench | bit-exact against the model | 34 scenarios pass, quintic and quintic_load among them | `runs/release-1.1.md` |
 
 **Release 1.0** is signed off on commit ef45d60. The figures below come from
 its release run from a clean clone (`runs/release-1.0.md`), unless a row names
@@ -181,10 +203,27 @@ testbench scenario stays in the run and is listed in
    (`doc/protocol_models.rst`). The testbench does not compare the flags of
    the first block after a timebase load (the model prepares no parameters for
    it), the valid flags of frames that may be cut short, or the saturation
-   flag of frames compared by header. RB_TIMEOUTS counts the control port's
-   accesses and not those of the simulation register port. The front filter's
-   64 multipliers still take their control pins from the constant nets. The
-   per-lane timing figures of review row R8 are placement estimates
-   (`flow/placement_sta.py`), because nextpnr reports routed paths per clock.
-   Planted-fault rows 7 and 31 are equivalent by a written argument, which
-   yosys `equiv` cannot prove for a reset value that is never read.
+   flag of frames compared by header. The per-lane timing figures of review
+   row R8 are placement estimates (`flow/placement_sta.py`), because nextpnr
+   reports routed paths per clock. Planted-fault rows 7, 31 and 38 are
+   equivalent by a written argument, which yosys `equiv` could not prove (a
+   reset value that is never read, and a term tested again by the only branch
+   that reads the signal). The 0 ppm receive case runs in two halves because
+   Icarus simulates the deframer's CRC masks slowly (about 2.5 us of link time
+   per second), and the masks were not recoded for speed. The Python model
+   does not model the commit decision latency, so the late boundary is
+   checked against the specification by the testbenches alone. The
+   register-timeout scenario stops the reference before its commit, so no stop
+   falls inside a commit decision at the top level; the boundary itself is
+   placed there by commits on both sides of it.
+9. **CI tests above 20 minutes under the release's load.** `.ci/run` takes 16
+   min 20 s on a fresh clone of the release 1.1 candidate with the machine
+   otherwise idle, but the same tests took 20 min 28 s and 21 min 47 s inside
+   the two release runs, beside four place-and-route seeds, the golden image,
+   the netlist build and the soak. The receive link test runs its 0 ppm
+   halves in Icarus for up to 769 s there, and the top level gained two
+   scenarios. No attempt to shorten them has been made yet.
+10. **Release 1.1 not signed off.** Both release runs stopped at a
+   test-harness fault, each fixed (`runs/release-1.1.md`). The netlist smoke
+   test and the whole planted-fault table have not yet passed in a release
+   run of the quintic design.

@@ -3,13 +3,54 @@
 `make utilization` synthesizes the complete image with its hierarchy kept
 (`flow/synth_hier.tcl`, yosys with `read_slang --keep-hierarchy` and
 `synth_ecp5 -nowidelut -noflatten`) and sums each unit's cells with
-`flow/unit_utilization.py`. The first table below is from commit fcea954, the release candidate, and the
-second from commit ee4dd63 (the complete primary image with the flash
+`flow/unit_utilization.py`. The first table below is from the release 1.1 run, the second from
+commit fcea954 (the release 1.0 candidate, whose RTL is that of ef45d60), and the
+third from commit ee4dd63 (the complete primary image with the flash
 programmer). LUT4 + 2 CCU2C counts each carry cell
 as the two LUTs it holds, and a LUT RAM as four. The estimate is the
 requirements' figure for the unit; the front-end row adds the delay buffer and
 polyphase rows, and the back-end row takes the requantizer and reorder share of
 the last lane row (the transmit framer is listed apart with 700).
+
+## Release 1.1
+
+`make utilization` is a stage of `make release` from release 1.1 on. The table is from the
+release run (`runs/release-1.1.md`), with yosys 0.69 and the same script as at ef45d60.
+
+| Unit | Count | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT4 + 2 CCU2C per unit | estimate LUTs per unit | ratio |
+|---|---|---|---|---|---|---|---|---|---|---|
+| Receive link, frame check, alignment FIFO | 4 | 3923 | 612 | 3952 | 40 | 8 | 0 | 1327 | 1300 | 1.02 |
+| Whole-sample delay, history write, polyphase front end | 4 | 7697 | 1593 | 10644 | 0 | 120 | 64 | 2721 | 3100 | 0.88 |
+| 32-point FFT | 4 | 4236 | 2272 | 4476 | 196 | 0 | 12 | 2391 | 1800 | 1.33 |
+| Passband correction, fringe rotation, requantizer, reorder | 4 | 6376 | 1276 | 7516 | 344 | 16 | 20 | 2576 | 2200 | 1.17 |
+| Transmit FIFO and framer | 4 | 2263 | 132 | 1240 | 128 | 8 | 0 | 760 | 700 | 1.09 |
+| Lane registers and lane glue | 4 | 2829 | 628 | 3952 | 36 | 0 | 0 | 1057 | - | - |
+| Delay-model engine | 1 | 2265 | 492 | 2981 | 79 | 0 | 6 | 3565 | 2500 | 1.43 |
+| Timebase, gain table, register crossing and slices | 1 | 687 | 180 | 1276 | 10 | 0 | 0 | 1087 | - | - |
+| Capture and 64-bit SDRAM controller | 1 | 2037 | 159 | 2195 | 80 | 4 | 0 | 2675 | 3000 | 0.89 |
+| Gigabit MAC, register bus, capture readback | 1 | 5864 | 946 | 5117 | 6 | 4 | 0 | 7780 | 3500 | 2.22 |
+| Clocks, resets, I/O cells | 1 | 118 | 42 | 160 | 0 | 0 | 0 | 202 | - | - |
+| Whole image | | 38244 | 8311 | 44092 | 919 | 160 | 102 | | 45,400 | |
+
+The engine's LUT equivalents (LUT4 + 2 CCU2C + 4 LUT RAM) are compared with those of
+release 1.0, which `make utilization` gave again on a worktree of commit ef45d60 on the same
+machine with the same tools, to the cell:
+
+| Engine | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT equivalents |
+|---|---|---|---|---|---|---|---|
+| Release 1.0 (ef45d60) | 2110 | 489 | 2950 | 59 | 0 | 6 | 3,324 |
+| Release 1.1 | 2265 | 492 | 2981 | 79 | 0 | 6 | 3,565 |
+| Growth | +155 | +3 | +31 | +20 | 0 | 0 | +241 (7.3%) |
+
+The target is growth under a tenth, below 3,656, with no more block RAMs or multipliers, so it
+is met. The 20 LUT RAM cells are the third row of the 48-word active pair and the 24-word
+shadow (80 LUT equivalents). The 155 LUT4 lie in the wider step counter, issue and
+coefficient select, the checksum order table and the upper register decode, which this run
+does not separate. The control port grew by 51 (the 49-word set address
+function), and the receive link by 7 per lane and the back end by 9 per lane, both from
+mapping differences in files that did not change or changed only in their tie flip-flops.
+
+## Commit fcea954
 
 | Unit | Count | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT4 + 2 CCU2C per unit | estimate LUTs per unit | ratio |
 |---|---|---|---|---|---|---|---|---|---|---|
