@@ -5,7 +5,7 @@ each from a fresh clone into an empty build folder with an empty home folder and
 Python (`make release PYTHON=/usr/bin/python3`) on a 15-core machine running nothing else,
 stopped at a failing stage. Neither failure is in the design: the first was the netlist smoke
 test's choice of scenario, the second the soak's simulation time-out. Both are fixed (commits
-9d5d3e2 and the one that adds this record), and the release must be run once more from a
+9d5d3e2 and 29cbf39), and the release must be run once more from a
 fresh clone. The figures below come from the stages that passed. Place and route, the golden
 image, synthesis and the utilization gave the same figures in both runs.
 
@@ -14,7 +14,7 @@ image, synthesis and the utilization gave the same figures in both runs.
 | Run | Commit | Stopped at | After | Cause | Fix |
 |---|---|---|---|---|---|
 | 1 | bfca721 | netlist-smoke | 5,491 s | the quintic scenario reports its delay steps on stdout while its case is built, and the smoke test read them as part of the scenario name, so the model could not write the vectors after the 45-minute netlist build | 9d5d3e2: the report goes to stderr, the smoke test takes the name alone, refuses an unlisted one and writes the vectors before the build |
-| 2 | 9d5d3e2 | soak | 3,536 s | the soak's 520-block simulation was stopped by the testbench runner's fixed 1,800 s limit at block 0xADD of 0xB0A (89%); in run 1 it had finished inside the limit on the same tree, with less load beside it | `tests/tb/run_all.sh` takes its limit from `TB_TIMEOUT` and names a time-out in the result; `make soak` and `make rates` set 7,200 s |
+| 2 | 9d5d3e2 | soak | 3,536 s | the soak's 520-block simulation was stopped by the testbench runner's fixed 1,800 s limit at block 0xADD of 0xB0A (89%); in run 1 it had finished inside the limit on the same tree, with less load beside it | 29cbf39: `tests/tb/run_all.sh` takes its limit from `TB_TIMEOUT` and names a time-out in the result; `make soak` and `make rates` set 7,200 s |
 
 Run 1, stage by stage (times overlap, because stages run side by side):
 
