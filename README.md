@@ -106,7 +106,7 @@ design is the same:
 | Coverage, four-state run, rates, soak, system, cell models, Murphi models | as release 1.0 | met in run 1: 92.5% of lines; no unknown output; every rate as in release 1.0; soak 98,112 frames; 163 system checks; both Murphi models pass | `runs/release-1.1.md` |
 | Netlist smoke test | passes on the synthesized netlist | **not reached** in either run | `runs/release-1.1.md` |
 | Planted faults | every row matches its mark | **not complete** in a release run; the new rows 37, 39 to 42 caught, 36 and 38 equivalent | `runs/mutants.md` |
-| CI (`make test`) | within 20 minutes | `.ci/run` alone 16 min 20 s; inside the release runs 20 min 28 s and 21 min 47 s (known issue 9) | `runs/release-1.1.md` |
+| CI (`make test`) | within 20 minutes | `.ci/run` alone 16 min 20 s (bfca721) and 18 min 12 s (f7668ad); inside the release runs 20 min 28 s and 21 min 47 s (known issue 9) | `runs/release-1.1.md` |
 | Top-level testbench | bit-exact against the model | 34 scenarios pass, quintic and quintic_load among them | `runs/release-1.1.md` |
 
 **Release 1.0** is signed off on commit ef45d60. The figures below come from
@@ -216,9 +216,9 @@ testbench scenario stays in the run and is listed in
    register-timeout scenario stops the reference before its commit, so no stop
    falls inside a commit decision at the top level; the boundary itself is
    placed there by commits on both sides of it.
-9. **CI tests above 20 minutes under the release's load.** `.ci/run` takes 16
-   min 20 s on a fresh clone of the release 1.1 candidate with the machine
-   otherwise idle, but the same tests took 20 min 28 s and 21 min 47 s inside
+9. **CI tests above 20 minutes under the release's load.** `.ci/run` took 16
+   min 20 s and 18 min 12 s on fresh clones of the release 1.1 candidate
+   (commits bfca721 and f7668ad) with the machine otherwise idle, but the same tests took 20 min 28 s and 21 min 47 s inside
    the two release runs, beside four place-and-route seeds, the golden image,
    the netlist build and the soak. The receive link test runs its 0 ppm
    halves in Icarus for up to 769 s there, and the top level gained two

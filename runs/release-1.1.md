@@ -77,7 +77,7 @@ minutes after such a stop.
 | System testbench | every fallback path | 163 passed, 0 failed (run 1) |
 | Cell models | agree with the primitives | 39,997 and 19,997 passed (run 1) |
 | Murphi models | pass | control_messages 4,769,647 states, engine_pipeline 22,639,896 states, both PASS (run 1) |
-| CI tests | within 20 minutes | `.ci/run` on a fresh clone of bfca721 with the machine otherwise idle: 16 min 20 s. Inside the release runs, beside place and route, the golden image, the netlist build and the soak: 20 min 28 s and 21 min 47 s |
+| CI tests | within 20 minutes | `.ci/run` on fresh clones with the machine otherwise idle: 16 min 20 s (bfca721) and 18 min 12 s (f7668ad). Inside the release runs, beside place and route, the golden image, the netlist build and the soak: 20 min 28 s and 21 min 47 s |
 | Planted faults | every row matches its mark | not complete in either run; rows 36 to 42 were run on their own (`runs/mutants.md`) |
 | Netlist smoke test | passes | not reached in either run |
 
@@ -117,7 +117,8 @@ same netlist with less beside it took 626 to 649 s.
 ## Not run or not met
 
 - The release is not signed off until one run passes every stage.
-- The CI tests took more than 20 minutes inside both release runs, and 16 min 20 s alone.
+- The CI tests took more than 20 minutes inside both release runs, and 16 min 20 s and 18 min
+  12 s alone.
 - Targets not met, as at release 1.0 and in the README's known issues: the centre ripple,
   the capture depth, the logic estimate and the out-of-context margin of the capture unit and
   the control port.
