@@ -40,12 +40,12 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ps
 fi
 echo "tb: built in $((SECONDS - start)) s"
 
-# Write the inputs and run every scenario, several at a time
 # Limit each simulation
-# The CI scenarios take at most a few minutes. The soak and the rates run take about 1,700 s of
-# simulation beside the other release stages, so their targets raise the limit.
+# The CI scenarios take at most a few minutes. The soak took more than 1,800 s of simulation
+# beside the other release stages, so the soak and rates targets raise the limit.
 limit=${TB_TIMEOUT:-1800}
 
+# Write the inputs and run every scenario, several at a time
 run_one() {
   local name=$1
   local dir=$out/$name
