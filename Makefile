@@ -31,9 +31,10 @@ unit:
 tb:
 	bash tests/tb/run_all.sh
 
-# stop of the release script with a stand-in make, a few seconds
+# stop of the release script with a stand-in make, and the flow folders' locks, a few seconds
 flow-test:
 	bash tests/flow/release_stop.sh $(BUILD)/flow_test
+	bash tests/flow/folder_lock.sh $(BUILD)/flow_test
 
 # soak scenario of 520 blocks, outside CI, with the testbench's long memories
 soak:

@@ -20,6 +20,10 @@ out=$(cd "$out" && pwd)
 lpf=$root/constraints/bivalve.lpf
 cd "$root"
 
+# Take the folder's lock, refusing a second run in the same folder
+source flow/folder_lock.sh
+lock_folder golden "$out"
+
 # Check the golden ports against the pin plan
 python3 flow/golden_pins.py --top rtl/golden/golden_top.sv --lpf "$lpf"
 

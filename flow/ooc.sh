@@ -15,6 +15,10 @@ done
 root=$(cd "$(dirname "$0")/.." && pwd)
 mkdir -p "$out"
 
+# Take the folder's lock, refusing a second run in the same folder
+source "$root/flow/folder_lock.sh"
+lock_folder ooc "$out"
+
 # synthesize
 echo "ooc: synthesizing $top"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v

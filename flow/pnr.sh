@@ -36,13 +36,8 @@ done
 mkdir -p "$out"
 
 # Take the folder's lock, refusing a second run in the same folder
-# The lock is inherited by nextpnr and ecppack, so it is held until they end even if this script
-# is killed first.
-exec 9> "$out/.lock"
-if ! flock -n 9; then
-  echo "pnr: $out is in use by another place-and-route run, refused" >&2
-  exit 1
-fi
+source "$root/flow/folder_lock.sh"
+lock_folder pnr "$out"
 
 # Clear the results of an earlier run
 rm -f "$out"/{nextpnr.log,nextpnr-pack.log,report.json,routed.json,floorplan.txt,placement.json} \

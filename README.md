@@ -58,7 +58,7 @@ make test
 which `.ci/run` calls after installing Debian's `python3-numpy`,
 `python3-pytest` and `make`. It lints the RTL, runs the model tests, the pin
 check, the unit testbenches, the top-level testbench, the stop test of the
-release script (`make flow-test`), synthesizes the whole
+release script and the lock test of the place-and-route, golden and out-of-context folders (`make flow-test`), synthesizes the whole
 design and packs it with `nextpnr-ecp5 --pack-only`, and plants the faults of
 `tests/mutants.csv` marked for CI in copies of the design, each of which its
 check must catch.
