@@ -1429,8 +1429,10 @@ module tb_top;
     start = longint'($time);
     $display("tb: stopping the station reference for %0d us at %0t ns", duration / 1_000_000, $time / 1000);
     ref_run = 1'b0;
-    dsp_reset_done = 1'b1;
+
+    // Frames that the links finish before the PLL drops lock were sent before the stop
     wait_reset(0, 1'b1, reached);
+    dsp_reset_done = 1'b1;
     if (reached) begin
       // read a sys_clk register and the frozen buffer over Ethernet
       net_read(16'h8022, 1, err);
@@ -1938,8 +1940,11 @@ module tb_top;
           wait_until(slot_time(slot));
           $display("tb: stopping the station reference for %0d ns at slot %0d", data, slot);
           ref_run = 1'b0;
-          dsp_reset_done = 1'b1;
+
+          // Frames that the links finish before the PLL drops lock were sent before the stop, so
+          // they are not checked as frames after the reset.
           wait_reset(0, 1'b1, reached);
+          dsp_reset_done = 1'b1;
           if (reached) begin
             // an access made while dsp_clk is in reset waits for the reset to end, then runs
             fork
