@@ -225,27 +225,32 @@ module rx_deframer import bv_pkg::*; #(
   localparam logic [32*42-1:0] STEP6  = step_masks(6);
 
   logic [31:0] crc, crc_next_body, crc_last, crc_final;
+  logic [31:0] word_share_body, word_share_last, crc_share_body, crc_share_last;
   logic [31:0] word_body, word_last;
   logic        crc_start, crc_step, crc_close;
   logic [13:0] received_crc;
   logic [3:0]  crc_part_match;
 
+  // split each step into the word's and the CRC's share
+  // Keep the masks in continuous assignments with constant selects. A loop in a process makes
+  // Icarus load the whole 1,344-bit mask on every pass, which took over half of the link test's time.
+  for (genvar i = 0; i < 32; i++) begin : step_bits
+    assign word_share_body[i] = ^(word & STEP10[42*i +: 10]);
+    assign word_share_last[i] = ^(word & STEP6[42*i +: 10]);
+    assign crc_share_body[i]  = ^(crc & STEP10[42*i + 10 +: 32]);
+    assign crc_share_last[i]  = ^(crc & STEP6[42*i + 10 +: 32]);
+  end
+
   always_ff @(posedge rx_clk) begin
     crc_start <= frame_begin;
     crc_step  <= crc_body;
     crc_close <= last_payload;
-    for (int i = 0; i < 32; i++) begin
-      word_body[i] <= ^({32'd0, word} & STEP10[42*i +: 42]);
-      word_last[i] <= ^({32'd0, word} & STEP6[42*i +: 42]);
-    end
+    word_body <= word_share_body;
+    word_last <= word_share_last;
   end
 
-  always_comb begin
-    for (int i = 0; i < 32; i++) begin
-      crc_next_body[i] = ^({crc, 10'd0} & STEP10[42*i +: 42]) ^ word_body[i];
-      crc_last[i]      = ^({crc, 10'd0} & STEP6[42*i +: 42]) ^ word_last[i];
-    end
-  end
+  assign crc_next_body = crc_share_body ^ word_body;
+  assign crc_last      = crc_share_last ^ word_last;
 
   always_ff @(posedge rx_clk) begin
     if (crc_start)         crc <= '1;
