@@ -49,10 +49,10 @@ if ! iverilog -g2012 -o "$out/rx.vvp" "${common[@]}" "$rtl/rx_deframer.sv" "$rtl
 fi
 
 # Run the transmit test and the receive cases side by side
-# Icarus covers only about 2.5 us of link time per second here, most of it in the deframer's CRC
-# masks, so the 0 ppm sequence runs as two halves of 1.06 ms (faults) and 0.92 ms (resets). The
-# faults half takes about 430 s alone, and about 860 s on half a core at the release's load of 30
-# on 15 cores. The 1,500 s limit leaves 75% above that.
+# Icarus covers only about 5 us of link time per second here, so the 0 ppm sequence runs as two
+# halves of 1.06 ms (faults) and 0.92 ms (resets). Half of the time goes to the testbench's
+# functions. The faults half took 226 s beside a load of 12 to 21 on 15 cores. The 1,500 s limit
+# dates from the slower CRC masks, when the half took twice as long, and leaves six times that now.
 limit=${LINK_TIMEOUT:-1500}
 simulate() {
   local run=$1 image=$2 start=$SECONDS status
