@@ -266,11 +266,11 @@ The unit tests are in ``tests/unit/link``. Run them from the repository root:
 
 The script lints both links with Verilator, writes the model frames with
 ``make_cases.py``, builds both testbenches with Icarus Verilog and runs six
-simulations side by side (about seven minutes on an idle machine, set by the
-0 ppm faults half). Each simulation has a time-out of 1,500 s
-(``LINK_TIMEOUT``), because Icarus covers only about 2.5 us of link time per
-second in this testbench, most of it in the deframer's CRC masks, and a
-release run loads the machine with place and route at the same time. It ends with the line
+simulations side by side. The 0 ppm faults half sets the time, 226 s beside a
+load of 12 to 21 on 15 cores. Each simulation has a time-out of 1,500 s
+(``LINK_TIMEOUT``), because Icarus covers only about 5 us of link time per
+second in this testbench, and a release run loads the machine with place and
+route at the same time. It ends with the line
 ``N passed, M failed``. Any ``ERROR`` line from a simulation check counts as a
 failure, and so does a run that ends without its result line.
 

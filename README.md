@@ -209,8 +209,8 @@ testbench scenario stays in the run and is listed in
    equivalent by a written argument, which yosys `equiv` could not prove (a
    reset value that is never read, and a term tested again by the only branch
    that reads the signal). The 0 ppm receive case runs in two halves because
-   Icarus simulates the deframer's CRC masks slowly (about 2.5 us of link time
-   per second), and the masks were not recoded for speed. The Python model
+   Icarus covers only about 5 us of link time per second in that testbench
+   and spends half of its time in the testbench's functions. The Python model
    does not model the commit decision latency, so the late boundary is
    checked against the specification by the testbenches alone. The
    register-timeout scenario stops the reference before its commit, so no stop
@@ -222,7 +222,11 @@ testbench scenario stays in the run and is listed in
    the two release runs, beside four place-and-route seeds, the golden image,
    the netlist build and the soak. The receive link test runs its 0 ppm
    halves in Icarus for up to 769 s there, and the top level gained two
-   scenarios. No attempt to shorten them has been made yet.
+   scenarios. The deframer's CRC masks have since been recoded for Icarus,
+   which took the faults half from 467 s to 226 s when both versions ran side
+   by side. The top-level scenarios run in Verilator and gained little
+   (normal 59 s to 53 s, link_drop 69 s in both), and CI has not been timed
+   again.
 10. **Release 1.1 not signed off.** Both release runs stopped at a
    test-harness fault, each fixed (`runs/release-1.1.md`). The netlist smoke
    test and the whole planted-fault table have not yet passed in a release
