@@ -13,7 +13,7 @@ on copies of the receive testbench, stopped at 100 us of link time, showed where
 
 `perf` on the old build put 24% of the time in `vvp_vector4_t::set_vec`, with allocation and
 copies close behind: each pass of the loops copied the whole 1,344-bit mask parameter. The
-new code (commit f43eb2f) splits each of the 32 CRC bits into the word's share and the CRC's
+new code (commit 2a70e8f) splits each of the 32 CRC bits into the word's share and the CRC's
 share of the 10-bit and 6-bit steps, each a continuous assignment with a constant select. The
 word's share is registered as before, so the CRC still runs one cycle behind the word.
 
