@@ -88,26 +88,38 @@ holds earlier results or a checkout with changes.
 
 ## Status
 
-**Release 1.1** (the quintic delay model) is **not yet signed off**. The tree
-holds its complete design and tests. Two release runs from a clean clone
-stopped at a test-harness fault each (the netlist smoke test's choice of
-scenario, then the soak's 1,800 s simulation limit), both fixed, and the
-release must be run once more (`runs/release-1.1.md`). The figures of the
-stages that passed, from commits bfca721 (run 1) and 9d5d3e2 (run 2), whose
-design is the same:
+**Release 1.1** (the quintic delay model) is **signed off on commit 4ff9c14**.
+Run 3 of `make release`, from a fresh clone into an empty build folder, passed
+every stage in 7,299 s; runs 1 and 2 had stopped at a test-harness fault each,
+both fixed (`runs/release-1.1.md`). Every figure below comes from run 3. Later
+commits recode the deframer's CRC masks for simulation speed (proven
+equivalent), lock the golden and out-of-context folders, move a reset mark in
+two top-level scenarios, and change records and documents.
 
-| Item | Target | Release 1.1 candidate | Source |
+| Item | Target | State | Source |
 |---|---|---|---|
-| Full-size place and route | every clock, hold too, on the committed seed and one other | **met on all four seeds** in both runs, no hold violation; seed 1 dsp_clk 119.3, sys_clk 137.2, tx_clk 167.0 MHz; other seeds dsp_clk 115.4 to 118.9, sys_clk 131.3 to 142.5 MHz | `runs/release-1.1.md` |
+| Full-size place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | **met on all four seeds**, no hold violation; committed seed 1: dsp_clk 119.3, sys_clk 137.2, tx_clk 167.0, rx0 to rx3 227.1 to 252.1, rgmii_rxc 230.6 MHz; other seeds dsp_clk 115.4 to 118.9, sys_clk 131.3 to 142.5 MHz; bitstreams packed | `runs/release-1.1.md` |
 | Utilization after packing | fits the device | 63,701 of 83,640 logic cells (76%), 42,664 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/release-1.1.md` |
-| Engine size | below 3,656 LUT equivalents (release 1.0 3,324 plus a tenth), no more RAMs or multipliers | **met**, 3,565, 0 DP16KD, 6 MULT18X18D | `runs/utilization.md` |
+| Engine size | below 3,656 LUT equivalents (release 1.0 3,324 plus a tenth), no more RAMs or multipliers | **met**, 3,565 (+7.3%), 0 DP16KD, 6 MULT18X18D, from the release run | `runs/release-1.1.md`, `runs/utilization.md` |
 | Engine out of context | 133 MHz | **met**, 141.6 MHz | `runs/release-1.1.md` |
-| Clock crossings, golden image, flash image | as release 1.0 | met: 132 crossings PASS; golden image met on four seeds; flash image checked | `runs/release-1.1.md` |
-| Coverage, four-state run, rates, soak, system, cell models, Murphi models | as release 1.0 | met in run 1: 92.5% of lines; no unknown output; every rate as in release 1.0; soak 98,112 frames; 163 system checks; both Murphi models pass | `runs/release-1.1.md` |
-| Netlist smoke test | passes on the synthesized netlist | **not reached** in either run | `runs/release-1.1.md` |
-| Planted faults | every row matches its mark | **not complete** in a release run; the new rows 37, 39 to 42 caught, 36 and 38 equivalent | `runs/mutants.md` |
-| CI (`make test`) | within 20 minutes | `.ci/run` alone 16 min 20 s (bfca721) and 18 min 12 s (f7668ad); inside the release runs 20 min 28 s and 21 min 47 s (known issue 9) | `runs/release-1.1.md` |
+| Clock crossings | every crossing listed, synchronized and bounded | `make cdc` PASS, 132 crossings | `runs/release-1.1.md` |
+| Golden image and flash image | clocks on the committed seed and one other, next boot address; image builds | golden image met on four seeds (sys_clk 147.0 to 171.4 MHz), packed with next boot address 0x400000; flash image, every offset checked | `runs/release-1.1.md` |
+| Line coverage by the top-level testbench | 90% | 92.5% (4,383 of 4,737 lines) | `runs/release-1.1.md` |
+| Netlist smoke test | passes on the synthesized netlist | murphi_commit_state_snapshot passes on the netlist (48 frames in full, 17 register checks) | `runs/release-1.1.md` |
+| Four-state run | no unknown control output after reset | no X or Z on 61 output bits in 28,000 samples; the planted unknown fails | `runs/release-1.1.md` |
+| Rates at full length | as release 1.0 | every figure as in release 1.0: 1.37143 and 1.20000 Gb/s per link, 96 of 112 cycles, capture 2.40000 Gb/s, 778 of 778 records, SDRAM efficiency 0.7968 | `runs/release-1.1.md` |
+| Soak | 520 blocks compared with the model | passed, 98,112 frames compared in full | `runs/release-1.1.md` |
+| Planted faults | every row matches its mark | `make mutants-all` 33 passed, 0 failed, rows 7, 31, 36 and 38 equivalent and not run; the rows drawn for this release, 36 to 42, among them | `runs/release-1.1.md`, `runs/mutants.md` |
+| Image switching, cell models, Murphi models | as release 1.0 | 163 system checks pass; 39,997 and 19,997 cell-model checks pass; both Murphi models pass | `runs/release-1.1.md` |
 | Top-level testbench | bit-exact against the model | 34 scenarios pass, quintic and quintic_load among them | `runs/release-1.1.md` |
+| CI (`make test`) | within 20 minutes | passed, but took 26 min 11 s inside run 3 beside the full-size runs, **not met** there (known issue 9); `.ci/run` alone 16 min 20 s to 18 min 12 s | `runs/release-1.1.md` |
+| Out-of-context timing | each unit about a third above its clock | seven of nine units met; capture (144.2 MHz) and control port (158.0 MHz) listed misses (known issue 4) | `runs/release-1.1.md` |
+
+The release 1.0 rows below for the filter figures, the capture depth, the
+pin plan and the timing budgets hold for release 1.1 too, because the release
+changed none of those parts. The logic use is 38,244 LUT4 and 8,311 carry
+cells in run 3's utilization stage, about 54,900 LUTs against the estimate of
+45,400 (known issue 3).
 
 **Release 1.0** is signed off on commit ef45d60. The figures below come from
 its release run from a clean clone (`runs/release-1.0.md`), unless a row names
@@ -163,20 +175,24 @@ testbench scenario stays in the run and is listed in
 2. **Capture depth 0.874 s against about 0.9 s.** The 688-word records share
    one header among 48 frames; the samples alone would fill 256 MB in 0.895 s,
    so 0.9 s cannot be reached with any header.
-3. **Logic use above the estimate.** The image takes about 54,600 LUTs (LUT4
-   plus two per carry cell) against the requirements' 45,400, 1.20 times, at
-   commit fcea954. The control port with the flash programmer (2.21 times its
-   estimate, after the identity read, the UDP checksums and the heartbeat
-   during flash requests), the engine (1.33, half of it in thirteen 32-bit
-   counters) and the FFT (1.33, the W8 stage in logic) are the units more than
-   a fifth above theirs (`runs/utilization.md`). Nothing was padded or cut.
+3. **Logic use above the estimate.** The image takes about 54,900 LUTs (LUT4
+   plus two per carry cell) against the requirements' 45,400, 1.21 times, in
+   release 1.1 (run 3's utilization stage; about 54,600 at release 1.0). The
+   control port with the flash programmer (2.22 times its estimate, after the
+   identity read, the UDP checksums and the heartbeat during flash requests),
+   the engine (1.43, half of its release 1.0 size in thirteen 32-bit counters,
+   then the quintic terms) and the FFT (1.33, the W8 stage in logic) are the
+   units more than a fifth above theirs (`runs/utilization.md`). Nothing was
+   padded or cut.
 4. **Two units miss their out-of-context margin.** Out of context the capture
-   unit reaches sys_clk 144.2 MHz and the control port 152.8 MHz against the
-   167 MHz target, a third above their clock (`flow/ooc_misses.txt`,
-   `runs/ooc-release.md`). The capture writer's frame count, kept tail and
-   registered request, and the request engine's checksum, identity and
-   heartbeat logic, set the paths. At full size sys_clk meets on every seed
-   with 19 MHz or more to spare, so no further attempt was made.
+   unit reaches sys_clk 144.2 MHz and the control port 158.0 MHz (152.8 MHz at
+   release 1.0) against the 167 MHz target, a third above their clock
+   (`flow/ooc_misses.txt`, `runs/ooc-release.md`). The capture writer's frame
+   count, kept tail and registered request, and the request engine's
+   checksum, identity and heartbeat logic, set the paths. At full size sys_clk
+   meets on every seed, with 19 MHz or more to spare at release 1.0 and 6.3 to
+   17.5 MHz at release 1.1, where the worst path of seed 2 runs in the capture
+   unit (`runs/pnr-trial-1.1.md`), so no further attempt was made.
 5. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
    ns setup, 0.25 ns hold) use an assumed clock insertion delay, the DELAYF
    step (25 ps) is assumed, the configuration flash budget assumes 6 ns for
@@ -217,17 +233,13 @@ testbench scenario stays in the run and is listed in
    falls inside a commit decision at the top level; the boundary itself is
    placed there by commits on both sides of it.
 9. **CI tests above 20 minutes under the release's load.** `.ci/run` took 16
-   min 20 s and 18 min 12 s on fresh clones of the release 1.1 candidate
-   (commits bfca721 and f7668ad) with the machine otherwise idle, but the same tests took 20 min 28 s and 21 min 47 s inside
-   the two release runs, beside four place-and-route seeds, the golden image,
-   the netlist build and the soak. The receive link test runs its 0 ppm
-   halves in Icarus for up to 769 s there, and the top level gained two
-   scenarios. The deframer's CRC masks have since been recoded for Icarus,
-   which took the faults half from 467 s to 226 s when both versions ran side
-   by side. The top-level scenarios run in Verilator and gained little
-   (normal 59 s to 53 s, link_drop 69 s in both), and CI has not been timed
-   again.
-10. **Release 1.1 not signed off.** Both release runs stopped at a
-   test-harness fault, each fixed (`runs/release-1.1.md`). The netlist smoke
-   test and the whole planted-fault table have not yet passed in a release
-   run of the quintic design.
+   min 20 s and 18 min 12 s on fresh clones of commits bfca721 and f7668ad,
+   and 1,066 s at the landing of b79722a, with the machine otherwise idle. The
+   same tests took 20 min 28 s, 21 min 47 s and 26 min 11 s inside release
+   runs 1 to 3, beside four place-and-route seeds, the golden image, the
+   netlist build and the soak. The receive link test set the time there: its
+   0 ppm halves took up to 1,074 s in Icarus in run 3. Commit 2a70e8f recoded
+   the deframer's CRC masks, which took the faults half from 467 s to 226 s
+   when both versions ran side by side (`runs/deframer-crc-speed.md`). The
+   top-level scenarios run in Verilator and gained little (normal 59 s to 53
+   s, link_drop 69 s in both).

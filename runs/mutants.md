@@ -435,3 +435,12 @@ release candidate with the new engine and control-port tests:
 
 Rows 19 and 20 (engine) and 23 (request engine) keep their lines, which moved with the change
 and are found by their text.
+
+## Whole table in release 1.1
+
+`make mutants-all` in release run 3 of commit 4ff9c14 (`runs/release-1.1.md`) ran the
+self-test (38 passed), the nine checks without a fault, then every runnable row four at a
+time: 33 passed, 0 failed, in 87 minutes. Every row was killed as marked, and rows 7, 31, 36
+and 38 were skipped as equivalent. Twelve rows were found by their text on moved lines
+(12, 14 to 17, 19, 20, 23 to 25, 29 and 33). The slowest rows were the link's (6 and 35, about
+1,540 s each), which the recoded CRC masks of commit 2a70e8f shorten.

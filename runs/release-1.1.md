@@ -1,15 +1,128 @@
-# Release 1.1 candidate
+# Release 1.1
 
-Release 1.1 (the quintic delay model) is **not yet signed off**. Two runs of `make release`,
-each from a fresh clone into an empty build folder with an empty home folder and Debian's
-Python (`make release PYTHON=/usr/bin/python3`) on a 15-core machine running nothing else,
-stopped at a failing stage. Neither failure is in the design: the first was the netlist smoke
-test's choice of scenario, the second the soak's simulation time-out. Both are fixed (commits
-9d5d3e2 and 29cbf39), and the release must be run once more from a
-fresh clone. The figures below come from the stages that passed. Place and route, the golden
-image, synthesis and the utilization gave the same figures in both runs.
+Release 1.1 (the quintic delay model) was signed off on commit 4ff9c14 by run 3 of
+`make release`, from a fresh clone into an empty build folder with an empty home folder and
+Debian's Python (`make release PYTHON=/usr/bin/python3`), on the 15-core machine of the
+earlier runs. Every stage passed in 7,299 s (2 h 1 min 39 s), from 19:26 to 21:28. The load
+was 15 to 45: besides the release, two top-level scenarios and the link testbench of a later
+change ran for parts of the first hour, and from 20:53 a second release run (run 4, below)
+ran beside its last 35 minutes.
 
-## Runs
+Runs 1 and 2 stopped at a test-harness fault each, described after the figures.
+
+## Run 3, stage by stage
+
+| Stage | Result | Time |
+|---|---|---|
+| synth | passed | 8 min 24 s |
+| test | passed | 26 min 11 s |
+| pnr | passed | 48 min 17 s |
+| golden | passed | 13 min 55 s |
+| netlist-smoke | passed | 107 min 9 s (netlist built in 5,086 s) |
+| soak | passed | 59 min 41 s |
+| coverage | passed | 31 min 44 s |
+| mutants-all | passed | 87 min 3 s |
+| cdc | passed | 0 min 24 s |
+| flash-image | passed | 1 min 5 s |
+| ooc | passed | 4 min 0 s |
+| utilization | passed | 8 min 1 s |
+| rates | passed | 35 min 46 s |
+| fourstate | passed | 34 min 38 s |
+| system | passed | 24 min 2 s |
+| models | passed | 21 min 10 s |
+| model | passed | 1 min 29 s |
+
+The stages run side by side, so their times overlap. The end of the summary:
+
+```
+| LUT equivalents (LUT4 + 2 CCU2C + 4 LUT RAM) | at most 3,656 (release 1.0: 3,324) | 3,565 | met |
+| DP16KD | at most 4 | 0 | met |
+| MULT18X18D | at most 8 | 6 | met |
+pnr_summary: committed seed 1 meets timing; 3 other seed(s) meet it
+netlist_smoke: PASS murphi_commit_state_snapshot: 48 frames compared in full, 1680 by header, 17 register checks (201 s)
+PASS soak: 98112 frames compared in full, 1728 by header, 72 register checks (2835 s)
+release_summary: 17 of 17 stages give their figures
+release: every stage passed
+```
+
+## Figures of run 3
+
+| Figure | Target | Release 1.1 (4ff9c14) |
+|---|---|---|
+| Place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | all four seeds meet every clock with no hold violation (table below); bitstreams packed |
+| Clock crossings (`make cdc`, seed 1) | every crossing listed, synchronized and bounded | PASS, 132 crossings |
+| Golden image | clocks on the committed seed and one other, next boot address | four seeds met (sys_clk 150.5, 147.0, 171.4, 160.7 MHz; rgmii_rxc 225.3 to 250.1 MHz), packed with next boot address 0x400000 (410,989 bytes) |
+| Flash image | builds from both bitstreams | 16,777,216 bytes, primary image (1,648,486 bytes) at 0x400000, identity and boot record checked |
+| Engine size (`make utilization`) | below 3,656 LUT equivalents, at most 4 DP16KD and 8 multipliers | 3,565 (release 1.0: 3,324, +7.3%), 0 DP16KD, 6 multipliers, met |
+| Engine out of context | 133 MHz | 141.6 MHz routed, met |
+| Other units out of context | a third above their clock | lane_front 198.5, fft32 162.3, back_rotator 136.4, lane_back 151.2, rx_link 233.6 / 240.5, tx_link 191.6 / 186.9 MHz met; capture 144.2 and control port 158.0 MHz, listed misses |
+| Line coverage | 90% | 92.5% (4,383 of 4,737 lines), 34 scenarios |
+| Netlist smoke test | passes | PASS, murphi_commit_state_snapshot on the synthesized netlist |
+| Four-state run | no unknown control output after reset | PASS, no X or Z on 61 output bits in 28,000 samples; the planted unknown fails |
+| Rates | 1.37 and 1.2 of 1.5 Gb/s, 112 cycles, 2.4 Gb/s, 70% | 1.37143 and 1.20000 Gb/s on every link, 96 of 112 cycles in every lane, capture 2.40000 Gb/s, 778 of 778 records, SDRAM efficiency 0.7968 |
+| Soak | 520 blocks compared | PASS, 98,112 frames compared in full, 72 register checks |
+| Planted faults (`make mutants-all`) | every row matches its mark | 33 passed, 0 failed after the self-test (38) and the baselines of all nine checks; rows 7, 31, 36 and 38 are equivalent and not run |
+| CI tests (`make test`) | pass within 20 minutes | passed, but in 26 min 11 s inside the release (known issue 9): 704 unit checks, 34 scenarios, 121 model tests and 1 expected failure, 13 CI planted faults, 22 release-stop checks |
+| System testbench | every fallback path | 163 passed, 0 failed |
+| Netlist cell models | agree with the primitives | 39,997 and 19,997 passed, 0 failed |
+| Murphi models | pass | control_messages 4,769,647 states, engine_pipeline 22,639,896 states, both PASS |
+
+The receive link's 0 ppm halves took 1,074 s and 939 s inside run 3, against their 1,500 s
+limit, and the other receive cases about 700 s. Commit 2a70e8f recoded the deframer's CRC
+masks, which halves these times (`runs/deframer-crc-speed.md`).
+
+The place and route table of the summary:
+
+```
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| dsp_clk | 100 | 119.3 | 116.5 | 118.9 | 115.4 |
+| rgmii_rxc | 125 | 230.6 | 246.9 | 224.3 | 220.1 |
+| rx0_clk | 150.015 | 227.1 | 241.4 | 230.3 | 233.4 |
+| rx1_clk | 150.015 | 235.6 | 237.3 | 242.7 | 237.2 |
+| rx2_clk | 150.015 | 231.2 | 231.3 | 230.0 | 233.0 |
+| rx3_clk | 150.015 | 252.1 | 223.0 | 251.4 | 254.2 |
+| sys_clk | 125 | 137.2 | 131.3 | 142.5 | 133.2 |
+| tx_clk | 125 | 167.0 | 167.9 | 171.5 | 174.0 |
+| hold/min violations | 0 | 0 | 0 | 0 | 0 |
+seed 1: every clock met; TRELLIS_COMB 63701/83640, TRELLIS_FF 42664/83640, DP16KD 160/208, MULT18X18D 102/156, TRELLIS_IO 159/365
+```
+
+The synthesized netlist and the placement of seed 1 are byte for byte those of run 1
+(same checksums), so `runs/placement-release-1.1.png`, drawn from run 1, shows run 3's
+placement too.
+
+## Release 1.0 against release 1.1
+
+| Item | Release 1.0 (ef45d60) | Release 1.1 (4ff9c14, run 3) |
+|---|---|---|
+| dsp_clk, seeds 1 to 4 (MHz) | 122.9, 116.3, 120.6, 121.6 | 119.3, 116.5, 118.9, 115.4 |
+| sys_clk | 144.7, 147.1, 146.9, 146.3 | 137.2, 131.3, 142.5, 133.2 |
+| tx_clk | 169.3, 175.7, 174.2, 171.4 | 167.0, 167.9, 171.5, 174.0 |
+| rx0_clk | 220.1, 228.1, 227.6, 223.3 | 227.1, 241.4, 230.3, 233.4 |
+| rx1_clk | 241.9, 222.4, 239.9, 252.1 | 235.6, 237.3, 242.7, 237.2 |
+| rx2_clk | 221.5, 199.2, 225.1, 228.7 | 231.2, 231.3, 230.0, 233.0 |
+| rx3_clk | 236.6, 227.0, 238.1, 247.1 | 252.1, 223.0, 251.4, 254.2 |
+| rgmii_rxc | 244.9, 229.9, 234.9, 245.7 | 230.6, 246.9, 224.3, 220.1 |
+| Hold/min violations | 0 on every seed | 0 on every seed |
+| Logic cells (TRELLIS_COMB) | 63,351 | 63,701 |
+| Flip-flops | 42,625 | 42,664 |
+| DP16KD | 160 | 160 |
+| MULT18X18D | 102 | 102 |
+| Engine LUT equivalents | 3,324 | 3,565 |
+| CI tests inside the release | 665 s | 1,571 s (runs 1 and 2: 1,228 s and 1,307 s) |
+| Router 1 per seed | 498 to 599 s | 1,244 to 1,307 s (runs 1 and 2: 1,165 to 1,279 s) |
+| Whole release run | 3,855 s | 7,299 s |
+
+The worst sys_clk path of seed 2 runs in the capture unit, from `frame_count` through the
+trigger and `keep_end` logic to a clock enable (`runs/pnr-trial-1.1.md`, the same netlist and
+placement), not in the request engine that the release changed. The other seeds' sys_clk paths
+were not read. Router 1 took twice as long per seed as in
+release 1.0's run, on a machine whose load came from the same stages; the trial run of the
+same netlist with less beside it took 626 to 649 s. The whole run took about twice as long as
+release 1.0's for the same reason, led by the netlist smoke test's Verilator build.
+
+## Runs 1 and 2, stopped by test-harness faults
 
 | Run | Commit | Stopped at | After | Cause | Fix |
 |---|---|---|---|---|---|
@@ -56,70 +169,17 @@ release: stopped at stage soak
 ```
 
 After each stop `ps` found no simulator, nextpnr, yosys or planted-fault copy of the run
-still running. In the release 1.0 review four nextpnr processes had kept routing for 20
-minutes after such a stop.
-
-## Figures from the stages that passed
-
-| Figure | Target | Release 1.1 candidate |
-|---|---|---|
-| Place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | all four seeds meet every clock with no hold violation (runs 1 and 2, identical); bitstreams packed |
-| Clock crossings (`make cdc`, seed 1) | listed, synchronized and bounded | PASS, 132 crossings, both runs |
-| Golden image | clocks on the committed seed and one other | four seeds met (sys_clk 150.5, 147.0, 171.4, 160.7 MHz; rgmii_rxc 225.3 to 250.1 MHz), packed with next boot address 0x400000 (410,989 bytes) |
-| Flash image | builds from both bitstreams | every offset checked, primary image 1,648,486 bytes at 0x400000 |
-| Engine size (`make utilization`) | below 3,656 LUT equivalents, at most 4 DP16KD and 8 multipliers | 3,565 (release 1.0: 3,324, +7.3%), 0 DP16KD, 6 multipliers, met (`runs/utilization.md`) |
-| Engine out of context | 133 MHz | 141.6 MHz routed, met |
-| Other units out of context | a third above their clock | lane_front 198.5, fft32 162.3, back_rotator 136.4, lane_back 151.2, rx_link 233.6 / 240.5, tx_link 191.6 / 186.9 MHz met; capture 144.2 and control port 158.0 MHz, listed misses |
-| Line coverage | 90% | 92.5% (4,383 of 4,737 lines), run 1 |
-| Four-state run | no unknown control output after reset | no X or Z on 61 output bits in 28,000 samples; the planted unknown fails (run 1) |
-| Rates | 1.37 and 1.2 of 1.5 Gb/s, 112 cycles, 2.4 Gb/s, 70% | 1.37143 and 1.20000 Gb/s, 96 of 112 cycles, capture 2.40000 Gb/s, 778 of 778 records, SDRAM efficiency 0.7968 (run 1) |
-| Soak | 520 blocks compared | passed in run 1, 98,112 frames compared in full; stopped by the time-out in run 2 |
-| System testbench | every fallback path | 163 passed, 0 failed (run 1) |
-| Cell models | agree with the primitives | 39,997 and 19,997 passed (run 1) |
-| Murphi models | pass | control_messages 4,769,647 states, engine_pipeline 22,639,896 states, both PASS (run 1) |
-| CI tests | within 20 minutes | `.ci/run` on fresh clones with the machine otherwise idle: 16 min 20 s (bfca721) and 18 min 12 s (f7668ad). Inside the release runs, beside place and route, the golden image, the netlist build and the soak: 20 min 28 s and 21 min 47 s |
-| Planted faults | every row matches its mark | not complete in either run; rows 36 to 42 were run on their own (`runs/mutants.md`) |
-| Netlist smoke test | passes | not reached in either run |
-
-The receive link's 0 ppm halves took 769 s and 679 s (run 1) and 767 s and 664 s (run 2)
-under the release's load, against their 1,500 s limit.
-
-## Release 1.0 against the release 1.1 candidate
-
-| Item | Release 1.0 (ef45d60) | Release 1.1 candidate (9d5d3e2) |
-|---|---|---|
-| dsp_clk, seeds 1 to 4 (MHz) | 122.9, 116.3, 120.6, 121.6 | 119.3, 116.5, 118.9, 115.4 |
-| sys_clk | 144.7, 147.1, 146.9, 146.3 | 137.2, 131.3, 142.5, 133.2 |
-| tx_clk | 169.3, 175.7, 174.2, 171.4 | 167.0, 167.9, 171.5, 174.0 |
-| rx0_clk | 220.1, 228.1, 227.6, 223.3 | 227.1, 241.4, 230.3, 233.4 |
-| rx1_clk | 241.9, 222.4, 239.9, 252.1 | 235.6, 237.3, 242.7, 237.2 |
-| rx2_clk | 221.5, 199.2, 225.1, 228.7 | 231.2, 231.3, 230.0, 233.0 |
-| rx3_clk | 236.6, 227.0, 238.1, 247.1 | 252.1, 223.0, 251.4, 254.2 |
-| rgmii_rxc | 244.9, 229.9, 234.9, 245.7 | 230.6, 246.9, 224.3, 220.1 |
-| Hold/min violations | 0 on every seed | 0 on every seed |
-| Logic cells (TRELLIS_COMB) | 63,351 | 63,701 |
-| Flip-flops | 42,625 | 42,664 |
-| DP16KD | 160 | 160 |
-| MULT18X18D | 102 | 102 |
-| Engine LUT equivalents | 3,324 | 3,565 |
-| CI tests inside the release | 665 s | 1,228 s and 1,307 s |
-| Router 1 per seed | 498 to 599 s | 1,165 to 1,236 s (run 1), 1,221 to 1,279 s (run 2) |
-
-The worst sys_clk path of seed 2 runs in the capture unit, from `frame_count` through the
-trigger and `keep_end` logic to a clock enable (`runs/pnr-trial-1.1.md`, the same netlist and
-placement), not in the request engine that the release changed. The other seeds' sys_clk paths
-were not read. Router 1 took twice as long per seed as in
-release 1.0's run, on a machine whose load came from the same stages; the trial run of the
-same netlist with less beside it took 626 to 649 s.
-
-`runs/placement-release-1.1.png` is seed 1 of run 1 (run 2 placed it identically).
+still running. After the stop of a release 1.0 run of commit f881f20, four nextpnr processes
+had kept routing for 20 minutes.
 
 ## Not run or not met
 
-- The release is not signed off until one run passes every stage.
-- The CI tests took more than 20 minutes inside both release runs, and 16 min 20 s and 18 min
-  12 s alone.
+- The CI tests took 26 min 11 s inside run 3, above their 20 minutes (known issue 9). Alone,
+  `.ci/run` took 16 min 20 s and 18 min 12 s on fresh clones of bfca721 and f7668ad, and
+  1,066 s (17 min 46 s) at the landing of b79722a.
 - Targets not met, as at release 1.0 and in the README's known issues: the centre ripple,
   the capture depth, the logic estimate and the out-of-context margin of the capture unit and
   the control port.
 - The broken variants of the Murphi models were not run.
+- No hardware was used. Image switching, the interface budgets and the supervisor are
+  simulated or assumed as the documents say.

@@ -15,7 +15,7 @@ the last lane row (the transmit framer is listed apart with 700).
 ## Release 1.1
 
 `make utilization` is a stage of `make release` from release 1.1 on. The table is from the
-release run (`runs/release-1.1.md`), with yosys 0.69 and the same script as at ef45d60.
+release run 3 of commit 4ff9c14 (`runs/release-1.1.md`), with yosys 0.69 and the same script as at ef45d60.
 
 | Unit | Count | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT4 + 2 CCU2C per unit | estimate LUTs per unit | ratio |
 |---|---|---|---|---|---|---|---|---|---|---|
