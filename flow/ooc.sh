@@ -41,6 +41,10 @@ if [ $status -ne 0 ]; then
 fi
 
 # summarize
-grep -E "Max frequency for clock|Info: (Device utilisation|\s+TRELLIS_COMB|\s+MULT18X18D|\s+DP16KD|\s+TRELLIS_FF)" "$out/nextpnr.log" | tail -n 12 | tee "$out/summary.txt"
+# The placer reports its own estimate first, so only the figures after routing are kept.
+{
+  grep -E "Info: (Device utilisation|\s+TRELLIS_COMB|\s+MULT18X18D|\s+DP16KD|\s+TRELLIS_FF)" "$out/nextpnr.log"
+  sed -n '/Info: Routing complete/,$p' "$out/nextpnr.log" | grep -E "Max frequency for clock"
+} | tee "$out/summary.txt"
 grep -q "Max frequency for clock" "$out/summary.txt" || { echo "ooc: no timing figure in the report"; exit 1; }
 exit $status

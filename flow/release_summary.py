@@ -112,12 +112,12 @@ def main():
             path = args.folder.parent / name
             if path.exists():
                 text += path.read_text(errors="replace").splitlines()
-        found = []
         for pattern in patterns:
-            matches = [line for line in text if re.search(pattern, line)]
-            if not matches:
+            if not any(re.search(pattern, line) for line in text):
                 problems.append(f"{stage}: no line matches {pattern!r} in {log}")
-            found += matches
+
+        # keep the log's order, so that each figure stays under its unit or seed
+        found = [line for line in text if any(re.search(pattern, line) for pattern in patterns)]
         state = "passed" if rc == 0 else f"**failed** (exit {rc})"
         if rc != 0:
             problems.append(f"{stage}: exit {rc}")
