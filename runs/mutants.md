@@ -443,4 +443,5 @@ self-test (38 passed), the nine checks without a fault, then every runnable row 
 time: 33 passed, 0 failed, in 87 minutes. Every row was killed as marked, and rows 7, 31, 36
 and 38 were skipped as equivalent. Twelve rows were found by their text on moved lines
 (12, 14 to 17, 19, 20, 23 to 25, 29 and 33). The slowest rows were the link's (6 and 35, about
-1,540 s each), which the recoded CRC masks of commit 2a70e8f shorten.
+1,540 s each). Run 4, of commit f8efffa with the deframer's CRC masks recoded, gave the same
+33 passed, 0 failed in 66 minutes, and its slowest row was row 6 at 684 s.

@@ -5,10 +5,13 @@ Release 1.1 (the quintic delay model) was signed off on commit 4ff9c14 by run 3 
 Debian's Python (`make release PYTHON=/usr/bin/python3`), on the 15-core machine of the
 earlier runs. Every stage passed in 7,299 s (2 h 1 min 39 s), from 19:26 to 21:28. The load
 was 15 to 45: besides the release, two top-level scenarios and the link testbench of a later
-change ran for parts of the first hour, and from 20:53 a second release run (run 4, below)
-ran beside its last 35 minutes.
+change ran for parts of the first hour, and from 20:53 run 4 ran beside its last 35 minutes.
 
-Runs 1 and 2 stopped at a test-harness fault each, described after the figures.
+Run 4, of commit f8efffa, passed every stage as well, in 7,085 s, so the sign-off holds for
+that commit. Against 4ff9c14 it recodes the deframer's CRC masks for simulation speed
+(proven equivalent, `runs/deframer-crc-speed.md`), locks the golden and out-of-context
+folders, and marks the dsp_clk reset of two top-level scenarios when it is asserted. Runs 1
+and 2 stopped at a test-harness fault each, described after the figures.
 
 ## Run 3, stage by stage
 
@@ -89,8 +92,66 @@ seed 1: every clock met; TRELLIS_COMB 63701/83640, TRELLIS_FF 42664/83640, DP16K
 ```
 
 The synthesized netlist and the placement of seed 1 are byte for byte those of run 1
-(same checksums), so `runs/placement-release-1.1.png`, drawn from run 1, shows run 3's
-placement too.
+(same checksums). `runs/placement-release-1.1.png` shows seed 1 of run 4.
+
+## Run 4 (f8efffa)
+
+Run 4 started at 20:53 from a fresh clone while run 3 finished, so its synthesis, CI tests,
+place and route and golden image ran beside run 3's last stages (load up to 45), and it ended
+at 22:51.
+
+| Stage | Result | Time |
+|---|---|---|
+| synth | passed | 9 min 9 s |
+| test | passed | 34 min 28 s |
+| pnr | passed | 59 min 50 s |
+| golden | passed | 22 min 14 s |
+| netlist-smoke | passed | 108 min 56 s (netlist built in 4,736 s) |
+| soak | passed | 66 min 35 s |
+| coverage | passed | 30 min 48 s |
+| mutants-all | passed | 65 min 50 s |
+| cdc | passed | 0 min 21 s |
+| flash-image | passed | 0 min 52 s |
+| ooc | passed | 3 min 28 s |
+| utilization | passed | 8 min 42 s |
+| rates | passed | 32 min 12 s |
+| fourstate | passed | 31 min 11 s |
+| system | passed | 22 min 46 s |
+| models | passed | 20 min 28 s |
+| model | passed | 1 min 12 s |
+
+Its figures equal run 3's except where the recoded deframer changed the netlist:
+
+| Figure | Run 3 (4ff9c14) | Run 4 (f8efffa) |
+|---|---|---|
+| dsp_clk, seeds 1 to 4 (MHz) | 119.3, 116.5, 118.9, 115.4 | 119.6, 120.7, 119.6, 112.2 |
+| sys_clk | 137.2, 131.3, 142.5, 133.2 | 141.9, 142.7, 139.3, 129.2 |
+| tx_clk | 167.0, 167.9, 171.5, 174.0 | 180.5, 173.3, 180.0, 175.2 |
+| rx0_clk | 227.1, 241.4, 230.3, 233.4 | 237.2, 236.3, 233.1, 236.9 |
+| rx1_clk | 235.6, 237.3, 242.7, 237.2 | 220.0, 241.0, 233.8, 221.7 |
+| rx2_clk | 231.2, 231.3, 230.0, 233.0 | 226.9, 232.1, 216.9, 229.5 |
+| rx3_clk | 252.1, 223.0, 251.4, 254.2 | 236.8, 257.9, 232.6, 255.4 |
+| rgmii_rxc | 230.6, 246.9, 224.3, 220.1 | 237.3, 238.0, 219.6, 244.3 |
+| Hold/min violations | 0 on every seed | 0 on every seed |
+| Logic cells (TRELLIS_COMB) | 63,701 | 63,604 |
+| Flip-flops, DP16KD, MULT18X18D | 42,664, 160, 102 | 42,664, 160, 102 |
+| Primary bitstream | 1,648,486 bytes | 1,646,248 bytes |
+| Whole image, LUT4 and CCU2C (`make utilization`) | 38,244 and 8,311 | 38,213 and 8,311 |
+| Receive link out of context | 233.6 / 240.5 MHz | 244.1 / 249.9 MHz |
+| Line coverage | 92.5% (4,383 of 4,737) | 92.5% (4,378 of 4,732) |
+| Slowest planted-fault rows (link) | rows 6 and 35, 1,541 and 1,545 s | row 6, 684 s |
+| Receive link 0 ppm halves in the CI tests | 1,074 s and 939 s | 1,052 s and 945 s |
+
+The engine (3,565 LUT equivalents, 0 DP16KD, 6 multipliers, 141.6 MHz out of context), the
+golden image (four seeds met with the same figures), `make cdc` (132 crossings), the
+netlist smoke test, the four-state run, the rates, the soak (98,112 frames), the system
+testbench (163), the cell models and the Murphi models gave the same results as in run 3.
+The planted-fault table passed 33 rows with rows 7, 31, 36 and 38 skipped as equivalent.
+
+The CI tests took 34 min 28 s inside run 4 because they ran during the heaviest overlap of
+the two runs; the link halves took as long as in run 3 for the same reason, so the runs do not
+show the recoding's gain there. The link rows of the planted-fault table, which ran in the
+quieter second hour, took half their run 3 time.
 
 ## Release 1.0 against release 1.1
 
@@ -174,7 +235,8 @@ had kept routing for 20 minutes.
 
 ## Not run or not met
 
-- The CI tests took 26 min 11 s inside run 3, above their 20 minutes (known issue 9). Alone,
+- The CI tests took 26 min 11 s inside run 3 and 34 min 28 s inside run 4, above their 20
+  minutes (known issue 9). Alone,
   `.ci/run` took 16 min 20 s and 18 min 12 s on fresh clones of bfca721 and f7668ad, and
   1,066 s (17 min 46 s) at the landing of b79722a.
 - Targets not met, as at release 1.0 and in the README's known issues: the centre ripple,
