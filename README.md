@@ -117,7 +117,7 @@ the engine purple, the links cyan).
 | Planted faults | every row matches its mark | `make mutants-all` 33 passed, 0 failed, rows 7, 31, 36 and 38 equivalent and not run; the rows drawn for this release, 36 to 42, among them | `runs/release-1.1.md`, `runs/mutants.md` |
 | Image switching, cell models, Murphi models | as release 1.0 | 163 system checks pass; 39,997 and 19,997 cell-model checks pass; both Murphi models pass | `runs/release-1.1.md` |
 | Top-level testbench | bit-exact against the model | 34 scenarios pass, quintic and quintic_load among them | `runs/release-1.1.md` |
-| CI (`make test`) | within 20 minutes | passed, but took 34 min 28 s inside run 4 (26 min 11 s in run 3) beside the full-size runs, **not met** there (known issue 9); `.ci/run` alone 16 min 20 s to 18 min 12 s | `runs/release-1.1.md` |
+| CI (`make test`) | within 20 minutes | passed, but took 34 min 28 s inside run 4 (26 min 11 s in run 3) beside the full-size runs, **not met** there (known issue 9); `.ci/run` alone 15 min 49 s on a fresh clone of b0d5f15 (the design of f8efffa) | `runs/release-1.1.md` |
 | Out-of-context timing | each unit about a third above its clock | seven of nine units met; capture (144.2 MHz) and control port (158.0 MHz) listed misses (known issue 4) | `runs/release-1.1.md` |
 
 The release 1.0 rows below for the filter figures, the capture depth, the
@@ -250,4 +250,7 @@ testbench scenario stays in the run and is listed in
    ran side by side (`runs/deframer-crc-speed.md`); the release runs do not
    show the gain, because run 4's CI tests ran during the overlap. The
    top-level scenarios run in Verilator and gained little (normal 59 s to 53
-   s, link_drop 69 s in both).
+   s, link_drop 69 s in both). On a fresh clone of b0d5f15 with the machine
+   otherwise idle, `.ci/run` took 949 s (15 min 49 s), with the 0 ppm halves
+   at 196 s and 162 s; the top-level testbench's Verilator build (398 s) and
+   its 34 scenarios now set the time.

@@ -59,3 +59,10 @@ to 53.3 s, link_drop 69.4 s and 69.1 s of simulation).
 against 464. Out of context at 220 MHz on seed 1, `rx_clk` reached 233.6 MHz before and
 244.1 MHz after. A count of LUT levels found `crc_tail` and `trainer.run_longer` one level
 deeper after ABC's new mapping, and the CRC registers at four levels or fewer.
+
+## CI after the change
+
+`.ci/run` on a fresh clone of b0d5f15 (the deframer of 2a70e8f), with the machine otherwise
+idle, passed in 949 s, against 1,066 s at the landing of b79722a. The link unit test's cases
+took 196 s (rx_0ppm), 162 s (rx_0ppm_resets), 103 to 105 s (the other receive cases) and 10 s
+(transmit). The top-level testbench's Verilator build took 398 s of it.

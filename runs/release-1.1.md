@@ -237,8 +237,9 @@ had kept routing for 20 minutes.
 
 - The CI tests took 26 min 11 s inside run 3 and 34 min 28 s inside run 4, above their 20
   minutes (known issue 9). Alone,
-  `.ci/run` took 16 min 20 s and 18 min 12 s on fresh clones of bfca721 and f7668ad, and
-  1,066 s (17 min 46 s) at the landing of b79722a.
+  `.ci/run` took 16 min 20 s and 18 min 12 s on fresh clones of bfca721 and f7668ad, 1,066 s
+  (17 min 46 s) at the landing of b79722a, and 949 s (15 min 49 s) on a fresh clone of
+  b0d5f15, after the CRC recoding.
 - Targets not met, as at release 1.0 and in the README's known issues: the centre ripple,
   the capture depth, the logic estimate and the out-of-context margin of the capture unit and
   the control port.
