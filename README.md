@@ -95,7 +95,7 @@ same way (7,299 s); f8efffa adds the deframer's CRC masks recoded for
 simulation speed (proven equivalent), folder locks for the golden and
 out-of-context runs and a later reset mark in two top-level scenarios. Runs 1
 and 2 had stopped at a test-harness fault each, both fixed
-(`runs/release-1.1.md`). Every figure below comes from run 4. Later commits
+(`runs/release-1.1.md`). Every figure below comes from run 4 unless its row names another run. Later commits
 change only records, documents, the out-of-context summary lines and the
 release summary's order of lines. The placement of seed 1 is drawn in
 `runs/placement-release-1.1.png` (lanes 0 to 3 red, green, blue and orange,
