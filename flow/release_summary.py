@@ -112,12 +112,11 @@ def main():
             path = args.folder.parent / name
             if path.exists():
                 text += path.read_text(errors="replace").splitlines()
-        for pattern in patterns:
-            if not any(re.search(pattern, line) for line in text):
-                problems.append(f"{stage}: no line matches {pattern!r} in {log}")
-
         # keep the log's order, so that each figure stays under its unit or seed
         found = [line for line in text if any(re.search(pattern, line) for pattern in patterns)]
+        for pattern in patterns:
+            if not any(re.search(pattern, line) for line in found):
+                problems.append(f"{stage}: no line matches {pattern!r} in {log}")
         state = "passed" if rc == 0 else f"**failed** (exit {rc})"
         if rc != 0:
             problems.append(f"{stage}: exit {rc}")

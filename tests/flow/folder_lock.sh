@@ -21,16 +21,7 @@ out=$(cd "$out" && pwd)
 work=$out/folder_lock
 rm -rf "$work"
 mkdir -p "$work"
-passed=0
-failed=0
-
-check() {
-  if [ "$1" -eq 0 ]; then
-    echo "pass: $2"; passed=$((passed + 1))
-  else
-    echo "FAIL: $2"; failed=$((failed + 1))
-  fi
-}
+source "$root/tests/flow/check.sh"
 
 # Stand-in netlist, which no stage reaches while its folder is locked
 echo '{}' > "$work/netlist.json"

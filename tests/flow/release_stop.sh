@@ -19,16 +19,7 @@ out=$(cd "$out" && pwd)
 work=$out/release_stop
 rm -rf "$work"
 mkdir -p "$work/copy/flow" "$work/copy/build" "$work/bin"
-passed=0
-failed=0
-
-check() {
-  if [ "$1" -eq 0 ]; then
-    echo "pass: $2"; passed=$((passed + 1))
-  else
-    echo "FAIL: $2"; failed=$((failed + 1))
-  fi
-}
+source "$root/tests/flow/check.sh"
 
 # Every process that the release starts carries this marker, which the release script never reads
 marker=release-stop-$$-$(date +%s)
