@@ -196,7 +196,7 @@ testbench scenario stays in the run and is listed in
    count, kept tail and registered request, and the request engine's
    checksum, identity and heartbeat logic, set the paths. At full size sys_clk
    meets on every seed, with 19 MHz or more to spare at release 1.0 and 4.2 to
-   17.7 MHz in the release 1.1 runs. The one sys_clk path read at release 1.1
+   17.7 MHz in release 1.1 runs 3 (4ff9c14) and 4 (f8efffa). The one sys_clk path read at release 1.1
    (seed 2 of the trial run, `runs/pnr-trial-1.1.md`) runs in the capture
    unit, not in the control port. No further attempt was made.
 5. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
