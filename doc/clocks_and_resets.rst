@@ -116,7 +116,8 @@ tx_clk          All four framers and the FIFO read sides restart. Frames held
                 first frame of the next block.
 sys_clk         The MAC, the request engine, the capture unit and the SDRAM
                 controller restart. The replay record and the boot epoch are
-                kept. A response not yet sent is lost (the host's
+                kept. Every sys_clk register returns to its reset value, the
+                counters included. A response not yet sent is lost (the host's
                 retransmission gets it from the record). A register access in
                 flight ends, and its request answers status 2 when retried.
                 Capture returns to idle with its record indices at zero, so

@@ -248,9 +248,10 @@ Opcode   Longest operation                      Longest time
 =======  =====================================  ==============
 
 You should therefore wait at least 3 s for the response to a flash request
-before you send it again. Copies sent sooner wait in the two frame slots, or
-are dropped when both are full. After the first response they are answered
-from the replay record, or executed again if they are reads or checks.
+before you send it again. A copy sent sooner waits in the frame slot that the
+running request leaves free, and further copies are dropped. After the first
+response the copies are answered from the replay record, or executed again if
+they are reads or checks.
 
 The heartbeat does not wait for the flash. While the engine waits for a flash
 operation, it answers each heartbeat itself, without running the epoch query,
@@ -258,7 +259,8 @@ so watchdog_out keeps toggling through an erase at the part's maximum time. It
 answers at most FLASH_HEARTBEATS heartbeats (default 50, that is 5 s) during
 one flash operation, about twice the longest operation. A flash operation that
 runs longer is taken as a hang, the watchdog stops, and the board supervisor
-reloads the device 2 s later.
+reloads the device 2 s later. If the operation ends before the supervisor
+acts, the request is answered and the heartbeat toggles again.
 
 Register access and the station reference
 -----------------------------------------

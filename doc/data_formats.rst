@@ -105,8 +105,8 @@ Bits          Width   Field
 0 to 39       40      sync, words 0 and 1 are 0x3FF, words 2 and 3 are 0x000,
                       so every pair sends the 8-bit pattern 0xF0
 40 to 71      32      BSN, low 32 bits of the coarse sample index
-72 to 79      8       flags, bits 79:78 beam number, bit 72 source invalid,
-                      other bits zero
+72 to 79      8       flags, bits 78 and 79 beam number, bit 78 the most
+                      significant, bit 72 source invalid, other bits zero
 80 to 1615    1536    96 samples in stream order, each re[7:0] then im[7:0]
 1616 to 1647  32      CRC-32 over bits 40 to 1615
 1648 to 1649  2       zero
@@ -119,7 +119,8 @@ The transmitter inserts as many idle words as the forwarded clock needs, and a
 forwarded clock up to 1% slow still carries every frame.
 
 A frame with the source invalid flag set has its samples written to the history
-with their invalid bit set.
+with their invalid bit set. A frame whose beam number is not its lane's is not
+good: it is not stored and is counted in neither FRAMES_GOOD nor CRC_ERRORS.
 
 Transmit link frame
 -------------------

@@ -196,7 +196,7 @@ You update a station with these steps.
 
 1. Erase the primary region and program the new image with requests 0x09 and
    0x0A. The first erase writes a boot record entry that clears the confirmed
-   and trial flags.
+   and trial flags, with length and CRC-32 zero.
 2. Check the written image with request 0x0C over its length, and compare the
    CRC-32 with that of the file.
 3. Send request 0x0F with the length and CRC-32. The image reads the region

@@ -94,8 +94,8 @@ what a testbench needs.
   A swap sets 5, a late refusal at a timebase load sets 2 and a cancel at a
   backward load sets 6.
 - COEF_LO, COEF_HI and VALIDITY read back the shadow buffer. COEF_HI keeps
-  bits 7:0 of a write and reads back sign-extended. A value of V above 24 is
-  stored as 24. A shadow half not written since a dsp_clk reset reads zero.
+  bits 7:0 of a write and reads back sign-extended. VALIDITY keeps bits 4:0
+  of a write and stores 24 when they exceed 24. A shadow half not written since a dsp_clk reset reads zero.
 - The coefficients a4 and a5 of beam b have their own range. COEF_LO[b][i] is
   at 0x0140 + 4 b + 2 (i - 4) and COEF_HI[b][i] at the address after it, for
   i = 4 and 5. a0 to a3, VALIDITY and every other register keep the addresses
@@ -168,8 +168,12 @@ Address  Name              Type  Meaning
 0x8009   RB_LATE_ACKS      RC    register accesses closed by the dsp_clk side
                                  after they had ended with status 5, whose
                                  answers were discarded
-0x800A   REQUESTS          RC    requests executed
-0x800B   REPLAYS           RC    requests answered from the replay record
+0x800A   REQUESTS          RC    requests executed under rule 5 of the
+                                 control protocol (epoch queries, refusals,
+                                 repeats and drops are not counted)
+0x800B   REPLAYS           RC    requests that carry the recorded sequence
+                                 number (rule 3), a read executed again and
+                                 a status 2 answer included
 0x800C   EPOCH_REFUSED     RC    requests refused with status 1
 0x800D   STALE_DROPPED     RC    old duplicates dropped
 0x800E   MALFORMED         RC    requests answered with status 3
@@ -177,8 +181,9 @@ Address  Name              Type  Meaning
 0x8010   CAPTURE_CONTROL   RW    bit 0 arm and bit 1 trigger (write 1,
                                  self-clearing), bit 2 trigger_in enabled
                                  (reset 0)
-0x8011   CAPTURE_LANES     RW    lane mask, bits 3:0 (reset 0x3). A value with
-                                 more than two bits set is refused with status 4.
+0x8011   CAPTURE_LANES     RW    lane mask, bits 3:0 (reset 0x3). A write with
+                                 more than two bits set is ignored, and the
+                                 control port answers it with status 4.
 0x8012   CAPTURE_POST      RW    frames written after the trigger (reset 2**20)
 0x8013   CAPTURE_STATUS    RO    bit 0 armed (armed or triggered), bit 1 triggered
                                  (triggered or frozen), bit 2 frozen, bit 3 buffer

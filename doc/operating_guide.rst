@@ -222,8 +222,8 @@ Step  Request                The answer must show
 ====  =====================  ===================================================
 
 The set takes effect at block M0 for all 384 streams at once, and block M0
-takes the absolute fringe phase. After the swap the shadow buffer holds the
-previous set, so you must send all 49 words before the next commit. Take your
+takes the absolute fringe phase. The shadow buffer keeps the committed set
+after the swap, so you must send all 49 words before the next commit. Take your
 view of the pending and active sets from the engine state in each answer,
 because a pending set takes effect without any message.
 

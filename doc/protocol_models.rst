@@ -158,7 +158,9 @@ was numbered before the load, valid-from flags it, and the next block takes
 the absolute phase. The model leaves out the 40-bit Horner arithmetic (phase
 linearity is what the check relies on), the residual, slope and clamps, the
 sample data and its flags, more than one beam, and loads that are not on a
-block boundary.
+block boundary. It also refuses a pending commit whose block is the loaded
+block, so it does not cover a set that takes effect in the block that a load
+starts.
 
 Polynomial order
 ----------------
@@ -199,10 +201,10 @@ The plan did not fix these points, and each is now part of the specification.
   active, another set pending, checksum, late.
 - "The block being prepared" is the epoch number that the engine holds when
   it decides the commit.
-- A timebase load is backward when the block holding the loaded BSN is
-  earlier than the last block prepared. A forward load refuses a pending
-  commit whose block is not later than the loaded block, so a set never takes
-  effect in the block that a load starts.
+- A timebase load is backward when the loaded BSN is not above the BSN of
+  the slot before it. A forward load refuses a pending commit whose block is
+  earlier than the first block start at or after the loaded BSN, so a load
+  onto the block start of M0 lets the set take effect there.
 - The engine output for block e is latched by the lane at the start of epoch
   e + 1 and not read live.
 - A channel table write goes to a shadow table that is copied at the next

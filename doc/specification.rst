@@ -129,9 +129,10 @@ in slot n, so all lanes see their links on one schedule.
 
 The timebase starts in one of two ways.
 
-- With auto-start (TB_CONTROL bit 0, set at reset), the timebase is loaded when
-  the first link reaches frame lock. The loaded BSN is that link's BSN less
-  ALIGN_LATENCY.
+- With auto-start (TB_CONTROL bit 0, set at reset), the timebase is loaded as
+  soon as a link is up with a frame waiting in its alignment FIFO, also after
+  a dsp_clk reset that left the links locked. The loaded BSN is that link's
+  BSN less ALIGN_LATENCY.
 - The host writes LOAD_HI and LOAD_LO and sets TB_CONTROL bit 1. The BSN is
   loaded at the next slot start.
 
@@ -257,9 +258,9 @@ that block, and block M0 takes the absolute phase. ENGINE_STATUS bit 0 falls
 and ACTIVE_ID and ACTIVE_BLOCK show the new set.
 
 SET_ID, COMMIT_BLOCK and COMMIT_CRC are arguments of the next commit and can
-be written at any time. After a swap the shadow buffer holds the set that was
-active before, so you must write all 49 shadow words before the next commit,
-and the checksum refuses a commit of a partly written set.
+be written at any time. The shadow buffer keeps the committed set after the
+swap, so you must write all 49 shadow words before the next commit, and the
+checksum refuses a commit of a partly written set.
 
 Commit results
 ~~~~~~~~~~~~~~
@@ -308,22 +309,21 @@ and the shadow buffer can be written again. With nothing pending the result
 is 0 and nothing is counted.
 
 A timebase load changes which block comes next, so a pending commit is judged
-again at the load. Let b be the block that holds the loaded BSN
-(``LOAD >> 5``), which is the first block after the load when the load is on a
-block boundary.
+again at the load. A load is backward when the loaded BSN is not above the BSN
+of the slot before the load, and forward otherwise. Let b be the first block
+that starts at or after the loaded BSN.
 
-- A forward load, with b not earlier than the last block prepared, refuses a
-  pending commit whose M0 is not later than b. The result is 2 and LATE_COUNT
-  counts it. A pending commit for a later block stays pending.
-- A backward load, with b earlier than the last block prepared, cancels a
-  pending commit (result 6, counted in CANCEL_COUNT) and invalidates the
-  active set. Without this, a commit for a far block would lock out new sets
-  for as long as the timebase needs to reach it, and the active set would be
-  evaluated before its own M0. Frames carry the no-set flag until a new set
-  takes effect with its absolute phase load.
-
-A commit with M0 equal to b is refused even when the load is on a block
-boundary, so a set never takes effect in the block that a load starts.
+- A forward load keeps a pending commit whose M0 is not earlier than b and
+  refuses any other pending commit. The result is 2 and LATE_COUNT counts it.
+  A load onto the block start of M0 therefore lets the set take effect there
+  (result 5, nothing counted).
+- A backward load cancels a pending commit (result 6, counted in
+  CANCEL_COUNT) and invalidates the active set, also when it goes back only
+  one to four slots inside the block being written. Without this, a commit
+  for a far block would lock out new sets for as long as the timebase needs
+  to reach it, and the active set would be evaluated before its own M0.
+  Frames carry the no-set flag until a new set takes effect with its absolute
+  phase load.
 
 Validity and expiry
 ~~~~~~~~~~~~~~~~~~~
@@ -333,7 +333,9 @@ its last value, tau stops changing and delta becomes zero, so the fringe phase
 stops advancing. The beam's frames carry the expired flag with their valid
 flags cleared, and EXPIRED_COUNT of the beam counts every such block, until a
 new set takes effect with its absolute phase load. A beam with no set uses
-tau = 0 and its frames carry the no-set flag.
+tau = 0 and its frames carry the no-set flag. EXPIRED_COUNT and CLAMP_COUNT
+count a block within the first 100 dsp_clk cycles of the epoch in which it is
+prepared.
 
 Delay and phase limits
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -413,7 +415,10 @@ The passband gain table at 0x0200 holds one unsigned 17-bit gain g_k with 16
 fractional bits for each of the 28 kept fine channels, k = -14 first, common to
 all lanes. It corrects the passband of the beamformer's coarse channelizer.
 Its reset values come from the default table, which is computed for the
-assumed coarse filter stated in :doc:`filter_design`. A station whose coarse
+assumed coarse filter stated in :doc:`filter_design`. They are, k = -14
+first: 92654, 70328, 65701, 65549, 65505, 65519, 65540, 65499, 65535, 65524,
+65507, 65536, 65518, 65513, 65536, 65513, 65518, 65536, 65507, 65524, 65535,
+65499, 65540, 65519, 65505, 65549, 65701 and 70328. A station whose coarse
 filter differs writes its own table. A write takes effect at a block start
 of the timebase, so every block uses one table. It first applies to the block
 read after the first block strobe that comes at least two dsp_clk cycles after
