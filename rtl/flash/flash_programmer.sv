@@ -337,7 +337,7 @@ module flash_programmer import net_pkg::*; #(
   // Job sequencer
   typedef enum logic [4:0] {
     JOB_START, JOB_IDENTITY, JOB_IDENTITY_WAIT, JOB_IDENTITY_JUDGE, JOB_SCAN, JOB_SCAN_WAIT, JOB_DECIDE,
-    JOB_ENTRY_SUM, JOB_ENTRY_PLACE, JOB_SECTOR_WAIT,
+    JOB_ENTRY_SUM, JOB_ENTRY_PLACE, JOB_SECTOR_WAIT, JOB_SLOT_READ, JOB_SLOT_WAIT,
     JOB_ENTRY_PROGRAM, JOB_ENTRY_WRITTEN, JOB_ENTRY_VERIFY, JOB_ENTRY_DONE, JOB_BOOT_CHECK,
     JOB_BOOT_JUDGE, JOB_FAILED, JOB_IDLE, JOB_READ, JOB_CHECK, JOB_WAIT_RUN, JOB_CHECK_SETTLE,
     JOB_CHECK_DONE, JOB_BLOCK_ERASE, JOB_PROGRAM, JOB_RELOAD, JOB_FINISH
@@ -357,6 +357,7 @@ module flash_programmer import net_pkg::*; #(
   logic        mismatch;
   logic        scan_sector;
   logic        sector_full;
+  logic        sector_erased;
   logic        check_matches;
 
   // scan results
@@ -408,6 +409,7 @@ module flash_programmer import net_pkg::*; #(
       done               <= 1'b0;
       refused            <= 1'b0;
       mismatch           <= 1'b0;
+      sector_erased      <= 1'b0;
       scan_sector        <= 1'b0;
       scan_free          <= 1'b1;
       scan_count         <= '0;
@@ -501,15 +503,40 @@ module flash_programmer import net_pkg::*; #(
         JOB_ENTRY_PLACE: begin
           run_start <= sector_full;
           if (sector_full) job <= JOB_SECTOR_WAIT;
-          else             job <= JOB_ENTRY_PROGRAM;
+          else             job <= JOB_SLOT_READ;
         end
 
-        JOB_SECTOR_WAIT: if (run_done) job <= JOB_ENTRY_PROGRAM;
+        JOB_SECTOR_WAIT: begin
+          if (run_done) begin
+            sector_erased <= 1'b1;
+            job           <= JOB_SLOT_READ;
+          end
+        end
+
+        // read the slot, so that a program cut by a reset is never repeated over its bytes
+        JOB_SLOT_READ: begin
+          run_start <= 1'b1;
+          run_abort <= 1'b0;
+          scan_free <= 1'b1;
+          job       <= JOB_SLOT_WAIT;
+        end
+
+        // A slot that is not blank right after its sector was erased means the erase failed,
+        // and moving on would end in erasing the sector of the current entry.
+        JOB_SLOT_WAIT: begin
+          if (run_byte_valid) scan_free <= scan_ends_free;
+          if (run_done) begin
+            if (scan_free)          job <= JOB_ENTRY_PROGRAM;
+            else if (sector_erased) job <= JOB_FAILED;
+            else                    job <= JOB_ENTRY_PLACE;
+          end
+        end
 
         JOB_ENTRY_PROGRAM: begin
-          run_start <= 1'b1;
-          mismatch  <= 1'b0;
-          job       <= JOB_ENTRY_WRITTEN;
+          run_start     <= 1'b1;
+          mismatch      <= 1'b0;
+          sector_erased <= 1'b0;
+          job           <= JOB_ENTRY_WRITTEN;
         end
 
         // read the entry back
@@ -525,8 +552,7 @@ module flash_programmer import net_pkg::*; #(
           if (run_done) job <= JOB_ENTRY_DONE;
         end
 
-        // An entry that does not read back leaves the image silent, and the next
-        // configuration writes the following slot.
+        // An entry that does not read back leaves the image silent until the next configuration.
         JOB_ENTRY_DONE: begin
           if (mismatch) begin
             job <= JOB_FAILED;
@@ -724,6 +750,14 @@ module flash_programmer import net_pkg::*; #(
         run_from_entry <= 1'b0;
       end
 
+      JOB_SLOT_READ: begin
+        run_code       <= CMD_READ;
+        run_address    <= RECORD_BASE + {11'd0, slot_sector, slot_next[6:0], 5'd0};
+        run_bytes      <= 24'd32;
+        run_write      <= 1'b0;
+        run_from_entry <= 1'b0;
+      end
+
       JOB_ENTRY_PROGRAM: begin
         run_code       <= CMD_PAGE_PROGRAM;
         run_address    <= RECORD_BASE + {11'd0, slot_sector, slot_next[6:0], 5'd0};
@@ -850,8 +884,8 @@ module flash_programmer import net_pkg::*; #(
       if (!identity_valid) identity <= {FALLBACK_MAC, FALLBACK_IP};
     end
 
-    // move to the other sector before its first entry
-    if (job == JOB_ENTRY_PLACE && sector_full) begin
+    // move to the other sector once it is erased
+    if (job == JOB_SECTOR_WAIT && run_done) begin
       slot_sector <= !slot_sector;
       slot_next   <= '0;
     end
@@ -861,8 +895,11 @@ module flash_programmer import net_pkg::*; #(
       slot_next   <= best_found ? used[best_sector] : used[0];
     end
 
-    // The slot advances before the program starts, so an entry cut by a reset is skipped.
-    if (job == JOB_ENTRY_PROGRAM) slot_next <= slot_next + 8'd1;
+    // Pass a slot that holds bytes, and a slot once its program has ended. The entry number is
+    // spent when the program starts, because the cut entry may be whole and valid.
+    if (job == JOB_SLOT_WAIT && run_done && !scan_free) slot_next <= slot_next + 8'd1;
+    if (job == JOB_ENTRY_WRITTEN && run_done)           slot_next <= slot_next + 8'd1;
+    if (job == JOB_ENTRY_PROGRAM)                       record_number <= entry_number;
 
     if (job == JOB_ENTRY_DONE && !mismatch) begin
       record_number <= entry_number;
