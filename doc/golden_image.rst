@@ -127,7 +127,7 @@ Bytes    Width   Field
 4-7      32      flags: bit 0 primary confirmed, bit 1 trial boot requested
 8-11     32      primary image length in bytes
 12-15    32      CRC-32 of the primary image over that length
-16-19    32      entry number, one above the previous entry
+16-19    32      entry number, above that of every earlier entry
 20-27    64      zero
 28-31    32      CRC-32 of bytes 0 to 27
 =======  ======  ==============================================================
@@ -143,17 +143,23 @@ keep its epoch.
 
 At configuration the image reads each sector from its first entry up to its
 first free entry (32 bytes of 0xFF). Entries are written in slot order, so a
-sector's used slots come first, and a new entry goes to the slot after the
-last used one in the sector of the current entry. When that sector is full,
-the other sector is erased and the entry goes to its first slot. The slot
-pointer advances before the program starts, so an entry cut by a reset is
-skipped and never written twice. With no valid entry, the epoch starts at 1
-and the flags are clear.
+sector's used slots come first and no free slot lies between them. A new entry
+goes to the first free slot of the sector of the current entry. When that
+sector is full, the other sector is erased, and the image moves to it once the
+erase has ended.
+
+A sys_clk reset can cut the page program of an entry. The image therefore
+reads each slot before it programs it. A slot that reads free is programmed,
+and a slot that holds bytes of a cut program is passed over, so a slot is
+never programmed twice. The entry number is taken when the program starts,
+and a cut entry keeps its number even when it was written whole, so the
+entry that follows it has a higher number. A slot that is not free just after
+its sector was erased stops the image as a failed entry does. With no valid
+entry, the epoch starts at 1 and the flags are clear.
 
 An entry that does not read back as written leaves the image silent. It
 answers no request and does not toggle the watchdog, so the supervisor
-configures the device again, and the next configuration writes the following
-slot.
+configures the device again, and the next configuration writes a new entry.
 
 Board identity
 --------------
