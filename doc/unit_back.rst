@@ -199,7 +199,9 @@ Signal             Behaviour
 =================  ============================================================
 ``txf_valid``      one word per cycle for the 28 fine channels of a slot, as
                    the Y stream leaves the requantizer
+``txf_first``      with the first word of each frame
 ``txf_data``       ``{X re, X im, Y re, Y im}``, X re in bits 31:24
+``txf_slot``       from the first word until the next frame's first word
 ``txf_commit``     one cycle after the 28th word, with ``txf_block``,
                    ``txf_slot`` and ``txf_flags`` already valid
 ``txf_ready``      sampled in the cycle before the first word

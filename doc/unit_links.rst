@@ -216,13 +216,21 @@ Writing frames
 
 The lane writes a frame as 28 ``txf_valid`` words (one fine channel each,
 ``{X re, X im, Y re, Y im}``, k = -14 first) and closes it with ``txf_commit``,
-either with the 28th word or in a later cycle. The header inputs
-``txf_block``, ``txf_slot`` and ``txf_flags`` are sampled with
+either with the 28th word or in a later cycle. ``txf_first`` marks the first
+word, and ``txf_slot`` must be valid from that word to the commit. The header
+inputs ``txf_block``, ``txf_slot`` and ``txf_flags`` are sampled with
 ``txf_commit``. ``txf_flags[i]`` is sent as frame bit ``64 + i``.
 ``txf_ready`` is high when at least one of the 32 frame slots is free. Start a
 frame only while ``txf_ready`` is high. The slot then stays yours until the
 commit. A frame started while ``txf_ready`` is low is dropped whole, and the
 simulation check reports it, as it does a commit with other than 28 words.
+Words before a first word are ignored, and so is a commit with no frame open.
+
+After a reset of either side, the buffer takes no frame until a first word of
+slot 0 arrives while ``txf_ready`` is high. The rest of a frame or of a block
+that was in flight when the reset ended is dropped, so the link resumes with
+a whole block. The lane still counts these frames in TX_FRAMES, and they are
+not counted in TX_OVERFLOWS.
 
 The buffer holds 32 frame slots of 32 words of 32 bits in two DP16KD (1024 x
 18, one half-word of each word in each), with the header of each slot in LUT

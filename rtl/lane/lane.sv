@@ -36,6 +36,7 @@ module lane import bv_pkg::*; #(
   input  logic [16:0] gain_wdata,
 
   output logic        txf_valid,
+  output logic        txf_first,
   output logic [31:0] txf_data,
   output logic        txf_commit,
   output logic [31:0] txf_block,
@@ -206,7 +207,7 @@ module lane import bv_pkg::*; #(
     .requant_shift(shift_late[1]),
     .chan_we(channel_write[1]), .chan_addr(channel_index[1]), .chan_wdata(channel_value[1]),
     .gain_we(gain_write_late[1]), .gain_addr(gain_index_late[1]), .gain_wdata(gain_value_late[1]),
-    .txf_valid, .txf_data, .txf_commit, .txf_block, .txf_slot, .txf_flags, .txf_ready,
+    .txf_valid, .txf_first, .txf_data, .txf_commit, .txf_block, .txf_slot, .txf_flags, .txf_ready,
     .saturation_inc(back_saturation_inc), .tx_frame_inc(back_tx_frame_inc),
     .overflow_inc(back_overflow_inc)
   );

@@ -25,6 +25,7 @@ module lane_back import bv_pkg::*; #(
   input  logic [4:0]         gain_addr,
   input  logic [16:0]        gain_wdata,
   output logic               txf_valid,
+  output logic               txf_first,
   output logic [31:0]        txf_data,
   output logic               txf_commit,
   output logic [31:0]        txf_block,
@@ -450,12 +451,15 @@ module lane_back import bv_pkg::*; #(
     end
   end
 
-  // Frame words and header, qualified by txf_valid and txf_commit
+  // Frame words and header, qualified by txf_valid and txf_commit, the slot from the first word
   always_ff @(posedge clk) begin
-    if (z_valid && z_pol) txf_data <= {x_samples[z_channel], z_re, z_im};
+    if (z_valid && z_pol) begin
+      txf_data  <= {x_samples[z_channel], z_re, z_im};
+      txf_first <= z_first;
+    end
+    if (z_valid && z_pol && z_first) txf_slot <= out_header[39:34];
     if (out_done && z_pol) begin
       txf_block <= out_header[31:0];
-      txf_slot  <= out_header[39:34];
       txf_flags <= {2'b00, frame_saturated_now, out_flags[0], out_flags[1], out_flags[2],
                     out_header[32] && !flag_any, x_data_valid && !flag_any};
     end

@@ -5,6 +5,7 @@ module tx_link import bv_pkg::*; #(
   input  logic        clk,
   input  logic        rst,
   input  logic        txf_valid,
+  input  logic        txf_first,
   input  logic [31:0] txf_data,
   input  logic        txf_commit,
   input  logic [31:0] txf_block,
@@ -43,7 +44,7 @@ module tx_link import bv_pkg::*; #(
   logic [6:0] read_count, read_gray;
   logic [6:0] read_gray_seen, read_seen;
   logic [4:0] word_index;
-  logic       frame_open, dropping, accepting;
+  logic       frame_open, dropping, accepting, opening, aligned;
 
   sync_bit #(.WIDTH(7)) read_sync (.clk(clk), .rst(fifo_rst), .d(read_gray), .q(read_gray_seen));
 
@@ -52,8 +53,12 @@ module tx_link import bv_pkg::*; #(
     else          read_seen <= gray_to_bin7(read_gray_seen);
   end
 
+  // Open a frame only at its first word, and after a reset of either side only at slot 0.
+  // The lane may be in the middle of a frame or a block when the reset ends, and neither may
+  // be sent in part.
   assign txf_ready = !fifo_rst && 7'(write_count - read_seen) < 7'(FIFO_FRAMES);
-  assign accepting = frame_open ? !dropping : txf_ready;
+  assign opening   = txf_valid && txf_first && !frame_open && (aligned || txf_slot == '0);
+  assign accepting = frame_open ? !dropping : opening && txf_ready;
 
   always_ff @(posedge clk or posedge fifo_rst) begin
     if (fifo_rst) begin
@@ -62,12 +67,14 @@ module tx_link import bv_pkg::*; #(
       word_index  <= '0;
       frame_open  <= 1'b0;
       dropping    <= 1'b0;
+      aligned     <= 1'b0;
     end else begin
-      if (txf_valid) begin
+      if (opening) begin
         frame_open <= 1'b1;
-        if (!frame_open) dropping <= !txf_ready;
-        if (accepting) word_index <= word_index + 1'b1;
+        dropping   <= !txf_ready;
+        if (txf_ready) aligned <= 1'b1;
       end
+      if (txf_valid && accepting) word_index <= word_index + 1'b1;
 
       // publish the frame by one step of the count
       if (txf_commit) begin
@@ -347,8 +354,10 @@ module tx_link import bv_pkg::*; #(
   always @(posedge clk or posedge fifo_rst) begin
     if (!fifo_rst && txf_commit && accepting && word_index + 5'(txf_valid) != 5'(PAYLOAD_WORDS))
       $error("tx_link %0d: frame committed with %0d words", LANE, word_index + 5'(txf_valid));
-    if (!fifo_rst && txf_valid && !frame_open && !txf_ready)
+    if (!fifo_rst && opening && !txf_ready)
       $error("tx_link %0d: frame started without room", LANE);
+    if (!fifo_rst && txf_valid && txf_first && frame_open)
+      $error("tx_link %0d: frame started inside a frame", LANE);
   end
 `endif
 

@@ -220,7 +220,7 @@ module bivalve_top
   assign rb_busy = slave_busy[LANES + 1];
 
   // Transmit FIFO write ports of the lanes, also seen by the capture unit
-  logic [3:0]  txf_valid, txf_commit, txf_ready;
+  logic [3:0]  txf_valid, txf_first, txf_commit, txf_ready;
   logic [31:0] txf_data  [LANES];
   logic [31:0] txf_block [LANES];
   logic [5:0]  txf_slot  [LANES];
@@ -354,6 +354,7 @@ module bivalve_top
       .gain_addr      (gain_addr),
       .gain_wdata     (gain_wdata),
       .txf_valid      (txf_valid[n]),
+      .txf_first      (txf_first[n]),
       .txf_data       (txf_data[n]),
       .txf_commit     (txf_commit[n]),
       .txf_block      (txf_block[n]),
@@ -366,6 +367,7 @@ module bivalve_top
       .clk        (dsp_clk),
       .rst        (dsp_rst_tx[n]),
       .txf_valid  (txf_valid[n]),
+      .txf_first  (txf_first[n]),
       .txf_data   (txf_data[n]),
       .txf_commit (txf_commit[n]),
       .txf_block  (txf_block[n]),

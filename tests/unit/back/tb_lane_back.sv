@@ -16,7 +16,7 @@ module tb_lane_back;
   logic [8:0] chan_wdata;
   logic [4:0] gain_addr;
   logic [16:0] gain_wdata;
-  logic txf_valid, txf_commit, txf_ready;
+  logic txf_valid, txf_first, txf_commit, txf_ready;
   logic [31:0] txf_data, txf_block;
   logic [5:0] txf_slot;
   logic [7:0] txf_flags;

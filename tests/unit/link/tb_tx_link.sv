@@ -28,14 +28,14 @@ module tb_tx_link;
 
   // device under test
   logic        rst = 1'b1, tx_rst = 1'b1;
-  logic        txf_valid = 1'b0, txf_commit = 1'b0, txf_ready;
+  logic        txf_valid = 1'b0, txf_first = 1'b0, txf_commit = 1'b0, txf_ready;
   logic [31:0] txf_data = '0, txf_block = '0;
   logic [5:0]  txf_slot = '0;
   logic [7:0]  txf_flags = '0;
   logic [11:0] tx_word;
 
   tx_link #(.LANE(LANE)) dut (
-    .clk, .rst, .txf_valid, .txf_data, .txf_commit, .txf_block, .txf_slot, .txf_flags, .txf_ready,
+    .clk, .rst, .txf_valid, .txf_first, .txf_data, .txf_commit, .txf_block, .txf_slot, .txf_flags, .txf_ready,
     .tx_clk, .tx_rst, .tx_word
   );
 
@@ -58,6 +58,7 @@ module tb_tx_link;
     while (!txf_ready) @(negedge clk);
     for (int i = 0; i < 28; i++) begin
       txf_valid  = 1'b1;
+      txf_first  = i == 0;
       txf_data   = payload_of(block, slot, i);
       txf_commit = (i == 27) && gaps == 0;
       txf_block  = block;
