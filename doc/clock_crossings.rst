@@ -100,6 +100,7 @@ tx FIFO write reset   ``*``                                       ``lane_slice*.
 tx FIFO read reset    ``*``                                       ``lane_slice*.tx.tx_fifo_reset``            reset synchronizer  1 period         8.0
 tx domain reset       ``*``                                       ``clocks.tx_reset``                         reset synchronizer  1 period         8.0
 dsp PLL lock          ``*``                                       ``clocks.dsp_reset``                        reset synchronizer  none             n/a
+serializer start      ``*``                                       ``clocks.gear_reset``                       reset synchronizer  none             n/a
 sys PLL lock          ``*``                                       ``clocks.oscillator.sys_reset``             reset synchronizer  none             n/a
 edge clock stop       ``*eclk_stop*``                             ``*``                                       gearing             1 source period  10.0
 serializer reset      ``*gear_rst*``                              ``*``                                       gearing             1 source period  10.0

@@ -88,12 +88,21 @@ module board_clocks #(
 
   // Start the serializer gearing with the edge clock stopped, so that every
   // ODDRX2F and the divider leave reset on the same edge-clock cycle
+  // Only a loss of lock restarts it. A dsp_clk soft reset must leave the edge clock, the
+  // forwarded clocks and the tx_clk domain running.
   typedef enum logic [1:0] {GEAR_RESET, GEAR_STOP, GEAR_RELEASE, GEAR_RUN} gear_state_t;
   gear_state_t gear_state;
   logic [3:0]  gear_count;
+  logic        gear_start;
 
-  always_ff @(posedge dsp_clk or posedge dsp_rst) begin
-    if (dsp_rst) begin
+  reset_sync gear_reset (
+    .clk  (dsp_clk),
+    .arst (!dsp_locked),
+    .rst  (gear_start)
+  );
+
+  always_ff @(posedge dsp_clk or posedge gear_start) begin
+    if (gear_start) begin
       gear_state  <= GEAR_RESET;
       gear_count  <= '0;
       eclk_stop   <= 1'b0;
