@@ -44,7 +44,7 @@ module tx_link import bv_pkg::*; #(
   logic [6:0] read_count, read_gray;
   logic [6:0] read_gray_seen, read_seen;
   logic [4:0] word_index;
-  logic       frame_open, dropping, accepting, opening, aligned;
+  logic       frame_open, dropping, accepting, opening, aligned, committing;
 
   sync_bit #(.WIDTH(7)) read_sync (.clk(clk), .rst(fifo_rst), .d(read_gray), .q(read_gray_seen));
 
@@ -59,6 +59,9 @@ module tx_link import bv_pkg::*; #(
   assign txf_ready = !fifo_rst && 7'(write_count - read_seen) < 7'(FIFO_FRAMES);
   assign opening   = txf_valid && txf_first && !frame_open && (aligned || txf_slot == '0);
   assign accepting = frame_open ? !dropping : opening && txf_ready;
+
+  // Decide the commit from the open frame alone, so txf_ready stays off the header write path
+  assign committing = txf_commit && frame_open && !dropping;
 
   always_ff @(posedge clk or posedge fifo_rst) begin
     if (fifo_rst) begin
@@ -81,7 +84,7 @@ module tx_link import bv_pkg::*; #(
         frame_open <= 1'b0;
         dropping   <= 1'b0;
         word_index <= '0;
-        if (accepting) begin
+        if (committing) begin
           write_count <= write_count + 1'b1;
           write_gray  <= (write_count + 1'b1) ^ ((write_count + 1'b1) >> 1);
         end
@@ -90,7 +93,7 @@ module tx_link import bv_pkg::*; #(
   end
 
   always_ff @(posedge clk) begin
-    if (txf_commit && accepting)
+    if (committing)
       header_ram[write_count[4:0]] <= {txf_block, txf_slot, txf_flags};
   end
 
@@ -352,7 +355,7 @@ module tx_link import bv_pkg::*; #(
   end
 
   always @(posedge clk or posedge fifo_rst) begin
-    if (!fifo_rst && txf_commit && accepting && word_index + 5'(txf_valid) != 5'(PAYLOAD_WORDS))
+    if (!fifo_rst && committing && word_index + 5'(txf_valid) != 5'(PAYLOAD_WORDS))
       $error("tx_link %0d: frame committed with %0d words", LANE, word_index + 5'(txf_valid));
     if (!fifo_rst && opening && !txf_ready)
       $error("tx_link %0d: frame started without room", LANE);
