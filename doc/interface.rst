@@ -22,10 +22,11 @@ rx_clk[n]              in   own           150 MHz forwarded clock of receive lin
 rx_data[n]             in   rx_clk[n]     five pairs, both edges, frames of
                                           :doc:`data_formats`
 tx_clk[n]              out  tx_clk        250 MHz pattern 1010 per word, edge-aligned with the
-                                          data. Runs while tx_clk runs, also in tx reset.
+                                          data. Runs while tx_clk runs, also in tx and dsp
+                                          reset.
 tx_data[n]             out  tx_clk        three pairs, frames separated by idle words 0xAAA.
-                                          Idle words only while the tx_clk or dsp_clk domain is
-                                          in reset.
+                                          Idle words only from a tx_clk or dsp_clk reset until
+                                          the first frame of a block (:doc:`clocks_and_resets`).
 sdram_*                i/o  sys_clk       64-bit SDR SDRAM. cke low and the command NOP while
                                           the controller is in reset or initializing.
 rgmii_tx*              out  sys_clk       RGMII transmit. tx_ctl low while sys_clk is in reset.
