@@ -58,6 +58,10 @@ gearing             ECLKSYNCB ``STOP``, CLKDIVF ``RST`` or      one period of th
                                                                                              is stopped.
 ==================  ==========================================  ===========================  ==========================================
 
+The receive alignment buffer also writes a slot again while the lane still
+reads the frame in it. That order rests on the rx read count, which steps when
+the read starts, and :doc:`unit_links` (Alignment buffer) gives its margin.
+
 A synchronizer fed through logic that combines registers of another domain is
 never accepted, because the logic can glitch. Inputs from pins are not clock
 crossings in this sense and are not checked here. The capture trigger pin has

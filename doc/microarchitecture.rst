@@ -76,6 +76,7 @@ Signal         Dir    Width  Meaning
 head_valid     out    1      a complete good frame is at the head
 head_bsn       out    32     its BSN
 head_flags     out    8      its flags byte
+head_take      in     1      the read of the head frame starts
 head_pop       in     1      release the head frame
 rd_stream      in     7      stream index to read from the head frame
 rd_sample      out    16     sample, two cycles after rd_stream

@@ -43,7 +43,8 @@ head is still stale at that point, the slot is written as missing and stale
 frames continue to be dropped until cycle 107. A backlog therefore drains at
 up to 18 frames per slot.
 
-For a decision in cycle a, ``rd_stream`` presents stream s in cycle a + 2 + s,
+For a decision in cycle a, ``head_take`` is asserted in cycle a + 1,
+``rd_stream`` presents stream s in cycle a + 2 + s,
 ``rd_sample`` is registered as it enters, the word is written in cycle
 a + 6 + s, and the frame is popped in cycle a + 100. The latest decision
 (cycle 8) writes its last word in cycle 109 and pops in cycle 108, which leaves

@@ -171,13 +171,29 @@ Alignment buffer
 The buffer holds 16 frame slots of 128 16-bit samples in two DP16KD (2048 x 9,
 one byte of each sample in each), with the BSN and flags of each slot in LUT
 RAM. The samples are read in dsp_clk through the output register of the
-DP16KD, so ``rd_sample`` comes from that register with a short clock-to-out. A frame claims a slot at its start when
-``frame_lock`` is set and a slot is free, and writes its samples as they
-arrive. A good frame then publishes its slot by stepping a Gray-coded frame
-count by one. The header is written to its LUT RAM from registers in the cycle
+DP16KD, so ``rd_sample`` comes from that register with a short clock-to-out.
+A frame fills 96 words of its slot, and each frame written to a slot starts
+32 words (modulo 128) below the one before it, so the first 32 samples of a
+frame land in the words that the previous frame of the slot left unused.
+
+Every frame that starts while ``frame_lock`` is set is written into the next
+slot as it arrives. A slot is released when the lane takes its frame for
+reading (``head_take``) or pops it unread, and the count of released slots
+crosses to rx_clk in Gray code. At most 16 frames are held, so the next slot is
+empty or holds the oldest frame. If that frame has not been released when the
+new frame reaches its sample 32, the new frame is dropped and the held frame
+is left intact. Otherwise the new frame overwrites the oldest one behind the
+lane's read. Sample 32 is written at least five rx_clk cycles after the take
+leaves dsp_clk, and the lane reads one word per dsp_clk cycle from one cycle
+after that, faster than the 1.6 rx_clk cycles per sample of the writer. A frame
+is therefore kept if it starts no more than about 35 dsp_clk cycles before the
+lane takes the frame 16 places ahead of it. A simulation check reports any
+sample written over a word of a held frame that the lane has not yet read.
+
+A good frame publishes its slot by stepping a Gray-coded frame count by one.
+The header is written to its LUT RAM from registers in the cycle
 after the verdict, and the count steps on the same edge, so the frame becomes
-visible one rx_clk cycle after its ``frame_good_inc`` toggle. A bad frame leaves the count alone and its slot is reused. A good
-frame that finds no free slot is dropped. The dsp_clk side reads the count
+visible one rx_clk cycle after its ``frame_good_inc`` toggle. A bad frame leaves the count alone and its slot is reused. The dsp_clk side reads the count
 through a two-flop synchronizer, and a simulation check reports any step of the
 synchronized count by more than one, or backwards, outside reset.
 
@@ -189,10 +205,16 @@ Port               Behaviour
 ``head_flags``     Flags of the head frame, bit i is frame bit 72 + i.
 ``rd_stream``      Stream index 0 to 95 to read from the head frame.
 ``rd_sample``      ``{re, im}`` of that stream, two dsp_clk cycles later.
+``head_take``      Marks the start of the read of the head frame when
+                   ``head_valid`` is high. The frame stays at the head and
+                   readable until ``head_pop``.
 ``head_pop``       Releases the head frame when ``head_valid`` is high.
 =================  =====================================================
 
-The next frame, if any, is readable in the cycle after ``head_pop``.
+The next frame, if any, is readable in the cycle after ``head_pop``. After
+``head_take`` the head frame must be read in stream order, one stream per
+cycle from the cycle after the take, because the next frame into its slot
+follows the read.
 
 Event pulses
 ~~~~~~~~~~~~

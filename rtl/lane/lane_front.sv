@@ -19,6 +19,7 @@ module lane_front import bv_pkg::*; #(
   input  logic [31:0] head_bsn,
   input  logic [7:0]  head_flags,
   output logic        head_pop,
+  output logic        head_take,
   output logic [6:0]  rd_stream,
   input  logic [15:0] rd_sample,
   input  logic        link_up,
@@ -183,10 +184,12 @@ module lane_front import bv_pkg::*; #(
       issue_stream     <= '0;
       issue_kind       <= KIND_ZERO;
       head_pop         <= 1'b0;
+      head_take        <= 1'b0;
       slot_missing_inc <= 1'b0;
       frame_stale_inc  <= 1'b0;
     end else begin
       head_pop         <= 1'b0;
+      head_take        <= 1'b0;
       slot_missing_inc <= 1'b0;
       frame_stale_inc  <= 1'b0;
       if (settle != 3'd0) settle <= settle - 3'd1;
@@ -225,8 +228,11 @@ module lane_front import bv_pkg::*; #(
                 frame_stale_inc <= 1'b1;
                 settle          <= 3'(POP_SETTLE + 2);
               end else if (head_present && head_match && accepting) begin
+                // Take the head as its read starts, so that the receive side may write the
+                // next frame into its slot behind the read
                 writer_state     <= WRITER_READ;
                 frame_open       <= 1'b1;
+                head_take        <= 1'b1;
                 slot_missing_inc <= head_source_invalid;
                 issuing          <= 1'b1;
                 issue_stream     <= '0;

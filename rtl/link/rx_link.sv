@@ -16,6 +16,7 @@ module rx_link import bv_pkg::*; #(
   output logic [31:0] head_bsn,
   output logic [7:0]  head_flags,
   input  logic        head_pop,
+  input  logic        head_take,
   input  logic [6:0]  rd_stream,
   output logic [15:0] rd_sample,
   output logic        link_up,
@@ -167,7 +168,8 @@ module rx_link import bv_pkg::*; #(
   logic [6:0] read_count, read_gray;
   logic [6:0] write_count, write_gray;
   logic [6:0] read_gray_seen, read_seen;
-  logic       writing, publish, published, header_write;
+  logic       writing, confirmed, publish, published, header_write;
+  logic [6:0] write_word;
   logic [3:0] header_slot;
   logic [39:0] header_data;
   logic [6:0] used;
@@ -181,7 +183,7 @@ module rx_link import bv_pkg::*; #(
   end
 
   // register the slot count, with the last cycle's publish counted separately
-  assign publish = frame_done && writing && frame_good;
+  assign publish = frame_done && writing && confirmed && frame_good;
 
   always_ff @(posedge rx_clk or posedge rx_fifo_rst) begin
     if (rx_fifo_rst) begin
@@ -201,6 +203,7 @@ module rx_link import bv_pkg::*; #(
       good_toggle <= 1'b0;
       crc_toggle  <= 1'b0;
       header_write <= 1'b0;
+      confirmed   <= 1'b0;
     end else begin
       // count a good frame, and publish it a cycle later with its header
       header_write <= publish;
@@ -213,10 +216,28 @@ module rx_link import bv_pkg::*; #(
         if (rx_lock && frame_crc_bad) crc_toggle  <= !crc_toggle;
       end
 
-      // claim a slot at the frame start if one is free
-      if (frame_start)
-        writing <= rx_lock && used < (published ? 7'(FIFO_FRAMES - 1) : 7'(FIFO_FRAMES));
+      // Open every frame in the next slot, and keep it once that slot is released
+      // At most 16 frames are held, so the next slot is empty or holds the oldest frame, and
+      // samples 0 to 31 go to the 32 words that this frame leaves unused. Sample k + 32, which
+      // overwrites its sample k, is written five rx_clk cycles or more after the take has left
+      // dsp_clk. The lane reads word 0 one dsp_clk cycle after that and then one word per
+      // cycle, faster than the 1.6 rx_clk cycles per sample of the writer, so it stays ahead.
+      if (frame_start) begin
+        writing   <= rx_lock;
+        confirmed <= used < (published ? 7'(FIFO_FRAMES - 1) : 7'(FIFO_FRAMES));
+      end else if (used < 7'(FIFO_FRAMES)) begin
+        confirmed <= 1'b1;
+      end
+
+      // drop a frame whose slot is still held at its sample 32
+      if (writing && sample_valid && !confirmed && sample_index[6:5] != 2'b00) writing <= 1'b0;
     end
+  end
+
+  // Start each pass through a slot 32 words below the previous one, modulo 128
+  always_ff @(posedge rx_clk) begin
+    if (frame_start)       write_word <= {2'(-write_count[5:4]), 5'd0};
+    else if (sample_valid) write_word <= write_word + 1'b1;
   end
 
   // register the header write, so the LUT RAM write port starts from flops
@@ -250,23 +271,44 @@ module rx_link import bv_pkg::*; #(
 
   assign {head_bsn, head_flags} = header_ram[read_count[3:0]];
 
+  // Count a slot as released once the lane takes its frame for reading, or pops it unread
+  logic       taken;
+  logic [6:0] release_count;
+
   always_ff @(posedge clk or posedge fifo_rst) begin
     if (fifo_rst) begin
-      read_count <= '0;
-      read_gray  <= '0;
-    end else if (head_valid && head_pop) begin
-      read_count <= read_count + 1'b1;
-      read_gray  <= (read_count + 1'b1) ^ ((read_count + 1'b1) >> 1);
+      read_count    <= '0;
+      taken         <= 1'b0;
+      release_count <= '0;
+      read_gray     <= '0;
+    end else begin
+      if (head_valid && head_pop) begin
+        read_count <= read_count + 1'b1;
+        taken      <= 1'b0;
+      end else if (head_valid && head_take) begin
+        taken <= 1'b1;
+      end
+
+      if (head_valid && (head_pop || head_take) && !taken) begin
+        release_count <= release_count + 1'b1;
+        read_gray     <= (release_count + 1'b1) ^ ((release_count + 1'b1) >> 1);
+      end
     end
   end
 
   // read samples through the RAM output register, two cycles from the address
+  logic       sample_write;
+  logic [6:0] read_word;
+
+  assign sample_write = writing && sample_valid && (confirmed || sample_index[6:5] == 2'b00);
+  assign read_word    = {rd_stream[6:5] - read_count[5:4], rd_stream[4:0]};
+
   for (genvar half = 0; half < 2; half++) begin : sample_ram
     bram_sdp #(.WIDTH(8), .DEPTH(FIFO_FRAMES * 128)) memory (
-      .write_clk(rx_clk), .write_enable(writing && sample_valid),
-      .write_addr({write_count[3:0], sample_index}), .write_data(sample[8 * half +: 8]),
+      .write_clk(rx_clk), .write_enable(sample_write),
+      .write_addr({write_count[3:0], write_word}), .write_data(sample[8 * half +: 8]),
       .read_clk(clk), .read_enable(1'b1),
-      .read_addr({read_count[3:0], rd_stream}), .read_data(rd_sample[8 * half +: 8])
+      .read_addr({read_count[3:0], read_word}), .read_data(rd_sample[8 * half +: 8])
     );
   end
 
@@ -324,6 +366,29 @@ module rx_link import bv_pkg::*; #(
       if (7'(write_seen - write_seen_last) > 7'd1)
         $error("rx_link %0d: frame count moved from %0d to %0d", LANE, write_seen_last, write_seen);
     end
+  end
+
+  // Follow how far the lane has read the frame that it took
+  // The lane reads streams in rising order, so one mark per frame is enough.
+  logic [7:0] read_reach;
+
+  always @(posedge clk or posedge fifo_rst) begin
+    if (fifo_rst)                                  read_reach <= '0;
+    else if (head_valid && head_take && !taken)    read_reach <= '0;
+    else if (taken && {1'b0, rd_stream} >= read_reach) read_reach <= {1'b0, rd_stream} + 8'd1;
+  end
+
+  // check that no sample lands on a word of a held frame before the lane has read it
+  logic [6:0] older;
+
+  assign older = write_count - 7'(FIFO_FRAMES);
+
+  always @(posedge rx_clk or posedge rx_fifo_rst) begin
+    if (!rx_fifo_rst && sample_write && sample_index >= 7'd32 &&
+        7'(write_count - read_count) >= 7'(FIFO_FRAMES) &&
+        !(older == read_count && taken && {1'b0, sample_index - 7'd32} < read_reach))
+      $error("rx_link %0d: sample %0d of frame %0d overwrites unread sample %0d of frame %0d",
+             LANE, sample_index, write_count, sample_index - 7'd32, older);
   end
 `endif
 

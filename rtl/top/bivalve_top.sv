@@ -280,7 +280,7 @@ module bivalve_top
   for (genvar n = 0; n < LANES; n++) begin : lane_slice
     logic [9:0]  rx_bits;
     logic [4:0]  dly_loadn, dly_move, dly_direction, dly_cflag;
-    logic        head_pop;
+    logic        head_pop, head_take;
     logic [7:0]  head_flags;
     logic [6:0]  rd_stream;
     logic [15:0] rd_sample;
@@ -312,6 +312,7 @@ module bivalve_top
       .head_bsn       (head_bsn[n]),
       .head_flags     (head_flags),
       .head_pop       (head_pop),
+      .head_take      (head_take),
       .rd_stream      (rd_stream),
       .rd_sample      (rd_sample),
       .link_up        (link_up[n]),
@@ -336,6 +337,7 @@ module bivalve_top
       .head_bsn       (head_bsn[n]),
       .head_flags     (head_flags),
       .head_pop       (head_pop),
+      .head_take      (head_take),
       .rd_stream      (rd_stream),
       .rd_sample      (rd_sample),
       .link_up        (link_up[n]),

@@ -19,7 +19,7 @@ module tb_front;
   logic [47:0] tb_bsn = '0;
   logic [6:0]  tb_cycle = '0;
   beam_param_t blk_param = '0;
-  logic        head_valid, head_pop;
+  logic        head_valid, head_pop, head_take;
   logic [31:0] head_bsn;
   logic [7:0]  head_flags;
   logic [6:0]  rd_stream;
@@ -249,6 +249,7 @@ module tb_front;
     cycle_now++;
 
     // FIFO pops and reads
+    if (head_take) check(7, fifo.size() > 0 && pop_busy == 0, "head_take while the head is not valid");
     if (head_pop) begin
       check(7, fifo.size() > 0 && pop_busy == 0, "head_pop while the head is not valid");
       if (fifo.size() > 0) void'(fifo.pop_front());
@@ -261,7 +262,7 @@ module tb_front;
 
     // Reset behaviour
     if (rst) begin
-      check(6, !v_valid && !head_pop && !slot_missing_inc && !frame_stale_inc && !rejoin_inc,
+      check(6, !v_valid && !head_pop && !head_take && !slot_missing_inc && !frame_stale_inc && !rejoin_inc,
             "an output is asserted during reset");
       reset_seen_in_slot = 1;
     end

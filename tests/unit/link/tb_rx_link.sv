@@ -67,7 +67,7 @@ module tb_rx_link;
   logic        rst = 1'b1;
   logic [9:0]  rx_bits = '0;
   logic [4:0]  dly_loadn, dly_move, dly_direction, dly_cflag;
-  logic        head_valid, head_pop = 1'b0;
+  logic        head_valid, head_pop = 1'b0, head_take = 1'b0;
   logic [31:0] head_bsn;
   logic [7:0]  head_flags;
   logic [6:0]  rd_stream = '0;
@@ -77,8 +77,8 @@ module tb_rx_link;
 
   rx_link #(.LANE(LANE)) dut (
     .rx_clk, .rx_arst, .rx_bits, .dly_loadn, .dly_move, .dly_direction, .dly_cflag,
-    .clk, .rst, .head_valid, .head_bsn, .head_flags, .head_pop, .rd_stream, .rd_sample,
-    .link_up, .clock_present, .frame_lock, .training,
+    .clk, .rst, .head_valid, .head_bsn, .head_flags, .head_pop, .head_take, .rd_stream,
+    .rd_sample, .link_up, .clock_present, .frame_lock, .training,
     .frame_good_inc, .crc_error_inc, .lock_loss_inc
   );
 
@@ -248,7 +248,9 @@ module tb_rx_link;
         logic [7:0]  flags;
         bsn   = head_bsn;
         flags = head_flags;
+        // take the frame with its first read, as the lane does
         for (int n = 0; n < 98; n++) begin
+          head_take = n == 0;
           if (n >= 2 && rd_sample !== sample_of(bsn, n - 2)) data_errors++;
           if (n < 96) rd_stream = 7'(n);
           if (head_bsn !== bsn) data_errors++;
