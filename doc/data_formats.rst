@@ -171,10 +171,13 @@ frame is the same for every lane.
 History and whole-sample delay
 ------------------------------
 
-Each lane keeps 320 samples per stream in ten banks. Bank
-``b = (n >> 5) mod 10`` holds sample n at address ``32 * s + (n mod 32)``.
-A history word is 18 bits: bits 15:8 re, bits 7:0 im, bit 16 invalid, bit 17
-zero. In coarse slot n the lane writes sample n of every stream. A sample that
+Each lane keeps 320 samples per stream in ten banks. A bank pointer b steps
+by one, modulo 10, at every block start. In coarse slot n the lane writes
+sample n of every stream s into bank b at address ``32 * s + (n mod 32)``.
+Reset sets b to 0. Neither a timebase load nor the wrap of the 48-bit BSN
+moves b, so the block written k block starts ago is in bank ``(b - k) mod 10``
+for k = 1 to 9. A history word is 18 bits: bits 15:8 re, bits 7:0 im, bit 16
+invalid, bit 17 zero. A sample that
 is missing at its slot (no good frame with that BSN, link down, lane not yet
 rejoined) is written as zero with its invalid bit set.
 

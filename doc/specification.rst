@@ -169,9 +169,10 @@ after the block-start strobe. The following rules then hold for block m.
   streams were read before or after the load, and whether it leaves before or
   after the next block's strobe.
 - The samples of a stream read after the load are those that block m would
-  have had without the load, unless the new timeline writes one of the 256
-  history positions of the block's window (BSN mod 320) before the read
-  stops. The samples of such a stream are then not defined.
+  have had without the load. Up to the block start that stops the read, the
+  new timeline writes only the bank in use at the load, and the slot of that
+  block start goes to offset 0 of the next bank. Neither lies in the window
+  of block m (:doc:`data_formats`, History and whole-sample delay).
 - When p is odd, the last stream read starts 13 cycles before the block start
   and reaches the channel table in the cycle in which the table is copied for
   the next block. Its samples are not defined when a channel table write is

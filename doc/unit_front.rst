@@ -51,10 +51,11 @@ the FIFO three cycles before the next strobe. A slot that is given up after two
 stale frames starts its zeros in cycle 9 and writes the last one in cycle 110,
 one cycle before the end of the slot.
 
-The bank of a slot is ``(tb_bsn >> 5) mod 10``. It is computed from the
-48-bit BSN in a six-stage pipeline that relies on 16**k being 6 modulo 10 for
-every k above zero. The result is ready in cycle 6 of every slot, before the
-first write.
+The bank of a slot is ``slot_bank``, which steps by one, modulo 10, at every
+block start and is cleared by reset. It is never taken from the BSN, because
+2**43 blocks are not a whole number of turns of the ten banks. It changes in
+cycle 1, after the last write of the previous slot and before the first write
+of the new one.
 
 Valid-from and rejoin
 ~~~~~~~~~~~~~~~~~~~~~
@@ -117,9 +118,9 @@ taken from the timebase as ``tb_bsn[36:5] - 1``, not from ``blk_param``, and
 changes with the first point of each block.
 
 Point j of stream s reads all ten banks at address ``32 s + ((j - d) mod 32)``.
-With ``borrow = (j < d)``, tap q (oldest first, coefficient ``h[32 q + j]``)
-is in bank ``(e + 2 + q - borrow) mod 10``, and a rotator selects the eight
-taps from the ten words.
+With ``borrow = (j < d)`` and b the bank of epoch e, tap q (oldest first,
+coefficient ``h[32 q + j]``) is in bank ``(b + 2 + q - borrow) mod 10``, and a
+rotator selects the eight taps from the ten words.
 
 Filter
 ~~~~~~
@@ -138,9 +139,9 @@ Flagging
 starts no earlier than valid-from, does not hold a slot lost while read, and
 none of its 256 taps has its invalid bit set.
 
-A load that is not on a block boundary while the block is being read clears
-the flag for every point issued after the load, because the new slots can
-overwrite the banks being read. If the new timebase reaches a block start
+A timebase load while the block is being read clears the flag for every point
+issued after the load, because valid-from moves to the loaded BSN. The points
+still come from the block's own window (see Bank lifetime). If the new timebase reaches a block start
 before the read has finished, the read stops at the end of the current
 stream. That stream is flagged, the remaining streams of the old block are
 never output, and the new block starts on its normal schedule.
@@ -148,23 +149,29 @@ never output, and the new block starts on its normal schedule.
 Bank lifetime
 -------------
 
-The read in epoch e never touches the bank written in epoch e. Block e - 1
-needs samples 32e - 287 (d = 31) to 32e - 1, which lie in banks
-(e - 9) mod 10 to (e - 1) mod 10, while epoch e writes samples 32e to
-32e + 31 into bank e mod 10. The q - borrow term above runs from -1 to 7, so
-the rotator never selects bank e mod 10.
+The read in epoch e never touches the bank written in epoch e. With b the
+bank of epoch e, block e - 1 needs samples 32e - 287 (d = 31) to 32e - 1,
+which lie in banks (b - 9) mod 10 to (b - 1) mod 10, while epoch e writes
+samples 32e to 32e + 31 into bank b. The q - borrow term above runs from -1 to
+7, so the rotator never selects bank b.
 
 The newest sample, 32e - 1, is written by cycle 110 of the last slot of epoch
 e - 1. The first bank that epoch e reads and that is written again is
-(e - 9) mod 10, in epoch e + 1 from its cycle 7 on, which is cycle 3591
+(b + 1) mod 10, in epoch e + 1 from its cycle 7 on, which is cycle 3591
 counted from the start of epoch e. The last read is in cycle 3108, so the
-margin is 483 cycles. A timebase load that moves the slots breaks this
-argument, and that case is covered by the load rule in Flagging.
+margin is 483 cycles.
 
-The testbench keeps a shadow of the sample index held in every bank word and
-checks, for every tap of every read, that the bank chosen by the design is
-the one that holds the requested index and that it does not return a sample
-written in the current epoch under another index. A read and a write of the
+A timebase load moves no bank. Until the next block start its slots go into
+bank b, and the slot of that block start writes offset 0 of bank
+(b + 1) mod 10. Block e - 1 reads that bank only at offsets 32 - d to 31, and
+its read stops at that block start (see Flagging), so a load never writes the
+window of the block in flight.
+
+The testbench steps its own bank pointer at every block start and keeps a
+shadow of the sample index held in every bank word. It checks every write
+against that pointer and, for every tap of every read, that the bank chosen by
+the design is the one that holds the requested index and that it does not
+return a sample written since the last block start under another index. A read and a write of the
 same word in one cycle is also reported.
 
 Ports
@@ -209,7 +216,8 @@ takes the values 0, 31 and random values from block to block. The run covers
 missing slots, a source-invalid frame, three stale frames before a missing
 slot, one stale frame before a good one, a disabled lane, a lost and
 returning link, a block-aligned load forward by 224 samples, a load back by
-77 samples in the middle of a block read, a reset in mid-traffic, and a clock
+77 samples in the middle of a block read (the rest of that block is compared
+with its window), a reset in mid-traffic, and a clock
 loss that empties the FIFO in cycle 60 of the slot that ends its own block's
 window. With the lost-slot rule removed, that last case fails on the flags of
 all 96 streams of the block, on the missing count and on a pop of an empty

@@ -59,39 +59,14 @@ module lane_front import bv_pkg::*; #(
   assign strobe      = tb_run && tb_strobe;
   assign block_start = strobe && tb_bsn[4:0] == 5'd0;
 
-  // Bank of the current slot, (tb_bsn >> 5) mod 10
-  // Every nibble above the lowest has weight 16**k, which is 6 modulo 10. tb_bsn holds for
-  // the whole slot, so the six stages only delay slot_bank to the sixth cycle of the slot.
-  logic [42:0] epoch;
-  logic [3:0]  epoch_low [4];
-  logic [6:0]  nibbles_lower, nibbles_upper;
-  logic [7:0]  nibbles;
-  logic [4:0]  nibbles_folded;
-  logic [2:0]  nibbles_by_five;
-  logic [5:0]  bank_sum;
-  logic [3:0]  slot_bank;
+  // Bank of the current slot
+  // Step the bank at every block start and never take it from the BSN, because 2**43 blocks are
+  // not a whole number of turns of ten banks. A load then leaves the window being read alone.
+  logic [3:0] slot_bank;
 
-  assign epoch = tb_bsn[47:5];
-
-  always_ff @(posedge clk) begin
-    nibbles_lower <= 7'(epoch[7:4]) + 7'(epoch[11:8]) + 7'(epoch[15:12]) + 7'(epoch[19:16]) +
-                     7'(epoch[23:20]);
-    nibbles_upper <= 7'(epoch[27:24]) + 7'(epoch[31:28]) + 7'(epoch[35:32]) + 7'(epoch[39:36]) +
-                     7'(epoch[42:40]);
-    epoch_low[0]  <= epoch[3:0];
-
-    nibbles        <= 8'(nibbles_lower) + 8'(nibbles_upper);
-    nibbles_folded <= 5'(nibbles[3:0]) + 5'(nibbles[7:4]);
-    nibbles_by_five <= nibbles_folded >= 5'd25 ? 3'(nibbles_folded - 5'd25) :
-                       nibbles_folded >= 5'd20 ? 3'(nibbles_folded - 5'd20) :
-                       nibbles_folded >= 5'd15 ? 3'(nibbles_folded - 5'd15) :
-                       nibbles_folded >= 5'd10 ? 3'(nibbles_folded - 5'd10) :
-                       nibbles_folded >= 5'd5  ? 3'(nibbles_folded - 5'd5)  : 3'(nibbles_folded);
-    for (int k = 1; k < 4; k++) epoch_low[k] <= epoch_low[k - 1];
-
-    bank_sum  <= 6'(epoch_low[3]) + {2'b00, nibbles_by_five, 1'b0} + {1'b0, nibbles_by_five, 2'b00};
-    slot_bank <= bank_sum >= 6'd30 ? 4'(bank_sum - 6'd30) : bank_sum >= 6'd20 ? 4'(bank_sum - 6'd20) :
-                 bank_sum >= 6'd10 ? 4'(bank_sum - 6'd10) : 4'(bank_sum);
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) slot_bank <= '0;
+    else if (block_start) slot_bank <= slot_bank == 4'(HISTORY_BANKS - 1) ? 4'd0 : slot_bank + 4'd1;
   end
 
   // Valid-from index and rejoin

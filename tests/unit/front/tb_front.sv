@@ -85,8 +85,13 @@ module tb_front;
   logic [15:0] hist_value [96][1024];
   bit     hist_invalid [96][1024];
 
-  // Shadow of the design's banks, the sample index held at each word
+  // Shadow of the design's banks, the sample index held at each word and the block start
+  // count when it was written, because a backward load numbers an epoch a second time
   longint bank_tag [10][3072];
+  int     bank_time [10][3072];
+
+  // Bank of the current slot, stepped at every block start
+  int     bank_ref = 0;
 
   // Expected output of four blocks
   longint exp_block [4];
@@ -121,6 +126,7 @@ module tb_front;
   // Read-side tracking
   longint pending_m = 0, active_m = 0;
   int     pending_d = 0, active_d = 0;
+  int     pending_bank = 0, active_bank = 0;
   int     read_index = 0;
 
   // Output tracking
@@ -261,6 +267,7 @@ module tb_front;
 
     // Reset behaviour
     if (rst) begin
+      bank_ref = 0;
       check(6, !v_valid && !head_pop && !slot_missing_inc && !frame_stale_inc && !rejoin_inc,
             "an output is asserted during reset");
       reset_seen_in_slot = 1;
@@ -277,29 +284,28 @@ module tb_front;
     // Bank lifetime, checked before this edge's write lands
     if (!rst && dut.issue_valid) begin
       int s, j;
-      longint epoch_now;
       if (dut.issue_tag.block_first) begin
         active_m = pending_m;
         active_d = pending_d;
+        active_bank = pending_bank;
         read_index = 0;
       end
       s = read_index / 32;
       j = read_index % 32;
-      epoch_now = floor_div32(longint'(tb_bsn));
       for (int q = 0; q < 8; q++) begin
         longint n;
         int bank, address;
         n = 32 * active_m - active_d - 224 + 32 * q + j;
         bank = (int'(dut.issue_tag.first_bank) + q) % 10;
         address = 32 * s + int'(n % 32);
-        check(2, bank == mod10(floor_div32(n)),
+        check(2, bank == mod10(active_bank + floor_div32(n) - active_m - 1),
               $sformatf("block %0d stream %0d point %0d tap %0d read from bank %0d, expected %0d",
-                        active_m, s, j, q, bank, mod10(floor_div32(n))));
+                        active_m, s, j, q, bank, mod10(active_bank + floor_div32(n) - active_m - 1)));
         check(2, dut.issue_address == 12'(address),
               $sformatf("block %0d stream %0d point %0d read at address %0d, expected %0d",
                         active_m, s, j, dut.issue_address, address));
         if (bank_tag[bank][address] != n && bank_tag[bank][address] >= 0)
-          check(2, floor_div32(bank_tag[bank][address]) != epoch_now,
+          check(2, bank_time[bank][address] != blocks_seen,
                 $sformatf("block %0d tap %0d returns sample %0d written in this epoch instead of %0d",
                           active_m, q, bank_tag[bank][address], n));
         else
@@ -324,13 +330,14 @@ module tb_front;
       end else begin
         expect_word = {1'b0, hist_invalid[s][n % 1024], hist_value[s][n % 1024]};
       end
-      check(0, dut.write_bank == 4'(mod10(floor_div32(n))) && dut.write_address[4:0] == n[4:0],
+      check(0, dut.write_bank == 4'(bank_ref) && dut.write_address[4:0] == n[4:0],
             $sformatf("slot %0d written to bank %0d offset %0d", n, dut.write_bank,
                       dut.write_address[4:0]));
       check(0, s == writes_in_slot, $sformatf("slot %0d stream %0d written out of order", n, s));
       check(0, dut.write_data == expect_word,
             $sformatf("slot %0d stream %0d word %h, expected %h", n, s, dut.write_data, expect_word));
       bank_tag[dut.write_bank][dut.write_address] = n;
+      bank_time[dut.write_bank][dut.write_address] = blocks_seen;
       writes_in_slot++;
     end
 
@@ -358,8 +365,8 @@ module tb_front;
       slot = int'(v_block % 4);
       out_re_buffer[out_point % 32] = int'(v_re);
       out_im_buffer[out_point % 32] = int'(v_im);
-      if (32'(exp_block[slot]) == v_block && exp_known[slot][out_stream] &&
-          !(last_load_cycle > exp_start_cycle[slot])) begin
+      // A block cut short by a load still reads its own window, because a load moves no bank
+      if (32'(exp_block[slot]) == v_block && exp_known[slot][out_stream]) begin
         check(3, int'(v_re) == exp_re[slot][out_stream][out_point] &&
                  int'(v_im) == exp_im[slot][out_stream][out_point],
               $sformatf("block %0d stream %0d point %0d is (%0d, %0d), expected (%0d, %0d)",
@@ -429,6 +436,7 @@ module tb_front;
         if (first_load_done) last_load_cycle = cycle_now;
         first_load_done = 1;
       end
+      if (n % 32 == 0 && !rst) bank_ref = (bank_ref + 1) % 10;
       if (n % 32 == 0) begin
         if (link_up && rejoin_ref) begin
           rejoin_ref = 0;
@@ -440,6 +448,7 @@ module tb_front;
         last_block_start_cycle = cycle_now;
         pending_m = floor_div32(n) - 1;
         pending_d = delay_of(pending_m);
+        pending_bank = bank_ref;
         blk_param.d <= 5'(pending_d);
         blk_param.block <= 32'(pending_m);
         reference_block(pending_m, pending_d);
