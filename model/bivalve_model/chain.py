@@ -3,7 +3,7 @@
 import numpy as np
 
 from .engine import DelayEngine
-from .lane import COMPARE_NONE, RING, STREAMS, Lane
+from .lane import BSN_MASK, COMPARE_NONE, STREAMS, Lane
 from .links import FLAG_X_VALID, FLAG_Y_VALID, rx_frame_words, tx_frame_words
 from .tables import gain_default
 
@@ -208,13 +208,17 @@ class Board:
         """
         if self._link_state(lane, slot) == "down":
             return "down"
-        link_slot = self.bsn - self.scenario.start_bsn
+        link_slot = self._link_slot()
         if not slot <= link_slot <= slot + self.align_latency:
             return "missing"
         if not self._frame_stored(lane, link_slot):
             return "missing"
         event = self.scenario.event(lane, link_slot)
         return "missing" if event == "down" else event
+
+    def _link_slot(self):
+        """Link slot of the frame with the timebase's BSN, counted on across the 48-bit wrap"""
+        return ((self.bsn - self.scenario.start_bsn + (1 << 47)) & BSN_MASK) - (1 << 47)
 
     def _check_rejoin(self, lane, slot):
         """Refuse a scenario whose link returns in the slot of a block start
@@ -240,12 +244,14 @@ class Board:
                 self.bsn = scenario.start_bsn
                 self._load(self.bsn, None)
             elif self.load_request:
+                # expected is not wrapped, so that a load in the slot after 2**48 - 1 is
+                # judged backward, as the engine's 48-bit compare with the last BSN does
                 expected = self.bsn + 1
                 self.bsn = self.load_value
                 self.load_request = False
                 self._load(self.bsn, expected)
             else:
-                self.bsn += 1
+                self.bsn = (self.bsn + 1) & BSN_MASK
             if self.bsn % 32 == 0:
                 self._block_start(self.bsn >> 5)
 
@@ -253,7 +259,7 @@ class Board:
             for lane in self.lanes:
                 self._check_rejoin(lane.index, slot)
                 event = self._arrival(lane.index, slot)
-                samples = scenario.samples(lane.index, self.bsn) if event in ("good", "invalid") else None
+                samples = scenario.samples(lane.index, scenario.start_bsn + self._link_slot()) if event in ("good", "invalid") else None
                 lost = self._link_state(lane.index, slot) == "lost"
                 lane.write_slot(self.bsn, event, samples, uncertain=lost)
 
@@ -279,9 +285,9 @@ def cut_block(lane, frames, expected, loaded):
 
     The load flags every point of the block in flight read after it. When the new timeline
     reaches a block start first, the read stops at the end of the stream being read, and a slot
-    whose Y stream was not read is not sent. Streams read after the load read history that the
-    new timeline may have written, so their samples are defined only when it wrote none of the
-    block's window.
+    whose Y stream was not read is not sent. Until that block start the new timeline writes only
+    the bank of the current epoch, which the read never selects, so every stream that is read
+    keeps the samples of its window.
     """
     if not frames or "epoch_bsn" not in frames[-1]:
         return frames
@@ -293,11 +299,6 @@ def cut_block(lane, frames, expected, loaded):
         return frames
     stop_slot = load_slot + (-loaded) % 32
     read = streams_read(stop_slot)
-
-    # slots of the new timeline written until the read stops, against the window
-    last_slot = min(stop_slot, READ_END_SLOT)
-    start = frames[-1]["window_start"]
-    overwritten = any((loaded + i - start) % RING < 256 for i in range(last_slot - load_slot + 1))
 
     # the last stream of a read stopped in an odd slot takes the channel table copied there
     late_channel = read - 1 if stop_slot < READ_END_SLOT and stop_slot % 2 and lane.channel_written else None
@@ -320,7 +321,7 @@ def cut_block(lane, frames, expected, loaded):
                 flags &= ~FLAG_X_VALID
             frame["flags"] = flags
             frame["words"] = tx_frame_words(frame["block"], frame["beam"], frame["slot"], flags, frame["z"])
-            if overwritten or late_channel in (x_stream, y_stream):
+            if late_channel in (x_stream, y_stream):
                 frame["mask"] = COMPARE_NONE
         kept.append(frame)
     return kept

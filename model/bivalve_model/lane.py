@@ -9,7 +9,9 @@ from .pfb import pfb_block
 from .rotate import PHASE_MASK, requantize, rotate, rotation_coefficient
 
 STREAMS = 96
-RING = 320
+BANKS = 10
+RING = 32 * BANKS
+BSN_MASK = (1 << 48) - 1
 KEPT = list(range(-14, 14))
 BINS = [k % 32 for k in KEPT]
 COUNTER_MAX = 0xFFFFFFFF
@@ -44,6 +46,7 @@ class Lane:
         self.im = np.zeros((STREAMS, RING), dtype=np.int64)
         self.invalid = np.zeros((STREAMS, RING), dtype=bool)
         self.uncertain = np.zeros(RING, dtype=bool)
+        self.bank = 0
         self.channels = [0] * 48
         self.active_channels = [0] * 48
         self.phase = [0] * STREAMS
@@ -98,7 +101,10 @@ class Lane:
         as the one being read when a link loss is seen. The board writes that slot
         invalid for every stream, because the loss empties the buffer it is read from.
         """
-        position = bsn % RING
+        # the bank steps at every block start, a load leaves it where it is
+        if bsn % 32 == 0:
+            self.bank = (self.bank + 1) % BANKS
+        position = 32 * self.bank + bsn % 32
         self.uncertain[position] = uncertain
         if event == "down":
             if self.link_up:
@@ -107,8 +113,8 @@ class Lane:
             self.rejoin_at = None
         elif not self.link_up:
             self.link_up = True
-            self.rejoin_at = -(-bsn // 32) * 32
-        if self.rejoin_at is not None and bsn >= self.rejoin_at:
+            self.rejoin_at = (-(-bsn // 32) * 32) & BSN_MASK
+        if self.rejoin_at is not None and (bsn - self.rejoin_at) & BSN_MASK < 1 << 47:
             self.rejoin_at = None
             self.valid_from = bsn
             self._count("rejoins")
@@ -136,19 +142,21 @@ class Lane:
     def compute_block(self, block, bsn_first, params):
         """Frames of block (first sample bsn_first) with the beam's parameters or None.
 
-        Returns a list of 48 dicts with the fields of the frame, its words and
-        its compare mask.
+        The block is read at the block start that follows the last slot written, so its
+        window lies in the nine banks before the bank of that block start. Returns a list
+        of 48 dicts with the fields of the frame, its words and its compare mask.
         """
         known = params is not None
         if not known:
             params = {"d": 0, "r": 0, "tau35": 0, "delta35": 0, "load": True,
                       "clamp": False, "noset": True, "expired": False}
         d = params["d"]
-        start = bsn_first - d - 224
-        index = (start + np.arange(256)) % RING
+        start = (bsn_first - d - 224) & BSN_MASK
+        before = np.arange(256) - 256 - d
+        index = 32 * ((self.bank + 1 + (before >> 5)) % BANKS) + before % 32
         window_re = self.re[:, index]
         window_im = self.im[:, index]
-        fresh = self.valid_from is not None and start >= self.valid_from
+        fresh = self.valid_from is not None and (start - self.valid_from) & BSN_MASK < 1 << 47
         block_ok = not (params["clamp"] or params["noset"] or params["expired"])
         valid = (~self.invalid[:, index].any(axis=1)) & fresh & block_ok
 

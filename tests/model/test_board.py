@@ -171,9 +171,8 @@ def test_missing_frame_on_one_link(lane, bad):
     assert all(board.read(0x1012 + 0x100 * other) == 0 for other in range(4) if other != lane)
 
 
-@pytest.mark.parametrize("new_slot, last_read, overwritten", [(352, 37, False), (338, 86, False),
-                                                               (384, 37, True)])
-def test_block_cut_by_load(new_slot, last_read, overwritten):
+@pytest.mark.parametrize("new_slot, last_read", [(352, 37), (338, 86), (384, 37)])
+def test_block_cut_by_load(new_slot, last_read):
     load_slot = 32 * 10 + 10
     new_bsn = START + new_slot
     print(f"check: a host load in slot 11 of the epoch (to start + {new_slot}) cuts block B+9 short; its "
@@ -190,7 +189,8 @@ def test_block_cut_by_load(new_slot, last_read, overwritten):
     # Stream s is read in cycles 35 + 32 s to 66 + 32 s after the block start, and the load comes
     # in cycle 112 x 11, during stream 37. The read stops at the new block start, in slot 11
     # after a load onto a block boundary and in slot 25 after the load 7 slots forward. A load
-    # to start + 384 writes history that the window of block B+9 holds.
+    # to start + 384 lands on samples whose BSN modulo 320 lies in the window of block B+9, and
+    # the window is still read whole, because a load moves no history bank.
     cut_block = FIRST_BLOCK + 9
     for lane in range(4):
         got = [f for f in cut.frames[lane] if f["block"] == cut_block]
@@ -200,8 +200,7 @@ def test_block_cut_by_load(new_slot, last_read, overwritten):
             x_lost, y_lost = 2 * frame["slot"] >= 37, 2 * frame["slot"] + 1 >= 37
             flags = reference["flags"] & ~(X_VALID if x_lost else 0) & ~(Y_VALID if y_lost else 0)
             assert frame["z"] == reference["z"] and frame["flags"] == flags, (lane, frame["slot"])
-            mask = "X" if overwritten and y_lost else "A"
-            assert reference["mask"] == "A" and frame["mask"] == mask, (lane, frame["slot"])
+            assert reference["mask"] == "A" and frame["mask"] == "A", (lane, frame["slot"])
         assert cut.lanes[lane].counters["tx_frames"] == len(cut.frames[lane])
 
     # the gains written before the load first apply to the block read after the next block start
@@ -210,3 +209,36 @@ def test_block_cut_by_load(new_slot, last_read, overwritten):
     assert cut.gains[5] == 0x0C000 and cut.gains[20] == 0x14000
     print(f"  {len(got)} frames of block B+9 sent on each lane, "
           f"{sum(1 for f in got if f['flags'] & Y_VALID)} with both streams read before the load")
+
+
+class RelativeScenario(Scenario):
+    """Samples fixed per slot from the timebase start, so two starts see the same signal"""
+
+    def samples(self, lane, bsn):
+        return super().samples(lane, bsn - self.start_bsn)
+
+
+def test_same_frames_across_48_bit_wrap():
+    wrap_start = (1 << 48) - 32 * 6
+    print(f"check: a run from BSN {wrap_start:#x} through the 48-bit wrap gives the frames of the "
+          f"same run from {START:#x}")
+    runs = []
+    for start in (START, wrap_start):
+        first = (start >> 5) & 0xFFFFFFFF
+        writes = setup_writes() + set_writes(5, FIRST_SET, 20, 1, (first + 1) & 0xFFFFFFFF)
+        board = Board(RelativeScenario("wrap", start, 32 * 20, seed=9, writes=writes))
+        board.run()
+        runs.append((board, first))
+    (plain, plain_first), (wrapped, wrapped_first) = runs
+    assert wrapped.bsn < 32 * 20
+    compared = 0
+    for lane in range(4):
+        assert len(plain.frames[lane]) == len(wrapped.frames[lane])
+        for a, b in zip(plain.frames[lane], wrapped.frames[lane]):
+            assert (b["block"] - wrapped_first) & 0xFFFFFFFF == (a["block"] - plain_first) & 0xFFFFFFFF
+            assert (b["slot"], b["flags"], b["z"]) == (a["slot"], a["flags"], a["z"]), (lane, b["block"])
+            compared += bool(a["flags"] & X_VALID)
+    blocks = block_numbers(wrapped, 0)
+    assert 0xFFFFFFFF in blocks and 0 in blocks
+    print(f"  {compared} valid frames equal, blocks {blocks[0]:#x} to {blocks[-1]:#x}")
+    assert compared >= 4 * 48 * 8

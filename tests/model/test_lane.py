@@ -242,3 +242,29 @@ def test_saturation_counter_and_flag():
     print(f"  shift 0: {counts[0][0]} samples, {counts[0][1]} frames; shift 15: {counts[15]}")
     assert counts[15] == (0, 0)
     assert 0 < counts[0][0] <= 96 * 28 and counts[0][1] > 0
+
+
+def test_window_across_48_bit_wrap():
+    print("check: blocks whose windows span the 48-bit BSN wrap read the samples of their windows")
+    stream = Stream(12)
+    channels = channels_for(0)
+    p = params(d=24, r=ref.fixed(0.125), tau35=0x1_0203_0405, load=True)
+    lane = new_lane()
+    first = (1 << 48) - 32 * 12
+    lane.timebase_load(first)
+    checked = 0
+    for count in range(32 * 22):
+        bsn = first + count
+        lane.write_slot(bsn & (1 << 48) - 1, "good", stream.samples(bsn))
+        if bsn % 32 != 31 or count < 32 * 9:
+            continue
+        m = bsn >> 5
+        frames = lane.compute_block(m & 0xFFFFFFFF, (32 * m) & (1 << 48) - 1, p)
+        for slot in (0, 19, 47):
+            phi = ref.fringe_phase(channels[slot], p["tau35"])
+            payload, _ = expected_slot(stream, m, p, slot, phi, phi)
+            assert frames[slot]["z"] == payload, (hex(m), slot)
+            assert frames[slot]["flags"] & (X_VALID | Y_VALID) == X_VALID | Y_VALID, (hex(m), slot)
+        checked += 1
+    print(f"  {checked} blocks checked, the last {hex(m)}")
+    assert checked == 13
