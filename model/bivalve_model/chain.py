@@ -217,8 +217,12 @@ class Board:
         return "missing" if event == "down" else event
 
     def _link_slot(self):
-        """Link slot of the frame with the timebase's BSN, counted on across the 48-bit wrap"""
-        return ((self.bsn - self.scenario.start_bsn + (1 << 47)) & BSN_MASK) - (1 << 47)
+        """Link slot of the frame that carries the low 32 bits of the timebase's BSN
+
+        Links carry 32 bits and the lane compares them as serial numbers, so the timebase's
+        high bits and its 48-bit wrap do not matter.
+        """
+        return ((self.bsn - self.scenario.start_bsn + (1 << 31)) & 0xFFFFFFFF) - (1 << 31)
 
     def _check_rejoin(self, lane, slot):
         """Refuse a scenario whose link returns in the slot of a block start

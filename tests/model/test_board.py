@@ -242,3 +242,19 @@ def test_same_frames_across_48_bit_wrap():
     assert 0xFFFFFFFF in blocks and 0 in blocks
     print(f"  {compared} valid frames equal, blocks {blocks[0]:#x} to {blocks[-1]:#x}")
     assert compared >= 4 * 48 * 8
+
+
+def test_links_matched_on_low_32_bits():
+    high = 0xFFFF << 32
+    load_slot = 32 * 2 + 10
+    print(f"check: a host load that adds {high:#x} to the links' BSN keeps every frame; the run "
+          "then passes the 48-bit wrap with the links' own 32-bit count")
+    start = (1 << 32) - 32 * 10
+    new_bsn = high + start + load_slot + 1
+    writes = setup_writes() + [(load_slot, 0x0006, new_bsn & 0xFFFFFFFF), (load_slot, 0x0007, new_bsn >> 32),
+                               (load_slot, 0x0008, 2)]
+    board = Board(RelativeScenario("high", start, 32 * 16, seed=10, writes=writes))
+    board.run()
+    assert board.bsn < 32 * 16
+    assert all(lane.counters["slots_missing"] == 0 for lane in board.lanes)
+    assert all(lane.counters["frames_good"] == 32 * 16 for lane in board.lanes)
