@@ -660,6 +660,159 @@ def case_reg_timeout():
                 compare_until=compare_until, after_reset=restart)
 
 
+ALIGN_LATENCY = 0x0009
+FRAMES_STALE = 0x13
+BSN_WRAP = 1 << 48
+OP_LINK_LEAD = 50
+
+
+class LaneCase(Case):
+    """A case with per-link leads, a chosen ALIGN_LATENCY and blocks that must be valid and compared in full
+
+    leads maps a link to (link slot, samples ahead) points, joined by straight lines. With
+    follow set, the timebase is placed by the auto-start on link 0, so every link sends one
+    slot earlier than the host load alone would need, and the load before slot 0 must not move
+    the timebase.
+    """
+
+    def __init__(self, scenario, doc, leads=None, follow=False, valid_blocks=(), window_blocks=(), **options):
+        super().__init__(scenario, doc, full_blocks=[block & 0xFFFFFFFF for block in valid_blocks], **options)
+        self.leads = dict(leads or {})
+        self.follow = follow
+        self.valid_blocks = list(valid_blocks)
+        self.window_blocks = list(window_blocks)
+
+    def lead(self, lane, slot):
+        points = self.leads.get(lane, [(0, 0.0)])
+        if slot <= points[0][0]:
+            return points[0][1]
+        for (a, lead_a), (b, lead_b) in zip(points, points[1:]):
+            if slot <= b:
+                return lead_a + (lead_b - lead_a) * (slot - a) / (b - a)
+        return points[-1][1]
+
+
+def link_send(case, lane, slot):
+    """Send slot of a link frame and the advance in ps before it"""
+    if not isinstance(case, LaneCase):
+        return slot - ALIGN, 0
+    ahead = case.scenario.align_latency + int(case.follow) + case.lead(lane, slot)
+    whole = int(ahead)
+    return slot - whole, round((ahead - whole) * SLOT_PS)
+
+
+def link_head(case):
+    """Slots from the first link frame to slot 0"""
+    sends = [link_send(case, lane, -TRAINING_SLOTS) for lane in range(4)]
+    return max(-slot + (1 if advance else 0) for slot, advance in sends)
+
+
+def lane_case_args(case):
+    if not isinstance(case, LaneCase):
+        return []
+    args = [f"+align_latency={case.scenario.align_latency}", f"+follow={int(case.follow)}"]
+    if case.valid_blocks:
+        args += [f"+full_from={case.valid_blocks[0] & 0xFFFFFFFF}", f"+full_count={len(case.valid_blocks)}"]
+    return args
+
+
+def require_valid(name, case, frames):
+    """Refuse a case whose named blocks the model does not compare in full with both valid flags"""
+    if not isinstance(case, LaneCase):
+        return
+    blocks = [block & 0xFFFFFFFF for block in case.valid_blocks]
+    if blocks != [(blocks[0] + k) & 0xFFFFFFFF for k in range(len(blocks))]:
+        raise ValueError(f"{name}: the blocks compared in full must follow each other")
+    for lane in range(4):
+        flagged = [frame for frame in frames[lane] if frame["block"] in blocks and (~frame["flags"] & 0xC0)]
+        if flagged:
+            raise ValueError(f"{name}: lane {lane} block {flagged[0]['block']:x} slot {flagged[0]['slot']} "
+                             f"is not valid in the model, flags {flagged[0]['flags']:02x}")
+
+
+def watch_windows(case, board):
+    """Recompute the named blocks from the link data as sent, on a history that does not wrap
+
+    Block m of stream s uses w[i] = x_s[32m - d - 224 + i] with the BSN counted modulo 2**48.
+    The samples come from the link frames that the testbench sends, so the check also holds if
+    the model keys its samples or its history differently. Returns the list of mismatches,
+    filled in as the board runs.
+    """
+    from bivalve_model.lane import Lane
+    from bivalve_model.links import rx_frame_decode
+
+    scenario = case.scenario
+    blocks = {block & 0xFFFFFFFF: block for block in case.window_blocks}
+    wanted = set()
+    for block in blocks.values():
+        first = 32 * block - 31 - 224
+        wanted.update((first + i) % BSN_WRAP for i in range(256 + 31))
+    sent = {}
+    for lane in range(4):
+        for slot, bsn, event, words in scenario.rx_frames(lane):
+            timeline = (scenario.start_bsn + slot) % BSN_WRAP
+            if words is None or event != "good" or timeline not in wanted:
+                continue
+            frame = rx_frame_decode(words)
+            if frame["bsn"] != timeline & 0xFFFFFFFF:
+                raise ValueError(f"{scenario.name}: link {lane} slot {slot} carries BSN {frame['bsn']:x}")
+            sent[(lane, timeline)] = frame["samples"]
+
+    results = []
+    base = 32 * 100_000
+
+    def watch(lane):
+        compute = lane.compute_block
+
+        def checked(block, bsn_first, params):
+            shadow = Lane(lane.index, list(lane.gains))
+            shadow.channels = list(lane.channels)
+            shadow.channel_written = lane.channel_written
+            shadow.phase = list(lane.phase)
+            shadow.shift = lane.shift
+            frames = compute(block, bsn_first, params)
+            if block not in blocks or params is None:
+                return frames
+
+            # write the window at a BSN far from any wrap and compute the block again
+            d = params["d"]
+            shadow.valid_from = base - d - 224
+            for i in range(256):
+                timeline = (32 * blocks[block] - d - 224 + i) % BSN_WRAP
+                if (lane.index, timeline) not in sent:
+                    results.append(f"lane {lane.index} block {block:x}: no link frame of BSN {timeline:x}")
+                    return frames
+                shadow.write_slot(base - d - 224 + i, "good", sent[(lane.index, timeline)])
+            again = shadow.compute_block(block, base, params)
+            differ = [frame["slot"] for frame, other in zip(frames, again) if frame["words"] != other["words"]]
+            if differ:
+                results.append(f"lane {lane.index} block {block:x}: {len(differ)} of 48 frames differ from the "
+                               f"window, the first in slot {differ[0]}, d = {d}")
+            else:
+                results.append(f"lane {lane.index} block {block:x}: same")
+            return frames
+
+        lane.compute_block = checked
+
+    for lane in board.lanes:
+        watch(lane)
+    return results
+
+
+def require_windows(name, case, results):
+    """Refuse the vectors unless every named block of every lane matched its window"""
+    if not isinstance(case, LaneCase) or not case.window_blocks:
+        return
+    same = [line for line in results if line.endswith(": same")]
+    for line in results:
+        if not line.endswith(": same"):
+            raise ValueError(f"{name}: the model's {line}")
+    if len(same) != 4 * len(case.window_blocks):
+        raise ValueError(f"{name}: {len(same)} lane blocks checked against their windows, "
+                         f"expected {4 * len(case.window_blocks)}")
+    print(f"{name}: {len(same)} lane blocks across the wrap match the windows of the link data", file=sys.stderr)
+
+
 def case_network_outage():
     slots = 32 * 18
     writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
@@ -859,8 +1012,11 @@ def build(name, out):
 
     # Run the model again and record the register reads
     board = RecordingBoard(scenario, case.reads)
+    windows = watch_windows(case, board) if isinstance(case, LaneCase) and case.window_blocks else []
     frames = board.run()
-    assert board.align_latency == ALIGN
+    assert board.align_latency == scenario.align_latency
+    require_windows(name, case, windows)
+    require_valid(name, case, frames)
 
     # A restart after a dsp_clk reset is a second model run on the same link data
     restart = case.after_reset
@@ -874,7 +1030,8 @@ def build(name, out):
         entries = scenario.rx_frames(lane)
         words = [len(entries)]
         for slot, bsn, event, frame in entries:
-            words += [KINDS[event], slot - ALIGN, bsn & 0xFFFFFFFF]
+            send, advance = link_send(case, lane, slot)
+            words += [KINDS[event] | advance << 8, send, bsn & 0xFFFFFFFF]
             words += frame if frame is not None else [0x2AA] * 165
         write_mem(os.path.join(out, f"link{lane}.mem"), words, f"link {lane} frames of {name}")
 
@@ -928,10 +1085,10 @@ def build(name, out):
     script = []
     for slot, address, data in scenario.writes:
         if slot < 0:
-            script.append((-TRAINING_SLOTS - ALIGN, OP_WRITE, address, data, 0, 0))
+            script.append((-link_head(case), OP_WRITE, address, data, 0, 0))
     script.append((-3, OP_WAIT_LINKS, STATUS, 0, 0xF0, 0xF0))
-    script.append((-2, OP_WRITE, LOAD_LO, START_BSN & 0xFFFFFFFF, 0, 0))
-    script.append((-2, OP_WRITE, LOAD_HI, START_BSN >> 32, 0, 0))
+    script.append((-2, OP_WRITE, LOAD_LO, scenario.start_bsn & 0xFFFFFFFF, 0, 0))
+    script.append((-2, OP_WRITE, LOAD_HI, scenario.start_bsn >> 32, 0, 0))
     script.append((-1, OP_START, TB_CONTROL, 3, 0, 0))
     timed = [(slot, 0, (OP_STROBE_WRITE if (slot, address, data) in case.strobe_writes else OP_WRITE,
                         address, data, 0, 0))
@@ -964,7 +1121,7 @@ def build(name, out):
     write_mem(os.path.join(out, "regs.mem"), words, f"register script of {name}")
 
     # Plusargs of the run
-    args = [f"+dir={out}", f"+name={name}", f"+lead={TRAINING_SLOTS + ALIGN}"]
+    args = [f"+dir={out}", f"+name={name}", f"+lead={link_head(case)}"]
     args += [f"+ppm{lane}={case.ppm[lane]}" for lane in range(4)]
     args += [f"+wander_ps={case.wander_ps}", f"+wander_ns={case.wander_ns}"]
     if case.compare_until is not None:
@@ -974,7 +1131,7 @@ def build(name, out):
     args.append(f"+time_limit_us={int((TRAINING_SLOTS + end_slot + 100) * SLOT_PS / 1e6) + 200}")
     if case.loose:
         args.append(f"+loose={case.loose}")
-    args += case.plusargs
+    args += case.plusargs + lane_case_args(case)
     with open(os.path.join(out, "args.txt"), "w") as handle:
         handle.write(" ".join(args) + "\n")
     counts = {lane: len(frames[lane]) for lane in range(4)}

@@ -272,9 +272,11 @@ module tb_top;
 
         // choose the word at each rising edge
         if (rising) begin
+          // bits 31:8 of the kind word send the frame that many ps ahead of its slot
           if (word_index < 0 && entry < entries &&
-              real'(slot_time(longint'($signed(mem[1 + entry * LINK_ENTRY + 1])))) <= edge_time) begin
-            case (mem[1 + entry * LINK_ENTRY])
+              real'(slot_time(longint'($signed(mem[1 + entry * LINK_ENTRY + 1]))) -
+                    longint'(mem[1 + entry * LINK_ENTRY][31:8])) <= edge_time) begin
+            case (mem[1 + entry * LINK_ENTRY][7:0])
               3: entry++;
               4: begin
                 // stop the forwarded clock and data until the end of the slot
@@ -628,6 +630,7 @@ module tb_top;
           frames_bad[n]++;
         end else begin
           frames_full[n]++;
+          note_full_frame(n, block);
         end
       end else begin
         // header only, and a block whose window is not full must be flagged
@@ -1805,6 +1808,8 @@ module tb_top;
 `include "tests/tb/rate_monitor.svh"
 `endif
 
+`include "tests/tb/tb_lane_cases.svh"
+
   // Run the register script
   logic [31:0] regs [REG_WORDS];
 
@@ -2097,6 +2102,11 @@ module tb_top;
           old_set_write();
         end
 
+        OP_LINK_LEAD: begin
+          wait_until(slot_time(slot));
+          measure_lead(int'(address), int'(data));
+        end
+
         OP_LATE_BOUNDARY: begin
           wait_until(slot_time(slot));
           late_boundary(int'(data));
@@ -2220,6 +2230,7 @@ module tb_top;
       errors++;
     end
     check_alignment();
+    check_lane_cases();
 `ifdef TB_RATES
     check_rates();
 `else

@@ -238,6 +238,24 @@ compared by header in its beam and slot. At least 96 frames must be compared in
 full, and the SDRAM model must report no timing violation. `scenarios.py`
 writes the model's frames to `capture.mem`.
 
+### Link lead and BSN wrap
+
+The scenarios of this section check the alignment FIFO at the lead limit of the specification
+(Alignment FIFO) and the history across the wrap of the 48-bit BSN
+(Data formats, History and whole-sample delay).
+
+A link entry's kind word carries in bits 31:8 an advance in ps, by which the
+frame is sent ahead of its slot. `scenarios.py` refuses to write the vectors
+unless the model compares every frame of the named blocks in full with both
+valid flags set. For `bsn_wrap` it also computes each of those blocks again
+from its window `w[i] = x_s[32m - d - 224 + i]`, taken from the link frames as
+sent and written to a history far from any wrap, and refuses the vectors
+unless the model's frames are the same. The testbench then fails unless it
+compared all 48 frames of every named block in full on every lane
+(`+full_from` and `+full_count`). These checks read `dut.tb_load`,
+`dut.link_up`, `dut.head_bsn` and `dut.lane_slice[n].rx.read_count` besides
+the names listed above.
+
 ## Ethernet scenarios
 
 With `+ethernet=1` the testbench makes the register writes and reads of the
