@@ -813,6 +813,35 @@ def require_windows(name, case, results):
     print(f"{name}: {len(same)} lane blocks across the wrap match the windows of the link data", file=sys.stderr)
 
 
+# constant delays, d = 24 on every beam
+WRAP_SET = [
+    [vectors.fixed_delay(24.0), 0, 0, 0],
+    [vectors.fixed_delay(23.7), 0, 0, 0],
+    [vectors.fixed_delay(24.3), 0, 0, 0],
+    [vectors.fixed_delay(24.45), 0, 0, 0],
+]
+
+
+def case_bsn_wrap():
+    # The links carry BSNs just below 2**32 and the host loads 0xFFFF in LOAD_HI, so the
+    # 48-bit BSN wraps at block 9. Blocks 2**43 - 1 and 0 to 8 have full windows.
+    start = BSN_WRAP - 32 * 9
+    first = start >> 5
+    slots = 32 * 19
+    writes = base_writes() + commit_writes(5, WRAP_SET, 10, 1, first + 2)
+    scenario = Scenario("bsn_wrap", start, slots, seed=46, writes=writes, lead=TRAINING_SLOTS)
+    blocks = [(first + 8 + k) % (BSN_WRAP >> 5) for k in range(10)]
+    return LaneCase(scenario, "the timebase runs through 2**48 - 1 to 0, blocks 2**43 - 1 and 0 to 8 "
+                              "compared in full",
+                    valid_blocks=blocks, window_blocks=blocks,
+                    reads=[(32 * 18 + 22, engine_reads() + lane_reads() + [LOAD_COUNT])])
+
+
+LANE_CASES = {
+    "bsn_wrap": case_bsn_wrap,
+}
+
+
 def case_network_outage():
     slots = 32 * 18
     writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
@@ -977,6 +1006,8 @@ LONG_CASES = {
     "soak": case_soak,
     "rates": case_rates,
 }
+
+CASES.update(LANE_CASES)
 
 
 def write_mem(path, words, title):

@@ -244,6 +244,10 @@ The scenarios of this section check the alignment FIFO at the lead limit of the 
 (Alignment FIFO) and the history across the wrap of the 48-bit BSN
 (Data formats, History and whole-sample delay).
 
+| Scenario | What it does |
+|---|---|
+| bsn_wrap | the links carry BSNs just below 2**32 and the start load writes 0xFFFF to `LOAD_HI`, so the timebase runs through 2**48 - 1 to 0 in block 9. A set with a constant whole-sample delay of 24 on every beam (a0 of 24.0, 23.7, 24.3 and 24.45) takes effect at block B+2. Blocks 2**43 - 1 and 0 to 8, whose windows reach across the wrap, must be valid and compared in full on every lane |
+
 A link entry's kind word carries in bits 31:8 an advance in ps, by which the
 frame is sent ahead of its slot. `scenarios.py` refuses to write the vectors
 unless the model compares every frame of the named blocks in full with both
