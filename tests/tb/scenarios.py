@@ -837,8 +837,59 @@ def case_bsn_wrap():
                     reads=[(32 * 18 + 22, engine_reads() + lane_reads() + [LOAD_COUNT])])
 
 
+def lead_case(name, seed, latency, levels, hold=60, ramp=100, first=24):
+    """Link 1 leads link 0 by each level in turn for hold slots, moving 0.01 slot a frame in between
+
+    Link 1 starts 40 slots after the others, so link 0 locks first and the timebase follows it.
+    """
+    points = []
+    holds = []
+    slot = first
+    for index, level in enumerate(levels):
+        if index:
+            slot += ramp * (level - levels[index - 1])
+            points.append((round(slot), level))
+        holds.append((round(slot), round(slot) + hold, level))
+        slot += hold
+        points.append((round(slot), level))
+    last = holds[-1][1]
+
+    # compare every block up to the first whose window ends after the last hold, and
+    # block B+8 at least
+    end_block = max(-(-(last + 1) // 32), 8)
+    slots = 32 * (end_block + 2)
+    writes = [(-1, ALIGN_LATENCY, latency)] + base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    writes += [(0, lane_register(lane, FRAMES_STALE), 0) for lane in range(4)]
+    events = {(1, slot): "missing" for slot in range(-TRAINING_SLOTS, -TRAINING_SLOTS + 40)}
+    scenario = Scenario(name, START_BSN, slots, seed=seed, events=events, writes=writes, lead=TRAINING_SLOTS,
+                        align_latency=latency)
+    counters = lane_reads() + [lane_register(lane, FRAMES_STALE) for lane in range(4)]
+    reads = [(end, counters) for _, end, _ in holds]
+    actions = [(start + 16, OP_LINK_LEAD, round(100 * level), 1) for start, _, level in holds]
+    leads = ", ".join(f"{level:g}" for level in levels)
+    return LaneCase(scenario, f"ALIGN_LATENCY {latency}, link 1 ahead of link 0 by {leads} samples, "
+                              f"{hold} slots each",
+                    leads={1: points}, follow=True, valid_blocks=range(FIRST + 8, FIRST + end_block + 1),
+                    reads=reads, actions=actions)
+
+
+def case_link_lead():
+    return lead_case("link_lead", 47, 8, [3.2, 4.2, 5.2, 6.2])
+
+
+def case_link_lead_11():
+    return lead_case("link_lead_11", 48, 11, [2.2, 3.2])
+
+
+def case_link_lead_12():
+    return lead_case("link_lead_12", 49, 12, [2.2], hold=220)
+
+
 LANE_CASES = {
     "bsn_wrap": case_bsn_wrap,
+    "link_lead": case_link_lead,
+    "link_lead_11": case_link_lead_11,
+    "link_lead_12": case_link_lead_12,
 }
 
 

@@ -240,13 +240,37 @@ writes the model's frames to `capture.mem`.
 
 ### Link lead and BSN wrap
 
-The scenarios of this section check the alignment FIFO at the lead limit of the specification
-(Alignment FIFO) and the history across the wrap of the 48-bit BSN
-(Data formats, History and whole-sample delay).
+These scenarios check the alignment FIFO at the lead limit of the
+specification (Alignment FIFO) and the history across the wrap of the 48-bit
+BSN (Data formats, History and whole-sample delay).
 
 | Scenario | What it does |
 |---|---|
 | bsn_wrap | the links carry BSNs just below 2**32 and the start load writes 0xFFFF to `LOAD_HI`, so the timebase runs through 2**48 - 1 to 0 in block 9. A set with a constant whole-sample delay of 24 on every beam (a0 of 24.0, 23.7, 24.3 and 24.45) takes effect at block B+2. Blocks 2**43 - 1 and 0 to 8, whose windows reach across the wrap, must be valid and compared in full on every lane |
+| link_lead | `ALIGN_LATENCY` 8, link 1 ahead of link 0 by 3.2, 4.2, 5.2 and 6.2 samples for 60 slots each |
+| link_lead_11 | `ALIGN_LATENCY` 11, link 1 ahead by 2.2 and 3.2 samples for 60 slots each |
+| link_lead_12 | `ALIGN_LATENCY` 12, link 1 ahead by 2.2 samples for 220 slots |
+
+In the lead scenarios the timebase starts by auto-start on link 0, as on the
+board. `ALIGN_LATENCY` (L) is written before any link locks, and link 1 sends
+idle words for its first 40 slots, so links 0, 2 and 3 lock first and the
+timebase picks link 0. Every link then sends the frame of BSN `start + l`
+L + 1 slots before slot `l`, one slot earlier than in the other scenarios,
+and link 1 sends it its lead earlier still. The load before slot 0 therefore
+writes the BSN that the timebase already holds. The testbench checks that the
+timebase started at link 0's head BSN less L with link 1 not yet locked, and
+fails if the load moves it. Between two leads, link 1 moves ahead by 0.01
+slot a frame, which leaves 1.3 idle words between its frames, as a forwarded
+clock 1% slow does. No frame is skipped, so the model sees no event.
+
+In the middle of eight slots of every lead, the step `OP_LINK_LEAD` (50)
+counts the frames that each alignment FIFO holds (`write_seen - read_count` in
+dsp_clk). Link 0 must hold L + 1, and link 1 k or k + 1 more at a lead of k
+samples and a fraction. `CRC_ERRORS`, `SLOTS_MISSING`, `FRAMES_STALE`,
+`LOCK_LOSSES` and `REJOINS` of every lane are read at the end of every lead,
+and must read the model's values, which are zero. Every lead begins at slot 24
+or later, where the windows of the blocks from B+8 on hold every slot, and
+every frame of those blocks must be valid and compared in full.
 
 A link entry's kind word carries in bits 31:8 an advance in ps, by which the
 frame is sent ahead of its slot. `scenarios.py` refuses to write the vectors
@@ -259,6 +283,11 @@ compared all 48 frames of every named block in full on every lane
 (`+full_from` and `+full_count`). These checks read `dut.tb_load`,
 `dut.link_up`, `dut.head_bsn` and `dut.lane_slice[n].rx.read_count` besides
 the names listed above.
+
+Only link 1 leads, and it changes its lead gradually. A source whose BSN
+jumps, the lead limit for L from 2 to 7 and the lag limit of L - 2 samples are
+not placed here. `bsn_wrap` keeps one delay across the wrap, so a delay step
+or a set that takes effect in the wrap block is not covered.
 
 ## Ethernet scenarios
 
