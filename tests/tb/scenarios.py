@@ -718,7 +718,7 @@ def lane_case_args(case):
 
 def require_valid(name, case, frames):
     """Refuse a case whose named blocks the model does not compare in full with both valid flags"""
-    if not isinstance(case, LaneCase):
+    if not isinstance(case, LaneCase) or not case.valid_blocks:
         return
     blocks = [block & 0xFFFFFFFF for block in case.valid_blocks]
     if blocks != [(blocks[0] + k) & 0xFFFFFFFF for k in range(len(blocks))]:
