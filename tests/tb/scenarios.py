@@ -4,6 +4,7 @@
 import argparse
 import os
 import pathlib
+import random
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
@@ -46,6 +47,7 @@ OP_NET_BASICS = 14
 OP_REF_LOSS, OP_NET_OUTAGE, OP_TRIGGER_PIN, OP_NET_CAPTURE, OP_CAPTURE_REARM = 15, 16, 17, 18, 19
 OP_RELOAD_REPLY_LOST, OP_RELOAD_RETRANSMIT, OP_REG_TIMEOUT = 20, 21, 22
 OP_NET_OLD_SET, OP_LATE_BOUNDARY = 23, 24
+OP_TX_RESET_AT, OP_TX_RESUME, OP_NET_DSP_RESET = 40, 41, 42
 
 # VERSION of release 1.1, which the model does not hold
 VERSION_VALUE = 0x00010001
@@ -53,6 +55,7 @@ VERSION_VALUE = 0x00010001
 # Link entry kinds
 KINDS = {"good": 0, "invalid": 1, "crc": 2, "missing": 3, "down": 4}
 MASKS = {"A": 0, "H": 1, "X": 2}
+MAY_BE_MISSING = 4
 
 # Clamp, no-set and expired flags in word 5 of a transmit frame
 BLOCK_FLAGS = 0x38
@@ -64,6 +67,9 @@ def lane_register(lane, offset):
 
 class Case:
     """A model scenario with the testbench's clocks, reads and actions"""
+
+    # blocks that a tx_clk reset may drop, whose frames are compared as their mask says when sent
+    dropped_blocks = ()
 
     def __init__(self, scenario, doc, ppm=(0, 0, 0, 0), wander_ps=0, wander_ns=40000,
                  reads=(), actions=(), compare_until=None, loose=0, optional_blocks=(),
@@ -294,8 +300,10 @@ def case_reset_tx():
     slots = 32 * 13
     writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
     scenario = Scenario("reset_tx", START_BSN, slots, seed=27, writes=writes, lead=TRAINING_SLOTS)
-    return Case(scenario, "soft reset of the tx_clk domain while block B+8 is being sent",
-                actions=[(32 * 9 + 10, OP_SOFT_RESET, 1 << 6)], optional_blocks=[FIRST + 8])
+    case = Case(scenario, "soft reset of the tx_clk domain while block B+8 is being sent",
+                actions=[(32 * 9 + 10, OP_SOFT_RESET, 1 << 6)])
+    case.dropped_blocks = [FIRST + 8]
+    return case
 
 
 def case_capture():
@@ -782,6 +790,64 @@ def case_rates(blocks=400):
                 actions=[(32 * 4 + 5, OP_CAPTURE_ARM, lanes)], reads=reads, plusargs=rate_window)
 
 
+def tx_reset_actions(seed, first_slot, count, least_ns, most_ns):
+    """Actions of count tx_clk resets from first_slot on, least_ns to most_ns apart, and the blocks they may cut"""
+    draw = random.Random(seed)
+    at = first_slot * SLOT_PS // 1000
+    actions = []
+    dropped = set()
+    for _ in range(count):
+        slot, offset = divmod(at, SLOT_PS // 1000)
+        actions.append((slot, OP_TX_RESET_AT, offset))
+
+        # the block in flight, and its neighbour when the reset is within two slots of an epoch boundary
+        for margin in (-2, 0, 2):
+            dropped.add(produced_block(slot + margin))
+        at += draw.randint(least_ns, most_ns)
+    return actions, sorted(dropped)
+
+
+def case_reset_tx_repeat():
+    # The resets start once the windows are full and every frame is defined, and two whole blocks
+    # after the last one are compared in full. Draw 2 places three of the eight resets inside a
+    # frame handoff of the lanes.
+    actions, dropped = tx_reset_actions(2, 32 * 10 + 4, 8, 2_000, 32_000)
+    slots = 32 * (dropped[-1] + 4 - FIRST)
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("reset_tx_repeat", START_BSN, slots, seed=46, writes=writes, lead=TRAINING_SLOTS)
+    print(f"reset_tx_repeat: resets at {[(slot, offset) for slot, _, offset in actions]}, blocks that may be "
+          f"dropped {[f'{block:x}' for block in dropped]}", file=sys.stderr)
+    case = Case(scenario, "eight tx_clk soft resets 2 to 32 us apart with every frame defined, frames of "
+                          "the blocks they cut compared in full where sent",
+                actions=actions, reads=[(slots - 10, lane_reads())],
+                full_blocks=dropped + [dropped[-1] + 1, dropped[-1] + 2])
+    case.dropped_blocks = dropped
+    return case
+
+
+def case_reset_tx_resume():
+    # Link 0 sends block B+9 during the epoch from slot 32 * 10, and the reset follows its slot 9.
+    slots = 32 * 14
+    block = produced_block(32 * 10)
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("reset_tx_resume", START_BSN, slots, seed=47, writes=writes, lead=TRAINING_SLOTS)
+    case = Case(scenario, "a tx_clk soft reset after link 0 has sent slot 9 of block B+9, every link "
+                          "resumes with slot 0 of block B+10",
+                actions=[(32 * 10, OP_TX_RESUME, 9)], full_blocks=[block + 1, block + 2])
+    case.dropped_blocks = [block]
+    return case
+
+
+def case_reset_dsp_net():
+    slots = 32 * 14
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("reset_dsp_net", START_BSN, slots, seed=48, writes=writes, lead=TRAINING_SLOTS)
+    dsp_slot = 32 * 10 + 6
+    return Case(scenario, "a dsp_clk soft reset requested over Ethernet, the transmit clocks run on and "
+                          "the links send idle words",
+                actions=[(dsp_slot, OP_NET_DSP_RESET, 0)], compare_until=dsp_slot)
+
+
 CASES = {
     "normal": case_normal,
     "stalls": case_stalls,
@@ -817,6 +883,9 @@ CASES = {
     "gain_shift": case_gain_shift,
     "cut_gain": case_cut_gain,
     "reg_timeout": case_reg_timeout,
+    "reset_tx_repeat": case_reset_tx_repeat,
+    "reset_tx_resume": case_reset_tx_resume,
+    "reset_dsp_net": case_reset_dsp_net,
 }
 
 # Long scenarios, run only by name and outside CI
@@ -885,6 +954,14 @@ def build(name, out):
             raise ValueError(f"{name}: block {block:x} has {len(cut)} frames on the four lanes, masks "
                              f"{sorted(set(frame['mask'] for frame in cut))}, not a cut block compared in full")
 
+    # A block that a tx_clk reset may drop must be defined by the model, or its frames show nothing
+    for block in case.dropped_blocks:
+        for lane in range(4):
+            masks = sorted(set(frame["mask"] for frame in frames[lane] if frame["block"] == block))
+            if not masks or "X" in masks:
+                raise ValueError(f"{name}: block {block:x} that a tx_clk reset may drop has masks {masks} "
+                                 f"on lane {lane}")
+
     # A block named for a full comparison must have all 48 frames of every lane compared in full
     for block in case.full_blocks:
         for lane in range(4):
@@ -905,8 +982,9 @@ def build(name, out):
         words = [len(kept)]
         for frame in kept:
             mask = "X" if frame["block"] in case.optional_blocks else frame["mask"]
+            code = MASKS[mask] | (MAY_BE_MISSING if frame["block"] in case.dropped_blocks else 0)
             flags = BLOCK_FLAGS if frame["prepared"] else 0
-            words += [MASKS[mask], frame["block"], frame["slot"], flags] + list(frame["words"])
+            words += [code, frame["block"], frame["slot"], flags] + list(frame["words"])
         write_mem(os.path.join(out, f"expect{lane}.mem"), words, f"lane {lane} expected frames of {name}")
 
     # Captured frames of the selected lanes: count and payload length in 64-bit words, then per

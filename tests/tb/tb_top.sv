@@ -35,6 +35,7 @@ module tb_top;
                  OP_NET_BASICS = 14, OP_REF_LOSS = 15, OP_NET_OUTAGE = 16, OP_TRIGGER_PIN = 17,
                  OP_NET_CAPTURE = 18, OP_CAPTURE_REARM = 19, OP_RELOAD_REPLY_LOST = 20,
                  OP_RELOAD_RETRANSMIT = 21, OP_REG_TIMEOUT = 22, OP_NET_OLD_SET = 23, OP_LATE_BOUNDARY = 24;
+  localparam int OP_TX_RESET_AT = 40, OP_TX_RESUME = 41, OP_NET_DSP_RESET = 42;
   localparam int CAPTURE_WORDS = 2 + 2000 * (4 + 2 * 64);
 
   // Scenario options
@@ -482,6 +483,7 @@ module tb_top;
       crc_ok = frame_crc(words) == {words[80][3:0], words[81], words[82], words[83][11:8]} &&
                words[83][7:0] == 8'h00;
       frames_seen[n]++;
+      note_tx_frame(n, block, slot, crc_ok);
 
       // Note when the frames of each block begin on this link
       if (crc_ok && (!have_previous || block != previous_block)) begin
@@ -559,8 +561,16 @@ module tb_top;
         return;
       end
 
+      // A tx_clk reset can cut a frame that may be missing anywhere, its header too, so the list
+      // is not advanced on it
+      if (!crc_ok && next < expected && expect_word(next, 0) & 4) begin
+        frames_partial[n]++;
+        repeat (8) void'(bits.pop_front());
+        return;
+      end
+
       // Skip optional frames that were not sent
-      while (next < expected && expect_word(next, 0) == 2 &&
+      while (next < expected && may_be_missing(next) &&
              !(32'(expect_word(next, 1)) == block && expect_word(next, 2) == slot))
         next++;
 
@@ -575,7 +585,7 @@ module tb_top;
         return;
       end
 
-      mask = expect_word(next, 0);
+      mask = expect_word(next, 0) & 3;
       if (32'(expect_word(next, 1)) != block || expect_word(next, 2) != slot) begin
         $display("ERROR: lane %0d got block %0h slot %0d crc %0d, expected block %0h slot %0d",
                  n, block, slot, crc_ok, expect_word(next, 1), expect_word(next, 2));
@@ -651,8 +661,13 @@ module tb_top;
     function automatic int unmatched();
       int count;
       count = 0;
-      for (int e = next; e < expected; e++) if (expect_word(e, 0) != 2) count++;
+      for (int e = next; e < expected; e++) if (!may_be_missing(e)) count++;
       return count;
+    endfunction
+
+    // Frames under mask X, and frames with bit 2 of the mask set, may be missing
+    function automatic bit may_be_missing(int entry);
+      return expect_word(entry, 0) == 2 || expect_word(entry, 0) & 4;
     endfunction
 
     // Compare the clamp, no-set and expired flags where the model defines them
@@ -1800,6 +1815,7 @@ module tb_top;
   endtask
 
 `include "tests/tb/tb_reload.svh"
+`include "tests/tb/tb_tx_resets.svh"
 
 `ifdef TB_RATES
 `include "tests/tb/rate_monitor.svh"
@@ -2107,6 +2123,18 @@ module tb_top;
           check_capture(data[3:0]);
         end
 
+        OP_TX_RESET_AT: timed_tx_reset(slot_time(slot) + longint'(data) * 1000);
+
+        OP_TX_RESUME: begin
+          wait_until(slot_time(slot));
+          resume_tx_reset(int'(data));
+        end
+
+        OP_NET_DSP_RESET: begin
+          wait_until(slot_time(slot));
+          net_dsp_reset();
+        end
+
         OP_END: begin
           wait_until(slot_time(slot));
         end
@@ -2220,6 +2248,7 @@ module tb_top;
       errors++;
     end
     check_alignment();
+    check_tx_resume();
 `ifdef TB_RATES
     check_rates();
 `else

@@ -59,7 +59,7 @@ channel slot. The compare mask of the model decides what is compared.
 |---|---|
 | A | all 84 words |
 | H | block, beam, slot, a correct CRC, both valid flags clear (the window reaches before the start or a load) and the block flags |
-| X | block, beam, slot and the block flags of a frame with a correct CRC. The frame may be missing or cut short (a tx_clk reset cuts its block), or its samples are not defined |
+| X | block, beam, slot and the block flags of a frame with a correct CRC. The frame may be missing or cut short, or its samples are not defined |
 
 The block flags are the clamp, no-set and expired flags (frame bits 66 to 68).
 The model defines them for every block except the first one computed after a
@@ -72,6 +72,13 @@ SDRAM are checked the same way in their record entries.
 
 Frames of blocks before the first expected block and after the last are not
 compared. An expected A or H frame that never arrives counts as missing.
+
+A block that a tx_clk reset may cut is given in `scenarios.py` as a dropped
+block, and bit 2 of its frames' mask is set. Such a frame may be missing, or
+cut short with a bad CRC anywhere in it, but a frame that arrives with a good
+CRC is compared as its A or H mask says, so a frame sent with samples that are
+not its own fails. `scenarios.py` refuses a dropped block in which the model
+leaves any frame under mask X.
 
 A block that a timebase load cuts short follows the rules of the
 specification (Timebase and block sequence number), which the model applies:
@@ -124,7 +131,10 @@ cannot see a released bus at the pins.
 | link_drop | link 2 loses clock and data mid-block and rejoins, the other lanes run on |
 | drift | forwarded clocks at +200, -200, +120 and -170 ppm with 1.5 ns of phase wander |
 | reset_rx | link 1 loses its clock for three slots, link 3 takes a soft reset (its frames are checked by structure only) |
-| reset_tx | soft reset of the tx_clk domain while a block is being sent, the block in flight is optional |
+| reset_tx | soft reset of the tx_clk domain while a block is being sent. The block in flight is a dropped block, so its frames may be missing, and those sent are compared with the model |
+| reset_tx_repeat | `SOFT_RESET` = 0x40 eight times, 2 to 32 us apart (drawn with a fixed seed), while every frame is defined. Three of the resets fall inside a frame handoff of the lanes. The four blocks around the resets are dropped blocks, the two after them are compared in full |
+| reset_tx_resume | `SOFT_RESET` = 0x40 once link 0 has sent slot 9 of block m (see below) |
+| reset_dsp_net | request 0x0E with domain mask 0x2 over Ethernet in mid-traffic, with the transmit pins watched (see below). Frames are compared up to the reset and by structure after it, as in reset_dsp |
 | reset_sys | the oscillator stops for 4 us, so sys_clk resets alone, and every frame is still compared |
 | reset_dsp | the station reference stops for 4 us; a read of `ID` made during the reset must wait and return after it without error, later frames are checked by structure and must carry the no-set flag |
 | capture | lanes 1 and 2 selected, armed at a mid-block slot, a `trigger_in` pulse while the pin is disabled must be ignored, then triggered by register with `CAPTURE_POST` 192, frozen; every frame of every record in the SDRAM model's memory is compared bit for bit with the model's entry and payload of the same transmit frame |
@@ -145,6 +155,32 @@ cannot see a released bus at the pins.
 
 After every reset the testbench reads `ID`, writes `ALIGN_LATENCY` and reads it
 back, starting in the first register-port cycle after the reset ends.
+
+### Transmit resets
+
+Every tx_clk reset is followed by the accesses of the first cycle after the
+reset. An assertion of the RTL (for example the transmit FIFO's "frame
+committed with N words") stops the simulation, so such a run ends without a
+result line and fails.
+
+In `reset_tx_resume` block m is the block of link 0's slot 9 frame. After the
+reset, the first frame with a good CRC on each link must be slot 0 of block
+m + 1. A frame with a good CRC that ends later than 100 ns after `dut.tx_rst`
+rises counts as sent after the reset, because the reset cuts the frame in
+flight. A frame with a bad CRC that ends more than one frame time (672 ns)
+plus 100 ns after the reset ends fails the run, and so does a link that sends
+no good frame after the reset. Block m is a dropped block, and blocks m + 1
+and m + 2 are compared in full.
+
+### dsp_clk soft reset over Ethernet
+
+`reset_dsp_net` watches the four transmit links from the request until 20 us
+after `dut.dsp_rst` falls. Every edge of each forwarded clock must follow the
+one before by one bit time (2 ns, within 0.5 ns), and `dut.tx_rst` must not
+rise. From 64 ns after `dut.dsp_rst` rises until it falls, every pair must
+send idle words, which on the pins is the forwarded clock's own bit on every
+pair. The request must be answered with status 0, and the run fails when no
+idle bit was checked on a link.
 
 ### Loss of the station reference
 
@@ -318,9 +354,14 @@ where the register port and the links can drive them.
 
 ## Known weaknesses
 
-- Soft resets requested over Ethernet are not driven at the top level. The
-  capture is checked once per run, without a wrap and without a reset during
-  the capture.
+- Of the soft resets requested over Ethernet, only the dsp_clk reset
+  (`reset_dsp_net`) and the sys_clk reset (`murphi_reload_reply_lost`) are
+  driven at the top level. The receive and transmit domains are reset through
+  `SOFT_RESET`. The capture is checked once per run, without a wrap and
+  without a reset during the capture.
+- The tx_clk resets are placed by time or after a frame of link 0, through the
+  register port. Whether a reset ends inside a frame handoff of the lanes
+  depends on the dsp_clk cycle, which the port does not place.
 - The heartbeat is checked only at its scaled period. The hold of
   `watchdog_out` after a reload request is checked for three heartbeat periods
   in the two reload cases, and the hold after an unconfirmed primary image is
