@@ -361,7 +361,9 @@ where the register port and the links can drive them.
   without a reset during the capture.
 - The tx_clk resets are placed by time or after a frame of link 0, through the
   register port. Whether a reset ends inside a frame handoff of the lanes
-  depends on the dsp_clk cycle, which the port does not place.
+  depends on the dsp_clk cycle, which the port does not place. The rule that
+  a link resumes with slot 0 of the next block is checked only in
+  `reset_tx_resume`, after one reset.
 - The heartbeat is checked only at its scaled period. The hold of
   `watchdog_out` after a reload request is checked for three heartbeat periods
   in the two reload cases, and the hold after an unconfirmed primary image is
