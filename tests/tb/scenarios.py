@@ -46,6 +46,7 @@ OP_NET_BASICS = 14
 OP_REF_LOSS, OP_NET_OUTAGE, OP_TRIGGER_PIN, OP_NET_CAPTURE, OP_CAPTURE_REARM = 15, 16, 17, 18, 19
 OP_RELOAD_REPLY_LOST, OP_RELOAD_RETRANSMIT, OP_REG_TIMEOUT = 20, 21, 22
 OP_NET_OLD_SET, OP_LATE_BOUNDARY = 23, 24
+OP_BOOT_RECORD_CUT = 60
 
 # VERSION of release 1.1, which the model does not hold
 VERSION_VALUE = 0x00010001
@@ -581,6 +582,16 @@ def case_murphi_reload_retransmit():
                 reads=[(32 * 13 + 22, engine_reads() + lane_reads())])
 
 
+def case_boot_record_cut():
+    slots = 32 * 14
+    writes = base_writes() + commit_writes(5, FIRST_SET, 10, 1, FIRST + 2)
+    scenario = Scenario("boot_record_cut", START_BSN, slots, seed=43, writes=writes, lead=TRAINING_SLOTS)
+    return Case(scenario, "boot_record_cut: confirm entry cut by a sys_clk reset, confirmed again, then two "
+                          "configurations",
+                actions=[(32 * 4, OP_BOOT_RECORD_CUT, 0)],
+                reads=[(32 * 13 + 22, engine_reads() + lane_reads())], plusargs=["+boot_record=1"])
+
+
 def produced_block(slot):
     """Block whose frames the lanes produce at a slot, when no load lies before it in its epoch"""
     return ((START_BSN + slot) >> 5) - 1
@@ -810,6 +821,7 @@ CASES = {
     "murphi_sysclk_reset_replay": case_murphi_sysclk_reset_replay,
     "murphi_reload_reply_lost": case_murphi_reload_reply_lost,
     "murphi_reload_retransmit": case_murphi_reload_retransmit,
+    "boot_record_cut": case_boot_record_cut,
     "capture_net": case_capture_net,
     "ref_loss": case_ref_loss,
     "network_outage": case_network_outage,

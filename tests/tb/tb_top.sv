@@ -35,6 +35,7 @@ module tb_top;
                  OP_NET_BASICS = 14, OP_REF_LOSS = 15, OP_NET_OUTAGE = 16, OP_TRIGGER_PIN = 17,
                  OP_NET_CAPTURE = 18, OP_CAPTURE_REARM = 19, OP_RELOAD_REPLY_LOST = 20,
                  OP_RELOAD_RETRANSMIT = 21, OP_REG_TIMEOUT = 22, OP_NET_OLD_SET = 23, OP_LATE_BOUNDARY = 24;
+  localparam int OP_BOOT_RECORD_CUT = 60;
   localparam int CAPTURE_WORDS = 2 + 2000 * (4 + 2 * 64);
 
   // Scenario options
@@ -1800,6 +1801,7 @@ module tb_top;
   endtask
 
 `include "tests/tb/tb_reload.svh"
+`include "tests/tb/tb_boot_record.svh"
 
 `ifdef TB_RATES
 `include "tests/tb/rate_monitor.svh"
@@ -1896,6 +1898,11 @@ module tb_top;
         OP_RELOAD_RETRANSMIT: begin
           wait_until(slot_time(slot));
           reload_retransmit();
+        end
+
+        OP_BOOT_RECORD_CUT: begin
+          wait_until(slot_time(slot));
+          boot_record_cut();
         end
 
         OP_WAIT_LINKS: begin

@@ -135,6 +135,7 @@ cannot see a released bus at the pins.
 | gain_shift | gain entries 5 and 20 and the shift of lanes 2 and 0 are written in mid-block and in the last slot of an epoch; each must read back at once and take effect at the next block start, as the model does, so every frame is compared in full |
 | cut_gain | gain entries 5 and 20 are written in slot 4 of the epoch that computes block B+9, then a host load in slot 10 goes 7 slots forward, so the new timeline reaches a block start while block B+9 is still being read. The 43 frames of B+9 that the specification lets through on each lane are compared in full, with the gains of their own block, and `scenarios.py` refuses to write the vectors unless the model cuts the block and compares all its frames in full. The new gains are compared from block B+18, the first whole window after the load |
 | reg_timeout | commits for the next block are placed on both sides of the late boundary (see below). Then the station reference stops for 300 us. A write of gain entry 5 on the simulation port and a commit of set 7 over Ethernet each wait out the 2**14-cycle timeout. After the reset the board is programmed again, and its output and registers are compared with a second model run that never saw either access |
+| boot_record_cut | the confirm entry of a primary image in its confirmation window is cut by an oscillator stop as its page program starts, the confirm is sent again, and two configurations must each find the confirmed entry (see below) |
 | start_realign | blocks flagged until the window is full, then a host load 5 slots forward that passes a pending M0 |
 | switch | a second set re-points every beam at one block |
 | clamp | delays past both clamp limits, fixed and ramping |
@@ -212,6 +213,42 @@ ones reached exactly 53 and 52 cycles. These blocks are not compared with the
 model, because the stop of the reference resets the engine before they matter.
 Frames that the links finish before the PLL drops lock count as frames sent
 before the stop.
+
+### Boot record after a cut entry
+
+In `boot_record_cut` the flash model starts with the boot record of an update
+in sector 0 (with `+boot_record`): a confirmed image in slot 0, the first
+erase in slot 1, the trial entry in slot 2 and the golden image's
+configuration entry in slot 3 (epoch 13, entry number 23). The board
+therefore configures as a primary image in its confirmation window, and its
+configuration entry has epoch 14 and number 24.
+
+The testbench sends request 0x0D and watches the flash pins. In the first
+selection after a write enable, the first three command bits are zero only for
+the page program (0x02), and at that clock edge the oscillator stops for 10 us.
+The PLL runs on for up to 260 ns, so the selection ends inside the command or
+its address and the program never starts. The run fails if no such selection
+is seen within 2 ms, if the cut selection is not a prefix of 0x02 or reaches
+its data, or if the flash model ran a program. The confirm is then sent again
+unchanged (status 2) and as a new request (status 0), and the device is
+configured twice in the manner of the reload cases.
+
+After the confirm and after each configuration the testbench reads
+`BOOT_EPOCH` and `BOOT_STATUS` over Ethernet and decodes both record sectors
+from the flash model's memory. The current entry is the valid entry with the
+highest entry number as a serial number. An entry number found in two slots
+fails the run, and so does a valid entry whose bytes 20 to 27 are not zero. The expected results are given below.
+
+| Step | `BOOT_EPOCH` | `BOOT_STATUS` bits 3:0 | Current entry |
+|---|---|---|---|
+| before the confirm | 14 | 0x4 | epoch 14, flags 0, number 24 |
+| after the confirm | 14 | 0x1 | epoch 14, confirmed, number 25 |
+| after the first configuration | 15 | 0x1 | epoch 15, confirmed, number 26 |
+| after the second configuration | 16 | 0x1 | epoch 16, confirmed, number 27 |
+
+Every entry from slot 2 on carries the trial image's length (1,927,725) and
+CRC-32 (0x5EC1A7B3). The flash model must count no protocol error after the
+cut.
 
 ### Capture records
 
@@ -348,3 +385,7 @@ where the register port and the links can drive them.
   between a `COMMAND` and its decision is not placed at the top level.
 - A shadow write of another wrong length than 33 words is tested only in the
   control port unit testbench (50 words).
+- A configuration is modelled by forcing the control port's reconfigure net
+  with a sys_clk reset. Boot state that this net does not clear keeps its value
+  across it, where a real configuration would start from the initial values.
+  Only the cut of a confirm entry is placed at the top level.
