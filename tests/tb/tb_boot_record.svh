@@ -1,6 +1,4 @@
   // Boot record after a cut entry
-  localparam logic [23:0] BOOT_RECORD_BASE = 24'hFF_E000;
-  localparam int          BOOT_SLOTS       = 128;
   localparam logic [31:0] CONFIRM_WORD     = 32'h434F_4E46;
   localparam longint      CUT_STOP_PS      = 64'd10_000_000;
 
@@ -10,67 +8,7 @@
   localparam logic [31:0] HISTORY_LENGTH   = 32'd1_927_725;
   localparam logic [31:0] HISTORY_CRC      = 32'h5EC1_A7B3;
 
-  typedef struct packed {
-    logic        free;
-    logic        valid;
-    logic [31:0] epoch;
-    logic [31:0] flags;
-    logic [31:0] length;
-    logic [31:0] image_crc;
-    logic [31:0] number;
-    logic [63:0] reserved;
-  } boot_entry_t;
-
-  function automatic logic [31:0] record_crc_byte(input logic [31:0] crc, input logic [7:0] data);
-    logic [31:0] c;
-    c = crc;
-    for (int i = 0; i < 8; i++) c = (c[0] ^ data[i]) ? {1'b0, c[31:1]} ^ 32'hEDB8_8320 : {1'b0, c[31:1]};
-    return c;
-  endfunction
-
-  function automatic logic [23:0] slot_address(input int slot, input int position);
-    return BOOT_RECORD_BASE + 24'(32 * slot + position);
-  endfunction
-
-  function automatic logic [31:0] record_word(input int slot, input int position);
-    return {flash.memory[slot_address(slot, position)], flash.memory[slot_address(slot, position + 1)],
-            flash.memory[slot_address(slot, position + 2)], flash.memory[slot_address(slot, position + 3)]};
-  endfunction
-
-  // Decode one 32-byte slot, counting both sectors as slots 0 to 255
-  function automatic boot_entry_t read_entry(input int slot);
-    boot_entry_t entry;
-    logic [31:0] sum;
-    entry.free = 1'b1;
-    sum = '1;
-    for (int i = 0; i < 32; i++) begin
-      if (flash.memory[slot_address(slot, i)] != 8'hFF) entry.free = 1'b0;
-      if (i < 28) sum = record_crc_byte(sum, flash.memory[slot_address(slot, i)]);
-    end
-    entry.epoch     = record_word(slot, 0);
-    entry.flags     = record_word(slot, 4);
-    entry.length    = record_word(slot, 8);
-    entry.image_crc = record_word(slot, 12);
-    entry.number    = record_word(slot, 16);
-    entry.reserved  = {record_word(slot, 20), record_word(slot, 24)};
-    entry.valid     = !entry.free && record_word(slot, 28) == ~sum;
-    return entry;
-  endfunction
-
-  task automatic write_entry(input int slot, input logic [31:0] epoch, input logic [31:0] flags,
-                             input logic [31:0] length, input logic [31:0] image_crc, input logic [31:0] number);
-    logic [7:0]  bytes [32];
-    logic [31:0] fields [8];
-    logic [31:0] sum;
-    fields = '{epoch, flags, length, image_crc, number, 32'd0, 32'd0, 32'd0};
-    sum = '1;
-    for (int i = 0; i < 28; i++) begin
-      bytes[i] = fields[i / 4][8 * (3 - i % 4) +: 8];
-      sum = record_crc_byte(sum, bytes[i]);
-    end
-    for (int i = 0; i < 4; i++) bytes[28 + i] = ~sum >> (8 * (3 - i));
-    for (int i = 0; i < 32; i++) flash.memory[slot_address(slot, i)] = bytes[i];
-  endtask
+`include "sim/flash/boot_record.svh"
 
   // Preload the record of an update: old confirmed image, first erase, trial, golden configuration
   initial if ($test$plusargs("boot_record")) begin
@@ -82,50 +20,13 @@
     $display("tb: boot record preloaded with 4 entries, the last one unconfirmed");
   end
 
-  // Find the current entry: the valid entry with the highest number, compared as a serial number
-  // Every entry number that is found twice counts as a failure, because the current entry is
-  // then not defined.
+  // Decode both record sectors and report the current entry
   task automatic decode_record(input string when, output boot_entry_t current, output int current_slot);
-    boot_entry_t entry, seen [$];
-    int          seen_slot [$];
-    string       map;
-    int          last;
-    current = '0;
-    current_slot = -1;
-
-    // show which slots are used
-    for (int sector = 0; sector < 2; sector++) begin
-      map  = "";
-      last = -1;
-      for (int slot = 0; slot < BOOT_SLOTS; slot++) if (!read_entry(BOOT_SLOTS * sector + slot).free) last = slot;
-      for (int slot = 0; slot <= last; slot++) begin
-        entry = read_entry(BOOT_SLOTS * sector + slot);
-        map = {map, entry.free ? "." : entry.valid ? "v" : "x"};
-      end
-      $display("tb: %s: record sector %0d slots [%s] (v valid, x invalid, . free)", when, sector, map);
-    end
-
-    // judge every valid entry
-    for (int slot = 0; slot < 2 * BOOT_SLOTS; slot++) begin
-      entry = read_entry(slot);
-      if (!entry.valid) continue;
-      reg_checks++;
-      if (entry.reserved != 64'd0) begin
-        $display("ERROR: %s: entry in slot %0d has bytes 20 to 27 = %016h, not zero", when, slot, entry.reserved);
-        reg_fails++;
-      end
-      foreach (seen[i]) if (seen[i].number == entry.number) begin
-        $display("ERROR: %s: entry number %0d is written in slot %0d and in slot %0d", when, entry.number,
-                 seen_slot[i], slot);
-        reg_fails++;
-      end
-      if (current_slot < 0 || $signed(entry.number - current.number) > 0) begin
-        current      = entry;
-        current_slot = slot;
-      end
-      seen.push_back(entry);
-      seen_slot.push_back(slot);
-    end
+    for (int sector = 0; sector < 2; sector++)
+      $display("tb: %s: record sector %0d slots [%s] (v valid, x invalid, . free)", when, sector,
+               record_map(sector));
+    reg_checks++;
+    reg_fails += find_current(when, current, current_slot);
     if (current_slot < 0) begin
       $display("ERROR: %s: the boot record holds no valid entry", when);
       reg_fails++;
@@ -169,38 +70,7 @@
     end
   endtask
 
-  // Stop the oscillator as a page program starts on the flash pins
-  // The selection after a write enable carries the program or an erase. Its first three bits
-  // are zero only for the page program (0x02), so the stop is placed there, inside the command.
-  bit         cut_armed = 1'b0;
-  bit         cut_placed = 1'b0;
-  longint     cut_time = 0;
-  int         selection_bits = 0;
-  logic [7:0] selection_command = '0;
-  logic [7:0] previous_command = '0;
-  int         cut_bits = 0;
-  logic [7:0] cut_command = '0;
-
-  always @(negedge flash_cs_n) selection_bits = 0;
-
-  always @(posedge flash_sck) if (!flash_cs_n) begin
-    if (selection_bits < 8) selection_command = {selection_command[6:0], flash_mosi};
-    selection_bits++;
-    if (cut_armed && previous_command == 8'h06 && selection_bits == 3 && selection_command[2:0] == 3'b000) begin
-      osc_run    = 1'b0;
-      cut_armed  = 1'b0;
-      cut_placed = 1'b1;
-      cut_time   = longint'($time);
-    end
-  end
-
-  always @(posedge flash_cs_n) begin
-    if (cut_placed && cut_bits == 0) begin
-      cut_bits    = selection_bits;
-      cut_command = selection_command;
-    end
-    previous_command = selection_bits >= 8 ? selection_command : 8'hFF;
-  end
+`include "sim/flash/program_cut.svh"
 
   // Configure the device again and take the new epoch
   // Each query waits 160 us, because one that arrives during the record scan is answered only
@@ -232,7 +102,7 @@
   // boot_record_cut
   task automatic boot_record_cut();
     boot_entry_t current, confirm_entry;
-    int          slot, programs, flash_errors, command_bits;
+    int          slot, programs, flash_errors;
     logic [31:0] epoch, first_epoch, second_epoch, third_epoch, cut_sequence;
     logic [7:0]  status;
     bit          arrived, reached;
@@ -272,10 +142,8 @@
       access_after_reset("sys_clk");
     end
     $display("tb: the cut selection carried %0d bits, command bits %08b", cut_bits, cut_command);
-    command_bits = cut_bits < 8 ? cut_bits : 8;
     reg_checks++;
-    if (cut_bits < 3 || cut_bits >= 32 || flash.programs != programs ||
-        (cut_command & 8'((1 << command_bits) - 1)) != 8'(8'h02 >> (8 - command_bits))) begin
+    if (!cut_before_data() || flash.programs != programs) begin
       $display("ERROR: the cut selection carried %0d bits (%08b) and %0d programs ran, not a page program cut before its data",
                cut_bits, cut_command, flash.programs - programs);
       reg_fails++;
