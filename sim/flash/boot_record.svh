@@ -81,17 +81,25 @@
   endfunction
 
   // Find the current entry, the valid entry with the highest number compared as a serial number
-  // The count of faults covers entry numbers found twice, where the current entry is not
-  // defined, and valid entries whose bytes 20 to 27 are not zero. Each fault is printed.
+  // The count of faults covers a free slot between used slots of a sector, entry numbers found
+  // twice, where the current entry is not defined, and valid entries whose bytes 20 to 27 are
+  // not zero. Each fault is printed.
   function automatic int find_current(input string when, output boot_entry_t current, output int current_slot);
     boot_entry_t entry, seen [$];
     int          seen_slot [$];
-    int          faults;
+    int          faults, gap;
     faults = 0;
     current = '0;
     current_slot = -1;
     for (int slot = 0; slot < 2 * BOOT_SLOTS; slot++) begin
       entry = read_entry(slot);
+      if (slot % BOOT_SLOTS == 0) gap = -1;
+      if (entry.free && gap < 0) gap = slot;
+      if (!entry.free && gap >= 0) begin
+        $display("ERROR: %s: slot %0d is free but slot %0d after it is used", when, gap, slot);
+        faults++;
+        gap = -1;
+      end
       if (!entry.valid) continue;
       if (entry.reserved != 64'd0) begin
         $display("ERROR: %s: entry in slot %0d has bytes 20 to 27 = %016h, not zero", when, slot, entry.reserved);

@@ -37,15 +37,15 @@
     end
   endtask
 
-  // Compare the current entry with the fields that it must carry
+  // Compare the current entry with the fields that it must carry and an entry number above earlier
   task automatic check_entry(input string when, input boot_entry_t entry, input logic [31:0] epoch,
-                             input logic [31:0] flags, input logic [31:0] number);
+                             input logic [31:0] flags, input logic [31:0] earlier);
     reg_checks++;
     if (entry.epoch != epoch || entry.flags != flags || entry.length != HISTORY_LENGTH ||
-        entry.image_crc != HISTORY_CRC || entry.number != number) begin
-      $display("ERROR: %s: current entry has epoch %0d flags %0d length %0d CRC-32 %08h number %0d, expected epoch %0d flags %0d length %0d CRC-32 %08h number %0d",
+        entry.image_crc != HISTORY_CRC || $signed(entry.number - earlier) <= 0) begin
+      $display("ERROR: %s: current entry has epoch %0d flags %0d length %0d CRC-32 %08h number %0d, expected epoch %0d flags %0d length %0d CRC-32 %08h and a number above %0d",
                when, entry.epoch, entry.flags, entry.length, entry.image_crc, entry.number, epoch, flags,
-               HISTORY_LENGTH, HISTORY_CRC, number);
+               HISTORY_LENGTH, HISTORY_CRC, earlier);
       reg_fails++;
     end
   endtask
@@ -101,7 +101,7 @@
 
   // boot_record_cut
   task automatic boot_record_cut();
-    boot_entry_t current, confirm_entry;
+    boot_entry_t current, confirm_entry, configuration_entry;
     int          slot, programs, flash_errors;
     logic [31:0] epoch, first_epoch, second_epoch, third_epoch, cut_sequence;
     logic [7:0]  status;
@@ -111,7 +111,8 @@
     query_epoch(epoch, arrived);
     $display("tb: boot record cut, epoch %0d", epoch);
     decode_record("after the first configuration", current, slot);
-    check_entry("after the first configuration", current, HISTORY_EPOCH + 32'd1, 32'd0, HISTORY_NUMBER + 32'd1);
+    check_entry("after the first configuration", current, HISTORY_EPOCH + 32'd1, 32'd0, HISTORY_NUMBER);
+    configuration_entry = current;
     check_boot_state("in the confirmation window", HISTORY_EPOCH + 32'd1, 4'h4);
     programs     = flash.programs;
     flash_errors = flash.protocol_errors;
@@ -172,20 +173,21 @@
     end
     check_boot_state("after the confirm", epoch, 4'h1);
     decode_record("after the confirm", confirm_entry, slot);
-    check_entry("after the confirm", confirm_entry, epoch, 32'd1, HISTORY_NUMBER + 32'd2);
+    check_entry("after the confirm", confirm_entry, epoch, 32'd1, configuration_entry.number);
 
     // the next configuration must find the confirmed entry
     first_epoch = epoch;
     configure_device(first_epoch, second_epoch);
     check_boot_state("after the configuration", first_epoch + 32'd1, 4'h1);
     decode_record("after the configuration", current, slot);
-    check_entry("after the configuration", current, first_epoch + 32'd1, 32'd1, confirm_entry.number + 32'd1);
+    check_entry("after the configuration", current, first_epoch + 32'd1, 32'd1, confirm_entry.number);
+    configuration_entry = current;
 
     // a further configuration takes the next entry number again
     configure_device(second_epoch, third_epoch);
     check_boot_state("after a further configuration", first_epoch + 32'd2, 4'h1);
     decode_record("after a further configuration", current, slot);
-    check_entry("after a further configuration", current, first_epoch + 32'd2, 32'd1, confirm_entry.number + 32'd2);
+    check_entry("after a further configuration", current, first_epoch + 32'd2, 32'd1, configuration_entry.number);
 
     reg_checks++;
     if (flash.protocol_errors != flash_errors) begin

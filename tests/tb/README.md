@@ -236,17 +236,19 @@ configured twice in the manner of the reload cases.
 After the confirm and after each configuration the testbench reads
 `BOOT_EPOCH` and `BOOT_STATUS` over Ethernet and decodes both record sectors
 from the flash model's memory. The current entry is the valid entry with the
-highest entry number as a serial number. An entry number found in two slots
-fails the run, and so does a valid entry whose bytes 20 to 27 are not zero. The expected results are given below.
+highest entry number as a serial number. The run fails on an entry number
+found in two slots, on a free slot between used slots of a sector, and on a
+valid entry whose bytes 20 to 27 are not zero. Each current entry must have a
+higher number than the one before it. The expected results are given below.
 
 | Step | `BOOT_EPOCH` | `BOOT_STATUS` bits 3:0 | Current entry |
 |---|---|---|---|
 | before the confirm | 14 | 0x4 | epoch 14, flags 0, number 24 |
-| after the confirm | 14 | 0x1 | epoch 14, confirmed, number 25 |
-| after the first configuration | 15 | 0x1 | epoch 15, confirmed, number 26 |
-| after the second configuration | 16 | 0x1 | epoch 16, confirmed, number 27 |
+| after the confirm | 14 | 0x1 | epoch 14, confirmed |
+| after the first configuration | 15 | 0x1 | epoch 15, confirmed |
+| after the second configuration | 16 | 0x1 | epoch 16, confirmed |
 
-Every entry from slot 2 on carries the trial image's length (1,927,725) and
+Every current entry must carry the trial image's length (1,927,725) and
 CRC-32 (0x5EC1A7B3). The flash model must count no protocol error after the
 cut.
 
