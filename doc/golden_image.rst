@@ -422,6 +422,12 @@ blank and a corrupt identity sector), each     in MAC_ADDR_HI, MAC_ADDR_LO and I
 in the primary and then the golden image       BOOT_STATUS bit 4, and ignores the address it
                                                had before. Blank and corrupt sectors fall back
                                                to the parameters.
+update from the golden image whose first       the erase sent again unchanged gets status 2 and
+erase entry is cut (the oscillator stops for   as a new request 0, the new primary runs its
+10 us as the entry's page program starts)      confirmation window, and after its confirm and a
+                                               reload the golden image offers it. The record
+                                               never holds an entry number twice, and its
+                                               current entry carries the new image.
 64 KB block erase at the maximum time, golden  block reads back blank, no PROGRAMN pulse, no
 image                                          watchdog gap of 50 us (0.5 s) or more
 erase of the whole primary region, 64 blocks   every block reads back blank, no PROGRAMN

@@ -50,7 +50,8 @@ module tb_system;
 
   // oscillator
   logic osc_clk = 1'b0;
-  always #20_000 osc_clk = ~osc_clk;
+  logic osc_run = 1'b1;
+  always #20_000 osc_clk = osc_run ? ~osc_clk : 1'b0;
 
   // board nets
   wire        host_rxc, host_rx_ctl;
@@ -536,6 +537,10 @@ module tb_system;
     #(duration_ps);
   endtask
 
+`include "sim/flash/boot_record.svh"
+`include "sim/flash/program_cut.svh"
+`include "tests/system/golden_record_cut.svh"
+
   bit          arrived;
   bit          changed;
   bit          ok;
@@ -830,6 +835,8 @@ module tb_system;
     reload_and_follow(32'd0, 32'd0, FALLBACK_MAC, FALLBACK_IP, ok);
     check(ok, "reload from the primary image reaches the golden image with a corrupt identity");
     check_identity(1'b0, 1'b0, FALLBACK_MAC, FALLBACK_IP, "golden image with a corrupt identity");
+
+    golden_record_cut();
 
     // Erases at the part's maximum times must not starve the watchdog. The region gets a mark
     // in every block first, so that an erase that did not happen cannot read back blank.
