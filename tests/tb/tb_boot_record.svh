@@ -2,6 +2,10 @@
   localparam logic [31:0] CONFIRM_WORD     = 32'h434F_4E46;
   localparam longint      CUT_STOP_PS      = 64'd10_000_000;
 
+  // A confirm polls, reads the slot, programs and reads back at the unscaled flash clock, so its
+  // response is awaited for 160 us.
+  localparam int          FLASH_STEPS      = 20000;
+
   // Record history of a primary image loaded for its trial, written before the image starts
   localparam logic [31:0] HISTORY_EPOCH    = 32'd13;
   localparam logic [31:0] HISTORY_NUMBER   = 32'd23;
@@ -155,7 +159,7 @@
     host.receive_errors = 0;
 
     // send the confirm again unchanged, then as a new request
-    epoch_request(8'h0D, cut_sequence, 1, epoch, epoch, status, arrived);
+    epoch_request(8'h0D, cut_sequence, 1, epoch, epoch, status, arrived, FLASH_STEPS);
     $display("tb: confirm sent again unchanged, status %0d", status);
     reg_checks++;
     if (!arrived || status != 8'd2) begin
@@ -164,7 +168,7 @@
     end
     net_payload[0] = CONFIRM_WORD;
     net_sequence++;
-    epoch_request(8'h0D, net_sequence, 1, epoch, epoch, status, arrived);
+    epoch_request(8'h0D, net_sequence, 1, epoch, epoch, status, arrived, FLASH_STEPS);
     $display("tb: confirm as a new request, status %0d", status);
     reg_checks++;
     if (!arrived || status != 8'd0) begin

@@ -23,11 +23,11 @@
   // Send a request with the given expected epoch and check the response header
   task automatic epoch_request(input logic [7:0] opcode, input logic [31:0] sequence_number, input int words,
                                input logic [31:0] expected, input logic [31:0] board_epoch,
-                               output logic [7:0] status, output bit arrived);
+                               output logic [7:0] status, output bit arrived, input int steps = 4000);
     build_request(opcode, sequence_number, words);
     put32(50, expected);
     host.send(1'b0, -1);
-    wait_frame(arrived, 4000);
+    wait_frame(arrived, steps);
     status = 8'd255;
     if (arrived && (host.receive_frame[45] != (opcode | 8'h80) || got32(46) != sequence_number ||
                     got32(50) != board_epoch || frame_sum(14, 20, 1'b0) != 16'hFFFF ||
