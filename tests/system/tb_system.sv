@@ -22,8 +22,8 @@ module tb_system;
   localparam longint SUPERVISOR_PS    = 2 * SECOND_PS;
   localparam longint CONFIG_PS        = 50_000_000;
 
-  localparam int GOLDEN_COUNT  = 12;
-  localparam int PRIMARY_COUNT = 10;
+  localparam int GOLDEN_COUNT  = 13;
+  localparam int PRIMARY_COUNT = 11;
 
   int passed = 0;
   int failed = 0;
