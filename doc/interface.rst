@@ -95,8 +95,9 @@ what a testbench needs.
   A swap sets 5, a late refusal at a timebase load sets 2 and a cancel at a
   backward load sets 6.
 - COEF_LO, COEF_HI and VALIDITY read back the shadow buffer. COEF_HI keeps
-  bits 7:0 of a write and reads back sign-extended. VALIDITY keeps bits 4:0
-  of a write and stores 24 when they exceed 24. A shadow half not written since a dsp_clk reset reads zero.
+  bits 7:0 of a write and reads back sign-extended. VALIDITY keeps bits 4:0 of
+  a write and stores 24 when they exceed 24. A shadow half not written since a
+  dsp_clk reset reads zero.
 - The coefficients a4 and a5 of beam b have their own range. COEF_LO[b][i] is
   at 0x0140 + 4 b + 2 (i - 4) and COEF_HI[b][i] at the address after it, for
   i = 4 and 5. a0 to a3, VALIDITY and every other register keep the addresses

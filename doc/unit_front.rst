@@ -142,10 +142,11 @@ none of its 256 taps has its invalid bit set.
 
 A timebase load while the block is being read clears the flag for every point
 issued after the load, because valid-from moves to the loaded BSN. The points
-still come from the block's own window (see Bank lifetime). If the new timebase reaches a block start
-before the read has finished, the read stops at the end of the current
-stream. That stream is flagged, the remaining streams of the old block are
-never output, and the new block starts on its normal schedule.
+still come from the block's own window (see Bank lifetime). If the new
+timebase reaches a block start before the read has finished, the read stops at
+the end of the current stream. That stream is flagged, the remaining streams
+of the old block are never output, and the new block starts on its normal
+schedule.
 
 Bank lifetime
 -------------
@@ -172,8 +173,8 @@ The testbench steps its own bank pointer at every block start and keeps a
 shadow of the sample index held in every bank word. It checks every write
 against that pointer and, for every tap of every read, that the bank chosen by
 the design is the one that holds the requested index and that it does not
-return a sample written since the last block start under another index. A read and a write of the
-same word in one cycle is also reported.
+return a sample written since the last block start under another index. A read
+and a write of the same word in one cycle is also reported.
 
 Ports
 -----
