@@ -330,6 +330,11 @@ Run                    Content
                        are one idle word
 =====================  ===============================================================
 
+The three short runs end by stopping the reader until 16 frames are held and
+three more good frames have arrived, and then check that those three are
+dropped without a step of the frame count, that the 16 held frames read back
+sample for sample in BSN order, and that the next 24 frames follow them intact.
+
 The testbench does not model intersymbol interference, temperature drift of the
 eye, or metastability in the synchronizers. The real DELAYF step and the
 IDDRX1F bit order come from the top level's primitive models and are not used

@@ -238,6 +238,7 @@ module tb_rx_link;
   int      gaps = 0;
   bit      have_last = 1'b0;
   logic [31:0] last_bsn;
+  logic [31:0] read_log [$];
   bit      reader_on = 1'b1;
 
   initial begin
@@ -262,6 +263,7 @@ module tb_rx_link;
         if (have_last && (bsn - last_bsn == 0 || bsn - last_bsn >= 32'h8000_0000)) order_errors++;
         have_last = 1'b1;
         last_bsn  = bsn;
+        read_log.push_back(bsn);
         frames_read++;
         head_pop = 1'b1;
         @(negedge clk);
@@ -286,6 +288,7 @@ module tb_rx_link;
     order_errors = 0;
     bad_frames_read = 0;
     gaps = 0;
+    read_log.delete();
     good_pulses = 0;
     crc_pulses = 0;
     loss_pulses = 0;
@@ -302,6 +305,74 @@ module tb_rx_link;
     check(gaps == 0, $sformatf("%s: no frame lost (%0d gaps)", label, gaps));
     check(loss_pulses == 0 && link_up, $sformatf("%s: lock held", label));
     check(good_pulses >= frames - 2 && crc_pulses == 0, $sformatf("%s: %0d good-frame pulses", label, good_pulses));
+  endtask
+
+  // wait until the sender starts a frame, at most a number of frame periods
+  task automatic wait_sent(input logic [31:0] bsn, input int frames);
+    for (int k = 0; k < 10 * frames && last_sent_bsn != bsn; k++) #(FRAME_PS / 10);
+    if (last_sent_bsn != bsn) $display("ERROR: frame %0d not sent in %0d frame periods", bsn, frames);
+  endtask
+
+  // stop reading until the buffer holds 16 frames and three more have come, then read them all
+  task automatic run_full_buffer();
+    logic [31:0] first_held, next_bsn;
+    logic [6:0]  count_full;
+    int held_errors, misplaced, limit;
+
+    // stop at a cycle with no published frame waiting
+    $display("[%0t ns] reading stopped until 16 frames are held", $time / 1000);
+    do @(negedge clk); while (head_valid);
+    reader_on  = 1'b0;
+    first_held = last_bsn + 1;
+    clear_counts();
+
+    // wait for the 16th frame to be published as the 17th starts
+    wait_sent(first_held + 16, 20);
+    #500000;
+    check(head_valid && head_bsn == first_held && frames_read == 0,
+          $sformatf("16 frames held from BSN %0d", first_held));
+    // Read the published frame count inside the link, because no port shows it.
+    count_full  = dut.write_count;
+    good_pulses = 0;
+
+    // let three more good frames arrive, which find no free slot
+    $display("[%0t ns] three frames arriving at a full buffer", $time / 1000);
+    wait_sent(first_held + 19, 5);
+    #500000;
+    check(good_pulses == 3 && crc_pulses == 0,
+          $sformatf("three good-frame pulses while full (%0d)", good_pulses));
+    check(dut.write_count == count_full,
+          $sformatf("frame count held at %0d while full (%0d)", count_full, dut.write_count));
+    check(head_valid && head_bsn == first_held && frames_read == 0, "head frame unchanged while full");
+
+    // read the held frames
+    $display("[%0t ns] reading resumed", $time / 1000);
+    reader_on = 1'b1;
+    limit = 0;
+    while (frames_read < 16 && limit < 40) begin
+      #1000000;
+      limit++;
+    end
+    held_errors = data_errors;
+    misplaced   = 0;
+    for (int k = 0; k < 16; k++)
+      if (k >= read_log.size() || read_log[k] != first_held + k) misplaced++;
+    check(frames_read >= 16 && misplaced == 0,
+          $sformatf("16 held frames read back in BSN order (%0d out of place)", misplaced));
+    check(held_errors == 0,
+          $sformatf("held frames read back sample for sample (%0d samples differ)", held_errors));
+
+    // read 24 later frames, which start after the dropped ones
+    while (frames_read < 40 && limit < 80) begin
+      #1000000;
+      limit++;
+    end
+    next_bsn = read_log.size() > 16 ? read_log[16] : first_held;
+    check(frames_read >= 40 && next_bsn - first_held >= 19 && next_bsn - first_held < 32,
+          $sformatf("frames refused while full never read, next frame read is BSN %0d", next_bsn));
+    check(gaps == 1 && order_errors == 0 && data_errors == held_errors && bad_frames_read == 0,
+          $sformatf("24 later frames read in order and intact (%0d gaps, %0d samples differ)",
+                    gaps, data_errors - held_errors));
   endtask
 
   initial begin
@@ -401,6 +472,8 @@ module tb_rx_link;
       check(link_up && took < 20, $sformatf("relock on saved taps %0d us after the clock returned", took));
       run_steady(part == "short" ? 100 : 200, "after clock return");
     end
+
+    if (part == "short") run_full_buffer();
 
     if (part == "resets") begin
       // reset the receive domain, which forgets the taps and trains again
