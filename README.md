@@ -88,42 +88,45 @@ holds earlier results or a checkout with changes.
 
 ## Status
 
-**Release 1.1** (the quintic delay model) is **signed off on commit f8efffa**
-by run 4 of `make release`, from a fresh clone into an empty build folder,
-which passed every stage in 7,085 s. Run 3 had signed off commit 4ff9c14 the
-same way (7,299 s); f8efffa adds the deframer's CRC masks recoded for
-simulation speed (proven equivalent), folder locks for the golden and
-out-of-context runs and a later reset mark in two top-level scenarios. Runs 1
-and 2 had stopped at a test-harness fault each, both fixed
-(`runs/release-1.1.md`). Every figure below comes from run 4 unless its row names another run. Later commits
-change only records, documents, the out-of-context summary lines and the
-release summary's order of lines. The placement of seed 1 is drawn in
+**Release 1.1** (the quintic delay model) is **signed off on commit e185768**
+by run 6 of `make release`, from a fresh clone into an empty build folder,
+which passed every stage in 2,931 s. Against f8efffa, which run 4 had signed
+off, e185768 mends six faults found at the board's pins: a transmit FIFO that
+took the tail of a frame as a frame after a reset and sent the rest of a block
+in flight, a dsp_clk soft reset that stopped the forwarded clocks, the history
+bank at the 48-bit BSN wrap, a boot record entry cut by a reset, and frames
+lost by a link that leads inside the specified limit. Each has a top-level
+scenario that fails without its mend (`runs/defects-1.1.md`). Run 5, of
+b50a767, stopped at a planted fault that the new alignment FIFO hid from the
+tests, and e185768 adds the link testbench case that catches it
+(`runs/release-1.1.md`). Every figure below comes from run 6 unless its row
+names another run. The placement of seed 1 is drawn in
 `runs/placement-release-1.1.png` (lanes 0 to 3 red, green, blue and orange,
 the engine purple, the links cyan).
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Full-size place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | **met on all four seeds**, no hold violation; committed seed 1: dsp_clk 119.6, sys_clk 141.9, tx_clk 180.5, rx0 to rx3 220.0 to 237.2, rgmii_rxc 237.3 MHz; other seeds dsp_clk 112.2 to 120.7, sys_clk 129.2 to 142.7 MHz; bitstreams packed | `runs/release-1.1.md` |
-| Utilization after packing | fits the device | 63,604 of 83,640 logic cells (76%), 42,664 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/release-1.1.md` |
+| Full-size place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | **met on all four seeds**, no hold violation; committed seed 1: dsp_clk 114.5, sys_clk 149.9, tx_clk 155.6, rx0 to rx3 229.6 to 245.3, rgmii_rxc 226.0 MHz; other seeds dsp_clk 104.7 to 116.1, sys_clk 129.5 to 141.4 MHz; bitstreams packed | `runs/release-1.1.md` |
+| Utilization after packing | fits the device | 63,103 of 83,640 logic cells (75%), 42,554 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/release-1.1.md` |
 | Engine size | below 3,656 LUT equivalents (release 1.0 3,324 plus a tenth), no more RAMs or multipliers | **met**, 3,565 (+7.3%), 0 DP16KD, 6 MULT18X18D, from the release run | `runs/release-1.1.md`, `runs/utilization.md` |
 | Engine out of context | 133 MHz | **met**, 141.6 MHz | `runs/release-1.1.md` |
-| Clock crossings | every crossing listed, synchronized and bounded | `make cdc` PASS, 132 crossings | `runs/release-1.1.md` |
-| Golden image and flash image | clocks on the committed seed and one other, next boot address; image builds | golden image met on four seeds (sys_clk 147.0 to 171.4 MHz), packed with next boot address 0x400000; flash image, every offset checked | `runs/release-1.1.md` |
-| Line coverage by the top-level testbench | 90% | 92.5% (4,378 of 4,732 lines) | `runs/release-1.1.md` |
+| Clock crossings | every crossing listed, synchronized and bounded | `make cdc` PASS, 134 crossings | `runs/release-1.1.md` |
+| Golden image and flash image | clocks on the committed seed and one other, next boot address; image builds | golden image met on four seeds (sys_clk 155.0 to 161.7 MHz), packed with next boot address 0x400000; flash image, every offset checked | `runs/release-1.1.md` |
+| Line coverage by the top-level testbench | 90% | 92.9% (4,433 of 4,772 lines) | `runs/release-1.1.md` |
 | Netlist smoke test | passes on the synthesized netlist | murphi_commit_state_snapshot passes on the netlist (48 frames in full, 17 register checks) | `runs/release-1.1.md` |
 | Four-state run | no unknown control output after reset | no X or Z on 61 output bits in 28,000 samples; the planted unknown fails | `runs/release-1.1.md` |
 | Rates at full length | as release 1.0 | every figure as in release 1.0: 1.37143 and 1.20000 Gb/s per link, 96 of 112 cycles, capture 2.40000 Gb/s, 778 of 778 records, SDRAM efficiency 0.7968 | `runs/release-1.1.md` |
 | Soak | 520 blocks compared with the model | passed, 98,112 frames compared in full | `runs/release-1.1.md` |
-| Planted faults | every row matches its mark | `make mutants-all` 33 passed, 0 failed, rows 7, 31, 36 and 38 equivalent and not run; the rows drawn for this release, 36 to 42, among them | `runs/release-1.1.md`, `runs/mutants.md` |
-| Image switching, cell models, Murphi models | as release 1.0 | 163 system checks pass; 39,997 and 19,997 cell-model checks pass; both Murphi models pass | `runs/release-1.1.md` |
-| Top-level testbench | bit-exact against the model | 34 scenarios pass, quintic and quintic_load among them | `runs/release-1.1.md` |
-| CI (`make test`) | within 20 minutes | passed, but took 34 min 28 s inside run 4 (26 min 11 s in run 3) beside the full-size runs, **not met** there (known issue 9); `.ci/run` alone 15 min 49 s on a fresh clone of b0d5f15 (the design of f8efffa) | `runs/release-1.1.md` |
-| Out-of-context timing | each unit about a third above its clock | seven of nine units met; capture (144.2 MHz) and control port (158.0 MHz) listed misses (known issue 4) | `runs/release-1.1.md` |
+| Planted faults | every row matches its mark | `make mutants-all` 33 passed, 0 failed, rows 7, 31, 36 and 38 equivalent and not run | `runs/release-1.1.md`, `runs/mutants.md` |
+| Image switching, cell models, Murphi models | as release 1.0 | 195 system checks pass, the golden image's cut boot record entry among them; 39,997 and 19,997 cell-model checks pass; both Murphi models pass | `runs/release-1.1.md` |
+| Top-level testbench | bit-exact against the model | 42 scenarios pass, none listed as a known miss, quintic, bsn_wrap, link_lead, boot_record_cut and the transmit reset scenarios among them | `runs/release-1.1.md` |
+| CI (`make test`) | within 20 minutes | **met**, 12 min 30 s inside run 6 (728 unit checks, 42 scenarios, 124 model tests, 13 planted faults), with the release's other stages beside it | `runs/release-1.1.md` |
+| Out-of-context timing | each unit about a third above its clock | seven of nine units met; capture (144.2 MHz) and control port (137.1 MHz) listed misses (known issue 4) | `runs/release-1.1.md` |
 
 The release 1.0 rows below for the filter figures, the capture depth, the
 pin plan and the timing budgets hold for release 1.1 too, because the release
-changed none of those parts. The logic use is 38,213 LUT4 and 8,311 carry
-cells in run 4's utilization stage, about 54,800 LUTs against the estimate of
+changed none of those parts. The logic use is 37,964 LUT4 and 8,230 carry
+cells in run 6's utilization stage, about 54,400 LUTs against the estimate of
 45,400 (known issue 3).
 
 **Release 1.0** is signed off on commit ef45d60. The figures below come from
@@ -180,25 +183,27 @@ testbench scenario stays in the run and is listed in
 2. **Capture depth 0.874 s against about 0.9 s.** The 688-word records share
    one header among 48 frames; the samples alone would fill 256 MB in 0.895 s,
    so 0.9 s cannot be reached with any header.
-3. **Logic use above the estimate.** The image takes about 54,800 LUTs (LUT4
-   plus two per carry cell) against the requirements' 45,400, 1.21 times, in
-   release 1.1 (run 4's utilization stage; about 54,600 at release 1.0). The
-   control port with the flash programmer (2.22 times its estimate, after the
+3. **Logic use above the estimate.** The image takes about 54,400 LUTs (LUT4
+   plus two per carry cell) against the requirements' 45,400, 1.20 times, in
+   release 1.1 (run 6's utilization stage; about 54,600 at release 1.0). The
+   control port with the flash programmer (2.21 times its estimate, after the
    identity read, the UDP checksums and the heartbeat during flash requests),
    the engine (1.43, half of its release 1.0 size in thirteen 32-bit counters,
    then the quintic terms) and the FFT (1.33, the W8 stage in logic) are the
    units more than a fifth above theirs (`runs/utilization.md`). Nothing was
    padded or cut.
 4. **Two units miss their out-of-context margin.** Out of context the capture
-   unit reaches sys_clk 144.2 MHz and the control port 158.0 MHz (152.8 MHz at
-   release 1.0) against the 167 MHz target, a third above their clock
-   (`flow/ooc_misses.txt`, `runs/ooc-release.md`). The capture writer's frame
-   count, kept tail and registered request, and the request engine's
-   checksum, identity and heartbeat logic, set the paths. At full size sys_clk
-   meets on every seed, with 19 MHz or more to spare at release 1.0 and 4.2 to
-   17.7 MHz in release 1.1 runs 3 (4ff9c14) and 4 (f8efffa). The one sys_clk path read at release 1.1
-   (seed 2 of the trial run, `runs/pnr-trial-1.1.md`) runs in the capture
-   unit, not in the control port. No further attempt was made.
+   unit reaches sys_clk 144.2 MHz and the control port 137.1 MHz (152.8 MHz at
+   release 1.0, 158.0 MHz in release 1.1 run 3) against the 167 MHz target, a
+   third above their clock (`flow/ooc_misses.txt`, `runs/release-1.1.md`). The
+   capture writer's frame count, kept tail and registered request, and the
+   request engine's checksum, identity and heartbeat logic and the clear of its
+   result register, set the paths. The control port fell with the boot record
+   slot read of run 6's commit, in logic that did not change. At full size
+   sys_clk meets on every seed, with 19 MHz or more to spare at release 1.0 and
+   4.5 to 24.9 MHz in release 1.1 run 6. The sys_clk path read at release 1.1
+   (seed 2 of the trial run, `runs/pnr-trial-1.1.md`) runs in the capture unit,
+   not in the control port. No further attempt was made.
 5. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
    ns setup, 0.25 ns hold) use an assumed clock insertion delay, the DELAYF
    step (25 ps) is assumed, the configuration flash budget assumes 6 ns for
@@ -238,19 +243,13 @@ testbench scenario stays in the run and is listed in
    register-timeout scenario stops the reference before its commit, so no stop
    falls inside a commit decision at the top level; the boundary itself is
    placed there by commits on both sides of it.
-9. **CI tests above 20 minutes under the release's load.** `.ci/run` took 16
-   min 20 s and 18 min 12 s on fresh clones of commits bfca721 and f7668ad,
-   and 1,066 s at the landing of b79722a, with the machine otherwise idle. The
-   same tests took 20 min 28 s, 21 min 47 s and 26 min 11 s inside release
-   runs 1 to 3, beside four place-and-route seeds, the golden image, the
-   netlist build and the soak, and 34 min 28 s inside run 4, which started
-   while run 3 was still running. The receive link test's 0 ppm halves took
-   up to 1,074 s in Icarus there. Commit 2a70e8f recoded the deframer's CRC
-   masks, which took the faults half from 467 s to 226 s when both versions
-   ran side by side (`runs/deframer-crc-speed.md`); the release runs do not
-   show the gain, because run 4's CI tests ran during the overlap. The
-   top-level scenarios run in Verilator and gained little (normal 59 s to 53
-   s, link_drop 69 s in both). On a fresh clone of b0d5f15 with the machine
-   otherwise idle, `.ci/run` took 949 s (15 min 49 s), with the 0 ppm halves
-   at 196 s and 162 s; the top-level testbench's Verilator build (398 s) and
-   its 34 scenarios now set the time.
+9. **A forward timebase load across the 48-bit BSN wrap is taken as
+   backward.** The engine judges a load by comparing the loaded BSN with the
+   BSN of the slot before it as plain 48-bit numbers (`delay_engine.sv`,
+   `bsn_earlier`), and the model does the same. A load from near 2**48 - 1 to
+   a BSN just past the wrap, or any load in the first slot after the wrap,
+   therefore cancels a pending commit and drops the active set, where block
+   numbers are otherwise compared as 32-bit serial numbers
+   (`doc/data_formats.rst`, Timing). The running timebase crosses the wrap
+   correctly (`bsn_wrap`). This was found by reading the design and is not
+   mended.

@@ -445,3 +445,12 @@ and 38 were skipped as equivalent. Twelve rows were found by their text on moved
 (12, 14 to 17, 19, 20, 23 to 25, 29 and 33). The slowest rows were the link's (6 and 35, about
 1,540 s each). Run 4, of commit f8efffa with the deframer's CRC masks recoded, gave the same
 33 passed, 0 failed in 66 minutes, and its slowest row was row 6 at 684 s.
+
+Run 5, of commit b50a767 with the alignment FIFO's early slot release, stopped at row 32
+(`rx_deframer.sv:359`, `if (frame_begin)` inverted), which survived: link 122 passed, 0
+failed, and the top-level `normal` scenario passed. The FIFO now takes its write address from
+a counter of its own, and `sample_index` decides only whether a frame that finds its slot
+still held is dropped at its sample 32, which no test reached. Commit 67998aa adds a link
+testbench case that fills the FIFO and reads the held frames back; with the fault it fails
+(143 passed, 3 failed). Run 6, of commit e185768, gave 33 passed, 0 failed in 30 minutes. The
+row stays in the table with its mark.

@@ -1,19 +1,124 @@
 # Release 1.1
 
-Release 1.1 (the quintic delay model) was signed off on commit 4ff9c14 by run 3 of
+Release 1.1 (the quintic delay model) is signed off on commit e185768 by run 6 of
 `make release`, from a fresh clone into an empty build folder with an empty home folder and
-Debian's Python (`make release PYTHON=/usr/bin/python3`), on the 15-core machine of the
-earlier runs. Every stage passed in 7,299 s (2 h 1 min 39 s), from 19:26 to 21:28. The load
-was 15 to 45: besides the release, two top-level scenarios and the link testbench of a later
-change ran for parts of the first hour, and from 20:53 run 4 ran beside its last 35 minutes.
+Debian's Python (`make release PYTHON=/usr/bin/python3`), with nothing else running on the
+15-core machine. Every stage passed in 2,931 s (48 min 51 s), from 21:58 to 22:47. Against
+f8efffa, the commit of run 4, e185768 mends six faults found at the board's pins, adds a
+top-level scenario for each and a link testbench case (`runs/defects-1.1.md`). Run 5, of
+b50a767, stopped at the planted-fault stage, described below.
 
-Run 4, of commit f8efffa, passed every stage as well, in 7,085 s, so the sign-off holds for
-that commit. Against 4ff9c14 it recodes the deframer's CRC masks for simulation speed
-(proven equivalent, `runs/deframer-crc-speed.md`), locks the golden and out-of-context
-folders, and marks the dsp_clk reset of two top-level scenarios when it is asserted. Runs 1
-and 2 stopped at a test-harness fault each, described after the figures.
+Run 3 had signed off commit 4ff9c14 in 7,299 s (2 h 1 min 39 s), from 19:26 to 21:28, with a
+load of 15 to 45: besides the release, two top-level scenarios and the link testbench of a
+later change ran for parts of the first hour, and from 20:53 run 4 ran beside its last 35
+minutes. Run 4, of commit f8efffa, passed every stage as well, in 7,085 s. Against 4ff9c14 it
+recodes the deframer's CRC masks for simulation speed (proven equivalent,
+`runs/deframer-crc-speed.md`), locks the golden and out-of-context folders, and marks the
+dsp_clk reset of two top-level scenarios when it is asserted. Runs 1 and 2 stopped at a
+test-harness fault each, described after the figures. Runs 5 and 6 ran with nothing beside
+them, and most of their stages took about half as long as in runs 3 and 4. The machine was
+started afresh for this session, so the two pairs of runs may not have run on the same host.
 
-## Run 3, stage by stage
+## Run 6 (e185768), stage by stage
+
+| Stage | Result | Time |
+|---|---|---|
+| synth | passed | 3 min 52 s |
+| test | passed | 12 min 30 s |
+| pnr | passed | 20 min 52 s |
+| golden | passed | 5 min 9 s |
+| netlist-smoke | passed | 41 min 31 s |
+| soak | passed | 27 min 53 s |
+| coverage | passed | 17 min 54 s |
+| mutants-all | passed | 29 min 34 s |
+| cdc | passed | 0 min 11 s |
+| flash-image | passed | 0 min 32 s |
+| ooc | passed | 2 min 10 s |
+| utilization | passed | 3 min 56 s |
+| rates | passed | 17 min 6 s |
+| fourstate | passed | 14 min 1 s |
+| system | passed | 15 min 26 s |
+| models | passed | 10 min 44 s |
+| model | passed | 0 min 52 s |
+
+The end of the summary:
+
+```
+pnr_summary: committed seed 1 meets timing; 3 other seed(s) meet it
+cdc: PASS, 134 crossings, all listed, synchronized and within their bounds
+coverage: total 4433 / 4772 lines, 92.9% (the release needs 90%)
+PASS soak: 98112 frames compared in full, 1728 by header, 72 register checks (1299 s)
+release_summary: 17 of 17 stages give their figures
+release: every stage passed
+```
+
+## Figures of run 6
+
+| Figure | Target | Run 6 (e185768) |
+|---|---|---|
+| Place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | all four seeds meet every clock with no hold violation (table below); bitstreams packed |
+| Utilization after packing | fits the device | 63,103 logic cells, 42,554 flip-flops, 160 DP16KD, 102 MULT18X18D |
+| Clock crossings (`make cdc`, seed 1) | every crossing listed, synchronized and bounded | PASS, 134 crossings (the serializer start-up's reset synchronizer is new) |
+| Golden image | clocks on the committed seed and one other, next boot address | four seeds met (sys_clk 157.0, 157.6, 155.0, 161.7 MHz; rgmii_rxc 219.1 to 242.2 MHz), packed with next boot address 0x400000 (409,999 bytes) |
+| Flash image | builds from both bitstreams | 16,777,216 bytes, primary image (1,645,955 bytes) at 0x400000, identity and boot record checked |
+| Engine size (`make utilization`) | below 3,656 LUT equivalents, at most 4 DP16KD and 8 multipliers | 3,565, 0 DP16KD, 6 multipliers, met (unchanged) |
+| Engine out of context | 133 MHz | 141.6 MHz routed, met |
+| Other units out of context | a third above their clock | lane_front 193.1, fft32 162.3, back_rotator 136.4, lane_back 145.9, rx_link 250.0 / 252.1, tx_link 183.2 / 191.5 MHz met; capture 144.2 and control port 137.1 MHz, listed misses |
+| Line coverage | 90% | 92.9% (4,433 of 4,772 lines), 42 scenarios |
+| Netlist smoke test | passes | PASS, murphi_commit_state_snapshot on the synthesized netlist |
+| Four-state run | no unknown control output after reset | PASS, no X or Z on 61 output bits in 28,000 samples; the planted unknown fails |
+| Rates | 1.37 and 1.2 of 1.5 Gb/s, 112 cycles, 2.4 Gb/s, 70% | 1.37143 and 1.20000 Gb/s on every link, 96 of 112 cycles in every lane, capture 2.40000 Gb/s, 778 of 778 records, SDRAM efficiency 0.7968 |
+| Soak | 520 blocks compared | PASS, 98,112 frames compared in full, 72 register checks |
+| Planted faults (`make mutants-all`) | every row matches its mark | 33 passed, 0 failed after the self-test (38); rows 7, 31, 36 and 38 equivalent and not run |
+| CI tests (`make test`) | pass within 20 minutes | passed in 12 min 30 s inside the release: 728 unit checks, 42 scenarios, 124 model tests and 1 expected failure, 13 CI planted faults, 22 release-stop checks |
+| System testbench | every fallback path | 195 passed, 0 failed (the golden image's cut erase entry added) |
+| Netlist cell models | agree with the primitives | 39,997 and 19,997 passed, 0 failed |
+| Murphi models | pass | control_messages 4,769,647 states, engine_pipeline 22,639,896 states, both PASS |
+
+```
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| dsp_clk | 100 | 114.5 | 104.7 | 115.8 | 116.1 |
+| rgmii_rxc | 125 | 226.0 | 256.9 | 236.6 | 234.6 |
+| rx0_clk | 150.015 | 229.6 | 222.7 | 224.0 | 227.1 |
+| rx1_clk | 150.015 | 245.3 | 234.9 | 226.3 | 244.6 |
+| rx2_clk | 150.015 | 229.9 | 218.0 | 223.1 | 227.4 |
+| rx3_clk | 150.015 | 230.0 | 241.0 | 260.1 | 251.7 |
+| sys_clk | 125 | 149.9 | 129.5 | 136.5 | 141.4 |
+| tx_clk | 125 | 155.6 | 160.8 | 163.8 | 163.9 |
+| hold/min violations | 0 | 0 | 0 | 0 | 0 |
+```
+
+Seed 2 met dsp_clk with 4.7 MHz to spare, the least of any release run (run 4: 112.2 MHz or
+more). Its worst path runs in lane 3's rotator, from `tag_line` through the paged gain
+table's LUT RAM read and eight LUTs to `gain_held`, 2.02 ns of logic and 7.54 ns of routing.
+None of the six mends touched that path, and the other seeds' dsp_clk paths were not read.
+tx_clk fell from 173.3 MHz or more in run 4 to 155.6 MHz or more, against 125 MHz; its paths
+were not read. `runs/placement-release-1.1.png` shows seed 1 of run 6.
+
+## Run 5 (b50a767), stopped at the planted faults
+
+Run 5 held the six mends and their scenarios without the link testbench case. Every stage but
+two passed with the figures of run 6, whose netlist and placement are the same (the RTL did
+not change between the two commits, and the placement pictures of seed 1 are byte for byte
+equal). Row 32 of the planted-fault table (`rx_deframer.sv`, `if (frame_begin)` inverted,
+which leaves `sample_index` at zero) survived:
+
+```
+mutant 32: survived, 317 s: line moved from 354 to 359; mutant_check: unit testbench link / mutant_check: link: 122 passed, 0 failed / mutant_check: top-level scenario normal / mutant_check: normal: PASS normal: 816 frames compared in full, 1680 by header, 37 register checks (46 s)
+32 passed, 1 failed
+release: stopped at stage mutants-all
+```
+
+The alignment FIFO now writes its words from a counter of its own and uses `sample_index`
+only to drop a frame whose slot is still held at its sample 32, which happens only when the
+FIFO is full. No test filled it and read the held frames back. Commit 67998aa adds that case
+to the link testbench: it fills the FIFO, lets three frames arrive, and reads the 16 held
+frames back sample for sample. With the fault it fails (143 passed, 3 failed), and
+`flow/mutants.py run --rows 32` reports the row killed. The stop ended the rates stage; the
+other 15 stages had passed, in 2,903 s to the stop.
+
+## Run 3 (4ff9c14), stage by stage
 
 | Stage | Result | Time |
 |---|---|---|
@@ -65,7 +170,7 @@ release: every stage passed
 | Rates | 1.37 and 1.2 of 1.5 Gb/s, 112 cycles, 2.4 Gb/s, 70% | 1.37143 and 1.20000 Gb/s on every link, 96 of 112 cycles in every lane, capture 2.40000 Gb/s, 778 of 778 records, SDRAM efficiency 0.7968 |
 | Soak | 520 blocks compared | PASS, 98,112 frames compared in full, 72 register checks |
 | Planted faults (`make mutants-all`) | every row matches its mark | 33 passed, 0 failed after the self-test (38) and the baselines of all nine checks; rows 7, 31, 36 and 38 are equivalent and not run |
-| CI tests (`make test`) | pass within 20 minutes | passed, but in 26 min 11 s inside the release (known issue 9): 704 unit checks, 34 scenarios, 121 model tests and 1 expected failure, 13 CI planted faults, 22 release-stop checks |
+| CI tests (`make test`) | pass within 20 minutes | passed, but in 26 min 11 s inside the release, not met there: 704 unit checks, 34 scenarios, 121 model tests and 1 expected failure, 13 CI planted faults, 22 release-stop checks |
 | System testbench | every fallback path | 163 passed, 0 failed |
 | Netlist cell models | agree with the primitives | 39,997 and 19,997 passed, 0 failed |
 | Murphi models | pass | control_messages 4,769,647 states, engine_pipeline 22,639,896 states, both PASS |
@@ -235,11 +340,14 @@ had kept routing for 20 minutes.
 
 ## Not run or not met
 
-- The CI tests took 26 min 11 s inside run 3 and 34 min 28 s inside run 4, above their 20
-  minutes (known issue 9). Alone,
+- The CI tests took 12 min 30 s inside run 6 and 12 min 1 s inside run 5, within their 20
+  minutes, but 26 min 11 s inside run 3 and 34 min 28 s inside run 4. Alone,
   `.ci/run` took 16 min 20 s and 18 min 12 s on fresh clones of bfca721 and f7668ad, 1,066 s
   (17 min 46 s) at the landing of b79722a, and 949 s (15 min 49 s) on a fresh clone of
-  b0d5f15, after the CRC recoding.
+  b0d5f15, after the CRC recoding. `make test` on b50a767 took 576 s in this session's
+  checkout with the machine otherwise idle.
+- Only the dsp_clk path of seed 2 of run 6 was read. The other seeds' paths and the fall of
+  tx_clk from run 4 were not looked into.
 - Targets not met, as at release 1.0 and in the README's known issues: the centre ripple,
   the capture depth, the logic estimate and the out-of-context margin of the capture unit and
   the control port.

@@ -14,23 +14,26 @@ the last lane row (the transmit framer is listed apart with 700).
 
 ## Release 1.1
 
-`make utilization` is a stage of `make release` from release 1.1 on. The table is from the
-release run 3 of commit 4ff9c14 (`runs/release-1.1.md`), with yosys 0.69 and the same script as at ef45d60.
+`make utilization` is a stage of `make release` from release 1.1 on. The table is from
+release run 6 of commit e185768 (`runs/release-1.1.md`), with yosys 0.69 and the same script
+as at ef45d60. Against run 3 of 4ff9c14 the front end lost 296 LUT4 and 113 CCU2C with the
+BSN-modulo-10 bank pipeline, and the receive link gained 46 LUT4 and 32 CCU2C with the early
+slot release; the engine did not change.
 
 | Unit | Count | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT4 + 2 CCU2C per unit | estimate LUTs per unit | ratio |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Receive link, frame check, alignment FIFO | 4 | 3923 | 612 | 3952 | 40 | 8 | 0 | 1327 | 1300 | 1.02 |
-| Whole-sample delay, history write, polyphase front end | 4 | 7697 | 1593 | 10644 | 0 | 120 | 64 | 2721 | 3100 | 0.88 |
+| Receive link, frame check, alignment FIFO | 4 | 3969 | 644 | 4016 | 40 | 8 | 0 | 1354 | 1300 | 1.04 |
+| Whole-sample delay, history write, polyphase front end | 4 | 7401 | 1480 | 10456 | 0 | 120 | 64 | 2590 | 3100 | 0.84 |
 | 32-point FFT | 4 | 4236 | 2272 | 4476 | 196 | 0 | 12 | 2391 | 1800 | 1.33 |
-| Passband correction, fringe rotation, requantizer, reorder | 4 | 6376 | 1276 | 7516 | 344 | 16 | 20 | 2576 | 2200 | 1.17 |
-| Transmit FIFO and framer | 4 | 2263 | 132 | 1240 | 128 | 8 | 0 | 760 | 700 | 1.09 |
+| Passband correction, fringe rotation, requantizer, reorder | 4 | 6384 | 1276 | 7520 | 344 | 16 | 20 | 2578 | 2200 | 1.17 |
+| Transmit FIFO and framer | 4 | 2269 | 132 | 1244 | 128 | 8 | 0 | 761 | 700 | 1.09 |
 | Lane registers and lane glue | 4 | 2829 | 628 | 3952 | 36 | 0 | 0 | 1057 | - | - |
 | Delay-model engine | 1 | 2265 | 492 | 2981 | 79 | 0 | 6 | 3565 | 2500 | 1.43 |
 | Timebase, gain table, register crossing and slices | 1 | 687 | 180 | 1276 | 10 | 0 | 0 | 1087 | - | - |
-| Capture and 64-bit SDRAM controller | 1 | 2037 | 159 | 2195 | 80 | 4 | 0 | 2675 | 3000 | 0.89 |
-| Gigabit MAC, register bus, capture readback | 1 | 5864 | 946 | 5117 | 6 | 4 | 0 | 7780 | 3500 | 2.22 |
-| Clocks, resets, I/O cells | 1 | 118 | 42 | 160 | 0 | 0 | 0 | 202 | - | - |
-| Whole image | | 38244 | 8311 | 44092 | 919 | 160 | 102 | | 45,400 | |
+| Capture and 64-bit SDRAM controller | 1 | 2032 | 159 | 2195 | 80 | 4 | 0 | 2670 | 3000 | 0.89 |
+| Gigabit MAC, register bus, capture readback | 1 | 5824 | 946 | 5120 | 6 | 4 | 0 | 7740 | 3500 | 2.21 |
+| Clocks, resets, I/O cells | 1 | 119 | 42 | 163 | 0 | 0 | 0 | 203 | - | - |
+| Whole image | | 37964 | 8230 | 43982 | 919 | 160 | 102 | | 45,400 | |
 
 The engine's LUT equivalents (LUT4 + 2 CCU2C + 4 LUT RAM) are compared with those of
 release 1.0, which `make utilization` gave again on a worktree of commit ef45d60 on the same
