@@ -344,8 +344,9 @@ had kept routing for 20 minutes.
   minutes, but 26 min 11 s inside run 3 and 34 min 28 s inside run 4. Alone,
   `.ci/run` took 16 min 20 s and 18 min 12 s on fresh clones of bfca721 and f7668ad, 1,066 s
   (17 min 46 s) at the landing of b79722a, and 949 s (15 min 49 s) on a fresh clone of
-  b0d5f15, after the CRC recoding. `make test` on b50a767 took 576 s in this session's
-  checkout with the machine otherwise idle.
+  b0d5f15, after the CRC recoding. `make test` on b50a767 took 576 s in a working checkout,
+  and `.ci/run` 546 s on a fresh clone of e72bdda (the records of run 6 on e185768), each with
+  the machine otherwise idle.
 - Only the dsp_clk path of seed 2 of run 6 was read. The other seeds' paths and the fall of
   tx_clk from run 4 were not looked into.
 - Targets not met, as at release 1.0 and in the README's known issues: the centre ripple,
