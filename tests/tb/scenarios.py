@@ -75,7 +75,7 @@ class Case:
     def __init__(self, scenario, doc, ppm=(0, 0, 0, 0), wander_ps=0, wander_ns=40000,
                  reads=(), actions=(), compare_until=None, loose=0, optional_blocks=(),
                  strobe_writes=(), capture_lanes=0, plusargs=(), after_reset=None, cut_blocks=(),
-                 full_blocks=()):
+                 full_blocks=(), checks=(), set_blocks=(), load_after=None):
         self.scenario = scenario
         self.doc = doc
         self.ppm = ppm
@@ -92,6 +92,9 @@ class Case:
         self.after_reset = after_reset
         self.cut_blocks = list(cut_blocks)
         self.full_blocks = list(full_blocks)
+        self.checks = list(checks)
+        self.set_blocks = list(set_blocks)
+        self.load_after = load_after
 
 
 class Restart:
@@ -952,6 +955,78 @@ def case_backward_load():
                 reads=reads)
 
 
+# result, active and pending bits of ENGINE_STATUS
+STATUS_FIELDS = 0xF03
+
+
+def engine_checks(slot, status, **values):
+    """Engine reads at a slot whose expected values the scenario states, not the model"""
+    checks = [(slot, ENGINE["status"], status, STATUS_FIELDS)]
+    checks += [(slot, ENGINE[name], value, 0xFFFFFFFF) for name, value in values.items()]
+    return checks
+
+
+def case_load_across_wrap():
+    # The timebase starts 68 blocks before the 48-bit wrap, so that whole blocks are compared in
+    # full before the load. With set 51 active and set 52 pending for block 10 after the wrap, a
+    # load in the slot after BSN 2**48 - 1810 goes to BSN 0x80, the start of block 4. The links
+    # keep their BSNs, so every slot after the load is missing.
+    start = BSN_WRAP - 32 * 68
+    first = start >> 5
+    slots = 32 * 20
+    load_slot = 32 * 11 + 14
+    new_bsn = 0x80
+    switch = 10
+    writes = base_writes() + commit_writes(32 * 7 + 5, WRAP_SET, 10, 51, first + 10)
+
+    # The 53 writes of set 52 take about 14 slots on the simulation port, and its shadow words
+    # are refused until set 51 has taken effect, so set 52 goes in the block before the load.
+    writes += commit_writes(32 * 10 + 1, POINTED_SET, 6, 52, switch)
+    writes += [(load_slot, LOAD_LO, new_bsn), (load_slot, LOAD_HI, 0), (load_slot, TB_CONTROL, 3)]
+    scenario = Scenario("load_across_wrap", start, slots, seed=50, writes=writes, lead=TRAINING_SLOTS)
+
+    # block k of the new timeline starts at slot load_slot + 1 + 32 (k - 4)
+    before = 32 * 10 + 22
+    after = load_slot + 1 + 22
+    taken = load_slot + 1 + 32 * (switch - 4) + 22
+    checks = engine_checks(before, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
+    checks += engine_checks(after, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
+    checks += engine_checks(taken, 0x502, active_id=52, active_block=switch, cancel=0, late=0)
+    reads = [(before, engine_reads()), (after, engine_reads() + [LOAD_COUNT]), (taken, engine_reads()),
+             (slots - 10, engine_reads() + [LOAD_COUNT])]
+    return Case(scenario, "a forward load from 1810 slots before the 48-bit wrap to block 4 after it keeps "
+                          "set 51 active and set 52 pending, which takes effect at block 10",
+                reads=reads, checks=checks, set_blocks=range(4, 12), load_after=start + load_slot)
+
+
+def case_load_after_wrap():
+    # The timebase runs through 2**48 - 1 to 0 in block 12, and the load in the slot that would
+    # have had BSN 0 goes 5 slots forward, so the links stay within the alignment latency.
+    start = BSN_WRAP - 32 * 12
+    first = start >> 5
+    slots = 32 * 18
+    load_slot = 32 * 12 - 1
+    new_bsn = 5
+    switch = 3
+    writes = base_writes() + commit_writes(5, WRAP_SET, 10, 51, first + 2)
+    writes += commit_writes(32 * 3 + 3, POINTED_SET, 6, 52, switch)
+    writes += [(load_slot, LOAD_LO, new_bsn), (load_slot, LOAD_HI, 0), (load_slot, TB_CONTROL, 3)]
+    scenario = Scenario("load_after_wrap", start, slots, seed=51, writes=writes, lead=TRAINING_SLOTS)
+
+    # block k of the new timeline starts at slot load_slot + 1 + 32 k - new_bsn
+    before = 32 * 10 + 22
+    after = load_slot + 1 + 32 - new_bsn + 22
+    taken = load_slot + 1 + 32 * switch - new_bsn + 22
+    checks = engine_checks(before, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
+    checks += engine_checks(after, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
+    checks += engine_checks(taken, 0x502, active_id=52, active_block=switch, cancel=0, late=0)
+    reads = [(before, engine_reads()), (after, engine_reads() + [LOAD_COUNT]), (taken, engine_reads()),
+             (slots - 10, engine_reads() + [LOAD_COUNT])]
+    return Case(scenario, "a load 5 slots forward in the first slot after the 48-bit wrap keeps set 51 "
+                          "active and set 52 pending, which takes effect at block 3",
+                reads=reads, checks=checks, set_blocks=range(1, 6), load_after=BSN_WRAP - 1)
+
+
 GAIN_BASE = 0x0200
 REQUANT_SHIFT = 0x02
 
@@ -1125,6 +1200,8 @@ CASES = {
     "ref_loss": case_ref_loss,
     "network_outage": case_network_outage,
     "backward_load": case_backward_load,
+    "load_across_wrap": case_load_across_wrap,
+    "load_after_wrap": case_load_after_wrap,
     "gain_shift": case_gain_shift,
     "cut_gain": case_cut_gain,
     "reg_timeout": case_reg_timeout,
@@ -1222,6 +1299,17 @@ def build(name, out):
                 raise ValueError(f"{name}: block {block:x} has {len(kept)} frames on lane {lane}, masks {masks}, "
                                  f"not 48 compared in full")
 
+    # A block whose frames must carry a set must be in the model's list on every lane, its flags compared
+    if [block & 0xFFFFFFFF for block in case.set_blocks] != \
+            [(case.set_blocks[0] + k) & 0xFFFFFFFF for k in range(len(case.set_blocks))]:
+        raise ValueError(f"{name}: the blocks that must carry a set must follow each other")
+    for block in case.set_blocks:
+        for lane in range(4):
+            kept = [frame for frame in frames[lane] if frame["block"] == block & 0xFFFFFFFF]
+            if len(kept) != 48 or not all(frame["prepared"] for frame in kept):
+                raise ValueError(f"{name}: block {block & 0xFFFFFFFF:x} has {len(kept)} frames on lane {lane}, "
+                                 f"not 48 whose block flags are compared")
+
     # Expected transmit frames: mask, block, slot, flags to compare in word 5, 84 words
     last_block = None
     if case.compare_until is not None:
@@ -1267,6 +1355,7 @@ def build(name, out):
              for slot, address, data in scenario.writes if slot >= 0]
     timed += [(slot, 1, (OP_READ, address, 0) + expected_read(board, slot, address, value))
               for slot, address, value in board.snapshots]
+    timed += [(slot, 1, (OP_READ, address, 0, expected, mask)) for slot, address, expected, mask in case.checks]
     timed += [(action[0], 2, (action[1], action[3] if len(action) > 3 else 0, action[2], 0, 0))
               for action in case.actions]
 
@@ -1303,6 +1392,10 @@ def build(name, out):
     args.append(f"+time_limit_us={int((TRAINING_SLOTS + end_slot + 100) * SLOT_PS / 1e6) + 200}")
     if case.loose:
         args.append(f"+loose={case.loose}")
+    if case.set_blocks:
+        args += [f"+set_from={case.set_blocks[0] & 0xFFFFFFFF}", f"+set_count={len(case.set_blocks)}"]
+    if case.load_after is not None:
+        args.append(f"+load_after={case.load_after}")
     args += case.plusargs + lane_case_args(case)
     with open(os.path.join(out, "args.txt"), "w") as handle:
         handle.write(" ".join(args) + "\n")

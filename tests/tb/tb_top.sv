@@ -487,6 +487,7 @@ module tb_top;
                words[83][7:0] == 8'h00;
       frames_seen[n]++;
       note_tx_frame(n, block, slot, crc_ok);
+      note_set_flag(n, block, slot, words[5], crc_ok);
 
       // Note when the frames of each block begin on this link
       if (crc_ok && (!have_previous || block != previous_block)) begin
@@ -1827,6 +1828,7 @@ module tb_top;
 `endif
 
 `include "tests/tb/tb_lane_cases.svh"
+`include "tests/tb/tb_loads.svh"
 
   // Run the register script
   logic [31:0] regs [REG_WORDS];
@@ -2266,6 +2268,7 @@ module tb_top;
     end
     check_alignment();
     check_lane_cases();
+    check_loads();
     check_tx_resume();
 `ifdef TB_RATES
     check_rates();

@@ -117,8 +117,8 @@ them to keep their names: `dut.dsp_rst`, `dut.sys_rst`, `dut.tx_rst`,
 `dut.lane_slice[n].rx.fifo_rst`, `rx_fifo_rst`, `rx_rst`, `write_seen`,
 `read_seen`, `dut.sdram_dq_oe`, `dut.sys_soft_rst`, the dsp_clk bus
 `dut.rb_valid`, `rb_write`, `rb_addr` and `rb_wdata`, the engine's own port
-`dut.engine.rb_valid`, `rb_write` and `rb_addr`, and `dut.tb_strobe` and
-`dut.tb_bsn`. The SDRAM model is told from
+`dut.engine.rb_valid`, `rb_write` and `rb_addr`, and `dut.tb_strobe`,
+`dut.tb_load` and `dut.tb_bsn`. The SDRAM model is told from
 `dut.sdram_dq_oe` when the board drives dq, because a two-state simulator
 cannot see a released bus at the pins.
 
@@ -142,6 +142,8 @@ cannot see a released bus at the pins.
 | ref_loss | after a capture, the station reference stops for 360 us, longer than the 2**14-cycle register timeout (see below); after it the board is programmed again and its output is compared with a second model run |
 | network_outage | the RGMII receive clock and data stop for 500 us, longer than the scaled supervisor time; `watchdog_out` must toggle at the heartbeat rate throughout and every frame is compared; the control port must answer afterwards |
 | backward_load | set 1 active, set 2 pending for block B+1000; a host load 60 blocks back, off a block boundary, cancels it (result 6, `CANCEL_COUNT` 1) and invalidates set 1, so frames carry the no-set flag until set 3, committed on the reloaded timeline for block B-51, takes effect. The links keep their BSNs, so every slot on the reloaded timeline is missing and its samples are zero; blocks B-52 (no set) and B-51 (set 3) are compared in full. The alignment FIFOs keep the 16 frames after the load until the timebase reaches their BSNs, which the model does not follow, so the load goes back far enough that they never fall due. A forward load then puts the timebase back onto the links and valid frames are compared again |
+| load_across_wrap | set 51 takes effect at block 2**43 - 58 and set 52 is pending for block 10 after the 48-bit wrap. A host load in the slot after BSN 2**48 - 1810 then goes to BSN 0x80, the start of block 4, which is a forward load. Both sets must stay, and set 52 must take effect at block 10 (see below). The links keep their BSNs, so every slot after the load is missing |
+| load_after_wrap | the timebase runs through 2**48 - 1 to 0 in block 12 with set 51 active and set 52 pending for block 3, and a host load in the slot that would have had BSN 0 goes 5 slots forward. The checks of load_across_wrap apply, with M0 = 3 (see below) |
 | gain_shift | gain entries 5 and 20 and the shift of lanes 2 and 0 are written in mid-block and in the last slot of an epoch; each must read back at once and take effect at the next block start, as the model does, so every frame is compared in full |
 | cut_gain | gain entries 5 and 20 are written in slot 4 of the epoch that computes block B+9, then a host load in slot 10 goes 7 slots forward, so the new timeline reaches a block start while block B+9 is still being read. The 43 frames of B+9 that the specification lets through on each lane are compared in full, with the gains of their own block, and `scenarios.py` refuses to write the vectors unless the model cuts the block and compares all its frames in full. The new gains are compared from block B+18, the first whole window after the load |
 | reg_timeout | commits for the next block are placed on both sides of the late boundary (see below). Then the station reference stops for 300 us. A write of gain entry 5 on the simulation port and a commit of set 7 over Ethernet each wait out the 2**14-cycle timeout. After the reset the board is programmed again, and its output and registers are compared with a second model run that never saw either access |
@@ -250,6 +252,38 @@ model, because the stop of the reference resets the engine before they matter.
 Frames that the links finish before the PLL drops lock count as frames sent
 before the stop.
 
+### Timebase loads across the BSN wrap
+
+The bit-exact model judges a timebase load by the same rule as the engine, so
+a comparison with the model alone cannot show a load judged wrongly by both.
+`load_across_wrap` and `load_after_wrap` therefore also read the engine
+registers with the values that the specification (Cancel and timebase loads)
+gives. `scenarios.py` states these values itself and writes them into the
+register script as reads with their own expected value and mask, beside the
+model's reads of the same slot. `ENGINE_STATUS` is compared in its result,
+active and pending bits (mask 0xF03).
+
+| Read | `ENGINE_STATUS` | `PENDING_ID` | `ACTIVE_ID` | `ACTIVE_BLOCK` | `CANCEL_COUNT` and `LATE_COUNT` |
+|---|---|---|---|---|---|
+| slot 22 of a block before the load | 0x103 | 52 | 51 | not read | 0 |
+| slot 22 of the first block after the load | 0x103 | 52 | 51 | not read | 0 |
+| slot 22 of block M0 | 0x502 | not read | 52 | M0 | 0 |
+
+M0 is block 10 in `load_across_wrap` and block 3 in `load_after_wrap`. Every
+frame of the blocks that the engine prepares after the load, blocks 4 to 11
+and 1 to 5, must arrive with a good CRC and without the no-set flag, 48 on
+each lane (`+set_from` and `+set_count`). `scenarios.py` refuses the vectors
+unless the model lists those frames with their block flags compared. The
+testbench prints the BSN before and after every load and fails unless one load
+was taken in the slot after the BSN given by `+load_after` (2**48 - 1810 and
+2**48 - 1).
+
+In `load_across_wrap` the 53 writes of set 52 take about 14 slots on the
+simulation port, and its shadow words are refused until set 51 has taken
+effect. Set 52 is therefore committed in the block before the load, and the
+run starts 68 blocks before the wrap so that whole blocks are compared in full
+before the load.
+
 ### Boot record after a cut entry
 
 In `boot_record_cut` the flash model starts with the boot record of an update
@@ -355,9 +389,9 @@ from its window `w[i] = x_s[32m - d - 224 + i]`, taken from the link frames as
 sent and written to a history far from any wrap, and refuses the vectors
 unless the model's frames are the same. The testbench then fails unless it
 compared all 48 frames of every named block in full on every lane
-(`+full_from` and `+full_count`). These checks read `dut.tb_load`,
-`dut.link_up`, `dut.head_bsn` and `dut.lane_slice[n].rx.read_count` besides
-the names listed above.
+(`+full_from` and `+full_count`). These checks read `dut.link_up`,
+`dut.head_bsn` and `dut.lane_slice[n].rx.read_count` besides the names listed
+above.
 
 Only link 1 leads, and it changes its lead gradually. A source whose BSN
 jumps, the lead limit for L from 2 to 7 and the lag limit of L - 2 samples are
@@ -481,6 +515,10 @@ where the register port and the links can drive them.
   between a `COMMAND` and its decision is not placed at the top level.
 - A shadow write of another wrong length than 33 words is tested only in the
   control port unit testbench (50 words).
+- A backward load across the 48-bit wrap is tested only in the engine unit
+  testbench and the model tests. The loads across the wrap are made through
+  the simulation port, and a pending M0 in the block of the wrap itself is not
+  placed.
 - A configuration is modelled by forcing the control port's reconfigure net
   with a sys_clk reset. Boot state that this net does not clear keeps its value
   across it, where a real configuration would start from the initial values.
