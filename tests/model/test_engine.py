@@ -29,6 +29,7 @@ CLAMP_COUNT = 0x0138
 EXPIRED_COUNT = 0x013C
 
 ONE = 1 << 32
+BSN_WRAP = 1 << 48
 
 
 def samples(value):
@@ -205,6 +206,63 @@ def test_timebase_load_backward_cancels():
     beams = engine.start_epoch(6)
     assert all(beam["noset"] and beam["load"] for beam in beams)
     assert status(engine)["active"] == 0
+
+
+def test_forward_load_across_bsn_wrap_keeps_sets():
+    print("check: a load from 1810 slots before the 48-bit BSN wrap to block 4 after it keeps both sets")
+    engine = started((BSN_WRAP >> 5) - 60)
+    assert load_and_commit(engine, flat_set([samples(24.0)] * 4), 10, 51, 0xFFFFFFC7) == 1
+    for epoch in (0xFFFFFFC5, 0xFFFFFFC6, 0xFFFFFFC7):
+        engine.start_epoch(epoch)
+    assert load_and_commit(engine, flat_set([samples(7.5)] * 4), 6, 52, 10) == 1
+    engine.timebase_load(0x80, BSN_WRAP - 1810 + 1)
+    assert status(engine) == {"pending": 1, "active": 1, "result": 1}
+    assert [engine.read(a) for a in (PENDING_ID, ACTIVE_ID, CANCEL_COUNT, LATE_COUNT)] == [52, 51, 0, 0]
+    for epoch in range(4, 10):
+        assert not any(beam["noset"] for beam in engine.start_epoch(epoch)), epoch
+    beams = engine.start_epoch(10)
+    assert status(engine) == {"pending": 0, "active": 1, "result": 5}
+    assert engine.read(ACTIVE_ID) == 52 and engine.read(ACTIVE_BLOCK) == 10
+    assert all(beam["load"] and not beam["noset"] for beam in beams)
+
+
+def test_load_in_first_slot_after_bsn_wrap_is_forward():
+    print("check: a load in the slot after BSN 2**48 - 1 to BSN 5 is forward and keeps both sets")
+    engine = started((BSN_WRAP >> 5) - 2)
+    assert load_and_commit(engine, flat_set([samples(24.0)] * 4), 10, 51, 0xFFFFFFFF) == 1
+    engine.start_epoch(0xFFFFFFFF)
+    assert load_and_commit(engine, flat_set([samples(7.5)] * 4), 6, 52, 3) == 1
+    engine.timebase_load(5, BSN_WRAP)
+    assert status(engine) == {"pending": 1, "active": 1, "result": 1}
+    assert [engine.read(a) for a in (PENDING_ID, ACTIVE_ID, CANCEL_COUNT, LATE_COUNT)] == [52, 51, 0, 0]
+    for epoch in (1, 2):
+        assert not any(beam["noset"] for beam in engine.start_epoch(epoch)), epoch
+    engine.start_epoch(3)
+    assert status(engine) == {"pending": 0, "active": 1, "result": 5}
+    assert engine.read(ACTIVE_ID) == 52 and engine.read(ACTIVE_BLOCK) == 3
+
+
+def test_backward_load_across_bsn_wrap_cancels():
+    print("check: a load from just after BSN 0 to just below 2**48 is backward and cancels")
+    engine = started(0)
+    assert load_and_commit(engine, flat_set([samples(24.0)] * 4), 10, 51, 1) == 1
+    engine.start_epoch(1)
+    assert load_and_commit(engine, flat_set([samples(7.5)] * 4), 6, 52, 5) == 1
+    engine.timebase_load(BSN_WRAP - 64, 32 + 3 + 1)
+    assert status(engine) == {"pending": 0, "active": 0, "result": 6}
+    assert engine.read(CANCEL_COUNT) == 1 and engine.read(LATE_COUNT) == 0
+    beams = engine.start_epoch((BSN_WRAP >> 5) - 2)
+    assert all(beam["noset"] and beam["load"] for beam in beams)
+
+
+@pytest.mark.parametrize("previous", [32 * 12 + 3, BSN_WRAP - 1])
+def test_load_to_same_bsn_is_backward(previous):
+    print(f"check: a load to BSN {previous:#x}, the BSN of the slot before it, is backward")
+    engine = started(10)
+    assert load_and_commit(engine, flat_set([samples(1.0)] * 4), 4, 1, 12) == 1
+    engine.timebase_load(previous, previous + 1)
+    assert status(engine) == {"pending": 0, "active": 0, "result": 6}
+    assert engine.read(CANCEL_COUNT) == 1
 
 
 @pytest.mark.parametrize("tau, d, r, clamp", [
