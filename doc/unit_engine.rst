@@ -308,6 +308,11 @@ late_boundary         COMMAND for M0 = e + 1 with rb_valid in cycle S - 53
                       (accepted) and S - 52 (late, LATE_COUNT + 1), and 53
                       busy cycles for a commit in mid-epoch
 reset_during_checksum a reset while the checksum runs
+load_across_wrap      a load from 1810 slots before the 48-bit wrap to block
+                      4 after it and a load in the slot after BSN 2**48 - 1,
+                      each of which must keep the pending and active sets,
+                      and a load from block 10 to BSN 2**48 - 64, which must
+                      cancel
 version, poly_order,  VERSION 0x00010001, POLY_ORDER 5 with writes ignored,
 unlisted_offsets      every unlisted engine offset reads zero
 ===================== =======================================================

@@ -375,10 +375,14 @@ module tb_engine;
       e = tb_bsn[36:5];
       if (tb_load) begin
         logic [31:0] next_block;
+        logic [47:0] step;
         next_block    = e + 32'(tb_bsn[4:0] != 5'd0);
+        step          = tb_bsn - ref_last_bsn;
         ref_load_next = 1'b1;
         ref_clean     = 1'b0;
-        if (ref_has_epoch && tb_bsn <= ref_last_bsn) begin
+
+        // backward when the load does not move past the last BSN, modulo 2**48
+        if (ref_has_epoch && (step == '0 || step[47])) begin
           ref_pending = 1'b0;
           ref_active  = 1'b0;
         end else if (ref_pending && later(next_block, ref_pending_m0)) begin
@@ -1403,6 +1407,85 @@ module tb_engine;
     wait_blocks(3);
     expect_reg(ENGINE_STATUS, 32'h502);
     expect_reg(ACTIVE_ID, 32'hB2);
+    end_test();
+
+    // forward loads across the 48-bit BSN wrap keep both sets
+    begin_test("load_across_wrap");
+    host_load(48'hFFFF_FFFF_F880);
+    wait_load();
+    bus_read(CANCEL_COUNT, counter_before);
+    bus_read(LATE_COUNT, late_before);
+    random_quintic(3, 5'd10, 61);
+    random_quintic(4, 5'd6, 62);
+    write_set(3);
+    e = epoch_now();
+    commit(3, 32'd51, e + 32'd3, set_crc(3), result);
+    expect_eq("set 51 accepted", 64'(result), 64'd1);
+    wait_epoch(e + 32'd3, 5'd1);
+    expect_reg(ACTIVE_ID, 32'd51);
+    write_set(4);
+    commit(4, 32'd52, 32'd10, set_crc(4), result);
+    expect_eq("set 52 accepted for block 10", 64'(result), 64'd1);
+    wait_slot(5'd14, 7'd0);
+    expect_eq("BSN before the forward load", 64'(tb_bsn), 64'hFFFF_FFFF_F8EE);
+    host_load(48'h80);
+    wait_load();
+    expect_eq("BSN after the forward load", 64'(tb_bsn), 64'h80);
+    wait_slot(5'd1, 7'd0);
+    expect_reg(ENGINE_STATUS, 32'h103);
+    expect_reg(PENDING_ID, 32'd52);
+    expect_reg(ACTIVE_ID, 32'd51);
+    expect_reg(CANCEL_COUNT, counter_before);
+    expect_reg(LATE_COUNT, late_before);
+    wait_slot(5'd20, 7'd0);
+    for (int b = 0; b < 4; b++)
+      expect_eq($sformatf("beam %0d set after the forward load", b), 64'(param[b].noset), 64'd0);
+    wait_epoch(32'd10, 5'd1);
+    expect_reg(ENGINE_STATUS, 32'h502);
+    expect_reg(ACTIVE_ID, 32'd52);
+    expect_reg(ACTIVE_BLOCK, 32'd10);
+
+    // a load from just after BSN 0 to just below 2**48 is backward
+    random_quintic(5, 5'd8, 63);
+    write_set(5);
+    commit(5, 32'd53, 32'd20, set_crc(5), result);
+    expect_eq("set 53 accepted for block 20", 64'(result), 64'd1);
+    host_load(48'hFFFF_FFFF_FFC0);
+    wait_load();
+    wait_slot(5'd1, 7'd0);
+    expect_reg(ENGINE_STATUS, 32'h600);
+    expect_reg(CANCEL_COUNT, counter_before + 32'd1);
+    expect_reg(LATE_COUNT, late_before);
+    wait_slot(5'd20, 7'd0);
+    expect_eq("noset after the backward load", 64'(param[0].noset), 64'd1);
+
+    // a load in the first slot after the wrap is judged by the same rule
+    write_set(3);
+    commit(3, 32'd54, 32'hFFFF_FFFF, set_crc(3), result);
+    expect_eq("set 54 accepted for block 0xFFFFFFFF", 64'(result), 64'd1);
+    wait_epoch(32'hFFFF_FFFF, 5'd1);
+    expect_reg(ACTIVE_ID, 32'd54);
+    write_set(4);
+    commit(4, 32'd55, 32'd3, set_crc(4), result);
+    expect_eq("set 55 accepted for block 3", 64'(result), 64'd1);
+    wait_slot(5'd31, 7'd0);
+    expect_eq("BSN before the load after the wrap", 64'(tb_bsn), 64'hFFFF_FFFF_FFFF);
+    host_load(48'd5);
+    wait_load();
+    expect_eq("load taken in the slot after BSN 2**48 - 1", 64'(tb_bsn), 64'd5);
+    wait_slot(5'd6, 7'd0);
+    expect_reg(ENGINE_STATUS, 32'h103);
+    expect_reg(PENDING_ID, 32'd55);
+    expect_reg(ACTIVE_ID, 32'd54);
+    expect_reg(CANCEL_COUNT, counter_before + 32'd1);
+    expect_reg(LATE_COUNT, late_before);
+    wait_epoch(32'd1, 5'd20);
+    for (int b = 0; b < 4; b++)
+      expect_eq($sformatf("beam %0d set after the load after the wrap", b), 64'(param[b].noset), 64'd0);
+    wait_epoch(32'd3, 5'd1);
+    expect_reg(ENGINE_STATUS, 32'h502);
+    expect_reg(ACTIVE_ID, 32'd55);
+    expect_reg(ACTIVE_BLOCK, 32'd3);
     end_test();
 
     begin_test("busy_register");
