@@ -248,8 +248,8 @@ class Board:
                 self.bsn = scenario.start_bsn
                 self._load(self.bsn, None)
             elif self.load_request:
-                # expected is not wrapped, so that a load in the slot after 2**48 - 1 is
-                # judged backward, as the engine's 48-bit compare with the last BSN does
+                # expected is not wrapped, so that cut_block counts the slots of the block in
+                # flight from its start; the engine compares the load modulo 2**48
                 expected = self.bsn + 1
                 self.bsn = self.load_value
                 self.load_request = False

@@ -4,6 +4,7 @@ from .crc import crc32_words
 from .fixed import floor_shr, wrap
 
 BLOCK_MASK = 0xFFFFFFFF
+BSN_MASK = (1 << 48) - 1
 TAU_BITS = 40
 PHASE_MASK = (1 << 35) - 1
 BEAMS = 4
@@ -44,6 +45,15 @@ RESULT_SAME_PENDING = 7
 RESULT_SAME_ACTIVE = 8
 
 COUNTER_MAX = 0xFFFFFFFF
+
+
+def backward_load(new_bsn, last_bsn):
+    """True when a load to new_bsn does not move past last_bsn, the BSN of the slot before it.
+
+    The BSN counts modulo 2**48, so the two are compared as 48-bit serial numbers.
+    """
+    step = (new_bsn - last_bsn) & BSN_MASK
+    return step == 0 or step >= 1 << 47
 
 
 def later(a, b):
@@ -289,7 +299,7 @@ class DelayEngine:
     # timebase events
     def timebase_load(self, new_bsn, expected_bsn=None):
         """A load of the timebase to new_bsn; expected_bsn is where it would have counted to."""
-        if expected_bsn is not None and new_bsn < expected_bsn:
+        if expected_bsn is not None and backward_load(new_bsn, expected_bsn - 1):
             if self.pending is not None:
                 self.pending = None
                 self._count("cancel")

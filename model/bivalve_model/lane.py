@@ -2,6 +2,7 @@
 
 import numpy as np
 
+from .engine import BSN_MASK
 from .fft import fft32
 from .links import (FLAG_CLAMP, FLAG_EXPIRED, FLAG_NOSET, FLAG_SATURATED, FLAG_X_VALID,
                     FLAG_Y_VALID, tx_frame_words)
@@ -11,7 +12,6 @@ from .rotate import PHASE_MASK, requantize, rotate, rotation_coefficient
 STREAMS = 96
 BANKS = 10
 RING = 32 * BANKS
-BSN_MASK = (1 << 48) - 1
 KEPT = list(range(-14, 14))
 BINS = [k % 32 for k in KEPT]
 COUNTER_MAX = 0xFFFFFFFF

@@ -174,16 +174,24 @@ module delay_engine
     end
   end
 
+  // Compare the load as a 48-bit serial number, because the BSN counts modulo 2**48. It is not
+  // later when the step is zero or has its top bit set.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [47:0] load_step;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign load_step = tb_bsn - last_bsn;
+
   always_ff @(posedge clk) begin
     strobe_bsn  <= tb_bsn;
     if (strobe_seen) last_bsn <= strobe_bsn;
-    bsn_earlier <= has_epoch && tb_bsn <= last_bsn;
+    bsn_earlier <= has_epoch && (tb_bsn == last_bsn || load_step[47]);
     m0_passed   <= later(next_block, pending_block);
     m0_equal    <= pending_block == tb_bsn[36:5];
   end
 
-  // A load is backward when it does not move past the BSN of the slot before it. A pending M0
-  // survives a forward load while it is not earlier than the first block start after the load.
+  // A load is backward when it does not move past the BSN of the slot before it, modulo 2**48.
+  // A pending M0 survives a forward load while it is not earlier than the first block start
+  // after the load.
   assign strobe_epoch   = strobe_bsn[36:5];
   assign next_block     = tb_bsn[36:5] + 32'(tb_bsn[4:0] != 5'd0);
   assign backward       = load_event && bsn_earlier;
