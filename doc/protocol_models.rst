@@ -202,7 +202,8 @@ The plan did not fix these points, and each is now part of the specification.
 - "The block being prepared" is the epoch number that the engine holds when
   it decides the commit.
 - A timebase load is backward when the loaded BSN is not above the BSN of
-  the slot before it. A forward load refuses a pending commit whose block is
+  the slot before it, modulo 2**48. The model's blocks run from 0 to 5, so it
+  has no wrap and compares them as integers. A forward load refuses a pending commit whose block is
   earlier than the first block start at or after the loaded BSN, so a load
   onto the block start of M0 lets the set take effect there.
 - The engine output for block e is latched by the lane at the start of epoch

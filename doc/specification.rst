@@ -311,8 +311,10 @@ is 0 and nothing is counted.
 
 A timebase load changes which block comes next, so a pending commit is judged
 again at the load. A load is backward when the loaded BSN is not above the BSN
-of the slot before the load, and forward otherwise. Let b be the first block
-that starts at or after the loaded BSN.
+of the slot before the load, and forward otherwise. The two BSNs are compared
+modulo 2**48, so the load is backward when ``(loaded - previous) mod 2**48`` is
+0 or at least 2**47, and a load across the wrap of the BSN is judged as any
+other. Let b be the first block that starts at or after the loaded BSN.
 
 - A forward load keeps a pending commit whose M0 is not earlier than b and
   refuses any other pending commit. The result is 2 and LATE_COUNT counts it.

@@ -80,7 +80,8 @@ identifier and M0, and that block carries load. The shadow words keep their
 values after the swap.
 
 A timebase load is backward when its BSN is not above the BSN of the slot
-before it. A backward load cancels a pending commit (result 6, CANCEL_COUNT)
+before it, modulo 2**48 (the engine takes the 48-bit difference and tests it
+for zero and for its top bit). A backward load cancels a pending commit (result 6, CANCEL_COUNT)
 and drops the active set, so the beams carry noset until a new set takes
 effect. A forward load keeps a pending commit whose M0 is not earlier than the
 first block start at or after the loaded BSN, so a load onto the block start of

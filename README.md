@@ -243,13 +243,3 @@ testbench scenario stays in the run and is listed in
    register-timeout scenario stops the reference before its commit, so no stop
    falls inside a commit decision at the top level; the boundary itself is
    placed there by commits on both sides of it.
-9. **A forward timebase load across the 48-bit BSN wrap is taken as
-   backward.** The engine judges a load by comparing the loaded BSN with the
-   BSN of the slot before it as plain 48-bit numbers (`delay_engine.sv`,
-   `bsn_earlier`), and the model does the same. A load from near 2**48 - 1 to
-   a BSN just past the wrap, or any load in the first slot after the wrap,
-   therefore cancels a pending commit and drops the active set, where block
-   numbers are otherwise compared as 32-bit serial numbers
-   (`doc/data_formats.rst`, Timing). The running timebase crosses the wrap
-   correctly (`bsn_wrap`). This was found by reading the design and is not
-   mended.
