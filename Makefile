@@ -35,6 +35,7 @@ tb:
 flow-test:
 	bash tests/flow/release_stop.sh $(BUILD)/flow_test
 	bash tests/flow/folder_lock.sh $(BUILD)/flow_test
+	bash tests/flow/ooc_judge.sh $(BUILD)/flow_test
 
 # soak scenario of 520 blocks, outside CI, with the testbench's long memories
 soak:

@@ -16,24 +16,23 @@ for entry in "${units[@]}"; do
   flow/ooc.sh "$1" "$2" "$out/$1" "${sources[@]}" > "$out.$1.log" 2>&1 &
   pids+=($!)
 done
-# compare each unit with its target and with the listed misses
+# compare each unit with its target and with the floors of the listed misses
 status=0
 for index in "${!pids[@]}"; do
   set -- ${units[$index]}
   rc=0
   wait "${pids[$index]}" || rc=$?
   echo "ooc: $1 (target $2 MHz)"
-  grep "Max frequency" "$out/$1/summary.txt" 2>/dev/null | sed -e 's/^Info: /  /' -e 's/^ERROR: /  /' || rc=1
-  listed=$(sed -n "s/^$1: //p" flow/ooc_misses.txt)
-  if [ $rc -eq 1 ]; then
-    echo "  no result, see $out.$1.log"; status=1
-  elif [ $rc -eq 3 ] && [ -n "$listed" ]; then
-    echo "  below its target, a listed miss: $listed"
-  elif [ $rc -eq 3 ]; then
-    echo "  below its target and not listed in flow/ooc_misses.txt"; status=1
-  elif [ -n "$listed" ]; then
-    echo "  meets its target but is listed as a miss, so flow/ooc_misses.txt must be updated"; status=1
-  fi
+  grep "Max frequency" "$out/$1/summary.txt" 2>/dev/null | sed -e 's/^Info: /  /' -e 's/^ERROR: /  /'
+  bash flow/ooc_judge.sh "$1" "$2" "$rc" "$out/$1/summary.txt" flow/ooc_misses.txt ||
+    { echo "  see $out.$1.log"; status=1; }
 done
+
+# refuse an entry for a unit that is not run
+while read -r name _; do
+  listed_unit=${name%:}
+  printf '%s\n' "${units[@]}" | grep -q "^$listed_unit " ||
+    { echo "ooc: flow/ooc_misses.txt lists $listed_unit, which is not run"; status=1; }
+done < <(grep -v '^#' flow/ooc_misses.txt | grep -v '^ *$')
 echo "ooc: $([ $status -eq 0 ] && echo PASS || echo FAIL)"
 exit $status

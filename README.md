@@ -57,9 +57,11 @@ make test
 
 which `.ci/run` calls after installing Debian's `python3-numpy`,
 `python3-pytest` and `make`. It lints the RTL, runs the model tests, the pin
-check, the unit testbenches, the top-level testbench, the stop test of the
-release script and the lock test of the place-and-route, golden and out-of-context folders (`make flow-test`), synthesizes the whole
-design and packs it with `nextpnr-ecp5 --pack-only`, and plants the faults of
+check, the unit testbenches, the top-level testbench and the flow tests
+(`make flow-test`: the stop test of the release script, the lock test of the
+place-and-route, golden and out-of-context folders, and the out-of-context
+verdict against `flow/ooc_misses.txt`), synthesizes the whole design and packs
+it with `nextpnr-ecp5 --pack-only`, and plants the faults of
 `tests/mutants.csv` marked for CI in copies of the design, each of which its
 check must catch.
 
@@ -78,7 +80,7 @@ check must catch.
 | `make mutants-all` | every planted fault of `tests/mutants.csv`, after a baseline run of each check |
 | `make models` | the netlist cell models against the ECP5 primitives |
 | `make model` | the two Murphi protocol models (needs Debian's `rumur`) |
-| `make ooc` | out-of-context timing of the main units |
+| `make ooc` | out-of-context timing of the main units, each against its target or, for a listed miss, against the floor that `flow/ooc_misses.txt` gives |
 | `make utilization` | per-unit utilization from a synthesis that keeps the hierarchy |
 | `make release` | every stage above from a clean checkout (`flow/release.sh`), `make utilization` included, side by side where it can, stopping at the first failing stage together with every process that any stage started, then the summary of every figure (`flow/release_summary.py`) |
 
