@@ -301,6 +301,7 @@ module request_engine import net_pkg::*; #(
   logic        after_control;
   logic        after_capture;
   logic        after_count;
+  logic        after_status;
   logic        lanes_refused;
   logic        words_done;
   logic [18:0] local_select;
@@ -308,6 +309,10 @@ module request_engine import net_pkg::*; #(
   logic [8:0]  index;
   logic [7:0]  status;
   logic [7:0]  result;
+  logic        result_clear;
+  logic        result_replay;
+  logic        result_status;
+  logic        result_shadow;
   logic [8:0]  reply_words;
   logic [31:0] reply_word [3];
   logic        recordable;
@@ -619,6 +624,7 @@ module request_engine import net_pkg::*; #(
     after_engine  <= op_engine && !op_shadow && step != 2'd2 && (!op_commit || index == 9'd3);
     after_control <= op_capture_control && step != 2'd2;
     after_capture <= op_capture;
+    after_status  <= op_engine && !op_shadow && step == 2'd2 && index == 9'd0;
     after_count   <= op_write || op_shadow && step == 2'd1 || op_commit && step != 2'd2 && index != 9'd3 ||
                      op_erase || op_program || op_confirm || op_reload;
   end
@@ -1038,6 +1044,10 @@ module request_engine import net_pkg::*; #(
       load_more          <= 1'b0;
       action_taken       <= DO_DROP;
       same_sequence      <= 1'b0;
+      result_clear       <= 1'b0;
+      result_replay      <= 1'b0;
+      result_status      <= 1'b0;
+      result_shadow      <= 1'b0;
       header_offset      <= '0;
       heartbeat_taken    <= 1'b0;
       heartbeat_answered <= 1'b0;
@@ -1071,6 +1081,10 @@ module request_engine import net_pkg::*; #(
       reload_start       <= 1'b0;
       request_seen       <= 1'b0;
       flash_request      <= 1'b0;
+      result_clear       <= 1'b0;
+      result_replay      <= 1'b0;
+      result_status      <= 1'b0;
+      result_shadow      <= 1'b0;
 
       // advance the read pipeline
       read_valid     <= {read_valid[2:0], 1'b0};
@@ -1189,6 +1203,8 @@ module request_engine import net_pkg::*; #(
           action_taken   <= action;
           same_sequence  <= record_valid && sequence_same;
           count_checksum <= udp_bad;
+          result_clear   <= !udp_bad && action != DO_REPLAY;
+          result_replay  <= !udp_bad && action == DO_REPLAY;
           if (udp_bad) state <= DONE;
           else         state <= CONTROL;
         end
@@ -1346,7 +1362,9 @@ module request_engine import net_pkg::*; #(
         end
 
         LOCAL: begin
-          state        <= AFTER;
+          result_status <= after_status;
+          result_shadow <= after_shadow;
+          state         <= AFTER;
         end
 
         ACCESS_WAIT: begin
@@ -1359,7 +1377,11 @@ module request_engine import net_pkg::*; #(
         end
 
         ACCESS_RELEASE: begin
-          if (!rb_ack) state <= AFTER;
+          if (!rb_ack) begin
+            result_status <= after_status;
+            result_shadow <= after_shadow;
+            state         <= AFTER;
+          end
         end
 
         // take the result of the access, a bus error ending the request
@@ -1410,7 +1432,9 @@ module request_engine import net_pkg::*; #(
           if (flash_done && flash_refused) begin
             state  <= FINISH;
           end else if (flash_done) begin
-            state <= AFTER;
+            result_status <= after_status;
+            result_shadow <= after_shadow;
+            state         <= AFTER;
           end else if (heartbeat_due && !heartbeat_taken && !reload_hold &&
                        flash_heartbeats != FLASH_HEARTBEATS[$bits(flash_heartbeats)-1:0]) begin
             heartbeat_taken    <= 1'b1;
@@ -1525,6 +1549,17 @@ module request_engine import net_pkg::*; #(
         end
       endcase
     end
+  end
+
+  // Write the result in CONTROL and AFTER through selects registered on the way in
+  // The selects leave the state, index and opcode decode off the result's clear and enable.
+  always_ff @(posedge clk) begin
+    if (result_clear)  result <= '0;
+    if (result_replay) result <= record_result;
+    if (result_status) result <= {4'd0, access_rdata[11:8]};
+
+    // refuse the whole set while a commit is pending
+    if (result_shadow) result <= access_rdata[0] ? 8'd3 : 8'd0;
   end
 
   // Store the header bytes through enables decoded a cycle ahead
@@ -1653,7 +1688,6 @@ module request_engine import net_pkg::*; #(
       // apply the replay rules
       CONTROL: begin
         status         <= STATUS_OK;
-        result         <= '0;
         reply_words    <= '0;
         case (action_taken)
           DO_MALFORMED: begin
@@ -1673,7 +1707,6 @@ module request_engine import net_pkg::*; #(
           end
           DO_REPLAY: begin
             status         <= record_status;
-            result         <= record_result;
             reply_words    <= {7'd0, record_words};
             for (int i = 0; i < 3; i++) reply_word[i] <= record_word[i];
             action_mask    <= record_mask;
@@ -1783,14 +1816,8 @@ module request_engine import net_pkg::*; #(
         // return the word read
         if (after_word) begin
           reply_word[index[1:0]] <= access_rdata;
-          if (op_engine && !op_shadow && index == 9'd0) result <= {4'd0, access_rdata[11:8]};
           put_offset <= PAYLOAD + {index, 2'b00};
           put_value[63:32] <= access_rdata;
-        end
-
-        // refuse the whole set while a commit is pending
-        if (after_shadow) begin
-          result <= access_rdata[0] ? 8'd3 : 8'd0;
         end
 
         if (after_control) begin
