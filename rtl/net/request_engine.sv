@@ -1918,4 +1918,25 @@ module request_engine import net_pkg::*; #(
     endcase
   end
 
+`ifndef SYNTHESIS
+  // Check that the result selects are set on entry to CONTROL and AFTER only
+  // They must match the decode of action_taken in CONTROL and of the opcode and index in AFTER.
+  always @(posedge clk or posedge rst) begin
+    if (!rst) begin
+      if ((result_clear || result_replay) && state != CONTROL)
+        $error("request_engine: result clear or replay selected in state %0d", state);
+      if ((result_status || result_shadow) && state != AFTER)
+        $error("request_engine: result status or shadow selected in state %0d", state);
+      if (state == CONTROL && (result_clear != (action_taken != DO_REPLAY) ||
+                               result_replay != (action_taken == DO_REPLAY)))
+        $error("request_engine: CONTROL entered with result clear %0b, replay %0b for action %0d",
+               result_clear, result_replay, action_taken);
+      if (state == AFTER && (result_status != (after_word && op_engine && !op_shadow && index == 9'd0) ||
+                             result_shadow != after_shadow))
+        $error("request_engine: AFTER entered with result status %0b, shadow %0b",
+               result_status, result_shadow);
+    end
+  end
+`endif
+
 endmodule
