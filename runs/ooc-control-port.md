@@ -201,3 +201,21 @@ changed. The traces cover the listed signals under the unit testbenches only, an
 formal equivalence proof was run. Under Icarus an assertion prints its message and the
 run goes on, so only the Verilator half of a unit run stops on it. The CI mutant stage
 over all its rows and the full-device run were not repeated.
+
+## Decision
+
+Round 2 was not merged. Its flow's seed met 167 MHz only on its last commit, and its lowest
+seed fell to 153.63 MHz, below both the 158.0 MHz of the listed miss and every seed of
+round 1. The spread of each seed from one commit to the next (up to 20 MHz) is larger than
+what the four extra early decodes gained, so they add assertion-backed timing arguments
+without a gain in margin that the runs can show. The design keeps round 1 (21f78da) and the
+assertion on its result selects (8f9e3e7, merged as 2f235b0). The round 2 commits of the
+flash programmer and of the request engine's end decode and status flag are described
+above and are not in the tree.
+
+The out-of-context stage on the merged tree (commit 2f235b0, `flow/ooc.sh control_port 167`
+on seeds 1 to 3, outside the release) gave 162.55, 163.72 and 159.36 MHz, the figures of
+round 1, so the assertion leaves the netlist as it was. `flow/ooc_misses.txt` lists the
+control port with a floor of 162.5 MHz on the flow's seed. Three attempts at 167 MHz are
+recorded here (round 1, round 2 through 0858a3f, round 2 through 50b2d44), and the best
+single figure reached was 172.89 MHz (seed 3 of 0858a3f).
