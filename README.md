@@ -90,45 +90,44 @@ holds earlier results or a checkout with changes.
 
 ## Status
 
-**Release 1.1** (the quintic delay model) is **signed off on commit e185768**
-by run 6 of `make release`, from a fresh clone into an empty build folder,
-which passed every stage in 2,931 s. Against f8efffa, which run 4 had signed
-off, e185768 mends six faults found at the board's pins: a transmit FIFO that
-took the tail of a frame as a frame after a reset and sent the rest of a block
-in flight, a dsp_clk soft reset that stopped the forwarded clocks, the history
-bank at the 48-bit BSN wrap, a boot record entry cut by a reset, and frames
-lost by a link that leads inside the specified limit. Each has a top-level
-scenario that fails without its mend (`runs/defects-1.1.md`). Run 5, of
-b50a767, stopped at a planted fault that the new alignment FIFO hid from the
-tests, and e185768 adds the link testbench case that catches it
-(`runs/release-1.1.md`). Every figure below comes from run 6 unless its row
-names another run. The placement of seed 1 is drawn in
+**Release 1.1** (the quintic delay model) is **signed off on commit 4cbef2b**
+by run 7 of `make release`, from a fresh clone into an empty build folder,
+which passed every stage in 2,940 s. Against e185768, which run 6 had signed
+off, 4cbef2b judges a timebase load against the slot before it modulo 2**48,
+so a forward load across the 48-bit BSN wrap keeps the pending and active sets
+(`runs/load-wrap.md`), and registers the selects of the control port's result
+register, which raised the control port's out-of-context figure from 137.1 to
+162.6 MHz (`runs/ooc-control-port.md`). The out-of-context stage now holds
+each listed miss to a floor. Run 6 had mended six faults found at the board's
+pins (`runs/defects-1.1.md`). Every figure below comes from run 7 unless its
+row names another run, and the commits after 4cbef2b change only records and
+documents. The placement of seed 1 is drawn in
 `runs/placement-release-1.1.png` (lanes 0 to 3 red, green, blue and orange,
 the engine purple, the links cyan).
 
 | Item | Target | State | Source |
 |---|---|---|---|
-| Full-size place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | **met on all four seeds**, no hold violation; committed seed 1: dsp_clk 114.5, sys_clk 149.9, tx_clk 155.6, rx0 to rx3 229.6 to 245.3, rgmii_rxc 226.0 MHz; other seeds dsp_clk 104.7 to 116.1, sys_clk 129.5 to 141.4 MHz; bitstreams packed | `runs/release-1.1.md` |
-| Utilization after packing | fits the device | 63,103 of 83,640 logic cells (75%), 42,554 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/release-1.1.md` |
-| Engine size | below 3,656 LUT equivalents (release 1.0 3,324 plus a tenth), no more RAMs or multipliers | **met**, 3,565 (+7.3%), 0 DP16KD, 6 MULT18X18D, from the release run | `runs/release-1.1.md`, `runs/utilization.md` |
-| Engine out of context | 133 MHz | **met**, 141.6 MHz | `runs/release-1.1.md` |
-| Clock crossings | every crossing listed, synchronized and bounded | `make cdc` PASS, 134 crossings | `runs/release-1.1.md` |
-| Golden image and flash image | clocks on the committed seed and one other, next boot address; image builds | golden image met on four seeds (sys_clk 155.0 to 161.7 MHz), packed with next boot address 0x400000; flash image, every offset checked | `runs/release-1.1.md` |
-| Line coverage by the top-level testbench | 90% | 92.9% (4,433 of 4,772 lines) | `runs/release-1.1.md` |
+| Full-size place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | **met on all four seeds**, no hold violation; committed seed 1: dsp_clk 119.9, sys_clk 138.2, tx_clk 163.9, rx0 to rx3 211.1 to 254.3, rgmii_rxc 214.7 MHz; other seeds dsp_clk 114.8 to 121.0, sys_clk 131.6 to 135.9 MHz; bitstreams packed | `runs/release-1.1.md` |
+| Utilization after packing | fits the device | 63,133 of 83,640 logic cells (75%), 42,559 flip-flops, 160 DP16KD, 102 MULT18X18D | `runs/release-1.1.md` |
+| Engine size | below 3,656 LUT equivalents (release 1.0 3,324 plus a tenth), no more RAMs or multipliers | **met**, 3,595 (+8.2%), 0 DP16KD, 6 MULT18X18D, from the release run | `runs/release-1.1.md`, `runs/utilization.md` |
+| Engine out of context | 133 MHz | **met**, 139.7 MHz | `runs/release-1.1.md` |
+| Clock crossings | every crossing listed, synchronized and bounded | `make cdc` PASS, 135 crossings | `runs/release-1.1.md` |
+| Golden image and flash image | clocks on the committed seed and one other, next boot address; image builds | golden image met on four seeds (sys_clk 140.3 to 170.2 MHz), packed with next boot address 0x400000; flash image, every offset checked | `runs/release-1.1.md` |
+| Line coverage by the top-level testbench | 90% | 92.9% (4,457 of 4,796 lines) | `runs/release-1.1.md` |
 | Netlist smoke test | passes on the synthesized netlist | murphi_commit_state_snapshot passes on the netlist (48 frames in full, 17 register checks) | `runs/release-1.1.md` |
 | Four-state run | no unknown control output after reset | no X or Z on 61 output bits in 28,000 samples; the planted unknown fails | `runs/release-1.1.md` |
 | Rates at full length | as release 1.0 | every figure as in release 1.0: 1.37143 and 1.20000 Gb/s per link, 96 of 112 cycles, capture 2.40000 Gb/s, 778 of 778 records, SDRAM efficiency 0.7968 | `runs/release-1.1.md` |
 | Soak | 520 blocks compared with the model | passed, 98,112 frames compared in full | `runs/release-1.1.md` |
 | Planted faults | every row matches its mark | `make mutants-all` 33 passed, 0 failed, rows 7, 31, 36 and 38 equivalent and not run | `runs/release-1.1.md`, `runs/mutants.md` |
 | Image switching, cell models, Murphi models | as release 1.0 | 195 system checks pass, the golden image's cut boot record entry among them; 39,997 and 19,997 cell-model checks pass; both Murphi models pass | `runs/release-1.1.md` |
-| Top-level testbench | bit-exact against the model | 42 scenarios pass, none listed as a known miss, quintic, bsn_wrap, link_lead, boot_record_cut and the transmit reset scenarios among them | `runs/release-1.1.md` |
-| CI (`make test`) | within 20 minutes | **met**, 12 min 30 s inside run 6 (728 unit checks, 42 scenarios, 124 model tests, 13 planted faults), with the release's other stages beside it; `.ci/run` alone 546 s on a fresh clone of e72bdda | `runs/release-1.1.md` |
-| Out-of-context timing | each unit about a third above its clock | seven of nine units met; capture (144.2 MHz) and control port (137.1 MHz) listed misses (known issue 4) | `runs/release-1.1.md` |
+| Top-level testbench | bit-exact against the model | 44 scenarios pass, none listed as a known miss, quintic, bsn_wrap, load_across_wrap, load_after_wrap, link_lead, boot_record_cut and the transmit reset scenarios among them | `runs/release-1.1.md` |
+| CI (`make test`) | within 20 minutes | **met**, 11 min 52 s inside run 7 (729 unit checks, 44 scenarios, 129 model tests, 13 planted faults), with the release's other stages beside it; `.ci/run` alone 546 s on a fresh clone of e72bdda | `runs/release-1.1.md` |
+| Out-of-context timing | each unit about a third above its clock | seven of nine units met; capture (144.18 MHz) and control port (162.55 MHz) listed misses, each above the floor that `flow/ooc_misses.txt` gives (known issue 4) | `runs/release-1.1.md` |
 
 The release 1.0 rows below for the filter figures, the capture depth, the
 pin plan and the timing budgets hold for release 1.1 too, because the release
-changed none of those parts. The logic use is 37,964 LUT4 and 8,230 carry
-cells in run 6's utilization stage, about 54,400 LUTs against the estimate of
+changed none of those parts. The logic use is 37,938 LUT4 and 8,216 carry
+cells in run 7's utilization stage, about 54,400 LUTs against the estimate of
 45,400 (known issue 3).
 
 **Release 1.0** is signed off on commit ef45d60. The figures below come from
@@ -187,25 +186,28 @@ testbench scenario stays in the run and is listed in
    so 0.9 s cannot be reached with any header.
 3. **Logic use above the estimate.** The image takes about 54,400 LUTs (LUT4
    plus two per carry cell) against the requirements' 45,400, 1.20 times, in
-   release 1.1 (run 6's utilization stage; about 54,600 at release 1.0). The
+   release 1.1 (run 7's utilization stage; about 54,600 at release 1.0). The
    control port with the flash programmer (2.21 times its estimate, after the
    identity read, the UDP checksums and the heartbeat during flash requests),
-   the engine (1.43, half of its release 1.0 size in thirteen 32-bit counters,
+   the engine (1.44, half of its release 1.0 size in thirteen 32-bit counters,
    then the quintic terms) and the FFT (1.33, the W8 stage in logic) are the
    units more than a fifth above theirs (`runs/utilization.md`). Nothing was
    padded or cut.
-4. **Two units miss their out-of-context margin.** Out of context the capture
-   unit reaches sys_clk 144.2 MHz and the control port 137.1 MHz (152.8 MHz at
-   release 1.0, 158.0 MHz in release 1.1 run 3) against the 167 MHz target, a
-   third above their clock (`flow/ooc_misses.txt`, `runs/release-1.1.md`). The
-   capture writer's frame count, kept tail and registered request, and the
-   request engine's checksum, identity and heartbeat logic and the clear of its
-   result register, set the paths. The control port fell with the boot record
-   slot read of run 6's commit, in logic that did not change. At full size
-   sys_clk meets on every seed, with 19 MHz or more to spare at release 1.0 and
-   4.5 to 24.9 MHz in release 1.1 run 6. The sys_clk path read at release 1.1
-   (seed 2 of the trial run, `runs/pnr-trial-1.1.md`) runs in the capture unit,
-   not in the control port. No further attempt was made.
+4. **Two units miss their out-of-context margin.** Out of context, on the
+   flow's seed, the capture unit reaches sys_clk 144.18 MHz and the control
+   port 162.55 MHz against the 167 MHz target, a third above their clock
+   (`runs/release-1.1.md`, run 7). `flow/ooc_misses.txt` holds them to floors
+   of 144.1 and 162.5 MHz, and the stage fails below a floor. The capture
+   writer's frame count, kept tail and registered request set its path. The
+   control port reached 159.4 to 163.7 MHz on seeds 1 to 3 once the selects of
+   its result register were registered; a further round of four early
+   decodes met 167 MHz on the flow's seed but gave 153.6 MHz on another, and
+   was not kept. Its remaining paths, in the flash programmer's boot record
+   scan, the identity shift and the request engine's end decode, are mostly
+   routing (`runs/ooc-control-port.md`, best single figure 172.9 MHz). At full
+   size sys_clk meets on every seed, with 19 MHz or more to spare at release
+   1.0 and 6.6 to 13.2 MHz in release 1.1 run 7, whose worst sys_clk paths on
+   seeds 2 to 4 start in the capture unit.
 5. **Interface figures rest on assumptions.** The RGMII receive margins (0.145
    ns setup, 0.25 ns hold) use an assumed clock insertion delay, the DELAYF
    step (25 ps) is assumed, the configuration flash budget assumes 6 ns for

@@ -1,12 +1,19 @@
 # Release 1.1
 
-Release 1.1 (the quintic delay model) is signed off on commit e185768 by run 6 of
+Release 1.1 (the quintic delay model) is signed off on commit 4cbef2b by run 7 of
 `make release`, from a fresh clone into an empty build folder with an empty home folder and
 Debian's Python (`make release PYTHON=/usr/bin/python3`), with nothing else running on the
-15-core machine. Every stage passed in 2,931 s (48 min 51 s), from 21:58 to 22:47. Against
-f8efffa, the commit of run 4, e185768 mends six faults found at the board's pins, adds a
-top-level scenario for each and a link testbench case (`runs/defects-1.1.md`). Run 5, of
-b50a767, stopped at the planted-fault stage, described below.
+15-core machine. Every stage passed in 2,940 s (49 min 0 s), from 02:28 to 03:17 on 23
+December. Against e185768, the commit of run 6, 4cbef2b compares a timebase load with the
+slot before it modulo 2**48 in the engine and the model (`runs/load-wrap.md`), registers the
+selects of the control port's result register (`runs/ooc-control-port.md`), holds each
+listed out-of-context miss to a floor (`flow/ooc_judge.sh`), and adds two top-level
+scenarios, five model tests and an engine unit test of loads across the wrap.
+
+Run 6 had signed off e185768 in 2,931 s (48 min 51 s). Against f8efffa, the commit of run 4,
+e185768 mends six faults found at the board's pins, adds a top-level scenario for each and a
+link testbench case (`runs/defects-1.1.md`). Run 5, of b50a767, stopped at the
+planted-fault stage, described below.
 
 Run 3 had signed off commit 4ff9c14 in 7,299 s (2 h 1 min 39 s), from 19:26 to 21:28, with a
 load of 15 to 45: besides the release, two top-level scenarios and the link testbench of a
@@ -18,6 +25,84 @@ dsp_clk reset of two top-level scenarios when it is asserted. Runs 1 and 2 stopp
 test-harness fault each, described after the figures. Runs 5 and 6 ran with nothing beside
 them, and most of their stages took about half as long as in runs 3 and 4. The machine was
 started afresh for this session, so the two pairs of runs may not have run on the same host.
+
+## Run 7 (4cbef2b), stage by stage
+
+| Stage | Result | Time |
+|---|---|---|
+| synth | passed | 3 min 27 s |
+| test | passed | 11 min 52 s |
+| pnr | passed | 22 min 34 s |
+| golden | passed | 4 min 58 s |
+| netlist-smoke | passed | 41 min 54 s |
+| soak | passed | 27 min 3 s |
+| coverage | passed | 19 min 23 s |
+| mutants-all | passed | 30 min 59 s |
+| cdc | passed | 0 min 9 s |
+| flash-image | passed | 0 min 26 s |
+| ooc | passed | 2 min 10 s |
+| utilization | passed | 4 min 2 s |
+| rates | passed | 18 min 30 s |
+| fourstate | passed | 14 min 52 s |
+| system | passed | 14 min 43 s |
+| models | passed | 11 min 48 s |
+| model | passed | 1 min 23 s |
+
+The end of the summary:
+
+```
+pnr_summary: committed seed 1 meets timing; 3 other seed(s) meet it
+cdc: PASS, 135 crossings, all listed, synchronized and within their bounds
+coverage: total 4457 / 4796 lines, 92.9% (the release needs 90%)
+  Max frequency for clock      'sys_clk': 162.55 MHz (FAIL at 167.00 MHz)
+  below its target, a listed miss at 162.55 MHz (floor 162.5 MHz)
+ooc: PASS
+release_summary: 17 of 17 stages give their figures
+release: every stage passed
+```
+
+## Figures of run 7
+
+| Figure | Target | Run 7 (4cbef2b) |
+|---|---|---|
+| Place and route, complete image | every clock, hold too, on the committed seed and one other, all four reported | all four seeds meet every clock with no hold violation (table below); bitstreams packed |
+| Utilization after packing | fits the device | 63,133 logic cells, 42,559 flip-flops, 160 DP16KD, 102 MULT18X18D |
+| Clock crossings (`make cdc`, seed 1) | every crossing listed, synchronized and bounded | PASS, 135 crossings; against run 6 the listed RAM read from a transmit header RAM into `crc_pending` is found on lanes 1 and 3 instead of lane 2 (one more), and the check names `capture.reg_ack` instead of `access.reg_valid` as the end of the held register data; both follow the mapping of unchanged RTL |
+| Golden image | clocks on the committed seed and one other, next boot address | four seeds met (sys_clk 156.5, 162.1, 140.3, 170.2 MHz; rgmii_rxc 237.8 to 255.6 MHz), packed with next boot address 0x400000 (409,920 bytes) |
+| Flash image | builds from both bitstreams | 16,777,216 bytes, primary image (1,642,440 bytes) at 0x400000, identity and boot record checked |
+| Engine size (`make utilization`) | below 3,656 LUT equivalents, at most 4 DP16KD and 8 multipliers | 3,595 (+30 for the 48-bit load comparison), 0 DP16KD, 6 multipliers, met |
+| Engine out of context | 133 MHz | 139.7 MHz routed, met |
+| Other units out of context | a third above their clock | lane_front 193.1, fft32 162.3, back_rotator 136.4, lane_back 145.9, rx_link 250.0 / 252.1, tx_link 183.2 / 191.5 MHz met; capture 144.18 (floor 144.1) and control port 162.55 MHz (floor 162.5), listed misses |
+| Line coverage | 90% | 92.9% (4,457 of 4,796 lines), 44 scenarios |
+| Netlist smoke test | passes | PASS, murphi_commit_state_snapshot on the synthesized netlist |
+| Four-state run | no unknown control output after reset | PASS, no X or Z on 61 output bits in 28,000 samples; the planted unknown fails |
+| Rates | 1.37 and 1.2 of 1.5 Gb/s, 112 cycles, 2.4 Gb/s, 70% | 1.37143 and 1.20000 Gb/s on every link, 96 of 112 cycles in every lane, capture 2.40000 Gb/s, 778 of 778 records, SDRAM efficiency 0.7968 |
+| Soak | 520 blocks compared | PASS, 98,112 frames compared in full, 72 register checks |
+| Planted faults (`make mutants-all`) | every row matches its mark | 33 passed, 0 failed after the self-test (38); rows 7, 31, 36 and 38 equivalent and not run |
+| CI tests (`make test`) | pass within 20 minutes | passed in 11 min 52 s inside the release: 729 unit checks, 44 scenarios, 129 model tests and 1 expected failure, 13 CI planted faults, 22 release-stop, 7 folder-lock and 12 out-of-context verdict checks |
+| System testbench | every fallback path | 195 passed, 0 failed |
+| Netlist cell models | agree with the primitives | 39,997 and 19,997 passed, 0 failed |
+| Murphi models | pass | control_messages 4,769,647 states, engine_pipeline 22,639,896 states, both PASS |
+
+```
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| dsp_clk | 100 | 119.9 | 121.0 | 118.9 | 114.8 |
+| rgmii_rxc | 125 | 214.7 | 225.2 | 242.5 | 237.8 |
+| rx0_clk | 150.015 | 211.1 | 225.3 | 227.3 | 221.0 |
+| rx1_clk | 150.015 | 216.2 | 228.0 | 227.4 | 223.3 |
+| rx2_clk | 150.015 | 239.6 | 228.7 | 217.3 | 235.6 |
+| rx3_clk | 150.015 | 254.3 | 243.0 | 256.7 | 236.9 |
+| sys_clk | 125 | 138.2 | 131.6 | 132.4 | 135.9 |
+| tx_clk | 125 | 163.9 | 161.8 | 160.3 | 164.3 |
+| hold/min violations | 0 | 0 | 0 | 0 | 0 |
+```
+
+dsp_clk has 14.8 MHz or more to spare on every seed (run 6: 4.7 MHz on seed 2); the worst
+dsp_clk path of seed 1 again runs into lane 3's paged gain table in the rotator. The worst
+sys_clk paths of seeds 2, 3 and 4 start at the capture writer's frame count (1.84 ns of logic
+and 5.5 to 5.8 ns of routing), not in the control port; seed 1's sys_clk path and the tx_clk
+paths were not read. `runs/placement-release-1.1.png` shows seed 1 of run 7.
 
 ## Run 6 (e185768), stage by stage
 
@@ -94,7 +179,7 @@ more). Its worst path runs in lane 3's rotator, from `tag_line` through the page
 table's LUT RAM read and eight LUTs to `gain_held`, 2.02 ns of logic and 7.54 ns of routing.
 None of the six mends touched that path, and the other seeds' dsp_clk paths were not read.
 tx_clk fell from 173.3 MHz or more in run 4 to 155.6 MHz or more, against 125 MHz; its paths
-were not read. `runs/placement-release-1.1.png` shows seed 1 of run 6.
+were not read. Run 6's placement picture was replaced by run 7's.
 
 ## Run 5 (b50a767), stopped at the planted faults
 
@@ -197,7 +282,7 @@ seed 1: every clock met; TRELLIS_COMB 63701/83640, TRELLIS_FF 42664/83640, DP16K
 ```
 
 The synthesized netlist and the placement of seed 1 are byte for byte those of run 1
-(same checksums). `runs/placement-release-1.1.png` shows seed 1 of run 4.
+(same checksums). The placement picture of run 4's seed 1 was replaced by later runs'.
 
 ## Run 4 (f8efffa)
 
@@ -340,15 +425,20 @@ had kept routing for 20 minutes.
 
 ## Not run or not met
 
-- The CI tests took 12 min 30 s inside run 6 and 12 min 1 s inside run 5, within their 20
+- The CI tests took 11 min 52 s inside run 7, 12 min 30 s inside run 6 and 12 min 1 s inside
+  run 5, within their 20
   minutes, but 26 min 11 s inside run 3 and 34 min 28 s inside run 4. Alone,
   `.ci/run` took 16 min 20 s and 18 min 12 s on fresh clones of bfca721 and f7668ad, 1,066 s
   (17 min 46 s) at the landing of b79722a, and 949 s (15 min 49 s) on a fresh clone of
   b0d5f15, after the CRC recoding. `make test` on b50a767 took 576 s in a working checkout,
   and `.ci/run` 546 s on a fresh clone of e72bdda (the records of run 6 on e185768), each with
   the machine otherwise idle.
-- Only the dsp_clk path of seed 2 of run 6 was read. The other seeds' paths and the fall of
-  tx_clk from run 4 were not looked into.
+- In run 7 the dsp_clk path of seed 1 and the sys_clk paths of seeds 2 to 4 were read; in
+  run 6 only the dsp_clk path of seed 2. The other paths, and the fall of tx_clk from run 4
+  (173.3 MHz or more) to 160.3 MHz or more, were not looked into.
+- `make test` on 6c4f510 (the load mend, its tests and the control port's first round) took
+  1,346 s in a working checkout while other out-of-context and simulation runs shared the
+  machine, and passed.
 - Targets not met, as at release 1.0 and in the README's known issues: the centre ripple,
   the capture depth, the logic estimate and the out-of-context margin of the capture unit and
   the control port.

@@ -15,25 +15,27 @@ the last lane row (the transmit framer is listed apart with 700).
 ## Release 1.1
 
 `make utilization` is a stage of `make release` from release 1.1 on. The table is from
-release run 6 of commit e185768 (`runs/release-1.1.md`), with yosys 0.69 and the same script
-as at ef45d60. Against run 3 of 4ff9c14 the front end lost 296 LUT4 and 113 CCU2C with the
-BSN-modulo-10 bank pipeline, and the receive link gained 46 LUT4 and 32 CCU2C with the early
-slot release; the engine did not change.
+release run 7 of commit 4cbef2b (`runs/release-1.1.md`), with yosys 0.69 and the same script
+as at ef45d60. Against run 6 of e185768 the engine gained 30 LUT4 with the 48-bit serial
+comparison of a timebase load, and the control port gained 11 LUT4 and 5 flip-flops and lost
+8 CCU2C with the registered selects of the request engine's result. The other rows moved by
+at most 49 LUT4 per row in files that did not change, from mapping differences. Run 6 of
+e185768 gave 37,964 LUT4 and 8,230 CCU2C for the whole image.
 
 | Unit | Count | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT4 + 2 CCU2C per unit | estimate LUTs per unit | ratio |
 |---|---|---|---|---|---|---|---|---|---|---|
-| Receive link, frame check, alignment FIFO | 4 | 3969 | 644 | 4016 | 40 | 8 | 0 | 1354 | 1300 | 1.04 |
-| Whole-sample delay, history write, polyphase front end | 4 | 7401 | 1480 | 10456 | 0 | 120 | 64 | 2590 | 3100 | 0.84 |
-| 32-point FFT | 4 | 4236 | 2272 | 4476 | 196 | 0 | 12 | 2391 | 1800 | 1.33 |
-| Passband correction, fringe rotation, requantizer, reorder | 4 | 6384 | 1276 | 7520 | 344 | 16 | 20 | 2578 | 2200 | 1.17 |
-| Transmit FIFO and framer | 4 | 2269 | 132 | 1244 | 128 | 8 | 0 | 761 | 700 | 1.09 |
+| Receive link, frame check, alignment FIFO | 4 | 3975 | 644 | 4016 | 40 | 8 | 0 | 1356 | 1300 | 1.04 |
+| Whole-sample delay, history write, polyphase front end | 4 | 7352 | 1474 | 10456 | 0 | 120 | 64 | 2575 | 3100 | 0.83 |
+| 32-point FFT | 4 | 4232 | 2272 | 4476 | 196 | 0 | 12 | 2390 | 1800 | 1.33 |
+| Passband correction, fringe rotation, requantizer, reorder | 4 | 6344 | 1276 | 7520 | 344 | 16 | 20 | 2568 | 2200 | 1.17 |
+| Transmit FIFO and framer | 4 | 2274 | 132 | 1244 | 128 | 8 | 0 | 762 | 700 | 1.09 |
 | Lane registers and lane glue | 4 | 2829 | 628 | 3952 | 36 | 0 | 0 | 1057 | - | - |
-| Delay-model engine | 1 | 2265 | 492 | 2981 | 79 | 0 | 6 | 3565 | 2500 | 1.43 |
+| Delay-model engine | 1 | 2295 | 492 | 2981 | 79 | 0 | 6 | 3595 | 2500 | 1.44 |
 | Timebase, gain table, register crossing and slices | 1 | 687 | 180 | 1276 | 10 | 0 | 0 | 1087 | - | - |
-| Capture and 64-bit SDRAM controller | 1 | 2032 | 159 | 2195 | 80 | 4 | 0 | 2670 | 3000 | 0.89 |
-| Gigabit MAC, register bus, capture readback | 1 | 5824 | 946 | 5120 | 6 | 4 | 0 | 7740 | 3500 | 2.21 |
+| Capture and 64-bit SDRAM controller | 1 | 2047 | 159 | 2195 | 80 | 4 | 0 | 2685 | 3000 | 0.90 |
+| Gigabit MAC, register bus, capture readback | 1 | 5835 | 938 | 5125 | 6 | 4 | 0 | 7735 | 3500 | 2.21 |
 | Clocks, resets, I/O cells | 1 | 119 | 42 | 163 | 0 | 0 | 0 | 203 | - | - |
-| Whole image | | 37964 | 8230 | 43982 | 919 | 160 | 102 | | 45,400 | |
+| Whole image | | 37938 | 8216 | 43987 | 919 | 160 | 102 | | 45,400 | |
 
 The engine's LUT equivalents (LUT4 + 2 CCU2C + 4 LUT RAM) are compared with those of
 release 1.0, which `make utilization` gave again on a worktree of commit ef45d60 on the same
@@ -42,16 +44,16 @@ machine with the same tools, to the cell:
 | Engine | LUT4 | CCU2C | FF | LUT RAM | DP16KD | MULT | LUT equivalents |
 |---|---|---|---|---|---|---|---|
 | Release 1.0 (ef45d60) | 2110 | 489 | 2950 | 59 | 0 | 6 | 3,324 |
-| Release 1.1 | 2265 | 492 | 2981 | 79 | 0 | 6 | 3,565 |
-| Growth | +155 | +3 | +31 | +20 | 0 | 0 | +241 (7.3%) |
+| Release 1.1 (run 7, 4cbef2b) | 2295 | 492 | 2981 | 79 | 0 | 6 | 3,595 |
+| Growth | +185 | +3 | +31 | +20 | 0 | 0 | +271 (8.2%) |
 
 The target is growth under a tenth, below 3,656, with no more block RAMs or multipliers, so it
 is met. The 20 LUT RAM cells are the third row of the 48-word active pair and the 24-word
-shadow (80 LUT equivalents). The 155 LUT4 lie in the wider step counter, issue and
-coefficient select, the checksum order table and the upper register decode, which this run
-does not separate. The control port grew by 51 (the 49-word set address
-function), and the receive link by 7 per lane and the back end by 9 per lane, both from
-mapping differences in files that did not change or changed only in their tie flip-flops.
+shadow (80 LUT equivalents). The 185 LUT4 lie in the wider step counter, issue and
+coefficient select, the checksum order table, the upper register decode and the 48-bit load
+comparison, which this run does not separate. Against fcea954 (release 1.0's RTL) the control
+port grew by 6 LUT equivalents in all, the receive link by 36 per lane (most of it the early
+slot release) and the back end by 1 per lane.
 
 ## Commit fcea954
 
