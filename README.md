@@ -121,7 +121,7 @@ the engine purple, the links cyan).
 | Planted faults | every row matches its mark | `make mutants-all` 33 passed, 0 failed, rows 7, 31, 36 and 38 equivalent and not run | `runs/release-1.1.md`, `runs/mutants.md` |
 | Image switching, cell models, Murphi models | as release 1.0 | 195 system checks pass, the golden image's cut boot record entry among them; 39,997 and 19,997 cell-model checks pass; both Murphi models pass | `runs/release-1.1.md` |
 | Top-level testbench | bit-exact against the model | 44 scenarios pass, none listed as a known miss, quintic, bsn_wrap, load_across_wrap, load_after_wrap, link_lead, boot_record_cut and the transmit reset scenarios among them | `runs/release-1.1.md` |
-| CI (`make test`) | within 20 minutes | **met**, 11 min 52 s inside run 7 (729 unit checks, 44 scenarios, 129 model tests, 13 planted faults), with the release's other stages beside it; `.ci/run` alone 546 s on a fresh clone of e72bdda | `runs/release-1.1.md` |
+| CI (`make test`) | within 20 minutes | **met**, 11 min 52 s inside run 7 (729 unit checks, 44 scenarios, 129 model tests, 13 planted faults), with the release's other stages beside it; `.ci/run` alone 527 s on a fresh clone of 3ff16f2 | `runs/release-1.1.md` |
 | Out-of-context timing | each unit about a third above its clock | seven of nine units met; capture (144.18 MHz) and control port (162.55 MHz) listed misses, each above the floor that `flow/ooc_misses.txt` gives (known issue 4) | `runs/release-1.1.md` |
 
 The release 1.0 rows below for the filter figures, the capture depth, the

@@ -432,7 +432,8 @@ had kept routing for 20 minutes.
   (17 min 46 s) at the landing of b79722a, and 949 s (15 min 49 s) on a fresh clone of
   b0d5f15, after the CRC recoding. `make test` on b50a767 took 576 s in a working checkout,
   and `.ci/run` 546 s on a fresh clone of e72bdda (the records of run 6 on e185768), each with
-  the machine otherwise idle.
+  the machine otherwise idle. `.ci/run` took 527 s on a fresh clone of 3ff16f2 (the records of
+  run 7 on 4cbef2b), with an empty home folder and the machine otherwise idle, and passed.
 - In run 7 the dsp_clk path of seed 1 and the sys_clk paths of seeds 2 to 4 were read; in
   run 6 only the dsp_clk path of seed 2. The other paths, and the fall of tx_clk from run 4
   (173.3 MHz or more) to 160.3 MHz or more, were not looked into.
