@@ -966,6 +966,16 @@ def engine_checks(slot, status, **values):
     return checks
 
 
+def wrap_load_checks(before, after, taken, switch, slots):
+    """Stated engine values and reads of a forward load across the wrap with set 51 active and 52 pending"""
+    checks = engine_checks(before, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
+    checks += engine_checks(after, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
+    checks += engine_checks(taken, 0x502, active_id=52, active_block=switch, cancel=0, late=0)
+    reads = [(before, engine_reads()), (after, engine_reads() + [LOAD_COUNT]), (taken, engine_reads()),
+             (slots - 10, engine_reads() + [LOAD_COUNT])]
+    return checks, reads
+
+
 def case_load_across_wrap():
     # The timebase starts 68 blocks before the 48-bit wrap, so that whole blocks are compared in
     # full before the load. With set 51 active and set 52 pending for block 10 after the wrap, a
@@ -989,11 +999,7 @@ def case_load_across_wrap():
     before = 32 * 10 + 22
     after = load_slot + 1 + 22
     taken = load_slot + 1 + 32 * (switch - 4) + 22
-    checks = engine_checks(before, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
-    checks += engine_checks(after, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
-    checks += engine_checks(taken, 0x502, active_id=52, active_block=switch, cancel=0, late=0)
-    reads = [(before, engine_reads()), (after, engine_reads() + [LOAD_COUNT]), (taken, engine_reads()),
-             (slots - 10, engine_reads() + [LOAD_COUNT])]
+    checks, reads = wrap_load_checks(before, after, taken, switch, slots)
     return Case(scenario, "a forward load from 1810 slots before the 48-bit wrap to block 4 after it keeps "
                           "set 51 active and set 52 pending, which takes effect at block 10",
                 reads=reads, checks=checks, set_blocks=range(4, 12), load_after=start + load_slot)
@@ -1017,11 +1023,7 @@ def case_load_after_wrap():
     before = 32 * 10 + 22
     after = load_slot + 1 + 32 - new_bsn + 22
     taken = load_slot + 1 + 32 * switch - new_bsn + 22
-    checks = engine_checks(before, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
-    checks += engine_checks(after, 0x103, pending_id=52, active_id=51, cancel=0, late=0)
-    checks += engine_checks(taken, 0x502, active_id=52, active_block=switch, cancel=0, late=0)
-    reads = [(before, engine_reads()), (after, engine_reads() + [LOAD_COUNT]), (taken, engine_reads()),
-             (slots - 10, engine_reads() + [LOAD_COUNT])]
+    checks, reads = wrap_load_checks(before, after, taken, switch, slots)
     return Case(scenario, "a load 5 slots forward in the first slot after the 48-bit wrap keeps set 51 "
                           "active and set 52 pending, which takes effect at block 3",
                 reads=reads, checks=checks, set_blocks=range(1, 6), load_after=BSN_WRAP - 1)

@@ -100,8 +100,9 @@ register, which raised the control port's out-of-context figure from 137.1 to
 162.6 MHz (`runs/ooc-control-port.md`). The out-of-context stage now holds
 each listed miss to a floor. Run 6 had mended six faults found at the board's
 pins (`runs/defects-1.1.md`). Every figure below comes from run 7 unless its
-row names another run, and the commits after 4cbef2b change only records and
-documents. The placement of seed 1 is drawn in
+row names another run. The commits after 4cbef2b change only records,
+documents and the construction of two scenarios in `tests/tb/scenarios.py`,
+which writes the same vectors as before. The placement of seed 1 is drawn in
 `runs/placement-release-1.1.png` (lanes 0 to 3 red, green, blue and orange,
 the engine purple, the links cyan).
 
